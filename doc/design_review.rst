@@ -1,0 +1,134 @@
+Dottyback-SLNR design review
+============================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in writing it. They worked concrete cases through the plan (ordinary operation, limits, errors and mode changes, and budgets), recomputed its budgets and reported only faults that they could show with a failing case. Every finding was fixed in the plan and the interface document, or kept with a reason. Rows 15 to 19 were found after the review and are handled in the same way.
+
+Testbench runs are named by their ``+test`` plusarg, for example ``test=workload``. Every high finding has a test or run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The throughput count left out the forward solve of the start vector, and the serial chain of 8 to 10 cycles per column stays exposed in columns 16 to 31 even with two users interleaved. Recounted, a user-subband takes 22,800 to 24,600 lane-cycles against the limit of 22,000.
+     - high
+     - The triangular solves are taken out of the iteration. G = L^-1 H_k is formed once by four independent forward solves, and a single back solve follows the iteration. About 17,000 multiply-accumulates, or 18,500 lane-cycles.
+     - cycle model, ``test=workload`` (``FIGURE`` lines against the limit)
+   * - 2
+     - A factor memory delivers one word (two entries of L) a cycle, which cannot feed four lanes on one user. Column by column, a Cholesky needs about 3,240 accesses in 2,976 cycles. The macro has no write mask, so a lone 32-bit write costs a read and a write.
+     - high
+     - The Cholesky takes two columns a pass, so every word read feeds two multiply-accumulates (about 1,750 accesses). Rows j and j+1 are held in registers. The plan carries a bandwidth row for every memory and phase.
+     - cycle model, ``test=workload``
+   * - 3
+     - Both users kept their working vectors in ``u_work[3]``. A pair of solves needs about 328 accesses in 264 cycles, with the channel products on the same port.
+     - high
+     - G overwrites H_k in the channel set being processed and is read four words a cycle. Vectors are held in lane registers during the iteration.
+     - cycle model, ``test=workload``
+   * - 4
+     - A lone user at 30 dB with the floor at the noise level. R is stored at 16 bits, and its rounding moves the eigenvalues of Q_k by up to about 23 LSB, so Q_k was indefinite in most random draws and a negative pivot reached the reciprocal square root.
+     - high
+     - Diagonal loading D = max(NOISE_FLOOR, DIAG_FLOOR), with DIAG_FLOOR 24 LSB by default. A pivot at or below zero is clamped, counted in ``PIVOT_COUNT`` and flagged in the weight packet.
+     - ``make model-study`` (SLNR loss, 0 to 30 dB), ``test=lone_user`` (lone user and forced non-positive pivot)
+   * - 5
+     - ``reg_rst_n`` in iteration 8 of 10 returns the count to 6, so an equality stop never fires and the core hangs. A one-cycle ``reg_clk`` strobe is seen on two ``clk`` edges.
+     - medium
+     - The core shadows its configuration in ``clk`` at every subband start and keeps it through ``reg_rst_n``. Signals from ``reg_clk`` to ``clk`` are levels or toggles, and signals back are levels, counts or sticky flags.
+     - ``test=rst_reg``, ``test=cfg_change``, ``test=axi`` (one clear per command), sign-off crossings
+   * - 6
+     - ``rst_n`` at beat 7 of a weight packet drops ``wgt_tvalid`` without ``wgt_tlast``, and the receiver joins the next packet to it. On the channel side, the first beat after release (beat 600 at the source) is taken as beat 0, and every later subband is offset.
+     - high
+     - Both streams mark the first beat in ``tuser``. After reset, ingress discards beats until a first beat. The beat count is checked at ``chan_tlast``, and a short or long packet discards the set and is counted.
+     - ``test=rst_core`` (reset in mid-packet on each stream, transfer in the first cycle after release), ``test=short_packet``
+   * - 7
+     - ``MBIST_RUN`` loaded at channel beat 300 takes all twelve macros while ``chan_tready`` stays high. The other 724 beats are accepted and lost, and egress sends weights computed from March data.
+     - high
+     - ``MBIST_RUN`` first holds the core at a user-subband boundary, with the open channel and weight packets finished, and only then runs. Afterwards the core restarts as after ``rst_n``.
+     - ``test=mbist_traffic``, ``test=mbist_fault``, MBIST simulation on the final netlist
+   * - 8
+     - The scan-mode level passed through a scanned ``sync_2ff``. The first shift clock loads chain data into it, the clock gates and reset bypass drop out, and the shift fails although timing under case analysis passes.
+     - high
+     - Scan mode is a static TAP level and is not synchronized. The TAP and scan-mode flops are not scanned, and no chain ends on a synchronizer's first stage.
+     - scan-shift simulation through every chain on the final netlist, sign-off crossings
+   * - 9
+     - Twelve macros at 6 mW are 2.6 W/mm2 over the L, near 3.7 W/mm2 with logic, and about 12 W/mm2 along the west column. Scaled from a 50 um bump array that measured 1.3% at under half this density, the drop is 3 to 8% against the 2.4% bar.
+     - high
+     - The grid is sized from the drop equation: wide, dense M8 and M9, M7 over every macro column and the lanes, M5 and M6 over each macro, and bumps modelled as pad footprints. Drop is checked on the first placed design.
+     - sign-off power and ir at the slow corner, drop estimate at first placement
+   * - 10
+     - The first limits could pass IR without testing the requirement. They had no feed points, took macro power from the Liberty (about 2.8 mW, under half of 6 mW), and the planned run added 6 mW on top for 8.8 mW a macro.
+     - high
+     - Power is taken at the slow corner with 3.23 mW added to each macro, so an active macro counts 6 mW. The bump feed points join the limits with the outline at RTL freeze. The power script reports both workloads, and the worse one is signed off.
+     - sign-off power and ir, power script on ``test=workload`` and the MBIST run
+   * - 11
+     - A cell ceiling of 100,000 lets a netlist three times the estimate pass.
+     - medium
+     - None. The ceiling is kept, because synthesis settings alone move the count by half and a tighter bar could fail a correct design. The planned 50,000 is held by the count at first synthesis and the choice of LANES against it.
+     - cell count at first synthesis, in the run table and the README
+   * - 12
+     - The 16-cycle diagonal loop did not fit its own pipeline. After the broadcast, operand, multiply, combine, accumulate, shift and write stages give 19 cycles.
+     - medium
+     - The scaling multiply bypasses the accumulator into a rounder with a fixed shift, the reciprocal square root's exponent is folded into the column's exponent, and the unit has 5 stages. That gives 15 cycles.
+     - testbench assertion on the loop count, in every run
+   * - 13
+     - The constraints assumed no skew between the ``clk`` and ``reg_clk`` ports, although the divider is outside the block and hold uncertainty is only 8 ps.
+     - medium
+     - ``reg_clk`` has a source latency window for the skew that the integration notes allow, 25 ps either way.
+     - sign-off timing in every mode at the slow and fast corners
+   * - 14
+     - The 888 macro inputs need 50 ps of hold at every corner, which takes 1,800 to 4,400 hold buffers that the estimate left out.
+     - low
+     - The buffers are counted in the area estimate, and the wrappers' input registers are placed at the macro pins.
+     - hold at the fast corner in sign-off timing, cell count at placement
+   * - 15
+     - Power iteration from the first channel vector. With cross-polarized ports on separate halves of the array, the whitened ports are orthogonal, so an iterate that starts on the weaker port stays there for good. A zero first vector gives the reciprocal square root of zero.
+     - high
+     - Power iteration runs on the 4x4 Gram matrix G^H G from all four unit vectors, and the start with the largest growth is kept. Then v = G u. A user with no valid start, or with zero power after the back solve, gets zero weights and a flag.
+     - ``test=lone_user`` (cross-polarized case), ``make model-study``
+   * - 16
+     - After a discarded channel packet, or ``rst_n`` alone, the weights can be applied to the wrong subband, because packets carry no subband identity.
+     - high
+     - ``chan_tuser`` carries the subband index on beat 0. Egress returns it with the user slot in ``wgt_tuser`` of beats 0 and 1.
+     - ``test=short_packet``, ``test=rst_core``
+   * - 17
+     - ``reg_rst_n`` near a subband start can load default or mixed configuration into the core's shadow registers.
+     - medium
+     - The core sees ``reg_rst_n`` through a two-stage ``clk`` synchronizer and stops copying. The configuration registers clear synchronously on the third ``reg_clk`` edge, after the core has stopped.
+     - ``test=rst_reg``
+   * - 18
+     - With ``trst_n`` released through a synchronizer, the TAP misses its first two ``tck`` edges.
+     - medium
+     - The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high.
+     - ``test=rst_tap``
+   * - 19
+     - Three lanes with a fixed half-and-half split between the two users in flight leave one user on a single lane, and the throughput limit is missed.
+     - high
+     - Any lane can take any task in every cycle. The cycle model shows the limit met at 3, 4 and 5 lanes.
+     - cycle model at 3, 4 and 5 lanes, ``test=workload`` (``FIGURE`` lines)
+
+Areas the review did not reach
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Where it stands
+   * - Crowding at the bend (about 2,500 to 3,000 um2 of cells near 4,000 um2 of space)
+     - Still open. The first placement measures it, and the run table records the overflow of every run.
+   * - Port skew
+     - Covered by sign-off timing, which checks the port budgets and the skew at the port registers in every mode. The ``clk`` to ``reg_clk`` window is row 13.
+   * - Accumulator and block-exponent overflow
+     - The plan's Arithmetic section now defines every shift and saturation and keeps every value within 40 bits. The model stops with an error when an accumulator leaves 40 bits, and ``make model-study`` reports the widest value and the saturations at every step for users at 0 to 30 dB. The RTL matches the model bit for bit in every testbench case. Still open for channels at full scale on all 16 slots, which no case drives.
+   * - Long back-pressure on the weight stream
+     - Covered by ``test=backpressure``. The core stalls, nothing is lost, and ``chan_tready`` stays low once both channel sets are full.
+   * - Exact scan-chain counts
+     - Still open until the chains are stitched. The CI check of the scan targets and the scan-shift simulation on the final netlist will then cover them.

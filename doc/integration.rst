@@ -1,0 +1,119 @@
+Dottyback-SLNR integration notes
+================================
+
+``dottyback`` is one flat block in the shape of an L, with the north-east quarter of its 3:2 box left for the weight-application engine's buffers. Channels enter on the west edge and weights leave from the two notch edges. Configuration, test, clock and reset pins are on the south edge, with the clocks and resets near the bend. This note gives what the chip around the block must provide. The ports and registers themselves are specified in the interface document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Period
+     - Source and relation
+   * - ``clk``
+     - 983.04 MHz
+     - 1.0172 ns
+     - core clock, eight times the 122.88 Msps carrier rate
+   * - ``reg_clk``
+     - 491.52 MHz
+     - 2.0345 ns
+     - ``clk`` divided by 2 outside the block, rising edges aligned with ``clk``
+   * - ``tck``
+     - 50 MHz
+     - 20 ns
+     - asynchronous to both
+   * - ``clk``, ``reg_clk`` in scan
+     - up to 100 MHz
+     - 10 ns
+     - from the tester, in shift and capture
+
+The block times every path between ``clk`` and ``reg_clk`` as synchronous and has no synchronizer between them. The skew between the two ports must therefore stay within 25 ps either way, measured at the ports, at every corner. The constraints model this as a source latency window on ``reg_clk``. A larger skew breaks setup or hold inside the block, and no check at the block level would see it.
+
+Resets
+------
+
+The three resets are independent. Each can be asserted at any time and released in any order, and none needs another. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock.
+
+The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high. The TAP then stays in Test-Logic-Reset on the first ``tck`` edges, whatever happens on the edge nearest the release. Assert ``trst_n`` at power-up, so that scan mode and the MBIST request start low. If it cannot be asserted, hold ``jtag_tms`` high for five ``tck`` edges before you use the block.
+
+Port timing
+-----------
+
+The external delays below are locked by the specification, in and out alike, with 0 ps as the least delay. The last column is what remains for the path inside the block after the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - External delay
+     - Left for the block
+     - Edge
+   * - channels in
+     - ``chan_*``
+     - ``clk``
+     - 510 ps
+     - 477 ps
+     - west
+   * - weights out
+     - ``wgt_*``
+     - ``clk``
+     - 360 ps
+     - 627 ps
+     - notch edges
+   * - AXI4-Lite
+     - ``cfg_*``
+     - ``reg_clk``
+     - 915 ps
+     - 1,089 ps
+     - south
+   * - TAP
+     - ``jtag_*``
+     - ``tck``
+     - 40% of 20 ns, 8 ns
+     - 11.97 ns
+     - south
+   * - scan
+     - ``scan_*``
+     - ``clk``, ``reg_clk`` at 10 ns
+     - 40% of 10 ns, 4 ns
+     - 5.97 ns
+     - south
+
+``jtag_tdo`` is launched on the falling edge of ``tck`` and sampled outside on the rising edge, so it has half a period less, about 2 ns inside the block.
+
+Drivers and loads
+-----------------
+
+The budgets assume that every input, clocks and resets included, is driven by a BUFx4_ASAP7_75t_R at the port, and that every output drives 4 fF. A weaker driver, a larger load or a longer wire outside the block must come out of the external delay.
+
+Scan
+----
+
+Scan mode is entered and left through the TAP. Use this order:
+
+1. Assert ``rst_n`` and ``reg_rst_n``. The scan-mode level is not synchronized, so it must change only while the logic behind it is held.
+2. Reset the TAP and load ``SCAN_MODE`` (0b1000). Scan mode rises at Update-IR.
+3. Stop ``tck`` with the TAP in Run-Test/Idle.
+4. Shift with ``scan_en`` high and capture with ``scan_en`` low, on ``clk`` and ``reg_clk`` at up to 100 MHz. The reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` now act on the flops directly and belong to the patterns.
+5. To leave, assert ``rst_n`` and ``reg_rst_n``, restart ``tck`` and load another instruction (``IDCODE`` or ``BYPASS``), or assert ``trst_n``.
+6. Release the resets. Every scanned flop holds shift data until then.
+
+During scan, ``chan_tready`` and ``wgt_tvalid`` stay low, so neither stream moves. The other stream outputs, the AXI4-Lite outputs and ``cfg_irq`` follow the shift data, and the chip must ignore them until step 6. Generate patterns from the chain order delivered with the block, because the kit's scan flop has only an inverted output and the chains invert between cells.
+
+Memory BIST
+-----------
+
+MBIST runs March C- on all twelve macros at once at the core clock and reports pass or fail per macro through the TAP. Use this order:
+
+1. Load ``MBIST_RUN`` (0b1001) and leave the TAP in Run-Test/Idle. The block first finishes its work in hand. Ingress completes an open channel packet and takes no new one, the core finishes its user-subband, and egress completes its open weight packet. The channel source must finish a packet that it has started, and the weight receiver must keep taking beats, or the hold never completes.
+2. Wait until ``STATUS.TEST_HOLD`` reads 1 over AXI4-Lite. On a tester with no traffic the hold is immediate.
+3. Wait at least 3,000 more ``clk`` cycles (3.05 us, or 153 ``tck`` cycles at 50 MHz). The March itself takes 2,560.
+4. Load ``MBIST_STATUS`` (0b1010), pass Capture-DR and shift out 16 bits, least significant first. Bit 12 (done) must be 1. A 1 in bits 0 to 11 marks a failing macro, in the order that the Test access port section of the interface document gives. If done reads 0, ``MBIST_RUN`` was left too early. Load it again and wait longer.
+5. Loading ``MBIST_STATUS`` ends the run. The core restarts as after ``rst_n``, and every macro's contents are lost. Resend channels from a beat marked first.
+
+A run keeps all twelve macros active, at 6 mW each. This is one of the two workloads at which the block's IR drop is signed off, so the chip's supply must carry it.

@@ -1,0 +1,407 @@
+Dottyback-SLNR interface
+========================
+
+This document specifies what you see at the ports and registers of ``dottyback``. It is complete enough to verify the block from. Arithmetic and internal structure are in the plan.
+
+Ports
+-----
+
+Every input is expected to be driven by a BUFx4_ASAP7_75t_R and every output to see 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 983.04 MHz (1.0172 ns)
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, ``clk`` divided by 2 outside the block, rising edges aligned with ``clk``
+   * - ``tck``
+     - in
+     - 1
+     -
+     - TAP clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - TAP reset, active low
+   * - ``chan_tdata``
+     - in
+     - 64
+     - ``clk``
+     - channel samples, two antennas a beat
+   * - ``chan_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - channel beat valid
+   * - ``chan_tready``
+     - out
+     - 1
+     - ``clk``
+     - channel beat accepted when high with ``chan_tvalid``
+   * - ``chan_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a channel packet
+   * - ``chan_tuser``
+     - in
+     - 8
+     - ``clk``
+     - first-beat flag and subband index
+   * - ``wgt_tdata``
+     - out
+     - 64
+     - ``clk``
+     - weights, two antennas a beat
+   * - ``wgt_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - weight beat valid
+   * - ``wgt_tready``
+     - in
+     - 1
+     - ``clk``
+     - weight beat taken when high with ``wgt_tvalid``
+   * - ``wgt_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a weight packet
+   * - ``wgt_tuser``
+     - out
+     - 8
+     - ``clk``
+     - first-beat flags, user and subband index
+   * - ``cfg_awaddr``, ``cfg_araddr``
+     - in
+     - 12
+     - ``reg_clk``
+     - AXI4-Lite byte addresses
+   * - ``cfg_awvalid``, ``cfg_wvalid``, ``cfg_bready``, ``cfg_arvalid``, ``cfg_rready``
+     - in
+     - 1
+     - ``reg_clk``
+     - AXI4-Lite handshakes
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
+     - out
+     - 1
+     - ``reg_clk``
+     - AXI4-Lite handshakes
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``cfg_wstrb``
+     - in
+     - 4
+     - ``reg_clk``
+     - write byte strobes
+   * - ``cfg_bresp``, ``cfg_rresp``
+     - out
+     - 2
+     - ``reg_clk``
+     - responses, OKAY (0) or SLVERR (2)
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data
+   * - ``cfg_irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - interrupt, active high level
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - 1
+     - ``tck``
+     - TAP mode select and data in, sampled on the rising edge
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - ``tck``
+     - TAP data out, changes on the falling edge
+   * - ``jtag_tdo_en``
+     - out
+     - 1
+     - ``tck``
+     - high in Shift-DR and Shift-IR
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``, ``reg_clk``
+     - scan shift enable, used only in scan mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``reg_clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``reg_clk``
+     - scan chain outputs, low in functional mode
+
+Channel stream
+--------------
+
+A channel packet carries one subband: 16 user slots, each with four channel vectors of 32 antennas. That is 2,048 complex samples in exactly 1,024 beats. Beat ``b`` holds user ``u = b[9:6]``, vector ``v = b[5:4]`` and antennas ``2p`` and ``2p+1`` with ``p = b[3:0]``. Vector ``v`` is UE port ``v[1]`` at PRB sample ``v[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``chan_tdata``
+     - Content
+   * - [15:0]
+     - antenna ``2p``, I, signed, 1.15 format
+   * - [31:16]
+     - antenna ``2p``, Q
+   * - [47:32]
+     - antenna ``2p+1``, I
+   * - [63:48]
+     - antenna ``2p+1``, Q
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``chan_tuser``
+     - Beat 0
+     - Other beats
+   * - [0]
+     - 1, first beat of a packet
+     - 0
+   * - [7:1]
+     - subband index, 0 to 127
+     - ignored
+
+User slots 0 to ``SERVED - 1`` are served users. The other slots are neighbor-cell users, which only add to the total covariance. An absent user is sent as zeros.
+
+``chan_tready`` is high when the block is out of reset, not held for MBIST or scan, and a channel set is free or being filled. Between packets it is also low while ``CONTROL.ENABLE`` is 0. A packet that has started is always accepted to its end, whatever ``ENABLE`` does.
+
+A packet is complete when ``chan_tlast`` comes with beat 1,023. It is short when ``chan_tlast`` comes earlier, and long when beat 1,023 has no ``chan_tlast``. A short packet ends at its ``chan_tlast``. A long packet is ended at beat 1,023, and every further beat is discarded until the next beat marked first. In both cases the set being filled is discarded, ``SHORT_COUNT`` counts one, and no weights are produced for that subband. A beat marked first in the middle of a packet ends the packet as short and starts a new one with that beat.
+
+Weight stream
+-------------
+
+The block sends one weight packet for each served user of each complete subband, in user order. A packet is 16 beats and holds the 32 complex weights of one user, scaled to unit power. Beat ``b`` holds antennas ``2b`` and ``2b+1`` in the same layout as the channel stream. ``wgt_tlast`` is high on beat 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``wgt_tuser``
+     - Beat 0
+     - Beat 1
+     - Beats 2 to 15
+   * - [0]
+     - 1, first beat
+     - 0
+     - 0
+   * - [3:1]
+     - user slot, 0 to 7
+     - subband index [2:0]
+     - 0
+   * - [4]
+     - a pivot of this user's factor was clamped
+     - subband index [3]
+     - 0
+   * - [5]
+     - the weight vector is zero (no signal from this user)
+     - subband index [4]
+     - 0
+   * - [7:6]
+     - 0
+     - subband index [6:5]
+     - 0
+
+The block never drops ``wgt_tvalid`` inside a packet except through ``rst_n`` or scan mode. ``wgt_tdata`` and ``wgt_tuser`` hold while ``wgt_tvalid`` is high and ``wgt_tready`` is low. While the weight stream is held off, the core stalls, and no weights or channel sets are lost. Once the core is stalled and both channel sets are full, ``chan_tready`` stays low.
+
+Registers
+---------
+
+The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. ``cfg_wstrb`` selects the bytes written. An address that is not in the table returns SLVERR, and a write to it changes nothing. A write to a read-only register returns OKAY and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``IDENT``
+     - RO
+     - 0x534C_4E52
+     - block identifier
+   * - 0x004
+     - ``CAPABILITY``
+     - RO
+     - see fields
+     - [3:0] LANES, [7:4] most served users (8), [15:8] antennas (32), [23:16] user slots (16)
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ENABLE, [1] IRQ_ENABLE
+   * - 0x00C
+     - ``COMMAND``
+     - WO
+     - 0
+     - [0] CLEAR_COUNTS: writing 1 clears the four counters once; reads return 0
+   * - 0x010
+     - ``SERVED``
+     - RW
+     - 8
+     - [3:0] served users, 1 to 8; a write of 0 or above 8 leaves the field unchanged
+   * - 0x014
+     - ``ITERATIONS``
+     - RW
+     - 6
+     - [3:0] power iterations, 1 to 15; a write of 0 leaves the field unchanged
+   * - 0x018
+     - ``NOISE_FLOOR``
+     - RW
+     - 0
+     - [31:0] noise power, in units of 2^-30 (the product of two full-scale samples is 2^30)
+   * - 0x01C
+     - ``DIAG_FLOOR``
+     - RW
+     - 24
+     - [15:0] least diagonal loading, in LSBs of the stored total covariance
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] CORE_BUSY, [1] CORE_RESET, [2] TEST_HOLD, [3] SET_FULL, [8] SHORT_SEEN, [9] PIVOT_SEEN, [10] ZERO_SEEN
+   * - 0x024
+     - ``SUBBAND_COUNT``
+     - RO
+     - 0
+     - [15:0] subbands whose weights were all sent, wrapping
+   * - 0x028
+     - ``SHORT_COUNT``
+     - RO
+     - 0
+     - [15:0] discarded channel packets, saturating
+   * - 0x02C
+     - ``PIVOT_COUNT``
+     - RO
+     - 0
+     - [15:0] clamped pivots, saturating
+   * - 0x030
+     - ``ZERO_COUNT``
+     - RO
+     - 0
+     - [15:0] zero weight vectors sent, saturating
+   * - 0x034
+     - ``LAST_SUBBAND``
+     - RO
+     - 0
+     - [6:0] subband index of the last subband counted in ``SUBBAND_COUNT``
+
+``STATUS.CORE_BUSY`` is high while a subband is being processed or weights wait in the egress buffer. ``CORE_RESET`` is high while ``rst_n`` holds the core. ``TEST_HOLD`` is high while MBIST or scan mode holds the core. ``SET_FULL`` is high while a complete channel set waits for the core. ``SHORT_SEEN``, ``PIVOT_SEEN`` and ``ZERO_SEEN`` are high while the matching counter is not zero.
+
+``cfg_irq`` is high while ``CONTROL.IRQ_ENABLE`` is 1 and any of ``SHORT_SEEN``, ``PIVOT_SEEN`` or ``ZERO_SEEN`` is high. Clear it with ``COMMAND.CLEAR_COUNTS``.
+
+The four counters live in the ``clk`` domain and are cleared only by ``rst_n`` and by ``COMMAND.CLEAR_COUNTS``. ``reg_rst_n`` does not clear them.
+
+Configuration and the core
+--------------------------
+
+The core copies ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR`` and ``DIAG_FLOOR`` into its own shadow registers when it starts a subband. A write takes effect from the next subband start, and a subband always runs with one consistent set of values. A write whose register changes on the same ``clk`` edge as the copy is not seen by that subband. ``CONTROL.ENABLE`` is not shadowed: the core starts a subband only while it is 1, and a subband that has started always finishes.
+
+AXI4-Lite
+---------
+
+The slave takes one write and one read at a time. ``cfg_awready`` and ``cfg_wready`` are high while no write is pending, and the address and data may come in either order or together. The register is written on the ``reg_clk`` edge after both have been taken, and ``cfg_bvalid`` rises on the same edge. ``cfg_arready`` is high while no read response is pending. ``cfg_rvalid`` rises on the edge after the address is taken, with the data of that edge. When a write and a read of the same register are taken on the same edge, the read returns the value before the write. The next write is taken only after ``cfg_bready``, and the next read only after ``cfg_rready``.
+
+Resets
+------
+
+Each reset is asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are released through a synchronizer in their own domain, and ``trst_n`` resets the TAP directly. None of them needs the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - Core, ingress, egress and MBIST to idle. Channel sets and weights in flight are lost. ``chan_tready`` and ``wgt_tvalid`` are low from the first ``clk`` edge after ``rst_n`` falls. Registers keep their values, and ``STATUS.CORE_RESET`` is high. The four counters clear.
+     - Ingress discards beats until one marked first. Egress starts with a packet marked first. ``chan_tready`` may be high from the third ``clk`` edge after release.
+   * - ``reg_rst_n``
+     - AXI4-Lite ready and valid outputs low from the first ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values, synchronously, within three ``reg_clk`` cycles. The core stops copying configuration before they change, finishes the subband in progress with its shadowed values and then holds, because ``ENABLE`` is 0.
+     - AXI4-Lite accepts transfers from the third ``reg_clk`` edge after release.
+   * - ``trst_n``
+     - TAP in Test-Logic-Reset, instruction IDCODE, scan mode and MBIST request dropped.
+     - The TAP follows ``jtag_tms`` from the first rising ``tck`` edge. Release ``trst_n`` with ``jtag_tms`` high.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1. Its instruction register has 4 bits and captures 0b0001. It has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Effect
+   * - ``IDCODE``
+     - 0b0001
+     - 32 bits, captures 0x1D07_B001
+     - none
+   * - ``SCAN_MODE``
+     - 0b1000
+     - 1 bit, bypass
+     - scan mode while the instruction is current
+   * - ``MBIST_RUN``
+     - 0b1001
+     - 1 bit, bypass
+     - requests MBIST while the instruction is current
+   * - ``MBIST_STATUS``
+     - 0b1010
+     - 16 bits, captures the result
+     - none
+   * - ``BYPASS``
+     - 0b1111 and every unused code
+     - 1 bit, captures 0
+     - none
+
+``MBIST_STATUS`` captures [11:0] fail flags, one per macro (bits 0 to 7 the channel buffers ``u_chan_buf[0..7]``, bits 8 to 11 the work memories ``u_work[0..3]``), [12] DONE and [13] RUNNING. Bits shift out least significant first.
+
+Memory BIST
+-----------
+
+Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet, finishes one in progress, the core finishes the user-subband it is on, and egress finishes its open weight packet. ``STATUS.TEST_HOLD`` then rises, ``chan_tready`` is low, and March C- runs on all twelve macros at once at the core clock (10 operations a word). DONE rises when it ends, and the fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, the core restarts as after ``rst_n``, and the contents of every macro are lost. The hold can take a user-subband, the rest of a channel packet and the draining of the weight stream, which waits for ``wgt_tready``. Wait for ``STATUS.TEST_HOLD`` and then at least 3,000 ``clk`` cycles before you read DONE through ``MBIST_STATUS``. If the instruction changes before the run ends, DONE stays 0. The four counters are cleared by the restart, as by ``rst_n``.
+
+Scan mode
+---------
+
+While ``SCAN_MODE`` is current, the core is held in reset functionally, clock gates pass the clock, and ``rst_n`` and ``reg_rst_n`` reach the flip-flops without their synchronizers, so the tester controls them. ``scan_en`` then selects shift. The tester loads ``SCAN_MODE``, stops ``tck``, runs scan on ``clk`` and ``reg_clk`` at up to 100 MHz, and leaves scan mode through the TAP. The TAP's flip-flops and the scan-mode flip-flop are not on any chain. In scan mode the AXI4-Lite outputs, ``cfg_irq``, ``wgt_tdata``, ``wgt_tlast`` and ``wgt_tuser`` follow the shifted data and carry no meaning. Hold ``rst_n`` and ``reg_rst_n`` low while you enter and leave scan mode, so that the block starts from reset afterwards.
