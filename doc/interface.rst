@@ -238,7 +238,7 @@ The block sends one weight packet for each served user of each complete subband,
      - subband index [6:5]
      - 0
 
-The block never drops ``wgt_tvalid`` inside a packet except through ``rst_n`` or scan mode. ``wgt_tdata`` and ``wgt_tuser`` hold while ``wgt_tvalid`` is high and ``wgt_tready`` is low. While the weight stream is held off, the core stalls, and no weights or channel sets are lost. Once the core is stalled and both channel sets are full, ``chan_tready`` stays low.
+A packet is sent only once all 16 beats are buffered, and its first beat leaves two cycles after the sixteenth is ready. The block never drops ``wgt_tvalid`` inside a packet except through ``rst_n`` or scan mode. ``wgt_tdata`` and ``wgt_tuser`` hold while ``wgt_tvalid`` is high and ``wgt_tready`` is low. While the weight stream is held off, the core stalls, and no weights or channel sets are lost. Once the core is stalled and both channel sets are full, ``chan_tready`` stays low.
 
 Registers
 ---------
@@ -277,7 +277,7 @@ The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. `
      - ``SERVED``
      - RW
      - 8
-     - [3:0] served users, 1 to 8; a write of 0 or above 8 leaves the field unchanged
+     - [3:0] served users, 1 to 8; a write whose bits [3:0] are 0 or above 8 leaves the field unchanged
    * - 0x014
      - ``ITERATIONS``
      - RW
@@ -328,7 +328,7 @@ The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. `
 
 ``cfg_irq`` is high while ``CONTROL.IRQ_ENABLE`` is 1 and any of ``SHORT_SEEN``, ``PIVOT_SEEN`` or ``ZERO_SEEN`` is high. Clear it with ``COMMAND.CLEAR_COUNTS``.
 
-The four counters live in the ``clk`` domain and are cleared only by ``rst_n`` and by ``COMMAND.CLEAR_COUNTS``. ``reg_rst_n`` does not clear them.
+A write of 1 to ``CLEAR_COUNTS`` is passed to the core as a toggle, which ``reg_rst_n`` does not change, so a register reset never clears the counters. The four counters live in the ``clk`` domain and are cleared only by ``rst_n`` and by ``COMMAND.CLEAR_COUNTS``. ``reg_rst_n`` does not clear them.
 
 Configuration and the core
 --------------------------
@@ -338,7 +338,7 @@ The core copies ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR`` and ``DIAG_FLOOR`` i
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. ``cfg_awready`` and ``cfg_wready`` are high while no write is pending, and the address and data may come in either order or together. The register is written on the ``reg_clk`` edge after both have been taken, and ``cfg_bvalid`` rises on the same edge. ``cfg_arready`` is high while no read response is pending. ``cfg_rvalid`` rises on the edge after the address is taken, with the data of that edge. When a write and a read of the same register are taken on the same edge, the read returns the value before the write. The next write is taken only after ``cfg_bready``, and the next read only after ``cfg_rready``.
+The slave takes one write and one read at a time. The address and data may come in either order or together. ``cfg_awready`` falls when the address is taken and ``cfg_wready`` when the data is taken, and both rise again after the write response is accepted. The register is written on the ``reg_clk`` edge after both have been taken, and ``cfg_bvalid`` rises on the same edge. ``cfg_arready`` is high while no read response is pending. ``cfg_rvalid`` rises on the edge after the address is taken, with the data of that edge. When a write and a read of the same register are taken on the same edge, the read returns the value before the write. The next write is taken only after ``cfg_bready``, and the next read only after ``cfg_rready``.
 
 Resets
 ------
@@ -355,8 +355,8 @@ Each reset is asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are released 
      - Core, ingress, egress and MBIST to idle. Channel sets and weights in flight are lost. ``chan_tready`` and ``wgt_tvalid`` are low from the first ``clk`` edge after ``rst_n`` falls. Registers keep their values, and ``STATUS.CORE_RESET`` is high. The four counters clear.
      - Ingress discards beats until one marked first. Egress starts with a packet marked first. ``chan_tready`` may be high from the third ``clk`` edge after release.
    * - ``reg_rst_n``
-     - AXI4-Lite ready and valid outputs low from the first ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values, synchronously, within three ``reg_clk`` cycles. The core stops copying configuration before they change, finishes the subband in progress with its shadowed values and then holds, because ``ENABLE`` is 0.
-     - AXI4-Lite accepts transfers from the third ``reg_clk`` edge after release.
+     - AXI4-Lite ready and valid outputs low at once, asynchronously. The configuration registers return to their reset values, synchronously, within three ``reg_clk`` cycles. The core stops copying configuration before they change, finishes the subband in progress with its shadowed values and then holds, because ``ENABLE`` is 0.
+     - The AXI4-Lite ready outputs rise on the third ``reg_clk`` edge after release, so the first transfer is taken on the fourth.
    * - ``trst_n``
      - TAP in Test-Logic-Reset, instruction IDCODE, scan mode and MBIST request dropped.
      - The TAP follows ``jtag_tms`` from the first rising ``tck`` edge. Release ``trst_n`` with ``jtag_tms`` high.
@@ -399,7 +399,7 @@ The TAP follows IEEE 1149.1. Its instruction register has 4 bits and captures 0b
 Memory BIST
 -----------
 
-Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet, finishes one in progress, the core finishes the user-subband it is on, and egress finishes its open weight packet. ``STATUS.TEST_HOLD`` then rises, ``chan_tready`` is low, and March C- runs on all twelve macros at once at the core clock (10 operations a word). DONE rises when it ends, and the fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, the core restarts as after ``rst_n``, and the contents of every macro are lost. The hold can take a user-subband, the rest of a channel packet and the draining of the weight stream, which waits for ``wgt_tready``. Wait for ``STATUS.TEST_HOLD`` and then at least 3,000 ``clk`` cycles before you read DONE through ``MBIST_STATUS``. If the instruction changes before the run ends, DONE stays 0. The four counters are cleared by the restart, as by ``rst_n``.
+Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet, finishes one in progress, the core finishes the user-subband it is on, and egress finishes its open weight packet. ``STATUS.TEST_HOLD`` then rises, ``chan_tready`` is low, and March C- runs on all twelve macros at once at the core clock (10 operations a word). DONE rises when it ends, and the fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, the core restarts as after ``rst_n``, and the contents of every macro are lost. The hold can take a user-subband, the rest of a channel packet and the draining of the weight stream, which waits for ``wgt_tready``. Wait for ``STATUS.TEST_HOLD`` and then at least 3,000 ``clk`` cycles before you load ``MBIST_STATUS``. Loading it ends ``MBIST_RUN``. A run that had not finished is abandoned, and DONE and RUNNING then read 0, so RUNNING is seen only by a chain that keeps ``MBIST_RUN`` in this TAP. Because the request is a level, a ``rst_n`` during ``MBIST_RUN`` starts the run again. The four counters are cleared by the restart, as by ``rst_n``.
 
 Scan mode
 ---------
