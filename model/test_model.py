@@ -1,0 +1,180 @@
+# Reference model self-test
+
+import math
+import random
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+import gen_cases
+import slnr_model as model
+
+ROOT = Path(__file__).resolve().parents[1]
+
+# The seed table spans a factor of two per entry at its low end, so one Newton step leaves about 11.5 bits there.
+RSQRT_ERROR = 3.5e-4
+
+
+def relative_error(p):
+    y, t = model.rsqrt(p)
+    assert 0 < y <= 32767 and -7 <= t <= 12
+    return abs(y * 2.0 ** (-t - 22) * math.sqrt(p) - 1)
+
+
+def channel_set(seed, served, neighbors):
+    return gen_cases.users(gen_cases.Source(seed), served, neighbors)
+
+
+def single(entries):
+    h = gen_cases.empty()
+    for (slot, vector, antenna), sample in entries.items():
+        h[slot][vector][antenna] = sample
+    return h
+
+
+def complex_matrix(rows):
+    return np.array([[complex(*value) for value in row] for row in rows])
+
+
+def dense_factor(user):
+    L = np.tril(complex_matrix(user.L), -1)
+    L += np.diag([2.0 ** (29 - k) / y for k, y in zip(user.k, user.y)])
+    return L
+
+
+# Reciprocal square root
+
+def test_seed_table():
+    assert model.SEED[0] == 32268 and model.SEED[-1] == 16448
+    assert model.SEED == [round(2 ** 14 * math.sqrt(64 / (i + 0.5))) for i in range(16, 64)]
+
+
+def test_rsqrt_relative_error():
+    worst = max(relative_error(p) for p in range(1, 1 << 16))
+    print(f"rsqrt: worst relative error {worst:.2e} over 1 .. 2^16")
+    assert worst < RSQRT_ERROR
+
+    source = random.Random(11)
+    worst = max(relative_error(source.randrange(1, 1 << bits)) for bits in range(17, 41) for _ in range(2000))
+    print(f"rsqrt: worst relative error {worst:.2e} over 48,000 values up to 2^40")
+    assert worst < RSQRT_ERROR
+
+
+# Invariants on random channel sets
+
+@pytest.mark.parametrize("seed, served, neighbors", [(1, 8, 8), (2, 4, 0), (3, 2, 5)])
+def test_unit_power(seed, served, neighbors):
+    result = model.subband(channel_set(seed, served, neighbors), served)
+    for user in result.users:
+        power = sum(re * re + im * im for re, im in user.weights) / 2 ** 30
+        print(f"unit power: user {user.slot} power {power:.6f}")
+        assert not user.zero and not user.pivot
+        assert abs(power - 1) < 2e-3
+
+
+def test_factor_and_solve():
+    h = channel_set(4, 4, 3)
+    result = model.subband(h, 4)
+    for user in result.users:
+        L = dense_factor(user)
+        Q = complex_matrix(user.Q)
+        assert np.array_equal(Q, Q.conj().T)
+        error = np.abs(L @ L.conj().T / 2 ** 15 - Q).max()
+
+        # L G = 2^15 H with row i of G scaled by 2^e[i]
+        G = complex_matrix(user.G) * 2.0 ** np.array(user.e)[:, None]
+        H = complex_matrix(h[user.slot]).T
+        residual = np.abs(L @ G - 2 ** 15 * H).max() / np.abs(2 ** 15 * H).max()
+        print(f"factor: user {user.slot} L L^H error {error:.2f} LSB, forward residual {residual:.1e}")
+        assert error <= 16
+        assert residual < 1e-2
+
+
+# Known answers
+
+def test_lone_user_loading():
+    result = model.subband(channel_set(5, 1, 0), 1)
+    user = result.users[0]
+    half = 1 << (result.sR - 1)
+
+    # Rounding of R cancels against the user's own covariance, except where R lies exactly on a half LSB.
+    def expected(i, j):
+        re, im = result.R[i][j]
+        return (int(re % (2 * half) == half) + (result.D if i == j else 0), int(im % (2 * half) == half))
+
+    ties = sum(expected(i, j) != ((result.D, 0) if i == j else (0, 0)) for i in range(32) for j in range(i, 32))
+    print(f"lone user: sR {result.sR}, D {result.D}, entries on a half LSB {ties}")
+    assert result.D == model.DIAG_FLOOR
+    assert all(user.Q[i][j] == expected(i, j) for i in range(32) for j in range(i, 32))
+
+
+def test_single_antenna_user():
+    result = model.subband(single({(0, 0, 3): (3000, 4000)}), 1)
+    user = result.users[0]
+    expected = (round(32768 * 0.6), round(32768 * 0.8))
+    print(f"single antenna: weight {user.weights[3]}, expected about {expected}, start {user.chosen}")
+    assert user.chosen == 0 and user.flags == 0
+    assert all(user.weights[i] == (0, 0) for i in range(32) if i != 3)
+    assert all(abs(got - want) <= want * RSQRT_ERROR + 1 for got, want in zip(user.weights[3], expected))
+
+
+def test_orthogonal_users():
+    result = model.subband(single({(0, 1, 5): (-9000, 2000), (1, 2, 9): (500, 700)}), 2)
+    for user, antenna in zip(result.users, (5, 9)):
+        nonzero = [i for i, weight in enumerate(user.weights) if weight != (0, 0)]
+        print(f"orthogonal: user {user.slot} weights on antennas {nonzero}, start {user.chosen}")
+        assert nonzero == [antenna]
+
+
+def test_stronger_port_wins():
+    weak = {(0, 0, 3): (3000, 0)}
+    strong = {(0, 2, 20): (0, 9500)}
+    result = model.subband(single(weak | strong), 1)
+    old = model.subband(single(weak | strong), 1, starts=[0])
+    user = result.users[0]
+    print(f"ports: start {user.chosen}, weight {user.weights[20]}; start 0 alone gives {old.users[0].weights[3]}")
+    assert user.chosen == 2
+    assert [i for i, weight in enumerate(user.weights) if weight != (0, 0)] == [20]
+    assert [i for i, weight in enumerate(old.users[0].weights) if weight != (0, 0)] == [3]
+
+
+def test_zero_channels():
+    result = model.subband(gen_cases.empty(), 2, noise_floor=0, diag_floor=0)
+    for user in result.users:
+        assert user.pivots == 32 and user.pivot and user.zero and user.flags == 3
+        assert user.weights == [(0, 0)] * 32
+    assert result.pivot_count == 64
+
+
+def test_accumulator_limit():
+    h = [[[(-32768, -32768)] * 32 for _ in range(4)] for _ in range(16)]
+    result = model.subband(h, 1, diag_floor=50175)
+    print(f"accumulator: full-scale channels give sR {result.sR}, Q diagonal {result.users[0].Q[0][0]}")
+    with pytest.raises(model.AccumulatorOverflow):
+        model.subband(h, 1, diag_floor=50176)
+
+
+# Streams and case files
+
+def test_beat_layout():
+    h = single({(0, 0, 0): (1, -2), (0, 0, 1): (3, -4), (3, 2, 11): (-32768, 32767)})
+    beats = model.channel_beats(h, 37)
+    assert len(beats) == 1024
+    assert beats[0] == (0xFFFC_0003_FFFE_0001, 37 << 1 | 1)
+    assert beats[3 << 6 | 2 << 4 | 5] == (0x7FFF_8000_0000_0000, 0)
+    assert all(tuser == 0 for _, tuser in beats[1:])
+    weights = [(0, 0)] * 32
+    weights[31] = (-1, 2)
+    assert model.weight_beats(weights)[15] == 0x0002_FFFF_0000_0000
+
+
+@pytest.mark.parametrize("name", ["workload", "small", "cfg_b", "lone_user", "pivot", "crosspol"])
+def test_case_files(name):
+    channels, config = gen_cases.cases()[name]
+    files, results = gen_cases.render(channels, config)
+    gen_cases.check(name, results)
+    folder = ROOT / "tests" / "cases" / name
+    for file, text in files.items():
+        print(f"case files: {name}/{file}")
+        assert (folder / file).read_text() == text, f"{name}/{file} differs from {gen_cases.COMMAND}"
