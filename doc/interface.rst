@@ -281,7 +281,7 @@ The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. `
    * - 0x014
      - ``ITERATIONS``
      - RW
-     - 6
+     - 8
      - [3:0] power iterations, 1 to 15; a write of 0 leaves the field unchanged
    * - 0x018
      - ``NOISE_FLOOR``
@@ -291,7 +291,7 @@ The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. `
    * - 0x01C
      - ``DIAG_FLOOR``
      - RW
-     - 24
+     - 12
      - [15:0] least diagonal loading, in LSBs of the stored total covariance
    * - 0x020
      - ``STATUS``

@@ -171,9 +171,9 @@ module cfg_regs #(
       ctrl_enable     <= 1'b0;
       irq_enable      <= 1'b0;
       cfg_served      <= 4'd8;
-      cfg_iterations  <= 4'd6;
+      cfg_iterations  <= 4'd8;
       cfg_noise_floor <= 32'd0;
-      cfg_diag_floor  <= 16'd24;
+      cfg_diag_floor  <= 16'd12;
     end else if (write_go) begin
       case (write_word)
         WORD_CONTROL: begin

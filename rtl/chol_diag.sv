@@ -1,0 +1,95 @@
+// Cholesky diagonal unit
+
+module chol_diag (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              diag_valid,
+  input  logic [39:0]       diag_data,
+  input  logic              pivot_mode,
+  input  logic              clamp_load,
+  output logic              early_valid,
+  output logic              early_pivot,
+  output logic signed [5:0] early_t,
+  output logic              out_valid,
+  output logic [15:0]       out_y,
+  output logic signed [5:0] out_t,
+  output logic              out_pivot
+);
+
+  logic [5:0]        length;
+  logic signed [5:0] t_direct;
+  logic              not_positive;
+  logic              pivot_now;
+  logic [15:0]       clamp_y;
+  logic signed [5:0] clamp_t;
+  logic [4:0]        pivot_pipe;
+  logic [4:0]        load_pipe;
+  logic              rsqrt_valid;
+  logic [15:0]       rsqrt_y;
+  logic signed [5:0] rsqrt_t;
+
+  // Check the pivot and find its shift ahead of the reciprocal unit
+  always_comb begin
+    length = 6'd0;
+    for (int i = 0; i < 40; i++) begin
+      if (diag_data[i]) begin
+        length = 6'(i + 1);
+      end
+    end
+  end
+
+  assign t_direct     = 6'(($signed({1'b0, length}) - 7'sd15) >>> 1);
+  assign not_positive = diag_data[39] | (diag_data == 40'd0);
+  assign pivot_now    = pivot_mode & not_positive;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end else begin
+      early_valid <= diag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_pivot <= pivot_now;
+    early_t     <= pivot_now ? clamp_t : t_direct;
+  end
+
+  // Reciprocal square root
+  rsqrt_unit u_rsqrt (
+    .clk       (clk),
+    .in_valid  (diag_valid),
+    .in_p      (diag_data),
+    .out_valid (rsqrt_valid),
+    .out_y     (rsqrt_y),
+    .out_t     (rsqrt_t)
+  );
+
+  // Carry the clamp decision beside the reciprocal unit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pivot_pipe <= 5'd0;
+      load_pipe  <= 5'd0;
+    end else begin
+      pivot_pipe <= {pivot_pipe[3:0], diag_valid & pivot_now};
+      load_pipe  <= {load_pipe[3:0], diag_valid & clamp_load};
+    end
+  end
+
+  // Hold the reciprocal of the clamp value, loaded once a subband
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_y <= 16'd16384;
+      clamp_t <= 6'sd0;
+    end else if (rsqrt_valid && load_pipe[4]) begin
+      clamp_y <= rsqrt_y;
+      clamp_t <= rsqrt_t;
+    end
+  end
+
+  assign out_valid = rsqrt_valid;
+  assign out_pivot = pivot_pipe[4];
+  assign out_y     = pivot_pipe[4] ? clamp_y : rsqrt_y;
+  assign out_t     = pivot_pipe[4] ? clamp_t : rsqrt_t;
+
+endmodule
