@@ -21,7 +21,8 @@ module bank_xbar #(
   output logic [31:0]      b_data [LANES],
   output logic [63:0]      c_data,
   output logic             diag_valid,
-  output logic [39:0]      diag_data
+  output logic [39:0]      diag_data,
+  output logic [5:0]       diag_bits
 );
 
   localparam logic [3:0] SOURCE_REG = 4'd12;
@@ -54,10 +55,23 @@ module bank_xbar #(
     c_data <= word(c_source, chan_rdata, work_rdata, c_value);
   end
 
-  // Register the running diagonal for the reciprocal unit
+  // Register the running diagonal for the reciprocal unit, with its bit
+  // length found here so that the unit's first stage only shifts
+  logic [5:0] length;
+
+  always_comb begin
+    length = 6'd0;
+    for (int i = 0; i < 40; i++) begin
+      if (work_rdata[3][i]) begin
+        length = 6'(i + 1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     diag_valid <= diag_take;
     diag_data  <= work_rdata[3][39:0];
+    diag_bits  <= length;
   end
 
 endmodule

@@ -71,8 +71,10 @@ module blk_exp (
   end
 
   always_ff @(posedge clk) begin
-    magnitude_re <= measure_re[39] ? 40'(-measure_re) : measure_re;
-    magnitude_im <= measure_im[39] ? 40'(-measure_im) : measure_im;
+    if (measure) begin
+      magnitude_re <= measure_re[39] ? 40'(-measure_re) : measure_re;
+      magnitude_im <= measure_im[39] ? 40'(-measure_im) : measure_im;
+    end
   end
 
   // Find the bit length of the larger part
@@ -96,7 +98,9 @@ module blk_exp (
   end
 
   always_ff @(posedge clk) begin
-    bits <= length;
+    if (measure_q) begin
+      bits <= length;
+    end
   end
 
   // Shift and limit

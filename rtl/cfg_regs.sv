@@ -228,10 +228,28 @@ module cfg_regs #(
     end
   end
 
+  // Sample the core's status on reg_clk, so that every path from the core
+  // ends at one of these flops and the read multiplexer stays in reg_clk
+  logic [15:0] subband_count_q;
+  logic [15:0] short_count_q;
+  logic [15:0] pivot_count_q;
+  logic [15:0] zero_count_q;
+  logic [6:0]  last_subband_q;
+  logic [3:0]  status_q;
+
+  always_ff @(posedge reg_clk) begin
+    subband_count_q <= subband_count;
+    short_count_q   <= short_count;
+    pivot_count_q   <= pivot_count;
+    zero_count_q    <= zero_count;
+    last_subband_q  <= last_subband;
+    status_q        <= {set_full, test_hold, core_reset, core_busy};
+  end
+
   // Summarize the counters
-  assign short_seen = short_count != 16'd0;
-  assign pivot_seen = pivot_count != 16'd0;
-  assign zero_seen  = zero_count != 16'd0;
+  assign short_seen = short_count_q != 16'd0;
+  assign pivot_seen = pivot_count_q != 16'd0;
+  assign zero_seen  = zero_count_q != 16'd0;
 
   always_ff @(posedge reg_clk) begin
     if (!config_rst_n) begin
@@ -273,12 +291,12 @@ module cfg_regs #(
       WORD_ITERATIONS:    read_value = {28'd0, cfg_iterations};
       WORD_NOISE_FLOOR:   read_value = cfg_noise_floor;
       WORD_DIAG_FLOOR:    read_value = {16'd0, cfg_diag_floor};
-      WORD_STATUS:        read_value = {21'd0, zero_seen, pivot_seen, short_seen, 4'd0, set_full, test_hold, core_reset, core_busy};
-      WORD_SUBBAND_COUNT: read_value = {16'd0, subband_count};
-      WORD_SHORT_COUNT:   read_value = {16'd0, short_count};
-      WORD_PIVOT_COUNT:   read_value = {16'd0, pivot_count};
-      WORD_ZERO_COUNT:    read_value = {16'd0, zero_count};
-      WORD_LAST_SUBBAND:  read_value = {25'd0, last_subband};
+      WORD_STATUS:        read_value = {21'd0, zero_seen, pivot_seen, short_seen, 4'd0, status_q};
+      WORD_SUBBAND_COUNT: read_value = {16'd0, subband_count_q};
+      WORD_SHORT_COUNT:   read_value = {16'd0, short_count_q};
+      WORD_PIVOT_COUNT:   read_value = {16'd0, pivot_count_q};
+      WORD_ZERO_COUNT:    read_value = {16'd0, zero_count_q};
+      WORD_LAST_SUBBAND:  read_value = {25'd0, last_subband_q};
       default:            read_value = 32'd0;
     endcase
   end

@@ -140,26 +140,38 @@ module chan_ingress (
     write_data  <= chan_tdata;
   end
 
-  // Track the largest sample of each user slot for its headroom
-  logic peak_first;
-  logic peak_set;
+  // Track the largest sample of each user slot for its headroom, from the
+  // registered beat so that the port sees no logic
+  logic       peak_first;
+  logic       peak_set;
+  logic [3:0] taken_user;
+  logic       taken_first;
+  logic       taken_end;
+  logic       taken_set;
 
   always_ff @(posedge clk) begin
     logic [9:0] index;
-    index      = first ? 10'd0 : beat;
-    beat_peak  <= larger(larger(magnitude(chan_tdata[15:0]), magnitude(chan_tdata[31:16])),
-                         larger(magnitude(chan_tdata[47:32]), magnitude(chan_tdata[63:48])));
-    peak_user  <= index[9:6];
-    peak_first <= index[5:0] == 6'd0;
-    peak_end   <= index[5:0] == 6'd63;
-    peak_set   <= fill_set;
+    index       = first ? 10'd0 : beat;
+    taken_user  <= index[9:6];
+    taken_first <= index[5:0] == 6'd0;
+    taken_end   <= index[5:0] == 6'd63;
+    taken_set   <= fill_set;
+  end
+
+  always_ff @(posedge clk) begin
+    beat_peak  <= larger(larger(magnitude(write_data[15:0]), magnitude(write_data[31:16])),
+                         larger(magnitude(write_data[47:32]), magnitude(write_data[63:48])));
+    peak_user  <= taken_user;
+    peak_first <= taken_first;
+    peak_end   <= taken_end;
+    peak_set   <= taken_set;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peak_valid <= 1'b0;
     end else begin
-      peak_valid <= take & (first | in_packet);
+      peak_valid <= write_req;
     end
   end
 

@@ -5,6 +5,7 @@ module chol_diag (
   input  logic              rst_n,
   input  logic              diag_valid,
   input  logic [39:0]       diag_data,
+  input  logic [5:0]        diag_bits,
   input  logic              pivot_mode,
   input  logic              clamp_load,
   output logic              early_valid,
@@ -16,7 +17,6 @@ module chol_diag (
   output logic              out_pivot
 );
 
-  logic [5:0]        length;
   logic signed [5:0] t_direct;
   logic              not_positive;
   logic              pivot_now;
@@ -29,16 +29,7 @@ module chol_diag (
   logic signed [5:0] rsqrt_t;
 
   // Check the pivot and find its shift ahead of the reciprocal unit
-  always_comb begin
-    length = 6'd0;
-    for (int i = 0; i < 40; i++) begin
-      if (diag_data[i]) begin
-        length = 6'(i + 1);
-      end
-    end
-  end
-
-  assign t_direct     = 6'(($signed({1'b0, length}) - 7'sd15) >>> 1);
+  assign t_direct     = 6'(($signed({1'b0, diag_bits}) - 7'sd15) >>> 1);
   assign not_positive = diag_data[39] | (diag_data == 40'd0);
   assign pivot_now    = pivot_mode & not_positive;
 
@@ -60,6 +51,7 @@ module chol_diag (
     .clk       (clk),
     .in_valid  (diag_valid),
     .in_p      (diag_data),
+    .in_bits   (diag_bits),
     .out_valid (rsqrt_valid),
     .out_y     (rsqrt_y),
     .out_t     (rsqrt_t)

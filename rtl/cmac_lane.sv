@@ -23,6 +23,7 @@ module cmac_lane (
   input  logic               conj,
   input  logic               negate,
   input  logic               slot,
+  input  logic               scale,
   // rounding of a held result
   input  logic               round,
   input  logic               round_slot,
@@ -64,6 +65,7 @@ module cmac_lane (
   logic        conj_0;
   logic        negate_0;
   logic        slot_0;
+  logic        scale_0;
 
   logic        fire_1;
   logic        first_1;
@@ -71,6 +73,7 @@ module cmac_lane (
   logic        conj_1;
   logic        negate_1;
   logic        slot_1;
+  logic        scale_1;
   logic signed [23:0] rr_high_1;
   logic signed [23:0] ii_high_1;
   logic signed [23:0] ri_high_1;
@@ -86,6 +89,7 @@ module cmac_lane (
   logic        conj_2;
   logic        negate_2;
   logic        slot_2;
+  logic        scale_2;
   logic signed [31:0] rr_2;
   logic signed [31:0] ii_2;
   logic signed [31:0] ri_2;
@@ -95,6 +99,8 @@ module cmac_lane (
   logic        first_3;
   logic        last_3;
   logic        slot_3;
+  logic        negate_3;
+  logic        scale_3;
   logic signed [33:0] sum_re_3;
   logic signed [33:0] sum_im_3;
   logic signed [33:0] sum_re;
@@ -212,6 +218,7 @@ module cmac_lane (
     conj_0   <= conj;
     negate_0 <= negate;
     slot_0   <= slot;
+    scale_0  <= scale;
   end
 
   // Start the four products
@@ -229,6 +236,7 @@ module cmac_lane (
     conj_1    <= conj_0;
     negate_1  <= negate_0;
     slot_1    <= slot_0;
+    scale_1   <= scale_0;
     rr_high_1 <= a_re * $signed(b_re[15:8]);
     ii_high_1 <= a_im * $signed(b_im[15:8]);
     ri_high_1 <= a_re * $signed(b_im[15:8]);
@@ -254,13 +262,15 @@ module cmac_lane (
     conj_2   <= conj_1;
     negate_2 <= negate_1;
     slot_2   <= slot_1;
+    scale_2  <= scale_1;
     rr_2     <= 32'(rr_high_1 <<< 8) + 32'(rr_low_1);
     ii_2     <= 32'(ii_high_1 <<< 8) + 32'(ii_low_1);
     ri_2     <= 32'(ri_high_1 <<< 8) + 32'(ri_low_1);
     ir_2     <= 32'(ir_high_1 <<< 8) + 32'(ir_low_1);
   end
 
-  // Combine into one complex product, conjugated and negated as asked
+  // Combine into one complex product, conjugated as asked; the negation is
+  // left to the accumulator, where it costs no adder of its own
   always_comb begin
     if (conj_2) begin
       sum_re = 34'(rr_2) + 34'(ii_2);
@@ -268,10 +278,6 @@ module cmac_lane (
     end else begin
       sum_re = 34'(rr_2) - 34'(ii_2);
       sum_im = 34'(ir_2) + 34'(ri_2);
-    end
-    if (negate_2) begin
-      sum_re = -sum_re;
-      sum_im = -sum_im;
     end
   end
 
@@ -286,28 +292,32 @@ module cmac_lane (
   always_ff @(posedge clk) begin
     first_3  <= first_2;
     last_3   <= last_2;
+    negate_3 <= negate_2;
     slot_3   <= slot_2;
+    scale_3  <= scale_2;
     sum_re_3 <= sum_re;
     sum_im_3 <= sum_im;
   end
 
-  // Round a product by a real operand in parallel, for the scaled column
+  // Round a product by a real operand in parallel, for the scaled column; a
+  // scaling term leaves the accumulator alone, so it can pass between the
+  // terms of another wave
   always_ff @(posedge clk) begin
-    if (fire_2) begin
+    if (fire_2 && scale_2) begin
       scale_out <= {scale14(ir_2), scale14(rr_2)};
     end
   end
 
   // Accumulate in one cycle
-  assign next_re = (first_3 ? init_re : acc_re) + 40'(sum_re_3);
-  assign next_im = (first_3 ? init_im : acc_im) + 40'(sum_im_3);
+  assign next_re = (first_3 ? init_re : acc_re) + (negate_3 ? ~40'(sum_re_3) : 40'(sum_re_3)) + 40'(negate_3);
+  assign next_im = (first_3 ? init_im : acc_im) + (negate_3 ? ~40'(sum_im_3) : 40'(sum_im_3)) + 40'(negate_3);
 
   always_ff @(posedge clk) begin
-    if (fire_3) begin
+    if (fire_3 && !scale_3) begin
       acc_re <= next_re;
       acc_im <= next_im;
     end
-    if (fire_3 && last_3) begin
+    if (fire_3 && last_3 && !scale_3) begin
       result_re[slot_3] <= next_re;
       result_im[slot_3] <= next_im;
       result_slot       <= slot_3;
@@ -318,7 +328,7 @@ module cmac_lane (
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= fire_3 & last_3;
+      result_valid <= fire_3 & last_3 & ~scale_3;
     end
   end
 

@@ -274,6 +274,7 @@ module dottyback #(
   logic [63:0]        c_data;
   logic               diag_in_valid;
   logic [39:0]        diag_in_data;
+  logic [5:0]         diag_in_bits;
 
   logic               lane_a_cap   [LANES];
   logic               lane_a_self  [LANES];
@@ -290,6 +291,7 @@ module dottyback #(
   logic               lane_conj    [LANES];
   logic               lane_negate  [LANES];
   logic               lane_slot    [LANES];
+  logic               lane_scale   [LANES];
   logic               lane_round   [LANES];
   logic               lane_round_slot [LANES];
   logic signed [6:0]  lane_round_shift;
@@ -367,6 +369,7 @@ module dottyback #(
     .lane_conj        (lane_conj),
     .lane_negate      (lane_negate),
     .lane_slot        (lane_slot),
+    .lane_scale       (lane_scale),
     .lane_round       (lane_round),
     .lane_round_slot  (lane_round_slot),
     .lane_round_shift (lane_round_shift),
@@ -375,6 +378,7 @@ module dottyback #(
     .lane_scale_out   (lane_scale_out),
     .lane_bits        (lane_bits),
     .lane_raw_re      (lane_raw_re),
+    .lane_a_data_0    (a_data[0]),
     .pivot_mode       (pivot_mode),
     .clamp_load       (clamp_load),
     .early_valid      (early_valid),
@@ -422,7 +426,8 @@ module dottyback #(
     .b_data     (b_data),
     .c_data     (c_data),
     .diag_valid (diag_in_valid),
-    .diag_data  (diag_in_data)
+    .diag_data  (diag_in_data),
+    .diag_bits  (diag_in_bits)
   );
 
   lane_array #(.LANES(LANES)) u_lanes (
@@ -446,6 +451,7 @@ module dottyback #(
     .conj        (lane_conj),
     .negate      (lane_negate),
     .slot        (lane_slot),
+    .scale       (lane_scale),
     .round       (lane_round),
     .round_slot  (lane_round_slot),
     .round_shift (lane_round_shift),
@@ -461,6 +467,7 @@ module dottyback #(
     .rst_n       (logic_rst_n),
     .diag_valid  (diag_in_valid),
     .diag_data   (diag_in_data),
+    .diag_bits   (diag_in_bits),
     .pivot_mode  (pivot_mode),
     .clamp_load  (clamp_load),
     .early_valid (early_valid),

@@ -4,12 +4,12 @@ module rsqrt_unit (
   input  logic              clk,
   input  logic              in_valid,
   input  logic [39:0]       in_p,
+  input  logic [5:0]        in_bits,
   output logic              out_valid,
   output logic [15:0]       out_y,
   output logic signed [5:0] out_t
 );
 
-  logic [5:0]         p_bits;
   logic signed [6:0]  p_shift;
   logic signed [5:0]  t_norm;
   logic [55:0]        p_wide;
@@ -41,18 +41,8 @@ module rsqrt_unit (
   logic signed [34:0] yr_5;
   logic signed [19:0] y1_5;
 
-  // Find the bit length of P
-  always_comb begin
-    p_bits = 6'd0;
-    for (int i = 0; i < 40; i++) begin
-      if (in_p[i]) begin
-        p_bits = 6'(i + 1);
-      end
-    end
-  end
-
-  // Normalize P into 2^14 .. 2^16
-  assign t_norm  = 6'(($signed({1'b0, p_bits}) - 7'sd15) >>> 1);
+  // Normalize P into 2^14 .. 2^16; the caller gives the bit length of P
+  assign t_norm  = 6'(($signed({1'b0, in_bits}) - 7'sd15) >>> 1);
   assign p_shift = 7'(2 * t_norm);
   assign p_wide  = (p_shift >= 0) ? (56'(in_p) >> p_shift) : (56'(in_p) << (-p_shift));
   assign x_norm  = p_wide[15:0];

@@ -54,6 +54,7 @@ module seq_ctrl #(
   output logic               lane_conj    [LANES],
   output logic               lane_negate  [LANES],
   output logic               lane_slot    [LANES],
+  output logic               lane_scale   [LANES],
   output logic               lane_round   [LANES],
   output logic               lane_round_slot [LANES],
   output logic signed [6:0]  lane_round_shift,
@@ -62,6 +63,7 @@ module seq_ctrl #(
   input  logic [31:0]        lane_scale_out [LANES],
   input  logic [5:0]         lane_bits      [LANES],
   input  logic signed [39:0] lane_raw_re    [LANES],
+  input  logic [31:0]        lane_a_data_0,
   // diagonal unit
   output logic               pivot_mode,
   output logic               clamp_load,
@@ -99,6 +101,7 @@ module seq_ctrl #(
   // Operand sources
   localparam logic [3:0] SRC_WORK0 = 4'd8;
   localparam logic [3:0] SRC_WORK1 = 4'd9;
+  localparam logic [3:0] SRC_WORK2 = 4'd10;
   localparam logic [3:0] SRC_WORK3 = 4'd11;
   localparam logic [3:0] SRC_REG   = 4'd12;
   localparam logic [3:0] SRC_ZERO  = 4'd13;
@@ -122,13 +125,13 @@ module seq_ctrl #(
   localparam logic [2:0] BREG_MS    = 3'd3;
   localparam logic [2:0] BREG_USTAR = 3'd4;
   localparam logic [2:0] BREG_GROW  = 3'd5;
+  localparam logic [2:0] BREG_ROW   = 3'd6;
 
   // Wave kinds
   localparam logic [3:0] K_RDIAG  = 4'd0;
   localparam logic [3:0] K_RALL   = 4'd1;
   localparam logic [3:0] K_Q      = 4'd2;
   localparam logic [3:0] K_CHOL   = 4'd3;
-  localparam logic [3:0] K_SCALE  = 4'd4;
   localparam logic [3:0] K_FWD    = 4'd5;
   localparam logic [3:0] K_ALIGNG = 4'd6;
   localparam logic [3:0] K_MDIAG  = 4'd7;
@@ -147,7 +150,6 @@ module seq_ctrl #(
   localparam logic [7:0] W3_SCRATCH = 8'd64;
 
   localparam int NQ = 3 * LANES;
-  localparam int LW = (LANES > 4) ? 3 : 2;
   localparam logic [2:0] LANE_COUNT = 3'(LANES);
 
   // Channel sample address: {source, address, half}
@@ -189,6 +191,18 @@ module seq_ctrl #(
       return -7'sd64;
     end
     return s[6:0];
+  endfunction
+
+  // Read lane n of a per-lane array, zero past the last lane
+  function automatic logic [31:0] pick32(input logic [31:0] v [LANES], input logic [2:0] n);
+    logic [31:0] r;
+    r = 32'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (3'(l) == n) begin
+        r = v[l];
+      end
+    end
+    return r;
   endfunction
 
   function automatic logic [15:0] abs16(input logic [15:0] x);
@@ -250,6 +264,13 @@ module seq_ctrl #(
   logic [31:0]        hold_pair;
   logic [31:0]        ms [10];
   logic [31:0]        u_cur [4];
+  logic [31:0]        u_all [4][4];
+  logic [5:0]         bits_pow [4];
+  logic [15:0]        pow_umax [4];
+  logic signed [6:0]  pow_ns [4];
+  logic [3:0]         pow_done;
+  logic [1:0]         wv_start;
+  logic signed [6:0]  pow_shift;
   logic [31:0]        u_star [4];
   logic [1:0]         start;
   logic [3:0]         iteration;
@@ -266,11 +287,8 @@ module seq_ctrl #(
   logic [5:0]         user_pivots;
   logic               user_zero;
 
-  // Word iterator of the covariance layout
+  // Pass word of the covariance layout
   logic [3:0]         word_r;
-  logic [4:0]         word_m;
-  logic               word_pass;
-  logic               word_done;
 
   // Request generator outputs
   logic               rq_a_on    [LANES];
@@ -293,6 +311,7 @@ module seq_ctrl #(
   logic [16:0]        rq_c_add   [LANES];
   logic               rq_conj    [LANES];
   logic               rq_negate  [LANES];
+  logic               rq_row     [LANES];
 
   // Resolver
   logic               q_on   [NQ];
@@ -303,6 +322,26 @@ module seq_ctrl #(
   logic [NQ-1:0]      leader;
   logic [NQ-1:0]      grant;
   logic               step_done;
+  logic [15:0]        mem_busy;
+  logic               scale_go;
+  logic               wv_pipe;
+  logic [1:0]         slot_busy;
+  logic               pipe_busy;
+  logic [1:0]         wq_count;
+  logic               wp_valid;
+  logic               wx_en;
+  logic               rd_en;
+  logic [3:0]         rd_src;
+  logic               issue_on;
+  logic               hazard;
+  logic               wv_gate;
+  logic               wv_owns;
+  logic               wv_solve;
+  logic               solve_pending;
+  logic               spec_restart;
+  logic [5:0]         solve_n;
+  logic [12:0]        solve_ref;
+  logic [4:0]         wv_col;
   logic               c_first_found;
   logic [3:0]         c_first_src;
   logic [7:0]         c_first_addr;
@@ -342,12 +381,16 @@ module seq_ctrl #(
     logic        conj;
     logic        negate;
     logic        slot;
+    logic        scale;
+    logic        row;
+    logic [1:0]  start;
+    logic [1:0]  c;
     logic [6:0]  t;
   } issue_t;
 
   issue_t             issue_now  [LANES];
-  issue_t             issue_pipe [4][LANES];
-  logic [2:0]         take_diag;
+  issue_t             issue_pipe [5][LANES];
+  logic [3:0]         take_diag;
 
   // Pack the entry index of the matrix Ms
   function automatic logic [3:0] ms_index(input logic [1:0] c, input logic [1:0] d);
@@ -393,13 +436,14 @@ module seq_ctrl #(
       rq_c_add[l]   = 17'd0;
       rq_conj[l]    = 1'b0;
       rq_negate[l]  = 1'b0;
+      rq_row[l]     = 1'b0;
       real_term     = wv_t < wv_real;
       ca            = 13'd0;
       cb            = 13'd0;
       fa            = 9'd0;
       fb            = 9'd0;
       m             = wv_t[4:0];
-      i             = column;
+      i             = wv_col;
       if (wv_lanes[l]) begin
         rq_a_on[l] = 1'b1;
         rq_b_on[l] = 1'b1;
@@ -440,25 +484,32 @@ module seq_ctrl #(
             end
           end
           K_CHOL: begin
+            // Read the factor from whichever copy holds the row pair's parity, and row j from the row buffer after the first wave
             if (real_term) begin
-              fa = fpos(job_diag[l] ? column : job_a[l], m);
-              fb = fpos(column, m);
-              rq_a_src[l]  = SRC_WORK1;
+              fa = fpos(job_diag[l] ? wv_col : job_a[l], m);
+              fb = fpos(wv_col, m);
+              rq_a_src[l]  = (job_diag[l] ? wv_col[1] : job_a[l][1]) ? SRC_WORK2 : SRC_WORK1;
               rq_a_addr[l] = fa[8:1];
               rq_a_half[l] = fa[0];
-              rq_b_src[l]  = SRC_WORK1;
-              rq_b_addr[l] = fb[8:1];
-              rq_b_half[l] = fb[0];
+              rq_row[l]    = job_diag[l];
+              if (job_diag[0]) begin
+                rq_b_src[l]  = wv_col[1] ? SRC_WORK2 : SRC_WORK1;
+                rq_b_addr[l] = fb[8:1];
+                rq_b_half[l] = fb[0];
+              end else begin
+                rq_b_src[l] = SRC_REG;
+                rq_b_reg[l] = BREG_ROW;
+              end
             end
             rq_conj[l]   = 1'b1;
             rq_negate[l] = 1'b1;
             rq_c_on[l]   = (wv_t == 7'd0);
             if (job_diag[l]) begin
               rq_c_src[l]  = SRC_WORK3;
-              rq_c_addr[l] = 8'(column);
+              rq_c_addr[l] = 8'(wv_col);
               rq_c_mode[l] = INIT_RAW;
             end else begin
-              fa = fpos(job_a[l], column);
+              fa = fpos(job_a[l], wv_col);
               rq_c_src[l]   = SRC_WORK1;
               rq_c_addr[l]  = fa[8:1];
               rq_c_mode[l]  = fa[0] ? INIT_HIGH : INIT_LOW;
@@ -468,7 +519,8 @@ module seq_ctrl #(
           end
           K_FWD: begin
             if (real_term) begin
-              if (m == i - 5'd1 && !m[0]) begin
+              // Take an even row from the holding register until the odd row after it has written the pair
+              if (!m[0] && (m == i - 5'd1 || m == i - 5'd2)) begin
                 rq_a_src[l] = SRC_REG;
                 rq_a_reg[l] = AREG_HOLDG;
               end else begin
@@ -527,7 +579,7 @@ module seq_ctrl #(
           K_BACK: begin
             if (real_term) begin
               m = 5'd31 - wv_t[4:0];
-              if (m == i + 5'd1 && m[0]) begin
+              if (m[0] && (m == i + 5'd1 || m == i + 5'd2)) begin
                 rq_a_src[l] = SRC_REG;
                 rq_a_reg[l] = AREG_HOLDW;
               end else begin
@@ -599,6 +651,29 @@ module seq_ctrl #(
     end
   end
 
+  // Mark memories that a sequencer write or read takes in this cycle
+  always_comb begin
+    mem_busy = '0;
+    if (seq_write) begin
+      mem_busy[seq_write_src] = 1'b1;
+      if (seq_write_src == SRC_WORK1) begin
+        mem_busy[SRC_WORK2] = 1'b1;
+      end
+    end
+    if (rd_en) begin
+      mem_busy[rd_src] = 1'b1;
+    end
+  end
+
+  // A scaling term takes the lane inputs for one cycle and restarts the term being issued
+  assign issue_on = wv_issue & ~scale_go & ~hazard;
+
+  // Hold the last term of a column's first wave until the previous column is written
+  assign hazard = wv_gate && wv_t == wv_real - 7'd1 && (wv_solve ? solve_pending : pipe_busy) ||
+                  wv_pipe && wv_owns && wv_t == wv_terms - 7'd1 && slot_busy[wv_slot];
+
+  // A wave's last term writes its result slot, so it waits until the slot's last result is rounded
+
   // Serve one address of each memory a cycle; a step ends when every request is served
   always_comb begin
     logic hit;
@@ -608,7 +683,7 @@ module seq_ctrl #(
       pend_now[q] = wv_fresh ? q_on[q] : pending[q];
     end
     for (int q = 0; q < NQ; q++) begin
-      leader[q] = pend_now[q] & q_mem[q];
+      leader[q] = pend_now[q] & q_mem[q] & ~mem_busy[q_src[q]] & issue_on;
       for (int p = 0; p < q; p++) begin
         if (pend_now[p] && q_mem[p] && q_src[p] == q_src[q]) begin
           leader[q] = 1'b0;
@@ -619,7 +694,7 @@ module seq_ctrl #(
     c_first_src   = 4'd0;
     c_first_addr  = 8'd0;
     for (int l = 0; l < LANES; l++) begin
-      if (!c_first_found && pend_now[3*l+2] && q_mem[3*l+2]) begin
+      if (!c_first_found && pend_now[3*l+2] && q_mem[3*l+2] && !mem_busy[q_src[3*l+2]]) begin
         c_first_found = 1'b1;
         c_first_src   = q_src[3*l+2];
         c_first_addr  = q_addr[3*l+2];
@@ -627,7 +702,7 @@ module seq_ctrl #(
     end
     for (int q = 0; q < NQ; q++) begin
       if (!q_mem[q]) begin
-        grant[q] = pend_now[q];
+        grant[q] = pend_now[q] & issue_on;
       end else begin
         hit = 1'b0;
         for (int p = 0; p <= q; p++) begin
@@ -643,7 +718,7 @@ module seq_ctrl #(
         grant[3*l+2] = 1'b0;
       end
     end
-    step_done = wv_issue && ((pend_now & ~grant) == '0);
+    step_done = issue_on && ((pend_now & ~grant) == '0);
   end
 
   // Drive the memories that the served requests name
@@ -652,7 +727,7 @@ module seq_ctrl #(
       read_req[id]  = 1'b0;
       read_addr[id] = 8'd0;
     end
-    if (wv_issue) begin
+    if (issue_on) begin
       for (int q = 0; q < NQ; q++) begin
         if (leader[q]) begin
           read_req[q_src[q]]  = 1'b1;
@@ -663,14 +738,14 @@ module seq_ctrl #(
   end
 
   // Record what each lane takes in this cycle
-  logic               scale_go;
   logic [LANES-1:0]   scale_mask;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       issue_now[l] = '0;
-      if (wv_issue) begin
+      if (issue_on) begin
         issue_now[l].a_cap   = grant[3*l] & (rq_a_src[l] != SRC_SELF);
+        issue_now[l].row     = grant[3*l] & rq_row[l];
         issue_now[l].a_self  = grant[3*l] & (rq_a_src[l] == SRC_SELF);
         issue_now[l].a_src   = rq_a_src[l];
         issue_now[l].a_half  = rq_a_half[l];
@@ -692,6 +767,8 @@ module seq_ctrl #(
         issue_now[l].conj    = rq_conj[l];
         issue_now[l].negate  = rq_negate[l];
         issue_now[l].slot    = wv_slot;
+        issue_now[l].start   = wv_start;
+        issue_now[l].c       = job_c[l];
         issue_now[l].t       = wv_t;
       end else if (scale_go && scale_mask[l]) begin
         issue_now[l].a_self = 1'b1;
@@ -700,13 +777,14 @@ module seq_ctrl #(
         issue_now[l].b_reg  = BREG_Y;
         issue_now[l].fire   = 1'b1;
         issue_now[l].first  = 1'b1;
+        issue_now[l].scale  = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 5; s++) begin
         for (int l = 0; l < LANES; l++) begin
           issue_pipe[s][l] <= '0;
         end
@@ -717,39 +795,50 @@ module seq_ctrl #(
         issue_pipe[1][l] <= issue_pipe[0][l];
         issue_pipe[2][l] <= issue_pipe[1][l];
         issue_pipe[3][l] <= issue_pipe[2][l];
+        issue_pipe[4][l] <= issue_pipe[3][l];
       end
     end
   end
 
-  // Select the crossbar sources three cycles after issue
+  // Keep row j of the factor as the pivot lane reads it, for the other waves of the column
+  logic [31:0]        row_buffer [32];
+
+  always_ff @(posedge clk) begin
+    if (issue_pipe[4][0].row) begin
+      row_buffer[issue_pipe[4][0].t[4:0]] <= lane_a_data_0;
+    end
+  end
+
+  // Select the crossbar sources four cycles after issue
   always_comb begin
     issue_t rec;
     c_source = SRC_ZERO;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (issue_pipe[2][l].c_cap) begin
-        c_source = issue_pipe[2][l].c_src;
+      if (issue_pipe[3][l].c_cap) begin
+        c_source = issue_pipe[3][l].c_src;
       end
     end
     c_value = {32'd0, noise_floor};
     for (int l = 0; l < LANES; l++) begin
-      rec = issue_pipe[2][l];
+      rec = issue_pipe[3][l];
       a_source[l] = rec.a_src;
       a_half[l]   = rec.a_half;
       b_source[l] = rec.b_src;
       b_half[l]   = rec.b_half;
       case (rec.a_reg)
-        AREG_HOLDG: a_value[l] = hold_g[job_c[l]];
+        AREG_HOLDG: a_value[l] = hold_g[rec.c];
         AREG_HOLDW: a_value[l] = hold_w;
-        AREG_U:     a_value[l] = u_cur[rec.t[1:0]];
+        AREG_U:     a_value[l] = u_all[rec.start][rec.t[1:0]];
         AREG_GROW:  a_value[l] = {16'd0, (rec.t < 7'(grow_p)) ? cur_zmax : best_zmax};
         default:    a_value[l] = 32'd0;
       endcase
       case (rec.b_reg)
         BREG_Y:     b_value[l] = {16'd0, wv_ylive ? diag_y : y_cur};
         BREG_ONE:   b_value[l] = 32'd1;
-        BREG_MS:    b_value[l] = ms[ms_index(job_c[l], rec.t[1:0])];
+        BREG_MS:    b_value[l] = ms[ms_index(rec.c, rec.t[1:0])];
         BREG_USTAR: b_value[l] = u_star[rec.t[1:0]];
         BREG_GROW:  b_value[l] = {16'd0, (rec.t < 7'(grow_p)) ? best_umax : cur_umax};
+        BREG_ROW:   b_value[l] = row_buffer[rec.t[4:0]];
         default:    b_value[l] = 32'd0;
       endcase
     end
@@ -759,7 +848,7 @@ module seq_ctrl #(
   always_comb begin
     issue_t rec;
     for (int l = 0; l < LANES; l++) begin
-      rec = issue_pipe[3][l];
+      rec = issue_pipe[4][l];
       lane_a_cap[l]   = rec.a_cap;
       lane_a_self[l]  = rec.a_self;
       lane_a_shift[l] = rec.a_shift;
@@ -775,38 +864,79 @@ module seq_ctrl #(
       lane_conj[l]    = rec.conj;
       lane_negate[l]  = rec.negate;
       lane_slot[l]    = rec.slot;
+      lane_scale[l]   = rec.scale;
     end
   end
 
-  assign diag_take = take_diag[2];
+  assign diag_take = take_diag[3];
 
   // Merge reads, sequencer writes and sequencer reads onto the ports
+  logic               chan_req_next  [8];
+  logic               chan_we_next   [8];
+  logic [7:0]         chan_addr_next [8];
+  logic               work_req_next  [4];
+  logic               work_we_next   [4];
+  logic [7:0]         work_addr_next [4];
+  logic [63:0]        port_wdata;
+
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      chan_req[m]   = read_req[m];
-      chan_we[m]    = 1'b0;
-      chan_addr[m]  = read_addr[m];
-      chan_wdata[m] = seq_write_data;
+      chan_req_next[m]  = read_req[m];
+      chan_we_next[m]   = 1'b0;
+      chan_addr_next[m] = read_addr[m];
       if (seq_write && seq_write_src == 4'(m)) begin
-        chan_req[m]  = 1'b1;
-        chan_we[m]   = 1'b1;
-        chan_addr[m] = seq_write_addr;
+        chan_req_next[m]  = 1'b1;
+        chan_we_next[m]   = 1'b1;
+        chan_addr_next[m] = seq_write_addr;
       end
     end
     for (int m = 0; m < 4; m++) begin
-      work_req[m]   = read_req[8 + m];
-      work_we[m]    = 1'b0;
-      work_addr[m]  = read_addr[8 + m];
-      work_wdata[m] = seq_write_data;
-      if (seq_write && seq_write_src == 4'(8 + m)) begin
-        work_req[m]  = 1'b1;
-        work_we[m]   = 1'b1;
-        work_addr[m] = seq_write_addr;
+      work_req_next[m]  = read_req[8 + m];
+      work_we_next[m]   = 1'b0;
+      work_addr_next[m] = read_addr[8 + m];
+      if (seq_write && (seq_write_src == 4'(8 + m) || (m == 2 && seq_write_src == SRC_WORK1))) begin
+        work_req_next[m]  = 1'b1;
+        work_we_next[m]   = 1'b1;
+        work_addr_next[m] = seq_write_addr;
       end
       if (seq_read && seq_read_src == 4'(8 + m)) begin
-        work_req[m]  = 1'b1;
-        work_addr[m] = seq_read_addr;
+        work_req_next[m]  = 1'b1;
+        work_addr_next[m] = seq_read_addr;
       end
+    end
+  end
+
+  // Register the ports, so that the conflict check ends at these flops and not at the wrappers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 8; m++) begin
+        chan_req[m] <= 1'b0;
+        chan_we[m]  <= 1'b0;
+      end
+      for (int m = 0; m < 4; m++) begin
+        work_req[m] <= 1'b0;
+        work_we[m]  <= 1'b0;
+      end
+    end else begin
+      chan_req <= chan_req_next;
+      chan_we  <= chan_we_next;
+      work_req <= work_req_next;
+      work_we  <= work_we_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chan_addr  <= chan_addr_next;
+    work_addr  <= work_addr_next;
+    port_wdata <= seq_write_data;
+  end
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      chan_wdata[m] = port_wdata;
+    end
+    for (int m = 0; m < 4; m++) begin
+      work_wdata[m] = port_wdata;
     end
   end
 
@@ -814,77 +944,53 @@ module seq_ctrl #(
   typedef enum logic [6:0] {
     S_IDLE,
     S_R1_WAVE,
-    S_R1_POST,
     S_CLAMP_WRITE,
     S_CLAMP_READ,
     S_CLAMP_WAIT,
     S_R2_WAVE,
-    S_R2_ROUND,
-    S_R2_WRITE,
+    S_R2_PAIRS,
     S_Q_WAVE,
-    S_Q_ROUND,
-    S_Q_WRITE,
+    S_Q_PAIRS,
     S_Q_START,
     S_C_START,
     S_C_WAVE,
-    S_C_POST,
-    S_C_READ,
-    S_C_LOOP,
-    S_C_ROUND,
-    S_C_SCALE,
-    S_C_NEXT,
+    S_C_END,
     S_F_START,
     S_F_WAVE,
-    S_F_POST,
-    S_F_ROUND,
-    S_F_SCALE,
-    S_F_STORE,
     S_F_NEXT,
+    S_F_END,
     S_G_WAVE,
-    S_G_ROUND,
     S_R_SHIFT,
     S_R_LOAD,
     S_MD_WAVE,
-    S_MD_POST,
     S_MA_WAVE,
-    S_MA_ROUND,
-    S_MA_STORE,
     S_P_START,
     S_P_WAVE,
     S_P_ROUND,
-    S_P_STORE,
+    S_P_END,
     S_P_GROW,
-    S_P_TAKE,
     S_P_DECIDE,
     S_P_JUDGE,
     S_P_NEXT,
     S_S1_WAVE,
-    S_S1_POST,
     S_S2_WAVE,
-    S_S2_ROUND,
     S_B_START,
     S_B_WAVE,
-    S_B_POST,
-    S_B_ROUND,
-    S_B_SCALE,
-    S_B_STORE,
+    S_B_NEXT,
+    S_B_END,
     S_AW_WAVE,
-    S_AW_ROUND,
     S_PP_WAVE,
     S_PP_POST,
     S_PP_READ,
     S_PP_WAIT,
     S_O_START,
     S_O_WAVE,
-    S_O_ROUND,
     S_O_ZERO,
     S_USER_END,
     S_SUBBAND_END,
     S_HOLD,
     S_RUN,
-    S_DRAIN,
-    S_WAIT,
-    S_PAIRS
+    S_DRAIN
   } state_t;
 
   // Write data formats
@@ -898,19 +1004,412 @@ module seq_ctrl #(
   localparam logic [3:0] WD_HOLDW  = 4'd7;
   localparam logic [3:0] WD_CONST  = 4'd8;
 
-  // Pair-writer targets
-  localparam logic [1:0] PW_FACTOR = 2'd0;
-  localparam logic [1:0] PW_CHAN   = 2'd1;
-  localparam logic [1:0] PW_WORK3  = 2'd2;
-  localparam logic [1:0] PW_EGRESS = 2'd3;
 
   state_t             state;
   state_t             ret;
-  state_t             after;
+
+  // Retirement of pipelined waves
+  typedef enum logic [3:0] {
+    RT_IDLE,
+    RT_WAIT,
+    RT_CF_READ,
+    RT_CF_LOOP,
+    RT_MS,
+    RT_POW,
+    RT_SOLVE,
+    RT_OUT
+  } rt_state_t;
+
+  localparam logic [3:0] PT_PAIRS  = 4'd0;
+  localparam logic [3:0] PT_RPASS  = 4'd1;
+  localparam logic [3:0] PT_QPASS  = 4'd2;
+  localparam logic [3:0] PT_CFIRST = 4'd3;
+  localparam logic [3:0] PT_CHOL   = 4'd4;
+  localparam logic [3:0] PT_MS     = 4'd5;
+  localparam logic [3:0] PT_POW    = 4'd6;
+  localparam logic [3:0] PT_HOLD   = 4'd8;
+  localparam logic [3:0] PT_FWD    = 4'd9;
+  localparam logic [3:0] PT_BACK   = 4'd10;
+  localparam logic [3:0] PT_OUT    = 4'd11;
+  localparam logic [3:0] PT_NONE   = 4'd7;
+
+  localparam logic [2:0] TG_FACTOR = 3'd0;
+  localparam logic [2:0] TG_LIN0   = 3'd1;
+  localparam logic [2:0] TG_LIN1   = 3'd2;
+  localparam logic [2:0] TG_CHAN   = 3'd3;
+  localparam logic [2:0] TG_VS     = 3'd4;
+  localparam logic [2:0] TG_W      = 3'd5;
+
+  typedef struct packed {
+    logic [3:0]            post;
+    logic [2:0]            target;
+    logic [2:0]            lanes;
+    logic                  slot;
+    logic signed [6:0]     shift;
+    logic [4:0]            column;
+    logic [3:0]            word_r;
+    logic [LANES-1:0][8:0] elem;
+  } token_t;
+
+  rt_state_t          rt_state;
+  rt_state_t          rt_ret;
+  token_t             tok_next;
+  token_t             tok_push;
+  token_t             tok_q [2];
+  logic [1:0]         tok_count;
+  logic [1:0]         ready_count;
+  token_t             rt_tok;
+  logic [4:0]         rt_count;
+  logic               rt_dispatch;
+  logic [2:0]         rt_lane;
+  logic [8:0]         rt_elem;
+  logic [2:0]         launch_gap;
+  logic [2:0]         launch_need;
+  logic               last_scaled;
+  logic               wv_measure;
+  logic               next_slot;
+  logic               last_issue;
+  logic               tok_pushed;
+  logic [11:0]        dl_valid;
+  logic [11:0]        dl_token;
+  logic [11:0]        dl_measure;
+  logic [11:0]        dl_pow;
+  logic [1:0]         dl_start [12];
+  logic [LANES-1:0]   dl_lanes [12];
+  logic [5:0]         measured_bits;
+  logic [8:0]         job_e [LANES];
+  logic [8:0]         elem_next;
+  logic [2:0]         stream_lanes;
+  logic [2:0]         q_lanes;
+  logic [4:0]         pair_m [LANES];
+  logic [4:0]         pair_i [LANES];
+  logic [4:0]         row_now;
+  logic [2:0]         chol_lanes;
+
+  // Place pair word a of the covariance layout: {r, m} with a = r(r-1) + m
+  function automatic logic [8:0] pair_place(input logic [7:0] address);
+    logic [3:0] r;
+    r = 4'd1;
+    for (int k = 2; k < 16; k++) begin
+      if (8'(k * (k - 1)) <= address) begin
+        r = 4'(k);
+      end
+    end
+    return {r, 5'(address - 8'(r * (r - 4'd1)))};
+  endfunction
+
+  // Entries of the next packed wave of R or Q
+  always_comb begin
+    logic [8:0] e;
+    logic [8:0] place;
+    for (int l = 0; l < LANES; l++) begin
+      e         = elem_next + 9'(l);
+      place     = pair_place(e[8:1]);
+      pair_m[l] = place[4:0];
+      pair_i[l] = {place[8:5], e[0]};
+    end
+    stream_lanes = (9'd480 - elem_next > 9'(LANES)) ? LANE_COUNT : 3'(9'd480 - elem_next);
+
+    // Give Q at most four lanes, since five entries span three words for the one initial-value bus
+    q_lanes = (LANES > 4 && stream_lanes > 3'd4) ? 3'd4 : stream_lanes;
+  end
+
+  assign row_now    = first_wave ? column : row_next;
+
+  // Rows of a Cholesky wave: at most four, and from four lanes on each wave after the first starts on an even row
+  always_comb begin
+    logic [5:0] left;
+    left       = 6'd32 - 6'(row_now);
+    chol_lanes = (LANES > 4) ? 3'd4 : LANE_COUNT;
+    if (LANES > 3 && first_wave && column[0]) begin
+      chol_lanes = 3'd3;
+    end
+    if (left < 6'(chol_lanes)) begin
+      chol_lanes = 3'(left);
+    end
+  end
+  assign last_issue = state == S_RUN && step_done && wv_t == wv_terms - 7'd1 && wv_pipe;
+  assign tok_pushed = last_issue && tok_next.post != PT_NONE && tok_next.post != PT_HOLD;
+  assign pipe_busy  = dl_valid != '0 || tok_count != 2'd0 || rt_state != RT_IDLE || wq_count != 2'd0 || wp_valid || wx_en;
+
+  // Carry each pipelined wave to the cycles its results and bit lengths are ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dl_valid   <= '0;
+      dl_pow     <= '0;
+      dl_token   <= '0;
+      dl_measure <= '0;
+    end else begin
+      dl_valid   <= {dl_valid[10:0], last_issue};
+      dl_token   <= {dl_token[10:0], tok_pushed};
+      dl_measure <= {dl_measure[10:0], last_issue & wv_measure};
+      dl_pow     <= {dl_pow[10:0], last_issue & (wv_kind == K_POW)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dl_lanes[0] <= wv_lanes;
+    dl_start[0] <= wv_start;
+    for (int k = 1; k < 12; k++) begin
+      dl_lanes[k] <= dl_lanes[k-1];
+      dl_start[k] <= dl_start[k-1];
+    end
+  end
+
+  always_comb begin
+    measured_bits = 6'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (dl_lanes[11][l] && lane_bits[l] > measured_bits) begin
+        measured_bits = lane_bits[l];
+      end
+    end
+  end
+
+  // Queue the tokens of issued waves for the retire engine
+  always_comb begin
+    tok_push = tok_next;
+    for (int l = 0; l < LANES; l++) begin
+      tok_push.elem[l] = job_e[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tok_count   <= 2'd0;
+      ready_count <= 2'd0;
+    end else begin
+      ready_count <= ready_count + 2'(dl_token[7]) - 2'(rt_dispatch);
+      if (tok_pushed && !rt_dispatch) begin
+        tok_count <= tok_count + 2'd1;
+      end else if (!tok_pushed && rt_dispatch) begin
+        tok_count <= tok_count - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tok_pushed) begin
+      if (rt_dispatch) begin
+        if (tok_count == 2'd1) begin
+          tok_q[0] <= tok_push;
+        end else begin
+          tok_q[0] <= tok_q[1];
+          tok_q[1] <= tok_push;
+        end
+      end else begin
+        tok_q[tok_count[0]] <= tok_push;
+      end
+    end else if (rt_dispatch) begin
+      tok_q[0] <= tok_q[1];
+    end
+  end
+
+  // Element of the lane being sent
+  always_comb begin
+    rt_elem = 9'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (3'(l) == rt_lane) begin
+        rt_elem = rt_tok.elem[l];
+      end
+    end
+  end
+
+  // Launch a retiring wave only when its round and scale outputs cannot overtake the writes of the one before
+  always_comb begin
+    logic writer_idle;
+    logic fits;
+    writer_idle = wq_count == 2'd0 && !wp_valid;
+    fits        = 2'(wq_count) + 2'(wp_valid) < 2'd3 && (writer_idle || last_scaled == (tok_q[0].post == PT_CHOL));
+    case (tok_q[0].post)
+      PT_RPASS: launch_need = 3'd1;
+      PT_QPASS: launch_need = 3'd3;
+      PT_CHOL:  launch_need = (tok_q[0].lanes > 3'd4) ? tok_q[0].lanes : 3'd4;
+      default:  launch_need = tok_q[0].lanes;
+    endcase
+    rt_dispatch = rt_state == RT_IDLE && ready_count != 2'd0 && launch_gap == 3'd0;
+    case (tok_q[0].post)
+      PT_CFIRST, PT_MS, PT_POW, PT_FWD, PT_BACK, PT_OUT: rt_dispatch = rt_dispatch && writer_idle;
+      default:                  rt_dispatch = rt_dispatch && fits;
+    endcase
+  end
+
+  // Writer of retired results, at a fixed offset after their round or scale
+  typedef struct packed {
+    token_t     tok;
+    logic [2:0] lane;
+    logic       scale;
+    logic       first;
+  } wjob_t;
+
+  wjob_t              wq [3];
+  logic [3:0]         wq_delay [3];
+  wjob_t              wp_job;
+  logic [3:0]         wp_delay;
+  logic               w_go;
+  logic               w_done;
+  logic [2:0]         w_step;
+  logic [8:0]         w_elem;
+  logic [8:0]         w_factor;
+  logic [12:0]        w_chan;
+  logic               w_en;
+  logic [3:0]         w_src;
+  logic [7:0]         w_addr;
+  logic [3:0]         w_kind;
+  logic [2:0]         w_p;
+  logic [2:0]         w_q;
+  logic               w_hold;
+  logic [3:0]         wx_src;
+  logic [7:0]         wx_addr;
+  logic [3:0]         wx_kind;
+  logic [2:0]         wx_p;
+  logic [2:0]         wx_q;
+  logic               wx_scale;
+  logic               wx_first;
+  logic               wx_hold;
+  logic [2:0]         wx_hold_lane;
+  logic               wx_hold_scale;
+
+  assign w_go = wq_count != 2'd0 && wq_delay[0] == 4'd0;
+
+  always_comb begin
+    w_elem = 9'd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (3'(l) == wq[0].lane) begin
+        w_elem = wq[0].tok.elem[l];
+      end
+    end
+  end
+
+  assign w_factor = fpos(w_elem[4:0] | 5'd1, wq[0].tok.column);
+  assign w_chan   = chan_ref(set_now, user, w_elem[6:5], w_elem[4:0]);
+
+  // Choose the next write of the head job
+  always_comb begin
+    logic [2:0] last;
+    logic       odd;
+    last   = wq[0].tok.lanes - 3'd1;
+    odd    = w_elem[0];
+    w_en   = 1'b0;
+    w_src  = SRC_WORK1;
+    w_addr = 8'd0;
+    w_kind = WD_PAIR;
+    w_p    = wq[0].lane;
+    w_q    = wq[0].lane;
+    w_hold = 1'b0;
+    w_done = 1'b0;
+    w_step = 3'd1;
+    if (w_go) begin
+      case (wq[0].tok.post)
+        PT_RPASS: begin
+          w_en   = 1'b1;
+          w_src  = SRC_WORK0;
+          w_addr = 8'd240 + 8'(wq[0].tok.word_r);
+          w_kind = WD_RPASS;
+          w_done = 1'b1;
+        end
+        PT_QPASS: begin
+          w_en = 1'b1;
+          if (wq[0].lane == 3'd0) begin
+            w_src  = SRC_WORK1;
+            w_addr = 8'd240 + 8'(wq[0].tok.word_r);
+            w_kind = WD_PASS;
+            w_p    = 3'd2;
+          end else begin
+            w_src  = SRC_WORK3;
+            w_addr = 8'({wq[0].tok.word_r, wq[0].lane == 3'd2});
+            w_kind = WD_DVAL;
+            w_p    = wq[0].lane - 3'd1;
+            w_done = wq[0].lane == 3'd2;
+          end
+        end
+        default: begin
+          if (odd || wq[0].lane < last) begin
+            w_en   = 1'b1;
+            w_kind = odd ? WD_HOLDLO : WD_PAIR;
+            w_q    = odd ? wq[0].lane : wq[0].lane + 3'd1;
+            w_step = odd ? 3'd1 : 3'd2;
+            w_done = wq[0].lane + w_step > last;
+            case (wq[0].tok.target)
+              TG_FACTOR: begin
+                w_src  = SRC_WORK1;
+                w_addr = w_factor[8:1];
+                if (odd && w_elem[4:0] - 5'd1 == wq[0].tok.column) begin
+                  w_addr = 8'd240 + 8'(w_elem[4:1]);
+                  w_kind = WD_PASS;
+                end
+              end
+              TG_LIN0: begin
+                w_src  = SRC_WORK0;
+                w_addr = w_elem[8:1];
+              end
+              TG_LIN1: begin
+                w_src  = SRC_WORK1;
+                w_addr = w_elem[8:1];
+              end
+              TG_CHAN: begin
+                w_src  = w_chan[12:9];
+                w_addr = w_chan[8:1];
+              end
+              TG_VS: begin
+                w_src  = SRC_WORK3;
+                w_addr = W3_VS + 8'(w_elem[4:1]);
+              end
+              default: begin
+                w_src  = SRC_WORK3;
+                w_addr = W3_W + 8'(w_elem[4:1]);
+              end
+            endcase
+          end else begin
+            w_hold = 1'b1;
+            w_done = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wq_count <= 2'd0;
+      wx_en    <= 1'b0;
+      wx_hold  <= 1'b0;
+      wx_first <= 1'b0;
+    end else begin
+      wx_en         <= w_en;
+      wx_src        <= w_src;
+      wx_addr       <= w_addr;
+      wx_kind       <= w_kind;
+      wx_p          <= w_p;
+      wx_q          <= w_q;
+      wx_scale      <= wq[0].scale;
+      wx_first      <= w_en & wq[0].first;
+      wx_hold       <= w_hold;
+      wx_hold_lane  <= wq[0].lane;
+      wx_hold_scale <= wq[0].scale;
+      for (int e = 0; e < 3; e++) begin
+        if (wq_delay[e] != 4'd0) begin
+          wq_delay[e] <= wq_delay[e] - 4'd1;
+        end
+      end
+      if (w_go && w_done) begin
+        wq[0]       <= wq[1];
+        wq[1]       <= wq[2];
+        wq_delay[0] <= (wq_delay[1] == 4'd0) ? 4'd0 : wq_delay[1] - 4'd1;
+        wq_delay[1] <= (wq_delay[2] == 4'd0) ? 4'd0 : wq_delay[2] - 4'd1;
+      end else if (w_go) begin
+        wq[0].lane  <= wq[0].lane + w_step;
+        wq[0].first <= wq[0].first & ~w_en;
+      end
+      if (wp_valid) begin
+        wq[wq_count - 2'(w_go & w_done)]       <= wp_job;
+        wq_delay[wq_count - 2'(w_go & w_done)] <= wp_delay;
+      end
+      wq_count <= wq_count - 2'(w_go & w_done) + 2'(wp_valid);
+    end
+  end
   logic [4:0]         count;
   logic [7:0]         job_next;
   logic               wave_two;
-  logic [2:0]         lanes_used;
 
   // Registered controls for the next cycle
   logic               wr_en;
@@ -923,23 +1422,12 @@ module seq_ctrl #(
   logic               wr_scale;
   logic               hold_take;
   logic [2:0]         hold_lane;
-  logic               hold_scale;
-  logic               rd_en;
-  logic [3:0]         rd_src;
   logic [7:0]         rd_addr;
   logic               rd_diag;
   logic               round_go;
   logic [LANES-1:0]   round_mask;
   logic               round_slot_q;
   logic signed [6:0]  round_shift_q;
-
-  // Pair writer
-  logic [1:0]         pw_target;
-  logic               pw_scale;
-  logic [2:0]         pw_lane;
-  logic [2:0]         pw_last;
-  logic [4:0]         pw_elem [LANES];
-  logic [1:0]         pw_vec  [LANES];
 
   // Diagonal loop check
   logic               loop_open;
@@ -966,27 +1454,38 @@ module seq_ctrl #(
   logic [31:0]        lane_value;
   logic [31:0]        lane_partner;
 
+  // Take the write of the writer or of the phase sequencer, which never write in the same cycle
+  logic               eff_scale;
+  logic [2:0]         eff_p;
+  logic [2:0]         eff_q;
+  logic [3:0]         eff_kind;
+
+  assign eff_scale = wx_en ? wx_scale : wr_scale;
+  assign eff_p     = wx_en ? wx_p : wr_p;
+  assign eff_q     = wx_en ? wx_q : wr_q;
+  assign eff_kind  = wx_en ? wx_kind : wr_kind;
+
   // Pick scaled or rounded outputs
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      value_now[l] = wr_scale ? lane_scale_out[l] : lane_round_out[l];
+      value_now[l] = eff_scale ? lane_scale_out[l] : lane_round_out[l];
     end
-    lane_value   = value_now[wr_p];
-    lane_partner = value_now[wr_q];
+    lane_value   = pick32(value_now, eff_p);
+    lane_partner = pick32(value_now, eff_q);
   end
 
   // Form the write word in the cycle it is presented
   always_comb begin
-    seq_write      = wr_en;
-    seq_write_src  = wr_src;
-    seq_write_addr = wr_addr;
-    case (wr_kind)
+    seq_write      = wr_en | wx_en;
+    seq_write_src  = wx_en ? wx_src : wr_src;
+    seq_write_addr = wx_en ? wx_addr : wr_addr;
+    case (eff_kind)
       WD_PAIR:   seq_write_data = {lane_partner, lane_value};
       WD_HOLDLO: seq_write_data = {lane_value, hold_pair};
       WD_PASS:   seq_write_data = {lane_value, 32'd0};
       WD_RPASS:  seq_write_data = {lane_round_out[2], lane_round_out[1][15:0], lane_round_out[0][15:0]};
       WD_DVAL:   seq_write_data = 64'($signed({lane_value[15:0], 15'd0}));
-      WD_RAW:    seq_write_data = 64'(lane_raw_re[wr_p]);
+      WD_RAW:    seq_write_data = 64'(lane_raw_re[0]);
       WD_HOLDG:  seq_write_data = {lane_value, hold_g[wr_c]};
       WD_HOLDW:  seq_write_data = {hold_w, lane_value};
       WD_CONST:  seq_write_data = {32'd0, 32'((loading == 17'd0) ? 17'd1 : loading) << 15};
@@ -1000,34 +1499,17 @@ module seq_ctrl #(
       lane_round_slot[l] = round_slot_q;
     end
     lane_round_shift = round_shift_q;
-    lane_raw_slot    = 1'b0;
+    lane_raw_slot    = (rt_state != RT_IDLE) ? rt_tok.slot : 1'b0;
   end
 
   // Extra arithmetic state of the phases
   logic [5:0]         shift_m;
-  logic [5:0]         n_cur;
-  logic               phase_two;
-  logic [7:0]         pw_base;
-  logic               pw_first;
   logic               wr_first;
-  logic [3:0]         ms_pick;
-  logic [5:0]         wave_bits;
   logic [31:0]        nf_round;
   logic [15:0]        zs_max;
   logic [15:0]        u_max_now;
   logic signed [7:0]  delta_ns;
-  logic [2:0]         jobs_fwd;
   logic [2:0]         lanes_fwd;
-
-  // Largest bit length over the lanes of the last wave
-  always_comb begin
-    wave_bits = 6'd0;
-    for (int l = 0; l < LANES; l++) begin
-      if (wv_lanes[l] && lane_bits[l] > wave_bits) begin
-        wave_bits = lane_bits[l];
-      end
-    end
-  end
 
   // Round the noise floor into covariance units
   always_comb begin
@@ -1036,32 +1518,52 @@ module seq_ctrl #(
     nf_round = 32'(sum >> shift_r);
   end
 
-  // Largest part of the current iterate
+  // Iterate of the start being retired or judged
+  logic [1:0]         u_pick;
+  logic [15:0]        part_max [4];
+
+  assign u_pick = (rt_state != RT_IDLE && rt_tok.post == PT_POW) ? rt_tok.word_r[1:0] : start;
+
   always_comb begin
-    zs_max = 16'd0;
     for (int c = 0; c < 4; c++) begin
-      if (maxabs32(u_cur[c]) > zs_max) begin
-        zs_max = maxabs32(u_cur[c]);
-      end
+      u_cur[c] = u_all[u_pick][c];
     end
-    u_max_now = zs_max;
   end
 
-  logic [12:0]        store_ref;
+  assign pow_shift = 7'($signed({1'b0, bits_pow[rt_tok.word_r[1:0]]})) - 7'sd14;
+
+  // Find the largest part of that iterate in two register stages; it is read
+  // at least two cycles after the pick settles
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      part_max[c] <= maxabs32(u_cur[c]);
+    end
+    zs_max <= (part_max[0] > part_max[1] ? part_max[0] : part_max[1]) > (part_max[2] > part_max[3] ? part_max[2] : part_max[3]) ?
+              (part_max[0] > part_max[1] ? part_max[0] : part_max[1]) : (part_max[2] > part_max[3] ? part_max[2] : part_max[3]);
+  end
+
+  assign u_max_now = zs_max;
+
   logic signed [8:0]  n_sum;
-  logic [5:0]         n_calc;
 
-  logic [8:0]         pair_factor;
-  logic [12:0]        pair_chan;
 
-  assign pair_factor = fpos(pw_elem[pw_lane] | 5'd1, column);
-  assign pair_chan   = chan_ref(set_now, user, pw_vec[pw_lane], pw_elem[pw_lane]);
-  assign store_ref = chan_ref(set_now, user, job_c[count[2:0]], column);
-  assign n_sum     = 9'($signed({3'b000, bits_max})) + 9'(k_col[column]) - 9'sd29;
-  assign n_calc    = (n_sum > 9'sd0) ? n_sum[5:0] : 6'd0;
+  assign n_sum     = 9'($signed({3'b000, bits_max})) + 9'(k_col[rt_tok.column]) - 9'sd29;
+  assign solve_n   = (n_sum > 9'sd0) ? n_sum[5:0] : 6'd0;
+
+  // Vector stored in each cycle of a forward row's retirement, and its lane
+  logic [1:0] solve_vector;
+  logic [2:0] solve_lane;
+  logic [2:0] solve_lane_even;
+
+  logic [1:0] solve_held;
+
+  assign solve_vector    = 2'(rt_count - 5'd10);
+  assign solve_held      = 2'(rt_count - 5'd11);
+  assign solve_lane      = (rt_tok.word_r[3] && 3'(solve_vector) >= LANE_COUNT) ? 3'(solve_vector) - LANE_COUNT : 3'(solve_vector);
+  assign solve_lane_even = (rt_tok.word_r[3] && 3'(solve_held) >= LANE_COUNT) ? 3'(solve_held) - LANE_COUNT : 3'(solve_held);
+  assign solve_ref       = chan_ref(set_now, user, solve_vector, rt_tok.column);
 
   assign delta_ns  = 8'(cur_ns) - 8'(best_ns);
-  assign jobs_fwd  = phase_two ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4);
   assign lanes_fwd = wave_two ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4);
 
   // Lane mask of the first n lanes
@@ -1088,41 +1590,105 @@ module seq_ctrl #(
     wv_slot    <= slot;
     wv_issue   <= 1'b1;
     wv_fresh   <= 1'b1;
-    lanes_used <= lanes;
+    wv_pipe    <= 1'b0;
+    wv_measure <= 1'b0;
+    wv_gate    <= 1'b0;
+    wv_solve   <= 1'b0;
+    wv_col     <= column;
     ret        <= next;
     state      <= S_RUN;
   endtask
 
-  // Round the held results of the first n lanes
-  task automatic begin_round(input logic [2:0] lanes, input logic slot, input logic signed [6:0] shift,
+  // Start a wave whose results the retire engine takes, so that the next
+  // wave can issue while this one drains
+  task automatic begin_pwave(input logic [3:0] kind, input logic [2:0] lanes, input logic [6:0] real_terms,
+                             input logic [3:0] post, input logic [2:0] target, input logic signed [6:0] shift,
                              input state_t next);
-    round_go      <= 1'b1;
-    round_mask    <= first_lanes(7'(lanes));
-    round_slot_q  <= slot;
-    round_shift_q <= shift;
-    count         <= 5'd1;
-    ret           <= next;
-    state         <= S_WAIT;
-  endtask
-
-  // Scale the rounded values of lanes from..to-1 by the current y
-  task automatic begin_scale(input logic [LANES-1:0] mask, input state_t next);
-    scale_go   <= 1'b1;
-    scale_mask <= mask;
-    count      <= 5'd7;
+    wv_kind        <= kind;
+    wv_lanes       <= first_lanes(7'(lanes));
+    wv_real        <= real_terms;
+    wv_terms       <= (real_terms < 7'd4 && (kind == K_Q || kind == K_CHOL || kind == K_FWD || kind == K_BACK)) ?
+                      7'd4 : real_terms;
+    wv_t           <= 7'd0;
+    wv_issue       <= 1'b1;
+    wv_fresh       <= 1'b1;
+    wv_pipe        <= 1'b1;
+    wv_measure     <= post == PT_NONE;
+    wv_gate        <= 1'b0;
+    wv_solve       <= 1'b0;
+    wv_col         <= column;
+    tok_next.post   <= post;
+    tok_next.target <= target;
+    tok_next.lanes  <= lanes;
+    tok_next.shift  <= shift;
+    tok_next.column <= column;
+    tok_next.word_r <= word_r;
+    wv_owns        <= post != PT_NONE;
+    if (post == PT_NONE) begin
+      wv_slot <= 1'b0;
+    end else begin
+      wv_slot              <= next_slot;
+      tok_next.slot        <= next_slot;
+      next_slot            <= ~next_slot;
+    end
     ret        <= next;
-    state      <= S_WAIT;
+    state      <= S_RUN;
   endtask
 
-  // Write the outputs of lanes from..last in pairs
-  task automatic begin_pairs(input logic [1:0] target, input logic use_scale, input logic [2:0] from,
-                             input logic [2:0] last, input state_t next);
-    pw_target <= target;
-    pw_scale  <= use_scale;
-    pw_lane   <= from;
-    pw_last   <= last;
-    after     <= next;
-    state     <= S_PAIRS;
+  // Round the held results of a retiring wave
+  task automatic rt_round(input logic [2:0] lanes, input logic slot, input logic signed [6:0] shift,
+                          input rt_state_t next);
+    round_go        <= 1'b1;
+    round_mask      <= first_lanes(7'(lanes));
+    round_slot_q    <= slot;
+    round_shift_q   <= shift;
+    slot_busy[slot] <= 1'b0;
+    rt_count        <= 5'd1;
+    rt_ret          <= next;
+    rt_state        <= RT_WAIT;
+  endtask
+
+  // Next packed wave of R
+  task automatic next_r_pairs();
+    for (int l = 0; l < LANES; l++) begin
+      job_a[l] <= pair_m[l];
+      job_b[l] <= pair_i[l];
+      job_e[l] <= elem_next + 9'(l);
+    end
+    elem_next <= elem_next + 9'(stream_lanes);
+    begin_pwave(K_RALL, stream_lanes, 7'd64, PT_PAIRS, TG_LIN0, 7'($signed({1'b0, shift_r})), S_R2_PAIRS);
+  endtask
+
+  // Next packed wave of Q
+  task automatic next_q_pairs();
+    for (int l = 0; l < LANES; l++) begin
+      job_a[l] <= pair_m[l];
+      job_b[l] <= pair_i[l];
+      job_e[l] <= elem_next + 9'(l);
+    end
+    elem_next <= elem_next + 9'(q_lanes);
+    begin_pwave(K_Q, q_lanes, 7'd4, PT_PAIRS, TG_LIN1, 7'($signed({1'b0, shift_r})), S_Q_PAIRS);
+  endtask
+
+  // Next wave of the Cholesky column, then step to the next rows or column
+  task automatic next_chol();
+    for (int l = 0; l < LANES; l++) begin
+      job_diag[l] <= first_wave && l == 0;
+      job_a[l]    <= 5'(7'(row_now) + 7'(l));
+      job_e[l]    <= 9'(7'(row_now) + 7'(l));
+    end
+    begin_pwave(K_CHOL, chol_lanes, 7'(column), first_wave ? PT_CFIRST : PT_CHOL, TG_FACTOR, 7'sd0, S_C_WAVE);
+    wv_gate    <= first_wave && column != 5'd0;
+    row_next   <= 5'(7'(row_now) + 7'(chol_lanes));
+    first_wave <= 1'b0;
+    if (7'(row_now) + 7'(chol_lanes) >= 7'd32) begin
+      first_wave <= 1'b1;
+      if (column == 5'd31) begin
+        ret <= S_C_END;
+      end else begin
+        column <= column + 5'd1;
+      end
+    end
   endtask
 
   task automatic write_word(input logic [3:0] source, input logic [7:0] address, input logic [3:0] kind,
@@ -1136,12 +1702,6 @@ module seq_ctrl #(
     wr_scale <= use_scale;
   endtask
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      pw_elem[l] = job_a[l];
-      pw_vec[l]  = job_c[l];
-    end
-  end
 
   // Phase sequencer
   always_ff @(posedge clk) begin
@@ -1154,10 +1714,25 @@ module seq_ctrl #(
     hold_take  <= 1'b0;
     sent_push  <= 1'b0;
     loop_start <= 1'b0;
+    wp_valid   <= 1'b0;
+    spec_restart <= 1'b0;
     set_release <= 2'b00;
+    if (launch_gap != 3'd0) begin
+      launch_gap <= launch_gap - 3'd1;
+    end
     if (!rst_n) begin
       state       <= S_IDLE;
       ret         <= S_IDLE;
+      rt_state    <= RT_IDLE;
+      rt_ret      <= RT_IDLE;
+      launch_gap  <= 3'd0;
+      last_scaled <= 1'b0;
+      solve_pending <= 1'b0;
+      slot_busy   <= 2'b00;
+      next_slot   <= 1'b0;
+      wv_pipe     <= 1'b0;
+      wv_measure  <= 1'b0;
+      wv_gate     <= 1'b0;
       wv_issue    <= 1'b0;
       wv_fresh    <= 1'b0;
       wv_ylive    <= 1'b0;
@@ -1167,14 +1742,26 @@ module seq_ctrl #(
       pivot_mode  <= 1'b0;
       clamp_load  <= 1'b0;
       served      <= 4'd8;
-      iterations  <= 4'd6;
+      iterations  <= 4'd8;
       noise_floor <= 32'd0;
-      diag_floor  <= 16'd24;
+      diag_floor  <= 16'd12;
       scale_mask  <= '0;
       round_mask  <= '0;
     end else begin
       if (hold_take) begin
-        hold_pair <= hold_scale ? lane_scale_out[hold_lane] : lane_round_out[hold_lane];
+        hold_pair <= pick32(lane_round_out, hold_lane);
+      end else if (wx_hold) begin
+        hold_pair <= wx_hold_scale ? pick32(lane_scale_out, wx_hold_lane) : pick32(lane_round_out, wx_hold_lane);
+      end
+      if (tok_pushed && (tok_next.post == PT_FWD || tok_next.post == PT_BACK)) begin
+        solve_pending <= 1'b1;
+      end
+      if (dl_measure[11] && dl_pow[11]) begin
+        if (measured_bits > bits_pow[dl_start[11]]) begin
+          bits_pow[dl_start[11]] <= measured_bits;
+        end
+      end else if (dl_measure[11] && measured_bits > bits_max) begin
+        bits_max <= measured_bits;
       end
       if (beat_valid && eg_ready) begin
         beat_valid <= 1'b0;
@@ -1203,17 +1790,17 @@ module seq_ctrl #(
 
         // Diagonal of R with the noise floor, for its exponent
         S_R1_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_a[l] <= 5'(job_next + 8'(l));
+          if (job_next >= 8'd32) begin
+            if (!pipe_busy) begin
+              state <= S_R_SHIFT;
+            end
+          end else begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[l] <= 5'(job_next + 8'(l));
+            end
+            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
+            begin_pwave(K_RDIAG, lanes_for(8'd32 - job_next), 7'd64, PT_NONE, TG_LIN0, 7'sd0, S_R1_WAVE);
           end
-          begin_wave(K_RDIAG, lanes_for(8'd32 - job_next), 7'd64, 1'b0, S_R1_POST);
-        end
-        S_R1_POST: begin
-          if (wave_bits > bits_max) begin
-            bits_max <= wave_bits;
-          end
-          job_next <= job_next + 8'(lanes_used);
-          state    <= (job_next + 8'(lanes_used) >= 8'd32) ? S_R_SHIFT : S_R1_WAVE;
         end
         S_R_SHIFT: begin
           shift_r <= (bits_max > 6'd15) ? bits_max - 6'd15 : 6'd0;
@@ -1242,447 +1829,250 @@ module seq_ctrl #(
           if (diag_valid) begin
             clamp_load <= 1'b0;
             word_r     <= 4'd0;
-            word_m     <= 5'd0;
-            word_pass  <= 1'b1;
             state      <= S_R2_WAVE;
           end
         end
 
-        // Every entry of R, one memory word a wave
+        // Pass words of R, then every other entry packed over the lanes
         S_R2_WAVE: begin
-          if (word_pass) begin
-            job_a[0] <= {word_r, 1'b0};
-            job_b[0] <= {word_r, 1'b0};
-            job_a[1] <= {word_r, 1'b1};
-            job_b[1] <= {word_r, 1'b1};
-            job_a[2] <= {word_r, 1'b0};
-            job_b[2] <= {word_r, 1'b1};
-            begin_wave(K_RALL, 3'd3, 7'd64, 1'b0, S_R2_ROUND);
-          end else begin
-            job_a[0] <= word_m;
-            job_b[0] <= {word_r, 1'b0};
-            job_a[1] <= word_m;
-            job_b[1] <= {word_r, 1'b1};
-            begin_wave(K_RALL, 3'd2, 7'd64, 1'b0, S_R2_ROUND);
-          end
+          job_a[0] <= {word_r, 1'b0};
+          job_b[0] <= {word_r, 1'b0};
+          job_a[1] <= {word_r, 1'b1};
+          job_b[1] <= {word_r, 1'b1};
+          job_a[2] <= {word_r, 1'b0};
+          job_b[2] <= {word_r, 1'b1};
+          word_r   <= word_r + 4'd1;
+          elem_next <= 9'd0;
+          begin_pwave(K_RALL, 3'd3, 7'd64, PT_RPASS, TG_LIN0, 7'($signed({1'b0, shift_r})),
+                      (word_r == 4'd15) ? S_R2_PAIRS : S_R2_WAVE);
         end
-        S_R2_ROUND: begin
-          begin_round(lanes_used, 1'b0, 7'($signed({1'b0, shift_r})), S_R2_WRITE);
-        end
-        S_R2_WRITE: begin
-          if (word_pass) begin
-            write_word(SRC_WORK0, 8'd240 + 8'(word_r), WD_RPASS, 3'd0, 3'd1, 1'b0);
-          end else begin
-            write_word(SRC_WORK0, 8'(word_r * (word_r - 4'd1)) + 8'(word_m), WD_PAIR, 3'd0, 3'd1, 1'b0);
-          end
-          if (!word_pass && word_r == 4'd15 && word_m == 5'd29) begin
-            user  <= 4'd0;
-            state <= S_Q_START;
-          end else begin
-            state <= S_R2_WAVE;
-          end
-          if (word_pass) begin
-            word_pass <= 1'b0;
-            word_m    <= 5'd0;
-            if (word_r == 4'd0) begin
-              word_r    <= 4'd1;
-              word_pass <= 1'b1;
+        S_R2_PAIRS: begin
+          if (elem_next >= 9'd480) begin
+            if (!pipe_busy) begin
+              user  <= 4'd0;
+              state <= S_Q_START;
             end
-          end else if (word_m == {word_r, 1'b0} - 5'd1) begin
-            word_r    <= word_r + 4'd1;
-            word_m    <= 5'd0;
-            word_pass <= 1'b1;
           end else begin
-            word_m <= word_m + 5'd1;
+            next_r_pairs();
           end
         end
 
-        // Leakage-plus-noise matrix of one served user
+        // Leakage-plus-noise matrix of one served user, in the same order
         S_Q_START: begin
           word_r      <= 4'd0;
-          word_m      <= 5'd0;
-          word_pass   <= 1'b1;
           user_pivots <= 6'd0;
           user_zero   <= 1'b0;
           state       <= S_Q_WAVE;
         end
         S_Q_WAVE: begin
-          if (word_pass) begin
-            job_a[0] <= {word_r, 1'b0};
-            job_b[0] <= {word_r, 1'b0};
-            job_a[1] <= {word_r, 1'b1};
-            job_b[1] <= {word_r, 1'b1};
-            job_a[2] <= {word_r, 1'b0};
-            job_b[2] <= {word_r, 1'b1};
-            begin_wave(K_Q, 3'd3, 7'd4, 1'b0, S_Q_ROUND);
-          end else begin
-            job_a[0] <= word_m;
-            job_b[0] <= {word_r, 1'b0};
-            job_a[1] <= word_m;
-            job_b[1] <= {word_r, 1'b1};
-            begin_wave(K_Q, 3'd2, 7'd4, 1'b0, S_Q_ROUND);
-          end
-          count <= 5'd0;
+          job_a[0] <= {word_r, 1'b0};
+          job_b[0] <= {word_r, 1'b0};
+          job_a[1] <= {word_r, 1'b1};
+          job_b[1] <= {word_r, 1'b1};
+          job_a[2] <= {word_r, 1'b0};
+          job_b[2] <= {word_r, 1'b1};
+          word_r   <= word_r + 4'd1;
+          elem_next <= 9'd0;
+          begin_pwave(K_Q, 3'd3, 7'd4, PT_QPASS, TG_LIN1, 7'($signed({1'b0, shift_r})),
+                      (word_r == 4'd15) ? S_Q_PAIRS : S_Q_WAVE);
         end
-        S_Q_ROUND: begin
-          begin_round(lanes_used, 1'b0, 7'($signed({1'b0, shift_r})), S_Q_WRITE);
-          ret   <= S_Q_WRITE;
-        end
-        S_Q_WRITE: begin
-          if (word_pass) begin
-            if (count == 5'd0) begin
-              write_word(SRC_WORK1, 8'd240 + 8'(word_r), WD_PASS, 3'd2, 3'd0, 1'b0);
-            end else if (count == 5'd1) begin
-              write_word(SRC_WORK3, 8'({word_r, 1'b0}), WD_DVAL, 3'd0, 3'd0, 1'b0);
-            end else begin
-              write_word(SRC_WORK3, 8'({word_r, 1'b1}), WD_DVAL, 3'd1, 3'd0, 1'b0);
-            end
-          end else begin
-            write_word(SRC_WORK1, 8'(word_r * (word_r - 4'd1)) + 8'(word_m), WD_PAIR, 3'd0, 3'd1, 1'b0);
-          end
-          count <= count + 5'd1;
-          if (!word_pass || count == 5'd2) begin
-            count <= 5'd0;
-            if (!word_pass && word_r == 4'd15 && word_m == 5'd29) begin
+        S_Q_PAIRS: begin
+          if (elem_next >= 9'd480) begin
+            if (!pipe_busy) begin
               state <= S_C_START;
-            end else begin
-              state <= S_Q_WAVE;
             end
-            if (word_pass) begin
-              word_pass <= 1'b0;
-              word_m    <= 5'd0;
-              if (word_r == 4'd0) begin
-                word_r    <= 4'd1;
-                word_pass <= 1'b1;
-              end
-            end else if (word_m == {word_r, 1'b0} - 5'd1) begin
-              word_r    <= word_r + 4'd1;
-              word_m    <= 5'd0;
-              word_pass <= 1'b1;
-            end else begin
-              word_m <= word_m + 5'd1;
-            end
+          end else begin
+            next_q_pairs();
           end
         end
 
-        // Cholesky columns, the pivot computed with the first wave of each column
+        // Cholesky columns; a column starts once the previous one is written
         S_C_START: begin
           column     <= 5'd0;
+          row_next   <= 5'd0;
           first_wave <= 1'b1;
           pivot_mode <= 1'b1;
           state      <= S_C_WAVE;
         end
         S_C_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_diag[l] <= first_wave && l == 0;
-            job_a[l]    <= first_wave ? 5'(7'(column) + 7'(l)) : 5'(7'(row_next) + 7'(l));
-          end
-          if (first_wave) begin
-            begin_wave(K_CHOL, lanes_for(8'd32 - 8'(column)), 7'(column), 1'b0, S_C_POST);
-          end else begin
-            begin_wave(K_CHOL, lanes_for(8'd32 - 8'(row_next)), 7'(column), 1'b0, S_C_POST);
-          end
+          next_chol();
         end
-        S_C_POST: begin
-          if (first_wave) begin
-            write_word(SRC_WORK3, 8'(column), WD_RAW, 3'd0, 3'd0, 1'b0);
-            state <= S_C_READ;
-          end else begin
-            begin_round(lanes_used, 1'b0, 7'sd15 - 7'(k_cur), S_C_SCALE);
-          end
-        end
-        S_C_READ: begin
-          loop_start <= lanes_used > 3'd1;
-          rd_en   <= 1'b1;
-          rd_src  <= SRC_WORK3;
-          rd_addr <= 8'(column);
-          rd_diag <= 1'b1;
-          count   <= 5'd0;
-          state   <= S_C_LOOP;
-        end
-        S_C_LOOP: begin
-          count <= count + 5'd1;
-          if (count == 5'd5) begin
-            k_cur <= 6'sd7 - early_t;
-            if (lanes_used > 3'd1) begin
-              scale_go   <= 1'b1;
-              scale_mask <= first_lanes(7'(lanes_used)) & ~first_lanes(7'd1);
-              wv_ylive   <= 1'b1;
-            end
-          end
-          if (count == 5'd7 && lanes_used > 3'd1) begin
-            round_go      <= 1'b1;
-            round_mask    <= first_lanes(7'(lanes_used)) & ~first_lanes(7'd1);
-            round_slot_q  <= 1'b0;
-            round_shift_q <= 7'sd15 - 7'(k_cur);
-          end
-          if (count == 5'd9) begin
-            y_cur          <= diag_y;
-            y_col[column]  <= diag_y;
-            k_col[column]  <= k_cur;
-            if (diag_pivot) begin
-              user_pivots <= user_pivots + 6'd1;
-            end
-          end
-          if (count == 5'd10) begin
-            wv_ylive <= 1'b0;
-            if (lanes_used == 3'd1) begin
-              state <= S_C_NEXT;
-            end
-          end
-          if (count == 5'd12) begin
-            pw_first <= 1'b1;
-            begin_pairs(PW_FACTOR, 1'b1, 3'd1, lanes_used - 3'd1, S_C_NEXT);
-          end
-        end
-        S_C_SCALE: begin
-          begin_scale(first_lanes(7'(lanes_used)), S_C_ROUND);
-        end
-        S_C_ROUND: begin
-          pw_first <= 1'b0;
-          begin_pairs(PW_FACTOR, 1'b1, 3'd0, lanes_used - 3'd1, S_C_NEXT);
-        end
-        S_C_NEXT: begin
-          if (first_wave) begin
-            row_next <= 5'(7'(column) + 7'(lanes_used));
-          end else begin
-            row_next <= 5'(7'(row_next) + 7'(lanes_used));
-          end
-          first_wave <= 1'b0;
-          if ((first_wave ? 7'(column) : 7'(row_next)) + 7'(lanes_used) >= 7'd32) begin
-            first_wave <= 1'b1;
-            if (column == 5'd31) begin
-              state <= S_F_START;
-            end else begin
-              column <= column + 5'd1;
-              state  <= S_C_WAVE;
-            end
-          end else begin
-            state <= S_C_WAVE;
+        S_C_END: begin
+          if (!pipe_busy) begin
+            state <= S_F_START;
           end
         end
 
-        // Forward solves, one row of four vectors at a time
+        // Forward solves, one row of four vectors at a time; a row issues
+        // while the row before it retires and holds its last term until then
         S_F_START: begin
           pivot_mode <= 1'b0;
           column     <= 5'd0;
           exponent   <= -10'($signed({1'b0, headroom_now[4*user +: 4]}));
           bits_max   <= 6'd0;
           wave_two   <= 1'b0;
-          phase_two  <= 1'b0;
           state      <= S_F_WAVE;
         end
         S_F_WAVE: begin
           for (int l = 0; l < LANES; l++) begin
             job_c[l] <= 2'((wave_two ? LANES : 0) + l);
           end
-          begin_wave(K_FWD, lanes_fwd, 7'(column), wave_two, S_F_POST);
-        end
-        S_F_POST: begin
-          if (wave_bits > bits_max) begin
-            bits_max <= wave_bits;
-          end
-          if (!wave_two && LANES < 4) begin
+          if (LANES < 4 && !wave_two) begin
+            begin_pwave(K_FWD, LANE_COUNT, 7'(column), PT_HOLD, TG_LIN0, 7'sd0, S_F_WAVE);
             wave_two <= 1'b1;
-            state    <= S_F_WAVE;
           end else begin
-            state <= S_F_ROUND;
+            begin_pwave(K_FWD, lanes_fwd, 7'(column), PT_FWD, TG_LIN0, 7'sd0, S_F_NEXT);
+            tok_next.word_r <= {LANES < 4, 2'b00, ~next_slot};
+            wave_two        <= 1'b0;
           end
-        end
-        S_F_ROUND: begin
-          if (!phase_two) begin
-            n_cur <= n_calc;
-          end
-          state <= S_F_SCALE;
-        end
-        S_F_SCALE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_c[l] <= 2'((phase_two ? LANES : 0) + l);
-          end
-          y_cur <= y_col[column];
-          begin_round(jobs_fwd, phase_two, 7'sd15 - 7'(k_col[column]) + 7'(n_cur), S_F_NEXT);
+          wv_measure <= 1'b1;
+          wv_gate    <= 1'b1;
+          wv_solve   <= 1'b1;
         end
         S_F_NEXT: begin
-          begin_scale(first_lanes(7'(jobs_fwd)), S_F_STORE);
-        end
-        S_F_STORE: begin
-          if (count < 5'(jobs_fwd)) begin
-            count <= count + 5'd1;
-            if (!column[0]) begin
-              hold_g[job_c[count[2:0]]] <= lane_scale_out[count[2:0]];
-            end else begin
-              write_word(store_ref[12:9], store_ref[8:1], WD_HOLDG, count[2:0], 3'd0, 1'b1);
-              wr_c <= job_c[count[2:0]];
-            end
+          if (column == 5'd31) begin
+            state <= S_F_END;
           end else begin
-            count <= 5'd0;
-            if (!phase_two && LANES < 4) begin
-              phase_two <= 1'b1;
-              state     <= S_F_SCALE;
-            end else begin
-              phase_two     <= 1'b0;
-              wave_two      <= 1'b0;
-              bits_max      <= 6'd0;
-              e_fwd[column] <= exponent + 10'(n_cur);
-              exponent      <= exponent + 10'(n_cur);
-              if (column == 5'd31) begin
-                exp_g    <= exponent + 10'(n_cur);
-                job_next <= 8'd0;
-                state    <= S_G_WAVE;
-              end else begin
-                column <= column + 5'd1;
-                state  <= S_F_WAVE;
-              end
-            end
+            column <= column + 5'd1;
+            state  <= S_F_WAVE;
+          end
+        end
+        S_F_END: begin
+          if (!pipe_busy) begin
+            exp_g    <= exponent;
+            job_next <= 8'd0;
+            state    <= S_G_WAVE;
           end
         end
 
         // Align G to its last exponent, in place
         S_G_WAVE: begin
           if (job_next >= 8'd128) begin
-            job_next <= 8'd0;
-            bits_max <= 6'd0;
-            state    <= S_MD_WAVE;
+            if (!pipe_busy) begin
+              job_next <= 8'd0;
+              bits_max <= 6'd0;
+              state    <= S_MD_WAVE;
+            end
           end else begin
             for (int l = 0; l < LANES; l++) begin
               job_c[l] <= 2'((job_next + 8'(l)) >> 5);
               job_a[l] <= 5'(job_next + 8'(l));
+              job_e[l] <= 9'(job_next + 8'(l));
             end
-            begin_wave(K_ALIGNG, lanes_for(8'd128 - job_next), 7'd1, 1'b0, S_G_ROUND);
+            job_next <= job_next + 8'(lanes_for(8'd128 - job_next));
+            begin_pwave(K_ALIGNG, lanes_for(8'd128 - job_next), 7'd1, PT_PAIRS, TG_CHAN, 7'sd0, S_G_WAVE);
           end
-        end
-        S_G_ROUND: begin
-          job_next <= job_next + 8'(lanes_used);
-          begin_round(lanes_used, 1'b0, 7'sd0, S_PAIRS);
-          pw_target <= PW_CHAN;
-          pw_scale  <= 1'b0;
-          pw_lane   <= 3'd0;
-          pw_last   <= lanes_used - 3'd1;
-          after     <= S_G_WAVE;
         end
 
         // Diagonal of the Gram matrix, for its exponent
         S_MD_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_c[l] <= 2'(job_next + 8'(l));
-          end
-          begin_wave(K_MDIAG, lanes_for(8'd4 - job_next), 7'd32, 1'b0, S_MD_POST);
-        end
-        S_MD_POST: begin
-          job_next <= job_next + 8'(lanes_used);
-          if (wave_bits > bits_max) begin
-            bits_max <= wave_bits;
-          end
-          if (job_next + 8'(lanes_used) >= 8'd4) begin
-            shift_m  <= ((wave_bits > bits_max ? wave_bits : bits_max) > 6'd15) ?
-                        (wave_bits > bits_max ? wave_bits : bits_max) - 6'd15 : 6'd0;
-            job_next <= 8'd0;
-            state    <= S_MA_WAVE;
+          if (job_next >= 8'd4) begin
+            if (!pipe_busy) begin
+              shift_m  <= (bits_max > 6'd15) ? bits_max - 6'd15 : 6'd0;
+              job_next <= 8'd0;
+              state    <= S_MA_WAVE;
+            end
           end else begin
-            state <= S_MD_WAVE;
+            for (int l = 0; l < LANES; l++) begin
+              job_c[l] <= 2'(job_next + 8'(l));
+            end
+            job_next <= job_next + 8'(lanes_for(8'd4 - job_next));
+            begin_pwave(K_MDIAG, lanes_for(8'd4 - job_next), 7'd32, PT_NONE, TG_LIN0, 7'sd0, S_MD_WAVE);
           end
         end
 
         // Upper triangle of the Gram matrix, rounded into Ms
         S_MA_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            case (4'(job_next + 8'(l)))
-              4'd0:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd0; end
-              4'd1:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd1; end
-              4'd2:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd2; end
-              4'd3:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd3; end
-              4'd4:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd1; end
-              4'd5:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd2; end
-              4'd6:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd3; end
-              4'd7:    begin job_c[l] <= 2'd2; job_b[l] <= 5'd2; end
-              4'd8:    begin job_c[l] <= 2'd2; job_b[l] <= 5'd3; end
-              default: begin job_c[l] <= 2'd3; job_b[l] <= 5'd3; end
-            endcase
-          end
-          begin_wave(K_MALL, lanes_for(8'd10 - job_next), 7'd32, 1'b0, S_MA_ROUND);
-        end
-        S_MA_ROUND: begin
-          begin_round(lanes_used, 1'b0, 7'($signed({1'b0, shift_m})), S_MA_STORE);
-        end
-        S_MA_STORE: begin
-          for (int l = 0; l < LANES; l++) begin
-            if (7'(l) < 7'(lanes_used)) begin
-              ms[4'(job_next + 8'(l))] <= lane_round_out[l];
+          if (job_next >= 8'd10) begin
+            if (!pipe_busy) begin
+              start      <= 2'd0;
+              best_valid <= 1'b0;
+              state      <= S_P_START;
             end
-          end
-          job_next <= job_next + 8'(lanes_used);
-          if (job_next + 8'(lanes_used) >= 8'd10) begin
-            start      <= 2'd0;
-            best_valid <= 1'b0;
-            state      <= S_P_START;
           end else begin
-            state <= S_MA_WAVE;
+            for (int l = 0; l < LANES; l++) begin
+              job_e[l] <= 9'(job_next + 8'(l));
+              case (4'(job_next + 8'(l)))
+                4'd0:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd0; end
+                4'd1:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd1; end
+                4'd2:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd2; end
+                4'd3:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd3; end
+                4'd4:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd1; end
+                4'd5:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd2; end
+                4'd6:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd3; end
+                4'd7:    begin job_c[l] <= 2'd2; job_b[l] <= 5'd2; end
+                4'd8:    begin job_c[l] <= 2'd2; job_b[l] <= 5'd3; end
+                default: begin job_c[l] <= 2'd3; job_b[l] <= 5'd3; end
+              endcase
+            end
+            job_next <= job_next + 8'(lanes_for(8'd10 - job_next));
+            begin_pwave(K_MALL, lanes_for(8'd10 - job_next), 7'd32, PT_MS, TG_LIN0, 7'($signed({1'b0, shift_m})),
+                        S_MA_WAVE);
           end
         end
 
-        // Power iteration from each unit vector
+        // Power iteration, the four starts interleaved
         S_P_START: begin
-          for (int c = 0; c < 4; c++) begin
-            u_cur[c] <= (2'(c) == start) ? 32'd16384 : 32'd0;
+          for (int t = 0; t < 4; t++) begin
+            for (int c = 0; c < 4; c++) begin
+              u_all[t][c] <= (c == t) ? 32'd16384 : 32'd0;
+            end
           end
           iteration <= 4'd0;
-          bits_max  <= 6'd0;
+          start     <= 2'd0;
           wave_two  <= 1'b0;
-          phase_two <= 1'b0;
+          pow_done  <= 4'b1111;
           state     <= S_P_WAVE;
         end
         S_P_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_c[l] <= 2'((wave_two ? LANES : 0) + l);
+          if (pow_done[start]) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_c[l] <= 2'((wave_two ? LANES : 0) + l);
+            end
+            if (LANES < 4 && !wave_two) begin
+              begin_pwave(K_POW, LANE_COUNT, 7'd4, PT_HOLD, TG_LIN0, 7'sd0, S_P_WAVE);
+              wave_two <= 1'b1;
+            end else begin
+              begin_pwave(K_POW, lanes_fwd, 7'd4, PT_POW, TG_LIN0, 7'sd0, S_P_ROUND);
+              tok_next.word_r    <= {LANES < 4, 1'b0, start};
+              tok_next.column[0] <= ~next_slot;
+              pow_done[start]    <= 1'b0;
+              wave_two           <= 1'b0;
+            end
+            wv_measure <= 1'b1;
+            wv_start   <= start;
           end
-          begin_wave(K_POW, lanes_fwd, 7'd4, wave_two, S_P_ROUND);
         end
         S_P_ROUND: begin
-          if (wave_bits > bits_max) begin
-            bits_max <= wave_bits;
-          end
-          if (!wave_two && LANES < 4) begin
-            wave_two <= 1'b1;
-            state    <= S_P_WAVE;
-          end else begin
-            state <= S_P_STORE;
-            count <= 5'd0;
-          end
-        end
-        S_P_STORE: begin
-          if (!phase_two) begin
-            cur_umax <= u_max_now;
-            cur_ns   <= 7'($signed({1'b0, bits_max})) - 7'sd14;
-          end
-          for (int l = 0; l < LANES; l++) begin
-            job_c[l] <= 2'((phase_two ? LANES : 0) + l);
-          end
-          begin_round(jobs_fwd, phase_two, 7'($signed({1'b0, bits_max})) - 7'sd14, S_P_TAKE);
-        end
-        S_P_TAKE: begin
-          for (int l = 0; l < LANES; l++) begin
-            if (3'(l) < jobs_fwd) begin
-              u_cur[job_c[l]] <= lane_round_out[l];
-            end
-          end
-          if (!phase_two && LANES < 4) begin
-            phase_two <= 1'b1;
-            state     <= S_P_STORE;
-          end else begin
-            phase_two <= 1'b0;
-            wave_two  <= 1'b0;
-            bits_max  <= 6'd0;
+          start <= start + 2'd1;
+          if (start == 2'd3) begin
             if (iteration == iterations) begin
-              state <= S_P_GROW;
+              state <= S_P_END;
             end else begin
               iteration <= iteration + 4'd1;
               state     <= S_P_WAVE;
             end
+          end else begin
+            state <= S_P_WAVE;
+          end
+        end
+        S_P_END: begin
+          if (!pipe_busy) begin
+            start      <= 2'd0;
+            best_valid <= 1'b0;
+            count      <= 5'd2;
+            state      <= S_P_GROW;
           end
         end
         S_P_GROW: begin
-          cur_zmax <= u_max_now;
-          state    <= S_P_DECIDE;
+          if (count != 5'd0) begin
+            count <= count - 5'd1;
+          end else begin
+            cur_zmax <= u_max_now;
+            cur_umax <= pow_umax[start];
+            cur_ns   <= pow_ns[start];
+            state    <= S_P_DECIDE;
+          end
         end
         S_P_DECIDE: begin
           if (cur_umax == 16'd0) begin
@@ -1729,110 +2119,86 @@ module seq_ctrl #(
             state    <= S_S1_WAVE;
           end else begin
             start <= start + 2'd1;
-            state <= S_P_START;
+            count <= 5'd2;
+            state <= S_P_GROW;
           end
         end
 
         // Steered vector v = A u*, first for its exponent, then rounded
         S_S1_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_a[l] <= 5'(job_next + 8'(l));
-          end
-          begin_wave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, 1'b0, S_S1_POST);
-        end
-        S_S1_POST: begin
-          if (wave_bits > bits_max) begin
-            bits_max <= wave_bits;
-          end
-          job_next <= job_next + 8'(lanes_used);
-          if (job_next + 8'(lanes_used) >= 8'd32) begin
-            job_next <= 8'd0;
-            state    <= S_S2_WAVE;
-          end else begin
-            state <= S_S1_WAVE;
-          end
-        end
-        S_S2_WAVE: begin
           if (job_next >= 8'd32) begin
-            state <= S_B_START;
+            if (!pipe_busy) begin
+              job_next <= 8'd0;
+              state    <= S_S2_WAVE;
+            end
           end else begin
             for (int l = 0; l < LANES; l++) begin
               job_a[l] <= 5'(job_next + 8'(l));
             end
-            begin_wave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, 1'b0, S_S2_ROUND);
+            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
+            begin_pwave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, PT_NONE, TG_LIN0, 7'sd0, S_S1_WAVE);
           end
         end
-        S_S2_ROUND: begin
-          job_next <= job_next + 8'(lanes_used);
-          begin_round(lanes_used, 1'b0, 7'($signed({1'b0, bits_max})) - 7'sd14, S_PAIRS);
-          pw_target <= PW_WORK3;
-          pw_base   <= W3_VS;
-          pw_scale  <= 1'b0;
-          pw_lane   <= 3'd0;
-          pw_last   <= lanes_used - 3'd1;
-          after     <= S_S2_WAVE;
+        S_S2_WAVE: begin
+          if (job_next >= 8'd32) begin
+            if (!pipe_busy) begin
+              state <= S_B_START;
+            end
+          end else begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[l] <= 5'(job_next + 8'(l));
+              job_e[l] <= 9'(job_next + 8'(l));
+            end
+            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
+            begin_pwave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, PT_PAIRS, TG_VS,
+                        7'($signed({1'b0, bits_max})) - 7'sd14, S_S2_WAVE);
+          end
         end
 
-        // Back solve, rows 31 down to 0
+        // Back solve, rows 31 down to 0, overlapped as the forward solve
         S_B_START: begin
           column   <= 5'd31;
           exponent <= 10'sd0;
+          bits_max <= 6'd0;
           state    <= S_B_WAVE;
         end
         S_B_WAVE: begin
           job_a[0] <= column;
-          begin_wave(K_BACK, 3'd1, 7'd31 - 7'(column), 1'b0, S_B_POST);
+          begin_pwave(K_BACK, 3'd1, 7'd31 - 7'(column), PT_BACK, TG_LIN0, 7'sd0, S_B_NEXT);
+          wv_measure <= 1'b1;
+          wv_gate    <= 1'b1;
+          wv_solve   <= 1'b1;
         end
-        S_B_POST: begin
-          bits_max <= wave_bits;
-          state    <= S_B_ROUND;
-        end
-        S_B_ROUND: begin
-          n_cur <= n_calc;
-          y_cur <= y_col[column];
-          begin_round(3'd1, 1'b0, 7'sd15 - 7'(k_col[column]) + 7'(n_calc), S_B_SCALE);
-        end
-        S_B_SCALE: begin
-          begin_scale(first_lanes(7'd1), S_B_STORE);
-        end
-        S_B_STORE: begin
-          if (column[0]) begin
-            hold_w <= lane_scale_out[0];
-          end else begin
-            write_word(SRC_WORK3, W3_W + 8'(column[4:1]), WD_HOLDW, 3'd0, 3'd0, 1'b1);
-          end
-          e_back[column] <= exponent + 10'(n_cur);
-          exponent       <= exponent + 10'(n_cur);
+        S_B_NEXT: begin
           if (column == 5'd0) begin
-            exp_w    <= exponent + 10'(n_cur);
-            job_next <= 8'd0;
-            state    <= S_AW_WAVE;
+            state <= S_B_END;
           end else begin
             column <= column - 5'd1;
             state  <= S_B_WAVE;
+          end
+        end
+        S_B_END: begin
+          if (!pipe_busy) begin
+            exp_w    <= exponent;
+            job_next <= 8'd0;
+            state    <= S_AW_WAVE;
           end
         end
 
         // Align w to its last exponent, in place
         S_AW_WAVE: begin
           if (job_next >= 8'd32) begin
-            state <= S_PP_WAVE;
+            if (!pipe_busy) begin
+              state <= S_PP_WAVE;
+            end
           end else begin
             for (int l = 0; l < LANES; l++) begin
               job_a[l] <= 5'(job_next + 8'(l));
+              job_e[l] <= 9'(job_next + 8'(l));
             end
-            begin_wave(K_ALIGNW, lanes_for(8'd32 - job_next), 7'd1, 1'b0, S_AW_ROUND);
+            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
+            begin_pwave(K_ALIGNW, lanes_for(8'd32 - job_next), 7'd1, PT_PAIRS, TG_W, 7'sd0, S_AW_WAVE);
           end
-        end
-        S_AW_ROUND: begin
-          job_next <= job_next + 8'(lanes_used);
-          begin_round(lanes_used, 1'b0, 7'sd0, S_PAIRS);
-          pw_target <= PW_WORK3;
-          pw_base   <= W3_W;
-          pw_scale  <= 1'b0;
-          pw_lane   <= 3'd0;
-          pw_last   <= lanes_used - 3'd1;
-          after     <= S_AW_WAVE;
         end
 
         // Power of the aligned w and its reciprocal square root
@@ -1865,29 +2231,24 @@ module seq_ctrl #(
 
         // Unit-power weights to the egress
         S_O_START: begin
-          job_next   <= 7'd0;
+          job_next   <= 8'd0;
           beats_left <= 4'd15;
           y_cur      <= y_p;
           state      <= user_zero ? S_O_ZERO : S_O_WAVE;
         end
         S_O_WAVE: begin
           if (job_next >= 8'd32) begin
-            state <= S_USER_END;
+            if (!pipe_busy) begin
+              state <= S_USER_END;
+            end
           end else begin
             for (int l = 0; l < LANES; l++) begin
               job_a[l] <= 5'(job_next + 8'(l));
+              job_e[l] <= 9'(job_next + 8'(l));
             end
-            begin_wave(K_OUT, lanes_for(8'd32 - job_next), 7'd1, 1'b0, S_O_ROUND);
+            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
+            begin_pwave(K_OUT, lanes_for(8'd32 - job_next), 7'd1, PT_OUT, TG_LIN0, 7'(t_p) + 7'sd7, S_O_WAVE);
           end
-        end
-        S_O_ROUND: begin
-          job_next <= job_next + 8'(lanes_used);
-          begin_round(lanes_used, 1'b0, 7'(t_p) + 7'sd7, S_PAIRS);
-          pw_target <= PW_EGRESS;
-          pw_scale  <= 1'b0;
-          pw_lane   <= 3'd0;
-          pw_last   <= lanes_used - 3'd1;
-          after     <= S_O_WAVE;
         end
         S_O_ZERO: begin
           if (!beat_valid || eg_ready) begin
@@ -1925,13 +2286,45 @@ module seq_ctrl #(
 
         // Issue the terms of a wave
         S_RUN: begin
-          wv_fresh <= step_done;
-          pending  <= pend_now & ~grant;
-          if (step_done) begin
+          if (scale_go) begin
+            wv_fresh <= 1'b1;
+          end else begin
+            wv_fresh <= step_done;
+            pending  <= pend_now & ~grant;
+          end
+          if (spec_restart) begin
+            wv_t     <= 7'd0;
+            wv_fresh <= 1'b1;
+          end else if (step_done) begin
             if (wv_t == wv_terms - 7'd1) begin
               wv_issue <= 1'b0;
-              count    <= 5'd9;
-              state    <= S_DRAIN;
+              if (wv_pipe && wv_owns) begin
+                slot_busy[wv_slot] <= 1'b1;
+              end
+              if (wv_pipe) begin
+                // Start the next wave of a streaming phase in the cycle this one ends
+                state <= ret;
+                case (ret)
+                  S_R2_PAIRS: begin
+                    if (elem_next < 9'd480) begin
+                      next_r_pairs();
+                    end
+                  end
+                  S_Q_PAIRS: begin
+                    if (elem_next < 9'd480) begin
+                      next_q_pairs();
+                    end
+                  end
+                  S_C_WAVE: begin
+                    next_chol();
+                  end
+                  default: begin
+                  end
+                endcase
+              end else begin
+                count <= 5'd10;
+                state <= S_DRAIN;
+              end
             end else begin
               wv_t <= wv_t + 7'd1;
             end
@@ -1944,74 +2337,275 @@ module seq_ctrl #(
             count <= count - 5'd1;
           end
         end
-        S_WAIT: begin
-          if (count == 5'd0) begin
-            state <= ret;
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+
+      // Retire pipelined waves in order: round, scale and write their results
+      case (rt_state)
+        RT_IDLE: begin
+          if (rt_dispatch) begin
+            rt_tok <= tok_q[0];
+            case (tok_q[0].post)
+              PT_CFIRST: begin
+                write_word(SRC_WORK3, 8'(tok_q[0].column), WD_RAW, 3'd0, 3'd0, 1'b0);
+                if (tok_q[0].lanes == 3'd1) begin
+                  slot_busy[tok_q[0].slot] <= 1'b0;
+                end
+                rt_state <= RT_CF_READ;
+              end
+              PT_MS: begin
+                rt_round(tok_q[0].lanes, tok_q[0].slot, tok_q[0].shift, RT_MS);
+              end
+              PT_POW: begin
+                rt_count <= 5'd2;
+                rt_ret   <= RT_POW;
+                rt_state <= RT_WAIT;
+              end
+              PT_OUT: begin
+                rt_lane <= 3'd0;
+                rt_round(tok_q[0].lanes, tok_q[0].slot, tok_q[0].shift, RT_OUT);
+              end
+              PT_FWD, PT_BACK: begin
+                rt_count <= 5'd2;
+                rt_ret   <= RT_SOLVE;
+                rt_state <= RT_WAIT;
+              end
+              default: begin
+                round_go                 <= 1'b1;
+                round_mask               <= first_lanes(7'(tok_q[0].lanes));
+                round_slot_q             <= tok_q[0].slot;
+                round_shift_q            <= (tok_q[0].post == PT_CHOL) ? 7'sd15 - 7'(k_cur) : tok_q[0].shift;
+                slot_busy[tok_q[0].slot] <= 1'b0;
+                wp_valid                 <= 1'b1;
+                wp_job.tok               <= tok_q[0];
+                wp_job.lane              <= 3'd0;
+                wp_job.scale             <= tok_q[0].post == PT_CHOL;
+                wp_job.first             <= 1'b0;
+                wp_delay                 <= (tok_q[0].post == PT_CHOL) ? 4'd7 : 4'd0;
+                last_scaled              <= tok_q[0].post == PT_CHOL;
+                launch_gap               <= launch_need - 3'd1;
+                if (tok_q[0].post == PT_CHOL) begin
+                  scale_go   <= 1'b1;
+                  scale_mask <= first_lanes(7'(tok_q[0].lanes));
+                end
+              end
+            endcase
+          end
+        end
+        RT_WAIT: begin
+          if (rt_count == 5'd0) begin
+            rt_state <= rt_ret;
           end else begin
-            count <= count - 5'd1;
+            rt_count <= rt_count - 5'd1;
           end
         end
 
-        // Write lane outputs in pairs of even and odd elements
-        S_PAIRS: begin
-          if (pw_target != PW_EGRESS || !beat_valid || eg_ready) begin
-            if (pw_elem[pw_lane][0]) begin
-              case (pw_target)
-                PW_FACTOR: begin
-                  if (pw_elem[pw_lane] - 5'd1 == column) begin
-                    write_word(SRC_WORK1, 8'd240 + 8'(pw_elem[pw_lane][4:1]), WD_PASS, pw_lane, pw_lane, pw_scale);
-                  end else begin
-                    write_word(SRC_WORK1, pair_factor[8:1], WD_HOLDLO, pw_lane, pw_lane, pw_scale);
-                  end
-                end
-                PW_CHAN: write_word(pair_chan[12:9], pair_chan[8:1], WD_HOLDLO, pw_lane, pw_lane, pw_scale);
-                PW_WORK3: write_word(SRC_WORK3, pw_base + 8'(pw_elem[pw_lane][4:1]), WD_HOLDLO, pw_lane, pw_lane, pw_scale);
-                default: begin
-                  beat_valid <= 1'b1;
-                  beat_data  <= {lane_round_out[pw_lane], hold_pair};
-                  beat_first <= pw_elem[pw_lane][4:1] == 4'd0;
-                end
-              endcase
-              wr_first <= pw_first;
-              pw_first <= 1'b0;
-              pw_lane  <= pw_lane + 3'd1;
-              if (pw_lane + 3'd1 > pw_last) begin
-                state <= after;
+        // Normalize one start's iterate: round the wave held in the other slot first when a step took two
+        RT_POW: begin
+          rt_count <= rt_count + 5'd1;
+          if (rt_count == 5'd0) begin
+            round_go      <= 1'b1;
+            round_shift_q <= pow_shift;
+            pow_umax[rt_tok.word_r[1:0]] <= u_max_now;
+            pow_ns[rt_tok.word_r[1:0]]   <= pow_shift;
+            bits_pow[rt_tok.word_r[1:0]] <= 6'd0;
+            if (rt_tok.word_r[3]) begin
+              round_mask                    <= first_lanes(7'(LANES));
+              round_slot_q                  <= rt_tok.column[0];
+              slot_busy[rt_tok.column[0]]   <= 1'b0;
+            end else begin
+              round_mask              <= first_lanes(7'(rt_tok.lanes));
+              round_slot_q            <= rt_tok.slot;
+              slot_busy[rt_tok.slot]  <= 1'b0;
+            end
+          end
+          if (rt_count == 5'd1 && rt_tok.word_r[3]) begin
+            round_go               <= 1'b1;
+            round_mask             <= first_lanes(7'd1);
+            round_slot_q           <= rt_tok.slot;
+            slot_busy[rt_tok.slot] <= 1'b0;
+          end
+          if (rt_count == 5'd3) begin
+            for (int l = 0; l < LANES && l < 4; l++) begin
+              u_all[rt_tok.word_r[1:0]][l] <= lane_round_out[l];
+            end
+            if (!rt_tok.word_r[3]) begin
+              pow_done[rt_tok.word_r[1:0]] <= 1'b1;
+              rt_state                     <= RT_IDLE;
+            end
+          end
+          if (rt_count == 5'd4) begin
+            u_all[rt_tok.word_r[1:0]][3] <= lane_round_out[0];
+            pow_done[rt_tok.word_r[1:0]] <= 1'b1;
+            rt_state                     <= RT_IDLE;
+          end
+        end
+
+        // Finish a row of a solve: its exponent, then round, scale and store it
+        RT_SOLVE: begin
+          rt_count <= rt_count + 5'd1;
+          if (rt_count == 5'd0) begin
+            exponent      <= exponent + 10'(solve_n);
+            spec_restart  <= solve_n != 6'd0;
+            bits_max      <= 6'd0;
+            y_cur         <= y_col[rt_tok.column];
+            round_go      <= 1'b1;
+            round_shift_q <= 7'sd15 - 7'(k_col[rt_tok.column]) + 7'(solve_n);
+            scale_go      <= 1'b1;
+            if (rt_tok.post == PT_FWD) begin
+              e_fwd[rt_tok.column] <= exponent + 10'(solve_n);
+            end else begin
+              e_back[rt_tok.column] <= exponent + 10'(solve_n);
+            end
+            if (rt_tok.word_r[3]) begin
+              round_mask                   <= first_lanes(7'(LANES));
+              scale_mask                   <= first_lanes(7'(LANES));
+              round_slot_q                 <= rt_tok.word_r[0];
+              slot_busy[rt_tok.word_r[0]]  <= 1'b0;
+            end else begin
+              round_mask             <= first_lanes(7'(rt_tok.lanes));
+              scale_mask             <= first_lanes(7'(rt_tok.lanes));
+              round_slot_q           <= rt_tok.slot;
+              slot_busy[rt_tok.slot] <= 1'b0;
+            end
+          end
+
+          // Take the lane that holds two vectors of the row a second time, once its first value is captured
+          if (rt_count == 5'd4 && rt_tok.word_r[3]) begin
+            round_go               <= 1'b1;
+            round_mask             <= first_lanes(7'd1);
+            scale_go               <= 1'b1;
+            scale_mask             <= first_lanes(7'd1);
+            round_slot_q           <= rt_tok.slot;
+            slot_busy[rt_tok.slot] <= 1'b0;
+          end
+          if (rt_tok.post == PT_FWD) begin
+            if (rt_tok.column[0] && rt_count >= 5'd10 && rt_count <= 5'd13) begin
+              write_word(solve_ref[12:9], solve_ref[8:1], WD_HOLDG, solve_lane, 3'd0, 1'b1);
+              wr_c <= solve_vector;
+            end
+            if (!rt_tok.column[0] && rt_count >= 5'd11 && rt_count <= 5'd14) begin
+              hold_g[solve_held] <= pick32(lane_scale_out, solve_lane_even);
+            end
+            if (rt_count == 5'd14) begin
+              solve_pending <= 1'b0;
+              rt_state      <= RT_IDLE;
+            end
+          end else begin
+            if (!rt_tok.column[0] && rt_count == 5'd9) begin
+              write_word(SRC_WORK3, W3_W + 8'(rt_tok.column[4:1]), WD_HOLDW, 3'd0, 3'd0, 1'b1);
+            end
+            if (rt_tok.column[0] && rt_count == 5'd10) begin
+              hold_w <= lane_scale_out[0];
+            end
+            if (rt_count == 5'd10) begin
+              solve_pending <= 1'b0;
+              rt_state      <= RT_IDLE;
+            end
+          end
+        end
+
+        // Weight beats to the egress, two lanes a beat, waiting while it is full
+        RT_OUT: begin
+          if (!beat_valid || eg_ready) begin
+            if (rt_elem[0]) begin
+              beat_valid <= 1'b1;
+              beat_data  <= {pick32(lane_round_out, rt_lane), hold_pair};
+              beat_first <= rt_elem[4:1] == 4'd0;
+              rt_lane    <= rt_lane + 3'd1;
+              if (rt_lane + 3'd1 >= rt_tok.lanes) begin
+                rt_state <= RT_IDLE;
               end
-            end else if (pw_lane < pw_last) begin
-              case (pw_target)
-                PW_FACTOR: write_word(SRC_WORK1, pair_factor[8:1], WD_PAIR, pw_lane, pw_lane + 3'd1, pw_scale);
-                PW_CHAN:   write_word(pair_chan[12:9], pair_chan[8:1], WD_PAIR, pw_lane, pw_lane + 3'd1, pw_scale);
-                PW_WORK3:  write_word(SRC_WORK3, pw_base + 8'(pw_elem[pw_lane][4:1]), WD_PAIR, pw_lane, pw_lane + 3'd1, pw_scale);
-                default: begin
-                  beat_valid <= 1'b1;
-                  beat_data  <= {lane_round_out[pw_lane + 3'd1], lane_round_out[pw_lane]};
-                  beat_first <= pw_elem[pw_lane][4:1] == 4'd0;
-                end
-              endcase
-              wr_first <= pw_first;
-              pw_first <= 1'b0;
-              pw_lane  <= pw_lane + 3'd2;
-              if (pw_lane + 3'd2 > pw_last) begin
-                state <= after;
+            end else if (rt_lane + 3'd1 < rt_tok.lanes) begin
+              beat_valid <= 1'b1;
+              beat_data  <= {pick32(lane_round_out, rt_lane + 3'd1), pick32(lane_round_out, rt_lane)};
+              beat_first <= rt_elem[4:1] == 4'd0;
+              rt_lane    <= rt_lane + 3'd2;
+              if (rt_lane + 3'd2 >= rt_tok.lanes) begin
+                rt_state <= RT_IDLE;
               end
             end else begin
               hold_take  <= 1'b1;
-              hold_lane  <= pw_lane;
-              hold_scale <= pw_scale;
-              pw_lane    <= pw_lane + 3'd1;
-              state      <= after;
+              hold_lane  <= rt_lane;
+              rt_state   <= RT_IDLE;
             end
-            if (pw_target == PW_EGRESS && pw_elem[pw_lane] == 5'd31 ||
-                pw_target == PW_EGRESS && pw_elem[pw_lane] == 5'd30 && pw_lane < pw_last) begin
+            if (rt_elem[4:0] == 5'd31 || rt_elem[4:0] == 5'd30 && rt_lane + 3'd1 < rt_tok.lanes) begin
               sent_push       <= 1'b1;
               sent_push_flags <= {user == served - 4'd1, user_zero};
             end
           end
         end
 
+        // Entries of the Gram matrix
+        RT_MS: begin
+          for (int l = 0; l < LANES; l++) begin
+            if (3'(l) < rt_tok.lanes) begin
+              ms[4'(rt_tok.elem[l])] <= lane_round_out[l];
+            end
+          end
+          rt_state <= RT_IDLE;
+        end
+
+        // Diagonal loop of a column's first wave
+        RT_CF_READ: begin
+          loop_start <= rt_tok.lanes > 3'd1;
+          rd_en      <= 1'b1;
+          rd_src     <= SRC_WORK3;
+          rd_addr    <= 8'(rt_tok.column);
+          rd_diag    <= 1'b1;
+          rt_count   <= 5'd0;
+          rt_state   <= RT_CF_LOOP;
+        end
+        RT_CF_LOOP: begin
+          rt_count <= rt_count + 5'd1;
+          if (rt_count == 5'd6) begin
+            k_cur <= 6'sd7 - early_t;
+          end
+          if (rt_count == 5'd5) begin
+            if (rt_tok.lanes > 3'd1) begin
+              scale_go   <= 1'b1;
+              scale_mask <= first_lanes(7'(rt_tok.lanes)) & ~first_lanes(7'd1);
+              wv_ylive   <= 1'b1;
+            end
+          end
+          if (rt_count == 5'd7 && rt_tok.lanes > 3'd1) begin
+            round_go      <= 1'b1;
+            round_mask    <= first_lanes(7'(rt_tok.lanes)) & ~first_lanes(7'd1);
+            round_slot_q  <= rt_tok.slot;
+            round_shift_q <= 7'sd15 - 7'(k_cur);
+            slot_busy[rt_tok.slot] <= 1'b0;
+          end
+          if (rt_count == 5'd10) begin
+            y_cur                 <= diag_y;
+            y_col[rt_tok.column]  <= diag_y;
+            k_col[rt_tok.column]  <= k_cur;
+            if (diag_pivot) begin
+              user_pivots <= user_pivots + 6'd1;
+            end
+          end
+          if (rt_count == 5'd11) begin
+            wv_ylive <= 1'b0;
+            if (rt_tok.lanes == 3'd1) begin
+              rt_state <= RT_IDLE;
+            end
+          end
+          if (rt_count == 5'd12) begin
+            wp_valid       <= 1'b1;
+            wp_job.tok     <= rt_tok;
+            wp_job.lane    <= 3'd1;
+            wp_job.scale   <= 1'b1;
+            wp_job.first   <= 1'b1;
+            wp_delay       <= 4'd0;
+            last_scaled    <= 1'b1;
+            rt_state       <= RT_IDLE;
+          end
+        end
+
         default: begin
-          state <= S_IDLE;
+          rt_state <= RT_IDLE;
         end
       endcase
     end
@@ -2046,7 +2640,7 @@ module seq_ctrl #(
   // Count subbands, discarded packets, clamped pivots and zero vectors
   logic pivot_event;
 
-  assign pivot_event = (state == S_C_LOOP) && (count == 5'd9) && diag_pivot;
+  assign pivot_event = (rt_state == RT_CF_LOOP) && (rt_count == 5'd10) && diag_pivot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2095,12 +2689,12 @@ module seq_ctrl #(
   assign core_held   = state == S_HOLD;
   assign core_active = state != S_IDLE && state != S_HOLD;
 
-  // Feed the crossbar's diagonal register three cycles after the read
+  // Feed the crossbar's diagonal register four cycles after the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      take_diag <= 3'd0;
+      take_diag <= 4'd0;
     end else begin
-      take_diag <= {take_diag[1:0], rd_en & rd_diag};
+      take_diag <= {take_diag[2:0], rd_en & rd_diag};
     end
   end
 
@@ -2121,8 +2715,14 @@ module seq_ctrl #(
     end
   end
 
-  assign loop_write = wr_en & wr_first;
+  assign loop_write = (wr_en & wr_first) | (wx_en & wx_first);
 
   loop_within_16 : assert property (@(posedge clk) disable iff (!rst_n) loop_open |-> loop_count <= 5'd16);
+
+  // Queues of the retire engine never overflow
+  token_room : assert property (@(posedge clk) disable iff (!rst_n) tok_pushed |-> tok_count < 2'd2 || rt_dispatch);
+  writer_room : assert property (@(posedge clk) disable iff (!rst_n) wp_valid |-> wq_count < 2'd3 || (w_go && w_done));
+  ready_known : assert property (@(posedge clk) disable iff (!rst_n) ready_count <= tok_count);
+  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(wr_en && wx_en));
 
 endmodule
