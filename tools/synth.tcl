@@ -1,0 +1,43 @@
+# Synthesis of dottyback
+
+set files [lassign $argv out_dir sdc_file]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top dottyback
+
+set_thread_count 8
+
+# Read the slow libraries, LVT first
+foreach vt {L R SL} {
+    foreach part {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                  SEQ_%sVT_SS_nldm_220123.lib SIMPLE_%sVT_SS_nldm_211120.lib.gz} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $part $vt]
+    }
+}
+
+# Read the macro last, since the first library sets the units
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# Keep to cells with a scan twin and no latches
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Keep registers as written, for equivalence and sign-off
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Gate clocks with the kit's ICG
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+# Read the design
+read_rtl -top $top {*}$files
+
+# Constrain in the functional mode
+read_sdc -read_dir constraints -read_dir /opt/signoff $sdc_file
+
+# Build
+synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
+report_results
+report_cell_usage -flat > $out_dir/cells.rpt
+report_checks -path_count 5 > $out_dir/timing.rpt
+write_netlist $out_dir/$top.v

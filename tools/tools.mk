@@ -1,0 +1,11 @@
+# Commands of the synthesis, router and equivalence tools
+
+# Synthesis: script, output folder, constraints, sources
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Router: runs one OpenROAD Tcl script and exits
+ROUTER = laypnr -exit
+
+# Equivalence: the job writer, then the check in the job's folder
+EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
+EQUIVALENCE = eqcheck --config job.yaml
