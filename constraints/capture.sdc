@@ -1,0 +1,3 @@
+# Scan capture mode
+set sdc_mode capture
+source constraints/dottyback.sdc

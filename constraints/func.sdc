@@ -1,0 +1,3 @@
+# Functional mode
+set sdc_mode func
+source constraints/dottyback.sdc

@@ -1,0 +1,3 @@
+# MBIST mode
+set sdc_mode mbist
+source constraints/dottyback.sdc

@@ -1,0 +1,74 @@
+# Settings shared by the stages
+
+set_thread_count 8
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+set design dottyback
+
+# Routing obstructions start this far inside the notch
+set notch_margin 0.54
+
+# Kit views, slow corner, LVT first
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+set liberty_files {}
+foreach vt {L R SL} {
+    lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    foreach part {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                  SEQ_%sVT_SS_nldm_220123.lib SIMPLE_%sVT_SS_nldm_211120.lib.gz} {
+        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $part $vt]
+    }
+}
+lappend lef_files $platform/lef/fakeram_256x64.lef
+lappend liberty_files $platform/lib/NLDM/fakeram_256x64.lib
+
+# Read the libraries, barring the cells that synthesis bars too
+proc read_libraries {} {
+    foreach file $::liberty_files {
+        read_liberty $file
+    }
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+}
+
+# Load the database that a stage saved
+proc load_stage {stage} {
+    read_db $::build_dir/$stage.odb
+    read_libraries
+}
+
+# Save a stage as database and DEF
+proc save_stage {stage} {
+    write_db $::build_dir/$stage.odb
+    write_def $::build_dir/$stage.def
+}
+
+source flow/checks.tcl
+
+# Read the constraints, stopping at a query that finds nothing, and the wire values
+proc read_constraints {{sdc constraints/func.sdc}} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach command $queries {
+        trace add execution $command leave query_found
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach command $queries {
+        trace remove execution $command leave query_found
+    }
+    if {$failed} {
+        error $message
+    }
+    source $::platform/setRC.tcl
+
+    # M8 and M9 have no values in the platform, and power analysis stops without them.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Report setup slack and the worst paths of a step
+proc report_timing_summary {step} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    puts "timing after $step placement: worst slack [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+    report_checks -path_delay max -group_path_count 3 -format end
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1
+}

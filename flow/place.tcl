@@ -1,0 +1,43 @@
+# Placement with scan chains
+
+source flow/common.tcl
+load_stage grid
+source $build_dir/size.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Place the ports
+source flow/pins.tcl
+
+# Place once for the chain order
+global_placement -density 0.65 -skip_routability
+
+# Stitch the scan chains by place
+source flow/scan.tcl
+stitch_scan_chains 16 $notch_x $build_dir/scan_chains.tsv
+
+# Place again for timing, under the constraints, from the places that ordered the chains
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+read_constraints
+check_constraints
+global_placement -timing_driven -incremental -density 0.65
+
+# Report timing at the slow corner after global placement
+estimate_parasitics -placement
+report_timing_summary global
+
+# Repair slew and load, then legalize
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner after detailed placement
+estimate_parasitics -placement
+report_timing_summary detailed
+
+global_connect
+check_supplies
+check_macros
+save_stage place
+write_verilog $build_dir/place.v
