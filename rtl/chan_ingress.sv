@@ -189,8 +189,13 @@ module chan_ingress (
   always_ff @(posedge clk) begin
     if (peak_valid) begin
       user_peak <= peak_total;
-      if (peak_end) begin
-        set_headroom[peak_set][4*peak_user +: 4] <= (peak_bits >= 5'd15) ? 4'd0 : 4'(5'd15 - peak_bits);
+      // Write the nibble through constant indexes, because one reader kept only user 0 of a variable part-select write
+      for (int s = 0; s < 2; s++) begin
+        for (int u = 0; u < 16; u++) begin
+          if (peak_end && peak_set == 1'(s) && peak_user == 4'(u)) begin
+            set_headroom[s][4*u +: 4] <= (peak_bits >= 5'd15) ? 4'd0 : 4'(5'd15 - peak_bits);
+          end
+        end
       end
     end
   end
