@@ -30,14 +30,14 @@ Clocks
      - 10 ns
      - from the tester, in shift and capture
 
-The block times every path between ``clk`` and ``reg_clk`` as synchronous and has no synchronizer between them. The skew between the two ports must therefore stay within 25 ps either way, measured at the ports, at every corner. The constraints model this as a source latency window on ``reg_clk``. A larger skew breaks setup or hold inside the block, and no check at the block level would see it.
+The block times every path between ``clk`` and ``reg_clk`` as synchronous and has no synchronizer between them. The skew between the two ports must therefore stay within 25 ps either way, measured at the ports, at every corner. The sign-off tool takes no source latency window on a generated clock, so the constraints add the 25 ps to the uncertainty of every path between the two clocks (55 ps for setup and 33 ps for hold). A larger skew breaks setup or hold inside the block, and no check at the block level would see it.
 
 Resets
 ------
 
 The three resets are independent. Each can be asserted at any time and released in any order, and none needs another. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock.
 
-The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high. The TAP then stays in Test-Logic-Reset on the first ``tck`` edges, whatever happens on the edge nearest the release. Assert ``trst_n`` at power-up, so that scan mode and the MBIST request start low. If it cannot be asserted, hold ``jtag_tms`` high for five ``tck`` edges before you use the block.
+The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high. The TAP then stays in Test-Logic-Reset on the first ``tck`` edges, whatever happens on the edge nearest the release. The block's constraints rely on this. They treat ``trst_n`` as an asynchronous input, bound its wires to one ``tck`` period (20 ns) and make no removal check. Assert ``trst_n`` at power-up, so that scan mode and the MBIST request start low. If it cannot be asserted, hold ``jtag_tms`` high for five ``tck`` edges before you use the block.
 
 Port timing
 -----------
@@ -90,6 +90,45 @@ Drivers and loads
 -----------------
 
 The budgets assume that every input, clocks and resets included, is driven by a BUFx4_ASAP7_75t_R at the port, and that every output drives 4 fF. A weaker driver, a larger load or a longer wire outside the block must come out of the external delay.
+
+Pins
+----
+
+Every signal pin is on the edge that its interface faces. Pins on the west edge and on the notch's west-facing edge use M4 and M6, and pins on the south edge and on the notch's south-facing edge use M5 and M7. Route to them on those layers. M8 and M9 carry only the block's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and span (um)
+     - Layers
+   * - channels in
+     - ``chan_*``
+     - west, y 3.0 to 173.1
+     - M4, M6
+   * - weights out
+     - ``wgt_*``, first half in bit order
+     - notch, west-facing, x 131.66, y 89.5 to 127.0
+     - M4, M6
+   * - weights out
+     - ``wgt_*``, second half
+     - notch, south-facing, y 87.92, x 133.2 to 170.8
+     - M5, M7
+   * - clocks and resets
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, ``tck``, west to east
+     - south, x 154.8 to 161.2
+     - M5, M7
+   * - TAP and scan
+     - ``trst_n``, ``jtag_*``, ``scan_*``
+     - south, x 164.2 to 189.0
+     - M5, M7
+   * - AXI4-Lite
+     - ``cfg_*``
+     - south, x 189.9 to 261.1
+     - M5, M7
+
+Coordinates are from the south-west corner of the 262.44 x 174.96 um box, as placed by ``make place``. The notch runs from (131.22, 87.48) to the north-east corner. The block has no cell there, and it obstructs every layer from 0.54 um inside the notch's edges, at x 131.76 and y 88.02. The weight pins stand on the edge of that obstruction, within 40 um of the inner corner, so that the engine's buffers in the notch can reach them over short wires. The clock and reset pins are grouped at the foot of the bend. Keep the wires to ``clk`` and ``reg_clk`` matched outside the block, because the 25 ps limit on their skew is measured at these pins.
 
 Scan
 ----

@@ -206,7 +206,7 @@ Clocks
      - 20 ns
      - ``jtag_tap``
 
-``reg_clk`` is ``clk`` divided by 2 outside the block, with aligned rising edges. The constraints declare it as a generated clock of ``clk`` on its own port, with a source latency window of 25 ps either way for the skew between the two ports. Paths between ``clk`` and ``reg_clk`` are timed and need no synchronizer. A ``reg_clk`` cycle spans two ``clk`` edges, however. Every signal from ``reg_clk`` to ``clk`` must therefore be a level or a toggle, because a one-cycle strobe would be seen twice. Every signal from ``clk`` to ``reg_clk`` must be a level, a count or a sticky flag, because a one-cycle pulse can fall between ``reg_clk`` edges. The configuration reaches the core through shadow registers in ``clk``, copied at each subband start.
+``reg_clk`` is ``clk`` divided by 2 outside the block, with aligned rising edges. The constraints declare it as a generated clock of ``clk`` on its own port. The sign-off tool takes no source latency window on a generated clock, so the 25 ps either way that the integration notes allow between the two ports is added to the uncertainty of every path between ``clk`` and ``reg_clk`` (55 ps for setup and 33 ps for hold). Paths between ``clk`` and ``reg_clk`` are timed and need no synchronizer. A ``reg_clk`` cycle spans two ``clk`` edges, however. Every signal from ``reg_clk`` to ``clk`` must therefore be a level or a toggle, because a one-cycle strobe would be seen twice. Every signal from ``clk`` to ``reg_clk`` must be a level, a count or a sticky flag, because a one-cycle pulse can fall between ``reg_clk`` edges. The configuration reaches the core through shadow registers in ``clk``, copied at each subband start.
 
 ``tck`` is asynchronous to both. The MBIST request enters ``clk`` through ``u_sync_mbist``, and the TAP brings MBIST done and running into ``tck`` through its own synchronizers. The fail flags are captured only while the synchronized done is high, when they are stable. The scan-mode level is not synchronized. It is static during scan and changes only while the core is held.
 
@@ -236,7 +236,7 @@ Each reset is asserted asynchronously, may come at any time, and can be released
 
 The order within ``reg_rst_n`` matters. The output of ``u_sync_cfgrst`` falls on the second or third ``clk`` edge after ``reg_rst_n``. The third ``reg_clk`` edge comes at least four ``clk`` periods after it. The core therefore stops copying at least one ``clk`` cycle before any configuration field changes, and a subband never starts with default or mixed values.
 
-The TAP takes ``trst_n`` without a synchronizer, because a synchronized release would make it miss its first two ``tck`` edges. Release ``trst_n`` with ``jtag_tms`` high, so that the TAP stays in Test-Logic-Reset whatever happens on the edge nearest the release.
+The TAP takes ``trst_n`` without a synchronizer, because a synchronized release would make it miss its first two ``tck`` edges. Release ``trst_n`` with ``jtag_tms`` high, so that the TAP stays in Test-Logic-Reset whatever happens on the edge nearest the release. The constraints treat ``trst_n`` as an asynchronous input. Its wires are bounded to one ``tck`` period (20 ns), and it has no removal check, because the TAP stays in Test-Logic-Reset on whichever edge first sees the release.
 
 In scan mode both reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` reach the flops straight from the tester.
 
@@ -356,3 +356,347 @@ TAP
      - none
 
 Fail bits 0 to 7 belong to ``u_chan_buf[0..7]`` and bits 8 to 11 to ``u_work[0..3]``. The status register captures the fail flags only while the synchronized done is high, and zeros otherwise.
+
+Floorplan
+---------
+
+The block is an L. It is a 3:2 box with the north-east quarter notched out, and the weight-application engine's buffers stand in the notch. Coordinates below are in um from the south-west corner of the box, with x to the east and y to the north.
+
+Size
+~~~~
+
+The L is sized for 54% utilization, counted as standard cells, taps and macros over the area of the L. The sizing script (``flow/size_floorplan.py``) reads the netlist of ``make synth``, takes every cell's size from the kit's LEF files and writes the sizes that the floorplan uses. ``make floorplan`` runs it first, and you never set the die by hand. The figures below are from the present netlist.
+
+.. list-table:: Area to place, from ``make synth`` and the sizing script
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um²)
+   * - Standard cells
+     - 67,340
+     - 10,152.7
+   * - Macros, ``fakeram_256x64`` of 16.72 x 42.0 um
+     - 12
+     - 8,426.9
+   * - Taps and end caps, estimated
+     - 3,863
+     - 112.7
+   * - Total
+     -
+     - 18,692.3
+
+At 54% the L must hold 18,692.3 / 0.54 = 34,615 um². A 3:2 box of height h has an L of three quarters of 1.5 h², or 1.125 h², and h comes to 175.4 um. Because the tap count depends on the length of the rows, the script repeats this until it settles. It then rounds h to a multiple of 1.08 um, so that the notch's south edge, at half the height, falls on a row boundary with an even number of rows below it.
+
+.. list-table:: Outline, from the sizing script
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Box
+     - 262.44 x 174.96 um (4,860 sites by 648 rows), 45,916.5 um²
+   * - Notch
+     - x 131.22 to 262.44, y 87.48 to 174.96
+   * - L
+     - 34,437.4 um²
+   * - Utilization of the synthesized netlist
+     - 54.28% of the L
+
+The placer and sign-off report utilization over the whole box, which includes the empty notch (44.1% after detailed placement in ``make place``). The project's own check (``flow/check_floorplan.py``, run by ``make check-floorplan``) therefore measures it over the L. It fails when the sized utilization is more than one point from 54%, and it also prints the figure of the placed design.
+
+The sizing does not count what the flow adds after synthesis. The scan flip-flops that replace the plain ones, the lockup latches, the scan-enable buffers and the placer's repairs add about 1,500 um², and ``make check-floorplan`` measures 58.69% over the L after ``make place`` (20,211 of 34,437 um²). The floorplan inserted 3,087 taps and end caps (1,465 and 1,622) against the 3,863 estimated, which moves utilization by less than 0.1%.
+
+Notch
+~~~~~
+
+Nothing is placed or routed in the notch. The rows of the west leg stop at x 131.22, and a placement blockage covers the whole notch. Routing obstructions on every layer, M1 to M9, start 0.54 um (two rows) inside it, at x 131.76 and y 88.02, so that the rail along its south edge keeps its vias. The power grid stops at these obstructions, and no bump is placed where its pad would reach into the notch. ``make check-floorplan`` fails if any cell or pin lies in the notch.
+
+Macros
+~~~~~~
+
+The twelve macros line the outer edges of the L. Every macro has its 139 signal pins on M4, along its west side in R0. M4 runs horizontally, so a macro must stand upright (R0, MY, MX or R180) for the M4 tracks to reach its pins. The flow uses R0, with the pins to the west, and MY, with the pins to the east. Macro origins are snapped to 0.432 um in x and 2.16 um in y, which keeps them on the sites, the rows and the M4 tracks.
+
+Every macro's pins face either the logic or a pin channel that it shares with a facing macro. The wrapper's input and output registers, and the hold buffers that the 888 macro inputs need, must sit close to the pins. A facing pair puts both macros' pins into one channel. Where two pairs meet, their backs abut (``u_chan_buf[4]`` and ``u_work[0]``, ``u_chan_buf[6]`` and ``u_work[2]``), and no strip of the edge is lost between them.
+
+.. list-table:: Macro places, from ``make floorplan``
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Origin x, y (um)
+     - Orientation
+     - Pins face
+   * - ``u_chan_buf[0]``
+     - west edge
+     - 0, 0
+     - MY
+     - east, the logic
+   * - ``u_chan_buf[1]``
+     - west edge
+     - 0, 43.2
+     - MY
+     - east, the logic
+   * - ``u_chan_buf[2]``
+     - west edge
+     - 0, 86.4
+     - MY
+     - east, the logic
+   * - ``u_chan_buf[3]``
+     - south edge, west part
+     - 67.824, 0
+     - MY
+     - east, channel with ``u_chan_buf[4]``
+   * - ``u_chan_buf[4]``
+     - south edge, west part
+     - 93.312, 0
+     - R0
+     - west, channel with ``u_chan_buf[3]``
+   * - ``u_work[0]``
+     - south edge, under the bend
+     - 110.16, 0
+     - MY
+     - east, channel with ``u_work[1]``
+   * - ``u_work[1]``
+     - south edge, under the bend
+     - 135.216, 0
+     - R0
+     - west, channel with ``u_work[0]``
+   * - ``u_chan_buf[7]``
+     - east edge of the south leg
+     - 245.376, 21.6
+     - R0
+     - west, the logic
+   * - ``u_chan_buf[5]``
+     - north edge of the west leg
+     - 46.656, 131.76
+     - MY
+     - east, channel with ``u_chan_buf[6]``
+   * - ``u_chan_buf[6]``
+     - north edge of the west leg
+     - 72.144, 131.76
+     - R0
+     - west, channel with ``u_chan_buf[5]``
+   * - ``u_work[2]``
+     - north edge, beside the notch
+     - 88.992, 131.76
+     - MY
+     - east, channel with ``u_work[3]``
+   * - ``u_work[3]``
+     - north edge, beside the notch
+     - 114.48, 131.76
+     - R0
+     - west, channel with ``u_work[2]``
+
+The channel buffers take the west edge, beside the channel pins, and the west parts of the south and north edges. ``u_chan_buf[7]`` takes the east edge of the south leg, the outer edge that is left. The work memories hold R and the two factors, which the diagonal loop and the lanes read on every pass, and they pair up on both sides of the bend. The south pair is centred on the notch's x, and the north pair ends at it. Their nearer sides are 45.5 um below and 44.3 um above the inner corner at (131.22, 87.48).
+
+The channels are set 8.64 um wide and measure 8.34 to 8.77 um once the macros are snapped (``make check-floorplan``, which requires at least 6 um). A pair's 278 signal wires leave the channel at its open end, towards the middle of the L, on the vertical layers. Across 8.64 um there are 240 M3, 180 M5 and 135 M7 tracks, 555 in all. The wires take about half of them, which leaves room for the power straps that cross the channel.
+
+The rows are cut 2 um around every macro, which gives each macro a halo of 2 um that no standard cell enters. A soft placement blockage covers each of the four pin channels, so that global placement keeps the logic out of them and leaves them to the wires.
+
+Pins
+~~~~
+
+Pins on an edge that runs north to south use the horizontal layers M4 and M6, and pins on an edge that runs east to west use the vertical layers M5 and M7. Every pin then sits on a track of its layer's own direction that leaves the edge. Where a macro stands against the west edge, only M6 is free, because the macro blocks M1 to M4. Signals route on M2 to M7, and M8 and M9 carry power only. The pin script (``flow/pins.tcl``) spreads each group evenly over the free tracks of its span.
+
+.. list-table:: Pin sides, from ``make place``
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and span
+     - Layers
+   * - channels in
+     - ``chan_*``, 75
+     - west edge, y 3.0 to 173.1
+     - M4, M6
+   * - weights out
+     - ``wgt_*``, 37
+     - west-facing notch edge, x 131.66, y 89.5 to 127.0
+     - M4, M6
+   * - weights out
+     - ``wgt_*``, 38
+     - south-facing notch edge, y 87.92, x 133.2 to 170.8
+     - M5, M7
+   * - clocks and resets
+     - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, ``tck``, west to east
+     - south edge, x 154.8 to 161.2
+     - M5, M7
+   * - TAP and scan
+     - ``trst_n``, ``jtag_*``, ``scan_*``, 38
+     - south edge, x 164.2 to 189.0
+     - M5, M7
+   * - AXI4-Lite
+     - ``cfg_*``, 107
+     - south edge, x 189.9 to 261.1
+     - M5, M7
+
+The weight pins stand on the edge of the notch's routing obstruction, within 40 um of the inner corner, so that the engine's buffers in the notch reach them over a short wire. The clock and reset pins are on the south edge, 2 um east of ``u_work[1]`` and about 25 um east of the inner corner, at the foot of the bend. The clock tree's root will be there, so that its two main branches, one per leg, start from it. ``clk`` (x 156.25) and ``reg_clk`` (x 157.88) stand side by side, which helps the chip hold the skew between them within 25 ps. ``make check-floorplan`` holds every group to its edge and layers, and the clocks and resets to within a quarter of the box's width of the bend.
+
+Logic
+~~~~~
+
+The floorplan fixes only the macros, the pins and the blockages. The logic is placed by the timing-driven placer, with no region or fence, and settles by its connections. Ten of the twelve macros stand in the west leg, and the units that move most of the memory data settle there too. In the placed design of ``make place``:
+
+- The lanes' registers lie in the west leg, between the west column and the paired macros. Lane 0 is in its south half, and lanes 1 and 2 are mostly in its north half.
+- The crossbar's registers are in the middle of the west leg, between the lanes and the macro pairs.
+- The sequencer spreads over both legs, with about half of its registers in the south leg.
+- The diagonal unit and the weight egress are in the east half of the south leg.
+- The register file and the TAP are beside their pins on the south edge, and the MBIST controller is beside ``u_work[1]``.
+
+The plan first put the lanes, the diagonal unit and the sequencer at the bend, between the two work pairs. The placer does not keep them there without a region. The worst setup path after placement, -29.8 ps at the slow corner with ideal clocks, runs inside lane 2. The diagonal unit and the egress sit 50 um or more from the factor memories and from the weight pins. If their paths fail after the clock tree, a region for them is the first change to try.
+
+Power grid
+----------
+
+The grid is sized by hand from the static drop equation. The sizing script (``flow/size_grid.py``) takes the outline from the floorplan's sizes, prints the drop of every part of the path from the bumps to the rails, and writes the widths, pitches and bumps that ``flow/grid.tcl`` builds. ``make grid`` runs both, and the figures below are its printout. This is a hand estimate. No drop analysis has run on a layout yet, and the logic power in it is the plan's estimate of 30 mW until the project's power script measures it on the workload run.
+
+Budget
+~~~~~~
+
+The specification's limit is 3% per rail at 1.25 times the power of the worse workload. Because static drop scales with current, this is 2.4% at the workload's own power. The sustained workload and MBIST on all twelve macros are the two workloads, and an active macro counts 6 mW. The estimate takes all twelve macros active together with the whole logic estimate, which covers both workloads.
+
+.. list-table:: Power and budget, from ``make grid``
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Supply at the slow corner
+     - 0.63 V
+   * - Macros, 12 at 6 mW
+     - 72 mW
+   * - Logic, the plan's estimate
+     - 30 mW
+   * - Power at 1.25 times the workload
+     - 127.5 mW
+   * - Current per rail
+     - 202.4 mA
+   * - Budget per rail, 3% of 0.63 V
+     - 18.9 mV
+   * - Mean current density over the L
+     - 5.88 uA/um²
+   * - Logic, over the L outside the macros
+     - 2.29 uA/um²
+   * - Macro, over its own area
+     - 16.95 uA/um²
+   * - Worst bump cell, 50 x 50 um with a facing pair of macros
+     - 10.53 uA/um²
+
+Bumps
+~~~~~
+
+Each rail has its own bumps at 50 um pitch over the whole L, and the VDD array is offset from the VSS array by 25 um in x and in y. A bump is modelled as a 16 um pad footprint and counts only where the whole pad lies on the L, which gives 9 VDD and 12 VSS bumps. Each bump feeds the grid at the middle of every M9 strap of its rail under its pad, at the pad's centre and 7 um either side of it. ``make grid`` writes these feed points for the drop analysis, 54 for VDD and 72 for VSS.
+
+Straps and cuts
+~~~~~~~~~~~~~~~
+
+VDD and VSS straps alternate. One rail's straps on a layer are a pitch apart, and the two rails are half a pitch apart. The share of the layer is both rails' width over the pitch.
+
+.. list-table:: Straps, from ``make grid``
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch per rail (um)
+     - Share of the layer
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+     -
+   * - M5
+     - over the L
+     - 0.12
+     - 5.4
+     - 4%
+   * - M6
+     - over the L
+     - 0.288
+     - 5.4
+     - 11%
+   * - M7
+     - over the L
+     - 0.544
+     - 7.56
+     - 14%
+   * - M8
+     - over the L, power only
+     - 1.6
+     - 7.56
+     - 42%
+   * - M9
+     - over the L, power only
+     - 1.6
+     - 7.56
+     - 42%
+   * - M5
+     - over each macro, down to its M4 pins
+     - 0.12
+     - 1.08
+     - 22%
+   * - M6
+     - over each macro
+     - 0.288
+     - 2.16
+     - 27%
+
+The upper vias are spread at a cut pitch that keeps them to the deck's spacing. The estimate counts the cuts that fit in each crossing at that pitch.
+
+.. list-table:: Cut pitches, from ``make grid``
+   :header-rows: 1
+
+   * - Vias
+     - Cut pitch (um)
+     - Cuts at a crossing
+   * - M6 to M7
+     - 0.078
+     - 28
+   * - M7 to M8
+     - 0.078
+     - 147
+   * - M8 to M9
+     - 0.114
+     - 196
+
+``make grid`` warns that four M6 to M7 vias on VSS are left out along the east side of ``u_work[1]``. The grid still checks as connected.
+
+Drop
+~~~~
+
+Sheet resistances come from the kit's resistance per length times the minimum width (M1 1.268, M2 0.832, M5 0.463, M6 0.380 and M7 0.401 ohm/sq). M8 and M9 are not in the kit's table and are given M7's value. One rail's M8 and M9 straps act as a sheet of 0.401 x 7.56 / 1.6 = 1.89 ohm/sq. A cut is 17.2 ohm for V2 and V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7 and 6.3 ohm for V8.
+
+The mesh from a bump is treated as a disc of the bump cell's area, of radius a = 50 / sqrt(pi) = 28.2 um, fed at the pad's edge, b = 8 um, and drawing a uniform density J:
+
+``V = J * Rs / 2 * (a^2 * ln(a / b) - (a^2 - b^2) / 2)``
+
+A strap of width W and pitch P, fed from both ends by straps S apart, drops ``J * P * (Rs / W) * S^2 / 8`` at its middle. A via drops the current of its crossing's area times the cut resistance, divided by the cuts. J is the worst bump cell's density on every level above the rails, and the logic density on the rails and their via stacks.
+
+.. list-table:: Drop per rail at 1.25 times the workload, from ``make grid``
+   :header-rows: 1
+
+   * - Part of the path
+     - Drop (mV)
+   * - M8 and M9 mesh from the bumps
+     - 6.35
+   * - M7 straps between M8 straps
+     - 0.42
+   * - M6 straps between M7 straps
+     - 0.54
+   * - M5 straps between M6 straps
+     - 0.80
+   * - M1 and M2 rails between M5 straps
+     - 0.13
+   * - V2 to V4 stack at a rail
+     - 0.31
+   * - V5 at an M5 and M6 crossing, two cuts
+     - 1.81
+   * - V6 at an M6 and M7 crossing
+     - 0.13
+   * - V7 at an M7 and M8 crossing
+     - 0.03
+   * - V8 at an M8 and M9 crossing
+     - 0.02
+   * - Total, against 18.9 mV
+     - 10.53 (56%)
+
+A macro's own path below M7 (its M6 and M5 straps and the V4 cuts onto its pins) drops 0.47 mV, against 3.72 mV for the logic's path below M7. The logic's path therefore sets the total. Adding the worst drop of every level as though they met at one point overstates the total. The estimate models a bump cell in the middle of the array, however. Because a pad cannot overhang the die or the notch, the strips along the edges are farther from a bump of their rail. The farthest points are the south-west corner for VDD and the north end of the west leg beside ``u_work[3]`` for VSS, about 70 um from the nearest bump against 35 um inside the array. The drop analysis on the first placed design must show these corners within the budget before routing is worth starting.
