@@ -34,6 +34,10 @@ read_rtl -top $top {*}$files
 # Constrain in the functional mode
 read_sdc -read_dir constraints -read_dir /opt/signoff $sdc_file
 
+# Leave room for what placement and the clock tree add: late cell derates 5% over those of the constraints
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # Build
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
