@@ -14,7 +14,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place equivalence early check-floorplan test-flow test-model bench mutants router ci FORCE
+.PHONY: synth floorplan grid place equivalence early check-floorplan test-flow test-model bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -98,6 +98,14 @@ bench:
 
 mutants:
 	signoff run signoff/dottyback.toml --only mutants --out build/signoff/dottyback.mutants
+
+# Timing, hold, area and threshold mix of the placed design
+report: $(FLOW)/place.odb
+	STAGE=place $(ROUTER) flow/report.tcl 2>&1 | tee $(FLOW)/place_report.txt
+
+# Picture of the placed layout, drawn by OpenROAD's viewer
+picture: $(FLOW)/place.odb
+	STAGE=place IMAGE=doc/img/place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 
 # Run any OpenROAD Tcl script in the router, for tests
 router:

@@ -130,6 +130,7 @@ port_budget tck [expr {0.4 * 20000.0}] {jtag_tms jtag_tdi} {jtag_tdo jtag_tdo_en
 # TAP reset
 # trst_n clears the TAP's registers directly, at any time. It is released with jtag_tms high, which keeps the TAP in
 # Test-Logic-Reset on whichever tck edge first sees the release, so its wires are bounded to one tck period.
+port_budget tck 0 trst_n {}
 set_max_delay 20000.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n] ;# the same asynchronous reset has no removal check
 
