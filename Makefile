@@ -14,7 +14,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place equivalence early check-floorplan test-flow test-model bench mutants report picture router ci FORCE
+.PHONY: synth floorplan grid place equivalence early check-floorplan test-flow test-model study bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -91,6 +91,10 @@ test-flow: $(FLOW)/place.odb
 # Reference model, cycle model and case files
 test-model:
 	python3 -m pytest -q model
+
+# Precision study, which sets the default iteration count and diagonal floor
+study:
+	python3 model/study.py --jobs 4 --out build/model/study.txt
 
 # Design description, testbench and mutants on the RTL
 bench:

@@ -35,8 +35,8 @@ Findings
    * - 4
      - A lone user at 30 dB with the floor at the noise level. R is stored at 16 bits, and its rounding moves the eigenvalues of Q_k by up to about 23 LSB, so Q_k was indefinite in most random draws and a negative pivot reached the reciprocal square root.
      - high
-     - Diagonal loading D = max(NOISE_FLOOR, DIAG_FLOOR), with DIAG_FLOOR 24 LSB by default. A pivot at or below zero is clamped, counted in ``PIVOT_COUNT`` and flagged in the weight packet.
-     - ``make model-study`` (SLNR loss, 0 to 30 dB), ``test=lone_user`` (lone user and forced non-positive pivot)
+     - Diagonal loading D = max(NOISE_FLOOR, DIAG_FLOOR), with DIAG_FLOOR 12 LSB by default, as the precision study chose. A pivot at or below zero is clamped, counted in ``PIVOT_COUNT`` and flagged in the weight packet.
+     - ``make study`` (SLNR loss, 0 to 30 dB), ``test=lone_user`` (lone user and forced non-positive pivot)
    * - 5
      - ``reg_rst_n`` in iteration 8 of 10 returns the count to 6, so an equality stop never fires and the core hangs. A one-cycle ``reg_clk`` strobe is seen on two ``clk`` edges.
      - medium
@@ -80,7 +80,7 @@ Findings
    * - 13
      - The constraints assumed no skew between the ``clk`` and ``reg_clk`` ports, although the divider is outside the block and hold uncertainty is only 8 ps.
      - medium
-     - ``reg_clk`` has a source latency window for the skew that the integration notes allow, 25 ps either way.
+     - The 25 ps either way that the integration notes allow between the two ports is added to the uncertainty of every path between ``clk`` and ``reg_clk``, because the sign-off tool takes no source latency window on a generated clock.
      - sign-off timing in every mode at the slow and fast corners
    * - 14
      - The 888 macro inputs need 50 ps of hold at every corner, which takes 1,800 to 4,400 hold buffers that the estimate left out.
@@ -91,7 +91,7 @@ Findings
      - Power iteration from the first channel vector. With cross-polarized ports on separate halves of the array, the whitened ports are orthogonal, so an iterate that starts on the weaker port stays there for good. A zero first vector gives the reciprocal square root of zero.
      - high
      - Power iteration runs on the 4x4 Gram matrix G^H G from all four unit vectors, and the start with the largest growth is kept. Then v = G u. A user with no valid start, or with zero power after the back solve, gets zero weights and a flag.
-     - ``test=lone_user`` (cross-polarized case), ``make model-study``
+     - ``test=lone_user`` (cross-polarized case), ``make study``
    * - 16
      - After a discarded channel packet, or ``rst_n`` alone, the weights can be applied to the wrong subband, because packets carry no subband identity.
      - high
@@ -110,7 +110,7 @@ Findings
    * - 19
      - Three lanes with a fixed half-and-half split between the two users in flight leave one user on a single lane, and the throughput limit is missed.
      - high
-     - Any lane can take any task in every cycle. The cycle model shows the limit met at 3, 4 and 5 lanes.
+     - Any lane can take any task of either user in every cycle, which brought a user-subband from 26,286 to 9,882 cycles at 3 lanes. The limit is still missed, at 29,646 lane-cycles, and stays on the pending list with the cycle model's account of where the cycles go.
      - cycle model at 3, 4 and 5 lanes, ``test=workload`` (``FIGURE`` lines)
 
 Areas the review did not reach
@@ -123,7 +123,7 @@ Areas the review did not reach
    * - Area
      - Where it stands
    * - Crowding at the bend (about 2,500 to 3,000 um2 of cells near 4,000 um2 of space)
-     - Still open. The first placement measures it, and the run table records the overflow of every run.
+     - Still open. The placer does not keep the lanes at the bend without a region (the plan's Floorplan section), and the placement overflow is in the run table. Routing congestion is measured at the first global route.
    * - Port skew
      - Covered by sign-off timing, which checks the port budgets and the skew at the port registers in every mode. The ``clk`` to ``reg_clk`` window is row 13.
    * - Accumulator and block-exponent overflow
@@ -131,4 +131,4 @@ Areas the review did not reach
    * - Long back-pressure on the weight stream
      - Covered by ``test=backpressure``. The core stalls, nothing is lost, and ``chan_tready`` stays low once both channel sets are full.
    * - Exact scan-chain counts
-     - Still open until the chains are stitched. The CI check of the scan targets and the scan-shift simulation on the final netlist will then cover them.
+     - Placement stitches 16 chains of 905 and 906 flops with 2 lockup latches, and ``make check-floorplan`` holds them to the 2% bound in CI (run ``place-margin``). The scan-shift simulation on the final netlist is still to come.
