@@ -110,7 +110,7 @@ Findings
    * - 19
      - Three lanes with a fixed half-and-half split between the two users in flight leave one user on a single lane, and the throughput limit is missed.
      - high
-     - Any lane can take any task of either user in every cycle, which brought a user-subband from 26,286 to 9,882 cycles at 3 lanes. The limit is still missed, at 29,646 lane-cycles, and stays on the pending list with the cycle model's account of where the cycles go.
+     - Users are taken one at a time, and every lane can take any job of the user in progress in every cycle, so no lane is left idle by a fixed split. This brought a user-subband from 26,286 to 9,882 cycles at 3 lanes. The limit is still missed, at 29,646 lane-cycles, and stays on the pending list with the cycle model's account of where the cycles go.
      - cycle model at 3, 4 and 5 lanes, ``test=workload`` (``FIGURE`` lines)
 
 Areas the review did not reach

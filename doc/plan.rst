@@ -118,10 +118,81 @@ Back solve and output
 3. ``Aw[i] = fl(w[i], EW - e[i])`` and ``P = sum over i of |Aw[i]|^2``. If P = 0, the weights are zero and the packet is flagged.
 4. (y, t) = RSQRT(P), and the weight of antenna i is ``sat16(rnd(Aw[i] * y, t + 7))``, so the vector has unit power in 1.15 format.
 
+Precision study
+~~~~~~~~~~~~~~~
+
+The precision study (``make study``, in ``model/study.py``) runs the fixed-point model and a double-precision SLNR
+precoder on the same channel sets and reports the SLNR loss of every served user. The sets go from 0 to 30 dB, with
+a strong lone user, two users at 30 dB and the cross-polarized case. The bound is a mean loss of at most 0.1 dB and
+a 99th percentile of at most 0.5 dB in every set. The study chooses the smallest iteration count that meets the
+bound wherever the diagonal floor allows it, and then the floor with the smallest loss. It chose ``ITERATIONS`` 8 and
+``DIAG_FLOOR`` 12, which are the reset values of the registers.
+
+.. list-table:: SLNR loss at ITERATIONS 8 and DIAG_FLOOR 12, in dB, from ``make study``
+   :header-rows: 1
+
+   * - Channel set
+     - Users
+     - Mean
+     - 99th percentile
+     - Bound
+   * - mixed 0 to 30 dB
+     - 256
+     - 0.191
+     - 1.807
+     - missed
+   * - all at 0 dB
+     - 96
+     - 0.005
+     - 0.042
+     - met
+   * - all at 10 dB
+     - 96
+     - 0.006
+     - 0.150
+     - met
+   * - all at 20 dB
+     - 96
+     - 0.062
+     - 0.481
+     - met
+   * - all at 30 dB
+     - 96
+     - 0.215
+     - 2.091
+     - missed
+   * - lone user at 30 dB
+     - 80
+     - 0.013
+     - 0.088
+     - met
+   * - two users at 30 dB
+     - 160
+     - 0.419
+     - 0.726
+     - missed
+   * - cross-polarized
+     - 80
+     - 0.065
+     - 0.487
+     - met
+   * - cross-polarized, started from G e1 as first planned
+     - 80
+     - 9.881
+     - 17.195
+     - missed
+
+Four sets miss the bound at every floor and count. The double-precision precoder with the same diagonal loading in
+place of the noise loses nearly as much on the mixed and 30 dB sets (0.180 and 0.208 dB mean), so there the loss
+comes from the loading that keeps Q_k positive with R stored at 16 bits, not from the iteration. The two users at 30
+dB lose 0.42 dB although loading alone costs 0.001 dB, which points to the 16-bit rounding of R and Q_k at that
+dynamic range. These misses are listed in the README. Every accumulator value stays within 37 of the 40 bits, and
+no value is limited by saturation at the chosen floor.
+
 Units
 -----
 
-Every unit is one module in its own file. The instance names below are the ones that the constraints and flow scripts look for. ``LANES`` (3 to 5, 4 by default) is a parameter of the top and is passed down.
+Every unit is one module in its own file. The instance names below are the ones that the constraints and flow scripts look for. ``LANES`` (3 to 5, 3 in this design) is a parameter of the top and is passed down.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +209,7 @@ Every unit is one module in its own file. The instance names below are the ones 
      - AXI4-Stream slave for channels. It writes the set being filled, records each slot's headroom and the subband index, checks the beat count at ``chan_tlast`` and swaps the sets at the end of a complete packet.
    * - ``seq_ctrl``
      - ``u_seq``
-     - phase programs for the six steps, lane and bank scheduling of two users in flight, configuration shadows copied at each subband start, and the hold for MBIST and scan
+     - phase programs for the six steps, lane and bank scheduling of one user at a time, with every lane free to take any job of it, configuration shadows copied at each subband start, and the hold for MBIST and scan
    * - ``lane_array``, ``cmac_lane``
      - ``u_lanes``, with ``u_lane[0]`` to ``u_lane[LANES-1]``
      - complex multiply-accumulate lanes with 16-bit I and Q operands, 40-bit accumulators, and conjugate and subtract options. Any lane can take any task in every cycle.
@@ -182,6 +253,432 @@ Every unit is one module in its own file. The instance names below are the ones 
 Channel buffers ``u_chan_buf[0..3]`` form channel set A and ``u_chan_buf[4..7]`` set B. The four work memories are ``u_work[0..3]``.
 
 A memory wrapper registers the request at its input and the read data at its output. Data of a read requested in cycle t is valid in ``rdata`` from cycle t+3 until the next read data arrives. A read and a write to the same address in one request write the new data and return the old.
+
+Schedule
+--------
+
+The sequencer runs one subband at a time and, within it, one served user at a time. A subband starts with the total covariance R. Each served user then runs the user phases in order, from Q to the weight beats, and the next user starts only when the last write of the previous one has landed. Within a phase the sequencer issues waves. A wave gives each of its lanes one accumulation of a fixed number of terms, and the next wave issues while the retire engine rounds, scales and writes the results of the one before. Two result slots in every lane let two waves be in flight in this way. Users never overlap, however, and each phase waits for the retire engine to drain before the next phase starts.
+
+Phases
+~~~~~~
+
+.. list-table:: Phases of a subband, as ``seq_ctrl`` issues them
+   :header-rows: 1
+   :widths: 18 37 20 25
+
+   * - Phase
+     - Work of the lanes
+     - Reads
+     - Writes
+   * - Diagonal of R
+     - 32 diagonal entries, 64 terms each, ``LANES`` antennas a wave, then the exponent and the reciprocal of the pivot clamp value
+     - channel set
+     - ``u_work[3]`` (clamp value)
+   * - Entries of R
+     - 16 waves of the pass words (two diagonal entries and the entry between them), then the other 480 entries packed over all lanes, 64 terms each
+     - channel set
+     - ``u_work[0]``
+   * - Q
+     - the same 528 entries, four terms each, with R as the initial value, at most four lanes
+     - channel set, ``u_work[0]``
+     - ``u_work[1]``, ``u_work[2]``, ``u_work[3]``
+   * - Cholesky
+     - columns 0 to 31 in order. The first wave of a column holds the pivot on lane 0 and the next rows on the other lanes, and later waves take up to four rows (three at ``LANES`` 3).
+     - ``u_work[1]``, ``u_work[2]``, ``u_work[3]``
+     - ``u_work[1]``, ``u_work[2]``, ``u_work[3]``
+   * - Forward solve
+     - rows 0 to 31, one lane for each of the four vectors. At ``LANES`` 3 a row is a wave of three vectors and a wave of one.
+     - channel set, ``u_work[1]``
+     - channel set (G over ``H_k``)
+   * - Alignment of G
+     - 128 one-term waves, ``LANES`` elements a wave
+     - channel set
+     - channel set
+   * - Gram matrix
+     - the four diagonal entries for the exponent, then the ten entries of the upper triangle, 32 terms each
+     - channel set
+     - registers
+   * - Power iteration
+     - ``ITERATIONS`` + 1 steps of the four starts, interleaved, four lanes (three and one at ``LANES`` 3), then the growth compares
+     - registers
+     - registers
+   * - Steered vector
+     - 32 rows of four terms for the exponent, then the same rows again, rounded
+     - channel set
+     - ``u_work[3]``
+   * - Back solve
+     - rows 31 down to 0 on lane 0 alone
+     - ``u_work[1]``, ``u_work[3]``
+     - ``u_work[3]``
+   * - Alignment and power of w
+     - 32 one-term waves, then the power of w on lane 0 and its reciprocal square root
+     - ``u_work[3]``
+     - ``u_work[3]``
+   * - Weight beats
+     - 32 one-term waves scaled by the reciprocal, sent as 16 beats
+     - ``u_work[3]``
+     - egress
+
+A wave's terms issue one a cycle when every memory that the lanes name is asked for one word. The crossbar serves one address of each macro and one initial-value word a cycle, so lanes that need two words of one macro, or two initial words, cost an extra cycle. Three rules hold the serial phases back:
+
+- The last real term of a Cholesky column's first wave waits until the column before it is written, 20 cycles after that column's last term. The diagonal loop below is part of this time.
+- The last term of a forward-solve row waits until the row before it is stored, 28 cycles after that row's last term (24 in the back solve). When a row's exponent grows, the next row starts again from its first term.
+- A wave's last term waits until the wave two before it in the same phase has been dispatched to the retire engine, because its result slot is still in use. This limits the one-term waves of the alignment and output phases to one every five cycles.
+
+Work and cycles
+~~~~~~~~~~~~~~~
+
+The table is the output of the cycle model (``python3 model/cycle_model.py``). It gives, for each phase, the complex multiply-accumulates of the algorithm and the cycles per user-subband at 8 served users and 8 iterations, the workload of the testbench. The R phases run once per subband and count an eighth. Lane use is MACs over lanes times cycles at ``LANES`` 3, the value built. The model issues each wave through a copy of the sequencer's request resolver, so bank conflicts are counted exactly. It takes the latencies listed above from the RTL, and it takes the rows whose solve exponent grows (33 forward and 17 back in 8 users) from the workload run, because they depend on the data.
+
+.. list-table:: Work and cycles per user-subband, from the cycle model
+   :header-rows: 1
+   :widths: 28 10 12 12 12 12
+
+   * - Phase
+     - MACs
+     - Lane use at 3
+     - Cycles at 3 lanes
+     - Cycles at 4 lanes
+     - Cycles at 5 lanes
+   * - Diagonal of R
+     - 256
+     - 0.92
+     - 93
+     - 68
+     - 60
+   * - Entries of R
+     - 4,224
+     - 0.78
+     - 1,812
+     - 1,284
+     - 1,276
+   * - Q
+     - 2,112
+     - 0.67
+     - 1,046
+     - 768
+     - 768
+   * - Cholesky
+     - 5,456
+     - 0.61
+     - 2,998
+     - 2,418
+     - 2,418
+   * - Forward solve
+     - 1,984
+     - 0.43
+     - 1,522
+     - 978
+     - 978
+   * - Alignment of G
+     - 128
+     - 0.19
+     - 225
+     - 169
+     - 140
+   * - Gram matrix
+     - 448
+     - 0.66
+     - 225
+     - 159
+     - 126
+   * - Power iteration
+     - 576
+     - 0.25
+     - 758
+     - 362
+     - 362
+   * - Steered vector
+     - 256
+     - 0.62
+     - 137
+     - 107
+     - 97
+   * - Back solve
+     - 496
+     - 0.19
+     - 854
+     - 854
+     - 854
+   * - Alignment and power of w
+     - 64
+     - 0.17
+     - 127
+     - 111
+     - 108
+   * - Weight beats
+     - 32
+     - 0.15
+     - 73
+     - 57
+     - 54
+   * - Total
+     - 16,032
+     - 0.54
+     - 9,870
+     - 7,336
+     - 7,241
+   * - Testbench, workload run
+     -
+     -
+     - 9,882
+     - 7,342
+     - 7,255
+
+The testbench's workload run prints ``FIGURE user_subband_cycles``, the time between the last weight packets of the last two subbands divided by the served users. The figures at 4 and 5 lanes come from the same run on a copy of the RTL with only the ``LANES`` default of the top changed. The model is within 0.2% of all three, and ``model/test_cycle_model.py`` fails if it strays by more than 1%. Per phase, the model is within 2% of the cycles that a monitor of the sequencer's state counted in the same runs, except the alignment of w at 5 lanes (6% low). The monitor is not part of the testbench.
+
+Memory bandwidth
+~~~~~~~~~~~~~~~~
+
+Every macro port takes one access a cycle, read or write. The sequencer's resolver grants at most one address of each macro a cycle, and a write from the retire engine holds off the reads of its macro (and of ``u_work[2]`` when it writes ``u_work[1]``) in that cycle, so no port is ever asked twice. The table gives the mean reads (r) and writes (w) a cycle of each phase at ``LANES`` 3, from the cycle model. The four macros of the channel set being processed carry nearly equal loads, and their largest is shown. The other channel set only takes ingress writes, one word a beat, 256 words a macro in every subband.
+
+.. list-table:: Reads and writes per cycle, LANES 3, from the cycle model
+   :header-rows: 1
+   :widths: 24 16 15 15 15 15
+
+   * - Phase
+     - Channel set, each macro
+     - ``u_work[0]``
+     - ``u_work[1]``
+     - ``u_work[2]``
+     - ``u_work[3]``
+   * - Diagonal of R
+     - 0.45 r
+     -
+     -
+     -
+     - one word each way
+   * - Entries of R
+     - 0.46 r
+     - 0.02 w
+     -
+     -
+     -
+   * - Q
+     - 0.40 r
+     - 0.32 r
+     - 0.24 w
+     - 0.24 w
+     - 0.03 w
+   * - Cholesky
+     -
+     -
+     - 0.67 r, 0.09 w
+     - 0.66 r, 0.09 w
+     - 0.02 r, 0.01 w
+   * - Forward solve
+     - 0.34 r, 0.01 w
+     -
+     - 0.65 r
+     -
+     -
+   * - Alignment of G
+     - 0.10 r, 0.07 w
+     -
+     -
+     -
+     -
+   * - Gram matrix
+     - 0.53 r
+     -
+     -
+     -
+     -
+   * - Power iteration
+     -
+     -
+     -
+     -
+     -
+   * - Steered vector
+     - 0.31 r
+     -
+     -
+     -
+     - 0.12 w
+   * - Back solve
+     -
+     -
+     - 0.58 r
+     -
+     - 0.58 r, 0.02 w
+   * - Alignment and power of w
+     -
+     -
+     -
+     -
+     - 0.43 r, 0.13 w
+   * - Weight beats
+     -
+     -
+     -
+     -
+     - 0.29 r
+
+No port is near its limit on average. The stalls come from the crossbar's one address per macro and one initial word per cycle, which the model counts, and not from port bandwidth.
+
+Memory map
+~~~~~~~~~~
+
+Every macro is 256 words of 64 bits. A channel word holds two antennas (I and Q of each, as on the channel stream). A matrix word holds two 16-bit complex entries, or a 40-bit raw value in bits [39:0].
+
+.. list-table:: Contents of the twelve macros
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Macro
+     - Address
+     - Contents
+   * - ``u_chan_buf[0..3]`` (set A), ``u_chan_buf[4..7]`` (set B)
+     - 0 to 255
+     - address ``{u, v, a[4:3]}`` holds antennas a and a+1 (a even) of vector v of user slot u, in macro ``(a[2:1] + v) mod 4`` of the set. The rotation by v puts the four vectors of one antenna pair in four macros. G, and then the aligned G, overwrite ``H_k`` of the user being served in place.
+   * - ``u_work[0]``
+     - 0 to 239
+     - entries of R off the pass words: address ``r(r-1) + m`` holds ``R[m][2r]`` in the lower half and ``R[m][2r+1]`` in the upper half, for m < 2r
+   * - ``u_work[0]``
+     - 240 to 255
+     - pass word of rows 2r and 2r+1 at 240 + r: ``R[2r][2r]`` in [15:0], ``R[2r+1][2r+1]`` in [31:16] and ``R[2r][2r+1]`` in [63:32]
+   * - ``u_work[1]``
+     - 0 to 255
+     - Q of the user in the layout of R, then the factor L over it, entry ``L[i][m]`` where Q held ``Q[m][i]``. The pass word keeps ``L[2r+1][2r]`` in [63:32]. The diagonal of L is not stored.
+   * - ``u_work[2]``
+     - 0 to 255
+     - a copy of ``u_work[1]``, written with it, so that a Cholesky wave reads two row pairs a cycle (row pairs with bit 1 of the row set read this copy)
+   * - ``u_work[3]``
+     - 0 to 31
+     - ``Q[j][j] * 2^15``, then the pivot accumulator d of column j, as 40-bit values
+   * - ``u_work[3]``
+     - 32 to 47
+     - the rounded steered vector vs, two rows a word
+   * - ``u_work[3]``
+     - 48 to 63
+     - the back-solve result w, then the aligned w, two rows a word
+   * - ``u_work[3]``
+     - 64
+     - scratch: the clamp value ``max(D, 1) * 2^15``, then the power P of w, each read back once into the diagonal unit
+   * - ``u_work[3]``
+     - 65 to 255
+     - unused
+
+The block has no other memory. The sequencer keeps in registers row j of L for the later waves of a column (32 words), ``y`` and ``k`` of every column, the row exponents of both solves, the ten entries of Ms and the iterates of the four starts.
+
+Diagonal loop
+~~~~~~~~~~~~~
+
+When the first wave of column j retires, the retire engine writes the pivot accumulator d to ``u_work[3]`` at address j and reads it back, which brings it to the crossbar's diagonal register. The loop below runs from that read to the first write of the scaled column. It closes in exactly 16 cycles, counted with both ends included, and the assertion ``loop_within_16`` in ``seq_ctrl`` checks the count on every column. The cycles are those of the RTL, in which each step below is registered at the end of its cycle.
+
+.. list-table:: Diagonal loop, cycle by cycle
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Sequencer, memory and lanes
+     - Crossbar and diagonal unit
+   * - 1
+     - The sequencer asks ``u_work[3]`` for word j, and the loop count starts.
+     -
+   * - 2
+     - The request passes the sequencer's port register into the wrapper's input register.
+     -
+   * - 3
+     - The macro reads word j.
+     -
+   * - 4
+     - The wrapper registers the read data.
+     -
+   * - 5
+     -
+     - The crossbar registers d and its bit length.
+   * - 6
+     -
+     - The diagonal unit checks d for zero or sign and finds the shift t. The reciprocal unit normalizes d.
+   * - 7
+     - The sequencer takes ``k = 7 - t`` and issues the scaling term to lanes 1 and up.
+     - The reciprocal unit looks up the seed.
+   * - 8
+     - The sequencer sets the rounding shift ``15 - k``.
+     - Newton step, first stage
+   * - 9
+     - The lanes shift their held column sums.
+     - Newton step, second stage
+   * - 10
+     - The lanes round the sums and saturate them to 16 bits.
+     - Newton step, third stage
+   * - 11
+     - The scaling term takes y as its second operand at the crossbar. The sequencer stores y and k for the column.
+     - ``y = RSQRT(d)`` is valid.
+   * - 12
+     - The lanes capture the rounded sum and y.
+     -
+   * - 13
+     - The lanes start the product, and the sequencer queues the column's writes.
+     -
+   * - 14
+     - The lanes finish the product, and the writer takes the job.
+     -
+   * - 15
+     - The lanes round the product by 14 bits, and the writer chooses the first word.
+     -
+   * - 16
+     - The first word of column j (``L[j+1][j]``, in the pass word) is written to ``u_work[1]`` and ``u_work[2]``.
+     -
+
+The loop is on the critical path of every column whose first wave has fewer real terms than the 20-cycle turnaround, which is columns 0 to about 16. Cycles 1 to 5 only bring d back from ``u_work[3]``, where the retire engine wrote it in the cycle before the loop starts.
+
+Lane count
+~~~~~~~~~~
+
+``LANES`` is 3, the lane count nearest the specification's estimate of about 50,000 cells. The first synthesis gave 62,361 cells at 3 lanes, 75,545 at 4 and 88,178 at 5, and the synthesis in the flow now gives 67,340 cells at 3 lanes.
+
+.. list-table:: Lane count against cycles
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells, first synthesis
+     - Cycles per user-subband, testbench
+     - Lanes times cycles
+   * - 3
+     - 62,361
+     - 9,882
+     - 29,646
+   * - 4
+     - 75,545
+     - 7,342
+     - 29,368
+   * - 5
+     - 88,178
+     - 7,255
+     - 36,275
+
+A fourth lane saves 26% of the cycles, and a fifth only 1.2% more. Q, the Cholesky factor, the forward solve and the power iteration use at most four lanes, and the back solve uses one. A fifth lane therefore helps only R, the Gram matrix and the short phases.
+
+Throughput
+~~~~~~~~~~
+
+The specification's goal is that lanes times cycles per user-subband be at most 22,000 (5,500 cycles at 4 lanes). The block gives 3 x 9,882 = 29,646 in the testbench's workload run at ``LANES`` 3, which misses the goal by 35%. At 4 lanes it would give 29,368. The lanes are idle about 45% of the time at 3 lanes. If every lane worked in every cycle, the issued terms would take 5,467 cycles at 3 lanes (16,401 lane-cycles), so the goal needs the lanes busy at least 74% of the time.
+
+The time goes to phases that wait on a chain of results rather than on the lanes. The Cholesky factor (30% of the cycles) waits 20 cycles per column for the column before it while the columns are short. The forward solve (15%) is held to one row per 28 cycles up to row 21, and at 3 lanes every row also waits for the one-lane wave of its fourth vector. The back solve (9%) runs on one lane and is held to one row per 24 cycles for its first 20 rows. The power iteration (8%) steps once per 19 cycles at 3 lanes, because its three-lane wave waits for the slot of the step before. The alignment and output phases run at about one wave per five cycles. The entries of R lose 3,200 cycles per subband (22% of the phase) to bank conflicts of the packed entry pairs.
+
+The following changes were not made. The savings are estimates from the cycle model at ``LANES`` 3, in cycles per user-subband.
+
+.. list-table:: Further ideas, not implemented
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Estimated saving
+   * - A second user in flight in the long phases: the Q and Cholesky waves of the next user issue in the lane cycles that the forward solve, power iteration, back solve and short phases leave idle (7,720 lane-cycles a user). This needs a second factor area, and ``u_work[2]`` is at present the factor's copy.
+     - up to about 2,500
+   * - Overlap of the next subband's R with the last user: once the last user's Q has read R, ``u_work[0]`` is free, and R of the next channel set can use the 10,948 lane-cycles that the rest of that user leaves idle.
+     - up to about 450
+   * - Order of the packed entries of R and Q so that the lanes of a wave never need two words of one macro
+     - 550
+   * - Shorter retire paths of the solves and the column write-back, 8 cycles each
+     - 120 forward, 118 back, 94 Cholesky
+   * - Late capture of initial values, so that a wave whose lanes need different initial words does not stall its first term on the one initial-value bus
+     - 20
+
+The goal needs 2,549 cycles fewer than 9,882 at 3 lanes. The first three together remove at most about 3,500, and less where the first two compete for the same idle lanes, so the goal is within reach only if the second user in flight comes close to its estimate. Late capture of initial values alone is not worth its logic.
 
 Clocks
 ------
