@@ -9,3 +9,6 @@ ROUTER = laypnr -exit
 # Equivalence: the job writer, then the check in the job's folder
 EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
 EQUIVALENCE = eqcheck --config job.yaml
+
+# Simulator: four-state, compiles and runs at once; takes a file list, the top and plusargs
+SIMULATOR = poppy sim
