@@ -14,7 +14,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place equivalence early check-floorplan test-flow test-model study bench mutants report picture router ci FORCE
+.PHONY: synth floorplan grid place equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -95,6 +95,10 @@ test-model:
 # Precision study, which sets the default iteration count and diagonal floor
 study:
 	python3 model/study.py --jobs 4 --out build/model/study.txt
+
+# Testbench runs in the four-state simulator, and one with a faulty memory that must fail
+sim:
+	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
 
 # Design description, testbench and mutants on the RTL
 bench:
