@@ -92,6 +92,38 @@ def crosspol_channels():
     return [h]
 
 
+def faint_channels():
+    # users far under the 0 dB level, so that every user's peak takes only 3 to 8 bits
+    source = Source(606)
+    return [users(source, 4, 4, -40, -5) for _ in range(2)]
+
+
+def with_peak(user, bits):
+    # Scale the largest part to exactly this bit length. Sixteen bits takes one sample of -32768.
+    peak = model.maxabs(v for vector in user for v in vector)
+    target = min((1 << bits) - 1, 32767)
+    scaled = [[((2 * re * target + peak) // (2 * peak), (2 * im * target + peak) // (2 * peak)) for re, im in vector]
+              for vector in user]
+    if bits == 16:
+        re, im = scaled[0][0]
+        scaled[0][0] = (-32768, im)
+    return scaled
+
+
+def headroom_channels():
+    # served users at every peak bit length from 1 to 16, so that each headroom value reaches the forward solve
+    source = Source(707)
+    channels = []
+    for lengths, low, high in ((range(1, 9), -20, 0), (range(9, 17), 0, 30)):
+        h = empty()
+        for slot, bits in enumerate(lengths):
+            h[slot] = with_peak(source.user(source.randint(0, 30)), bits)
+        for slot in range(8, 12):
+            h[slot] = source.user(source.randint(low, high))
+        channels.append(h)
+    return channels
+
+
 def covariance_exponent(h, noise_floor):
     return model.covariance(h, noise_floor, model.Store16())[1]
 
@@ -115,6 +147,8 @@ def cases():
         "lone_user": (lone_channels(), dict(defaults, served=1)),
         "pivot": (pivot_channels(), dict(defaults, served=1, noise_floor=0, diag_floor=0)),
         "crosspol": (crosspol_channels(), dict(defaults, served=1)),
+        "faint": (faint_channels(), dict(defaults, served=4)),
+        "headroom": (headroom_channels(), dict(defaults, served=8)),
     }
 
 

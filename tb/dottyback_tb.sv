@@ -1128,6 +1128,14 @@ module dottyback_tb;
       served = longint'(case_served);
       per_user = (done[case_subbands - 1] - done[case_subbands - 2] + served / 2) / served;
       $display("FIGURE user_subband_cycles %0d", per_user);
+
+      // Hold the steady state to the schedule
+      if (lanes < 3 || lanes > 5) begin
+        tb_error($sformatf("workload: %0d lanes, outside the schedule's 3 to 5", lanes));
+      end else if (per_user > longint'(SCHEDULE_CYCLES[lanes - 3])) begin
+        tb_error($sformatf("workload: %0d cycles per user-subband, over the schedule's %0d", per_user,
+                           SCHEDULE_CYCLES[lanes - 3]));
+      end
       check_counters("workload");
     endtask
 
@@ -1443,6 +1451,7 @@ module dottyback_tb;
     endtask
 
     static task test_short_packet();
+      longint taken;
       watchdog_limit = 900000;
       load_case("small");
       write_case_config();
@@ -1501,13 +1510,34 @@ module dottyback_tb;
       if (cfg_irq !== 1'b0) begin
         tb_error("short_packet: cfg_irq high after CLEAR_COUNTS");
       end
+
+      // Offer a one-beat packet while ENABLE is 0, which counts only once it is taken
+      reg_write(REG_CONTROL, 32'h2);
+      taken = chan_accepted;
+      queue_beat(case_chan[0], {7'd28, 1'b1}, 1'b1);
+      repeat (200) @(posedge clk);
+      if (chan_accepted != taken) begin
+        tb_error("short_packet: one-beat packet taken while CONTROL.ENABLE is 0");
+      end
+      reg_check(REG_SHORT_COUNT, 32'h0, 32'hFFFF_FFFF, "short_packet: one-beat packet not yet taken");
+      reg_write(REG_CONTROL, 32'h3);
+      wait_chan_drained(subband_budget, "short_packet: one-beat packet");
+
+      // Leave first and last set on the idle lines, which tvalid low makes meaningless
+      repeat (200) @(posedge clk);
+      seen_short = 1;
+      reg_check(REG_SHORT_COUNT, 32'h1, 32'hFFFF_FFFF, "short_packet: after a one-beat packet");
+      queue_subband(0, 7'd29);
+      wait_weights(2 * subband_budget, "short_packet: after a one-beat packet");
+      check_counters("short_packet: after a one-beat packet");
     endtask
 
     static task test_lone_user();
+      string names [5] = '{"lone_user", "pivot", "crosspol", "faint", "headroom"};
       string name;
       watchdog_limit = 1500000;
-      for (int c = 0; c < 3; c++) begin
-        name = (c == 0) ? "lone_user" : (c == 1) ? "pivot" : "crosspol";
+      for (int c = 0; c < 5; c++) begin
+        name = names[c];
         load_case(name);
         write_case_config();
         reg_write(REG_CONTROL, 32'h3);

@@ -30,6 +30,9 @@ package dottyback_tb_pkg;
   localparam int STATUS_PIVOT_SEEN  = 9;
   localparam int STATUS_ZERO_SEEN   = 10;
 
+  // Steady-state cycles per user-subband of the plan's schedule, for 3, 4 and 5 lanes
+  localparam int SCHEDULE_CYCLES [3] = '{9882, 7342, 7255};
+
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
