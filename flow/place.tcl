@@ -21,7 +21,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 read_constraints
 check_constraints
-global_placement -timing_driven -incremental -density 0.65
+# Swell cells where the global routes crowd, which the first global route found at the mouths of the south channels
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -incremental -density 0.65
 
 # Report timing at the slow corner after global placement
 estimate_parasitics -placement

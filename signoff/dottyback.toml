@@ -1,4 +1,4 @@
-include = "signoff/dottyback.limits.toml"
+include = ["signoff/dottyback.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -77,3 +77,8 @@ reason = "the fail flags hold while done is high, and the TAP captures them only
 scheme = "static"
 from = ["u_tap.scan_mode*"]
 reason = "scan mode changes only through the TAP while the core is held in reset, before scan clocks start"
+
+# The bump feed points are written by the grid stage
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/flow/bumps.toml"

@@ -1,0 +1,41 @@
+# Global and detailed routing
+
+source flow/common.tcl
+load_stage cts
+source $build_dir/size.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_constraints
+
+# Route signals on M2 to M7; M1 holds the cells' pins, and M8 and M9 carry only power
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.3
+
+# Route globally and read the congestion
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Report setup and hold of a step
+proc report_step {step} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    puts [format "timing after %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $step $setup $setup_total $hold $hold_total]
+    report_checks -path_delay max -group_path_count 3 -format end
+}
+report_step "global routing"
+
+# Repair antennas and timing on the global routes
+repair_antennas -iterations 5 -ratio_margin 30
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_step "repair on global routes"
+save_stage grt
