@@ -14,7 +14,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place cts grt route final gds bumps signoff equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
+.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -44,7 +44,9 @@ $(FLOW)/grt.sum: $(FLOW)/cts.odb $(SDC) flow/grt.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
 $(FLOW)/route.sum: $(FLOW)/grt.odb flow/route.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
-$(FLOW)/final.sum: $(FLOW)/route.odb $(SDC) flow/final.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/eco.tcl $(STAGE_SCRIPTS) FORCE
+	$(inputs_sum)
+$(FLOW)/final.sum: $(FLOW)/eco.odb $(SDC) flow/final.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
 
 # Synthesis
@@ -83,6 +85,9 @@ $(FLOW)/grt.odb: $(FLOW)/grt.sum
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(FLOW)/route.log
 
+$(FLOW)/eco.odb: $(FLOW)/eco.sum
+	$(ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
+
 $(FLOW)/final.odb: $(FLOW)/final.sum
 	$(ROUTER) flow/final.tcl 2>&1 | tee $(FLOW)/final.log
 
@@ -97,6 +102,7 @@ place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 

@@ -1,6 +1,6 @@
 # Constraints of dottyback
 
-set core_modes {func mbist}
+set core_modes {func mbist layout}
 set scan_modes {shift capture}
 
 # Clock clk
@@ -56,12 +56,16 @@ proc test_control_pin {pattern value} {
 set scan_enable [expr {$sdc_mode eq "shift"}]
 set scan_mode [expr {$sdc_mode in $scan_modes}]
 set bist_mode [expr {$sdc_mode eq "mbist"}]
-# scan_en is held by the tester: on while shifting, off in every other mode.
-set_case_analysis $scan_enable [get_ports scan_en]
+# The layout mode leaves scan_en and the MBIST mode free, so that placement and repair see the shift and MBIST
+# paths at the core clock too; sign-off times each mode on its own.
+if {$sdc_mode ne "layout"} {
+    # scan_en is held by the tester: on while shifting, off in every other mode.
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
 lassign [test_control_pin u_tap.scan_mode* $scan_mode] value pin
 # The TAP's scan-mode register is static while the core runs, and is on only in the scan modes.
 set_case_analysis $value $pin
-if {$sdc_mode ni $scan_modes} {
+if {$sdc_mode ni [concat $scan_modes layout]} {
     lassign [test_control_pin u_mbist.bist_mode* $bist_mode] value pin
     # MBIST owns the macros only in its own mode. Scan mode turns it off in the RTL, so it is left free there.
     set_case_analysis $value $pin
@@ -110,7 +114,7 @@ if {$sdc_mode in $core_modes} {
 }
 
 # Scan ports on clk, 40% of the scan clock's period
-if {$sdc_mode in $scan_modes} {
+if {$sdc_mode in [concat $scan_modes layout]} {
     port_budget clk [expr {0.4 * $core_period}] {scan_en scan_in*} scan_out*
 } else {
     # The scan inputs reach only the scan flip-flops' SI pins, which scan_en off ignores.

@@ -9,23 +9,41 @@ set design dottyback
 # Routing obstructions start this far inside the notch
 set notch_margin 0.54
 
-# Kit views, slow corner, LVT first
+# Kit views, LVT first
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
-set liberty_files {}
 foreach vt {L R SL} {
     lappend lef_files $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    foreach part {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
-                  SEQ_%sVT_SS_nldm_220123.lib SIMPLE_%sVT_SS_nldm_211120.lib.gz} {
-        lappend liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $part $vt]
-    }
 }
 lappend lef_files $platform/lef/fakeram_256x64.lef
-lappend liberty_files $platform/lib/NLDM/fakeram_256x64.lib
 
-# Read the libraries, barring the cells that synthesis bars too
+# Liberty of one corner (SS or FF); the macro has only its typical view
+proc corner_libraries {corner} {
+    set files {}
+    foreach vt {L R SL} {
+        foreach part {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                      SEQ_%sVT_%s_nldm_220123.lib SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
+            lappend files $::platform/lib/NLDM/asap7sc7p5t_[format $part $vt $corner]
+        }
+    }
+    lappend files $::platform/lib/NLDM/fakeram_256x64.lib
+    return $files
+}
+
+# Read the libraries, barring the cells that synthesis bars too. A stage that sets two_corners times setup at the
+# slow corner and hold at both, so that hold repair sees the fast one.
 proc read_libraries {} {
-    foreach file $::liberty_files {
-        read_liberty $file
+    if {[info exists ::two_corners] && $::two_corners} {
+        define_corners slow fast
+        foreach file [corner_libraries SS] {
+            read_liberty -corner slow $file
+        }
+        foreach file [corner_libraries FF] {
+            read_liberty -corner fast $file
+        }
+    } else {
+        foreach file [corner_libraries SS] {
+            read_liberty $file
+        }
     }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 }
@@ -45,7 +63,7 @@ proc save_stage {stage} {
 source flow/checks.tcl
 
 # Read the constraints, stopping at a query that finds nothing, and the wire values
-proc read_constraints {{sdc constraints/func.sdc}} {
+proc read_constraints {{sdc constraints/layout.sdc}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach command $queries {
         trace add execution $command leave query_found

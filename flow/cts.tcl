@@ -1,5 +1,6 @@
 # Clock trees and timing repair
 
+set two_corners 1
 source flow/common.tcl
 load_stage place
 source $build_dir/size.tcl
@@ -58,7 +59,14 @@ foreach pair $macro_clocks {
     }
     [$macro findITerm clk] connect [[$best findITerm Y] getNet]
     puts "clock: [$macro getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+
+    # Drive the macro from a buffer beside the leaf, so that the wire out to the macro slows no register's clock
+    lassign [$best getLocation] lx ly
+    set pin "[$macro getName]/clk"
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $pin] -location [list [expr {$lx / 1000.0}] \
+        [expr {$ly / 1000.0}]] -buffer_name macro_clock -net_name macro_clock
 }
+detailed_placement
 
 # Report setup and hold of a step
 proc report_step {step} {
@@ -73,6 +81,25 @@ proc report_step {step} {
 # Time with the built trees, and the port budgets from the mean arrival
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+read_constraints
+estimate_parasitics -placement
+
+# Delay reg_clk at its port until its registers take their edges with those of clk, since paths between the two
+# are timed as synchronous; each buffer adds about 20 ps
+set clk_mean [mean_clock_arrival clk slow]
+set port_net [[[ord::get_db_block] findBTerm reg_clk] getNet]
+set delay_buffers 0
+while {1} {
+    set gap [expr {$clk_mean - [mean_clock_arrival reg_clk slow]}]
+    puts [format "clock: reg_clk %.1f ps ahead of clk with %d delay buffers" $gap $delay_buffers]
+    if {$gap < 15 || $delay_buffers >= 20} {
+        break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$port_net getName] -buffer_name reg_clk_delay -net_name reg_clk_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+}
+detailed_placement
 read_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1

@@ -1,7 +1,8 @@
 # Fill, final checks, netlist and parasitics
 
+set two_corners 1
 source flow/common.tcl
-load_stage route
+load_stage eco
 source $build_dir/size.tcl
 
 # Fill every row with plain fillers; decaps placed after routing could break spacing to the wires

@@ -1,5 +1,6 @@
 # Global and detailed routing
 
+set two_corners 1
 source flow/common.tcl
 load_stage cts
 source $build_dir/size.tcl
@@ -33,6 +34,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt

@@ -21,6 +21,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 read_constraints
 check_constraints
+
+# Buffer the signal ports, so that no port drives or is driven by the logic straight
+buffer_ports -inputs -outputs
+
+# Buffer the scan outputs too, which buffer_ports passes over at the chains' ends
+foreach port [get_ports scan_out*] {
+    set name [get_full_name $port]
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net [$net getName] -buffer_name scan_out_buffer -net_name scan_out_net
+    }
+}
+
 # Swell cells where the global routes crowd, which the first global route found at the mouths of the south channels
 global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -incremental -density 0.65
 

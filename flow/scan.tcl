@@ -196,14 +196,15 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Buffer the scan enable along the chains: a leaf for each run of flip-flops, a buffer for each chain, one at the port
+# Buffer the scan enable along the chains: a leaf for each run of flip-flops, a buffer for each chain, one at the port.
+# A buffer never takes its net's name, since a netlist can't hold a wire and an instance of one name.
 proc buffer_scan_enable {chains leaf_size} {
     set block [ord::get_db_block]
     set port [port_net scan_en]
     lassign [[[$block findBTerm scan_en] getBBox] xMin] port_x
     set dbu [$block getDbUnitsPerMicron]
     set root_net [odb::dbNet_create $block scan_enable_root]
-    set root [add_cell BUFx12f_ASAP7_75t_L scan_enable_root [expr {double($port_x) / $dbu}] 1.0]
+    set root [add_cell BUFx12f_ASAP7_75t_L scan_enable_root_buffer [expr {double($port_x) / $dbu}] 1.0]
     [$root findITerm A] connect $port
     [$root findITerm Y] connect $root_net
     set leaves 0
@@ -216,7 +217,7 @@ proc buffer_scan_enable {chains leaf_size} {
             set x [expr {[tcl::mathop::+ {*}[lmap unit $run {lindex $unit 1}]] / [llength $run]}]
             set y [expr {[tcl::mathop::+ {*}[lmap unit $run {lindex $unit 2}]] / [llength $run]}]
             set leaf_net [odb::dbNet_create $block scan_enable_leaf_${chain}_$start]
-            set leaf [add_cell BUFx4_ASAP7_75t_L scan_enable_leaf_${chain}_$start $x $y]
+            set leaf [add_cell BUFx4_ASAP7_75t_L scan_enable_leaf_${chain}_${start}_buffer $x $y]
             [$leaf findITerm A] connect $chain_net
             [$leaf findITerm Y] connect $leaf_net
             foreach unit $run {
@@ -229,7 +230,7 @@ proc buffer_scan_enable {chains leaf_size} {
         }
         set x [expr {[tcl::mathop::+ {*}[lmap center $centers {lindex $center 0}]] / [llength $centers]}]
         set y [expr {[tcl::mathop::+ {*}[lmap center $centers {lindex $center 1}]] / [llength $centers]}]
-        set buffer [add_cell BUFx8_ASAP7_75t_L scan_enable_chain_$chain $x $y]
+        set buffer [add_cell BUFx8_ASAP7_75t_L scan_enable_chain_${chain}_buffer $x $y]
         [$buffer findITerm A] connect $root_net
         [$buffer findITerm Y] connect $chain_net
     }

@@ -85,14 +85,16 @@ macro_drops = [
 total = sum(drop for _, drop in drops) * 1000
 macro_total = sum(drop for _, drop in macro_drops) * 1000
 
+# The chip's arrays run on over the block: VDD on the 50 um grid from the block's south-west corner, and VSS
+# offset by half a pitch. A bump feeds the block when its centre lies on the L, through the straps under the part of
+# its pad that does; the corners then have a VDD bump, which the farthest points of the first layout lacked.
 bumps = {"VDD": [], "VSS": []}
-for net, shift in (("VDD", bump_pitch / 2), ("VSS", 0.0)):
-    y = shift + bump_pitch / 2
-    while y < height:
-        x = shift + bump_pitch / 2
-        while x < width:
-            inside = not (x + pad_size / 2 > notch_x and y + pad_size / 2 > notch_y)
-            if inside and pad_size / 2 <= x <= width - pad_size / 2 and pad_size / 2 <= y <= height - pad_size / 2:
+for net, shift in (("VDD", 0.0), ("VSS", bump_pitch / 2)):
+    y = shift
+    while y <= height:
+        x = shift
+        while x <= width:
+            if not (x > notch_x and y > notch_y):
                 bumps[net].append((x, y))
             x += bump_pitch
         y += bump_pitch

@@ -1,6 +1,9 @@
 include = ["signoff/dottyback.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# reg_clk is clk divided by 2 outside the block, with rising edges aligned, in every mode
+related_clocks = [["clk", "reg_clk"]]
+
 [files]
 synth = "build/flow/synth/dottyback.v"
 def = "build/flow/final.def"
@@ -39,12 +42,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and reg_clk or between the legs' clock branches"
 
+# Registers that synthesis and timing repair copy or move; the equivalence checks prove the netlists equal to the RTL
+[[retimed]]
+registers = ["u_seq.*", "u_lanes.*", "u_xbar.*", "u_diag.*"]
+reason = "synthesis retimes and copies registers of the sequencer, the lanes, the crossbar and the diagonal unit for the 1.0172 ns clock; eqcheck and the sign-off equivalence check prove the placed and final netlists equal to the RTL"
+
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
+from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "outside pins, asserted at any time and released through u_rst_core, u_rst_reg and u_sync_cfgrst"
+reason = "outside pin, asserted at any time and released through u_rst_core"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "u_rst_reg asserts at once and releases on reg_clk; its output also drops the AXI4-Lite ready and valid outputs and reaches the register file's synchronous resets, which see it for at least two edges; u_sync_cfgrst takes it into clk"
 
 [[crossing]]
 scheme = "other"
@@ -56,6 +70,19 @@ reason = "in scan mode the synchronizers are bypassed and the tester drives both
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TRST clears the TAP directly; it is released with TMS high, so the TAP stays in Test-Logic-Reset on whichever edge sees the release"
+
+# Functional inputs in capture
+[[crossing]]
+scheme = "other"
+from = ["cfg_*", "chan_*", "wgt_tready"]
+modes = ["capture"]
+reason = "the tester holds the functional inputs steady around the one capture pulse, and the constraints bound their wires to the scan period"
+
+# AXI4-Lite address bits below the 32-bit word
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1 and 0 select nothing"
 
 # TAP and MBIST
 [[crossing]]
