@@ -155,9 +155,10 @@ mutants:
 report: $(FLOW)/place.odb
 	STAGE=place $(ROUTER) flow/report.tcl 2>&1 | tee $(FLOW)/place_report.txt
 
-# Picture of the placed layout, drawn by OpenROAD's viewer
-picture: $(FLOW)/place.odb
-	STAGE=place IMAGE=doc/img/place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
+# Pictures of the placed and the routed layout, drawn by OpenROAD's viewer
+picture: $(FLOW)/place.odb $(FLOW)/route.odb
+	STAGE=place RESOLUTION=0.25 IMAGE=doc/img/place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
+	STAGE=route ROUTING=1 IMAGE=doc/img/route.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 
 # Full sign-off of the routed layout in every mode
 signoff: $(FLOW)/final.gds $(FLOW)/bumps.toml
@@ -167,6 +168,6 @@ signoff: $(FLOW)/final.gds $(FLOW)/bumps.toml
 router:
 	$(ROUTER) $(SCRIPT)
 
-ci: test-model bench mutants place equivalence early check-floorplan test-flow
+ci: test-model sim bench mutants place equivalence early check-floorplan test-flow
 
 FORCE:
