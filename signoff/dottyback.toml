@@ -49,10 +49,10 @@ reason = "synthesis retimes and copies registers of the sequencer, the lanes, th
 
 # Resets
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "outside pin, asserted at any time and released through u_rst_core"
+reason = "u_rst_core asserts at once and releases on clk; the core's registers take its output as a synchronous reset and see it for at least two edges, which the reset scheme's structure does not allow"
 
 [[crossing]]
 scheme = "other"
