@@ -130,6 +130,16 @@ Every signal pin is on the edge that its interface faces. Pins on the west edge 
 
 Coordinates are from the south-west corner of the 262.44 x 174.96 um box, as placed by ``make place``. The notch runs from (131.22, 87.48) to the north-east corner. The block has no cell there, and it obstructs every layer from 0.54 um inside the notch's edges, at x 131.76 and y 88.02. The weight pins stand on the edge of that obstruction, within 40 um of the inner corner, so that the engine's buffers in the notch can reach them over short wires. The clock and reset pins are grouped at the foot of the bend. Keep the wires to ``clk`` and ``reg_clk`` matched outside the block, because the 25 ps limit on their skew is measured at these pins.
 
+Power
+-----
+
+The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
+
+Clock trees
+-----------
+
+The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``reg_clk`` is delayed at its port by a chain of buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's latency from the timing views to the chip's tree.
+
 Scan
 ----
 

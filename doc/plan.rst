@@ -766,6 +766,8 @@ Setup and hold must close in every mode at the slow and fast corners. Scan mode 
      - MBIST mode 1, scan mode 0
      - ``chan_``, ``wgt_``, ``cfg_``, ``jtag_``
 
+The layout scripts read a fifth set, ``constraints/layout.sdc``, which sign-off never reads. It has the clocks of ``func`` with scan mode 0, and leaves ``scan_en`` and the MBIST mode free, with the scan ports at 40% of the core clock. Placement, the clock trees and every repair then see the shift and MBIST paths at the core clock, and hold repair covers them too. The flow times setup at the slow corner and hold at the slow and fast corners from the clock-tree stage on.
+
 Scan
 ----
 
@@ -1081,7 +1083,9 @@ The specification's limit is 3% per rail at 1.25 times the power of the worse wo
 Bumps
 ~~~~~
 
-Each rail has its own bumps at 50 um pitch over the whole L, and the VDD array is offset from the VSS array by 25 um in x and in y. A bump is modelled as a 16 um pad footprint and counts only where the whole pad lies on the L, which gives 9 VDD and 12 VSS bumps. Each bump feeds the grid at the middle of every M9 strap of its rail under its pad, at the pad's centre and 7 um either side of it. ``make grid`` writes these feed points for the drop analysis, 54 for VDD and 72 for VSS.
+Each rail has its own bumps at 50 um pitch over the whole L. The VDD array lies on the 50 um grid from the block's south-west corner, and the VSS array is offset from it by 25 um in x and in y. The chip's arrays run on over the block's edges, so a bump counts where its centre lies on the L, and it feeds the grid through the M9 straps under the part of its 16 um pad that lies on the block. This gives 18 VDD and 16 VSS bumps. Each bump feeds the grid at the middle of every M9 strap of its rail under its pad, at the pad's centre and 7 um either side of it, where those points lie on the block. ``make grid`` writes these feed points, and ``make bumps`` copies them into the sign-off configuration.
+
+The first layout counted only bumps whose whole pad lay on the L, with the VDD array offset by 25 um from the corner. The south-west corner then had no VDD bump within 50 um and the north end of the west leg no VSS bump within 45 um, and the drop analysis of sign-off measured 2.66% on VDD at ``u_chan_buf[0]`` and 3.10% on VSS at ``u_work[3]``, against 2.4% (run ``route-second``).
 
 Straps and cuts
 ~~~~~~~~~~~~~~~
@@ -1197,3 +1201,39 @@ A strap of width W and pitch P, fed from both ends by straps S apart, drops ``J 
      - 10.53 (56%)
 
 A macro's own path below M7 (its M6 and M5 straps and the V4 cuts onto its pins) drops 0.47 mV, against 3.72 mV for the logic's path below M7. The logic's path therefore sets the total. Adding the worst drop of every level as though they met at one point overstates the total. The estimate models a bump cell in the middle of the array, however. Because a pad cannot overhang the die or the notch, the strips along the edges are farther from a bump of their rail. The farthest points are the south-west corner for VDD and the north end of the west leg beside ``u_work[3]`` for VSS, about 70 um from the nearest bump against 35 um inside the array. The drop analysis on the first placed design must show these corners within the budget before routing is worth starting.
+
+Clock trees
+-----------
+
+The trees are built by ``make cts`` on the placed design, with clock wires estimated on M5 and buffers of x4, x8 and x12 drive. Before the trees are built, the twelve macros are taken off ``clk``, so that the tree builder does not give them a tree of their own and clock them far ahead of the registers. Each macro is then hung on the nearest leaf of the ungated ``clk`` tree through an x8 buffer beside that leaf, so that the wire out to the macro slows no register's clock. Leaves behind a clock gate are never used.
+
+``reg_clk`` reaches far fewer registers than ``clk`` and its tree is about 170 ps shorter. Paths between the two clocks are timed as synchronous, so the stage delays ``reg_clk`` at its port by a chain of x4 buffers, about 31 ps each, until the mean arrival at its registers is within 16 ps of that of ``clk``. ``tck`` has its own small tree.
+
+.. list-table:: Trees at the slow corner, from ``make cts`` (run ``route-third``)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Latency (ps)
+     - Skew (ps)
+   * - ``clk``
+     - 14,259 registers and 12 macros
+     - 341 to 372
+     - 31
+   * - ``reg_clk``
+     - 239, behind 6 delay buffers
+     - within 16 of ``clk``
+     - 19
+   * - ``tck``
+     - 52
+     - 112 to 128
+     - 17
+
+The tree has no main branch per leg of the L yet. The builder balances one tree over both legs, and the scan chains' lockup latches at the leg boundary guard the shift paths between them.
+
+Routing
+-------
+
+``make grt`` routes globally on M2 to M7, with 50% of M2 and 30% of M3 to M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` times the routed layout on extracted wires, repairs hold and routes the touched nets again, and ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
+
+The global routes crowd above the two macro pairs of the south edge, where the wires of each pair leave its channel and turn towards the lanes. The placer's routability pass swells cells there, which halved the overflow of the first global route (run ``route-first``). The remaining overflow, about 1,700 tracks with at most 5 on one edge, is measured against the reduced capacity, and detailed routing ends without violations.

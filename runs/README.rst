@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every run that decided something, failed ones included. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-derates, ideal clocks and wires estimated from placement. No run has been routed yet, so there is no routing
-overflow or DRC count; the overflow column gives the placer's final density overflow.
+Every run that decided something, failed ones included. Placement timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates, ideal clocks and wires estimated from placement, and the overflow column gives the placer's final
+density overflow. For the routed runs, WNS and hold are the sign-off command's worst over every mode and corner,
+overflow is the global router's, and DRC counts the router's checker and the deck's judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -63,5 +64,33 @@ overflow or DRC count; the overflow column gives the placer's final density over
      -
      - 20,129.6 placed, with macros and taps
 
-The records are ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
+   * - ``route-first``
+     - ``b620e0c``
+     - routed, sign-off
+     - +10.6
+     - 0
+     - -67.0
+     - 2,998 before the routability pass, 1,554 after
+     - 0
+     - 12,209
+   * - ``route-second``
+     - ``ee18782``, in part
+     - routed, sign-off
+     - +24.3
+     - 0
+     - -68.8
+     - 1,768
+     - 0
+     - 12,535
+   * - ``route-third``
+     - ``ee18782``
+     - routed, sign-off
+     - +24.4
+     - 0
+     - +6.7
+     - 1,699
+     - 0
+     - 12,594
+
+The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
 figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.
