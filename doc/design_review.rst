@@ -61,7 +61,7 @@ Findings
      - Twelve macros at 6 mW are 2.6 W/mm2 over the L, near 3.7 W/mm2 with logic, and about 12 W/mm2 along the west column. Scaled from a 50 um bump array that measured 1.3% at under half this density, the drop is 3 to 8% against the 2.4% bar.
      - high
      - The grid is sized from the drop equation: wide, dense M8 and M9, M7 over every macro column and the lanes, M5 and M6 over each macro, and bumps modelled as pad footprints. Drop is checked on the first placed design.
-     - sign-off power and ir at the slow corner, drop estimate at first placement
+     - sign-off power and ir at the slow corner: 1.25% on VDD and 1.12% on VSS against 2.4% (run ``route-third``), after 2.66% and 3.10% in ``route-second`` moved the bump rule
    * - 10
      - The first limits could pass IR without testing the requirement. They had no feed points, took macro power from the Liberty (about 2.8 mW, under half of 6 mW), and the planned run added 6 mW on top for 8.8 mW a macro.
      - high
@@ -81,12 +81,12 @@ Findings
      - The constraints assumed no skew between the ``clk`` and ``reg_clk`` ports, although the divider is outside the block and hold uncertainty is only 8 ps.
      - medium
      - The 25 ps either way that the integration notes allow between the two ports is added to the uncertainty of every path between ``clk`` and ``reg_clk``, because the sign-off tool takes no source latency window on a generated clock.
-     - sign-off timing in every mode at the slow and fast corners
+     - sign-off timing in every mode at the slow, typical and fast corners: ``reg_clk`` port registers within 10.3 ps of their mean, hold +6.7 ps (run ``route-third``)
    * - 14
      - The 888 macro inputs need 50 ps of hold at every corner, which takes 1,800 to 4,400 hold buffers that the estimate left out.
      - low
      - The buffers are counted in the area estimate, and the wrappers' input registers are placed at the macro pins.
-     - hold at the fast corner in sign-off timing, cell count at placement
+     - hold at the fast corner in sign-off timing, which passes at every macro input (run ``route-third``)
    * - 15
      - Power iteration from the first channel vector. With cross-polarized ports on separate halves of the array, the whitened ports are orthogonal, so an iterate that starts on the weaker port stays there for good. A zero first vector gives the reciprocal square root of zero.
      - high
@@ -123,7 +123,7 @@ Areas the review did not reach
    * - Area
      - Where it stands
    * - Crowding at the bend (about 2,500 to 3,000 um2 of cells near 4,000 um2 of space)
-     - Still open. The placer does not keep the lanes at the bend without a region (the plan's Floorplan section), and the placement overflow is in the run table. Routing congestion is measured at the first global route.
+     - The first global route overflowed by 2,998 tracks on M2, M4 and M6 above the two macro pairs of the south edge. The placer's routability pass halved that, and detailed routing ends without violations (runs ``route-first`` to ``route-third``). The lanes are not kept at the bend, since the placer does not hold them there without a region (the plan's Floorplan section).
    * - Port skew
      - Covered by sign-off timing, which checks the port budgets and the skew at the port registers in every mode. The ``clk`` to ``reg_clk`` window is row 13.
    * - Accumulator and block-exponent overflow
