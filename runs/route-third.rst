@@ -86,3 +86,21 @@ Crossings failed only on ``rst_n``, for the reason that ``route-second`` found f
 asserts at once and the registers behind it take the reset synchronously. It is now a listed crossing with its
 reason, which the check prints as not verified. ``record`` needs a first run with ``--record``, which
 ``signoff-record`` is.
+
+Recorded run
+------------
+
+``signoff run --record`` on the same layout, with ``rst_n`` listed as the crossing above (commit ``70ee150``),
+wrote the first row of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  crossings    15 of 15 items passed, 355 s
+   PASS  slack        84 of 84 items passed, 1628 s
+   PASS  ir           2 of 2 items passed, 1878 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN dottyback (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna,
+   levels, faults, record
+
+Every check passes but the two items on the pending list.
+
