@@ -45,7 +45,7 @@ reason = "lockup latches where a chain passes between clk and reg_clk or between
 # Registers that synthesis and timing repair copy or move; the equivalence checks prove the netlists equal to the RTL
 [[retimed]]
 registers = ["u_seq.*", "u_lanes.*", "u_xbar.*", "u_diag.*"]
-reason = "synthesis retimes and copies registers of the sequencer, the lanes, the crossbar and the diagonal unit for the 1.0172 ns clock; eqcheck and the sign-off equivalence check prove the placed and final netlists equal to the RTL"
+reason = "synthesis retimes and copies registers of the sequencer, the lanes, the crossbar and the diagonal unit for the 1.0172 ns clock; the equivalence check of the flow and that of sign-off prove the placed and final netlists equal to the RTL"
 
 # Resets
 [[crossing]]
