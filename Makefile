@@ -155,10 +155,19 @@ mutants:
 report: $(FLOW)/place.odb
 	STAGE=place $(ROUTER) flow/report.tcl 2>&1 | tee $(FLOW)/place_report.txt
 
-# Pictures of the placed and the routed layout, drawn by OpenROAD's viewer
-picture: $(FLOW)/place.odb $(FLOW)/route.odb
+# Pictures of the placed and the routed layout, drawn by OpenROAD's viewer. The routed one carries a detail of the
+# area PICTURE_DETAIL (um), enlarged over the empty notch, where the rows and cells can be told apart.
+PICTURE_DETAIL = 20 35 35 45
+
+picture: $(FLOW)/place.odb $(FLOW)/final.odb flow/picture.tcl flow/inset.py
+	mkdir -p build/pictures
 	STAGE=place RESOLUTION=0.25 IMAGE=doc/img/place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
-	STAGE=route ROUTING=1 IMAGE=doc/img/route.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
+	STAGE=final VIEW=overview RESOLUTION=0.3 IMAGE=build/pictures/overview.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit -no_init flow/picture.tcl
+	STAGE=final VIEW=detail AREA="$(PICTURE_DETAIL)" RESOLUTION=0.0375 IMAGE=build/pictures/detail.png \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
+	python3 flow/inset.py build/pictures/overview.png build/pictures/detail.png doc/img/layout.png --resolution 0.3 \
+	    --height 176.04 --area $(PICTURE_DETAIL) --at 462 14
 
 # Clock insertion delay and skew per branch and at the port registers, one corner a session
 $(FLOW)/clock_report_%.txt: $(FLOW)/final.odb flow/clock_report.tcl flow/common.tcl
@@ -196,18 +205,18 @@ test-final-layout:
 HANDOFF = build/handoff
 HANDOFF_CORNERS = SS FF
 HANDOFF_MODES = func shift capture mbist
-HANDOFF_VIEWS = $(HANDOFF)/dottyback.gds $(HANDOFF)/dottyback.v $(HANDOFF)/dottyback.spef $(HANDOFF)/dottyback.lef \
-                $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.lib) $(HANDOFF_MODES:%=$(HANDOFF)/dottyback_%.sdc) \
+HANDOFF_VIEWS = $(HANDOFF)/dottyback.gds $(HANDOFF)/dottyback.v $(HANDOFF)/dottyback.lef \
+                $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/dottyback_%.sdc) \
                 $(HANDOFF)/dottyback_scan_chains.tsv $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst
 HANDOFF_INPUTS = $(FLOW)/final.odb flow/handoff.tcl flow/common.tcl constraints/dottyback.sdc
 HANDOFF_ROUTER = DATABASE=$(FLOW)/final.odb PARASITICS=$(FLOW)/final.spef SIZE=$(FLOW)/size.tcl HANDOFF_DIR=$(HANDOFF) \
                  $(ROUTER) flow/handoff.tcl
 
-$(HANDOFF)/dottyback.lef $(HANDOFF)/dottyback_SS.lib &: $(HANDOFF_INPUTS) constraints/handoff.sdc
+$(HANDOFF)/dottyback.lef $(HANDOFF)/dottyback_SS.lib $(HANDOFF)/dottyback_SS.spef &: $(HANDOFF_INPUTS) constraints/handoff.sdc
 	mkdir -p $(HANDOFF)/logs
 	CORNER=SS $(HANDOFF_ROUTER) 2>&1 | tee $(HANDOFF)/logs/SS.log
 
-$(HANDOFF)/dottyback_FF.lib: $(HANDOFF_INPUTS) constraints/handoff.sdc
+$(HANDOFF)/dottyback_FF.lib $(HANDOFF)/dottyback_FF.spef &: $(HANDOFF_INPUTS) constraints/handoff.sdc
 	mkdir -p $(HANDOFF)/logs
 	CORNER=FF $(HANDOFF_ROUTER) 2>&1 | tee $(HANDOFF)/logs/FF.log
 
@@ -219,10 +228,9 @@ $(HANDOFF)/dottyback.gds: $(FLOW)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/dottyback.v $(HANDOFF)/dottyback.spef $(HANDOFF)/dottyback_scan_chains.tsv &: $(FLOW)/final.odb
+$(HANDOFF)/dottyback.v $(HANDOFF)/dottyback_scan_chains.tsv &: $(FLOW)/final.odb
 	mkdir -p $(HANDOFF)
 	cp $(FLOW)/final.v $(HANDOFF)/dottyback.v
-	cp $(FLOW)/final.spef $(HANDOFF)/dottyback.spef
 	cp $(FLOW)/scan_chains.tsv $(HANDOFF)/dottyback_scan_chains.tsv
 
 $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst &: rtl/jtag_tap.sv checks/tap_table.py
