@@ -14,7 +14,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
+.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -180,9 +180,9 @@ clock-report: $(FLOW)/clock_report_SS.txt $(FLOW)/clock_report_FF.txt
 gate-scan:
 	python3 checks/scan_shift.py $(FLOW)/final.v $(FLOW)/scan_chains.tsv --simulator "$(SIMULATOR_NETLIST)" --out build/gate/scan
 
-# MBIST through the TAP on the final netlist, with good memories and with each macro failing in turn
-gate-mbist:
-	python3 checks/mbist_tap.py $(FLOW)/final.v --simulator "$(SIMULATOR_NETLIST)" --out build/gate/mbist
+# MBIST through the TAP on the final netlist, with good memories and with each macro failing in turn; the status
+# word of each run is a hand-off view
+gate-mbist: $(HANDOFF)/dottyback_mbist_status.tsv
 
 # Control outputs after reset from an unknown start, on the RTL and on the final netlist
 control-x:
@@ -207,7 +207,8 @@ HANDOFF_CORNERS = SS FF
 HANDOFF_MODES = func shift capture mbist
 HANDOFF_VIEWS = $(HANDOFF)/dottyback.gds $(HANDOFF)/dottyback.v $(HANDOFF)/dottyback.lef \
                 $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/dottyback_%.sdc) \
-                $(HANDOFF)/dottyback_scan_chains.tsv $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst
+                $(HANDOFF)/dottyback_scan_chains.tsv $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst \
+                $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst
 HANDOFF_INPUTS = $(FLOW)/final.odb flow/handoff.tcl flow/common.tcl constraints/dottyback.sdc
 HANDOFF_ROUTER = DATABASE=$(FLOW)/final.odb PARASITICS=$(FLOW)/final.spef SIZE=$(FLOW)/size.tcl HANDOFF_DIR=$(HANDOFF) \
                  $(ROUTER) flow/handoff.tcl
@@ -233,9 +234,22 @@ $(HANDOFF)/dottyback.v $(HANDOFF)/dottyback_scan_chains.tsv &: $(FLOW)/final.odb
 	cp $(FLOW)/final.v $(HANDOFF)/dottyback.v
 	cp $(FLOW)/scan_chains.tsv $(HANDOFF)/dottyback_scan_chains.tsv
 
-$(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst &: rtl/jtag_tap.sv checks/tap_table.py
+# TAP instructions measured on the final netlist, and the MBIST status bits, both held to the interface document
+$(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst &: $(FLOW)/final.odb rtl/jtag_tap.sv doc/interface.rst \
+        tb/tap_probe_tb.sv checks/tap_probe.py checks/tap_table.py checks/gatelib.py
 	mkdir -p $(HANDOFF)
-	python3 checks/tap_table.py rtl/jtag_tap.sv $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst
+	python3 checks/tap_probe.py $(FLOW)/final.v --simulator "$(SIMULATOR_NETLIST)" --rtl rtl/jtag_tap.sv \
+	    --interface doc/interface.rst --out build/gate/tap --tsv $(HANDOFF)/dottyback_tap.tsv --rst $(HANDOFF)/dottyback_tap.rst
+
+$(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst &: $(FLOW)/final.odb doc/interface.rst \
+        tb/mbist_tap_tb.sv tb/fakeram_256x64.sv checks/mbist_tap.py checks/tap_table.py checks/gatelib.py
+	mkdir -p $(HANDOFF)
+	python3 checks/mbist_tap.py $(FLOW)/final.v --simulator "$(SIMULATOR_NETLIST)" --out build/gate/mbist \
+	    --status-table $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst
+
+# Checks that the TAP and MBIST tables stop on a spoiled interface document or log
+test-tap-checks: $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_mbist_status.tsv
+	python3 tests/test_tap_checks.py --probe-log build/gate/tap/tap_probe.log --mbist-logs build/gate/mbist
 
 handoff: $(HANDOFF_VIEWS) checks/handoff_manifest.py
 	python3 checks/handoff_manifest.py $(HANDOFF)/manifest.tsv $(HANDOFF_VIEWS)
@@ -256,7 +270,7 @@ test-handoff-checks:
 
 # The project's own checks of the routed layout, each run even when another fails
 OWN_CHECKS = gate-scan gate-mbist control-x final-layout workload-power clock-report handoff \
-             test-gate-checks test-final-layout test-workload-power test-handoff-checks
+             test-gate-checks test-final-layout test-workload-power test-handoff-checks test-tap-checks
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -364,37 +364,95 @@ Each reset may be asserted and released at any time. ``rst_n`` and ``reg_rst_n``
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1. Its instruction register has 4 bits and captures 0b0001. It has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided.
+The TAP follows IEEE 1149.1. Its instruction register has 4 bits and captures 0b0001. It has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not provided. Every data register shifts least significant bit first.
 
 .. list-table::
    :header-rows: 1
 
    * - Instruction
      - Code
-     - Data register
+     - Data register bits
+     - Captures
      - Effect
    * - ``IDCODE``
      - 0b0001
-     - 32 bits, captures 0x1D07_B001
+     - 32
+     - 0x1D07_B001
      - none
    * - ``SCAN_MODE``
      - 0b1000
-     - 1 bit, bypass
+     - 1
+     - 0
      - scan mode while the instruction is current
    * - ``MBIST_RUN``
      - 0b1001
-     - 1 bit, bypass
+     - 1
+     - 0
      - requests MBIST while the instruction is current
    * - ``MBIST_STATUS``
      - 0b1010
-     - 16 bits, captures the result
+     - 16
+     - the MBIST status word
      - none
    * - ``BYPASS``
      - 0b1111 and every unused code
-     - 1 bit, captures 0
+     - 1
+     - 0
      - none
 
-``MBIST_STATUS`` captures [11:0] fail flags, one per macro (bits 0 to 7 the channel buffers ``u_chan_buf[0..7]``, bits 8 to 11 the work memories ``u_work[0..3]``), [12] DONE and [13] RUNNING. Bits shift out least significant first.
+``SCAN_MODE`` and ``MBIST_RUN`` select a 1-bit register that behaves as ``BYPASS``. ``MBIST_STATUS`` captures the status word below. Its fail flags, one per macro, read 0 while DONE is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``FAIL[0]``
+     - channel buffer ``u_chan_buf[0]`` failed
+   * - 1
+     - ``FAIL[1]``
+     - channel buffer ``u_chan_buf[1]`` failed
+   * - 2
+     - ``FAIL[2]``
+     - channel buffer ``u_chan_buf[2]`` failed
+   * - 3
+     - ``FAIL[3]``
+     - channel buffer ``u_chan_buf[3]`` failed
+   * - 4
+     - ``FAIL[4]``
+     - channel buffer ``u_chan_buf[4]`` failed
+   * - 5
+     - ``FAIL[5]``
+     - channel buffer ``u_chan_buf[5]`` failed
+   * - 6
+     - ``FAIL[6]``
+     - channel buffer ``u_chan_buf[6]`` failed
+   * - 7
+     - ``FAIL[7]``
+     - channel buffer ``u_chan_buf[7]`` failed
+   * - 8
+     - ``FAIL[8]``
+     - work memory ``u_work[0]`` failed
+   * - 9
+     - ``FAIL[9]``
+     - work memory ``u_work[1]`` failed
+   * - 10
+     - ``FAIL[10]``
+     - work memory ``u_work[2]`` failed
+   * - 11
+     - ``FAIL[11]``
+     - work memory ``u_work[3]`` failed
+   * - 12
+     - ``DONE``
+     - the run has ended
+   * - 13
+     - ``RUNNING``
+     - a run is in progress
+   * - 15:14
+     - none
+     - 0
 
 Memory BIST
 -----------
