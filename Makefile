@@ -9,12 +9,13 @@ include tools/tools.mk
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = $(filter-out constraints/handoff.sdc,$(wildcard constraints/*.sdc))
 FLOW = build/flow
+HANDOFF = build/handoff
 LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
+.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -177,8 +178,8 @@ $(FLOW)/clock_report_%.txt: $(FLOW)/final.odb flow/clock_report.tcl flow/common.
 clock-report: $(FLOW)/clock_report_SS.txt $(FLOW)/clock_report_FF.txt
 
 # Scan shift through every chain of the final netlist
-gate-scan:
-	python3 checks/scan_shift.py $(FLOW)/final.v $(FLOW)/scan_chains.tsv --simulator "$(SIMULATOR_NETLIST)" --out build/gate/scan
+gate-scan: $(HANDOFF)/dottyback_scan_chains.tsv
+	python3 checks/scan_shift.py $(FLOW)/final.v $(HANDOFF)/dottyback_scan_chains.tsv --simulator "$(SIMULATOR_NETLIST)" --out build/gate/scan
 
 # MBIST through the TAP on the final netlist, with good memories and with each macro failing in turn; the status
 # word of each run is a hand-off view
@@ -202,12 +203,13 @@ test-final-layout:
 	python3 tests/test_final_layout.py $(FLOW)/final.def $(FLOW)/size.tcl $(FLOW)/scan_chains.tsv build/final_layout
 
 # Hand-off views of the routed layout: one router session for each corner and for each mode
-HANDOFF = build/handoff
 HANDOFF_CORNERS = SS FF
 HANDOFF_MODES = func shift capture mbist
 HANDOFF_VIEWS = $(HANDOFF)/dottyback.gds $(HANDOFF)/dottyback.v $(HANDOFF)/dottyback.lef \
-                $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/dottyback_%.sdc) \
-                $(HANDOFF)/dottyback_scan_chains.tsv $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst \
+                $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/dottyback_%.spef) \
+                $(HANDOFF_MODES:%=$(HANDOFF)/dottyback_%.sdc) \
+                $(HANDOFF)/dottyback_scan_chains.tsv $(HANDOFF)/dottyback_scan_chains.rst \
+                $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst \
                 $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst
 HANDOFF_INPUTS = $(FLOW)/final.odb flow/handoff.tcl flow/common.tcl constraints/dottyback.sdc
 HANDOFF_ROUTER = DATABASE=$(FLOW)/final.odb PARASITICS=$(FLOW)/final.spef SIZE=$(FLOW)/size.tcl HANDOFF_DIR=$(HANDOFF) \
@@ -229,10 +231,26 @@ $(HANDOFF)/dottyback.gds: $(FLOW)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/dottyback.v $(HANDOFF)/dottyback_scan_chains.tsv &: $(FLOW)/final.odb
+$(HANDOFF)/dottyback.v: $(FLOW)/final.odb
 	mkdir -p $(HANDOFF)
-	cp $(FLOW)/final.v $(HANDOFF)/dottyback.v
-	cp $(FLOW)/scan_chains.tsv $(HANDOFF)/dottyback_scan_chains.tsv
+	cp $(FLOW)/final.v $@
+
+# Scan chain order traced through the routed netlist, then held to the stitching list and the interface document
+$(HANDOFF)/dottyback_scan_chains.tsv $(FLOW)/scan_order_summary.tsv &: $(FLOW)/final.odb $(FLOW)/size.tcl \
+        flow/scan_order.tcl flow/common.tcl
+	mkdir -p $(HANDOFF)/logs
+	DATABASE=$(FLOW)/final.odb SIZE=$(FLOW)/size.tcl CHAIN_ORDER=$(HANDOFF)/dottyback_scan_chains.tsv \
+	    CHAIN_SUMMARY=$(FLOW)/scan_order_summary.tsv $(ROUTER) flow/scan_order.tcl 2>&1 | tee $(HANDOFF)/logs/scan_order.log
+
+$(HANDOFF)/dottyback_scan_chains.rst: $(HANDOFF)/dottyback_scan_chains.tsv $(FLOW)/scan_order_summary.tsv \
+        $(FLOW)/scan_chains.tsv checks/scan_order.py doc/interface.rst $(RTL)
+	python3 checks/scan_order.py $(HANDOFF)/dottyback_scan_chains.tsv $(FLOW)/scan_order_summary.tsv \
+	    --stitched $(FLOW)/scan_chains.tsv --interface doc/interface.rst --rtl rtl --rst $@
+
+# Checks that the scan order check stops on spoiled copies of the trace
+test-scan-order: $(HANDOFF)/dottyback_scan_chains.tsv $(FLOW)/scan_order_summary.tsv
+	python3 tests/test_scan_order.py $(HANDOFF)/dottyback_scan_chains.tsv $(FLOW)/scan_order_summary.tsv \
+	    $(FLOW)/scan_chains.tsv --out build/scan_order/tests
 
 # TAP instructions measured on the final netlist, and the MBIST status bits, both held to the interface document
 $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst &: $(FLOW)/final.odb rtl/jtag_tap.sv doc/interface.rst \
@@ -270,7 +288,7 @@ test-handoff-checks:
 
 # The project's own checks of the routed layout, each run even when another fails
 OWN_CHECKS = gate-scan gate-mbist control-x final-layout workload-power clock-report handoff \
-             test-gate-checks test-final-layout test-workload-power test-handoff-checks test-tap-checks
+             test-gate-checks test-final-layout test-workload-power test-handoff-checks test-tap-checks test-scan-order
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -20,15 +20,16 @@ HEADER = ["chain", "position", "instance", "cell", "clock", "leg"]
 def read_chains(path):
     path = gatelib.require(path, "chain order")
     lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != HEADER:
-        raise gatelib.CheckError(f"{path}: header is not {' '.join(HEADER)}")
+    header = lines[0].split("\t") if lines else []
+    if header[:len(HEADER)] != HEADER:
+        raise gatelib.CheckError(f"{path}: header does not begin with {' '.join(HEADER)}")
     chains = {chain: [] for chain in range(CHAINS)}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
         try:
             chain, position = int(fields[0]), int(fields[1])
             instance, cell = fields[2], fields[3]
-            if len(fields) != len(HEADER) or chain not in chains or position != len(chains[chain]):
+            if len(fields) != len(header) or chain not in chains or position != len(chains[chain]):
                 raise ValueError
         except (ValueError, IndexError):
             raise gatelib.CheckError(f"{path}:{number}: can't parse '{line}'")
