@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
+.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -272,6 +272,19 @@ test-tap-checks: $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_mbist_status.
 handoff: $(HANDOFF_VIEWS) checks/handoff_manifest.py
 	python3 checks/handoff_manifest.py $(HANDOFF)/manifest.tsv $(HANDOFF_VIEWS)
 
+# Hand-off views read back in fresh sessions of the router and the timer, as chip integration reads them: a top with
+# one instance of the block, and the block itself in every mode and corner
+TIMER = sta -no_splash -exit
+
+readback: $(HANDOFF_VIEWS) flow/readback.tcl checks/handoff_readback.py
+	python3 checks/handoff_readback.py --router "$(ROUTER)" --timer "$(TIMER)" --views $(HANDOFF) \
+	    --spef-ss $(HANDOFF)/dottyback_SS.spef --spef-ff $(HANDOFF)/dottyback_FF.spef --out build/readback
+
+# Checks that the read-back stops on spoiled views
+test-handoff-readback: $(HANDOFF_VIEWS) flow/readback.tcl checks/handoff_readback.py
+	python3 tests/test_handoff_readback.py --router "$(ROUTER)" --timer "$(TIMER)" --views $(HANDOFF) \
+	    --out build/readback_test
+
 # Power of both workloads on the final netlist, and the static drop at 1.25 times the worse
 workload-power:
 	python3 checks/workload_power.py --simulator "$(SIMULATOR_NETLIST)" --router "$(ROUTER)" --netlist $(FLOW)/final.v \
@@ -288,7 +301,8 @@ test-handoff-checks:
 
 # The project's own checks of the routed layout, each run even when another fails
 OWN_CHECKS = gate-scan gate-mbist control-x final-layout workload-power clock-report handoff \
-             test-gate-checks test-final-layout test-workload-power test-handoff-checks test-tap-checks test-scan-order
+             test-gate-checks test-final-layout test-workload-power test-handoff-checks test-tap-checks test-scan-order \
+             readback test-handoff-readback
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
