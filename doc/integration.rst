@@ -32,8 +32,17 @@ Clocks
 
 The block times every path between ``clk`` and ``reg_clk`` as synchronous and has no synchronizer between them. The skew between the two ports must therefore stay within 25 ps either way, measured at the ports, at every corner. The sign-off tool takes no source latency window on a generated clock, so the constraints add the 25 ps to the uncertainty of every path between the two clocks (55 ps for setup and 33 ps for hold). A larger skew breaks setup or hold inside the block, and no check at the block level would see it.
 
-Resets
-------
+Power-up and resets
+-------------------
+
+Bring the block up in this order:
+
+1. Ramp VDD with ``rst_n``, ``reg_rst_n`` and ``trst_n`` low. The block has one supply and no power switch, and its
+   outputs are unknown until the resets act.
+2. Start ``clk`` and ``reg_clk`` with aligned rising edges, and ``tck`` if the TAP is used.
+3. Keep ``rst_n`` low for at least four ``clk`` edges and ``reg_rst_n`` for at least four ``reg_clk`` edges.
+4. Release ``trst_n`` with ``jtag_tms`` high, then release ``reg_rst_n`` and ``rst_n`` in either order.
+5. Write the configuration registers over AXI4-Lite, then set ``CONTROL.ENABLE``.
 
 The three resets are independent. Each can be asserted at any time and released in any order, and none needs another. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls, and hold it low for at least four edges.
 
@@ -131,12 +140,98 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.0``), and the static drop at 1.25 times the worse one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power (mW)
+     - VDD drop at 1x (mV)
+     - VSS drop at 1x (mV)
+   * - sustained, 9,882 cycles of one user-subband
+     - 95.54
+     - 7.96
+     - 6.93
+   * - MBIST on all twelve macros
+     - 91.38
+     - 7.98
+     - 6.89
+   * - 1.25 times the sustained workload
+     - 119.42
+     - 9.94 (1.58%)
+     - 8.66 (1.37%)
+
+The limit is 3% of VDD on each rail. MBIST draws less power but drops VDD 0.02 mV more, because its current is gathered in the macros. Scaled to 1.25 times, it would read 1.58% as well. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
+
 Clock trees
 -----------
 
-The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, and the two legs are balanced to within 12 ps of each other. ``reg_clk`` is delayed at its port by a chain of buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's latency to the chip's tree.
+The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of four buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The table gives the clock arrival at the registers that take or drive each group of ports, on the final layout with extracted wires in the functional mode (``make clock-report``, run ``route-legs``). The port budgets of the constraints are measured from the register nearest the mean arrival of the port's clock.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.0``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+
+.. list-table:: Insertion delay per branch
+   :header-rows: 1
+
+   * - Branch
+     - Pins
+     - Earliest at SS
+     - Mean at SS
+     - Latest at SS
+     - Earliest at FF
+     - Mean at FF
+     - Latest at FF
+   * - ``clk`` west leg, registers
+     - 7,861
+     - 261.1
+     - 298.4
+     - 334.6
+     - 153.1
+     - 175.1
+     - 195.3
+   * - ``clk`` west leg, macros
+     - 10
+     - 324.0
+     - 340.3
+     - 350.5
+     - 185.8
+     - 199.6
+     - 208.6
+   * - ``clk`` south leg, registers
+     - 6,399
+     - 254.9
+     - 285.0
+     - 314.4
+     - 147.8
+     - 162.3
+     - 175.0
+   * - ``clk`` south leg, macros
+     - 2
+     - 320.7
+     - 322.6
+     - 324.5
+     - 182.8
+     - 184.0
+     - 185.1
+   * - ``reg_clk``
+     - 239
+     - 274.0
+     - 283.4
+     - 292.9
+     - 142.5
+     - 147.0
+     - 151.7
+   * - ``tck``
+     - 52
+     - 111.6
+     - 112.9
+     - 124.0
+     - 58.1
+     - 58.7
+     - 59.1
+
+The next table gives the arrival at the registers that take or drive each group of ports. The port budgets of the constraints are measured from the register nearest the mean arrival of the port's clock.
 
 .. list-table:: Clock arrival at the port registers
    :header-rows: 1
@@ -149,52 +244,52 @@ The table gives the clock arrival at the registers that take or drive each group
      - Mean at FF (ps)
    * - ``chan_*`` inputs
      - ``clk``
-     - 119
-     - 272.6
-     - 45.0
-     - 161.6
+     - 104
+     - 276.4
+     - 40.9
+     - 162.5
    * - ``chan_tready``
      - ``clk``
      - 1
-     - 266.0
+     - 261.2
      - 0.0
-     - 149.7
+     - 151.5
    * - ``wgt_tready``
      - ``clk``
      - 58
-     - 270.7
-     - 16.0
-     - 154.7
+     - 262.0
+     - 2.9
+     - 150.8
    * - ``wgt_*`` outputs
      - ``clk``
      - 74
-     - 299.7
-     - 39.3
-     - 168.1
+     - 288.1
+     - 35.5
+     - 162.7
    * - ``cfg_*`` inputs
      - ``reg_clk``
      - 64
-     - 282.1
-     - 19.0
-     - 146.3
+     - 287.1
+     - 18.4
+     - 148.7
    * - ``cfg_*`` outputs
      - ``reg_clk``
      - 38
-     - 286.0
-     - 18.1
+     - 285.9
+     - 18.2
      - 148.1
    * - ``jtag_*`` inputs
      - ``tck``
      - 13
-     - 121.0
-     - 0.7
-     - 62.7
+     - 112.4
+     - 1.0
+     - 58.7
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 2
-     - 124.3
+     - 124.0
      - 0.0
-     - 58.0
+     - 58.4
 
 Scan
 ----
@@ -226,7 +321,7 @@ A run keeps all twelve macros active, at 6 mW each. This is one of the two workl
 Hand-off views
 --------------
 
-``make handoff`` writes the views that chip integration takes into ``build/handoff``. Every view comes from the routed database of ``make final``, and the target ends by listing each file with its size and SHA-256 in ``manifest.tsv``. It fails if any view is missing or empty. ``make signoff`` builds them too.
+``make handoff`` writes the views that chip integration takes into ``build/handoff``. Every view comes from the routed database of ``make final``, and the target ends by listing each file with its size and SHA-256 in ``manifest.tsv``. It fails if any view is missing or empty. ``make signoff`` builds them too, and the release notes give the manifest of the release.
 
 .. list-table::
    :header-rows: 1
@@ -236,22 +331,77 @@ Hand-off views
    * - ``dottyback.gds``
      - Layout as streamed by ``make gds``, top cell ``dottyback``
    * - ``dottyback.lef``
-     - Abstract: 300 signal pins, ``VDD`` and ``VSS``, and obstructions over the block's metal on M1 to M9
+     - Abstract: 300 signal pins, ``VDD`` and ``VSS`` with their M9 straps, and obstructions over the block's metal on M1 to M9, with the notch left open
    * - ``dottyback_SS.lib``, ``dottyback_FF.lib``
      - Timing model of the functional mode at the slow (0.63 V, 100 C) and the fast (0.77 V, 0 C) corner
    * - ``dottyback.v``
      - Routed netlist, fillers and taps included
-   * - ``dottyback.spef``
-     - Parasitics of the routed layout, one extraction for both corners
+   * - ``dottyback_SS.spef``, ``dottyback_FF.spef``
+     - Parasitics of the routed layout, extracted in each corner's session
    * - ``dottyback_func.sdc``, ``dottyback_shift.sdc``, ``dottyback_capture.sdc``, ``dottyback_mbist.sdc``
      - Constraints of each mode, written flat
-   * - ``dottyback_scan_chains.tsv``
-     - Scan chain order: chain, position, instance, cell, clock and leg, lockup latches included
+   * - ``dottyback_scan_chains.tsv``, ``dottyback_scan_chains.rst``
+     - Scan chain order traced in the routed database: chain, position, instance, cell, clock, leg and inversions from the scan input, lockup latches included, and a table of each chain's scan ports, length and lockup latches
    * - ``dottyback_tap.tsv``, ``dottyback_tap.rst``
-     - TAP instruction table, read from the TAP's RTL
+     - TAP instruction table with each data register's length and capture measured on the routed netlist
+   * - ``dottyback_mbist_status.tsv``, ``dottyback_mbist_status.rst``
+     - MBIST status word read through the TAP on the routed netlist, for good memories and for each macro failing alone
 
-The abstract's size is the whole 264.06 by 176.04 um box. The notch (x from 132.03 um, y from 88.02 um) carries no obstruction, so the top can route through it. If your placer keeps cells out of a block's whole box, you must open the notch to it yourself.
+The abstract's size is the whole 264.06 by 176.04 um box. The notch (x from 132.03 um, y from 88.02 um) carries no obstruction, so the top can route through it. If your placer keeps cells out of a block's whole box, you must open the notch to it yourself. The power pins are the block's M9 straps, on which the top's bumps land.
 
-Each timing model is written in a router session with only that corner's libraries loaded, so the fast model never takes the slow corner's clock-to-output. It is written from the functional constraints without the input driving cells, because a model counts the driving cell into every arc. Its input setup and hold checks and its minimum period include the block's derates (5%, and 10% on the SRAM, whose Liberty is typical only), but its clock-to-output arcs do not, so derate the block's outputs at the top. The router leaves the exceptions given with ``-to`` out of the model. In the functional mode these are the bounds from ``clk`` to the TAP and from ``tck`` to the MBIST request synchronizer, both inside the block. The other modes have no model: time them at the top flat, with the netlist, the SPEF and that mode's constraints.
+Each timing model and each SPEF is written in a router session with only that corner's libraries loaded, so the fast model never takes the slow corner's clock-to-output. The kit's extraction rules hold one process corner, so both SPEF files carry the same values. A model is written from the functional constraints without the input driving cells, because a model counts the driving cell into every arc.
 
-The constraints of each mode are written by the router from the project's file for that mode, with the routed layout and the slow corner loaded. The project's files find registers by pattern and measure the port budgets from the mean clock arrival of the layout. The written files hold the outcome: case analysis on the pins of the TAP's and MBIST's mode registers, and each port budget against the register nearest the mean clock arrival at the slow corner (``-reference_pin``). They read in any SDC reader. The reasons for the timing exceptions stand in the project's constraints, not in these copies.
+The models leave two things out, and the top must add them:
+
+- Their input setup and hold checks and their minimum period include the block's derates (5%, and 10% on the SRAM, whose Liberty is typical only), but their clock-to-output arcs do not. Derate the block's outputs at the top by 5%, or add the margin that this gives. At the tables' lightest load that is up to 28 ps late at SS (``wgt_tdata``, 558 ps) and up to 16 ps early at FF (``chan_tready``, 326 ps).
+- The router leaves the exceptions given with ``-to`` out of the models. In the functional mode these are the bounds from ``clk`` to the TAP and from ``tck`` to the MBIST request synchronizer. Both lie inside the block and are met in its own sign-off, so no port arc depends on them.
+
+The other modes have no model: time them at the top flat, with the netlist, the SPEF and that mode's constraints.
+
+The constraints of each mode are written by the router from the project's file for that mode, with the routed layout and the slow corner loaded. The project's files find registers by pattern and measure the port budgets from the mean clock arrival of the layout. The written files hold the outcome: case analysis on the pins of the TAP's and MBIST's mode registers, and each port budget against the register nearest the mean clock arrival at the slow corner (``-reference_pin``). They source no file and read in any SDC reader. The reasons for the timing exceptions stand in the project's constraints, not in these copies.
+
+Reading the views
+-----------------
+
+``make readback`` reads the views as chip integration will, in fresh sessions of the router and of the timer (OpenSTA). A top netlist, ``chip_top``, holds one instance of the block with every pin wired to a top port of the same name. Each session loads the kit's libraries and one corner's model (the router also the LEF views), links the top, applies the port constraints of each mode and reports how each port is constrained. Each block session loads the netlist, one corner's SPEF and one mode's constraints, and runs the timer's setup checks. The check fails on any read error, unknown object, port without a clock, constant, delay or exception, unconstrained endpoint or unparsed line. ``make test-handoff-readback`` shows it failing on a truncated model, an abstract and a netlist without a pin, constraints without one input delay or with a ``source`` line, and a chain order whose last cells no clock gate drives.
+
+.. list-table:: Worst slack in the block sessions, ps (run ``release-1.0``)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS, timer
+     - Hold at FF, timer
+     - Setup at SS, router
+     - Hold at FF, router
+   * - ``func``, ``mbist``
+     - 29.6
+     - 14.7
+     - 25.7
+     - 14.7
+   * - ``shift``, ``capture``
+     - 1,809.7
+     - 14.7
+     - 1,797.5
+     - 6.6
+
+The views' SPEF comes from the router's extraction. Sign-off extracts its own parasitics from the same layout and reads 39.5 ps of setup and 14.4 ps of hold, so the views are the more pessimistic on setup.
+
+Two results need care at the top:
+
+- The timer passes no clock edge through a clock gate whose enable is held at 1, as the scan modes hold every gate. In ``shift`` and ``capture`` it therefore leaves the registers behind the gates untimed, and with them every input that only they launch. Most port budgets of the scan modes are measured from such a register (``-reference_pin``), so those ports go untimed in it as well: 13,299 endpoints in all, with 292 of the 300 port bits. Its hold figure above omits them. The check accepts these endpoints only because each lies on a gated register or in the fan-out of one or of such a port, and because the router's session of the same mode and corner times every endpoint. Time the scan modes in a tool that passes the clock through gates held open, as the router and the sign-off tool do. The router's hold of 6.6 ps in ``shift`` includes those paths.
+- In ``func`` and ``mbist`` the scan outputs have no arc in the model and no output delay at the top, because the block holds them low by case analysis on its scan-mode register. The check accepts them only where a block session of the same mode shows them constant.
+
+Both tools also list ``cfg_araddr[1:0]`` and ``cfg_awaddr[1:0]`` as unconstrained endpoints. These inputs drive nothing, because the registers are 32-bit words.
+
+The slacks at the top are finite but negative, because the top's clocks are ideal there and the port budgets of the block's constraints are measured from the block's clock arrival. A top with its own tree times the ports against its latency.
+
+Known misses
+------------
+
+- Throughput goal: 29,646 lane-cycles per user-subband (3 lanes x 9,882 cycles) against 22,000. At 9,882 cycles, the 144 user-subbands of a 2 ms SRS period take 1.45 ms, so the block keeps up with the period.
+- Testbench mutants: 25 of 30 caught against 26.
+- Global route: 11 tracks of overflow in the first route and 3 after repair, on single edges with free tracks. Detailed routing and DRC are clean.
+- Precision study: four of its nine channel sets miss its own bound (mean SLNR loss 0.1 dB, 99th percentile 0.5 dB) at the chosen defaults.
+- The power and drop figures use zero-delay activity and the macro's typical-only Liberty, so they are estimates.
+- The timing models carry no derate on their clock-to-output arcs and leave the exceptions given with ``-to`` out, as above.
+- The testbench runs only ``LANES = 3``.

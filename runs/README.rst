@@ -118,7 +118,16 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 11, and 3 after repair
      - 0
      - 12,825
+   * - ``release-1.0``
+     - ``aa0485d``
+     - release: sign-off from an empty build folder, own checks and the read-back of the views
+     - +39.5
+     - 0
+     - +14.4
+     - 11, and 3 after repair
+     - 0
+     - 12,825
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
-``route-legs.rst``, ``route-closure.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
+``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
 figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.

@@ -1,0 +1,178 @@
+Dottyback-SLNR release 1.0
+==========================
+
+Release 1.0 is the ``dottyback`` block as chip integration takes it: the routed layout of commit ``aa0485d``, its
+hand-off views, and the interface and integration notes of this repository. Its figures come from run
+``release-1.0``, which is ``make signoff`` from an empty build folder in a fresh clone of ``aa0485d``, with an empty
+HOME, in 65 minutes. The run's record is ``runs/release-1.0.rst``.
+
+Verdict
+-------
+
+The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 27 passed; open: mutants, goals; not
+applicable: lock, frozen, antenna, levels, faults``. Every check of timing, power, layout, crossings, equivalence,
+gate-level simulation and coverage passed. The two open items are on the pending list, each after three attempts:
+
+- ``goals``: 29,646 lane-cycles per user-subband against 22,000.
+- ``mutants``: 25 of 30 mutants caught against 26, and 16 of 20 in control logic against 14.
+
+The lock check has no lock folder beside a fresh clone and gives N/A. The kit has no antenna rules, the
+configuration freezes nothing, the block has no hardened level below it, and the run lists no fault. Every own
+check of ``make signoff`` passed, and make ended with exit 0, so the block is not signed off only because of the two
+open items.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Release 1.0
+   * - Setup, every mode and corner, 5% derates
+     - WNS >= 0 at 1.0172 ns
+     - +39.5 ps
+   * - Hold, every mode and corner
+     - WNS >= 0
+     - +14.4 ps
+   * - Static IR drop at 1.25 times the worse workload
+     - 3% per rail
+     - VDD 1.58%, VSS 1.37% (sustained workload, 95.54 mW); sign-off 1.20% at its own 95.4 mW
+   * - Power, slow corner
+     - reported
+     - 95.54 mW sustained, 91.38 mW MBIST on all twelve macros
+   * - Clock tree
+     - one ``clk`` branch per leg
+     - legs' means 298.4 and 285.0 ps at SS, ``reg_clk`` 283.4 ps; skew 79.6 ps, port skew 35.8 ps
+   * - Outline and utilization
+     - frozen L of 264.06 x 176.04 um
+     - die 46,485 um², 61.22% of the L routed
+   * - Standard cells
+     - about 50,000 (estimate)
+     - 63,294 after synthesis, 80,030 placed with scan, trees, repairs and taps
+   * - SLVT share
+     - at most 28%
+     - 15.70%
+   * - Global-route overflow
+     - none
+     - 11 tracks in the first route, 3 after repair (missed, see below)
+   * - DRC and LVS
+     - no class of error beyond a stock block's
+     - 0 violations, LVS passes
+   * - Scan
+     - 16 chains within 2%, lockup latches
+     - 906 to 907 flip-flops a chain, 2 lockup latches; shift through every chain passes on the final netlist
+   * - MBIST and TAP
+     - pass or fail per macro
+     - good memories pass, each of the twelve macros failing alone is named, on the final netlist
+   * - Control outputs after reset
+     - never unknown
+     - none unknown on the RTL or the final netlist
+   * - Coverage
+     - 90% of lines and branches
+     - 98.5% of lines, 96.5% of branches
+   * - Throughput goal
+     - at most 22,000 lane-cycles
+     - 29,646 (missed, pending)
+   * - Testbench mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 25 of 30, 16 of 20 (missed, pending)
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views into ``build/handoff`` from the routed database. The integration notes describe each
+one. Their manifest from run ``release-1.0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 139,242,492
+     - ``2f52cb0fc9807e923d0f2ac8cbea4bcb1311722c8b7de702f7979533b6e607f2``
+   * - ``dottyback.v``
+     - 25,882,311
+     - ``04470c1284b80b95081e6aaffc00907fee6b8d6de1b124baed1e5d823fb419a1``
+   * - ``dottyback.lef``
+     - 2,583,827
+     - ``8e185da71251b80d1d7498d108bda85945f4b0072e5f551b3ac2be1d7af7eaa0``
+   * - ``dottyback_SS.lib``
+     - 703,995
+     - ``0b60481168da76e3a6cd0511b7af95b99dd7bae3441d97055667d7a6781c162e``
+   * - ``dottyback_FF.lib``
+     - 712,233
+     - ``5aa0a717cabe3f56a4702aa8432a90a0158a54df9ef30c03940b22cd9dad784e``
+   * - ``dottyback_SS.spef``
+     - 116,320,878
+     - ``ce84da194593bc1662d4d7412e6d2f126fad3c9920c090d5b6c33f6011aeb4cc``
+   * - ``dottyback_FF.spef``
+     - 116,321,016
+     - ``131e2a815e836953b9d5867cff64ed5a5d1be5c43b6f12b74848778e01e258f4``
+   * - ``dottyback_func.sdc``
+     - 127,233
+     - ``a706283111b982a474027ebdca93f5502df34a89d955f5086c328ea08a8fb530``
+   * - ``dottyback_shift.sdc``
+     - 114,008
+     - ``20647ff3161d179dbe0abc069142fbb9e01e4b06e6ef5f6738bb9e1e776fdf9a``
+   * - ``dottyback_capture.sdc``
+     - 114,008
+     - ``014a14ddad379104ea21622dc067dd5099a65fa0e967a7198a854e48664f6069``
+   * - ``dottyback_mbist.sdc``
+     - 127,233
+     - ``ab9dd3013eb71b45d7fedccb2b03c6e5e80cfca94a43102a791c206b3fba4c4b``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,132,557
+     - ``a1176922b28037f555390b6bfaa4bd34197e0b0ad8b65e780d38d0b33af20d58``
+   * - ``dottyback_scan_chains.rst``
+     - 1,921
+     - ``71259cf16c531622a09034a8ad90aa46d43189e5f037026f878e935930309fed``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+
+``make readback`` read them back in 20 fresh sessions of the router and the timer (OpenSTA): a top with one
+instance of the block at SS and FF in every mode, and the block with its netlist, SPEF and constraints at each
+corner and mode. Every view was read without error, and every one of the 300 port bits was constrained in every
+session. ``make test-handoff-readback`` saw the check fail on six spoiled copies of the views.
+
+Known misses
+------------
+
+- The throughput goal: 3 lanes x 9,882 cycles per user-subband, 29,646 against 22,000, after two sequencer designs
+  and a modelled second user in flight (7,852 cycles, not built).
+- The mutant bar: 25 of 30 caught, one short of 26, after three rounds of tests. The five survivors cannot change
+  any output.
+- Global-route overflow of 11 tracks in the first route and 3 after repair, each a single track with free tracks
+  beside it. Detailed routing and DRC are clean.
+- The precision study's own bound, which four of its nine channel sets miss at the chosen defaults.
+- OpenSTA leaves the registers behind the clock gates untimed in the scan modes, and with them 292 of the 300 port
+  bits. The router and the sign-off tool time them.
+- The timing models carry no derate on their clock-to-output arcs and leave out the exceptions given with ``-to``.
+  The top must add up to 28 ps late at SS and 16 ps early at FF.
+- Power and drop come from zero-delay activity and the macro's typical-only Liberty.
+
+What was not run
+----------------
+
+- No antenna check: the kit has no antenna rules.
+- No comparison with the locked limits inside the run, which has no lock folder beside a fresh clone. The limits in
+  ``signoff/dottyback.limits.toml`` are the ones that the run applied.
+- No LVS of devices: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins.
+- No timing of the scan modes through the models, which are written for the functional mode only. The scan modes
+  are timed flat, in the block sessions of the read-back and in sign-off.
+- No dynamic IR drop and no glitch power.
+- No test of the block inside a chip: the top of the read-back only links and constrains one instance.
+- The testbench runs only ``LANES = 3``.
