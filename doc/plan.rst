@@ -1695,7 +1695,7 @@ A macro's own path below M7 (its M6 and M5 straps and the V4 cuts onto its pins)
 Clock trees
 -----------
 
-The trees are built by ``make cts`` on the placed design, with clock wires estimated on M5 and buffers of x4, x8 and x12 drive. ``clk`` has one main branch for each leg of the L. Its sinks are split between two x12 branch buffers, ``clk_branch_west`` and ``clk_branch_south``, each placed at the middle of its leg's sinks. A scan register goes to the leg that its chain was stitched for, and a clock gate to the leg of the registers behind it, so a chain passes between the two branches only at a lockup latch. Other sinks go by place. Each leg's tree is built with its branch buffer as the root, while the buffer is off the port, so that the tree builder balances that leg's gated branches against the rest of it and gathers no sink of the other leg. The trunk from the port to the two branch buffers is buffered afterwards. The leg that the trunk reaches first is then delayed by x4 buffers at its branch buffer's input until the mean arrivals of the two legs are within 12 ps.
+The trees are built by ``make cts`` on the placed design, with clock wires estimated on M5 and buffers of x4, x8 and x12 drive. ``clk`` has one main branch for each leg of the L. Its sinks are split between two x12 branch buffers, ``clk_branch_west`` and ``clk_branch_south``, each placed at the middle of its leg's sinks. A scan register goes to the leg that its chain was stitched for, and a clock gate to the leg of the registers behind it, so a chain passes between the two branches only at a lockup latch. Other sinks go by place. Each leg's tree is built with its branch buffer as the root, while the buffer is off the port, so that the tree builder balances that leg's gated branches against the rest of it and gathers no sink of the other leg. The trunk from the port to the two branch buffers is buffered afterwards. The leg that the trunk reaches first is then delayed by x4 buffers at its branch buffer's input until the mean arrivals of the two legs are within 16 ps, half the delay of one such buffer, because a finer limit sent the loop from one leg to the other.
 
 The twelve macros are taken off ``clk`` before the trees are built, so that the tree builder does not give them a tree of their own and clock them far ahead of the registers. Each macro is then hung on the nearest leaf of its leg's ungated tree through an x8 buffer beside that leaf, so that the wire out to the macro slows no register's clock. Leaves behind a clock gate are never used.
 
