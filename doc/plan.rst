@@ -1151,6 +1151,116 @@ Scaling term of the factor. A lane computes one product a cycle, so the scaling 
 
 The lanes bind. The waves hold 20,213 lane-cycles per user-subband, 1.26 times the 16,032 MACs, so even with every lane held in every cycle the schedule could not go below 6,738 cycles. The model holds the lanes 86% of the time. Reaching 7,333 would need 92%. Most of the lane-cycles beyond the MACs are held inside waves, where a second user cannot use them: the Cholesky factor (about 1,960, scaling terms that take their lanes, the words of L written back and waits for two words of one macro), the entries of R (833, the 48 words whose antenna pairs share a macro), the forward solve (743) and Q (503). The lane-cycles left idle fall where the older user runs a latency-bound phase and the younger user has no wave ready. The power iteration is where the review's corrections cost most. Its span grows from about 1,700 to 4,350 cycles, because its waves keep their result slots until the one-lane partner's token has rounded them, and its tokens wait for the writer to drain the other user's words of L. Taking the writer's idle rule, its depth of three and the held power slots out of the model together gives 7,650, which shows how much of the miss the RTL's present retire and writer structure cause.
 
+Lanes for the older user and gated starts
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two further rules of the list scheduler were modeled against the 86% lane occupancy, each alone and both together (``--reserve`` and ``--gated-start``).
+
+Lanes kept for the older user (``--reserve``). While the older user is in a latency-bound phase (forward solve, alignment of G, Gram matrix, power iteration, steered vector, back solve, alignment and power of w, weight beats), the younger user may form a wave only if the lanes that it then holds leave at least the older user's round width free (three lanes at ``LANES`` 3, one in the back solve). The rule is checked at wave formation only, and a wave already issuing keeps its lanes. It needs the older user's phase class (one bit, decoded from its state) and its round width (two bits), and a compare in the wave-forming logic, about 3 register bits.
+
+Gated start (``--gated-start``). A wave with a last-term gate (the previous column of the factor landed, by tag, the previous solve row stored, or the result slot of the wave two before on each of its lanes dispatched) is formed only when every gate is already open, in place of the present start that leads the gate by the wave's nominal length. It adds no registers, because the gate signals exist for the last term and are only read earlier.
+
+.. list-table:: Lane rules at LANES 3, 8 served users, 8 iterations, over two subbands
+   :header-rows: 1
+   :widths: 36 22 14 14 14
+
+   * - Schedule
+     - Rule added
+     - Cycles per user-subband
+     - Lane-cycles held
+     - Lanes held
+   * - Every idea (the reviewed schedule)
+     - none
+     - 7,852
+     - 20,213
+     - 0.86
+   * - Every idea
+     - lanes kept for the older user
+     - 8,724
+     - 19,914
+     - 0.76
+   * - Every idea
+     - gated start
+     - 8,788
+     - 20,734
+     - 0.79
+   * - Every idea
+     - both
+     - 9,880
+     - 20,016
+     - 0.68
+   * - Second user in flight, factor areas split by row pair
+     - none
+     - 8,348
+     - 21,760
+     - 0.87
+   * - Second user in flight, factor areas split by row pair
+     - lanes kept for the older user
+     - 9,351
+     - 21,349
+     - 0.76
+   * - Second user in flight, factor areas split by row pair
+     - gated start
+     - 9,555
+     - 22,323
+     - 0.78
+   * - Second user in flight, factor areas split by row pair
+     - both
+     - 10,981
+     - 21,621
+     - 0.66
+
+Both rules make every schedule slower, and neither reaches the specification's goal of 7,333 cycles. Kept lanes leave the lanes idle while the older user waits on its own results, so the younger user's Cholesky runs later and the pair of users takes about 870 cycles more. The gated start lengthens every column and row of the chains by the wave's length, about 940 cycles more. The model also shows that cause (b) of the section above is small. With every idea in, last terms hold their lanes on a closed gate for only 6 lane-cycles a user, because the present start already leads the gate by the wave's length. The lane-cycles held beyond the MACs are stalls inside the waves (ports, written words of L, scaling terms), which neither rule removes. The reviewed schedule with every idea (7,852) stays the best at ``LANES`` 3.
+
+The same rules on the rows of the ladder, in cycles per user-subband, give the same order for a partial build of the ladder:
+
+.. list-table:: Lane rules on the ladder of ideas, LANES 3, cycles per user-subband
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Schedule
+     - No rule
+     - Lanes kept
+     - Gated start
+     - Both
+   * - Second user in flight, factor areas split by row pair
+     - 8,348
+     - 9,351
+     - 9,555
+     - 10,981
+   * - Next subband's R beside the last user
+     - 8,345
+     - 9,322
+     - 9,282
+     - 10,810
+   * - Next subband's R beside the last two users
+     - 8,228
+     - 9,318
+     - 9,211
+     - 10,810
+   * - Packed order of R and Q
+     - 8,039
+     - 9,083
+     - 9,085
+     - 10,633
+   * - Short retire of the solves
+     - 8,326
+     - 8,865
+     - 9,050
+     - 10,172
+   * - Late capture of initial values
+     - 8,023
+     - 8,782
+     - 8,844
+     - 9,953
+   * - Scaling term of the factor in a free cycle
+     - 7,852
+     - 8,724
+     - 8,788
+     - 9,880
+
+``model/test_cycle_model.py`` pins the eight figures of the first table at 1%. The scheduler asserts that a younger wave never takes kept lanes, and that with gated starts no last term waits on a gate. Each assertion was seen to fail once, on a rule off by one lane and on a start that ignored the gates.
+
 Hazards
 ^^^^^^^
 

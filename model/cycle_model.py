@@ -669,6 +669,8 @@ class Options:
     late_initial: bool = True    # initial words captured up to LATE_WINDOW cycles after the first term
     scale_slot: bool = True      # the factor's scaling term takes a free cycle of its own lanes only
     r_diag_early: bool = False   # the next R's diagonal starts beside the last user's Q, its entries after it
+    reserve: bool = False        # lanes kept for the older user's next wave while it is in a latency-bound phase
+    gated_start: bool = False    # a gated wave starts only once its gates have opened
     subbands: int = 4
 
 
@@ -1045,6 +1047,12 @@ def user_program(ctx, iterations):
     yield ENTRY_EXIT["output"]
 
 
+# Phases in which the older user issues one short wave at a time and waits on its own
+# results. While the older user is in one, the younger user may hold no more lanes than
+# the older user's round leaves free.
+LATENCY_PHASES = {"forward", "align_g", "gram", "power", "steer", "back", "align_w", "output"}
+
+
 # Scheduler
 
 class Program:
@@ -1122,6 +1130,7 @@ class Scheduler:
         self.scale_free = 0
         self.blocked = set()
         self.scaling = set()
+        self.gate_stall = 0
         for subband in range(options.subbands):
             self.queue.append(Program("r", subband, None, None))
             for user in range(served):
@@ -1250,6 +1259,13 @@ class Scheduler:
         if self.cycle < max(gate, bound) - estimate + 1:
             return
 
+        # start a gated wave only once its column, row or result slot has landed
+        if self.options.gated_start and self.cycle < max(gate, bound):
+            return
+
+        if younger and self.reserved(program) > self.lanes - self.held_by(program) - count:
+            return
+
         if younger and self.options.backfill:
             need = self.older_need(program)
             if need is not None:
@@ -1266,8 +1282,26 @@ class Scheduler:
         for lane in lanes:
             self.lane_holder[lane] = wave
         program.wave = wave
+        if younger:
+            self.check_reserve(program)
         program.taken += count
         program.waves += 1
+
+    def held_by(self, program):
+        return sum(1 for holder in self.lane_holder if holder is not None and holder.program is program)
+
+    # lanes the younger program must leave to the older one
+    def reserved(self, program):
+        older = self.older_of(program)
+        if not self.options.reserve or older is None or older.kind != "user" or older.phase not in LATENCY_PHASES:
+            return 0
+        if older.round is None:
+            return 0
+        return min(older.round.width, self.lanes)
+
+    def check_reserve(self, program):
+        assert self.held_by(program) <= self.lanes - self.reserved(program), \
+            f"{program.label()} takes lanes kept for {self.older_of(program).label()} at cycle {self.cycle}"
 
     # one cycle of an issuing wave
     def step(self, wave, claims, state):
@@ -1317,6 +1351,7 @@ class Scheduler:
                 return False
             final = wave.term == len(wave.spec.terms) - 1 and not wave.spec.extra
             if final and self.cycle < max(wave.gate, self.wave_bound(wave)):
+                self.stall_on_gate(wave)
                 return False
             wave.term += 1
             wave.pending = None
@@ -1332,9 +1367,15 @@ class Scheduler:
             self.count(self.writes, key, s)
         final = wave.extra == len(wave.spec.extra) - 1
         if final and self.cycle < max(wave.gate, self.wave_bound(wave)):
+            self.stall_on_gate(wave)
             return False
         wave.extra += 1
         return final
+
+    def stall_on_gate(self, wave):
+        self.gate_stall += len(wave.lanes)
+        assert not self.options.gated_start, \
+            f"{wave.program.label()} {wave.phase} wave holds its lanes on a closed gate at cycle {self.cycle}"
 
     # Late initial words: one word a cycle on the initial-value bus, earliest deadline first. A
     # word is accepted only if it and those already waiting still meet their deadlines in
@@ -1679,13 +1720,18 @@ def two_user_table(options, served=SERVED, iterations=ITERATIONS):
     return scheduler, rows
 
 
+def users_all(scheduler):
+    return scheduler.served * scheduler.options.subbands
+
+
 def print_two_user_table(options, served, iterations, bandwidth):
     scheduler, rows = two_user_table(options, served, iterations)
     lanes = options.lanes
     cycles = steady_cycles(scheduler)
     print(f"LANES {lanes}, two users in flight: {options.second_user}, R beside the last user: {options.r_overlap}, "
           f"packed order: {options.packing}, short solve retire: {options.short_retire}, factor layout: {options.layout}, "
-          f"late initial values: {options.late_initial}, scaling in free cycles: {options.scale_slot}")
+          f"late initial values: {options.late_initial}, scaling in free cycles: {options.scale_slot}, "
+          f"lanes kept for the older user: {options.reserve}, gated start: {options.gated_start}")
     print(f"  {'phase':34s} {'MACs':>7s} {'held':>7s} {'span':>8s} {'use':>5s} {'shared':>6s} {'crossed':>7s}")
     for row in rows:
         use = row["macs"] / row["lane_cycles"] if row["lane_cycles"] else 0
@@ -1700,6 +1746,7 @@ def print_two_user_table(options, served, iterations, bandwidth):
     print(f"  {'per user-subband':34s} {macs:7.0f} {held:7.0f} {cycles:8.1f} {macs / (lanes * cycles):5.2f} "
           f"{held / (lanes * cycles):6.2f} {crossed:7.1f}")
     print(f"  retire engine busy {scheduler.retire_busy / scheduler.cycle:.2f} of the cycles")
+    print(f"  lane-cycles held by last terms waiting on their gates: {scheduler.gate_stall / users_all(scheduler):.0f} a user")
     users = scheduler.served * scheduler.options.subbands
     if options.late_initial:
         print(f"  initial words captured late: {scheduler.late_words / users:.1f} a user")
@@ -1724,6 +1771,8 @@ def main():
     parser.add_argument("--r-after-two", action="store_true")
     parser.add_argument("--r-diag-early", action="store_true", help="next R's diagonal beside the last user's Q")
     parser.add_argument("--backfill", action="store_true")
+    parser.add_argument("--reserve", action="store_true", help="keep lanes for the older user's latency-bound phases")
+    parser.add_argument("--gated-start", action="store_true", help="start a gated wave only once its gates are open")
     parser.add_argument("--layout", choices=["split", "whole", "copy"], default="split")
     args = parser.parse_args()
     if args.two_users or args.one_user:
@@ -1735,7 +1784,8 @@ def main():
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
                                   short_retire=not args.long_retire, layout=args.layout, backfill=args.backfill,
                                   r_third=not args.r_after_two, late_initial=not args.no_late_initial,
-                                  scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early)
+                                  scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
+                                  reserve=args.reserve, gated_start=args.gated_start)
             print_two_user_table(options, args.served, args.iterations, args.bandwidth)
         return
     for lanes in args.lanes:

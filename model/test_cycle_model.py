@@ -74,3 +74,30 @@ def test_two_users_figure():
     for a, b in zip(one, two):
         assert a["lane_terms"] == pytest.approx(b["lane_terms"]), a["phase"]
     assert cycles == pytest.approx(TWO_USERS, rel=TOLERANCE)
+
+
+# Lanes kept for the older user and gated starts, each alone and both, on the base
+# two-user schedule and with every idea in
+BASE = dict(r_overlap=False, packing=False, short_retire=False, late_initial=False, scale_slot=False)
+LANE_RULES = [
+    ({}, {}, 7852),
+    ({}, dict(reserve=True), 8724),
+    ({}, dict(gated_start=True), 8788),
+    ({}, dict(reserve=True, gated_start=True), 9880),
+    (BASE, {}, 8348),
+    (BASE, dict(reserve=True), 9351),
+    (BASE, dict(gated_start=True), 9555),
+    (BASE, dict(reserve=True, gated_start=True), 10981),
+]
+
+
+@pytest.mark.parametrize("ideas, rules, expected", LANE_RULES)
+def test_lane_rules(ideas, rules, expected):
+    scheduler, rows = model.two_user_table(model.Options(3, **ideas, **rules))
+    cycles = model.steady_cycles(scheduler)
+    held = sum(row["lane_cycles"] for row in rows)
+    print(f"{ideas or 'every idea'} {rules}: {cycles:.1f} cycles, {held:.0f} lane-cycles held, "
+          f"{held / (3 * cycles):.2f} of the lanes")
+    if rules.get("gated_start"):
+        assert scheduler.gate_stall == 0
+    assert cycles == pytest.approx(expected, rel=TOLERANCE)
