@@ -1210,7 +1210,7 @@ Gated start (``--gated-start``). A wave with a last-term gate (the previous colu
      - 21,621
      - 0.66
 
-Both rules make every schedule slower, and neither reaches the specification's goal of 7,333 cycles. Kept lanes leave the lanes idle while the older user waits on its own results, so the younger user's Cholesky runs later and the pair of users takes about 870 cycles more. The gated start lengthens every column and row of the chains by the wave's length, about 940 cycles more. The model also shows that cause (b) of the section above is small. With every idea in, last terms hold their lanes on a closed gate for only 6 lane-cycles a user, because the present start already leads the gate by the wave's length. The lane-cycles held beyond the MACs are stalls inside the waves (ports, written words of L, scaling terms), which neither rule removes. The reviewed schedule with every idea (7,852) stays the best at ``LANES`` 3.
+Both rules make every schedule slower, and neither reaches the specification's goal of 7,333 cycles. Kept lanes leave the lanes idle while the older user waits on its own results, so the younger user's Cholesky runs later and the pair of users takes about 870 cycles more. The gated start lengthens every column and row of the chains by the wave's length, about 940 cycles more. The model also shows that last terms waiting on their gates cost little. With every idea in, last terms hold their lanes on a closed gate for only 6 lane-cycles a user, because the present start already leads the gate by the wave's length. The lane-cycles held beyond the MACs are stalls inside the waves (ports, written words of L, scaling terms), which neither rule removes. The reviewed schedule with every idea (7,852) stays the best at ``LANES`` 3.
 
 The same rules on the rows of the ladder, in cycles per user-subband, give the same order for a partial build of the ladder:
 
