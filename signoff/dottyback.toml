@@ -101,3 +101,10 @@ reason = "scan mode changes only through the TAP while the core is held in reset
 [[rebuilt]]
 committed = "signoff/bumps.toml"
 built = "build/flow/bumps.toml"
+
+# Hazards of the second user in flight, against the reference model
+[[extra_bench]]
+top = "two_user_tb"
+files = ["tb/dottyback_tb_pkg.sv", "tb/two_user_tb.sv"]
+plusargs = ["+test=clamp_floor", "+test=loop_users", "+test=stall_out", "+test=reg_reset", "+test=short_late",
+            "+test=mbist_next"]

@@ -6,6 +6,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -31,14 +32,15 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    # Read the bench from the design description
+    # Read the bench from the design description, and the further benches from the sign-off configuration
     design = json.loads((ROOT / "design.json").read_text())
     bench = design["bench"]
+    extra = tomllib.loads((ROOT / "signoff" / "dottyback.toml").read_text()).get("extra_bench", [])
     period_ns = design["clocks"][0]["period_ns"]
-    files = [*design["files"], *(m for m in ["tb/fakeram_256x64.sv"] if m not in design["files"]), *bench["files"]]
+    memories = [m for m in ["tb/fakeram_256x64.sv"] if m not in design["files"]]
     args.out.mkdir(parents=True, exist_ok=True)
     listing = args.out / "files.f"
-    listing.write_text("\n".join(str(ROOT / name) for name in files) + "\n")
+    listing.write_text("\n".join(str(ROOT / name) for name in [*design["files"], *memories, *bench["files"]]) + "\n")
 
     # Run every entry, then the spoiled one
     misses = 0
@@ -49,8 +51,19 @@ def main():
     passed, seconds, last = run(args.simulator, listing, bench["top"], SPOILED, period_ns)
     print(f"{'FAIL' if passed else 'pass'}  spoiled {SPOILED} must fail ({seconds:.1f} s): {last}", flush=True)
     misses += passed
+    total = len(bench["plusargs"]) + 1
 
-    print(f"four-state runs: {len(bench['plusargs']) + 1 - misses} of {len(bench['plusargs']) + 1} as expected")
+    # Run every entry of each further bench
+    for other in extra:
+        listing = args.out / f"{other['top']}.f"
+        listing.write_text("\n".join(str(ROOT / name) for name in [*design["files"], *memories, *other["files"]]) + "\n")
+        for plusargs in other["plusargs"]:
+            passed, seconds, last = run(args.simulator, listing, other["top"], plusargs, period_ns)
+            print(f"{'pass' if passed else 'FAIL'}  {other['top']} {plusargs} ({seconds:.1f} s): {last}", flush=True)
+            misses += not passed
+            total += 1
+
+    print(f"four-state runs: {total - misses} of {total} as expected")
     sys.exit(1 if misses else 0)
 
 
