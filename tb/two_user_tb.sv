@@ -236,6 +236,7 @@ module two_user_tb;
   longint chan_accepted = 0;
   longint chan_packets = 0;
   longint chan_packet_done [$];
+  bit no_new_packet = 1'b0;
   bit ingress_closed = 1'b0;
   bit hold_expected = 1'b0;
 
@@ -261,6 +262,9 @@ module two_user_tb;
     if (chan_tvalid && chan_tready) begin
       if (hold_expected) begin
         tb_error("channel beat accepted while the core is held for MBIST");
+      end
+      if (chan_tuser[0] && no_new_packet) begin
+        tb_error("new channel packet accepted while MBIST holds the core");
       end
       chan_accepted++;
       if (chan_tlast) begin
@@ -1327,6 +1331,52 @@ module two_user_tb;
     check_counters("mbist_next");
   endtask
 
+  // A channel packet offered while MBIST holds the core must wait and be taken after the restart, because
+  // ingress takes no new packet during the hold and no port may take a transfer while the logic behind it is
+  // in reset. The core is idle with both sets free, so ingress is ready as soon as the hold ends.
+  task automatic test_mbist_restart();
+    logic [31:0] status;
+    logic [15:0] mbist;
+    longint start;
+    watchdog_limit = 200000;
+    load_case("mbist_next");
+    write_config(0);
+    reg_write(REG_CONTROL, 32'h1);
+    tap_load_ir(IR_MBIST_RUN);
+    note("mbist_restart: MBIST_RUN loaded with the core idle");
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_TEST_HOLD]) begin
+        break;
+      end
+      if (cycle - start > 20000) begin
+        tb_error("mbist_restart: no TEST_HOLD");
+        return;
+      end
+      repeat (16) @(posedge reg_clk);
+    end
+    hold_expected = 1'b1;
+    no_new_packet = 1'b1;
+    queue_set(set_of(0), index_of(90, 0), 0, 1023, 1'b1, 1'b1);
+    expect_result(0, index_of(90, 0));
+    note("mbist_restart: channel packet offered during the hold");
+    repeat (3200) @(posedge clk);
+    hold_expected = 1'b0;
+    no_new_packet = 1'b0;
+    tap_read_mbist(mbist);
+    if (mbist !== 16'h1000) begin
+      tb_error($sformatf("mbist_restart: MBIST_STATUS 0x%04h, expected 0x1000", mbist));
+    end
+    note("mbist_restart: MBIST_RUN ended, core restarted");
+    wait_weights(60000, "mbist_restart");
+    if (chan_accepted != 1024 || chan_packets != 1) begin
+      tb_error($sformatf("mbist_restart: %0d beats and %0d packets taken, expected one whole packet", chan_accepted,
+                         chan_packets));
+    end
+    check_counters("mbist_restart");
+  endtask
+
   // Run the test named on the command line
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1341,6 +1391,7 @@ module two_user_tb;
       "reg_reset":   test_reg_reset();
       "short_late":  test_short_late();
       "mbist_next":  test_mbist_next();
+      "mbist_restart": test_mbist_restart();
       default:       tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk);
