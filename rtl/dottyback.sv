@@ -175,7 +175,7 @@ module dottyback #(
     .rst_n        (logic_rst_n),
     .scan_mode    (scan_mode),
     .enable       (ctrl_enable),
-    .hold         (hold_req),
+    .hold         (hold_req | hold_req_q),
     .chan_tdata   (chan_tdata),
     .chan_tvalid  (chan_tvalid),
     .chan_tready  (chan_tready),
