@@ -1773,16 +1773,17 @@ def main():
     parser.add_argument("--backfill", action="store_true")
     parser.add_argument("--reserve", action="store_true", help="keep lanes for the older user's latency-bound phases")
     parser.add_argument("--gated-start", action="store_true", help="start a gated wave only once its gates are open")
-    parser.add_argument("--layout", choices=["split", "whole", "copy"], default="split")
+    parser.add_argument("--layout", choices=["split", "whole", "copy"],
+                        help="factor layout: split by default with two users, copy with one")
     args = parser.parse_args()
     if args.two_users or args.one_user:
         for lanes in args.lanes:
             if args.one_user:
-                options = Options(lanes, second_user=False, r_overlap=False, packing=False, short_retire=False, layout="copy",
-                                  late_initial=False, scale_slot=False)
+                options = Options(lanes, second_user=False, r_overlap=False, packing=False, short_retire=False,
+                                  layout=args.layout or "copy", late_initial=False, scale_slot=False)
             else:
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
-                                  short_retire=not args.long_retire, layout=args.layout, backfill=args.backfill,
+                                  short_retire=not args.long_retire, layout=args.layout or "split", backfill=args.backfill,
                                   r_third=not args.r_after_two, late_initial=not args.no_late_initial,
                                   scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
                                   reserve=args.reserve, gated_start=args.gated_start)

@@ -148,6 +148,7 @@ module seq_ctrl #(
   localparam logic [7:0] W3_VS      = 8'd32;
   localparam logic [7:0] W3_W       = 8'd48;
   localparam logic [7:0] W3_SCRATCH = 8'd64;
+  localparam logic [7:0] W3_CLAMP   = 8'd65;
 
   localparam int NQ = 3 * LANES;
   localparam logic [2:0] LANE_COUNT = 3'(LANES);
@@ -171,6 +172,11 @@ module seq_ctrl #(
       address = 8'd240 + 8'(r);
     end
     return {address, i[0]};
+  endfunction
+
+  // Macro of a factor row: row pair p of area a lies in u_work[1] when p + a is even, else in u_work[2]
+  function automatic logic [3:0] factor_macro(input logic area, input logic [4:0] row);
+    return (row[1] ^ area) ? SRC_WORK2 : SRC_WORK1;
   endfunction
 
   // Shift amount limited to the operand shifter
@@ -228,6 +234,11 @@ module seq_ctrl #(
   logic [5:0]         shift_r;
   logic [16:0]        loading;
   logic [3:0]         user;
+  logic               area;
+  logic               area_next;
+  logic [7:0]         area_base;
+
+  assign area_base = {area, 7'd0};
 
   // Wave state
   logic [3:0]         wv_kind;
@@ -488,12 +499,12 @@ module seq_ctrl #(
             if (real_term) begin
               fa = fpos(job_diag[l] ? wv_col : job_a[l], m);
               fb = fpos(wv_col, m);
-              rq_a_src[l]  = (job_diag[l] ? wv_col[1] : job_a[l][1]) ? SRC_WORK2 : SRC_WORK1;
+              rq_a_src[l]  = factor_macro(area, job_diag[l] ? wv_col : job_a[l]);
               rq_a_addr[l] = fa[8:1];
               rq_a_half[l] = fa[0];
               rq_row[l]    = job_diag[l];
               if (job_diag[0]) begin
-                rq_b_src[l]  = wv_col[1] ? SRC_WORK2 : SRC_WORK1;
+                rq_b_src[l]  = factor_macro(area, wv_col);
                 rq_b_addr[l] = fb[8:1];
                 rq_b_half[l] = fb[0];
               end else begin
@@ -506,11 +517,11 @@ module seq_ctrl #(
             rq_c_on[l]   = (wv_t == 7'd0);
             if (job_diag[l]) begin
               rq_c_src[l]  = SRC_WORK3;
-              rq_c_addr[l] = 8'(wv_col);
+              rq_c_addr[l] = area_base | 8'(wv_col);
               rq_c_mode[l] = INIT_RAW;
             end else begin
               fa = fpos(job_a[l], wv_col);
-              rq_c_src[l]   = SRC_WORK1;
+              rq_c_src[l]   = factor_macro(area, job_a[l]);
               rq_c_addr[l]  = fa[8:1];
               rq_c_mode[l]  = fa[0] ? INIT_HIGH : INIT_LOW;
               rq_c_conj[l]  = 1'b1;
@@ -528,7 +539,7 @@ module seq_ctrl #(
               end
               rq_a_shift[l] = limit_shift(11'(exponent) - 11'(e_fwd[m]));
               fb = fpos(i, m);
-              rq_b_src[l]  = SRC_WORK1;
+              rq_b_src[l]  = factor_macro(area, i);
               rq_b_addr[l] = fb[8:1];
               rq_b_half[l] = fb[0];
             end
@@ -584,12 +595,12 @@ module seq_ctrl #(
                 rq_a_reg[l] = AREG_HOLDW;
               end else begin
                 rq_a_src[l]  = SRC_WORK3;
-                rq_a_addr[l] = W3_W + 8'(m[4:1]);
+                rq_a_addr[l] = area_base | (W3_W + 8'(m[4:1]));
                 rq_a_half[l] = m[0];
               end
               rq_a_shift[l] = limit_shift(11'(exponent) - 11'(e_back[m]));
               fb = fpos(m, i);
-              rq_b_src[l]  = SRC_WORK1;
+              rq_b_src[l]  = factor_macro(area, m);
               rq_b_addr[l] = fb[8:1];
               rq_b_half[l] = fb[0];
             end
@@ -597,13 +608,13 @@ module seq_ctrl #(
             rq_negate[l]  = 1'b1;
             rq_c_on[l]    = (wv_t == 7'd0);
             rq_c_src[l]   = SRC_WORK3;
-            rq_c_addr[l]  = W3_VS + 8'(i[4:1]);
+            rq_c_addr[l]  = area_base | (W3_VS + 8'(i[4:1]));
             rq_c_mode[l]  = i[0] ? INIT_HIGH : INIT_LOW;
             rq_c_shift[l] = limit_init(11'(exponent) - 11'sd15);
           end
           K_ALIGNW: begin
             rq_a_src[l]   = SRC_WORK3;
-            rq_a_addr[l]  = W3_W + 8'(job_a[l][4:1]);
+            rq_a_addr[l]  = area_base | (W3_W + 8'(job_a[l][4:1]));
             rq_a_half[l]  = job_a[l][0];
             rq_a_shift[l] = limit_shift(11'(exp_w) - 11'(e_back[job_a[l]]));
             rq_b_src[l]   = SRC_REG;
@@ -611,16 +622,16 @@ module seq_ctrl #(
           end
           K_POWP: begin
             rq_a_src[l]  = SRC_WORK3;
-            rq_a_addr[l] = W3_W + 8'(m[4:1]);
+            rq_a_addr[l] = area_base | (W3_W + 8'(m[4:1]));
             rq_a_half[l] = m[0];
             rq_b_src[l]  = SRC_WORK3;
-            rq_b_addr[l] = W3_W + 8'(m[4:1]);
+            rq_b_addr[l] = area_base | (W3_W + 8'(m[4:1]));
             rq_b_half[l] = m[0];
             rq_conj[l]   = 1'b1;
           end
           K_OUT: begin
             rq_a_src[l]  = SRC_WORK3;
-            rq_a_addr[l] = W3_W + 8'(job_a[l][4:1]);
+            rq_a_addr[l] = area_base | (W3_W + 8'(job_a[l][4:1]));
             rq_a_half[l] = job_a[l][0];
             rq_b_src[l]  = SRC_REG;
             rq_b_reg[l]  = BREG_Y;
@@ -656,9 +667,6 @@ module seq_ctrl #(
     mem_busy = '0;
     if (seq_write) begin
       mem_busy[seq_write_src] = 1'b1;
-      if (seq_write_src == SRC_WORK1) begin
-        mem_busy[SRC_WORK2] = 1'b1;
-      end
     end
     if (rd_en) begin
       mem_busy[rd_src] = 1'b1;
@@ -894,7 +902,7 @@ module seq_ctrl #(
       work_req_next[m]  = read_req[8 + m];
       work_we_next[m]   = 1'b0;
       work_addr_next[m] = read_addr[8 + m];
-      if (seq_write && (seq_write_src == 4'(8 + m) || (m == 2 && seq_write_src == SRC_WORK1))) begin
+      if (seq_write && seq_write_src == 4'(8 + m)) begin
         work_req_next[m]  = 1'b1;
         work_we_next[m]   = 1'b1;
         work_addr_next[m] = seq_write_addr;
@@ -1250,6 +1258,8 @@ module seq_ctrl #(
   logic [2:0]         w_step;
   logic [8:0]         w_elem;
   logic [8:0]         w_factor;
+  logic [8:0]         w_place;
+  logic [4:0]         w_pair_row;
   logic [12:0]        w_chan;
   logic               w_en;
   logic [3:0]         w_src;
@@ -1281,6 +1291,8 @@ module seq_ctrl #(
   end
 
   assign w_factor = fpos(w_elem[4:0] | 5'd1, wq[0].tok.column);
+  assign w_place  = pair_place(w_elem[8:1]);
+  assign w_pair_row = {w_place[8:5], 1'b0};
   assign w_chan   = chan_ref(set_now, user, w_elem[6:5], w_elem[4:0]);
 
   // Choose the next write of the head job
@@ -1310,13 +1322,13 @@ module seq_ctrl #(
         PT_QPASS: begin
           w_en = 1'b1;
           if (wq[0].lane == 3'd0) begin
-            w_src  = SRC_WORK1;
+            w_src  = factor_macro(area, {wq[0].tok.word_r, 1'b0});
             w_addr = 8'd240 + 8'(wq[0].tok.word_r);
             w_kind = WD_PASS;
             w_p    = 3'd2;
           end else begin
             w_src  = SRC_WORK3;
-            w_addr = 8'({wq[0].tok.word_r, wq[0].lane == 3'd2});
+            w_addr = area_base | 8'({wq[0].tok.word_r, wq[0].lane == 3'd2});
             w_kind = WD_DVAL;
             w_p    = wq[0].lane - 3'd1;
             w_done = wq[0].lane == 3'd2;
@@ -1331,7 +1343,7 @@ module seq_ctrl #(
             w_done = wq[0].lane + w_step > last;
             case (wq[0].tok.target)
               TG_FACTOR: begin
-                w_src  = SRC_WORK1;
+                w_src  = factor_macro(area, w_elem[4:0]);
                 w_addr = w_factor[8:1];
                 if (odd && w_elem[4:0] - 5'd1 == wq[0].tok.column) begin
                   w_addr = 8'd240 + 8'(w_elem[4:1]);
@@ -1343,7 +1355,7 @@ module seq_ctrl #(
                 w_addr = w_elem[8:1];
               end
               TG_LIN1: begin
-                w_src  = SRC_WORK1;
+                w_src  = factor_macro(area, w_pair_row);
                 w_addr = w_elem[8:1];
               end
               TG_CHAN: begin
@@ -1352,11 +1364,11 @@ module seq_ctrl #(
               end
               TG_VS: begin
                 w_src  = SRC_WORK3;
-                w_addr = W3_VS + 8'(w_elem[4:1]);
+                w_addr = area_base | (W3_VS + 8'(w_elem[4:1]));
               end
               default: begin
                 w_src  = SRC_WORK3;
-                w_addr = W3_W + 8'(w_elem[4:1]);
+                w_addr = area_base | (W3_W + 8'(w_elem[4:1]));
               end
             endcase
           end else begin
@@ -1747,6 +1759,8 @@ module seq_ctrl #(
       diag_floor  <= 16'd12;
       scale_mask  <= '0;
       round_mask  <= '0;
+      area        <= 1'b0;
+      area_next   <= 1'b0;
     end else begin
       if (hold_take) begin
         hold_pair <= pick32(lane_round_out, hold_lane);
@@ -1813,7 +1827,7 @@ module seq_ctrl #(
 
         // Reciprocal of the pivot clamp value
         S_CLAMP_WRITE: begin
-          write_word(SRC_WORK3, W3_SCRATCH, WD_CONST, 3'd0, 3'd0, 1'b0);
+          write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
           pivot_mode <= 1'b0;
           clamp_load <= 1'b1;
           state      <= S_CLAMP_READ;
@@ -1821,7 +1835,7 @@ module seq_ctrl #(
         S_CLAMP_READ: begin
           rd_en   <= 1'b1;
           rd_src  <= SRC_WORK3;
-          rd_addr <= W3_SCRATCH;
+          rd_addr <= W3_CLAMP;
           rd_diag <= 1'b1;
           state   <= S_CLAMP_WAIT;
         end
@@ -1859,6 +1873,8 @@ module seq_ctrl #(
 
         // Leakage-plus-noise matrix of one served user, in the same order
         S_Q_START: begin
+          area        <= area_next;
+          area_next   <= ~area_next;
           word_r      <= 4'd0;
           user_pivots <= 6'd0;
           user_zero   <= 1'b0;
@@ -2213,14 +2229,14 @@ module seq_ctrl #(
             user_zero <= 1'b1;
             state     <= S_O_START;
           end else begin
-            write_word(SRC_WORK3, W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
+            write_word(SRC_WORK3, area_base | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
             state <= S_PP_READ;
           end
         end
         S_PP_READ: begin
           rd_en   <= 1'b1;
           rd_src  <= SRC_WORK3;
-          rd_addr <= W3_SCRATCH;
+          rd_addr <= area_base | W3_SCRATCH;
           rd_diag <= 1'b1;
           state   <= S_PP_WAIT;
         end
@@ -2353,7 +2369,7 @@ module seq_ctrl #(
             rt_tok <= tok_q[0];
             case (tok_q[0].post)
               PT_CFIRST: begin
-                write_word(SRC_WORK3, 8'(tok_q[0].column), WD_RAW, 3'd0, 3'd0, 1'b0);
+                write_word(SRC_WORK3, area_base | 8'(tok_q[0].column), WD_RAW, 3'd0, 3'd0, 1'b0);
                 if (tok_q[0].lanes == 3'd1) begin
                   slot_busy[tok_q[0].slot] <= 1'b0;
                 end
@@ -2499,7 +2515,7 @@ module seq_ctrl #(
             end
           end else begin
             if (!rt_tok.column[0] && rt_count == 5'd9) begin
-              write_word(SRC_WORK3, W3_W + 8'(rt_tok.column[4:1]), WD_HOLDW, 3'd0, 3'd0, 1'b1);
+              write_word(SRC_WORK3, area_base | (W3_W + 8'(rt_tok.column[4:1])), WD_HOLDW, 3'd0, 3'd0, 1'b1);
             end
             if (rt_tok.column[0] && rt_count == 5'd10) begin
               hold_w <= lane_scale_out[0];
@@ -2557,7 +2573,7 @@ module seq_ctrl #(
           loop_start <= rt_tok.lanes > 3'd1;
           rd_en      <= 1'b1;
           rd_src     <= SRC_WORK3;
-          rd_addr    <= 8'(rt_tok.column);
+          rd_addr    <= area_base | 8'(rt_tok.column);
           rd_diag    <= 1'b1;
           rt_count   <= 5'd0;
           rt_state   <= RT_CF_LOOP;
