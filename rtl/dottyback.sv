@@ -300,8 +300,10 @@ module dottyback #(
   logic [5:0]         lane_bits      [LANES];
   logic signed [39:0] lane_raw_re    [LANES];
 
-  logic               pivot_mode;
-  logic               clamp_load;
+  logic [1:0]         diag_kind;
+  logic               diag_bank;
+  logic [1:0]         diag_request;
+  logic [1:0]         diag_tag;
   logic               early_valid;
   logic               early_pivot;
   logic signed [5:0]  early_t;
@@ -378,8 +380,10 @@ module dottyback #(
     .lane_bits        (lane_bits),
     .lane_raw_re      (lane_raw_re),
     .lane_a_data_0    (a_data[0]),
-    .pivot_mode       (pivot_mode),
-    .clamp_load       (clamp_load),
+    .diag_kind        (diag_kind),
+    .diag_bank        (diag_bank),
+    .diag_request     (diag_request),
+    .diag_tag         (diag_tag),
     .early_valid      (early_valid),
     .early_t          (early_t),
     .diag_valid       (diag_valid),
@@ -467,15 +471,17 @@ module dottyback #(
     .diag_valid  (diag_in_valid),
     .diag_data   (diag_in_data),
     .diag_bits   (diag_in_bits),
-    .pivot_mode  (pivot_mode),
-    .clamp_load  (clamp_load),
+    .take_kind    (diag_kind),
+    .take_bank    (diag_bank),
+    .take_request (diag_request),
     .early_valid (early_valid),
     .early_pivot (early_pivot),
     .early_t     (early_t),
     .out_valid   (diag_valid),
     .out_y       (diag_y),
     .out_t       (diag_t),
-    .out_pivot   (diag_pivot)
+    .out_pivot   (diag_pivot),
+    .out_tag     (diag_tag)
   );
 
   // Weight stream

@@ -65,8 +65,10 @@ module seq_ctrl #(
   input  logic signed [39:0] lane_raw_re    [LANES],
   input  logic [31:0]        lane_a_data_0,
   // diagonal unit
-  output logic               pivot_mode,
-  output logic               clamp_load,
+  output logic [1:0]         diag_kind,
+  output logic               diag_bank,
+  output logic [1:0]         diag_request,
+  input  logic [1:0]         diag_tag,
   input  logic               early_valid,
   input  logic signed [5:0]  early_t,
   input  logic               diag_valid,
@@ -151,6 +153,11 @@ module seq_ctrl #(
   localparam logic [7:0] W3_CLAMP   = 8'd65;
 
   localparam int NQ = 3 * LANES;
+
+  // Requests of the diagonal unit
+  localparam logic [1:0] DK_PLAIN = 2'd0;
+  localparam logic [1:0] DK_PIVOT = 2'd1;
+  localparam logic [1:0] DK_CLAMP = 2'd2;
   localparam logic [2:0] LANE_COUNT = 3'(LANES);
 
   // Channel sample address: {source, address, half}
@@ -233,6 +240,28 @@ module seq_ctrl #(
   logic [15:0]        diag_floor;
   logic [5:0]         shift_r;
   logic [16:0]        loading;
+
+  // Two banks of subband shadows, so that a subband's R can start while the users of the one before still run
+  logic               bank;
+  logic               set_bank          [2];
+  logic [6:0]         subband_bank      [2];
+  logic [63:0]        headroom_bank     [2];
+  logic [3:0]         served_bank       [2];
+  logic [3:0]         iterations_bank   [2];
+  logic [31:0]        noise_floor_bank  [2];
+  logic [15:0]        diag_floor_bank   [2];
+  logic [5:0]         shift_r_bank      [2];
+  logic [16:0]        loading_bank      [2];
+
+  assign set_now      = set_bank[bank];
+  assign subband_now  = subband_bank[bank];
+  assign headroom_now = headroom_bank[bank];
+  assign served       = served_bank[bank];
+  assign iterations   = iterations_bank[bank];
+  assign noise_floor  = noise_floor_bank[bank];
+  assign diag_floor   = diag_floor_bank[bank];
+  assign shift_r      = shift_r_bank[bank];
+  assign loading      = loading_bank[bank];
   logic [3:0]         user;
   logic               area;
   logic               area_next;
@@ -677,10 +706,17 @@ module seq_ctrl #(
   assign issue_on = wv_issue & ~scale_go & ~hazard;
 
   // Hold the last term of a column's first wave until the previous column is written
-  assign hazard = wv_gate && wv_t == wv_real - 7'd1 && (wv_solve ? solve_pending : pipe_busy) ||
+  assign hazard = wv_gate && wv_t == wv_real - 7'd1 && (wv_solve ? solve_pending : !column_landed) ||
                   wv_pipe && wv_owns && wv_t == wv_terms - 7'd1 && slot_busy[wv_slot];
 
   // A wave's last term writes its result slot, so it waits until the slot's last result is rounded
+
+  // Take a column as landed when the writer presents its last word, so the gate does not wait on other tokens
+  logic               landed_valid;
+  logic [4:0]         landed_column;
+  logic               column_landed;
+
+  assign column_landed = landed_valid && landed_column == wv_col - 5'd1;
 
   // Serve one address of each memory a cycle; a step ends when every request is served
   always_comb begin
@@ -1056,6 +1092,7 @@ module seq_ctrl #(
     logic signed [6:0]     shift;
     logic [4:0]            column;
     logic [3:0]            word_r;
+    logic                  ends_column;
     logic [LANES-1:0][8:0] elem;
   } token_t;
 
@@ -1063,9 +1100,9 @@ module seq_ctrl #(
   rt_state_t          rt_ret;
   token_t             tok_next;
   token_t             tok_push;
-  token_t             tok_q [2];
-  logic [1:0]         tok_count;
-  logic [1:0]         ready_count;
+  token_t             tok_q [4];
+  logic [2:0]         tok_count;
+  logic [2:0]         ready_count;
   token_t             rt_tok;
   logic [4:0]         rt_count;
   logic               rt_dispatch;
@@ -1138,7 +1175,7 @@ module seq_ctrl #(
   end
   assign last_issue = state == S_RUN && step_done && wv_t == wv_terms - 7'd1 && wv_pipe;
   assign tok_pushed = last_issue && tok_next.post != PT_NONE && tok_next.post != PT_HOLD;
-  assign pipe_busy  = dl_valid != '0 || tok_count != 2'd0 || rt_state != RT_IDLE || wq_count != 2'd0 || wp_valid || wx_en;
+  assign pipe_busy  = dl_valid != '0 || tok_count != 3'd0 || rt_state != RT_IDLE || wq_count != 2'd0 || wp_valid || wx_en;
 
   // Carry each pipelined wave to the cycles its results and bit lengths are ready
   always_ff @(posedge clk) begin
@@ -1183,32 +1220,22 @@ module seq_ctrl #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tok_count   <= 2'd0;
-      ready_count <= 2'd0;
+      tok_count   <= 3'd0;
+      ready_count <= 3'd0;
     end else begin
-      ready_count <= ready_count + 2'(dl_token[7]) - 2'(rt_dispatch);
-      if (tok_pushed && !rt_dispatch) begin
-        tok_count <= tok_count + 2'd1;
-      end else if (!tok_pushed && rt_dispatch) begin
-        tok_count <= tok_count - 2'd1;
-      end
+      ready_count <= ready_count + 3'(dl_token[7]) - 3'(rt_dispatch);
+      tok_count   <= tok_count + 3'(tok_pushed) - 3'(rt_dispatch);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tok_pushed) begin
-      if (rt_dispatch) begin
-        if (tok_count == 2'd1) begin
-          tok_q[0] <= tok_push;
-        end else begin
-          tok_q[0] <= tok_q[1];
-          tok_q[1] <= tok_push;
-        end
-      end else begin
-        tok_q[tok_count[0]] <= tok_push;
+    if (rt_dispatch) begin
+      for (int k = 0; k < 3; k++) begin
+        tok_q[k] <= tok_q[k+1];
       end
-    end else if (rt_dispatch) begin
-      tok_q[0] <= tok_q[1];
+    end
+    if (tok_pushed) begin
+      tok_q[2'(tok_count - 3'(rt_dispatch))] <= tok_push;
     end
   end
 
@@ -1234,7 +1261,7 @@ module seq_ctrl #(
       PT_CHOL:  launch_need = (tok_q[0].lanes > 3'd4) ? tok_q[0].lanes : 3'd4;
       default:  launch_need = tok_q[0].lanes;
     endcase
-    rt_dispatch = rt_state == RT_IDLE && ready_count != 2'd0 && launch_gap == 3'd0;
+    rt_dispatch = rt_state == RT_IDLE && ready_count != 3'd0 && launch_gap == 3'd0;
     case (tok_q[0].post)
       PT_CFIRST, PT_MS, PT_POW, PT_FWD, PT_BACK, PT_OUT: rt_dispatch = rt_dispatch && writer_idle;
       default:                  rt_dispatch = rt_dispatch && fits;
@@ -1275,6 +1302,8 @@ module seq_ctrl #(
   logic [2:0]         wx_q;
   logic               wx_scale;
   logic               wx_first;
+  logic               wx_column_end;
+  logic [4:0]         wx_column;
   logic               wx_hold;
   logic [2:0]         wx_hold_lane;
   logic               wx_hold_scale;
@@ -1386,6 +1415,7 @@ module seq_ctrl #(
       wx_en    <= 1'b0;
       wx_hold  <= 1'b0;
       wx_first <= 1'b0;
+      wx_column_end <= 1'b0;
     end else begin
       wx_en         <= w_en;
       wx_src        <= w_src;
@@ -1395,6 +1425,8 @@ module seq_ctrl #(
       wx_q          <= w_q;
       wx_scale      <= wq[0].scale;
       wx_first      <= w_en & wq[0].first;
+      wx_column_end <= w_en & w_done & wq[0].tok.ends_column;
+      wx_column     <= wq[0].tok.column;
       wx_hold       <= w_hold;
       wx_hold_lane  <= wq[0].lane;
       wx_hold_scale <= wq[0].scale;
@@ -1436,6 +1468,11 @@ module seq_ctrl #(
   logic [2:0]         hold_lane;
   logic [7:0]         rd_addr;
   logic               rd_diag;
+  logic [1:0]         rd_kind;
+  logic [1:0]         rd_tag;
+  logic [1:0]         take_kind [4];
+  logic [1:0]         take_tag  [4];
+  logic               take_bank [4];
   logic               round_go;
   logic [LANES-1:0]   round_mask;
   logic               round_slot_q;
@@ -1635,6 +1672,7 @@ module seq_ctrl #(
     tok_next.shift  <= shift;
     tok_next.column <= column;
     tok_next.word_r <= word_r;
+    tok_next.ends_column <= 1'b0;
     wv_owns        <= post != PT_NONE;
     if (post == PT_NONE) begin
       wv_slot <= 1'b0;
@@ -1691,6 +1729,7 @@ module seq_ctrl #(
     end
     begin_pwave(K_CHOL, chol_lanes, 7'(column), first_wave ? PT_CFIRST : PT_CHOL, TG_FACTOR, 7'sd0, S_C_WAVE);
     wv_gate    <= first_wave && column != 5'd0;
+    tok_next.ends_column <= 7'(row_now) + 7'(chol_lanes) >= 7'd32;
     row_next   <= 5'(7'(row_now) + 7'(chol_lanes));
     first_wave <= 1'b0;
     if (7'(row_now) + 7'(chol_lanes) >= 7'd32) begin
@@ -1751,21 +1790,27 @@ module seq_ctrl #(
       wv_lanes    <= '0;
       core_set    <= 1'b0;
       beat_valid  <= 1'b0;
-      pivot_mode  <= 1'b0;
-      clamp_load  <= 1'b0;
-      served      <= 4'd8;
-      iterations  <= 4'd8;
-      noise_floor <= 32'd0;
-      diag_floor  <= 16'd12;
+      bank        <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        served_bank[b]      <= 4'd8;
+        iterations_bank[b]  <= 4'd8;
+        noise_floor_bank[b] <= 32'd0;
+        diag_floor_bank[b]  <= 16'd12;
+      end
       scale_mask  <= '0;
       round_mask  <= '0;
       area        <= 1'b0;
       area_next   <= 1'b0;
+      landed_valid <= 1'b0;
     end else begin
       if (hold_take) begin
         hold_pair <= pick32(lane_round_out, hold_lane);
       end else if (wx_hold) begin
         hold_pair <= wx_hold_scale ? pick32(lane_scale_out, wx_hold_lane) : pick32(lane_round_out, wx_hold_lane);
+      end
+      if (wx_en && wx_column_end) begin
+        landed_valid  <= 1'b1;
+        landed_column <= wx_column;
       end
       if (tok_pushed && (tok_next.post == PT_FWD || tok_next.post == PT_BACK)) begin
         solve_pending <= 1'b1;
@@ -1787,15 +1832,15 @@ module seq_ctrl #(
           if (hold_req) begin
             state <= S_HOLD;
           end else if (set_full[core_set] && cfg_enable) begin
-            set_now      <= core_set;
-            subband_now  <= set_subband[core_set];
-            headroom_now <= set_headroom[core_set];
-            if (cfg_copy) begin
-              served      <= cfg_served;
-              iterations  <= cfg_iterations;
-              noise_floor <= cfg_noise_floor;
-              diag_floor  <= cfg_diag_floor;
-            end
+            // Copy from the bank in use when the configuration is not copied, never keep the older bank
+            bank                   <= ~bank;
+            set_bank[~bank]        <= core_set;
+            subband_bank[~bank]    <= set_subband[core_set];
+            headroom_bank[~bank]   <= set_headroom[core_set];
+            served_bank[~bank]     <= cfg_copy ? cfg_served : served;
+            iterations_bank[~bank] <= cfg_copy ? cfg_iterations : iterations;
+            noise_floor_bank[~bank] <= cfg_copy ? cfg_noise_floor : noise_floor;
+            diag_floor_bank[~bank] <= cfg_copy ? cfg_diag_floor : diag_floor;
             job_next <= 8'd0;
             bits_max <= 6'd0;
             state    <= S_R1_WAVE;
@@ -1817,19 +1862,17 @@ module seq_ctrl #(
           end
         end
         S_R_SHIFT: begin
-          shift_r <= (bits_max > 6'd15) ? bits_max - 6'd15 : 6'd0;
+          shift_r_bank[bank] <= (bits_max > 6'd15) ? bits_max - 6'd15 : 6'd0;
           state   <= S_R_LOAD;
         end
         S_R_LOAD: begin
-          loading <= (nf_round > 32'(diag_floor)) ? 17'(nf_round) : 17'(diag_floor);
+          loading_bank[bank] <= (nf_round > 32'(diag_floor)) ? 17'(nf_round) : 17'(diag_floor);
           state   <= S_CLAMP_WRITE;
         end
 
         // Reciprocal of the pivot clamp value
         S_CLAMP_WRITE: begin
           write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
-          pivot_mode <= 1'b0;
-          clamp_load <= 1'b1;
           state      <= S_CLAMP_READ;
         end
         S_CLAMP_READ: begin
@@ -1837,11 +1880,12 @@ module seq_ctrl #(
           rd_src  <= SRC_WORK3;
           rd_addr <= W3_CLAMP;
           rd_diag <= 1'b1;
+          rd_kind <= DK_CLAMP;
+          rd_tag  <= {1'b0, bank};
           state   <= S_CLAMP_WAIT;
         end
         S_CLAMP_WAIT: begin
           if (diag_valid) begin
-            clamp_load <= 1'b0;
             word_r     <= 4'd0;
             state      <= S_R2_WAVE;
           end
@@ -1907,7 +1951,7 @@ module seq_ctrl #(
           column     <= 5'd0;
           row_next   <= 5'd0;
           first_wave <= 1'b1;
-          pivot_mode <= 1'b1;
+          landed_valid <= 1'b0;
           state      <= S_C_WAVE;
         end
         S_C_WAVE: begin
@@ -1922,7 +1966,6 @@ module seq_ctrl #(
         // Forward solves, one row of four vectors at a time; a row issues
         // while the row before it retires and holds its last term until then
         S_F_START: begin
-          pivot_mode <= 1'b0;
           column     <= 5'd0;
           exponent   <= -10'($signed({1'b0, headroom_now[4*user +: 4]}));
           bits_max   <= 6'd0;
@@ -2238,6 +2281,8 @@ module seq_ctrl #(
           rd_src  <= SRC_WORK3;
           rd_addr <= area_base | W3_SCRATCH;
           rd_diag <= 1'b1;
+          rd_kind <= DK_PLAIN;
+          rd_tag  <= {1'b1, area};
           state   <= S_PP_WAIT;
         end
         S_PP_WAIT: begin
@@ -2575,6 +2620,8 @@ module seq_ctrl #(
           rd_src     <= SRC_WORK3;
           rd_addr    <= area_base | 8'(rt_tok.column);
           rd_diag    <= 1'b1;
+          rd_kind    <= DK_PIVOT;
+          rd_tag     <= {1'b1, area};
           rt_count   <= 5'd0;
           rt_state   <= RT_CF_LOOP;
         end
@@ -2717,6 +2764,22 @@ module seq_ctrl #(
     end
   end
 
+  // Carry the kind, clamp bank and requester of each read beside it
+  always_ff @(posedge clk) begin
+    take_kind[0] <= rd_kind;
+    take_tag[0]  <= rd_tag;
+    take_bank[0] <= bank;
+    for (int k = 1; k < 4; k++) begin
+      take_kind[k] <= take_kind[k-1];
+      take_tag[k]  <= take_tag[k-1];
+      take_bank[k] <= take_bank[k-1];
+    end
+  end
+
+  assign diag_kind    = take_kind[3];
+  assign diag_request = take_tag[3];
+  assign diag_bank    = take_bank[3];
+
   // Count the diagonal loop from the read of the pivot to the first write of its column, both cycles included
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2741,9 +2804,15 @@ module seq_ctrl #(
   loop_within_16 : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) loop_open |-> loop_count <= 5'd16);
 
   // Queues of the retire engine never overflow
-  token_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) tok_pushed |-> tok_count < 2'd2 || rt_dispatch);
+  token_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) tok_pushed |-> tok_count < 3'd4 || rt_dispatch);
   writer_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) wp_valid |-> wq_count < 2'd3 || (w_go && w_done));
   ready_known : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) ready_count <= tok_count);
+
+  // Every result of the diagonal unit reaches the program that asked for it
+  clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) state == S_CLAMP_WAIT && diag_valid |-> diag_tag == {1'b0, bank});
+  pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, area});
+  power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) state == S_PP_WAIT && diag_valid |-> diag_tag == {1'b1, area});
+
   one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(wr_en && wx_en));
 
 endmodule
