@@ -1768,6 +1768,7 @@ def main():
     parser.add_argument("--long-retire", action="store_true")
     parser.add_argument("--no-late-initial", action="store_true")
     parser.add_argument("--no-scale-slot", action="store_true")
+    parser.add_argument("--packing", action="store_true", help="packed order of R and Q with --one-user")
     parser.add_argument("--r-after-two", action="store_true")
     parser.add_argument("--r-diag-early", action="store_true", help="next R's diagonal beside the last user's Q")
     parser.add_argument("--backfill", action="store_true")
@@ -1779,7 +1780,7 @@ def main():
     if args.two_users or args.one_user:
         for lanes in args.lanes:
             if args.one_user:
-                options = Options(lanes, second_user=False, r_overlap=False, packing=False, short_retire=False,
+                options = Options(lanes, second_user=False, r_overlap=False, packing=args.packing, short_retire=False,
                                   layout=args.layout or "copy", late_initial=False, scale_slot=False)
             else:
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,

@@ -1126,10 +1126,31 @@ module seq_ctrl #(
   logic [8:0]         elem_next;
   logic [2:0]         stream_lanes;
   logic [2:0]         q_lanes;
+  logic [8:0]         pair_elem [LANES];
   logic [4:0]         pair_m [LANES];
   logic [4:0]         pair_i [LANES];
   logic [4:0]         row_now;
   logic [2:0]         chol_lanes;
+
+  // Issue order of the 240 pair words of R and Q. The words whose two antenna pairs share a channel macro come
+  // last, paired so that fewest waves need two words of one macro; the rest keep their address order.
+  localparam logic [7:0] PACKED_WORD [240] = '{
+    8'd0, 8'd1, 8'd2, 8'd3, 8'd4, 8'd5, 8'd6, 8'd7, 8'd8, 8'd9, 8'd10, 8'd11, 8'd14, 8'd15, 8'd16, 8'd17,
+    8'd18, 8'd19, 8'd20, 8'd21, 8'd24, 8'd25, 8'd26, 8'd27, 8'd28, 8'd29, 8'd36, 8'd30, 8'd31, 8'd32, 8'd33, 8'd37,
+    8'd38, 8'd39, 8'd40, 8'd41, 8'd42, 8'd43, 8'd44, 8'd45, 8'd46, 8'd47, 8'd50, 8'd51, 8'd52, 8'd53, 8'd54, 8'd55,
+    8'd58, 8'd59, 8'd60, 8'd61, 8'd62, 8'd63, 8'd66, 8'd67, 8'd68, 8'd69, 8'd70, 8'd71, 8'd72, 8'd73, 8'd76, 8'd77,
+    8'd78, 8'd79, 8'd80, 8'd81, 8'd84, 8'd85, 8'd86, 8'd87, 8'd88, 8'd89, 8'd96, 8'd90, 8'd91, 8'd92, 8'd93, 8'd97,
+    8'd98, 8'd99, 8'd100, 8'd101, 8'd104, 8'd105, 8'd106, 8'd107, 8'd108, 8'd109, 8'd110, 8'd111, 8'd112, 8'd113, 8'd114, 8'd115,
+    8'd118, 8'd119, 8'd120, 8'd121, 8'd122, 8'd123, 8'd126, 8'd127, 8'd128, 8'd129, 8'd130, 8'd131, 8'd134, 8'd135, 8'd136, 8'd137,
+    8'd138, 8'd139, 8'd142, 8'd143, 8'd144, 8'd145, 8'd146, 8'd147, 8'd150, 8'd151, 8'd152, 8'd153, 8'd154, 8'd155, 8'd156, 8'd157,
+    8'd160, 8'd161, 8'd162, 8'd163, 8'd164, 8'd165, 8'd168, 8'd169, 8'd170, 8'd171, 8'd172, 8'd173, 8'd176, 8'd177, 8'd178, 8'd179,
+    8'd180, 8'd181, 8'd188, 8'd182, 8'd183, 8'd184, 8'd185, 8'd189, 8'd190, 8'd191, 8'd192, 8'd193, 8'd196, 8'd197, 8'd198, 8'd199,
+    8'd200, 8'd201, 8'd204, 8'd205, 8'd206, 8'd207, 8'd208, 8'd209, 8'd210, 8'd211, 8'd212, 8'd213, 8'd214, 8'd215, 8'd218, 8'd219,
+    8'd220, 8'd221, 8'd222, 8'd223, 8'd226, 8'd227, 8'd228, 8'd229, 8'd230, 8'd231, 8'd234, 8'd235, 8'd236, 8'd237, 8'd238, 8'd239,
+    8'd12, 8'd13, 8'd22, 8'd23, 8'd34, 8'd35, 8'd48, 8'd49, 8'd56, 8'd57, 8'd74, 8'd75, 8'd64, 8'd65, 8'd82, 8'd83,
+    8'd94, 8'd95, 8'd102, 8'd103, 8'd116, 8'd117, 8'd132, 8'd133, 8'd124, 8'd125, 8'd140, 8'd141, 8'd158, 8'd159, 8'd148, 8'd149,
+    8'd166, 8'd167, 8'd186, 8'd187, 8'd174, 8'd175, 8'd194, 8'd195, 8'd216, 8'd217, 8'd202, 8'd203, 8'd224, 8'd225, 8'd232, 8'd233
+  };
 
   // Place pair word a of the covariance layout: {r, m} with a = r(r-1) + m
   function automatic logic [8:0] pair_place(input logic [7:0] address);
@@ -1148,10 +1169,11 @@ module seq_ctrl #(
     logic [8:0] e;
     logic [8:0] place;
     for (int l = 0; l < LANES; l++) begin
-      e         = elem_next + 9'(l);
-      place     = pair_place(e[8:1]);
-      pair_m[l] = place[4:0];
-      pair_i[l] = {place[8:5], e[0]};
+      e            = elem_next + 9'(l);
+      pair_elem[l] = {(e[8:1] < 8'd240) ? PACKED_WORD[e[8:1]] : 8'd0, e[0]};
+      place        = pair_place(pair_elem[l][8:1]);
+      pair_m[l]    = place[4:0];
+      pair_i[l]    = {place[8:5], e[0]};
     end
     stream_lanes = (9'd480 - elem_next > 9'(LANES)) ? LANE_COUNT : 3'(9'd480 - elem_next);
 
@@ -1703,7 +1725,7 @@ module seq_ctrl #(
     for (int l = 0; l < LANES; l++) begin
       job_a[l] <= pair_m[l];
       job_b[l] <= pair_i[l];
-      job_e[l] <= elem_next + 9'(l);
+      job_e[l] <= pair_elem[l];
     end
     elem_next <= elem_next + 9'(stream_lanes);
     begin_pwave(K_RALL, stream_lanes, 7'd64, PT_PAIRS, TG_LIN0, 7'($signed({1'b0, shift_r})), S_R2_PAIRS);
@@ -1714,7 +1736,7 @@ module seq_ctrl #(
     for (int l = 0; l < LANES; l++) begin
       job_a[l] <= pair_m[l];
       job_b[l] <= pair_i[l];
-      job_e[l] <= elem_next + 9'(l);
+      job_e[l] <= pair_elem[l];
     end
     elem_next <= elem_next + 9'(q_lanes);
     begin_pwave(K_Q, q_lanes, 7'd4, PT_PAIRS, TG_LIN1, 7'($signed({1'b0, shift_r})), S_Q_PAIRS);
