@@ -639,6 +639,12 @@ WRITER_DEPTH = 3
 SHORT_FORWARD_TURN = 20
 SHORT_BACK_TURN = 16
 
+# The RTL's solve rows read the row before from holding registers, so the next row is let go
+# before the row is held: five cycles sooner forward below four lanes (four from four lanes on),
+# four cycles sooner back
+HELD_FORWARD_GAIN = {3: 5, 4: 4, 5: 4}
+HELD_BACK_GAIN = 4
+
 # Late capture of initial values: a lane reads its initial value only when its
 # first term reaches the accumulator, three cycles after the term's operands
 # are captured, so an initial word may arrive up to three cycles after the
@@ -671,6 +677,7 @@ class Options:
     r_diag_early: bool = False   # the next R's diagonal starts beside the last user's Q, its entries after it
     reserve: bool = False        # lanes kept for the older user's next wave while it is in a latency-bound phase
     gated_start: bool = False    # a gated wave starts only once its gates have opened
+    held_solve: bool = False     # the solves' next row takes the row before from holding registers (long retire only)
     subbands: int = 4
 
 
@@ -822,6 +829,9 @@ def user_program(ctx, iterations):
     w3 = ctx.w3
     forward_turn = SHORT_FORWARD_TURN if options.short_retire else FORWARD_TURN
     back_turn = SHORT_BACK_TURN if options.short_retire else BACK_TURN
+    if options.held_solve and not options.short_retire:
+        forward_turn -= HELD_FORWARD_GAIN[lanes]
+        back_turn -= HELD_BACK_GAIN
 
     # Q
     def q_build(jobs, index):
@@ -1769,6 +1779,8 @@ def main():
     parser.add_argument("--no-late-initial", action="store_true")
     parser.add_argument("--no-scale-slot", action="store_true")
     parser.add_argument("--packing", action="store_true", help="packed order of R and Q with --one-user")
+    parser.add_argument("--held-solve", action="store_true",
+                        help="solve rows from holding registers, as the RTL, with the long retire")
     parser.add_argument("--r-after-two", action="store_true")
     parser.add_argument("--r-diag-early", action="store_true", help="next R's diagonal beside the last user's Q")
     parser.add_argument("--backfill", action="store_true")
@@ -1781,13 +1793,15 @@ def main():
         for lanes in args.lanes:
             if args.one_user:
                 options = Options(lanes, second_user=False, r_overlap=False, packing=args.packing, short_retire=False,
-                                  layout=args.layout or "copy", late_initial=False, scale_slot=False)
+                                  layout=args.layout or "copy", late_initial=False, scale_slot=False,
+                                  held_solve=args.held_solve)
             else:
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
                                   short_retire=not args.long_retire, layout=args.layout or "split", backfill=args.backfill,
                                   r_third=not args.r_after_two, late_initial=not args.no_late_initial,
                                   scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
-                                  reserve=args.reserve, gated_start=args.gated_start)
+                                  reserve=args.reserve, gated_start=args.gated_start,
+                                  held_solve=args.held_solve)
             print_two_user_table(options, args.served, args.iterations, args.bandwidth)
         return
     for lanes in args.lanes:

@@ -122,6 +122,8 @@ module seq_ctrl #(
   localparam logic [2:0] AREG_HOLDW = 3'd2;
   localparam logic [2:0] AREG_U     = 3'd3;
   localparam logic [2:0] AREG_GROW  = 3'd4;
+  localparam logic [2:0] AREG_ODDG  = 3'd5;
+  localparam logic [2:0] AREG_EVENW = 3'd6;
   localparam logic [2:0] BREG_Y     = 3'd1;
   localparam logic [2:0] BREG_ONE   = 3'd2;
   localparam logic [2:0] BREG_MS    = 3'd3;
@@ -301,6 +303,8 @@ module seq_ctrl #(
   logic [5:0]         bits_max;
   logic [31:0]        hold_g [4];
   logic [31:0]        hold_w;
+  logic [31:0]        hold_odd_g [4];
+  logic [31:0]        hold_even_w;
   logic [31:0]        hold_pair;
   logic [31:0]        ms [10];
   logic [31:0]        u_cur [4];
@@ -563,6 +567,9 @@ module seq_ctrl #(
               if (!m[0] && (m == i - 5'd1 || m == i - 5'd2)) begin
                 rq_a_src[l] = SRC_REG;
                 rq_a_reg[l] = AREG_HOLDG;
+              end else if (m[0] && m == i - 5'd1) begin
+                rq_a_src[l] = SRC_REG;
+                rq_a_reg[l] = AREG_ODDG;
               end else begin
                 {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, job_c[l], m);
               end
@@ -622,6 +629,9 @@ module seq_ctrl #(
               if (m[0] && (m == i + 5'd1 || m == i + 5'd2)) begin
                 rq_a_src[l] = SRC_REG;
                 rq_a_reg[l] = AREG_HOLDW;
+              end else if (!m[0] && m == i + 5'd1) begin
+                rq_a_src[l] = SRC_REG;
+                rq_a_reg[l] = AREG_EVENW;
               end else begin
                 rq_a_src[l]  = SRC_WORK3;
                 rq_a_addr[l] = area_base | (W3_W + 8'(m[4:1]));
@@ -872,6 +882,8 @@ module seq_ctrl #(
       case (rec.a_reg)
         AREG_HOLDG: a_value[l] = hold_g[rec.c];
         AREG_HOLDW: a_value[l] = hold_w;
+        AREG_ODDG:  a_value[l] = hold_odd_g[rec.c];
+        AREG_EVENW: a_value[l] = hold_even_w;
         AREG_U:     a_value[l] = u_all[rec.start][rec.t[1:0]];
         AREG_GROW:  a_value[l] = {16'd0, (rec.t < 7'(grow_p)) ? cur_zmax : best_zmax};
         default:    a_value[l] = 32'd0;
@@ -2576,8 +2588,16 @@ module seq_ctrl #(
             if (!rt_tok.column[0] && rt_count >= 5'd11 && rt_count <= 5'd14) begin
               hold_g[solve_held] <= pick32(lane_scale_out, solve_lane_even);
             end
-            if (rt_count == 5'd14) begin
+            if (rt_tok.column[0] && rt_count >= 5'd11 && rt_count <= 5'd14) begin
+              hold_odd_g[solve_held] <= pick32(lane_scale_out, solve_lane_even);
+            end
+
+            // Let the next row's last term issue before the row is held, since it reads the holding register
+            // four cycles after issue. Below four lanes the fourth vector goes in a later wave, a cycle more.
+            if (rt_count == ((LANES < 4) ? 5'd9 : 5'd10)) begin
               solve_pending <= 1'b0;
+            end
+            if (rt_count == 5'd14) begin
               rt_state      <= RT_IDLE;
             end
           end else begin
@@ -2587,8 +2607,14 @@ module seq_ctrl #(
             if (rt_tok.column[0] && rt_count == 5'd10) begin
               hold_w <= lane_scale_out[0];
             end
-            if (rt_count == 5'd10) begin
+            if (!rt_tok.column[0] && rt_count == 5'd10) begin
+              hold_even_w <= lane_scale_out[0];
+            end
+            // Release the next row as early as its read of the holding registers allows
+            if (rt_count == 5'd6) begin
               solve_pending <= 1'b0;
+            end
+            if (rt_count == 5'd10) begin
               rt_state      <= RT_IDLE;
             end
           end
