@@ -678,6 +678,7 @@ class Options:
     reserve: bool = False        # lanes kept for the older user's next wave while it is in a latency-bound phase
     gated_start: bool = False    # a gated wave starts only once its gates have opened
     held_solve: bool = False     # the solves' next row takes the row before from holding registers (long retire only)
+    row_gate: bool = False       # a column's first wave waits for the rows it reads of the column before, not all of it
     subbands: int = 4
 
 
@@ -889,8 +890,13 @@ def user_program(ctx, iterations):
 
         width = min(lanes, 4)
         gate = 0 if last is None else last + CHOL_TURN
+        if options.row_gate and last is not None:
+            # the first wave reads rows j to j + width - 1 of column j - 1, from the wave that held the last of them
+            covering = min((j + width - 1) - (j - 1), ANTENNAS - j) // width
+            gate = previous[min(covering, len(previous) - 1)][0] + CHOL_TURN
         result = yield Round("cholesky", list(range(j, ANTENNAS)), width, chol_build, gap_first=delay, gate=gate,
                              tail=delay)
+        previous = result
         last = result[-1][0] + result[-1][2]
         delay = 0
 
@@ -1779,6 +1785,8 @@ def main():
     parser.add_argument("--no-late-initial", action="store_true")
     parser.add_argument("--no-scale-slot", action="store_true")
     parser.add_argument("--packing", action="store_true", help="packed order of R and Q with --one-user")
+    parser.add_argument("--row-gate", action="store_true",
+                        help="a Cholesky column waits only for the rows it reads of the column before, as the RTL")
     parser.add_argument("--held-solve", action="store_true",
                         help="solve rows from holding registers, as the RTL, with the long retire")
     parser.add_argument("--r-after-two", action="store_true")
@@ -1794,14 +1802,14 @@ def main():
             if args.one_user:
                 options = Options(lanes, second_user=False, r_overlap=False, packing=args.packing, short_retire=False,
                                   layout=args.layout or "copy", late_initial=False, scale_slot=False,
-                                  held_solve=args.held_solve)
+                                  held_solve=args.held_solve, row_gate=args.row_gate)
             else:
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
                                   short_retire=not args.long_retire, layout=args.layout or "split", backfill=args.backfill,
                                   r_third=not args.r_after_two, late_initial=not args.no_late_initial,
                                   scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
                                   reserve=args.reserve, gated_start=args.gated_start,
-                                  held_solve=args.held_solve)
+                                  held_solve=args.held_solve, row_gate=args.row_gate)
             print_two_user_table(options, args.served, args.iterations, args.bandwidth)
         return
     for lanes in args.lanes:

@@ -379,6 +379,7 @@ module seq_ctrl #(
   logic               issue_on;
   logic               hazard;
   logic               wv_gate;
+  logic [4:0]         wv_row_last;
   logic               wv_owns;
   logic               wv_solve;
   logic               solve_pending;
@@ -721,12 +722,15 @@ module seq_ctrl #(
 
   // A wave's last term writes its result slot, so it waits until the slot's last result is rounded
 
-  // Take a column as landed when the writer presents its last word, so the gate does not wait on other tokens
+  // Follow the writer through each column of the factor, so that a wave waits only for the rows of the
+  // previous column that its last term reads, and never for other tokens
   logic               landed_valid;
   logic [4:0]         landed_column;
+  logic [4:0]         landed_row;
   logic               column_landed;
 
-  assign column_landed = landed_valid && landed_column == wv_col - 5'd1;
+  assign column_landed = landed_valid && (landed_column == wv_col ||
+                                          landed_column == wv_col - 5'd1 && landed_row >= wv_row_last);
 
   // Serve one address of each memory a cycle; a step ends when every request is served
   always_comb begin
@@ -1104,7 +1108,6 @@ module seq_ctrl #(
     logic signed [6:0]     shift;
     logic [4:0]            column;
     logic [3:0]            word_r;
-    logic                  ends_column;
     logic [LANES-1:0][8:0] elem;
   } token_t;
 
@@ -1336,8 +1339,9 @@ module seq_ctrl #(
   logic [2:0]         wx_q;
   logic               wx_scale;
   logic               wx_first;
-  logic               wx_column_end;
+  logic               wx_factor;
   logic [4:0]         wx_column;
+  logic [4:0]         wx_row;
   logic               wx_hold;
   logic [2:0]         wx_hold_lane;
   logic               wx_hold_scale;
@@ -1449,7 +1453,7 @@ module seq_ctrl #(
       wx_en    <= 1'b0;
       wx_hold  <= 1'b0;
       wx_first <= 1'b0;
-      wx_column_end <= 1'b0;
+      wx_factor <= 1'b0;
     end else begin
       wx_en         <= w_en;
       wx_src        <= w_src;
@@ -1459,8 +1463,9 @@ module seq_ctrl #(
       wx_q          <= w_q;
       wx_scale      <= wq[0].scale;
       wx_first      <= w_en & wq[0].first;
-      wx_column_end <= w_en & w_done & wq[0].tok.ends_column;
+      wx_factor     <= w_en && wq[0].tok.target == TG_FACTOR;
       wx_column     <= wq[0].tok.column;
+      wx_row        <= w_elem[4:0] | 5'd1;
       wx_hold       <= w_hold;
       wx_hold_lane  <= wq[0].lane;
       wx_hold_scale <= wq[0].scale;
@@ -1706,7 +1711,6 @@ module seq_ctrl #(
     tok_next.shift  <= shift;
     tok_next.column <= column;
     tok_next.word_r <= word_r;
-    tok_next.ends_column <= 1'b0;
     wv_owns        <= post != PT_NONE;
     if (post == PT_NONE) begin
       wv_slot <= 1'b0;
@@ -1762,8 +1766,8 @@ module seq_ctrl #(
       job_e[l]    <= 9'(7'(row_now) + 7'(l));
     end
     begin_pwave(K_CHOL, chol_lanes, 7'(column), first_wave ? PT_CFIRST : PT_CHOL, TG_FACTOR, 7'sd0, S_C_WAVE);
-    wv_gate    <= first_wave && column != 5'd0;
-    tok_next.ends_column <= 7'(row_now) + 7'(chol_lanes) >= 7'd32;
+    wv_gate    <= column != 5'd0;
+    wv_row_last <= 5'(7'(row_now) + 7'(chol_lanes) - 7'd1);
     row_next   <= 5'(7'(row_now) + 7'(chol_lanes));
     first_wave <= 1'b0;
     if (7'(row_now) + 7'(chol_lanes) >= 7'd32) begin
@@ -1842,9 +1846,10 @@ module seq_ctrl #(
       end else if (wx_hold) begin
         hold_pair <= wx_hold_scale ? pick32(lane_scale_out, wx_hold_lane) : pick32(lane_round_out, wx_hold_lane);
       end
-      if (wx_en && wx_column_end) begin
+      if (wx_en && wx_factor) begin
         landed_valid  <= 1'b1;
         landed_column <= wx_column;
+        landed_row    <= wx_row;
       end
       if (tok_pushed && (tok_next.post == PT_FWD || tok_next.post == PT_BACK)) begin
         solve_pending <= 1'b1;
