@@ -221,7 +221,7 @@ Every unit is one module in its own file. The instance names below are the ones 
      - registered crossbar between the twelve memory ports and the lanes, the diagonal unit and egress
    * - ``chol_diag``
      - ``u_diag``
-     - pivot read, floor and clamp, and broadcast of the scale to the lanes
+     - pivot read, floor and clamp, and broadcast of the scale to the lanes. It keeps one clamp reciprocal for each subband parity and returns every result with the tag of the program that asked for it.
    * - ``rsqrt_unit``
      - ``u_diag.u_rsqrt``
      - RSQRT of the Arithmetic section in five pipeline stages, one operation a cycle
@@ -259,6 +259,8 @@ Schedule
 
 The sequencer runs one subband at a time and, within it, one served user at a time. A subband starts with the total covariance R. Each served user then runs the user phases in order, from Q to the weight beats, and the next user starts only when the last write of the previous one has landed. Within a phase the sequencer issues waves. A wave gives each of its lanes one accumulation of a fixed number of terms, and the next wave issues while the retire engine rounds, scales and writes the results of the one before. Two result slots in every lane let two waves be in flight in this way. Users never overlap, however, and each phase waits for the retire engine to drain before the next phase starts.
 
+Some of the state that a second user in flight needs is built, although one user runs at a time. Each user has its own factor area (memory map below). The subband shadows (set, subband index, headroom, ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR``, ``DIAG_FLOOR``, the R shift and the loading) are kept in two banks, and a subband start fills the other bank and then uses it. When the configuration is not copied at that start (``reg_rst_n`` or ``ENABLE`` low), that bank is filled from the bank in use, never left with the values of two subbands before. The diagonal unit keeps the clamp reciprocal of each bank, and each of its results carries the tag of its requester (the R phases of a bank, or the user of a factor area), which assertions in ``seq_ctrl`` check against the program that takes it. The token queue of the retire engine holds four tokens and the writer three jobs, and assertions check that neither overflows.
+
 Phases
 ~~~~~~
 
@@ -275,7 +277,7 @@ Phases
      - channel set
      - ``u_work[3]`` (clamp value)
    * - Entries of R
-     - 16 waves of the pass words (two diagonal entries and the entry between them), then the other 480 entries packed over all lanes, 64 terms each
+     - 16 waves of the pass words (two diagonal entries and the entry between them), then the other 480 entries packed over all lanes in the packed order of the memory map, 64 terms each
      - channel set
      - ``u_work[0]``
    * - Q
@@ -321,8 +323,8 @@ Phases
 
 A wave's terms issue one a cycle when every memory that the lanes name is asked for one word. The crossbar serves one address of each macro and one initial-value word a cycle, so lanes that need two words of one macro, or two initial words, cost an extra cycle. Three rules hold the serial phases back:
 
-- The last real term of a Cholesky column's first wave waits until the column before it is written, 20 cycles after that column's last term. The diagonal loop below is part of this time.
-- The last term of a forward-solve row waits until the row before it is stored, 28 cycles after that row's last term (24 in the back solve). When a row's exponent grows, the next row starts again from its first term.
+- The last real term of a Cholesky wave waits until the writer has written the rows of the previous column that the wave reads. The writer reports the column and the highest row of every word of L that it writes, so the gate follows that column by tag and does not wait for other tokens in the retire engine. In the workload run this gate never held a term, because the rows a wave reads were always written by an earlier wave of the previous column.
+- The last term of a solve row waits until the row before it is in its holding register, 23 cycles after that row's last term in the forward solve at ``LANES`` 3 (24 from four lanes on) and 20 in the back solve. The last term reads the row before from that register (``hold_g`` and ``hold_odd_g`` forward, ``hold_w`` and ``hold_even_w`` back) four cycles after it issues, so it can issue before the register is loaded. When a row's exponent grows, the next row starts again from its first term.
 - A wave's last term waits until the wave two before it in the same phase has been dispatched to the retire engine, because its result slot is still in use. This limits the one-term waves of the alignment and output phases to one every five cycles.
 
 Work and cycles
@@ -540,32 +542,42 @@ Every macro is 256 words of 64 bits. A channel word holds two antennas (I and Q 
      - pass word of rows 2r and 2r+1 at 240 + r: ``R[2r][2r]`` in [15:0], ``R[2r+1][2r+1]`` in [31:16] and ``R[2r][2r+1]`` in [63:32]
    * - ``u_work[1]``
      - 0 to 255
-     - Q of the user in the layout of R, then the factor L over it, entry ``L[i][m]`` where Q held ``Q[m][i]``. The pass word keeps ``L[2r+1][2r]`` in [63:32]. The diagonal of L is not stored.
+     - row pair p of factor area ``p mod 2``: Q of the user in the layout of R, then the factor L over it, entry ``L[i][m]`` where Q held ``Q[m][i]``. The pass word keeps ``L[2r+1][2r]`` in [63:32]. The diagonal of L is not stored.
    * - ``u_work[2]``
      - 0 to 255
-     - a copy of ``u_work[1]``, written with it, so that a Cholesky wave reads two row pairs a cycle (row pairs with bit 1 of the row set read this copy)
+     - row pair p of factor area ``1 - (p mod 2)``, in the same layout
    * - ``u_work[3]``
      - 0 to 31
-     - ``Q[j][j] * 2^15``, then the pivot accumulator d of column j, as 40-bit values
+     - area 0: ``Q[j][j] * 2^15``, then the pivot accumulator d of column j, as 40-bit values
    * - ``u_work[3]``
      - 32 to 47
-     - the rounded steered vector vs, two rows a word
+     - area 0: the rounded steered vector vs, two rows a word
    * - ``u_work[3]``
      - 48 to 63
-     - the back-solve result w, then the aligned w, two rows a word
+     - area 0: the back-solve result w, then the aligned w, two rows a word
    * - ``u_work[3]``
      - 64
-     - scratch: the clamp value ``max(D, 1) * 2^15``, then the power P of w, each read back once into the diagonal unit
+     - area 0: the power P of w, read back once into the diagonal unit
    * - ``u_work[3]``
-     - 65 to 255
+     - 65
+     - the clamp value ``max(D, 1) * 2^15`` of the subband, read back once into the diagonal unit
+   * - ``u_work[3]``
+     - 128 to 192
+     - area 1, in the same order as area 0
+   * - ``u_work[3]``
+     - 66 to 127, 193 to 255
      - unused
+
+Served user n, counted over all subbands since reset, uses factor area ``n mod 2``. The factor is split over ``u_work[1]`` and ``u_work[2]`` by row pair, so that a Cholesky wave reads two row pairs a cycle, and no copy is written. A write of the factor therefore holds off the reads of its own macro only. The even row pairs take 120 words and the odd ones 136, so each macro holds exactly 256 words for the two areas.
+
+The 240 pair words of R and Q are issued in the order of the table ``PACKED_WORD`` in ``seq_ctrl``, each word's two entries one after the other. A word whose two antenna pairs differ by a multiple of four (48 of the 240) needs two words of one channel macro in every term, whatever the order. The table puts these words last and pairs them, and keeps the address order for the others. It is the order that ``packed_order`` in ``model/cycle_model.py`` gives for three lanes a wave.
 
 The block has no other memory. The sequencer keeps in registers row j of L for the later waves of a column (32 words), ``y`` and ``k`` of every column, the row exponents of both solves, the ten entries of Ms and the iterates of the four starts.
 
 Diagonal loop
 ~~~~~~~~~~~~~
 
-When the first wave of column j retires, the retire engine writes the pivot accumulator d to ``u_work[3]`` at address j and reads it back, which brings it to the crossbar's diagonal register. The loop below runs from that read to the first write of the scaled column. It closes in exactly 16 cycles, counted with both ends included, and the assertion ``loop_within_16`` in ``seq_ctrl`` checks the count on every column. The cycles are those of the RTL, in which each step below is registered at the end of its cycle.
+When the first wave of column j retires, the retire engine writes the pivot accumulator d to ``u_work[3]`` at address j of the user's factor area (j, or 128 + j) and reads it back, which brings it to the crossbar's diagonal register. The loop below runs from that read to the first write of the scaled column. It closes in exactly 16 cycles, counted with both ends included, and the assertion ``loop_within_16`` in ``seq_ctrl`` checks the count on every column. The cycles are those of the RTL, in which each step below is registered at the end of its cycle.
 
 .. list-table:: Diagonal loop, cycle by cycle
    :header-rows: 1
@@ -623,7 +635,7 @@ When the first wave of column j retires, the retire engine writes the pivot accu
      - The first word of column j (``L[j+1][j]``, in the pass word) is written to ``u_work[1]`` and ``u_work[2]``.
      -
 
-The loop is on the critical path of every column whose first wave has fewer real terms than the 20-cycle turnaround, which is columns 0 to about 16. Cycles 1 to 5 only bring d back from ``u_work[3]``, where the retire engine wrote it in the cycle before the loop starts.
+The loop would be on the critical path of a column whose first wave has fewer real terms than the 20-cycle turnaround while the column before it has a single wave. No column of 32 rows has both, so the loop only sets the pace of the retire engine. Cycles 1 to 5 only bring d back from ``u_work[3]``, where the retire engine wrote it in the cycle before the loop starts.
 
 Lane count
 ~~~~~~~~~~
