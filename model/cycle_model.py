@@ -644,6 +644,8 @@ SHORT_BACK_TURN = 16
 # four cycles sooner back
 HELD_FORWARD_GAIN = {3: 5, 4: 4, 5: 4}
 HELD_BACK_GAIN = 4
+# and it rounds a row without waiting three cycles for its bit length, rounding again when that shows growth
+EARLY_ROUND_GAIN = 3
 
 # Late capture of initial values: a lane reads its initial value only when its
 # first term reaches the accumulator, three cycles after the term's operands
@@ -679,6 +681,7 @@ class Options:
     gated_start: bool = False    # a gated wave starts only once its gates have opened
     held_solve: bool = False     # the solves' next row takes the row before from holding registers (long retire only)
     row_gate: bool = False       # a column's first wave waits for the rows it reads of the column before, not all of it
+    early_round: bool = False    # with held_solve, a solve row is rounded before its bit length is known
     subbands: int = 4
 
 
@@ -833,6 +836,9 @@ def user_program(ctx, iterations):
     if options.held_solve and not options.short_retire:
         forward_turn -= HELD_FORWARD_GAIN[lanes]
         back_turn -= HELD_BACK_GAIN
+        if options.early_round:
+            forward_turn -= EARLY_ROUND_GAIN
+            back_turn -= EARLY_ROUND_GAIN
 
     # Q
     def q_build(jobs, index):
@@ -1785,6 +1791,8 @@ def main():
     parser.add_argument("--no-late-initial", action="store_true")
     parser.add_argument("--no-scale-slot", action="store_true")
     parser.add_argument("--packing", action="store_true", help="packed order of R and Q with --one-user")
+    parser.add_argument("--early-round", action="store_true",
+                        help="with --held-solve, round a solve row before its bit length is known, as the RTL")
     parser.add_argument("--row-gate", action="store_true",
                         help="a Cholesky column waits only for the rows it reads of the column before, as the RTL")
     parser.add_argument("--held-solve", action="store_true",
@@ -1802,14 +1810,15 @@ def main():
             if args.one_user:
                 options = Options(lanes, second_user=False, r_overlap=False, packing=args.packing, short_retire=False,
                                   layout=args.layout or "copy", late_initial=False, scale_slot=False,
-                                  held_solve=args.held_solve, row_gate=args.row_gate)
+                                  held_solve=args.held_solve, row_gate=args.row_gate,
+                                  early_round=args.early_round)
             else:
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
                                   short_retire=not args.long_retire, layout=args.layout or "split", backfill=args.backfill,
                                   r_third=not args.r_after_two, late_initial=not args.no_late_initial,
                                   scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
                                   reserve=args.reserve, gated_start=args.gated_start,
-                                  held_solve=args.held_solve, row_gate=args.row_gate)
+                                  held_solve=args.held_solve, row_gate=args.row_gate, early_round=args.early_round)
             print_two_user_table(options, args.served, args.iterations, args.bandwidth)
         return
     for lanes in args.lanes:

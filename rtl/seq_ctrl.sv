@@ -384,6 +384,7 @@ module seq_ctrl #(
   logic               wv_solve;
   logic               solve_pending;
   logic               spec_restart;
+  logic [5:0]         solve_n_used;
   logic [5:0]         solve_n;
   logic [12:0]        solve_ref;
   logic [4:0]         wv_col;
@@ -2472,9 +2473,8 @@ module seq_ctrl #(
                 rt_round(tok_q[0].lanes, tok_q[0].slot, tok_q[0].shift, RT_OUT);
               end
               PT_FWD, PT_BACK: begin
-                rt_count <= 5'd2;
-                rt_ret   <= RT_SOLVE;
-                rt_state <= RT_WAIT;
+                rt_count <= 5'd0;
+                rt_state <= RT_SOLVE;
               end
               default: begin
                 round_go                 <= 1'b1;
@@ -2552,8 +2552,8 @@ module seq_ctrl #(
           rt_count <= rt_count + 5'd1;
           if (rt_count == 5'd0) begin
             exponent      <= exponent + 10'(solve_n);
+            solve_n_used  <= solve_n;
             spec_restart  <= solve_n != 6'd0;
-            bits_max      <= 6'd0;
             y_cur         <= y_col[rt_tok.column];
             round_go      <= 1'b1;
             round_shift_q <= 7'sd15 - 7'(k_col[rt_tok.column]) + 7'(solve_n);
@@ -2573,6 +2573,17 @@ module seq_ctrl #(
               scale_mask             <= first_lanes(7'(rt_tok.lanes));
               round_slot_q           <= rt_tok.slot;
               slot_busy[rt_tok.slot] <= 1'b0;
+            end
+          end
+
+          // Round the row before its last bit length is known, and round it again from its result slot when
+          // that length shows growth. The next row is held until then, so it cannot overwrite the slot.
+          if (rt_count == 5'd3) begin
+            if (solve_n != solve_n_used) begin
+              exponent <= exponent - 10'(solve_n_used);
+              rt_count <= 5'd0;
+            end else begin
+              bits_max <= 6'd0;
             end
           end
 
