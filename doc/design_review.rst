@@ -143,12 +143,12 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
      - The clamp reciprocal in ``chol_diag`` is single and untagged. The next R's clamp steps reload it while the last user of the present subband still factors, and a pivot clamped after that is scaled for the next subband's loading. A pivot that reaches the diagonal unit inside the clamp window is taken as the clamp value.
      - high
      - The plan's Hazards list now asks for two clamp registers chosen by subband parity and a requester tag on every diagonal-unit result. The schedule is not built.
-     - no RTL. A build would need a case with NOISE_FLOOR changed at the subband start and a clamped pivot in the last user, and an assertion that each diagonal result reaches its requester.
+     - ``two_user_tb`` run ``clamp_floor`` (NOISE_FLOOR changed at every subband start, clamped pivots in the last user, against the reference model) and the assertions ``clamp_tag`` and ``pivot_tag`` in ``seq_ctrl``. The built sequencer has the two clamp registers and the tags but runs one user at a time.
    * - 4
      - The diagonal loop's read-back of ``u_work[3]`` met another program's read of that macro in 136 of 1,024 columns. With the older program's address first, the loop takes 17 cycles and ``loop_within_16`` fails.
      - high
      - The pivot write and read-back now take ``u_work[3]`` ahead of every wave and late word in the model, and the plan states that priority.
-     - model assertion that the loop's write and read-back are never delayed. A build would need ``loop_within_16`` in a two-user run.
+     - model assertion that the loop's write and read-back are never delayed, and ``two_user_tb`` run ``loop_users`` (8 users, three subbands back to back, under ``loop_within_16``). The built sequencer runs one user at a time, so that run does not yet have two users in flight.
    * - 5
      - Late initial words looked only at the writer, while the words of L were counted as stall cycles. 50 late words found no free cycle on their macro.
      - medium
@@ -158,7 +158,7 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
      - The RTL gates a Cholesky column's last term on the whole retire pipe, which holds the other program's tokens in 498 of 992 gated first waves. Under weight back-pressure the retire engine stops in its output state, and a fixed 20-cycle turnaround would read a column that is not yet written.
      - medium
      - The plan's Hazards list now states the gate as this program's previous column having landed, by tag.
-     - no RTL. A build would need a run that holds ``wgt_tready`` low for 10,000 cycles in that state, against the reference model.
+     - ``two_user_tb`` run ``stall_out`` (``wgt_tready`` held low for over 10,000 cycles three times while a packet is partly sent, against the reference model). The built column gate follows the writer by column and row, but no run holds a term on it, so a fault in the gate is not caught.
    * - 7
      - The writer queue was unbounded in the model (up to 8 jobs), while the RTL has 3 entries, and the tokens that wait for an idle writer were not modelled.
      - low
@@ -168,17 +168,17 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
      - With doubled configuration shadows, ``reg_rst_n`` can make the sequencer skip the copy at the next R's start, which would then run on the shadows of two subbands before.
      - medium
      - The plan's Hazards list now says to copy from the other bank when the copy is skipped.
-     - no RTL. A build would need a test that times ``reg_rst_n`` to the last user's Q.
+     - ``two_user_tb`` run ``reg_reset`` (eight pulses of ``reg_rst_n`` at offsets taken from the observed packets, three of them with a start inside the reset). The copy from the other bank is built; only the trial that starts from idle skips the copy on the one-user sequencer.
    * - 9
      - With set A full until its last user ends, a short packet for the next subband leaves A as the only full set, and the present start test would run R on A again and send duplicate packets.
      - medium
      - The plan's Hazards list now says that the next R takes the other set, and only once it is full.
-     - no RTL. A build would need a short packet and a packet with its first beat missing during the last two users.
+     - ``two_user_tb`` run ``short_late`` (a short packet and a packet without its first beat, in both orders, at four offsets during the last users of a subband).
    * - 10
      - The interface does not say what MBIST_RUN does to two users and the next R in flight, and the hold grows from about 9,900 cycles to about 20,000.
      - medium
      - The plan's Hazards list now gives the outcome (admit no new program, finish both users, abandon the next R) and the longer hold.
-     - no RTL. A build would need a test that loads MBIST_RUN at the next R's start and counts packets and hold time.
+     - ``two_user_tb`` runs ``mbist_next`` (MBIST_RUN at four points around the last packet and the next R, counting packets and hold time) and ``mbist_restart``. The second found that the ingress took the first beat of a packet on the edge on which the restart resets it, which is fixed.
 
 Areas the review did not reach
 ------------------------------

@@ -647,27 +647,33 @@ Lane count
 
    * - ``LANES``
      - Cells, first synthesis
-     - Cycles per user-subband, testbench
-     - Lanes times cycles
+     - Cycles per user-subband, release 1.0
+     - Cycles per user-subband, built schedule
+     - Lanes times cycles, built schedule
    * - 3
      - 62,361
      - 9,882
-     - 29,646
+     - 9,290
+     - 27,870
    * - 4
      - 75,545
      - 7,342
-     - 29,368
+     - 6,949
+     - 27,796
    * - 5
      - 88,178
      - 7,255
-     - 36,275
+     - 6,686
+     - 33,430
+
+The cycles are the workload run's ``FIGURE user_subband_cycles``, at 4 and 5 lanes on a copy of the RTL with only the ``LANES`` default of the top changed. The built schedule is that of the sections above: split factor areas, packed order of R and Q, the row gate of the Cholesky waves and the solve rows taken from holding registers with early rounding. Its packed order is the one for three lanes a wave at every lane count. The list scheduler of the cycle model gives 9,351 cycles for it at 3 lanes (0.7% above the run), but 7,577 at 4 lanes and 7,274 at 5 (9% above), which has not been traced, so ``model/test_cycle_model.py`` holds the built schedule to the run at 3 lanes only.
 
 A fourth lane saves 26% of the cycles, and a fifth only 1.2% more. Q, the Cholesky factor, the forward solve and the power iteration use at most four lanes, and the back solve uses one. A fifth lane therefore helps only R, the Gram matrix and the short phases.
 
 Throughput
 ~~~~~~~~~~
 
-The specification's goal is that lanes times cycles per user-subband be at most 22,000 (5,500 cycles at 4 lanes). The block gives 3 x 9,882 = 29,646 in the testbench's workload run at ``LANES`` 3, which misses the goal by 35%. At 4 lanes it would give 29,368. The lanes are idle about 45% of the time at 3 lanes. If every lane worked in every cycle, the issued terms would take 5,467 cycles at 3 lanes (16,401 lane-cycles), so the goal needs the lanes busy at least 74% of the time.
+The specification's goal is that lanes times cycles per user-subband be at most 22,000 (5,500 cycles at 4 lanes). The built schedule gives 3 x 9,290 = 27,870 in the testbench's workload run at ``LANES`` 3, which misses the goal by 27%. Release 1.0 gave 3 x 9,882 = 29,646. The rest of this section analyses the schedule of release 1.0, from which the built schedule differs only in the changes named under Lane count. The lanes are idle about 45% of the time at 3 lanes. If every lane worked in every cycle, the issued terms would take 5,467 cycles at 3 lanes (16,401 lane-cycles), so the goal needs the lanes busy at least 74% of the time.
 
 The time goes to phases that wait on a chain of results rather than on the lanes. The Cholesky factor (30% of the cycles) waits 20 cycles per column for the column before it while the columns are short. The forward solve (15%) is held to one row per 28 cycles up to row 21, and at 3 lanes every row also waits for the one-lane wave of its fourth vector. The back solve (9%) runs on one lane and is held to one row per 24 cycles for its first 20 rows. The power iteration (8%) steps once per 19 cycles at 3 lanes, because its three-lane wave waits for the slot of the step before. The alignment and output phases run at about one wave per five cycles. The entries of R lose 3,200 cycles per subband (22% of the phase) to bank conflicts of the packed entry pairs.
 
@@ -696,6 +702,8 @@ Second user in flight
 ~~~~~~~~~~~~~~~~~~~~~
 
 This is the schedule that the previous section names as the only change big enough for the goal. It was worked out in the cycle model before any RTL, and the model shows that it misses the goal, so it was not built. The RTL, the interface and the sections above describe the one-user schedule. Run ``python3 model/cycle_model.py --two-users --lanes 3 --bandwidth`` for the tables below. Each idea can be switched off (``--no-r-overlap``, ``--no-packing``, ``--long-retire``, ``--no-late-initial``, ``--no-scale-slot``), and ``--one-user`` runs the same list scheduler with the second user disabled. All figures are model estimates at ``LANES`` 3, 8 served users and 8 iterations, taken over two subbands.
+
+The RTL now has the parts of this schedule that serve one user at a time as well: the factor areas split by row pair (user n in area n mod 2, no copy), the packed order of R and Q, two banks of subband shadows, one clamp reciprocal per subband parity with tagged results of the diagonal unit, a token queue of four, and a Cholesky gate by column and row through the writer. The solves reach turnarounds of 20 cycles forward and 17 back in another way than the short retire below, through holding registers and early rounding. The sequencer still runs one user at a time, at 9,290 cycles per user-subband in the workload run, which the list scheduler gives as 9,351 with ``--one-user --layout split --packing --held-solve --row-gate --early-round``. The second program in flight, its doubled registers and the hazards below that concern two users are not built.
 
 The result is 7,852 cycles per user-subband, or 23,555 lane-cycles. That misses the specification's goal of 22,000 (7,333 cycles) by 7.1%. No combination of the ideas reaches it, and the best variant found (the next subband's diagonal of R beside the last user's Q, ``--r-diag-early``) gives 7,807. The limit is the lanes. The waves hold 20,213 lane-cycles per user-subband for 16,032 MACs, so the schedule cannot go below 6,738 cycles even with every lane held in every cycle. The model keeps the lanes held 86% of the time, where the goal needs 92%. The review of this schedule (design review, Review of the second user in flight) corrected the model on five points and raised the figure from 7,538 to 7,852.
 

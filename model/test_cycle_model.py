@@ -4,8 +4,8 @@ import pytest
 
 import cycle_model as model
 
-# Steady-state cycles per user-subband from the testbench's workload run, with
-# LANES set to 3, 4 and 5 in the top and nothing else changed
+# Steady-state cycles per user-subband from the testbench's workload run on the RTL of
+# release 1.0, whose schedule the phase model describes, with LANES set to 3, 4 and 5
 MEASURED = {3: 9882, 4: 7342, 5: 7255}
 TOLERANCE = 0.01
 
@@ -101,3 +101,18 @@ def test_lane_rules(ideas, rules, expected):
     if rules.get("gated_start"):
         assert scheduler.gate_stall == 0
     assert cycles == pytest.approx(expected, rel=TOLERANCE)
+
+
+# The built one-user schedule: split factor areas, packed order of R and Q, solve rows
+# from holding registers with early rounding, and the row gate of the Cholesky waves.
+# The workload run gives 9,290 cycles per user-subband at LANES 3.
+BUILT = model.Options(3, second_user=False, r_overlap=False, packing=True, short_retire=False, layout="split",
+                      late_initial=False, scale_slot=False, held_solve=True, row_gate=True, early_round=True)
+BUILT_MEASURED = 9290
+
+
+def test_built_schedule():
+    cycles = model.steady_cycles(model.two_user_schedule(BUILT))
+    error = cycles / BUILT_MEASURED - 1
+    print(f"LANES 3, built schedule: model {cycles:.1f}, workload run {BUILT_MEASURED}, {100 * error:+.2f}%")
+    assert abs(error) <= TOLERANCE
