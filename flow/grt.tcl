@@ -15,15 +15,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global routing had overflowed M2 with half of it held back; hold back 30%
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M5 0.3
-set_global_routing_layer_adjustment M7 0.3
+
+# At the west leg's clock hub and above the west pair, detailed routing filled up to 59% of the M5 tracks and 56% of
+# M7 without a marker, where global routing overflowed them with 30% held back; hold back 20%
+set_global_routing_layer_adjustment M5 0.2
+set_global_routing_layer_adjustment M7 0.2
 
 # Over the crossbar and at the inner corner, detailed routing filled up to 64% of the M4 tracks and 63% of M6
 # without a marker, while these horizontal layers, with 30% held back, overflowed there; hold back 15%
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
 
-# Route globally and read the congestion
+# Route globally and read the congestion. The router writes no report when nothing overflows, so drop old ones
+file delete -force $build_dir/congestion.rpt $build_dir/congestion_repair.rpt
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
