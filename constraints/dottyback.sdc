@@ -63,8 +63,37 @@ if {$sdc_mode ne "layout"} {
     set_case_analysis $scan_enable [get_ports scan_en]
 }
 lassign [test_control_pin u_tap.scan_mode* $scan_mode] value pin
-# The TAP's scan-mode register is static while the core runs, and is on only in the scan modes.
-set_case_analysis $value $pin
+if {$sdc_mode ni $scan_modes} {
+    # The TAP's scan-mode register is static while the core runs, and is on only in the scan modes.
+    set_case_analysis $value $pin
+} else {
+    # Hold scan mode on every pin that its buffers and inverters reach, except the clock gates' test enables
+    set test_enables {}
+    set nets [get_nets -of_objects $pin]
+    set levels [list $value]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set level [lindex $levels $index]
+        foreach load [get_pins -quiet -of_objects [lindex $nets $index] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set reference [get_property $cell ref_name]
+            if {[string match ICG* $reference]} {
+                lappend test_enables $load
+            } elseif {[regexp {^(BUF|HB|INV)} $reference]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                lappend levels [expr {[string match INV* $reference] ? 1 - $level : $level}]
+            } else {
+                # Scan mode is on in the scan modes. Held at the register instead, it would reach the clock gates'
+                # test enables too, where the kit's Liberty then disables the gate's rising arc in OpenSTA.
+                set_case_analysis $level $load
+            }
+        }
+    }
+    set scan_mode_register [get_cells -of_objects $pin]
+    # The scan-mode register changes only while both resets are asserted, so its wires to the clock gates' test
+    # enables are bounded to one scan period.
+    set_max_delay $core_period -ignore_clock_latency -from $scan_mode_register -to $test_enables
+    set_false_path -hold -from $scan_mode_register -to $test_enables ;# static during scan, no hold
+}
 if {$sdc_mode ni [concat $scan_modes layout]} {
     lassign [test_control_pin u_mbist.bist_mode* $bist_mode] value pin
     # MBIST owns the macros only in its own mode. Scan mode turns it off in the RTL, so it is left free there.
