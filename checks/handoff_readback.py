@@ -212,8 +212,7 @@ class Session:
         self.liberty, self.lef, self.netlist = [], [], []
         self.model_without_arcs = set()
         self.unloaded = set()
-        self.gated, self.gated_count, self.untimed = set(), None, {}
-        self.fanout, self.fanout_count, self.gated_references = set(), None, set()
+        self.untimed_ports, self.timed_counts = {}, {}
         self.ports = {}
         self.counts = {}
         self.checks = {}
@@ -287,16 +286,10 @@ def parse_log(session, log, context):
                 session.netlist.append((words[2], words[3]))
             elif body.startswith("model pin without arcs "):
                 pass
-            elif body.startswith("gated register "):
-                session.gated.add(words[2])
-            elif body.startswith("gated registers "):
-                session.gated_count = int(words[2])
-            elif body.startswith("gated fanout pins "):
-                session.fanout_count = int(words[3])
-            elif body.startswith("gated reference "):
-                session.gated_references.add(words[2])
-            elif body.startswith("gated fanout "):
-                session.fanout.add(words[2])
+            elif body.startswith("untimed port "):
+                session.untimed_ports.setdefault(mode, set()).add(words[2])
+            elif body.startswith("ports timed "):
+                session.timed_counts[mode] = (int(words[2]), int(words[4]))
             elif body.startswith("unloaded input "):
                 session.unloaded.add(words[2])
             elif words[0] == "port" and len(words) == 4:
@@ -393,24 +386,21 @@ def judge_session(session, context):
                     session.faults.append(f"{mode}: check_setup, {category}: {', '.join(loose[:8])}")
             elif "unconstrained endpoint" in category:
                 if session.kind == "block":
+                    # Only inputs that drive nothing may stand as unconstrained endpoints
                     loose = [name for name in names if name not in session.unloaded]
-                    # The timer passes no edge through a clock gate whose enable is held at 1, as the scan modes
-                    # hold it, so it leaves the registers behind the gates untimed, and with them every input that
-                    # only they launch. Such endpoints stand only if they lie on a gated register or in the fan-out
-                    # of one, and the router's session of the same mode and corner times them.
-                    if session.tool == "timer" and mode in ("shift", "capture"):
-                        behind = [name for name in loose if name.rsplit("/", 1)[0] in session.gated
-                                  or name in session.fanout]
-                        if behind:
-                            session.untimed[mode] = set(behind)
-                            session.notes.append(f"{mode}: {len(behind)} endpoints behind clock gates held open or fed by "
-                                                 f"{len(session.gated_references)} ports whose budgets are measured "
-                                                 f"from such a register, which this timer leaves untimed")
-                        loose = [name for name in loose if name not in behind]
                     if loose:
-                        session.faults.append(f"{mode}: check_setup, {category}: {', '.join(loose[:8])}")
+                        session.faults.append(f"{mode}: check_setup, {len(loose)} {category}: "
+                                              f"{', '.join(loose[:8])}")
             elif "unclocked" in category or "loop" in category or "no clock" in category:
                 session.faults.append(f"{mode}: check_setup, {category}: {', '.join(names[:8])}")
+
+        # Every port bit of the block that is neither a clock nor held constant must start or end a timed path
+        if session.kind == "block":
+            if mode not in session.timed_counts:
+                session.faults.append(f"{mode}: no port slack report")
+            untimed = sorted(session.untimed_ports.get(mode, set()) - session.unloaded)
+            if untimed:
+                session.faults.append(f"{mode}: {len(untimed)} port bits without a timed path: {', '.join(untimed[:8])}")
 
         if mode not in session.slack:
             session.faults.append(f"{mode}: no slack reported")
@@ -544,20 +534,6 @@ def main():
                 context["constant"][mode] &= held
         judge_session(session, context)
 
-    # Hold the timer's untimed endpoints to the router's session of the same mode and corner
-    for session in sessions:
-        for mode, names in session.untimed.items():
-            router = [other for other in sessions if other.tool == "router" and other.kind == "block"
-                      and other.corner == session.corner and other.modes == [mode]]
-            if not router:
-                session.faults.append(f"{mode}: {len(names)} endpoints untimed here, and no router session times them")
-            elif router[0].faults or (set(sum(router[0].checks.get(mode, {}).values(), [])) & names):
-                session.faults.append(f"{mode}: {len(names)} endpoints untimed here, and the router's session "
-                                      f"does not time them cleanly")
-            if session.gated_count != len(session.gated) or not session.gated or \
-                    session.fanout_count is None or len(session.fanout) > session.fanout_count:
-                session.faults.append(f"{mode}: the lists of gated registers and their fan-out are incomplete")
-
     # Compare the pins as the tools read them
     reference = None
     for session in sessions:
@@ -604,8 +580,9 @@ def main():
             unconstrained = len(states) - constrained
             listed = session.checks.get(mode, {})
             listing = "; ".join(f"{len(names)} {category}" for category, names in listed.items()) or "clean"
+            untimed = str(len(session.untimed_ports.get(mode, set()))) if mode in session.timed_counts else "-"
             rows.append((session.tool, session.kind, session.corner, mode, f"{session.seconds:.1f}", f"{setup:.2f}",
-                         f"{hold:.2f}", str(constrained), str(unconstrained), listing))
+                         f"{hold:.2f}", str(constrained), str(unconstrained), untimed, listing))
         excused = {}
         for (step, code, reason), count in session.warnings.items():
             if reason:
@@ -622,15 +599,16 @@ def main():
         faults += [f"{session.name}: {fault}" for fault in session.faults]
     summary = args.out / "summary.tsv"
     with open(summary, "w") as out:
-        out.write("tool\tsession\tcorner\tmode\tseconds\tsetup_ps\thold_ps\tports_held\tports_loose\tcheck_setup\n")
+        out.write("tool\tsession\tcorner\tmode\tseconds\tsetup_ps\thold_ps\tports_held\tports_loose\tports_untimed\t"
+                  "check_setup\n")
         for row in rows:
             out.write("\t".join(row) + "\n")
     say("")
     say(f"{'tool':7}{'session':8}{'corner':7}{'mode':9}{'s':>7}{'setup ps':>10}{'hold ps':>10}{'held':>6}"
-        f"{'loose':>6}  check_setup")
+        f"{'loose':>6}{'untimed':>8}  check_setup")
     for row in rows:
-        say(f"{row[0]:7}{row[1]:8}{row[2]:7}{row[3]:9}{row[4]:>7}{row[5]:>10}{row[6]:>10}{row[7]:>6}{row[8]:>6}  "
-            f"{row[9]}")
+        say(f"{row[0]:7}{row[1]:8}{row[2]:7}{row[3]:9}{row[4]:>7}{row[5]:>10}{row[6]:>10}{row[7]:>6}{row[8]:>6}"
+            f"{row[9]:>8}  {row[10]}")
 
     if faults:
         say(f"readback: FAILED, {len(faults)} faults; logs in {args.out / 'logs'}")

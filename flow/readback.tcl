@@ -177,86 +177,23 @@ proc report_unloaded_inputs {} {
     }
 }
 
-# Log the registers clocked through a clock gate, found from each gate's output through buffers and inverters
-proc report_gated_registers {} {
-    set ::gated {}
-    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-        set nets [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-        for {set index 0} {$index < [llength $nets]} {incr index} {
-            foreach pin [get_pins -quiet -of_objects [lindex $nets $index] -filter "direction == input"] {
-                set cell [get_cells -of_objects $pin]
-                if {[get_property $pin is_register_clock]} {
-                    puts "readback: gated register [get_full_name $cell]"
-                    lappend ::gated $cell
-                } elseif {![string match ICG* [get_property $cell ref_name]]} {
-                    lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-                }
-            }
-        }
-    }
-    puts "readback: gated registers [llength $::gated]"
-}
-
-# Log every register or macro input and every output port in the fan-out of the gated registers, and of the input
-# ports whose budgets are measured from one, through the logic up to the next register, latch, clock gate or macro
-proc report_gated_fanout {} {
-    set sequential {SDF* DFF* DLL* DHL* ICG* fakeram*}
-    set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $::gated -filter "direction == output"]]
-    set seen {}
-    set count 0
-
-    # A port budget measured from a gated register has no clock arrival to stand on either
-    set gated_names {}
-    foreach cell $::gated {
-        dict set gated_names [get_full_name $cell] 1
-    }
-    dict for {port references} $::port_references {
-        set all 1
-        foreach reference $references {
-            if {![dict exists $gated_names $reference]} {
-                set all 0
-            }
-        }
-        if {!$all} continue
-        set object [get_ports $port]
-        if {[get_property $object direction] eq "input"} {
-            puts "readback: gated reference $port"
-            lappend nets {*}[get_nets -quiet $port]
+# Log the ports that no timed path starts or ends at: every port but the clocks and the constants must have a finite
+# setup slack
+proc report_port_slacks {} {
+    set timed 0
+    set untimed 0
+    foreach port [get_ports *] {
+        set pin [sta::get_port_pin $port]
+        if {[sta::is_clock_src $pin] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+        set slack [get_property $port slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            incr timed
         } else {
-            puts "readback: gated reference $port"
-            puts "readback: gated fanout $port"
-            incr count
+            puts "readback: untimed port [get_full_name $port] [get_property $port direction]"
+            incr untimed
         }
     }
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        set net [lindex $nets $index]
-        set key [get_full_name $net]
-        if {[dict exists $seen $key]} continue
-        dict set seen $key 1
-        foreach port [get_ports -quiet -of_objects $net] {
-            if {[get_property $port direction] eq "output"} {
-                puts "readback: gated fanout [get_full_name $port]"
-                incr count
-            }
-        }
-        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $pin]
-            set reference [get_property $cell ref_name]
-            set stop 0
-            foreach pattern $sequential {
-                if {[string match $pattern $reference]} {
-                    set stop 1
-                }
-            }
-            if {$stop} {
-                puts "readback: gated fanout [get_full_name $pin]"
-                incr count
-            } else {
-                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            }
-        }
-    }
-    puts "readback: gated fanout pins $count"
+    puts "readback: ports timed $timed untimed $untimed"
 }
 
 # Run check_setup and log the worst slacks of the mode
@@ -427,13 +364,9 @@ if {$session eq "top"} {
     read_constraints $view_dir/dottyback_$mode.sdc
     report_ports
     report_unloaded_inputs
-    if {$mode in {shift capture}} {
-        step gated_$mode
-        report_gated_registers
-        report_gated_fanout
-    }
     step timing_$mode
     report_timing_checks $mode
+    report_port_slacks
 }
 
 puts "readback: done"
