@@ -212,18 +212,31 @@ HANDOFF_VIEWS = $(HANDOFF)/dottyback.gds $(HANDOFF)/dottyback.v $(HANDOFF)/dotty
                 $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst \
                 $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst
 HANDOFF_INPUTS = $(FLOW)/final.odb flow/handoff.tcl flow/common.tcl constraints/dottyback.sdc
-HANDOFF_ROUTER = DATABASE=$(FLOW)/final.odb PARASITICS=$(FLOW)/final.spef SIZE=$(FLOW)/size.tcl HANDOFF_DIR=$(HANDOFF) \
-                 $(ROUTER) flow/handoff.tcl
+HANDOFF_ROUTER = DATABASE=$(FLOW)/final.odb PARASITICS=$(HANDOFF)/dottyback_SS.spef SIZE=$(FLOW)/size.tcl \
+                 HANDOFF_DIR=$(HANDOFF) $(ROUTER) flow/handoff.tcl
 
-$(HANDOFF)/dottyback.lef $(HANDOFF)/dottyback_SS.lib $(HANDOFF)/dottyback_SS.spef &: $(HANDOFF_INPUTS) constraints/handoff.sdc
+# Parasitics of the views: the sign-off command's own extraction of the final layout, from the folder of a sign-off
+# run (make signoff, or signoff run --only timing with SIGNOFF_PARASITICS set to its parasitics folder). The router's
+# extractor gives about 9% more capacitance with the same rules, and the block then read 10 ps less setup slack.
+SIGNOFF_PARASITICS = build/signoff/dottyback/parasitics
+
+$(SIGNOFF_PARASITICS)/%.spef:
+	@echo "handoff: $@ is missing; run the sign-off command's timing on the final layout first"; exit 1
+
+$(HANDOFF)/dottyback_%.spef: $(SIGNOFF_PARASITICS)/%.spef $(FLOW)/final.def
+	@test $< -nt $(FLOW)/final.def || { echo "handoff: $< is older than the layout"; exit 1; }
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/dottyback.lef $(HANDOFF)/dottyback_SS.lib &: $(HANDOFF_INPUTS) constraints/handoff.sdc $(HANDOFF)/dottyback_SS.spef
 	mkdir -p $(HANDOFF)/logs
 	CORNER=SS $(HANDOFF_ROUTER) 2>&1 | tee $(HANDOFF)/logs/SS.log
 
-$(HANDOFF)/dottyback_FF.lib $(HANDOFF)/dottyback_FF.spef &: $(HANDOFF_INPUTS) constraints/handoff.sdc
+$(HANDOFF)/dottyback_FF.lib: $(HANDOFF_INPUTS) constraints/handoff.sdc $(HANDOFF)/dottyback_FF.spef
 	mkdir -p $(HANDOFF)/logs
 	CORNER=FF $(HANDOFF_ROUTER) 2>&1 | tee $(HANDOFF)/logs/FF.log
 
-$(HANDOFF)/dottyback_%.sdc: constraints/%.sdc $(HANDOFF_INPUTS)
+$(HANDOFF)/dottyback_%.sdc: constraints/%.sdc $(HANDOFF_INPUTS) $(HANDOFF)/dottyback_SS.spef
 	mkdir -p $(HANDOFF)/logs
 	MODE=$* $(HANDOFF_ROUTER) 2>&1 | tee $(HANDOFF)/logs/$*.log
 

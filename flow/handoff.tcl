@@ -27,17 +27,16 @@ foreach file [corner_libraries $corner] {
     read_liberty $file
 }
 set ::clock_tree_built 1
+
+# Read the view's parasitics of the corner, which are sign-off's own extraction. A mode's constraints are written
+# with the slow corner's.
 if {$mode ne ""} {
-    read_spef [setting PARASITICS $build_dir/final.spef]
+    set parasitics [setting PARASITICS $out_dir/dottyback_SS.spef]
 } else {
-    # Extract this corner's parasitics for the view. The kit's extraction rules hold one process corner, so both
-    # corners' files carry the same values.
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out_dir/dottyback_$corner.spef
-    read_spef $out_dir/dottyback_$corner.spef
-    puts "handoff: $out_dir/dottyback_$corner.spef"
+    set parasitics $out_dir/dottyback_$corner.spef
 }
+read_spef $parasitics
+puts "handoff: parasitics $parasitics"
 
 if {$mode ne ""} {
     # Write one mode's constraints flat. The port budgets then name the register that stands at the mean clock
