@@ -337,7 +337,7 @@ Hand-off views
    * - ``dottyback.v``
      - Routed netlist, fillers and taps included
    * - ``dottyback_SS.spef``, ``dottyback_FF.spef``
-     - Parasitics of the routed layout, extracted in each corner's session
+     - Parasitics of the routed layout, as the sign-off command extracts them
    * - ``dottyback_func.sdc``, ``dottyback_shift.sdc``, ``dottyback_capture.sdc``, ``dottyback_mbist.sdc``
      - Constraints of each mode, written flat
    * - ``dottyback_scan_chains.tsv``, ``dottyback_scan_chains.rst``
@@ -349,7 +349,7 @@ Hand-off views
 
 The abstract's size is the whole 264.06 by 176.04 um box. The notch (x from 132.03 um, y from 88.02 um) carries no obstruction, so the top can route through it. If your placer keeps cells out of a block's whole box, you must open the notch to it yourself. The power pins are the block's M9 straps, on which the top's bumps land.
 
-Each timing model and each SPEF is written in a router session with only that corner's libraries loaded, so the fast model never takes the slow corner's clock-to-output. The kit's extraction rules hold one process corner, so both SPEF files carry the same values. A model is written from the functional constraints without the input driving cells, because a model counts the driving cell into every arc.
+Each timing model is written in a router session with only that corner's libraries loaded, so the fast model never takes the slow corner's clock-to-output. The SPEF files are the sign-off command's own extraction of the final layout, from the folder of a sign-off run, and the models and the constraints are written on them. The kit's extraction rules hold one process corner, so both SPEF files carry the same values. The reason is given under Reading the views. A model is written from the functional constraints without the input driving cells, because a model counts the driving cell into every arc.
 
 The models leave two things out, and the top must add them:
 
@@ -363,9 +363,9 @@ The constraints of each mode are written by the router from the project's file f
 Reading the views
 -----------------
 
-``make readback`` reads the views as chip integration will, in fresh sessions of the router and of the timer (OpenSTA). A top netlist, ``chip_top``, holds one instance of the block with every pin wired to a top port of the same name. Each session loads the kit's libraries and one corner's model (the router also the LEF views), links the top, applies the port constraints of each mode and reports how each port is constrained. Each block session loads the netlist, one corner's SPEF and one mode's constraints, and runs the timer's setup checks. The check fails on any read error, unknown object, port without a clock, constant, delay or exception, unconstrained endpoint or unparsed line. ``make test-handoff-readback`` shows it failing on a truncated model, an abstract and a netlist without a pin, constraints without one input delay or with a ``source`` line, and a chain order whose last cells no clock gate drives.
+``make readback`` reads the views as chip integration will, in fresh sessions of the router and of the timer (OpenSTA). A top netlist, ``chip_top``, holds one instance of the block with every pin wired to a top port of the same name. Each session loads the kit's libraries and one corner's model (the router also the LEF views), links the top, applies the port constraints of each mode and reports how each port is constrained. Each block session loads the netlist, one corner's SPEF and one mode's constraints, and runs the timer's setup checks. The check fails on any read error, unknown object, port without a clock, constant, delay or exception, unconstrained endpoint or unparsed line. In the block sessions it also fails on any port bit, other than a clock, a constant or an input that drives nothing, that no timed path starts or ends at. This holds in every mode and in both tools. ``make test-handoff-readback`` shows it failing on a truncated model, an abstract and a netlist without a pin, constraints without one input delay or with a ``source`` line, shift constraints without the reset's input delay, and shift constraints that hold the clock gates' test enables at 1.
 
-.. list-table:: Worst slack in the block sessions, ps (run ``release-1.0``)
+.. list-table:: Worst slack in the block sessions, ps (run ``views-1.0``)
    :header-rows: 1
 
    * - Mode
@@ -374,26 +374,101 @@ Reading the views
      - Setup at SS, router
      - Hold at FF, router
    * - ``func``, ``mbist``
-     - 29.6
-     - 14.7
-     - 25.7
-     - 14.7
+     - 39.5
+     - 14.4
+     - 35.7
+     - 14.4
    * - ``shift``, ``capture``
-     - 1,809.7
-     - 14.7
-     - 1,797.5
-     - 6.6
+     - 1,810.4
+     - 14.4
+     - 1,798.3
+     - 4.6
 
-The views' SPEF comes from the router's extraction. Sign-off extracts its own parasitics from the same layout and reads 39.5 ps of setup and 14.4 ps of hold, so the views are the more pessimistic on setup.
+The router lists ``cfg_araddr[1:0]`` and ``cfg_awaddr[1:0]`` as unconstrained endpoints, and in ``func`` and ``mbist`` as ports without a timed path. These inputs drive nothing, because the registers are 32-bit words, and the check accepts them for that reason alone.
 
-Two results need care at the top:
-
-- The timer passes no clock edge through a clock gate whose enable is held at 1, as the scan modes hold every gate. In ``shift`` and ``capture`` it therefore leaves the registers behind the gates untimed, and with them every input that only they launch. Most port budgets of the scan modes are measured from such a register (``-reference_pin``), so those ports go untimed in it as well: 13,299 endpoints in all, with 292 of the 300 port bits. Its hold figure above omits them. The check accepts these endpoints only because each lies on a gated register or in the fan-out of one or of such a port, and because the router's session of the same mode and corner times every endpoint. Time the scan modes in a tool that passes the clock through gates held open, as the router and the sign-off tool do. The router's hold of 6.6 ps in ``shift`` includes those paths.
-- In ``func`` and ``mbist`` the scan outputs have no arc in the model and no output delay at the top, because the block holds them low by case analysis on its scan-mode register. The check accepts them only where a block session of the same mode shows them constant.
-
-Both tools also list ``cfg_araddr[1:0]`` and ``cfg_awaddr[1:0]`` as unconstrained endpoints. These inputs drive nothing, because the registers are 32-bit words.
+In ``func`` and ``mbist`` the scan outputs have no arc in the model and no output delay at the top, because the block holds them low by case analysis on its scan-mode register. The check accepts them only where a block session of the same mode shows them constant.
 
 The slacks at the top are finite but negative, because the top's clocks are ideal there and the port budgets of the block's constraints are measured from the block's clock arrival. A top with its own tree times the ports against its latency.
+
+Clock gates in the scan modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's clock gate (ICGx1_ASAP7_75t_R) describes CLK to GCLK with three arcs: one without a condition, which carries both edges, and two that carry only the falling edge, under the conditions ``ENA + !ENA*SE`` and ``!ENA*!SE``. OpenSTA drops an arc without a condition when case analysis makes the condition of another arc between the same pins true. The timer and OpenROAD's own timing both do this, since both are OpenSTA. With SE held at 1, as scan mode holds every gate, only the falling edge then reaches the gated registers, and every rising-edge register behind a gate is untimed. So is every port whose budget is measured from such a register. The sign-off command reads a copy of the kit's Liberty with the first condition removed, and the router does not drop the arc, so both time these registers.
+
+The table shows that the tool and its Liberty decide, and neither the form of the netlist nor which constraints are read. It counts the unconstrained endpoints of ``shift`` at SS without parasitics on the release 1.0 layout (run ``views-1.0``). Release 1.0's read-back found 13,299, with 292 of the 300 port bits untimed.
+
+.. list-table:: Unconstrained endpoints in ``shift`` before the fix
+   :header-rows: 1
+
+   * - Tool
+     - Layout read as
+     - Project's ``shift.sdc``
+     - Written ``dottyback_shift.sdc``
+   * - timer, kit's Liberty
+     - netlist
+     - 13,138
+     - 13,299
+   * - OpenROAD, kit's Liberty
+     - DEF
+     - 13,138
+     - 13,299
+   * - router, kit's Liberty
+     - database or netlist
+     - 4
+     - 4
+   * - timer or OpenROAD, Liberty as sign-off reads it
+     - netlist or DEF
+     - 0
+     - 0
+
+The 4 are the unread address bits. The project's file leaves 161 fewer endpoints untimed than the written one because, read in the timer, it measures the port budgets from an ungated register, while the written file names the gated register that the router chose.
+
+``make test-handoff-readback`` keeps the smallest case: a buffer, a clock gate and one register behind it, beside one register on the free clock. With SE held at 1 the timer gives the gated register no clock and leaves the input measured from it untimed. With SE left unknown it times both, and the clock reaches the gated register through the gate 52.7 ps after the port at SS.
+
+The constraints of ``shift`` and ``capture`` therefore no longer hold the TAP's scan-mode register. They hold scan mode on each of the 21 logic pins that the register's buffers and inverters reach, and leave the 1,742 clock gates' SE pins unknown. With ENA unknown as well, no condition is true, and the timer keeps the arc that carries both edges. An unknown SE only adds checks: the gates' enable checks under both conditions, and checks on SE itself from the scan-mode register on ``tck``. That register changes only while both resets are asserted, so its paths to SE are bounded to one scan period and have no hold check. A generated clock on each gate's output was tried in the small case and rejected, because the timer starts such a clock at the gate with no source latency and drops the 52.7 ps ahead of it.
+
+.. list-table:: Sign-off timing before and after the change (``signoff run --only timing``)
+   :header-rows: 1
+
+   * - Constraints
+     - Setup, worst (ps)
+     - Hold, worst (ps)
+     - Slack items passed
+   * - Scan-mode register held at 1 (run ``release-1.0``)
+     - +39.5
+     - +14.4
+     - 84 of 84
+   * - Clock gates' SE left unknown in ``shift`` and ``capture`` (run ``views-1.0``)
+     - +39.5
+     - +14.4
+     - 84 of 84
+
+The worst figures are those of ``func`` and ``mbist`` in both runs. After the change, ``shift`` and ``capture`` read +1,810.9 ps of setup at SS and +14.4 ps of hold at FF, and the run's other timing checks passed too (``sdc`` 40 of 40, ``exceptions`` 3 of 3, ``constrained`` 33 of 33, ``clocks`` 44 of 44).
+
+Parasitics
+~~~~~~~~~~
+
+Release 1.0 handed off the router's own extraction, and its views read 29.6 ps of setup at SS against sign-off's 39.5 ps. The sign-off command extracts the same layout with OpenROAD and the same rules, with the kit's via resistances. The timer, with the same netlist and the same written ``dottyback_func.sdc`` (drivers, derates and propagated clocks alike), gives:
+
+.. list-table:: Worst setup slack of ``func`` at SS in the timer (run ``views-1.0``)
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup (ps)
+     - Capacitance of all nets (pF)
+   * - router's extraction, as in release 1.0
+     - 29.57
+     - 134.6
+   * - router's extraction with the kit's via resistances set
+     - 29.57
+     - 134.6
+   * - sign-off's extraction
+     - 39.52
+     - 123.6
+
+The router's extractor gives 9% more capacitance than sign-off's with the same rules, and setting the via resistances changes nothing in it. The parasitics alone account for the difference. The views therefore carry the sign-off command's SPEF, copied from the parasitics folder of a sign-off run on the final layout (``make signoff`` makes one before the views), and the constraints and models are written on it. With it, the timer reads 14.41 ps of hold at FF in every mode, as sign-off does (14.4 ps).
+
+The router still reads 4.6 ps of hold in ``shift`` and ``capture`` at FF (6.6 ps in release 1.0), at ``scan_out[15]``, whose budget is measured from a register on ``clk``. On the same SPEF and constraints, both tools have the data arrive at 216.9 ps, but the router places the clock at the reference register at 179.3 ps and the timer at 154.3 ps. Each buffer of that clock path is up to 11 ps slower in the router (``clkbuf_0_clk``, 36.9 against 25.9 ps). This comes from the router's own delay calculation, which the parasitics cannot change, so judge the block's hold by the timer or by sign-off.
 
 Known misses
 ------------
@@ -403,5 +478,6 @@ Known misses
 - Global route: 11 tracks of overflow in the first route and 3 after repair, on single edges with free tracks. Detailed routing and DRC are clean.
 - Precision study: four of its nine channel sets miss its own bound (mean SLNR loss 0.1 dB, 99th percentile 0.5 dB) at the chosen defaults.
 - The power and drop figures use zero-delay activity and the macro's typical-only Liberty, so they are estimates.
+- The router reads 4.6 ps of hold in ``shift`` and ``capture`` at FF, against 14.4 ps in the timer and in sign-off, because its own delay calculation puts the output budget's reference register 25 ps later (see Parasitics).
 - The timing models carry no derate on their clock-to-output arcs and leave the exceptions given with ``-to`` out, as above.
 - The testbench runs only ``LANES = 3``.
