@@ -443,7 +443,7 @@ The constraints of ``shift`` and ``capture`` therefore no longer hold the TAP's 
      - +14.4
      - 84 of 84
 
-The worst figures are those of ``func`` and ``mbist`` in both runs. After the change, ``shift`` and ``capture`` read +1,810.9 ps of setup at SS and +14.4 ps of hold at FF, and the run's other timing checks passed too (``sdc`` 40 of 40, ``exceptions`` 3 of 3, ``constrained`` 33 of 33, ``clocks`` 44 of 44).
+The worst figures are those of ``func`` and ``mbist`` in both runs. After the change, ``shift`` and ``capture`` read +1,810.9 ps of setup at SS and +14.4 ps of hold at FF, and the run's other timing checks passed too (``sdc`` 40 of 40, ``exceptions`` 3 of 3, ``constrained`` 33 of 33, ``clocks`` 44 of 44). The earlier constraints, timed again on this layout in ``func`` and ``shift`` only, gave the same figures. In ``shift`` at SS the change adds exactly the 1,742 SE pins to the setup endpoints (31,833 before, 33,575 after), and the hold endpoints stay at 31,455.
 
 Parasitics
 ~~~~~~~~~~
