@@ -393,7 +393,7 @@ The slacks at the top are finite but negative, because the top's clocks are idea
 Clock gates in the scan modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The kit's clock gate (ICGx1_ASAP7_75t_R) describes CLK to GCLK with three arcs: one without a condition, which carries both edges, and two that carry only the falling edge, under the conditions ``ENA + !ENA*SE`` and ``!ENA*!SE``. OpenSTA drops an arc without a condition when case analysis makes the condition of another arc between the same pins true. The timer and OpenROAD's own timing both do this, since both are OpenSTA. With SE held at 1, as scan mode holds every gate, only the falling edge then reaches the gated registers, and every rising-edge register behind a gate is untimed. So is every port whose budget is measured from such a register. The sign-off command reads a copy of the kit's Liberty with the first condition removed, and the router does not drop the arc, so both time these registers.
+The kit's clock gate (ICGx1_ASAP7_75t_R) describes CLK to GCLK with three arcs: one without a condition, which carries both edges, and two that carry only the falling edge, under the conditions ``ENA + !ENA*SE`` and ``!ENA*!SE``. OpenSTA drops an arc without a condition when case analysis makes the condition of another arc between the same pins true. The timer and OpenROAD's own timing both do this, since both are OpenSTA. With SE held at 1, as scan mode holds every gate, only the falling edge then reaches the gated registers, and every rising-edge register behind a gate is untimed. So is every port whose budget is measured from such a register. Sign-off's timing sessions time these registers, and the router does not drop the arc, so both report them.
 
 The table shows that the tool and its Liberty decide, and neither the form of the netlist nor which constraints are read. It counts the unconstrained endpoints of ``shift`` at SS without parasitics on the release 1.0 layout (run ``views-1.0``). Release 1.0's read-back found 13,299, with 292 of the 300 port bits untimed.
 
@@ -416,7 +416,7 @@ The table shows that the tool and its Liberty decide, and neither the form of th
      - database or netlist
      - 4
      - 4
-   * - timer or OpenROAD, Liberty as sign-off reads it
+   * - timer or OpenROAD, a copy of the kit's Liberty without that condition
      - netlist or DEF
      - 0
      - 0
