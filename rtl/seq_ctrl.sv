@@ -291,16 +291,16 @@ module seq_ctrl #(
   logic [4:0]         column;
   logic [4:0]         row_next;
   logic               first_wave;
-  logic signed [9:0]  exponent;
+  logic signed [9:0]  exponent [2];
   logic signed [9:0]  e_fwd [32];
   logic signed [9:0]  e_back [32];
   logic signed [9:0]  exp_g;
   logic signed [9:0]  exp_w;
-  logic signed [5:0]  k_col [32];
-  logic [15:0]        y_col [32];
+  logic signed [5:0]  k_col [2][32];
+  logic [15:0]        y_col [2][32];
   logic [15:0]        y_cur;
   logic signed [5:0]  k_cur;
-  logic [5:0]         bits_max;
+  logic [5:0]         bits_max [2];
   logic [31:0]        hold_g [4];
   logic [31:0]        hold_w;
   logic [31:0]        hold_odd_g [4];
@@ -328,8 +328,8 @@ module seq_ctrl #(
   logic [2:0]         grow_p;
   logic [15:0]        y_p;
   logic signed [5:0]  t_p;
-  logic [5:0]         user_pivots;
-  logic               user_zero;
+  logic [5:0]         user_pivots [2];
+  logic               user_zero [2];
 
   // Pass word of the covariance layout
   logic [3:0]         word_r;
@@ -382,8 +382,8 @@ module seq_ctrl #(
   logic [4:0]         wv_row_last;
   logic               wv_owns;
   logic               wv_solve;
-  logic               solve_pending;
-  logic               spec_restart;
+  logic               solve_pending [2];
+  logic               spec_restart [2];
   logic [5:0]         solve_n_used;
   logic [5:0]         solve_n;
   logic [12:0]        solve_ref;
@@ -575,7 +575,7 @@ module seq_ctrl #(
               end else begin
                 {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, job_c[l], m);
               end
-              rq_a_shift[l] = limit_shift(11'(exponent) - 11'(e_fwd[m]));
+              rq_a_shift[l] = limit_shift(11'(exponent[area]) - 11'(e_fwd[m]));
               fb = fpos(i, m);
               rq_b_src[l]  = factor_macro(area, i);
               rq_b_addr[l] = fb[8:1];
@@ -587,7 +587,7 @@ module seq_ctrl #(
             rq_c_src[l]   = cb[12:9];
             rq_c_addr[l]  = cb[8:1];
             rq_c_mode[l]  = cb[0] ? INIT_HIGH : INIT_LOW;
-            rq_c_shift[l] = limit_init(11'(exponent) - 11'sd15);
+            rq_c_shift[l] = limit_init(11'(exponent[area]) - 11'sd15);
           end
           K_ALIGNG: begin
             {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, job_c[l], job_a[l]);
@@ -639,7 +639,7 @@ module seq_ctrl #(
                 rq_a_addr[l] = area_base | (W3_W + 8'(m[4:1]));
                 rq_a_half[l] = m[0];
               end
-              rq_a_shift[l] = limit_shift(11'(exponent) - 11'(e_back[m]));
+              rq_a_shift[l] = limit_shift(11'(exponent[area]) - 11'(e_back[m]));
               fb = fpos(m, i);
               rq_b_src[l]  = factor_macro(area, m);
               rq_b_addr[l] = fb[8:1];
@@ -651,7 +651,7 @@ module seq_ctrl #(
             rq_c_src[l]   = SRC_WORK3;
             rq_c_addr[l]  = area_base | (W3_VS + 8'(i[4:1]));
             rq_c_mode[l]  = i[0] ? INIT_HIGH : INIT_LOW;
-            rq_c_shift[l] = limit_init(11'(exponent) - 11'sd15);
+            rq_c_shift[l] = limit_init(11'(exponent[area]) - 11'sd15);
           end
           K_ALIGNW: begin
             rq_a_src[l]   = SRC_WORK3;
@@ -718,7 +718,7 @@ module seq_ctrl #(
   assign issue_on = wv_issue & ~scale_go & ~hazard;
 
   // Hold the last term of a column's first wave until the previous column is written
-  assign hazard = wv_gate && wv_t == wv_real - 7'd1 && (wv_solve ? solve_pending : !column_landed) ||
+  assign hazard = wv_gate && wv_t == wv_real - 7'd1 && (wv_solve ? solve_pending[area] : !column_landed) ||
                   wv_pipe && wv_owns && wv_t == wv_terms - 7'd1 && slot_busy[wv_slot];
 
   // A wave's last term writes its result slot, so it waits until the slot's last result is rounded
@@ -1109,6 +1109,9 @@ module seq_ctrl #(
     logic signed [6:0]     shift;
     logic [4:0]            column;
     logic [3:0]            word_r;
+    logic                  area;
+    logic [3:0]            user;
+    logic                  bank;
     logic [LANES-1:0][8:0] elem;
   } token_t;
 
@@ -1136,6 +1139,7 @@ module seq_ctrl #(
   logic [11:0]        dl_measure;
   logic [11:0]        dl_pow;
   logic [1:0]         dl_start [12];
+  logic               dl_area [12];
   logic [LANES-1:0]   dl_lanes [12];
   logic [5:0]         measured_bits;
   logic [8:0]         job_e [LANES];
@@ -1233,9 +1237,11 @@ module seq_ctrl #(
   always_ff @(posedge clk) begin
     dl_lanes[0] <= wv_lanes;
     dl_start[0] <= wv_start;
+    dl_area[0]  <= area;
     for (int k = 1; k < 12; k++) begin
       dl_lanes[k] <= dl_lanes[k-1];
       dl_start[k] <= dl_start[k-1];
+      dl_area[k]  <= dl_area[k-1];
     end
   end
 
@@ -1361,7 +1367,7 @@ module seq_ctrl #(
   assign w_factor = fpos(w_elem[4:0] | 5'd1, wq[0].tok.column);
   assign w_place  = pair_place(w_elem[8:1]);
   assign w_pair_row = {w_place[8:5], 1'b0};
-  assign w_chan   = chan_ref(set_now, user, w_elem[6:5], w_elem[4:0]);
+  assign w_chan   = chan_ref(set_bank[wq[0].tok.bank], wq[0].tok.user, w_elem[6:5], w_elem[4:0]);
 
   // Choose the next write of the head job
   always_comb begin
@@ -1390,13 +1396,13 @@ module seq_ctrl #(
         PT_QPASS: begin
           w_en = 1'b1;
           if (wq[0].lane == 3'd0) begin
-            w_src  = factor_macro(area, {wq[0].tok.word_r, 1'b0});
+            w_src  = factor_macro(wq[0].tok.area, {wq[0].tok.word_r, 1'b0});
             w_addr = 8'd240 + 8'(wq[0].tok.word_r);
             w_kind = WD_PASS;
             w_p    = 3'd2;
           end else begin
             w_src  = SRC_WORK3;
-            w_addr = area_base | 8'({wq[0].tok.word_r, wq[0].lane == 3'd2});
+            w_addr = {wq[0].tok.area, 2'd0, wq[0].tok.word_r, wq[0].lane == 3'd2};
             w_kind = WD_DVAL;
             w_p    = wq[0].lane - 3'd1;
             w_done = wq[0].lane == 3'd2;
@@ -1411,7 +1417,7 @@ module seq_ctrl #(
             w_done = wq[0].lane + w_step > last;
             case (wq[0].tok.target)
               TG_FACTOR: begin
-                w_src  = factor_macro(area, w_elem[4:0]);
+                w_src  = factor_macro(wq[0].tok.area, w_elem[4:0]);
                 w_addr = w_factor[8:1];
                 if (odd && w_elem[4:0] - 5'd1 == wq[0].tok.column) begin
                   w_addr = 8'd240 + 8'(w_elem[4:1]);
@@ -1423,7 +1429,7 @@ module seq_ctrl #(
                 w_addr = w_elem[8:1];
               end
               TG_LIN1: begin
-                w_src  = factor_macro(area, w_pair_row);
+                w_src  = factor_macro(wq[0].tok.area, w_pair_row);
                 w_addr = w_elem[8:1];
               end
               TG_CHAN: begin
@@ -1432,11 +1438,11 @@ module seq_ctrl #(
               end
               TG_VS: begin
                 w_src  = SRC_WORK3;
-                w_addr = area_base | (W3_VS + 8'(w_elem[4:1]));
+                w_addr = {wq[0].tok.area, 7'd0} | (W3_VS + 8'(w_elem[4:1]));
               end
               default: begin
                 w_src  = SRC_WORK3;
-                w_addr = area_base | (W3_W + 8'(w_elem[4:1]));
+                w_addr = {wq[0].tok.area, 7'd0} | (W3_W + 8'(w_elem[4:1]));
               end
             endcase
           end else begin
@@ -1528,6 +1534,9 @@ module seq_ctrl #(
   logic               beat_valid;
   logic [63:0]        beat_data;
   logic               beat_first;
+  logic               beat_area;
+  logic [3:0]         beat_user;
+  logic               beat_bank;
   logic [3:0]         beats_left;
 
   // Sent packets waiting for the egress to finish them
@@ -1537,6 +1546,7 @@ module seq_ctrl #(
   logic [1:0]         sent_tail;
   logic               sent_push;
   logic [1:0]         sent_push_flags;
+  logic [6:0]         sent_push_subband;
   logic               clear_seen;
 
   logic [31:0]        value_now [LANES];
@@ -1636,7 +1646,7 @@ module seq_ctrl #(
   logic signed [8:0]  n_sum;
 
 
-  assign n_sum     = 9'($signed({3'b000, bits_max})) + 9'(k_col[rt_tok.column]) - 9'sd29;
+  assign n_sum     = 9'($signed({3'b000, bits_max[rt_tok.area]})) + 9'(k_col[rt_tok.area][rt_tok.column]) - 9'sd29;
   assign solve_n   = (n_sum > 9'sd0) ? n_sum[5:0] : 6'd0;
 
   // Vector stored in each cycle of a forward row's retirement, and its lane
@@ -1650,7 +1660,7 @@ module seq_ctrl #(
   assign solve_held      = 2'(rt_count - 5'd11);
   assign solve_lane      = (rt_tok.word_r[3] && 3'(solve_vector) >= LANE_COUNT) ? 3'(solve_vector) - LANE_COUNT : 3'(solve_vector);
   assign solve_lane_even = (rt_tok.word_r[3] && 3'(solve_held) >= LANE_COUNT) ? 3'(solve_held) - LANE_COUNT : 3'(solve_held);
-  assign solve_ref       = chan_ref(set_now, user, solve_vector, rt_tok.column);
+  assign solve_ref       = chan_ref(set_bank[rt_tok.bank], rt_tok.user, solve_vector, rt_tok.column);
 
   assign delta_ns  = 8'(cur_ns) - 8'(best_ns);
   assign lanes_fwd = wave_two ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4);
@@ -1712,6 +1722,9 @@ module seq_ctrl #(
     tok_next.shift  <= shift;
     tok_next.column <= column;
     tok_next.word_r <= word_r;
+    tok_next.area   <= area;
+    tok_next.user   <= user;
+    tok_next.bank   <= bank;
     wv_owns        <= post != PT_NONE;
     if (post == PT_NONE) begin
       wv_slot <= 1'b0;
@@ -1805,7 +1818,8 @@ module seq_ctrl #(
     sent_push  <= 1'b0;
     loop_start <= 1'b0;
     wp_valid   <= 1'b0;
-    spec_restart <= 1'b0;
+    spec_restart[0] <= 1'b0;
+    spec_restart[1] <= 1'b0;
     set_release <= 2'b00;
     if (launch_gap != 3'd0) begin
       launch_gap <= launch_gap - 3'd1;
@@ -1817,7 +1831,8 @@ module seq_ctrl #(
       rt_ret      <= RT_IDLE;
       launch_gap  <= 3'd0;
       last_scaled <= 1'b0;
-      solve_pending <= 1'b0;
+      solve_pending[0] <= 1'b0;
+      solve_pending[1] <= 1'b0;
       slot_busy   <= 2'b00;
       next_slot   <= 1'b0;
       wv_pipe     <= 1'b0;
@@ -1853,14 +1868,14 @@ module seq_ctrl #(
         landed_row    <= wx_row;
       end
       if (tok_pushed && (tok_next.post == PT_FWD || tok_next.post == PT_BACK)) begin
-        solve_pending <= 1'b1;
+        solve_pending[tok_next.area] <= 1'b1;
       end
       if (dl_measure[11] && dl_pow[11]) begin
         if (measured_bits > bits_pow[dl_start[11]]) begin
           bits_pow[dl_start[11]] <= measured_bits;
         end
-      end else if (dl_measure[11] && measured_bits > bits_max) begin
-        bits_max <= measured_bits;
+      end else if (dl_measure[11] && measured_bits > bits_max[dl_area[11]]) begin
+        bits_max[dl_area[11]] <= measured_bits;
       end
       if (beat_valid && eg_ready) begin
         beat_valid <= 1'b0;
@@ -1882,7 +1897,7 @@ module seq_ctrl #(
             noise_floor_bank[~bank] <= cfg_copy ? cfg_noise_floor : noise_floor;
             diag_floor_bank[~bank] <= cfg_copy ? cfg_diag_floor : diag_floor;
             job_next <= 8'd0;
-            bits_max <= 6'd0;
+            bits_max[area] <= 6'd0;
             state    <= S_R1_WAVE;
           end
         end
@@ -1902,7 +1917,7 @@ module seq_ctrl #(
           end
         end
         S_R_SHIFT: begin
-          shift_r_bank[bank] <= (bits_max > 6'd15) ? bits_max - 6'd15 : 6'd0;
+          shift_r_bank[bank] <= (bits_max[area] > 6'd15) ? bits_max[area] - 6'd15 : 6'd0;
           state   <= S_R_LOAD;
         end
         S_R_LOAD: begin
@@ -1960,8 +1975,8 @@ module seq_ctrl #(
           area        <= area_next;
           area_next   <= ~area_next;
           word_r      <= 4'd0;
-          user_pivots <= 6'd0;
-          user_zero   <= 1'b0;
+          user_pivots[area_next] <= 6'd0;
+          user_zero[area_next] <= 1'b0;
           state       <= S_Q_WAVE;
         end
         S_Q_WAVE: begin
@@ -2007,8 +2022,8 @@ module seq_ctrl #(
         // while the row before it retires and holds its last term until then
         S_F_START: begin
           column     <= 5'd0;
-          exponent   <= -10'($signed({1'b0, headroom_now[4*user +: 4]}));
-          bits_max   <= 6'd0;
+          exponent[area] <= -10'($signed({1'b0, headroom_now[4*user +: 4]}));
+          bits_max[area] <= 6'd0;
           wave_two   <= 1'b0;
           state      <= S_F_WAVE;
         end
@@ -2038,7 +2053,7 @@ module seq_ctrl #(
         end
         S_F_END: begin
           if (!pipe_busy) begin
-            exp_g    <= exponent;
+            exp_g    <= exponent[area];
             job_next <= 8'd0;
             state    <= S_G_WAVE;
           end
@@ -2049,7 +2064,7 @@ module seq_ctrl #(
           if (job_next >= 8'd128) begin
             if (!pipe_busy) begin
               job_next <= 8'd0;
-              bits_max <= 6'd0;
+              bits_max[area] <= 6'd0;
               state    <= S_MD_WAVE;
             end
           end else begin
@@ -2067,7 +2082,7 @@ module seq_ctrl #(
         S_MD_WAVE: begin
           if (job_next >= 8'd4) begin
             if (!pipe_busy) begin
-              shift_m  <= (bits_max > 6'd15) ? bits_max - 6'd15 : 6'd0;
+              shift_m  <= (bits_max[area] > 6'd15) ? bits_max[area] - 6'd15 : 6'd0;
               job_next <= 8'd0;
               state    <= S_MA_WAVE;
             end
@@ -2211,13 +2226,13 @@ module seq_ctrl #(
         S_P_NEXT: begin
           if (start == 2'd3) begin
             if (!best_valid) begin
-              user_zero <= 1'b1;
+              user_zero[area] <= 1'b1;
               for (int c = 0; c < 4; c++) begin
                 u_star[c] <= 32'd0;
               end
             end
             job_next <= 8'd0;
-            bits_max <= 6'd0;
+            bits_max[area] <= 6'd0;
             state    <= S_S1_WAVE;
           end else begin
             start <= start + 2'd1;
@@ -2253,15 +2268,15 @@ module seq_ctrl #(
             end
             job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
             begin_pwave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, PT_PAIRS, TG_VS,
-                        7'($signed({1'b0, bits_max})) - 7'sd14, S_S2_WAVE);
+                        7'($signed({1'b0, bits_max[area]})) - 7'sd14, S_S2_WAVE);
           end
         end
 
         // Back solve, rows 31 down to 0, overlapped as the forward solve
         S_B_START: begin
           column   <= 5'd31;
-          exponent <= 10'sd0;
-          bits_max <= 6'd0;
+          exponent[area] <= 10'sd0;
+          bits_max[area] <= 6'd0;
           state    <= S_B_WAVE;
         end
         S_B_WAVE: begin
@@ -2281,7 +2296,7 @@ module seq_ctrl #(
         end
         S_B_END: begin
           if (!pipe_busy) begin
-            exp_w    <= exponent;
+            exp_w    <= exponent[area];
             job_next <= 8'd0;
             state    <= S_AW_WAVE;
           end
@@ -2309,7 +2324,7 @@ module seq_ctrl #(
         end
         S_PP_POST: begin
           if (lane_raw_re[0] == 40'sd0) begin
-            user_zero <= 1'b1;
+            user_zero[area] <= 1'b1;
             state     <= S_O_START;
           end else begin
             write_word(SRC_WORK3, area_base | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
@@ -2338,7 +2353,7 @@ module seq_ctrl #(
           job_next   <= 8'd0;
           beats_left <= 4'd15;
           y_cur      <= y_p;
-          state      <= user_zero ? S_O_ZERO : S_O_WAVE;
+          state      <= user_zero[area] ? S_O_ZERO : S_O_WAVE;
         end
         S_O_WAVE: begin
           if (job_next >= 8'd32) begin
@@ -2359,10 +2374,14 @@ module seq_ctrl #(
             beat_valid <= 1'b1;
             beat_data  <= 64'd0;
             beat_first <= beats_left == 4'd15;
+            beat_area  <= area;
+            beat_user  <= user;
+            beat_bank  <= bank;
             beats_left <= beats_left - 4'd1;
             if (beats_left == 4'd0) begin
-              sent_push       <= 1'b1;
-              sent_push_flags <= {user == served - 4'd1, 1'b1};
+              sent_push         <= 1'b1;
+              sent_push_flags   <= {user == served - 4'd1, 1'b1};
+              sent_push_subband <= subband_now;
               state           <= S_USER_END;
             end
           end
@@ -2396,7 +2415,7 @@ module seq_ctrl #(
             wv_fresh <= step_done;
             pending  <= pend_now & ~grant;
           end
-          if (spec_restart) begin
+          if (spec_restart[area]) begin
             wv_t     <= 7'd0;
             wv_fresh <= 1'b1;
           end else if (step_done) begin
@@ -2454,7 +2473,7 @@ module seq_ctrl #(
             rt_tok <= tok_q[0];
             case (tok_q[0].post)
               PT_CFIRST: begin
-                write_word(SRC_WORK3, area_base | 8'(tok_q[0].column), WD_RAW, 3'd0, 3'd0, 1'b0);
+                write_word(SRC_WORK3, {tok_q[0].area, 7'd0} | 8'(tok_q[0].column), WD_RAW, 3'd0, 3'd0, 1'b0);
                 if (tok_q[0].lanes == 3'd1) begin
                   slot_busy[tok_q[0].slot] <= 1'b0;
                 end
@@ -2551,17 +2570,17 @@ module seq_ctrl #(
         RT_SOLVE: begin
           rt_count <= rt_count + 5'd1;
           if (rt_count == 5'd0) begin
-            exponent      <= exponent + 10'(solve_n);
+            exponent[rt_tok.area] <= exponent[rt_tok.area] + 10'(solve_n);
             solve_n_used  <= solve_n;
-            spec_restart  <= solve_n != 6'd0;
-            y_cur         <= y_col[rt_tok.column];
+            spec_restart[rt_tok.area] <= solve_n != 6'd0;
+            y_cur         <= y_col[rt_tok.area][rt_tok.column];
             round_go      <= 1'b1;
-            round_shift_q <= 7'sd15 - 7'(k_col[rt_tok.column]) + 7'(solve_n);
+            round_shift_q <= 7'sd15 - 7'(k_col[rt_tok.area][rt_tok.column]) + 7'(solve_n);
             scale_go      <= 1'b1;
             if (rt_tok.post == PT_FWD) begin
-              e_fwd[rt_tok.column] <= exponent + 10'(solve_n);
+              e_fwd[rt_tok.column] <= exponent[rt_tok.area] + 10'(solve_n);
             end else begin
-              e_back[rt_tok.column] <= exponent + 10'(solve_n);
+              e_back[rt_tok.column] <= exponent[rt_tok.area] + 10'(solve_n);
             end
             if (rt_tok.word_r[3]) begin
               round_mask                   <= first_lanes(7'(LANES));
@@ -2580,10 +2599,10 @@ module seq_ctrl #(
           // that length shows growth. The next row is held until then, so it cannot overwrite the slot.
           if (rt_count == 5'd3) begin
             if (solve_n != solve_n_used) begin
-              exponent <= exponent - 10'(solve_n_used);
+              exponent[rt_tok.area] <= exponent[rt_tok.area] - 10'(solve_n_used);
               rt_count <= 5'd0;
             end else begin
-              bits_max <= 6'd0;
+              bits_max[rt_tok.area] <= 6'd0;
             end
           end
 
@@ -2611,14 +2630,14 @@ module seq_ctrl #(
             // Let the next row's last term issue before the row is held, since it reads the holding register
             // four cycles after issue. Below four lanes the fourth vector goes in a later wave, a cycle more.
             if (rt_count == ((LANES < 4) ? 5'd9 : 5'd10)) begin
-              solve_pending <= 1'b0;
+              solve_pending[rt_tok.area] <= 1'b0;
             end
             if (rt_count == 5'd14) begin
               rt_state      <= RT_IDLE;
             end
           end else begin
             if (!rt_tok.column[0] && rt_count == 5'd9) begin
-              write_word(SRC_WORK3, area_base | (W3_W + 8'(rt_tok.column[4:1])), WD_HOLDW, 3'd0, 3'd0, 1'b1);
+              write_word(SRC_WORK3, {rt_tok.area, 7'd0} | (W3_W + 8'(rt_tok.column[4:1])), WD_HOLDW, 3'd0, 3'd0, 1'b1);
             end
             if (rt_tok.column[0] && rt_count == 5'd10) begin
               hold_w <= lane_scale_out[0];
@@ -2628,7 +2647,7 @@ module seq_ctrl #(
             end
             // Release the next row as early as its read of the holding registers allows
             if (rt_count == 5'd6) begin
-              solve_pending <= 1'b0;
+              solve_pending[rt_tok.area] <= 1'b0;
             end
             if (rt_count == 5'd10) begin
               rt_state      <= RT_IDLE;
@@ -2639,6 +2658,9 @@ module seq_ctrl #(
         // Weight beats to the egress, two lanes a beat, waiting while it is full
         RT_OUT: begin
           if (!beat_valid || eg_ready) begin
+            beat_area <= rt_tok.area;
+            beat_user <= rt_tok.user;
+            beat_bank <= rt_tok.bank;
             if (rt_elem[0]) begin
               beat_valid <= 1'b1;
               beat_data  <= {pick32(lane_round_out, rt_lane), hold_pair};
@@ -2662,7 +2684,8 @@ module seq_ctrl #(
             end
             if (rt_elem[4:0] == 5'd31 || rt_elem[4:0] == 5'd30 && rt_lane + 3'd1 < rt_tok.lanes) begin
               sent_push       <= 1'b1;
-              sent_push_flags <= {user == served - 4'd1, user_zero};
+              sent_push_flags   <= {rt_tok.user == served_bank[rt_tok.bank] - 4'd1, user_zero[rt_tok.area]};
+              sent_push_subband <= subband_bank[rt_tok.bank];
             end
           end
         end
@@ -2682,10 +2705,10 @@ module seq_ctrl #(
           loop_start <= rt_tok.lanes > 3'd1;
           rd_en      <= 1'b1;
           rd_src     <= SRC_WORK3;
-          rd_addr    <= area_base | 8'(rt_tok.column);
+          rd_addr    <= {rt_tok.area, 7'd0} | 8'(rt_tok.column);
           rd_diag    <= 1'b1;
           rd_kind    <= DK_PIVOT;
-          rd_tag     <= {1'b1, area};
+          rd_tag     <= {1'b1, rt_tok.area};
           rt_count   <= 5'd0;
           rt_state   <= RT_CF_LOOP;
         end
@@ -2710,10 +2733,10 @@ module seq_ctrl #(
           end
           if (rt_count == 5'd10) begin
             y_cur                 <= diag_y;
-            y_col[rt_tok.column]  <= diag_y;
-            k_col[rt_tok.column]  <= k_cur;
+            y_col[rt_tok.area][rt_tok.column] <= diag_y;
+            k_col[rt_tok.area][rt_tok.column] <= k_cur;
             if (diag_pivot) begin
-              user_pivots <= user_pivots + 6'd1;
+              user_pivots[rt_tok.area] <= user_pivots[rt_tok.area] + 6'd1;
             end
           end
           if (rt_count == 5'd11) begin
@@ -2745,10 +2768,10 @@ module seq_ctrl #(
   assign eg_valid   = beat_valid;
   assign eg_data    = beat_data;
   assign eg_first   = beat_first;
-  assign eg_user    = user[2:0];
-  assign eg_pivot   = user_pivots != 6'd0;
-  assign eg_zero    = user_zero;
-  assign eg_subband = subband_now;
+  assign eg_user    = beat_user[2:0];
+  assign eg_pivot   = user_pivots[beat_area] != 6'd0;
+  assign eg_zero    = user_zero[beat_area];
+  assign eg_subband = subband_bank[beat_bank];
 
   // Remember each packet until the egress has sent its last beat
   always_ff @(posedge clk) begin
@@ -2758,7 +2781,7 @@ module seq_ctrl #(
     end else begin
       if (sent_push) begin
         sent_flags[sent_tail]   <= sent_push_flags;
-        sent_subband[sent_tail] <= subband_now;
+        sent_subband[sent_tail] <= sent_push_subband;
         sent_tail               <= sent_tail + 2'd1;
       end
       if (eg_packet_sent && sent_head != sent_tail) begin
@@ -2874,7 +2897,7 @@ module seq_ctrl #(
 
   // Every result of the diagonal unit reaches the program that asked for it
   clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) state == S_CLAMP_WAIT && diag_valid |-> diag_tag == {1'b0, bank});
-  pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, area});
+  pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, rt_tok.area});
   power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) state == S_PP_WAIT && diag_valid |-> diag_tag == {1'b1, area});
 
   one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(wr_en && wx_en));
