@@ -379,7 +379,7 @@ module dottyback #(
     .lane_scale_out   (lane_scale_out),
     .lane_bits        (lane_bits),
     .lane_raw_re      (lane_raw_re),
-    .lane_a_data_0    (a_data[0]),
+    .lane_a_data      (a_data),
     .diag_kind        (diag_kind),
     .diag_bank        (diag_bank),
     .diag_request     (diag_request),

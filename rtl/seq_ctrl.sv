@@ -1,7 +1,8 @@
 // Core sequencer
 
 module seq_ctrl #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter bit OVERLAP = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -63,7 +64,7 @@ module seq_ctrl #(
   input  logic [31:0]        lane_scale_out [LANES],
   input  logic [5:0]         lane_bits      [LANES],
   input  logic signed [39:0] lane_raw_re    [LANES],
-  input  logic [31:0]        lane_a_data_0,
+  input  logic [31:0]        lane_a_data    [LANES],
   // diagonal unit
   output logic [1:0]         diag_kind,
   output logic               diag_bank,
@@ -130,6 +131,7 @@ module seq_ctrl #(
   localparam logic [2:0] BREG_USTAR = 3'd4;
   localparam logic [2:0] BREG_GROW  = 3'd5;
   localparam logic [2:0] BREG_ROW   = 3'd6;
+  localparam logic [2:0] BREG_YOUT  = 3'd7;
 
   // Wave kinds
   localparam logic [3:0] K_RDIAG  = 4'd0;
@@ -220,6 +222,17 @@ module seq_ctrl #(
     return r;
   endfunction
 
+  function automatic logic signed [39:0] pick40(input logic signed [39:0] v [LANES], input logic [2:0] n);
+    logic signed [39:0] r;
+    r = 40'sd0;
+    for (int l = 0; l < LANES; l++) begin
+      if (3'(l) == n) begin
+        r = v[l];
+      end
+    end
+    return r;
+  endfunction
+
   function automatic logic [15:0] abs16(input logic [15:0] x);
     return x[15] ? 16'(-$signed(x)) : x;
   endfunction
@@ -264,33 +277,47 @@ module seq_ctrl #(
   assign diag_floor   = diag_floor_bank[bank];
   assign shift_r      = shift_r_bank[bank];
   assign loading      = loading_bank[bank];
-  logic [3:0]         user;
-  logic               area;
-  logic               area_next;
-  logic [7:0]         area_base;
-
-  assign area_base = {area, 7'd0};
+  // Program contexts: context x runs the users of factor area x, and the R phases ahead of its first user of a
+  // subband. Each context keeps its own user slot and shadow bank.
+  logic [3:0]         user [2];
+  logic               cbank [2];
+  logic               older;
+  logic               next_area;
+  logic [3:0]         next_user;
+  logic               next_needs_r;
+  logic               r_busy;
+  logic               solo [2];
+  logic               solo_want [2];
+  logic               held_slot [2];
+  logic               hold_open [2];
+  logic               slot_hold [2];
+  logic               slot_hold_ctx [2];
+  logic               started;
+  logic               begun;
+  logic               port_taken;
 
   // Wave state
-  logic [3:0]         wv_kind;
-  logic [LANES-1:0]   wv_lanes;
-  logic [6:0]         wv_terms;
-  logic [6:0]         wv_real;
-  logic [6:0]         wv_t;
-  logic               wv_slot;
-  logic               wv_issue;
-  logic               wv_fresh;
+  logic [3:0]         wv_kind [2];
+  logic [LANES-1:0]   wv_lanes [2];
+  logic [2:0]         wv_base [2];
+  logic [LANES-1:0]   wv_held [2];
+  logic [6:0]         wv_terms [2];
+  logic [6:0]         wv_real [2];
+  logic [6:0]         wv_t [2];
+  logic               wv_slot [2];
+  logic               wv_issue [2];
+  logic               wv_fresh [2];
   logic               wv_ylive;
-  logic [NQ-1:0]      pending;
-  logic [4:0]         job_a [LANES];
-  logic [4:0]         job_b [LANES];
-  logic [1:0]         job_c [LANES];
-  logic               job_diag [LANES];
+  logic [NQ-1:0]      pending [2];
+  logic [4:0]         job_a [2][LANES];
+  logic [4:0]         job_b [2][LANES];
+  logic [1:0]         job_c [2][LANES];
+  logic               job_diag [2][LANES];
 
   // Arithmetic state
-  logic [4:0]         column;
-  logic [4:0]         row_next;
-  logic               first_wave;
+  logic [4:0]         column [2];
+  logic [4:0]         row_next [2];
+  logic               first_wave [2];
   logic signed [9:0]  exponent [2];
   logic signed [9:0]  e_fwd [32];
   logic signed [9:0]  e_back [32];
@@ -299,13 +326,14 @@ module seq_ctrl #(
   logic signed [5:0]  k_col [2][32];
   logic [15:0]        y_col [2][32];
   logic [15:0]        y_cur;
+  logic [15:0]        y_out;
   logic signed [5:0]  k_cur;
   logic [5:0]         bits_max [2];
   logic [31:0]        hold_g [4];
   logic [31:0]        hold_w;
   logic [31:0]        hold_odd_g [4];
   logic [31:0]        hold_even_w;
-  logic [31:0]        hold_pair;
+  logic [31:0]        hold_pair [2];
   logic [31:0]        ms [10];
   logic [31:0]        u_cur [4];
   logic [31:0]        u_all [4][4];
@@ -332,43 +360,43 @@ module seq_ctrl #(
   logic               user_zero [2];
 
   // Pass word of the covariance layout
-  logic [3:0]         word_r;
+  logic [3:0]         word_r [2];
 
   // Request generator outputs
-  logic               rq_a_on    [LANES];
-  logic [3:0]         rq_a_src   [LANES];
-  logic [7:0]         rq_a_addr  [LANES];
-  logic               rq_a_half  [LANES];
-  logic [4:0]         rq_a_shift [LANES];
-  logic [2:0]         rq_a_reg   [LANES];
-  logic               rq_b_on    [LANES];
-  logic [3:0]         rq_b_src   [LANES];
-  logic [7:0]         rq_b_addr  [LANES];
-  logic               rq_b_half  [LANES];
-  logic [2:0]         rq_b_reg   [LANES];
-  logic               rq_c_on    [LANES];
-  logic [3:0]         rq_c_src   [LANES];
-  logic [7:0]         rq_c_addr  [LANES];
-  logic [2:0]         rq_c_mode  [LANES];
-  logic               rq_c_conj  [LANES];
-  logic signed [6:0]  rq_c_shift [LANES];
-  logic [16:0]        rq_c_add   [LANES];
-  logic               rq_conj    [LANES];
-  logic               rq_negate  [LANES];
-  logic               rq_row     [LANES];
+  logic               rq_a_on    [2][LANES];
+  logic [3:0]         rq_a_src   [2][LANES];
+  logic [7:0]         rq_a_addr  [2][LANES];
+  logic               rq_a_half  [2][LANES];
+  logic [4:0]         rq_a_shift [2][LANES];
+  logic [2:0]         rq_a_reg   [2][LANES];
+  logic               rq_b_on    [2][LANES];
+  logic [3:0]         rq_b_src   [2][LANES];
+  logic [7:0]         rq_b_addr  [2][LANES];
+  logic               rq_b_half  [2][LANES];
+  logic [2:0]         rq_b_reg   [2][LANES];
+  logic               rq_c_on    [2][LANES];
+  logic [3:0]         rq_c_src   [2][LANES];
+  logic [7:0]         rq_c_addr  [2][LANES];
+  logic [2:0]         rq_c_mode  [2][LANES];
+  logic               rq_c_conj  [2][LANES];
+  logic signed [6:0]  rq_c_shift [2][LANES];
+  logic [16:0]        rq_c_add   [2][LANES];
+  logic               rq_conj    [2][LANES];
+  logic               rq_negate  [2][LANES];
+  logic               rq_row     [2][LANES];
 
   // Resolver
-  logic               q_on   [NQ];
-  logic [3:0]         q_src  [NQ];
-  logic [7:0]         q_addr [NQ];
-  logic [NQ-1:0]      q_mem;
-  logic [NQ-1:0]      pend_now;
-  logic [NQ-1:0]      leader;
-  logic [NQ-1:0]      grant;
-  logic               step_done;
+  logic               q_on [2][NQ];
+  logic [3:0]         q_src [2][NQ];
+  logic [7:0]         q_addr [2][NQ];
+  logic [NQ-1:0]      q_mem [2];
+  logic [NQ-1:0]      pend_now [2];
+  logic [NQ-1:0]      leader [2];
+  logic [NQ-1:0]      grant [2];
+  logic               step_done [2];
   logic [15:0]        mem_busy;
   logic               scale_go;
-  logic               wv_pipe;
+  logic               wv_pipe [2];
   logic [1:0]         slot_busy;
   logic               pipe_busy;
   logic [1:0]         wq_count;
@@ -376,21 +404,21 @@ module seq_ctrl #(
   logic               wx_en;
   logic               rd_en;
   logic [3:0]         rd_src;
-  logic               issue_on;
-  logic               hazard;
-  logic               wv_gate;
-  logic [4:0]         wv_row_last;
-  logic               wv_owns;
-  logic               wv_solve;
+  logic               issue_on [2];
+  logic               hazard [2];
+  logic               wv_gate [2];
+  logic [4:0]         wv_row_last [2];
+  logic               wv_owns [2];
+  logic               wv_solve [2];
   logic               solve_pending [2];
   logic               spec_restart [2];
   logic [5:0]         solve_n_used;
   logic [5:0]         solve_n;
   logic [12:0]        solve_ref;
-  logic [4:0]         wv_col;
-  logic               c_first_found;
-  logic [3:0]         c_first_src;
-  logic [7:0]         c_first_addr;
+  logic [4:0]         wv_col [2];
+  logic               c_first_found [2];
+  logic [3:0]         c_first_src [2];
+  logic [7:0]         c_first_addr [2];
 
   // Memory ports from the resolver and the sequencer
   logic               read_req  [12];
@@ -452,7 +480,7 @@ module seq_ctrl #(
     endcase
   endfunction
 
-  // Generate the requests of every lane for term wv_t
+  // Generate the requests of every lane of each context for its term wv_t[x]
   always_comb begin
     logic [12:0] ca;
     logic [12:0] cb;
@@ -461,245 +489,249 @@ module seq_ctrl #(
     logic [4:0]  m;
     logic [4:0]  i;
     logic        real_term;
+    for (int x = 0; x < 2; x++) begin
     for (int l = 0; l < LANES; l++) begin
-      rq_a_on[l]    = 1'b0;
-      rq_a_src[l]   = SRC_ZERO;
-      rq_a_addr[l]  = 8'd0;
-      rq_a_half[l]  = 1'b0;
-      rq_a_shift[l] = 5'd0;
-      rq_a_reg[l]   = 3'd0;
-      rq_b_on[l]    = 1'b0;
-      rq_b_src[l]   = SRC_ZERO;
-      rq_b_addr[l]  = 8'd0;
-      rq_b_half[l]  = 1'b0;
-      rq_b_reg[l]   = 3'd0;
-      rq_c_on[l]    = 1'b0;
-      rq_c_src[l]   = SRC_ZERO;
-      rq_c_addr[l]  = 8'd0;
-      rq_c_mode[l]  = INIT_ZERO;
-      rq_c_conj[l]  = 1'b0;
-      rq_c_shift[l] = 7'sd0;
-      rq_c_add[l]   = 17'd0;
-      rq_conj[l]    = 1'b0;
-      rq_negate[l]  = 1'b0;
-      rq_row[l]     = 1'b0;
-      real_term     = wv_t < wv_real;
+      rq_a_on[x][l]    = 1'b0;
+      rq_a_src[x][l]   = SRC_ZERO;
+      rq_a_addr[x][l]  = 8'd0;
+      rq_a_half[x][l]  = 1'b0;
+      rq_a_shift[x][l] = 5'd0;
+      rq_a_reg[x][l]   = 3'd0;
+      rq_b_on[x][l]    = 1'b0;
+      rq_b_src[x][l]   = SRC_ZERO;
+      rq_b_addr[x][l]  = 8'd0;
+      rq_b_half[x][l]  = 1'b0;
+      rq_b_reg[x][l]   = 3'd0;
+      rq_c_on[x][l]    = 1'b0;
+      rq_c_src[x][l]   = SRC_ZERO;
+      rq_c_addr[x][l]  = 8'd0;
+      rq_c_mode[x][l]  = INIT_ZERO;
+      rq_c_conj[x][l]  = 1'b0;
+      rq_c_shift[x][l] = 7'sd0;
+      rq_c_add[x][l]   = 17'd0;
+      rq_conj[x][l]    = 1'b0;
+      rq_negate[x][l]  = 1'b0;
+      rq_row[x][l]     = 1'b0;
+      real_term     = wv_t[x] < wv_real[x];
       ca            = 13'd0;
       cb            = 13'd0;
       fa            = 9'd0;
       fb            = 9'd0;
-      m             = wv_t[4:0];
-      i             = wv_col;
-      if (wv_lanes[l]) begin
-        rq_a_on[l] = 1'b1;
-        rq_b_on[l] = 1'b1;
-        rq_c_on[l] = wv_t == 7'd0;
-        case (wv_kind)
+      m             = wv_t[x][4:0];
+      i             = wv_col[x];
+      if (wv_lanes[x][l]) begin
+        rq_a_on[x][l] = 1'b1;
+        rq_b_on[x][l] = 1'b1;
+        rq_c_on[x][l] = wv_t[x] == 7'd0;
+        case (wv_kind[x])
           K_RDIAG: begin
-            ca = chan_ref(set_now, wv_t[5:2], wv_t[1:0], job_a[l]);
-            {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = ca;
-            {rq_b_src[l], rq_b_addr[l], rq_b_half[l]} = ca;
-            rq_conj[l] = 1'b1;
-            rq_c_on[l]   = (wv_t == 7'd0);
-            rq_c_src[l]  = SRC_REG;
-            rq_c_mode[l] = INIT_RAW;
+            ca = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_a[x][l]);
+            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = ca;
+            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = ca;
+            rq_conj[x][l] = 1'b1;
+            rq_c_on[x][l]   = (wv_t[x] == 7'd0);
+            rq_c_src[x][l]  = SRC_REG;
+            rq_c_mode[x][l] = INIT_RAW;
           end
           K_RALL: begin
-            {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, wv_t[5:2], wv_t[1:0], job_a[l]);
-            {rq_b_src[l], rq_b_addr[l], rq_b_half[l]} = chan_ref(set_now, wv_t[5:2], wv_t[1:0], job_b[l]);
-            rq_conj[l] = 1'b1;
+            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_a[x][l]);
+            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_b[x][l]);
+            rq_conj[x][l] = 1'b1;
           end
           K_Q: begin
             if (real_term) begin
-              {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, wv_t[1:0], job_a[l]);
-              {rq_b_src[l], rq_b_addr[l], rq_b_half[l]} = chan_ref(set_now, user, wv_t[1:0], job_b[l]);
+              {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_a[x][l]);
+              {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_b[x][l]);
             end
-            rq_conj[l]   = 1'b1;
-            rq_negate[l] = 1'b1;
-            rq_c_on[l]    = (wv_t == 7'd0);
-            rq_c_src[l]   = SRC_WORK0;
-            rq_c_shift[l] = -7'($signed({1'b0, shift_r}));
-            if (job_a[l] == job_b[l]) begin
-              rq_c_addr[l] = 8'd240 + 8'(job_b[l][4:1]);
-              rq_c_mode[l] = job_b[l][0] ? INIT_REAL_HI : INIT_REAL_LO;
-              rq_c_add[l]  = loading;
+            rq_conj[x][l]   = 1'b1;
+            rq_negate[x][l] = 1'b1;
+            rq_c_on[x][l]    = (wv_t[x] == 7'd0);
+            rq_c_src[x][l]   = SRC_WORK0;
+            rq_c_shift[x][l] = -7'($signed({1'b0, shift_r_bank[cbank[x]]}));
+            if (job_a[x][l] == job_b[x][l]) begin
+              rq_c_addr[x][l] = 8'd240 + 8'(job_b[x][l][4:1]);
+              rq_c_mode[x][l] = job_b[x][l][0] ? INIT_REAL_HI : INIT_REAL_LO;
+              rq_c_add[x][l]  = loading_bank[cbank[x]];
             end else begin
-              fb = fpos(job_b[l], job_a[l]);
-              rq_c_addr[l] = fb[8:1];
-              rq_c_mode[l] = fb[0] ? INIT_HIGH : INIT_LOW;
+              fb = fpos(job_b[x][l], job_a[x][l]);
+              rq_c_addr[x][l] = fb[8:1];
+              rq_c_mode[x][l] = fb[0] ? INIT_HIGH : INIT_LOW;
             end
           end
           K_CHOL: begin
             // Read the factor from whichever copy holds the row pair's parity, and row j from the row buffer after the first wave
             if (real_term) begin
-              fa = fpos(job_diag[l] ? wv_col : job_a[l], m);
-              fb = fpos(wv_col, m);
-              rq_a_src[l]  = factor_macro(area, job_diag[l] ? wv_col : job_a[l]);
-              rq_a_addr[l] = fa[8:1];
-              rq_a_half[l] = fa[0];
-              rq_row[l]    = job_diag[l];
-              if (job_diag[0]) begin
-                rq_b_src[l]  = factor_macro(area, wv_col);
-                rq_b_addr[l] = fb[8:1];
-                rq_b_half[l] = fb[0];
+              fa = fpos(job_diag[x][l] ? wv_col[x] : job_a[x][l], m);
+              fb = fpos(wv_col[x], m);
+              rq_a_src[x][l]  = factor_macro(1'(x), job_diag[x][l] ? wv_col[x] : job_a[x][l]);
+              rq_a_addr[x][l] = fa[8:1];
+              rq_a_half[x][l] = fa[0];
+              rq_row[x][l]    = job_diag[x][l];
+              if (job_diag[x][0]) begin
+                rq_b_src[x][l]  = factor_macro(1'(x), wv_col[x]);
+                rq_b_addr[x][l] = fb[8:1];
+                rq_b_half[x][l] = fb[0];
               end else begin
-                rq_b_src[l] = SRC_REG;
-                rq_b_reg[l] = BREG_ROW;
+                rq_b_src[x][l] = SRC_REG;
+                rq_b_reg[x][l] = BREG_ROW;
               end
             end
-            rq_conj[l]   = 1'b1;
-            rq_negate[l] = 1'b1;
-            rq_c_on[l]   = (wv_t == 7'd0);
-            if (job_diag[l]) begin
-              rq_c_src[l]  = SRC_WORK3;
-              rq_c_addr[l] = area_base | 8'(wv_col);
-              rq_c_mode[l] = INIT_RAW;
+            rq_conj[x][l]   = 1'b1;
+            rq_negate[x][l] = 1'b1;
+            rq_c_on[x][l]   = (wv_t[x] == 7'd0);
+            if (job_diag[x][l]) begin
+              rq_c_src[x][l]  = SRC_WORK3;
+              rq_c_addr[x][l] = {1'(x), 7'd0} | 8'(wv_col[x]);
+              rq_c_mode[x][l] = INIT_RAW;
             end else begin
-              fa = fpos(job_a[l], wv_col);
-              rq_c_src[l]   = factor_macro(area, job_a[l]);
-              rq_c_addr[l]  = fa[8:1];
-              rq_c_mode[l]  = fa[0] ? INIT_HIGH : INIT_LOW;
-              rq_c_conj[l]  = 1'b1;
-              rq_c_shift[l] = -7'sd15;
+              fa = fpos(job_a[x][l], wv_col[x]);
+              rq_c_src[x][l]   = factor_macro(1'(x), job_a[x][l]);
+              rq_c_addr[x][l]  = fa[8:1];
+              rq_c_mode[x][l]  = fa[0] ? INIT_HIGH : INIT_LOW;
+              rq_c_conj[x][l]  = 1'b1;
+              rq_c_shift[x][l] = -7'sd15;
             end
           end
           K_FWD: begin
             if (real_term) begin
               // Take an even row from the holding register until the odd row after it has written the pair
               if (!m[0] && (m == i - 5'd1 || m == i - 5'd2)) begin
-                rq_a_src[l] = SRC_REG;
-                rq_a_reg[l] = AREG_HOLDG;
+                rq_a_src[x][l] = SRC_REG;
+                rq_a_reg[x][l] = AREG_HOLDG;
               end else if (m[0] && m == i - 5'd1) begin
-                rq_a_src[l] = SRC_REG;
-                rq_a_reg[l] = AREG_ODDG;
+                rq_a_src[x][l] = SRC_REG;
+                rq_a_reg[x][l] = AREG_ODDG;
               end else begin
-                {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, job_c[l], m);
+                {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
               end
-              rq_a_shift[l] = limit_shift(11'(exponent[area]) - 11'(e_fwd[m]));
+              rq_a_shift[x][l] = limit_shift(11'(exponent[x]) - 11'(e_fwd[m]));
               fb = fpos(i, m);
-              rq_b_src[l]  = factor_macro(area, i);
-              rq_b_addr[l] = fb[8:1];
-              rq_b_half[l] = fb[0];
+              rq_b_src[x][l]  = factor_macro(1'(x), i);
+              rq_b_addr[x][l] = fb[8:1];
+              rq_b_half[x][l] = fb[0];
             end
-            rq_negate[l] = 1'b1;
-            rq_c_on[l]   = (wv_t == 7'd0);
-            cb = chan_ref(set_now, user, job_c[l], i);
-            rq_c_src[l]   = cb[12:9];
-            rq_c_addr[l]  = cb[8:1];
-            rq_c_mode[l]  = cb[0] ? INIT_HIGH : INIT_LOW;
-            rq_c_shift[l] = limit_init(11'(exponent[area]) - 11'sd15);
+            rq_negate[x][l] = 1'b1;
+            rq_c_on[x][l]   = (wv_t[x] == 7'd0);
+            cb = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], i);
+            rq_c_src[x][l]   = cb[12:9];
+            rq_c_addr[x][l]  = cb[8:1];
+            rq_c_mode[x][l]  = cb[0] ? INIT_HIGH : INIT_LOW;
+            rq_c_shift[x][l] = limit_init(11'(exponent[x]) - 11'sd15);
           end
           K_ALIGNG: begin
-            {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, job_c[l], job_a[l]);
-            rq_a_shift[l] = limit_shift(11'(exp_g) - 11'(e_fwd[job_a[l]]));
-            rq_b_src[l]   = SRC_REG;
-            rq_b_reg[l]   = BREG_ONE;
+            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], job_a[x][l]);
+            rq_a_shift[x][l] = limit_shift(11'(exp_g) - 11'(e_fwd[job_a[x][l]]));
+            rq_b_src[x][l]   = SRC_REG;
+            rq_b_reg[x][l]   = BREG_ONE;
           end
           K_MDIAG: begin
-            ca = chan_ref(set_now, user, job_c[l], m);
-            {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = ca;
-            {rq_b_src[l], rq_b_addr[l], rq_b_half[l]} = ca;
-            rq_conj[l] = 1'b1;
+            ca = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
+            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = ca;
+            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = ca;
+            rq_conj[x][l] = 1'b1;
           end
           K_MALL: begin
-            {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, job_b[l][1:0], m);
-            {rq_b_src[l], rq_b_addr[l], rq_b_half[l]} = chan_ref(set_now, user, job_c[l], m);
-            rq_conj[l] = 1'b1;
+            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_b[x][l][1:0], m);
+            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
+            rq_conj[x][l] = 1'b1;
           end
           K_POW: begin
-            rq_a_src[l] = SRC_REG;
-            rq_a_reg[l] = AREG_U;
-            rq_b_src[l] = SRC_REG;
-            rq_b_reg[l] = BREG_MS;
-            rq_conj[l]  = job_c[l] > wv_t[1:0];
+            rq_a_src[x][l] = SRC_REG;
+            rq_a_reg[x][l] = AREG_U;
+            rq_b_src[x][l] = SRC_REG;
+            rq_b_reg[x][l] = BREG_MS;
+            rq_conj[x][l]  = job_c[x][l] > wv_t[x][1:0];
           end
           K_GROW: begin
-            rq_a_src[l]  = SRC_REG;
-            rq_a_reg[l]  = AREG_GROW;
-            rq_b_src[l]  = SRC_REG;
-            rq_b_reg[l]  = BREG_GROW;
-            rq_negate[l] = wv_t >= 7'(grow_p);
+            rq_a_src[x][l]  = SRC_REG;
+            rq_a_reg[x][l]  = AREG_GROW;
+            rq_b_src[x][l]  = SRC_REG;
+            rq_b_reg[x][l]  = BREG_GROW;
+            rq_negate[x][l] = wv_t[x] >= 7'(grow_p);
           end
           K_STEER: begin
-            {rq_a_src[l], rq_a_addr[l], rq_a_half[l]} = chan_ref(set_now, user, wv_t[1:0], job_a[l]);
-            rq_b_src[l] = SRC_REG;
-            rq_b_reg[l] = BREG_USTAR;
+            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_a[x][l]);
+            rq_b_src[x][l] = SRC_REG;
+            rq_b_reg[x][l] = BREG_USTAR;
           end
           K_BACK: begin
             if (real_term) begin
-              m = 5'd31 - wv_t[4:0];
+              m = 5'd31 - wv_t[x][4:0];
               if (m[0] && (m == i + 5'd1 || m == i + 5'd2)) begin
-                rq_a_src[l] = SRC_REG;
-                rq_a_reg[l] = AREG_HOLDW;
+                rq_a_src[x][l] = SRC_REG;
+                rq_a_reg[x][l] = AREG_HOLDW;
               end else if (!m[0] && m == i + 5'd1) begin
-                rq_a_src[l] = SRC_REG;
-                rq_a_reg[l] = AREG_EVENW;
+                rq_a_src[x][l] = SRC_REG;
+                rq_a_reg[x][l] = AREG_EVENW;
               end else begin
-                rq_a_src[l]  = SRC_WORK3;
-                rq_a_addr[l] = area_base | (W3_W + 8'(m[4:1]));
-                rq_a_half[l] = m[0];
+                rq_a_src[x][l]  = SRC_WORK3;
+                rq_a_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(m[4:1]));
+                rq_a_half[x][l] = m[0];
               end
-              rq_a_shift[l] = limit_shift(11'(exponent[area]) - 11'(e_back[m]));
+              rq_a_shift[x][l] = limit_shift(11'(exponent[x]) - 11'(e_back[m]));
               fb = fpos(m, i);
-              rq_b_src[l]  = factor_macro(area, m);
-              rq_b_addr[l] = fb[8:1];
-              rq_b_half[l] = fb[0];
+              rq_b_src[x][l]  = factor_macro(1'(x), m);
+              rq_b_addr[x][l] = fb[8:1];
+              rq_b_half[x][l] = fb[0];
             end
-            rq_conj[l]    = 1'b1;
-            rq_negate[l]  = 1'b1;
-            rq_c_on[l]    = (wv_t == 7'd0);
-            rq_c_src[l]   = SRC_WORK3;
-            rq_c_addr[l]  = area_base | (W3_VS + 8'(i[4:1]));
-            rq_c_mode[l]  = i[0] ? INIT_HIGH : INIT_LOW;
-            rq_c_shift[l] = limit_init(11'(exponent[area]) - 11'sd15);
+            rq_conj[x][l]    = 1'b1;
+            rq_negate[x][l]  = 1'b1;
+            rq_c_on[x][l]    = (wv_t[x] == 7'd0);
+            rq_c_src[x][l]   = SRC_WORK3;
+            rq_c_addr[x][l]  = {1'(x), 7'd0} | (W3_VS + 8'(i[4:1]));
+            rq_c_mode[x][l]  = i[0] ? INIT_HIGH : INIT_LOW;
+            rq_c_shift[x][l] = limit_init(11'(exponent[x]) - 11'sd15);
           end
           K_ALIGNW: begin
-            rq_a_src[l]   = SRC_WORK3;
-            rq_a_addr[l]  = area_base | (W3_W + 8'(job_a[l][4:1]));
-            rq_a_half[l]  = job_a[l][0];
-            rq_a_shift[l] = limit_shift(11'(exp_w) - 11'(e_back[job_a[l]]));
-            rq_b_src[l]   = SRC_REG;
-            rq_b_reg[l]   = BREG_ONE;
+            rq_a_src[x][l]   = SRC_WORK3;
+            rq_a_addr[x][l]  = {1'(x), 7'd0} | (W3_W + 8'(job_a[x][l][4:1]));
+            rq_a_half[x][l]  = job_a[x][l][0];
+            rq_a_shift[x][l] = limit_shift(11'(exp_w) - 11'(e_back[job_a[x][l]]));
+            rq_b_src[x][l]   = SRC_REG;
+            rq_b_reg[x][l]   = BREG_ONE;
           end
           K_POWP: begin
-            rq_a_src[l]  = SRC_WORK3;
-            rq_a_addr[l] = area_base | (W3_W + 8'(m[4:1]));
-            rq_a_half[l] = m[0];
-            rq_b_src[l]  = SRC_WORK3;
-            rq_b_addr[l] = area_base | (W3_W + 8'(m[4:1]));
-            rq_b_half[l] = m[0];
-            rq_conj[l]   = 1'b1;
+            rq_a_src[x][l]  = SRC_WORK3;
+            rq_a_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(m[4:1]));
+            rq_a_half[x][l] = m[0];
+            rq_b_src[x][l]  = SRC_WORK3;
+            rq_b_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(m[4:1]));
+            rq_b_half[x][l] = m[0];
+            rq_conj[x][l]   = 1'b1;
           end
           K_OUT: begin
-            rq_a_src[l]  = SRC_WORK3;
-            rq_a_addr[l] = area_base | (W3_W + 8'(job_a[l][4:1]));
-            rq_a_half[l] = job_a[l][0];
-            rq_b_src[l]  = SRC_REG;
-            rq_b_reg[l]  = BREG_Y;
+            rq_a_src[x][l]  = SRC_WORK3;
+            rq_a_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(job_a[x][l][4:1]));
+            rq_a_half[x][l] = job_a[x][l][0];
+            rq_b_src[x][l]  = SRC_REG;
+            rq_b_reg[x][l]  = BREG_YOUT;
           end
           default: begin
-            rq_a_on[l] = 1'b1;
+            rq_a_on[x][l] = 1'b1;
           end
         endcase
       end
     end
   end
+  end
 
   // Flatten the requests: A, B and C of lane l are entries 3l, 3l+1, 3l+2
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      q_on[3*l]     = rq_a_on[l];
-      q_src[3*l]    = rq_a_src[l];
-      q_addr[3*l]   = rq_a_addr[l];
-      q_on[3*l+1]   = rq_b_on[l];
-      q_src[3*l+1]  = rq_b_src[l];
-      q_addr[3*l+1] = rq_b_addr[l];
-      q_on[3*l+2]   = rq_c_on[l];
-      q_src[3*l+2]  = rq_c_src[l];
-      q_addr[3*l+2] = rq_c_addr[l];
-    end
-    for (int q = 0; q < NQ; q++) begin
-      q_mem[q] = q_src[q] < SRC_REG;
+    for (int x = 0; x < 2; x++) begin
+      for (int l = 0; l < LANES; l++) begin
+        q_on[x][3*l]     = rq_a_on[x][l];
+        q_src[x][3*l]    = rq_a_src[x][l];
+        q_addr[x][3*l]   = rq_a_addr[x][l];
+        q_on[x][3*l+1]   = rq_b_on[x][l];
+        q_src[x][3*l+1]  = rq_b_src[x][l];
+        q_addr[x][3*l+1] = rq_b_addr[x][l];
+        q_on[x][3*l+2]   = rq_c_on[x][l];
+        q_src[x][3*l+2]  = rq_c_src[x][l];
+        q_addr[x][3*l+2] = rq_c_addr[x][l];
+      end
+      for (int q = 0; q < NQ; q++) begin
+        q_mem[x][q] = q_src[x][q] < SRC_REG;
+      end
     end
   end
 
@@ -714,70 +746,114 @@ module seq_ctrl #(
     end
   end
 
-  // A scaling term takes the lane inputs for one cycle and restarts the term being issued
-  assign issue_on = wv_issue & ~scale_go & ~hazard;
+  // Lanes that each context's wave holds, from its start to its last term
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      wv_held[x] = wv_issue[x] ? (wv_lanes[x] << wv_base[x]) : '0;
+    end
+  end
 
-  // Hold the last term of a column's first wave until the previous column is written
-  assign hazard = wv_gate && wv_t == wv_real - 7'd1 && (wv_solve ? solve_pending[area] : !column_landed) ||
-                  wv_pipe && wv_owns && wv_t == wv_terms - 7'd1 && slot_busy[wv_slot];
+  // A scaling term takes the lane inputs for one cycle and restarts the terms being issued. Only one wave ends in
+  // a cycle, so the younger context's last term waits while the older one's issues.
+  logic               last_now [2];
+  logic               landed_valid;
+  logic [4:0]         landed_column;
+  logic [4:0]         landed_row;
+  logic               column_landed [2];
+
+  always_comb begin
+    logic y;
+    y = ~older;
+    for (int x = 0; x < 2; x++) begin
+      hazard[x] = wv_gate[x] && wv_t[x] == wv_real[x] - 7'd1 && (wv_solve[x] ? solve_pending[x] : !column_landed[x]) ||
+                  wv_pipe[x] && wv_t[x] == wv_terms[x] - 7'd1 && slot_busy[wv_slot[x]];
+    end
+    issue_on[older] = wv_issue[older] & ~scale_go & ~hazard[older];
+    issue_on[y]     = wv_issue[y] & ~scale_go & ~hazard[y] &
+                      ~(last_now[older] && wv_t[y] == wv_terms[y] - 7'd1);
+  end
 
   // A wave's last term writes its result slot, so it waits until the slot's last result is rounded
 
   // Follow the writer through each column of the factor, so that a wave waits only for the rows of the
   // previous column that its last term reads, and never for other tokens
-  logic               landed_valid;
-  logic [4:0]         landed_column;
-  logic [4:0]         landed_row;
-  logic               column_landed;
 
-  assign column_landed = landed_valid && (landed_column == wv_col ||
-                                          landed_column == wv_col - 5'd1 && landed_row >= wv_row_last);
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      column_landed[x] = landed_valid && (landed_column == wv_col[x] ||
+                                          landed_column == wv_col[x] - 5'd1 && landed_row >= wv_row_last[x]);
+    end
+  end
 
-  // Serve one address of each memory a cycle; a step ends when every request is served
+  // Serve one address of each memory a cycle, the older context first; a step ends when every request is served
+  logic [15:0]        mem_taken [2];
+  logic               c_taken;
+
   always_comb begin
     logic hit;
-    hit   = 1'b0;
-    grant = '0;
-    for (int q = 0; q < NQ; q++) begin
-      pend_now[q] = wv_fresh ? q_on[q] : pending[q];
-    end
-    for (int q = 0; q < NQ; q++) begin
-      leader[q] = pend_now[q] & q_mem[q] & ~mem_busy[q_src[q]] & issue_on;
-      for (int p = 0; p < q; p++) begin
-        if (pend_now[p] && q_mem[p] && q_src[p] == q_src[q]) begin
-          leader[q] = 1'b0;
-        end
+    logic x;
+    hit      = 1'b0;
+    c_taken  = 1'b0;
+    mem_taken[0] = '0;
+    mem_taken[1] = '0;
+    for (int k = 0; k < 2; k++) begin
+      x = 1'(k) ^ older;
+      mem_taken[x] = (k == 0) ? mem_busy : mem_taken[~x];
+      grant[x] = '0;
+      for (int q = 0; q < NQ; q++) begin
+        pend_now[x][q] = wv_fresh[x] ? q_on[x][q] : pending[x][q];
       end
-    end
-    c_first_found = 1'b0;
-    c_first_src   = 4'd0;
-    c_first_addr  = 8'd0;
-    for (int l = 0; l < LANES; l++) begin
-      if (!c_first_found && pend_now[3*l+2] && q_mem[3*l+2] && !mem_busy[q_src[3*l+2]]) begin
-        c_first_found = 1'b1;
-        c_first_src   = q_src[3*l+2];
-        c_first_addr  = q_addr[3*l+2];
-      end
-    end
-    for (int q = 0; q < NQ; q++) begin
-      if (!q_mem[q]) begin
-        grant[q] = pend_now[q] & issue_on;
-      end else begin
-        hit = 1'b0;
-        for (int p = 0; p <= q; p++) begin
-          if (leader[p] && q_src[p] == q_src[q] && q_addr[p] == q_addr[q]) begin
-            hit = 1'b1;
+      for (int q = 0; q < NQ; q++) begin
+        leader[x][q] = pend_now[x][q] & q_mem[x][q] & ~mem_taken[x][q_src[x][q]] & issue_on[x];
+        for (int p = 0; p < q; p++) begin
+          if (pend_now[x][p] && q_mem[x][p] && q_src[x][p] == q_src[x][q]) begin
+            leader[x][q] = 1'b0;
           end
         end
-        grant[q] = pend_now[q] & hit;
+      end
+      c_first_found[x] = 1'b0;
+      c_first_src[x]   = 4'd0;
+      c_first_addr[x]  = 8'd0;
+      for (int l = 0; l < LANES; l++) begin
+        if (!c_first_found[x] && pend_now[x][3*l+2] && q_mem[x][3*l+2] && !mem_taken[x][q_src[x][3*l+2]]) begin
+          c_first_found[x] = 1'b1;
+          c_first_src[x]   = q_src[x][3*l+2];
+          c_first_addr[x]  = q_addr[x][3*l+2];
+        end
+      end
+      for (int q = 0; q < NQ; q++) begin
+        if (!q_mem[x][q]) begin
+          grant[x][q] = pend_now[x][q] & issue_on[x];
+        end else begin
+          hit = 1'b0;
+          for (int p = 0; p <= q; p++) begin
+            if (leader[x][p] && q_src[x][p] == q_src[x][q] && q_addr[x][p] == q_addr[x][q]) begin
+              hit = 1'b1;
+            end
+          end
+          grant[x][q] = pend_now[x][q] & hit;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (q_mem[x][3*l+2] && (q_src[x][3*l+2] != c_first_src[x] || q_addr[x][3*l+2] != c_first_addr[x] || c_taken)) begin
+          grant[x][3*l+2] = 1'b0;
+        end
+      end
+      step_done[x] = issue_on[x] && ((pend_now[x] & ~grant[x]) == '0);
+      last_now[x]  = step_done[x] && wv_t[x] == wv_terms[x] - 7'd1;
+
+      // Leave the macros that this context reads, and the initial-value word, to it alone
+      for (int q = 0; q < NQ; q++) begin
+        if (leader[x][q]) begin
+          mem_taken[x][q_src[x][q]] = 1'b1;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (grant[x][3*l+2] && q_mem[x][3*l+2]) begin
+          c_taken = 1'b1;
+        end
       end
     end
-    for (int l = 0; l < LANES; l++) begin
-      if (q_mem[3*l+2] && (q_src[3*l+2] != c_first_src || q_addr[3*l+2] != c_first_addr)) begin
-        grant[3*l+2] = 1'b0;
-      end
-    end
-    step_done = issue_on && ((pend_now & ~grant) == '0);
   end
 
   // Drive the memories that the served requests name
@@ -786,57 +862,65 @@ module seq_ctrl #(
       read_req[id]  = 1'b0;
       read_addr[id] = 8'd0;
     end
-    if (issue_on) begin
-      for (int q = 0; q < NQ; q++) begin
-        if (leader[q]) begin
-          read_req[q_src[q]]  = 1'b1;
-          read_addr[q_src[q]] = q_addr[q];
+    for (int x = 0; x < 2; x++) begin
+      if (issue_on[x]) begin
+        for (int q = 0; q < NQ; q++) begin
+          if (leader[x][q]) begin
+            read_req[q_src[x][q]]  = 1'b1;
+            read_addr[q_src[x][q]] = q_addr[x][q];
+          end
         end
       end
     end
   end
 
-  // Record what each lane takes in this cycle
+  // Record what each lane takes in this cycle, from the context whose wave holds it
   logic [LANES-1:0]   scale_mask;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      issue_now[l] = '0;
-      if (issue_on) begin
-        issue_now[l].a_cap   = grant[3*l] & (rq_a_src[l] != SRC_SELF);
-        issue_now[l].row     = grant[3*l] & rq_row[l];
-        issue_now[l].a_self  = grant[3*l] & (rq_a_src[l] == SRC_SELF);
-        issue_now[l].a_src   = rq_a_src[l];
-        issue_now[l].a_half  = rq_a_half[l];
-        issue_now[l].a_shift = rq_a_shift[l];
-        issue_now[l].a_reg   = rq_a_reg[l];
-        issue_now[l].b_cap   = grant[3*l+1];
-        issue_now[l].b_src   = rq_b_src[l];
-        issue_now[l].b_half  = rq_b_half[l];
-        issue_now[l].b_reg   = rq_b_reg[l];
-        issue_now[l].c_cap   = grant[3*l+2];
-        issue_now[l].c_src   = rq_c_src[l];
-        issue_now[l].c_mode  = rq_c_mode[l];
-        issue_now[l].c_conj  = rq_c_conj[l];
-        issue_now[l].c_shift = rq_c_shift[l];
-        issue_now[l].c_add   = rq_c_add[l];
-        issue_now[l].fire    = step_done & wv_lanes[l];
-        issue_now[l].first   = wv_t == 7'd0;
-        issue_now[l].last    = wv_t == wv_terms - 7'd1;
-        issue_now[l].conj    = rq_conj[l];
-        issue_now[l].negate  = rq_negate[l];
-        issue_now[l].slot    = wv_slot;
-        issue_now[l].start   = wv_start;
-        issue_now[l].c       = job_c[l];
-        issue_now[l].t       = wv_t;
-      end else if (scale_go && scale_mask[l]) begin
-        issue_now[l].a_self = 1'b1;
-        issue_now[l].b_cap  = 1'b1;
-        issue_now[l].b_src  = SRC_REG;
-        issue_now[l].b_reg  = BREG_Y;
-        issue_now[l].fire   = 1'b1;
-        issue_now[l].first  = 1'b1;
-        issue_now[l].scale  = 1'b1;
+    int l;
+    for (int p = 0; p < LANES; p++) begin
+      issue_now[p] = '0;
+      for (int x = 0; x < 2; x++) begin
+        l = p - int'(wv_base[x]);
+        if (issue_on[x] && wv_held[x][p]) begin
+          issue_now[p].a_cap   = grant[x][3*l] & (rq_a_src[x][l] != SRC_SELF);
+          issue_now[p].row     = grant[x][3*l] & rq_row[x][l];
+          issue_now[p].a_self  = grant[x][3*l] & (rq_a_src[x][l] == SRC_SELF);
+          issue_now[p].a_src   = rq_a_src[x][l];
+          issue_now[p].a_half  = rq_a_half[x][l];
+          issue_now[p].a_shift = rq_a_shift[x][l];
+          issue_now[p].a_reg   = rq_a_reg[x][l];
+          issue_now[p].b_cap   = grant[x][3*l+1];
+          issue_now[p].b_src   = rq_b_src[x][l];
+          issue_now[p].b_half  = rq_b_half[x][l];
+          issue_now[p].b_reg   = rq_b_reg[x][l];
+          issue_now[p].c_cap   = grant[x][3*l+2];
+          issue_now[p].c_src   = rq_c_src[x][l];
+          issue_now[p].c_mode  = rq_c_mode[x][l];
+          issue_now[p].c_conj  = rq_c_conj[x][l];
+          issue_now[p].c_shift = rq_c_shift[x][l];
+          issue_now[p].c_add   = rq_c_add[x][l];
+          issue_now[p].fire    = step_done[x];
+          issue_now[p].first   = wv_t[x] == 7'd0;
+          issue_now[p].last    = wv_t[x] == wv_terms[x] - 7'd1;
+          issue_now[p].conj    = rq_conj[x][l];
+          issue_now[p].negate  = rq_negate[x][l];
+          issue_now[p].slot    = wv_slot[x];
+          issue_now[p].start   = wv_start;
+          issue_now[p].c       = job_c[x][l];
+          issue_now[p].t       = wv_t[x];
+        end
+      end
+      if (scale_go && scale_mask[p]) begin
+        issue_now[p]        = '0;
+        issue_now[p].a_self = 1'b1;
+        issue_now[p].b_cap  = 1'b1;
+        issue_now[p].b_src  = SRC_REG;
+        issue_now[p].b_reg  = BREG_Y;
+        issue_now[p].fire   = 1'b1;
+        issue_now[p].first  = 1'b1;
+        issue_now[p].scale  = 1'b1;
       end
     end
   end
@@ -863,8 +947,10 @@ module seq_ctrl #(
   logic [31:0]        row_buffer [32];
 
   always_ff @(posedge clk) begin
-    if (issue_pipe[4][0].row) begin
-      row_buffer[issue_pipe[4][0].t[4:0]] <= lane_a_data_0;
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_pipe[4][l].row) begin
+        row_buffer[issue_pipe[4][l].t[4:0]] <= lane_a_data[l];
+      end
     end
   end
 
@@ -900,6 +986,7 @@ module seq_ctrl #(
         BREG_USTAR: b_value[l] = u_star[rec.t[1:0]];
         BREG_GROW:  b_value[l] = {16'd0, (rec.t < 7'(grow_p)) ? best_umax : cur_umax};
         BREG_ROW:   b_value[l] = row_buffer[rec.t[4:0]];
+        BREG_YOUT:  b_value[l] = {16'd0, y_out};
         default:    b_value[l] = 32'd0;
       endcase
     end
@@ -1048,8 +1135,7 @@ module seq_ctrl #(
     S_O_WAVE,
     S_O_ZERO,
     S_USER_END,
-    S_SUBBAND_END,
-    S_HOLD,
+    S_ABANDON,
     S_RUN,
     S_DRAIN
   } state_t;
@@ -1066,8 +1152,8 @@ module seq_ctrl #(
   localparam logic [3:0] WD_CONST  = 4'd8;
 
 
-  state_t             state;
-  state_t             ret;
+  state_t             state [2];
+  state_t             ret [2];
 
   // Retirement of pipelined waves
   typedef enum logic [3:0] {
@@ -1112,12 +1198,13 @@ module seq_ctrl #(
     logic                  area;
     logic [3:0]            user;
     logic                  bank;
+    logic [2:0]            base;
     logic [LANES-1:0][8:0] elem;
   } token_t;
 
   rt_state_t          rt_state;
   rt_state_t          rt_ret;
-  token_t             tok_next;
+  token_t             tok_next [2];
   token_t             tok_push;
   token_t             tok_q [4];
   logic [2:0]         tok_count;
@@ -1130,7 +1217,7 @@ module seq_ctrl #(
   logic [2:0]         launch_gap;
   logic [2:0]         launch_need;
   logic               last_scaled;
-  logic               wv_measure;
+  logic               wv_measure [2];
   logic               next_slot;
   logic               last_issue;
   logic               tok_pushed;
@@ -1140,17 +1227,20 @@ module seq_ctrl #(
   logic [11:0]        dl_pow;
   logic [1:0]         dl_start [12];
   logic               dl_area [12];
+  logic [LANES-1:0]   free_lanes [2];
+  logic               ctx_busy [2];
+  logic               issuer;
   logic [LANES-1:0]   dl_lanes [12];
   logic [5:0]         measured_bits;
-  logic [8:0]         job_e [LANES];
+  logic [8:0]         job_e [2][LANES];
   logic [8:0]         elem_next;
   logic [2:0]         stream_lanes;
   logic [2:0]         q_lanes;
   logic [8:0]         pair_elem [LANES];
   logic [4:0]         pair_m [LANES];
   logic [4:0]         pair_i [LANES];
-  logic [4:0]         row_now;
-  logic [2:0]         chol_lanes;
+  logic [4:0]         row_now [2];
+  logic [2:0]         chol_lanes [2];
 
   // Issue order of the 240 pair words of R and Q. The words whose two antenna pairs share a channel macro come
   // last, paired so that fewest waves need two words of one macro; the rest keep their address order.
@@ -1201,22 +1291,26 @@ module seq_ctrl #(
     q_lanes = (LANES > 4 && stream_lanes > 3'd4) ? 3'd4 : stream_lanes;
   end
 
-  assign row_now    = first_wave ? column : row_next;
-
   // Rows of a Cholesky wave: at most four, and from four lanes on each wave after the first starts on an even row
   always_comb begin
     logic [5:0] left;
-    left       = 6'd32 - 6'(row_now);
-    chol_lanes = (LANES > 4) ? 3'd4 : LANE_COUNT;
-    if (LANES > 3 && first_wave && column[0]) begin
-      chol_lanes = 3'd3;
-    end
-    if (left < 6'(chol_lanes)) begin
-      chol_lanes = 3'(left);
+    for (int x = 0; x < 2; x++) begin
+      row_now[x]    = first_wave[x] ? column[x] : row_next[x];
+      left          = 6'd32 - 6'(row_now[x]);
+      chol_lanes[x] = (LANES > 4) ? 3'd4 : LANE_COUNT;
+      if (LANES > 3 && first_wave[x] && column[x][0]) begin
+        chol_lanes[x] = 3'd3;
+      end
+      if (left < 6'(chol_lanes[x])) begin
+        chol_lanes[x] = 3'(left);
+      end
     end
   end
-  assign last_issue = state == S_RUN && step_done && wv_t == wv_terms - 7'd1 && wv_pipe;
-  assign tok_pushed = last_issue && tok_next.post != PT_NONE && tok_next.post != PT_HOLD;
+
+  // The context whose wave ends in this cycle; at most one does
+  assign issuer     = last_now[older] ? older : ~older;
+  assign last_issue = (last_now[0] && wv_pipe[0]) || (last_now[1] && wv_pipe[1]);
+  assign tok_pushed = last_issue && tok_next[issuer].post != PT_NONE && tok_next[issuer].post != PT_HOLD;
   assign pipe_busy  = dl_valid != '0 || tok_count != 3'd0 || rt_state != RT_IDLE || wq_count != 2'd0 || wp_valid || wx_en;
 
   // Carry each pipelined wave to the cycles its results and bit lengths are ready
@@ -1229,15 +1323,15 @@ module seq_ctrl #(
     end else begin
       dl_valid   <= {dl_valid[10:0], last_issue};
       dl_token   <= {dl_token[10:0], tok_pushed};
-      dl_measure <= {dl_measure[10:0], last_issue & wv_measure};
-      dl_pow     <= {dl_pow[10:0], last_issue & (wv_kind == K_POW)};
+      dl_measure <= {dl_measure[10:0], last_issue & wv_measure[issuer]};
+      dl_pow     <= {dl_pow[10:0], last_issue & (wv_kind[issuer] == K_POW)};
     end
   end
 
   always_ff @(posedge clk) begin
-    dl_lanes[0] <= wv_lanes;
+    dl_lanes[0] <= wv_lanes[issuer] << wv_base[issuer];
     dl_start[0] <= wv_start;
-    dl_area[0]  <= area;
+    dl_area[0]  <= issuer;
     for (int k = 1; k < 12; k++) begin
       dl_lanes[k] <= dl_lanes[k-1];
       dl_start[k] <= dl_start[k-1];
@@ -1256,9 +1350,9 @@ module seq_ctrl #(
 
   // Queue the tokens of issued waves for the retire engine
   always_comb begin
-    tok_push = tok_next;
+    tok_push = tok_next[issuer];
     for (int l = 0; l < LANES; l++) begin
-      tok_push.elem[l] = job_e[l];
+      tok_push.elem[l] = job_e[issuer][l];
     end
   end
 
@@ -1352,6 +1446,7 @@ module seq_ctrl #(
   logic               wx_hold;
   logic [2:0]         wx_hold_lane;
   logic               wx_hold_scale;
+  logic               wx_ctx;
 
   assign w_go = wq_count != 2'd0 && wq_delay[0] == 4'd0;
 
@@ -1466,15 +1561,16 @@ module seq_ctrl #(
       wx_src        <= w_src;
       wx_addr       <= w_addr;
       wx_kind       <= w_kind;
-      wx_p          <= w_p;
-      wx_q          <= w_q;
+      wx_p          <= w_p + wq[0].tok.base;
+      wx_q          <= w_q + wq[0].tok.base;
+      wx_ctx        <= wq[0].tok.area;
       wx_scale      <= wq[0].scale;
       wx_first      <= w_en & wq[0].first;
       wx_factor     <= w_en && wq[0].tok.target == TG_FACTOR;
       wx_column     <= wq[0].tok.column;
       wx_row        <= w_elem[4:0] | 5'd1;
       wx_hold       <= w_hold;
-      wx_hold_lane  <= wq[0].lane;
+      wx_hold_lane  <= wq[0].lane + wq[0].tok.base;
       wx_hold_scale <= wq[0].scale;
       for (int e = 0; e < 3; e++) begin
         if (wq_delay[e] != 4'd0) begin
@@ -1497,9 +1593,33 @@ module seq_ctrl #(
       wq_count <= wq_count - 2'(w_go & w_done) + 2'(wp_valid);
     end
   end
-  logic [4:0]         count;
-  logic [7:0]         job_next;
-  logic               wave_two;
+  // Work of each context still in the retire engine and the writer
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      ctx_busy[x]   = (rt_state != RT_IDLE && rt_tok.area == 1'(x)) || (wp_valid && wp_job.tok.area == 1'(x)) ||
+                      ((wx_en || wx_hold) && wx_ctx == 1'(x));
+      free_lanes[x] = ~wv_held[1 - x];
+      for (int k = 0; k < 12; k++) begin
+        if (dl_valid[k] && dl_area[k] == 1'(x)) begin
+          ctx_busy[x] = 1'b1;
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (3'(k) < tok_count && tok_q[k].area == 1'(x)) begin
+          ctx_busy[x] = 1'b1;
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (2'(k) < wq_count && wq[k].tok.area == 1'(x)) begin
+          ctx_busy[x] = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [4:0]         count [2];
+  logic [7:0]         job_next [2];
+  logic               wave_two [2];
 
   // Registered controls for the next cycle
   logic               wr_en;
@@ -1512,6 +1632,7 @@ module seq_ctrl #(
   logic               wr_scale;
   logic               hold_take;
   logic [2:0]         hold_lane;
+  logic               hold_ctx;
   logic [7:0]         rd_addr;
   logic               rd_diag;
   logic [1:0]         rd_kind;
@@ -1580,11 +1701,11 @@ module seq_ctrl #(
     seq_write_addr = wx_en ? wx_addr : wr_addr;
     case (eff_kind)
       WD_PAIR:   seq_write_data = {lane_partner, lane_value};
-      WD_HOLDLO: seq_write_data = {lane_value, hold_pair};
+      WD_HOLDLO: seq_write_data = {lane_value, hold_pair[wx_ctx]};
       WD_PASS:   seq_write_data = {lane_value, 32'd0};
       WD_RPASS:  seq_write_data = {lane_round_out[2], lane_round_out[1][15:0], lane_round_out[0][15:0]};
       WD_DVAL:   seq_write_data = 64'($signed({lane_value[15:0], 15'd0}));
-      WD_RAW:    seq_write_data = 64'(lane_raw_re[0]);
+      WD_RAW:    seq_write_data = 64'(pick40(lane_raw_re, eff_p));
       WD_HOLDG:  seq_write_data = {lane_value, hold_g[wr_c]};
       WD_HOLDW:  seq_write_data = {hold_w, lane_value};
       WD_CONST:  seq_write_data = {32'd0, 32'((loading == 17'd0) ? 17'd1 : loading) << 15};
@@ -1608,7 +1729,6 @@ module seq_ctrl #(
   logic [15:0]        zs_max;
   logic [15:0]        u_max_now;
   logic signed [7:0]  delta_ns;
-  logic [2:0]         lanes_fwd;
 
   // Round the noise floor into covariance units
   always_comb begin
@@ -1658,12 +1778,14 @@ module seq_ctrl #(
 
   assign solve_vector    = 2'(rt_count - 5'd10);
   assign solve_held      = 2'(rt_count - 5'd11);
-  assign solve_lane      = (rt_tok.word_r[3] && 3'(solve_vector) >= LANE_COUNT) ? 3'(solve_vector) - LANE_COUNT : 3'(solve_vector);
-  assign solve_lane_even = (rt_tok.word_r[3] && 3'(solve_held) >= LANE_COUNT) ? 3'(solve_held) - LANE_COUNT : 3'(solve_held);
+  // The wave that a two-wave row holds takes every lane from lane 0; its one-lane partner may sit on any lane
+  assign solve_lane      = (rt_tok.word_r[3] && 3'(solve_vector) >= LANE_COUNT) ? 3'(solve_vector) - LANE_COUNT + rt_tok.base :
+                           3'(solve_vector) + (rt_tok.word_r[3] ? 3'd0 : rt_tok.base);
+  assign solve_lane_even = (rt_tok.word_r[3] && 3'(solve_held) >= LANE_COUNT) ? 3'(solve_held) - LANE_COUNT + rt_tok.base :
+                           3'(solve_held) + (rt_tok.word_r[3] ? 3'd0 : rt_tok.base);
   assign solve_ref       = chan_ref(set_bank[rt_tok.bank], rt_tok.user, solve_vector, rt_tok.column);
 
   assign delta_ns  = 8'(cur_ns) - 8'(best_ns);
-  assign lanes_fwd = wave_two ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4);
 
   // Lane mask of the first n lanes
   function automatic logic [LANES-1:0] first_lanes(input logic [6:0] n);
@@ -1674,74 +1796,125 @@ module seq_ctrl #(
     return mask;
   endfunction
 
+  function automatic logic [LANES-1:0] lane_mask(input logic [2:0] n, input logic [2:0] base);
+    return first_lanes(7'(n)) << base;
+  endfunction
+
   function automatic logic [2:0] lanes_for(input logic [7:0] left);
     return (left > 8'(LANES)) ? LANE_COUNT : left[2:0];
   endfunction
 
-  // Start a wave; S_RUN issues it and S_DRAIN waits for its results
-  task automatic begin_wave(input logic [3:0] kind, input logic [2:0] lanes, input logic [6:0] real_terms,
+  // Place a wave of n lanes on the free lanes: at lane 0 with its whole width, or, when it may be narrower, on
+  // the lowest run of free lanes that holds it, else on the longest run. Returns {base, width}; width 0 waits.
+  function automatic logic [5:0] place(input logic [LANES-1:0] free, input logic [2:0] n, input logic narrow);
+    logic [2:0] best_base;
+    logic [2:0] best_width;
+    logic [2:0] run;
+    if (!narrow) begin
+      return ((first_lanes(7'(n)) & ~free) == '0) ? {3'd0, n} : 6'd0;
+    end
+    for (int b = 0; b < LANES; b++) begin
+      if (b + n <= LANES && ((lane_mask(n, 3'(b)) & ~free) == '0)) begin
+        return {3'(b), n};
+      end
+    end
+    best_base  = 3'd0;
+    best_width = 3'd0;
+    for (int b = 0; b < LANES; b++) begin
+      run = 3'd0;
+      for (int e = b; e < LANES; e++) begin
+        if (free[e] && run == 3'(e - b)) begin
+          run = run + 3'd1;
+        end
+      end
+      if (run > best_width) begin
+        best_base  = 3'(b);
+        best_width = run;
+      end
+    end
+    return {best_base, best_width};
+  endfunction
+
+  // Width that context x may start a wave with in this cycle: one wave starts a cycle, older context first, and
+  // no wave starts beside a context that runs alone. A wave never takes the slot that the other context's held
+  // wave keeps for its one-lane partner, because it could then hold the lanes that the partner needs.
+  function automatic logic [5:0] fit(input logic x, input logic [2:0] n, input logic narrow);
+    if (begun || solo[~x] || solo_want[~x] && !solo[x] || hold_open[~x] && next_slot == held_slot[~x]) begin
+      return 6'd0;
+    end
+    return place(free_lanes[x], n, narrow);
+  endfunction
+
+  // Start a wave that runs alone, the retire engine and the other context idle; S_RUN issues it and S_DRAIN
+  // waits for its results
+  task automatic begin_wave(input logic x, input logic [3:0] kind, input logic [2:0] lanes, input logic [6:0] real_terms,
                             input logic slot, input state_t next);
-    wv_kind    <= kind;
-    wv_lanes   <= first_lanes(7'(lanes));
-    wv_real    <= real_terms;
-    wv_terms   <= (real_terms < 7'd4 && (kind == K_Q || kind == K_CHOL || kind == K_FWD || kind == K_BACK)) ? 7'd4 : real_terms;
-    wv_t       <= 7'd0;
-    wv_slot    <= slot;
-    wv_issue   <= 1'b1;
-    wv_fresh   <= 1'b1;
-    wv_pipe    <= 1'b0;
-    wv_measure <= 1'b0;
-    wv_gate    <= 1'b0;
-    wv_solve   <= 1'b0;
-    wv_col     <= column;
-    ret        <= next;
-    state      <= S_RUN;
+    begun         = 1'b1;
+    wv_kind[x]    <= kind;
+    wv_lanes[x]   <= first_lanes(7'(lanes));
+    wv_base[x]    <= 3'd0;
+    wv_real[x]    <= real_terms;
+    wv_terms[x]   <= real_terms;
+    wv_t[x]       <= 7'd0;
+    wv_slot[x]    <= slot;
+    wv_issue[x]   <= 1'b1;
+    wv_fresh[x]   <= 1'b1;
+    wv_pipe[x]    <= 1'b0;
+    wv_measure[x] <= 1'b0;
+    wv_gate[x]    <= 1'b0;
+    wv_solve[x]   <= 1'b0;
+    wv_col[x]     <= column[x];
+    ret[x]        <= next;
+    state[x]      <= S_RUN;
   endtask
 
-  // Start a wave whose results the retire engine takes, so that the next
-  // wave can issue while this one drains
-  task automatic begin_pwave(input logic [3:0] kind, input logic [2:0] lanes, input logic [6:0] real_terms,
+  // Start a wave whose results the retire engine takes, so that the next wave can issue while this one drains.
+  // A wave without a token measures bit lengths only; it waits for its slot as well but does not take it.
+  task automatic begin_pwave(input logic x, input logic [3:0] kind, input logic [5:0] placed, input logic [6:0] real_terms,
                              input logic [3:0] post, input logic [2:0] target, input logic signed [6:0] shift,
                              input state_t next);
-    wv_kind        <= kind;
-    wv_lanes       <= first_lanes(7'(lanes));
-    wv_real        <= real_terms;
-    wv_terms       <= (real_terms < 7'd4 && (kind == K_Q || kind == K_CHOL || kind == K_FWD || kind == K_BACK)) ?
-                      7'd4 : real_terms;
-    wv_t           <= 7'd0;
-    wv_issue       <= 1'b1;
-    wv_fresh       <= 1'b1;
-    wv_pipe        <= 1'b1;
-    wv_measure     <= post == PT_NONE;
-    wv_gate        <= 1'b0;
-    wv_solve       <= 1'b0;
-    wv_col         <= column;
-    tok_next.post   <= post;
-    tok_next.target <= target;
-    tok_next.lanes  <= lanes;
-    tok_next.shift  <= shift;
-    tok_next.column <= column;
-    tok_next.word_r <= word_r;
-    tok_next.area   <= area;
-    tok_next.user   <= user;
-    tok_next.bank   <= bank;
-    wv_owns        <= post != PT_NONE;
-    if (post == PT_NONE) begin
-      wv_slot <= 1'b0;
-    end else begin
-      wv_slot              <= next_slot;
-      tok_next.slot        <= next_slot;
-      next_slot            <= ~next_slot;
+    logic [2:0] lanes;
+    lanes               = placed[2:0];
+    begun               = 1'b1;
+    wv_kind[x]          <= kind;
+    wv_lanes[x]         <= first_lanes(7'(lanes));
+    wv_base[x]          <= placed[5:3];
+    wv_real[x]          <= real_terms;
+    wv_terms[x]         <= (real_terms < 7'd4 && (kind == K_Q || kind == K_CHOL || kind == K_FWD || kind == K_BACK)) ?
+                           7'd4 : real_terms;
+    wv_t[x]             <= 7'd0;
+    wv_issue[x]         <= 1'b1;
+    wv_fresh[x]         <= 1'b1;
+    wv_pipe[x]          <= 1'b1;
+    wv_measure[x]       <= post == PT_NONE;
+    wv_gate[x]          <= 1'b0;
+    wv_solve[x]         <= 1'b0;
+    wv_col[x]           <= column[x];
+    tok_next[x].post    <= post;
+    tok_next[x].target  <= target;
+    tok_next[x].lanes   <= lanes;
+    tok_next[x].shift   <= shift;
+    tok_next[x].column  <= column[x];
+    tok_next[x].word_r  <= word_r[x];
+    tok_next[x].area    <= x;
+    tok_next[x].user    <= user[x];
+    tok_next[x].bank    <= cbank[x];
+    tok_next[x].base    <= placed[5:3];
+    wv_owns[x]          <= post != PT_NONE;
+    wv_slot[x]          <= next_slot;
+    if (post != PT_NONE) begin
+      tok_next[x].slot  <= next_slot;
+      next_slot         <= ~next_slot;
     end
-    ret        <= next;
-    state      <= S_RUN;
+    ret[x]              <= next;
+    state[x]            <= S_RUN;
   endtask
 
   // Round the held results of a retiring wave
-  task automatic rt_round(input logic [2:0] lanes, input logic slot, input logic signed [6:0] shift,
-                          input rt_state_t next);
+  task automatic rt_round(input logic [2:0] lanes, input logic [2:0] base, input logic slot,
+                          input logic signed [6:0] shift, input rt_state_t next);
     round_go        <= 1'b1;
-    round_mask      <= first_lanes(7'(lanes));
+    round_mask      <= lane_mask(lanes, base);
     round_slot_q    <= slot;
     round_shift_q   <= shift;
     slot_busy[slot] <= 1'b0;
@@ -1751,45 +1924,47 @@ module seq_ctrl #(
   endtask
 
   // Next packed wave of R
-  task automatic next_r_pairs();
+  task automatic next_r_pairs(input logic x, input logic [5:0] placed);
     for (int l = 0; l < LANES; l++) begin
-      job_a[l] <= pair_m[l];
-      job_b[l] <= pair_i[l];
-      job_e[l] <= pair_elem[l];
+      job_a[x][l] <= pair_m[l];
+      job_b[x][l] <= pair_i[l];
+      job_e[x][l] <= pair_elem[l];
     end
-    elem_next <= elem_next + 9'(stream_lanes);
-    begin_pwave(K_RALL, stream_lanes, 7'd64, PT_PAIRS, TG_LIN0, 7'($signed({1'b0, shift_r})), S_R2_PAIRS);
+    elem_next <= elem_next + 9'(placed[2:0]);
+    begin_pwave(x, K_RALL, placed, 7'd64, PT_PAIRS, TG_LIN0, 7'($signed({1'b0, shift_r_bank[cbank[x]]})), S_R2_PAIRS);
   endtask
 
   // Next packed wave of Q
-  task automatic next_q_pairs();
+  task automatic next_q_pairs(input logic x, input logic [5:0] placed);
     for (int l = 0; l < LANES; l++) begin
-      job_a[l] <= pair_m[l];
-      job_b[l] <= pair_i[l];
-      job_e[l] <= pair_elem[l];
+      job_a[x][l] <= pair_m[l];
+      job_b[x][l] <= pair_i[l];
+      job_e[x][l] <= pair_elem[l];
     end
-    elem_next <= elem_next + 9'(q_lanes);
-    begin_pwave(K_Q, q_lanes, 7'd4, PT_PAIRS, TG_LIN1, 7'($signed({1'b0, shift_r})), S_Q_PAIRS);
+    elem_next <= elem_next + 9'(placed[2:0]);
+    begin_pwave(x, K_Q, placed, 7'd4, PT_PAIRS, TG_LIN1, 7'($signed({1'b0, shift_r_bank[cbank[x]]})), S_Q_PAIRS);
   endtask
 
   // Next wave of the Cholesky column, then step to the next rows or column
-  task automatic next_chol();
+  task automatic next_chol(input logic x, input logic [5:0] placed);
+    logic [2:0] lanes;
+    lanes = placed[2:0];
     for (int l = 0; l < LANES; l++) begin
-      job_diag[l] <= first_wave && l == 0;
-      job_a[l]    <= 5'(7'(row_now) + 7'(l));
-      job_e[l]    <= 9'(7'(row_now) + 7'(l));
+      job_diag[x][l] <= first_wave[x] && l == 0;
+      job_a[x][l]    <= 5'(7'(row_now[x]) + 7'(l));
+      job_e[x][l]    <= 9'(7'(row_now[x]) + 7'(l));
     end
-    begin_pwave(K_CHOL, chol_lanes, 7'(column), first_wave ? PT_CFIRST : PT_CHOL, TG_FACTOR, 7'sd0, S_C_WAVE);
-    wv_gate    <= column != 5'd0;
-    wv_row_last <= 5'(7'(row_now) + 7'(chol_lanes) - 7'd1);
-    row_next   <= 5'(7'(row_now) + 7'(chol_lanes));
-    first_wave <= 1'b0;
-    if (7'(row_now) + 7'(chol_lanes) >= 7'd32) begin
-      first_wave <= 1'b1;
-      if (column == 5'd31) begin
-        ret <= S_C_END;
+    begin_pwave(x, K_CHOL, placed, 7'(column[x]), first_wave[x] ? PT_CFIRST : PT_CHOL, TG_FACTOR, 7'sd0, S_C_WAVE);
+    wv_gate[x]     <= column[x] != 5'd0;
+    wv_row_last[x] <= 5'(7'(row_now[x]) + 7'(lanes) - 7'd1);
+    row_next[x]    <= 5'(7'(row_now[x]) + 7'(lanes));
+    first_wave[x]  <= 1'b0;
+    if (7'(row_now[x]) + 7'(lanes) >= 7'd32) begin
+      first_wave[x] <= 1'b1;
+      if (column[x] == 5'd31) begin
+        ret[x] <= S_C_END;
       end else begin
-        column <= column + 5'd1;
+        column[x] <= column[x] + 5'd1;
       end
     end
   endtask
@@ -1806,8 +1981,61 @@ module seq_ctrl #(
   endtask
 
 
+  // Phase of a context's user, from 1 (Q) to 10 (weight beats) and 11 at its end; 0 when idle or in the R phases
+  function automatic logic [3:0] phase_index(input state_t st, input state_t rt);
+    state_t p;
+    p = (st == S_RUN || st == S_DRAIN) ? rt : st;
+    case (p)
+      S_Q_START, S_Q_WAVE, S_Q_PAIRS:                                       return 4'd1;
+      S_C_START, S_C_WAVE, S_C_END:                                         return 4'd2;
+      S_F_START, S_F_WAVE, S_F_NEXT, S_F_END:                               return 4'd3;
+      S_G_WAVE:                                                             return 4'd4;
+      S_MD_WAVE, S_MA_WAVE:                                                 return 4'd5;
+      S_P_START, S_P_WAVE, S_P_ROUND, S_P_END, S_P_GROW, S_P_DECIDE,
+      S_P_JUDGE, S_P_NEXT:                                                  return 4'd6;
+      S_S1_WAVE, S_S2_WAVE:                                                 return 4'd7;
+      S_B_START, S_B_WAVE, S_B_NEXT, S_B_END:                               return 4'd8;
+      S_AW_WAVE, S_PP_WAVE, S_PP_POST, S_PP_READ, S_PP_WAIT:                return 4'd9;
+      S_O_START, S_O_WAVE, S_O_ZERO:                                        return 4'd10;
+      S_USER_END:                                                           return 4'd11;
+      default:                                                              return 4'd0;
+    endcase
+  endfunction
+
+  // The younger user enters a phase only once the older one has ended the phase that the phase rule names
+  function automatic logic may_enter(input logic x, input logic [3:0] named);
+    logic [3:0] other;
+    other = phase_index(state[~x], ret[~x]);
+    return older == x || other == 4'd0 || other > named;
+  endfunction
+
+  // A sequencer write waits for an idle retire engine and writer; a read gives way to the pivot's read-back
+  logic               fsm_write_ok;
+  logic               fsm_read_ok;
+
+  assign fsm_write_ok = rt_state == RT_IDLE && !rt_dispatch && !w_en;
+  assign fsm_read_ok  = rt_state != RT_CF_READ;
+
+  // A held wave keeps its slot from its start until its partner's token frees it
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      hold_open[x] = wave_two[x] || slot_hold[held_slot[x]] && slot_busy[held_slot[x]] && slot_hold_ctx[held_slot[x]] == 1'(x);
+    end
+  end
+
+  // A context that runs alone (the growth compare and the power of w read the raw result of lane 0) keeps the
+  // other from starting waves while it waits
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      solo_want[x] = state[x] == S_PP_WAVE || state[x] == S_P_DECIDE;
+    end
+  end
+
   // Phase sequencer
   always_ff @(posedge clk) begin
+    logic       x;
+    logic [5:0] placed;
+    logic       next_set;
     wr_en      <= 1'b0;
     wr_first   <= 1'b0;
     rd_en      <= 1'b0;
@@ -1824,9 +2052,34 @@ module seq_ctrl #(
     if (launch_gap != 3'd0) begin
       launch_gap <= launch_gap - 3'd1;
     end
+    for (int b = 0; b < 2; b++) begin
+      if (!slot_busy[b]) begin
+        slot_hold[b] <= 1'b0;
+      end
+    end
     if (!rst_n) begin
-      state       <= S_IDLE;
-      ret         <= S_IDLE;
+      for (int c = 0; c < 2; c++) begin
+        state[c]      <= S_IDLE;
+        ret[c]        <= S_IDLE;
+        wv_pipe[c]    <= 1'b0;
+        wv_measure[c] <= 1'b0;
+        wv_gate[c]    <= 1'b0;
+        wv_issue[c]   <= 1'b0;
+        wv_fresh[c]   <= 1'b0;
+        wv_lanes[c]   <= '0;
+        wv_base[c]    <= 3'd0;
+        solo[c]       <= 1'b0;
+        cbank[c]      <= 1'b0;
+        user[c]       <= 4'd0;
+      end
+      older        <= 1'b0;
+      slot_hold[0] <= 1'b0;
+      slot_hold[1] <= 1'b0;
+      next_area    <= 1'b0;
+      next_user    <= 4'd0;
+      next_needs_r <= 1'b1;
+      r_busy       <= 1'b0;
+      started      <= 1'b0;
       rt_state    <= RT_IDLE;
       rt_ret      <= RT_IDLE;
       launch_gap  <= 3'd0;
@@ -1835,13 +2088,7 @@ module seq_ctrl #(
       solve_pending[1] <= 1'b0;
       slot_busy   <= 2'b00;
       next_slot   <= 1'b0;
-      wv_pipe     <= 1'b0;
-      wv_measure  <= 1'b0;
-      wv_gate     <= 1'b0;
-      wv_issue    <= 1'b0;
-      wv_fresh    <= 1'b0;
       wv_ylive    <= 1'b0;
-      wv_lanes    <= '0;
       core_set    <= 1'b0;
       beat_valid  <= 1'b0;
       bank        <= 1'b0;
@@ -1853,22 +2100,20 @@ module seq_ctrl #(
       end
       scale_mask  <= '0;
       round_mask  <= '0;
-      area        <= 1'b0;
-      area_next   <= 1'b0;
       landed_valid <= 1'b0;
     end else begin
       if (hold_take) begin
-        hold_pair <= pick32(lane_round_out, hold_lane);
+        hold_pair[hold_ctx] <= pick32(lane_round_out, hold_lane);
       end else if (wx_hold) begin
-        hold_pair <= wx_hold_scale ? pick32(lane_scale_out, wx_hold_lane) : pick32(lane_round_out, wx_hold_lane);
+        hold_pair[wx_ctx] <= wx_hold_scale ? pick32(lane_scale_out, wx_hold_lane) : pick32(lane_round_out, wx_hold_lane);
       end
       if (wx_en && wx_factor) begin
         landed_valid  <= 1'b1;
         landed_column <= wx_column;
         landed_row    <= wx_row;
       end
-      if (tok_pushed && (tok_next.post == PT_FWD || tok_next.post == PT_BACK)) begin
-        solve_pending[tok_next.area] <= 1'b1;
+      if (tok_pushed && (tok_next[issuer].post == PT_FWD || tok_next[issuer].post == PT_BACK)) begin
+        solve_pending[issuer] <= 1'b1;
       end
       if (dl_measure[11] && dl_pow[11]) begin
         if (measured_bits > bits_pow[dl_start[11]]) begin
@@ -1881,247 +2126,335 @@ module seq_ctrl #(
         beat_valid <= 1'b0;
       end
 
-      case (state)
-        // Wait for a full channel set
+      // Serve the older context first
+      begun      = 1'b0;
+      port_taken = 1'b0;
+      next_set   = started ? ~core_set : core_set;
+      for (int k = 0; k < 2; k++) begin
+      x = 1'(k) ^ older;
+      case (state[x])
+        // Admit the programs in order: the R phases of a subband on the set after the present one, once the last
+        // user of the present subband has ended Q, then its users, each in the context of its factor area. MBIST
+        // admits none.
         S_IDLE: begin
-          if (hold_req) begin
-            state <= S_HOLD;
-          end else if (set_full[core_set] && cfg_enable) begin
-            // Copy from the bank in use when the configuration is not copied, never keep the older bank
-            bank                   <= ~bank;
-            set_bank[~bank]        <= core_set;
-            subband_bank[~bank]    <= set_subband[core_set];
-            headroom_bank[~bank]   <= set_headroom[core_set];
-            served_bank[~bank]     <= cfg_copy ? cfg_served : served;
-            iterations_bank[~bank] <= cfg_copy ? cfg_iterations : iterations;
-            noise_floor_bank[~bank] <= cfg_copy ? cfg_noise_floor : noise_floor;
-            diag_floor_bank[~bank] <= cfg_copy ? cfg_diag_floor : diag_floor;
-            job_next <= 8'd0;
-            bits_max[area] <= 6'd0;
-            state    <= S_R1_WAVE;
+          if (!hold_req && x == next_area) begin
+            if (next_needs_r) begin
+              if (set_full[next_set] && cfg_enable && (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1)) begin
+                // Copy from the bank in use when the configuration is not copied, never keep the older bank
+                bank                    <= ~bank;
+                set_bank[~bank]         <= next_set;
+                subband_bank[~bank]     <= set_subband[next_set];
+                headroom_bank[~bank]    <= set_headroom[next_set];
+                served_bank[~bank]      <= cfg_copy ? cfg_served : served_bank[bank];
+                iterations_bank[~bank]  <= cfg_copy ? cfg_iterations : iterations_bank[bank];
+                noise_floor_bank[~bank] <= cfg_copy ? cfg_noise_floor : noise_floor;
+                diag_floor_bank[~bank]  <= cfg_copy ? cfg_diag_floor : diag_floor;
+                core_set     <= next_set;
+                started      <= 1'b1;
+                cbank[x]     <= ~bank;
+                next_needs_r <= 1'b0;
+                next_user    <= 4'd0;
+                r_busy       <= 1'b1;
+                older        <= (state[~x] == S_IDLE) ? x : ~x;
+                job_next[x]  <= 8'd0;
+                bits_max[x]  <= 6'd0;
+                state[x]     <= S_R1_WAVE;
+              end
+            end else if (!r_busy && (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1)) begin
+              user[x]   <= next_user;
+              cbank[x]  <= bank;
+              next_user <= next_user + 4'd1;
+              next_area <= ~next_area;
+              if (next_user == served_bank[bank] - 4'd1) begin
+                next_needs_r <= 1'b1;
+              end
+              older    <= (state[~x] == S_IDLE) ? x : ~x;
+              state[x] <= S_Q_START;
+            end
           end
         end
 
         // Diagonal of R with the noise floor, for its exponent
         S_R1_WAVE: begin
-          if (job_next >= 8'd32) begin
-            if (!pipe_busy) begin
-              state <= S_R_SHIFT;
+          if (job_next[x] >= 8'd32) begin
+            if (!ctx_busy[x]) begin
+              state[x] <= S_R_SHIFT;
             end
+          end else if (hold_req) begin
+            state[x] <= S_ABANDON;
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_a[l] <= 5'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_a[x][l] <= 5'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_RDIAG, placed, 7'd64, PT_NONE, TG_LIN0, 7'sd0, S_R1_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
-            begin_pwave(K_RDIAG, lanes_for(8'd32 - job_next), 7'd64, PT_NONE, TG_LIN0, 7'sd0, S_R1_WAVE);
           end
         end
         S_R_SHIFT: begin
-          shift_r_bank[bank] <= (bits_max[area] > 6'd15) ? bits_max[area] - 6'd15 : 6'd0;
-          state   <= S_R_LOAD;
+          shift_r_bank[bank] <= (bits_max[x] > 6'd15) ? bits_max[x] - 6'd15 : 6'd0;
+          state[x]   <= S_R_LOAD;
         end
         S_R_LOAD: begin
           loading_bank[bank] <= (nf_round > 32'(diag_floor)) ? 17'(nf_round) : 17'(diag_floor);
-          state   <= S_CLAMP_WRITE;
+          state[x]   <= S_CLAMP_WRITE;
         end
 
         // Reciprocal of the pivot clamp value
         S_CLAMP_WRITE: begin
-          write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
-          state      <= S_CLAMP_READ;
+          if (fsm_write_ok && !port_taken) begin
+            port_taken = 1'b1;
+            write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
+            state[x] <= S_CLAMP_READ;
+          end
         end
         S_CLAMP_READ: begin
-          rd_en   <= 1'b1;
-          rd_src  <= SRC_WORK3;
-          rd_addr <= W3_CLAMP;
-          rd_diag <= 1'b1;
-          rd_kind <= DK_CLAMP;
-          rd_tag  <= {1'b0, bank};
-          state   <= S_CLAMP_WAIT;
+          if (fsm_read_ok && !port_taken) begin
+            port_taken = 1'b1;
+            rd_en    <= 1'b1;
+            rd_src   <= SRC_WORK3;
+            rd_addr  <= W3_CLAMP;
+            rd_diag  <= 1'b1;
+            rd_kind  <= DK_CLAMP;
+            rd_tag   <= {1'b0, cbank[x]};
+            state[x] <= S_CLAMP_WAIT;
+          end
         end
         S_CLAMP_WAIT: begin
-          if (diag_valid) begin
-            word_r     <= 4'd0;
-            state      <= S_R2_WAVE;
+          if (diag_valid && diag_tag == {1'b0, cbank[x]}) begin
+            word_r[x]     <= 4'd0;
+            state[x]      <= S_R2_WAVE;
           end
         end
 
         // Pass words of R, then every other entry packed over the lanes
         S_R2_WAVE: begin
-          job_a[0] <= {word_r, 1'b0};
-          job_b[0] <= {word_r, 1'b0};
-          job_a[1] <= {word_r, 1'b1};
-          job_b[1] <= {word_r, 1'b1};
-          job_a[2] <= {word_r, 1'b0};
-          job_b[2] <= {word_r, 1'b1};
-          word_r   <= word_r + 4'd1;
-          elem_next <= 9'd0;
-          begin_pwave(K_RALL, 3'd3, 7'd64, PT_RPASS, TG_LIN0, 7'($signed({1'b0, shift_r})),
-                      (word_r == 4'd15) ? S_R2_PAIRS : S_R2_WAVE);
+          placed = fit(x, 3'd3, 1'b0);
+          if (hold_req) begin
+            state[x] <= S_ABANDON;
+          end else if (placed[2:0] != 3'd0) begin
+            job_a[x][0] <= {word_r[x], 1'b0};
+            job_b[x][0] <= {word_r[x], 1'b0};
+            job_a[x][1] <= {word_r[x], 1'b1};
+            job_b[x][1] <= {word_r[x], 1'b1};
+            job_a[x][2] <= {word_r[x], 1'b0};
+            job_b[x][2] <= {word_r[x], 1'b1};
+            word_r[x]   <= word_r[x] + 4'd1;
+            elem_next   <= 9'd0;
+            begin_pwave(x, K_RALL, placed, 7'd64, PT_RPASS, TG_LIN0, 7'($signed({1'b0, shift_r_bank[cbank[x]]})),
+                        (word_r[x] == 4'd15) ? S_R2_PAIRS : S_R2_WAVE);
+          end
         end
         S_R2_PAIRS: begin
           if (elem_next >= 9'd480) begin
-            if (!pipe_busy) begin
-              user  <= 4'd0;
-              state <= S_Q_START;
+            if (!ctx_busy[x]) begin
+              r_busy   <= 1'b0;
+              state[x] <= S_IDLE;
             end
+          end else if (hold_req) begin
+            state[x] <= S_ABANDON;
           end else begin
-            next_r_pairs();
+            placed = fit(x, stream_lanes, 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              next_r_pairs(x, placed);
+            end
           end
         end
 
-        // Leakage-plus-noise matrix of one served user, in the same order
+        // Drop the R phases of a subband that MBIST stops, once their waves have left the retire engine
+        S_ABANDON: begin
+          if (!ctx_busy[x]) begin
+            state[x] <= S_IDLE;
+          end
+        end
+
+        // Leakage-plus-noise matrix of one served_bank[cbank[x]] user[x], in the same order
         S_Q_START: begin
-          area        <= area_next;
-          area_next   <= ~area_next;
-          word_r      <= 4'd0;
-          user_pivots[area_next] <= 6'd0;
-          user_zero[area_next] <= 1'b0;
-          state       <= S_Q_WAVE;
+          word_r[x]      <= 4'd0;
+          user_pivots[x] <= 6'd0;
+          user_zero[x]   <= 1'b0;
+          state[x]       <= S_Q_WAVE;
         end
         S_Q_WAVE: begin
-          job_a[0] <= {word_r, 1'b0};
-          job_b[0] <= {word_r, 1'b0};
-          job_a[1] <= {word_r, 1'b1};
-          job_b[1] <= {word_r, 1'b1};
-          job_a[2] <= {word_r, 1'b0};
-          job_b[2] <= {word_r, 1'b1};
-          word_r   <= word_r + 4'd1;
-          elem_next <= 9'd0;
-          begin_pwave(K_Q, 3'd3, 7'd4, PT_QPASS, TG_LIN1, 7'($signed({1'b0, shift_r})),
-                      (word_r == 4'd15) ? S_Q_PAIRS : S_Q_WAVE);
+          placed = fit(x, 3'd3, 1'b0);
+          if (placed[2:0] != 3'd0) begin
+            job_a[x][0] <= {word_r[x], 1'b0};
+            job_b[x][0] <= {word_r[x], 1'b0};
+            job_a[x][1] <= {word_r[x], 1'b1};
+            job_b[x][1] <= {word_r[x], 1'b1};
+            job_a[x][2] <= {word_r[x], 1'b0};
+            job_b[x][2] <= {word_r[x], 1'b1};
+            word_r[x]   <= word_r[x] + 4'd1;
+            elem_next   <= 9'd0;
+            begin_pwave(x, K_Q, placed, 7'd4, PT_QPASS, TG_LIN1, 7'($signed({1'b0, shift_r_bank[cbank[x]]})),
+                        (word_r[x] == 4'd15) ? S_Q_PAIRS : S_Q_WAVE);
+          end
         end
         S_Q_PAIRS: begin
           if (elem_next >= 9'd480) begin
-            if (!pipe_busy) begin
-              state <= S_C_START;
+            if (!ctx_busy[x] && may_enter(x, 4'd2)) begin
+              state[x] <= S_C_START;
             end
           end else begin
-            next_q_pairs();
+            placed = fit(x, q_lanes, 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              next_q_pairs(x, placed);
+            end
           end
         end
 
-        // Cholesky columns; a column starts once the previous one is written
+        // Cholesky columns; a column[x] starts once the previous one is written
         S_C_START: begin
-          column     <= 5'd0;
-          row_next   <= 5'd0;
-          first_wave <= 1'b1;
+          column[x]     <= 5'd0;
+          row_next[x]   <= 5'd0;
+          first_wave[x] <= 1'b1;
           landed_valid <= 1'b0;
-          state      <= S_C_WAVE;
+          state[x]      <= S_C_WAVE;
         end
         S_C_WAVE: begin
-          next_chol();
+          // The first wave of a column keeps its width, because the diagonal loop ends on the write of its
+          // first word pair
+          placed = fit(x, chol_lanes[x], 1'b1);
+          if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
+            placed = 6'd0;
+          end
+          if (placed[2:0] != 3'd0) begin
+            next_chol(x, placed);
+          end
         end
         S_C_END: begin
-          if (!pipe_busy) begin
-            state <= S_F_START;
+          if (!ctx_busy[x] && may_enter(x, 4'd4)) begin
+            state[x] <= S_F_START;
           end
         end
 
         // Forward solves, one row of four vectors at a time; a row issues
         // while the row before it retires and holds its last term until then
         S_F_START: begin
-          column     <= 5'd0;
-          exponent[area] <= -10'($signed({1'b0, headroom_now[4*user +: 4]}));
-          bits_max[area] <= 6'd0;
-          wave_two   <= 1'b0;
-          state      <= S_F_WAVE;
+          column[x]     <= 5'd0;
+          exponent[x] <= -10'($signed({1'b0, headroom_bank[cbank[x]][4*user[x] +: 4]}));
+          bits_max[x] <= 6'd0;
+          wave_two[x]   <= 1'b0;
+          state[x]      <= S_F_WAVE;
         end
         S_F_WAVE: begin
           for (int l = 0; l < LANES; l++) begin
-            job_c[l] <= 2'((wave_two ? LANES : 0) + l);
+            job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
           end
-          if (LANES < 4 && !wave_two) begin
-            begin_pwave(K_FWD, LANE_COUNT, 7'(column), PT_HOLD, TG_LIN0, 7'sd0, S_F_WAVE);
-            wave_two <= 1'b1;
-          end else begin
-            begin_pwave(K_FWD, lanes_fwd, 7'(column), PT_FWD, TG_LIN0, 7'sd0, S_F_NEXT);
-            tok_next.word_r <= {LANES < 4, 2'b00, ~next_slot};
-            wave_two        <= 1'b0;
+          placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
+          if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
+            placed = 6'd0;
           end
-          wv_measure <= 1'b1;
-          wv_gate    <= 1'b1;
-          wv_solve   <= 1'b1;
+          if (placed[2:0] != 3'd0) begin
+            if (LANES < 4 && !wave_two[x]) begin
+              begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_HOLD, TG_LIN0, 7'sd0, S_F_WAVE);
+              held_slot[x] <= next_slot;
+              wave_two[x]  <= 1'b1;
+            end else begin
+              begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_FWD, TG_LIN0, 7'sd0, S_F_NEXT);
+              tok_next[x].word_r <= {LANES < 4, 2'b00, held_slot[x]};
+              wave_two[x]        <= 1'b0;
+              if (LANES < 4) begin
+                wv_slot[x]       <= ~held_slot[x];
+                tok_next[x].slot <= ~held_slot[x];
+                next_slot        <= held_slot[x];
+              end
+            end
+            wv_measure[x] <= 1'b1;
+            wv_gate[x]    <= 1'b1;
+            wv_solve[x]   <= 1'b1;
+          end
         end
         S_F_NEXT: begin
-          if (column == 5'd31) begin
-            state <= S_F_END;
+          if (column[x] == 5'd31) begin
+            state[x] <= S_F_END;
           end else begin
-            column <= column + 5'd1;
-            state  <= S_F_WAVE;
+            column[x] <= column[x] + 5'd1;
+            state[x]  <= S_F_WAVE;
           end
         end
         S_F_END: begin
-          if (!pipe_busy) begin
-            exp_g    <= exponent[area];
-            job_next <= 8'd0;
-            state    <= S_G_WAVE;
+          if (!ctx_busy[x] && may_enter(x, 4'd4)) begin
+            exp_g    <= exponent[x];
+            job_next[x] <= 8'd0;
+            state[x]    <= S_G_WAVE;
           end
         end
 
         // Align G to its last exponent, in place
         S_G_WAVE: begin
-          if (job_next >= 8'd128) begin
-            if (!pipe_busy) begin
-              job_next <= 8'd0;
-              bits_max[area] <= 6'd0;
-              state    <= S_MD_WAVE;
+          if (job_next[x] >= 8'd128) begin
+            if (!ctx_busy[x] && may_enter(x, 4'd6)) begin
+              job_next[x] <= 8'd0;
+              bits_max[x] <= 6'd0;
+              state[x]    <= S_MD_WAVE;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_c[l] <= 2'((job_next + 8'(l)) >> 5);
-              job_a[l] <= 5'(job_next + 8'(l));
-              job_e[l] <= 9'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd128 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_c[x][l] <= 2'((job_next[x] + 8'(l)) >> 5);
+                job_a[x][l] <= 5'(job_next[x] + 8'(l));
+                job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_ALIGNG, placed, 7'd1, PT_PAIRS, TG_CHAN, 7'sd0, S_G_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd128 - job_next));
-            begin_pwave(K_ALIGNG, lanes_for(8'd128 - job_next), 7'd1, PT_PAIRS, TG_CHAN, 7'sd0, S_G_WAVE);
           end
         end
 
         // Diagonal of the Gram matrix, for its exponent
         S_MD_WAVE: begin
-          if (job_next >= 8'd4) begin
-            if (!pipe_busy) begin
-              shift_m  <= (bits_max[area] > 6'd15) ? bits_max[area] - 6'd15 : 6'd0;
-              job_next <= 8'd0;
-              state    <= S_MA_WAVE;
+          if (job_next[x] >= 8'd4) begin
+            if (!ctx_busy[x]) begin
+              shift_m  <= (bits_max[x] > 6'd15) ? bits_max[x] - 6'd15 : 6'd0;
+              job_next[x] <= 8'd0;
+              state[x]    <= S_MA_WAVE;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_c[l] <= 2'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd4 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_c[x][l] <= 2'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_MDIAG, placed, 7'd32, PT_NONE, TG_LIN0, 7'sd0, S_MD_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd4 - job_next));
-            begin_pwave(K_MDIAG, lanes_for(8'd4 - job_next), 7'd32, PT_NONE, TG_LIN0, 7'sd0, S_MD_WAVE);
           end
         end
 
         // Upper triangle of the Gram matrix, rounded into Ms
         S_MA_WAVE: begin
-          if (job_next >= 8'd10) begin
-            if (!pipe_busy) begin
+          if (job_next[x] >= 8'd10) begin
+            if (!ctx_busy[x] && may_enter(x, 4'd7)) begin
               start      <= 2'd0;
               best_valid <= 1'b0;
-              state      <= S_P_START;
+              state[x]      <= S_P_START;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_e[l] <= 9'(job_next + 8'(l));
-              case (4'(job_next + 8'(l)))
-                4'd0:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd0; end
-                4'd1:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd1; end
-                4'd2:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd2; end
-                4'd3:    begin job_c[l] <= 2'd0; job_b[l] <= 5'd3; end
-                4'd4:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd1; end
-                4'd5:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd2; end
-                4'd6:    begin job_c[l] <= 2'd1; job_b[l] <= 5'd3; end
-                4'd7:    begin job_c[l] <= 2'd2; job_b[l] <= 5'd2; end
-                4'd8:    begin job_c[l] <= 2'd2; job_b[l] <= 5'd3; end
-                default: begin job_c[l] <= 2'd3; job_b[l] <= 5'd3; end
-              endcase
+            placed = fit(x, lanes_for(8'd10 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_e[x][l] <= 9'(job_next[x] + 8'(l));
+                case (4'(job_next[x] + 8'(l)))
+                  4'd0:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd0; end
+                  4'd1:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd1; end
+                  4'd2:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd2; end
+                  4'd3:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd3; end
+                  4'd4:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd1; end
+                  4'd5:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd2; end
+                  4'd6:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd3; end
+                  4'd7:    begin job_c[x][l] <= 2'd2; job_b[x][l] <= 5'd2; end
+                  4'd8:    begin job_c[x][l] <= 2'd2; job_b[x][l] <= 5'd3; end
+                  default: begin job_c[x][l] <= 2'd3; job_b[x][l] <= 5'd3; end
+                endcase
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_MALL, placed, 7'd32, PT_MS, TG_LIN0, 7'($signed({1'b0, shift_m})),
+                          S_MA_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd10 - job_next));
-            begin_pwave(K_MALL, lanes_for(8'd10 - job_next), 7'd32, PT_MS, TG_LIN0, 7'($signed({1'b0, shift_m})),
-                        S_MA_WAVE);
           end
         end
 
@@ -2137,63 +2470,73 @@ module seq_ctrl #(
           end
           iteration <= 4'd0;
           start     <= 2'd0;
-          wave_two  <= 1'b0;
+          wave_two[x]  <= 1'b0;
           pow_done  <= 4'b1111;
-          state     <= S_P_WAVE;
+          state[x]     <= S_P_WAVE;
         end
         S_P_WAVE: begin
-          if (pow_done[start]) begin
+          placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
+          if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
+            placed = 6'd0;
+          end
+          if (pow_done[start] && placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
-              job_c[l] <= 2'((wave_two ? LANES : 0) + l);
+              job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
             end
-            if (LANES < 4 && !wave_two) begin
-              begin_pwave(K_POW, LANE_COUNT, 7'd4, PT_HOLD, TG_LIN0, 7'sd0, S_P_WAVE);
-              wave_two <= 1'b1;
+            if (LANES < 4 && !wave_two[x]) begin
+              begin_pwave(x, K_POW, placed, 7'd4, PT_HOLD, TG_LIN0, 7'sd0, S_P_WAVE);
+              held_slot[x] <= next_slot;
+              wave_two[x]  <= 1'b1;
             end else begin
-              begin_pwave(K_POW, lanes_fwd, 7'd4, PT_POW, TG_LIN0, 7'sd0, S_P_ROUND);
-              tok_next.word_r    <= {LANES < 4, 1'b0, start};
-              tok_next.column[0] <= ~next_slot;
+              begin_pwave(x, K_POW, placed, 7'd4, PT_POW, TG_LIN0, 7'sd0, S_P_ROUND);
+              tok_next[x].word_r    <= {LANES < 4, 1'b0, start};
+              tok_next[x].column[0] <= held_slot[x];
+              if (LANES < 4) begin
+                wv_slot[x]       <= ~held_slot[x];
+                tok_next[x].slot <= ~held_slot[x];
+                next_slot        <= held_slot[x];
+              end
               pow_done[start]    <= 1'b0;
-              wave_two           <= 1'b0;
+              wave_two[x]           <= 1'b0;
             end
-            wv_measure <= 1'b1;
+            wv_measure[x] <= 1'b1;
             wv_start   <= start;
           end
         end
         S_P_ROUND: begin
           start <= start + 2'd1;
           if (start == 2'd3) begin
-            if (iteration == iterations) begin
-              state <= S_P_END;
+            if (iteration == iterations_bank[cbank[x]]) begin
+              state[x] <= S_P_END;
             end else begin
               iteration <= iteration + 4'd1;
-              state     <= S_P_WAVE;
+              state[x]     <= S_P_WAVE;
             end
           end else begin
-            state <= S_P_WAVE;
+            state[x] <= S_P_WAVE;
           end
         end
         S_P_END: begin
-          if (!pipe_busy) begin
+          if (!ctx_busy[x]) begin
             start      <= 2'd0;
             best_valid <= 1'b0;
-            count      <= 5'd2;
-            state      <= S_P_GROW;
+            count[x]      <= 5'd2;
+            state[x]      <= S_P_GROW;
           end
         end
         S_P_GROW: begin
-          if (count != 5'd0) begin
-            count <= count - 5'd1;
+          if (count[x] != 5'd0) begin
+            count[x] <= count[x] - 5'd1;
           end else begin
             cur_zmax <= u_max_now;
             cur_umax <= pow_umax[start];
             cur_ns   <= pow_ns[start];
-            state    <= S_P_DECIDE;
+            state[x]    <= S_P_DECIDE;
           end
         end
         S_P_DECIDE: begin
           if (cur_umax == 16'd0) begin
-            state <= S_P_NEXT;
+            state[x] <= S_P_NEXT;
           end else if (!best_valid || delta_ns >= 8'sd3) begin
             best_valid <= 1'b1;
             best_zmax  <= cur_zmax;
@@ -2202,12 +2545,13 @@ module seq_ctrl #(
             for (int c = 0; c < 4; c++) begin
               u_star[c] <= u_cur[c];
             end
-            state <= S_P_NEXT;
+            state[x] <= S_P_NEXT;
           end else if (delta_ns <= -8'sd3) begin
-            state <= S_P_NEXT;
-          end else begin
-            grow_p <= (delta_ns > 8'sd0) ? (3'd1 << delta_ns[1:0]) : 3'd1;
-            begin_wave(K_GROW, 3'd1,
+            state[x] <= S_P_NEXT;
+          end else if (!begun && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
+            grow_p  <= (delta_ns > 8'sd0) ? (3'd1 << delta_ns[1:0]) : 3'd1;
+            solo[x] <= 1'b1;
+            begin_wave(x, K_GROW, 3'd1,
                        (delta_ns > 8'sd0) ? 7'd1 + (7'd1 << delta_ns[1:0]) : 7'd1 + (7'd1 << (2'd0 - delta_ns[1:0])),
                        1'b0, S_P_JUDGE);
           end
@@ -2221,152 +2565,177 @@ module seq_ctrl #(
               u_star[c] <= u_cur[c];
             end
           end
-          state <= S_P_NEXT;
+          solo[x]  <= 1'b0;
+          state[x] <= S_P_NEXT;
         end
         S_P_NEXT: begin
-          if (start == 2'd3) begin
+          if (start == 2'd3 && may_enter(x, 4'd7)) begin
             if (!best_valid) begin
-              user_zero[area] <= 1'b1;
+              user_zero[x] <= 1'b1;
               for (int c = 0; c < 4; c++) begin
                 u_star[c] <= 32'd0;
               end
             end
-            job_next <= 8'd0;
-            bits_max[area] <= 6'd0;
-            state    <= S_S1_WAVE;
-          end else begin
+            job_next[x] <= 8'd0;
+            bits_max[x] <= 6'd0;
+            state[x]    <= S_S1_WAVE;
+          end else if (start != 2'd3) begin
             start <= start + 2'd1;
-            count <= 5'd2;
-            state <= S_P_GROW;
+            count[x] <= 5'd2;
+            state[x] <= S_P_GROW;
           end
         end
 
         // Steered vector v = A u*, first for its exponent, then rounded
         S_S1_WAVE: begin
-          if (job_next >= 8'd32) begin
-            if (!pipe_busy) begin
-              job_next <= 8'd0;
-              state    <= S_S2_WAVE;
+          if (job_next[x] >= 8'd32) begin
+            if (!ctx_busy[x]) begin
+              job_next[x] <= 8'd0;
+              state[x]    <= S_S2_WAVE;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_a[l] <= 5'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_a[x][l] <= 5'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_STEER, placed, 7'd4, PT_NONE, TG_LIN0, 7'sd0, S_S1_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
-            begin_pwave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, PT_NONE, TG_LIN0, 7'sd0, S_S1_WAVE);
           end
         end
         S_S2_WAVE: begin
-          if (job_next >= 8'd32) begin
-            if (!pipe_busy) begin
-              state <= S_B_START;
+          if (job_next[x] >= 8'd32) begin
+            if (!ctx_busy[x] && may_enter(x, 4'd9)) begin
+              state[x] <= S_B_START;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_a[l] <= 5'(job_next + 8'(l));
-              job_e[l] <= 9'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_a[x][l] <= 5'(job_next[x] + 8'(l));
+                job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_STEER, placed, 7'd4, PT_PAIRS, TG_VS,
+                          7'($signed({1'b0, bits_max[x]})) - 7'sd14, S_S2_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
-            begin_pwave(K_STEER, lanes_for(8'd32 - job_next), 7'd4, PT_PAIRS, TG_VS,
-                        7'($signed({1'b0, bits_max[area]})) - 7'sd14, S_S2_WAVE);
           end
         end
 
         // Back solve, rows 31 down to 0, overlapped as the forward solve
         S_B_START: begin
-          column   <= 5'd31;
-          exponent[area] <= 10'sd0;
-          bits_max[area] <= 6'd0;
-          state    <= S_B_WAVE;
+          column[x]   <= 5'd31;
+          exponent[x] <= 10'sd0;
+          bits_max[x] <= 6'd0;
+          state[x]    <= S_B_WAVE;
         end
         S_B_WAVE: begin
-          job_a[0] <= column;
-          begin_pwave(K_BACK, 3'd1, 7'd31 - 7'(column), PT_BACK, TG_LIN0, 7'sd0, S_B_NEXT);
-          wv_measure <= 1'b1;
-          wv_gate    <= 1'b1;
-          wv_solve   <= 1'b1;
+          placed = fit(x, 3'd1, 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            job_a[x][0] <= column[x];
+            begin_pwave(x, K_BACK, placed, 7'd31 - 7'(column[x]), PT_BACK, TG_LIN0, 7'sd0, S_B_NEXT);
+            wv_measure[x] <= 1'b1;
+            wv_gate[x]    <= 1'b1;
+            wv_solve[x]   <= 1'b1;
+          end
         end
         S_B_NEXT: begin
-          if (column == 5'd0) begin
-            state <= S_B_END;
+          if (column[x] == 5'd0) begin
+            state[x] <= S_B_END;
           end else begin
-            column <= column - 5'd1;
-            state  <= S_B_WAVE;
+            column[x] <= column[x] - 5'd1;
+            state[x]  <= S_B_WAVE;
           end
         end
         S_B_END: begin
-          if (!pipe_busy) begin
-            exp_w    <= exponent[area];
-            job_next <= 8'd0;
-            state    <= S_AW_WAVE;
+          if (!ctx_busy[x] && may_enter(x, 4'd10)) begin
+            exp_w    <= exponent[x];
+            job_next[x] <= 8'd0;
+            state[x]    <= S_AW_WAVE;
           end
         end
 
         // Align w to its last exponent, in place
         S_AW_WAVE: begin
-          if (job_next >= 8'd32) begin
-            if (!pipe_busy) begin
-              state <= S_PP_WAVE;
+          if (job_next[x] >= 8'd32) begin
+            if (!ctx_busy[x]) begin
+              state[x] <= S_PP_WAVE;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_a[l] <= 5'(job_next + 8'(l));
-              job_e[l] <= 9'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_a[x][l] <= 5'(job_next[x] + 8'(l));
+                job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_ALIGNW, placed, 7'd1, PT_PAIRS, TG_W, 7'sd0, S_AW_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
-            begin_pwave(K_ALIGNW, lanes_for(8'd32 - job_next), 7'd1, PT_PAIRS, TG_W, 7'sd0, S_AW_WAVE);
           end
         end
 
         // Power of the aligned w and its reciprocal square root
         S_PP_WAVE: begin
-          begin_wave(K_POWP, 3'd1, 7'd32, 1'b0, S_PP_POST);
+          if (!begun && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
+            solo[x] <= 1'b1;
+            begin_wave(x, K_POWP, 3'd1, 7'd32, 1'b0, S_PP_POST);
+          end
         end
         S_PP_POST: begin
           if (lane_raw_re[0] == 40'sd0) begin
-            user_zero[area] <= 1'b1;
-            state     <= S_O_START;
-          end else begin
-            write_word(SRC_WORK3, area_base | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
-            state <= S_PP_READ;
+            user_zero[x] <= 1'b1;
+            solo[x]      <= 1'b0;
+            state[x]     <= S_O_START;
+          end else if (fsm_write_ok && !port_taken) begin
+            port_taken = 1'b1;
+            write_word(SRC_WORK3, {x, 7'd0} | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
+            state[x] <= S_PP_READ;
           end
         end
         S_PP_READ: begin
-          rd_en   <= 1'b1;
-          rd_src  <= SRC_WORK3;
-          rd_addr <= area_base | W3_SCRATCH;
-          rd_diag <= 1'b1;
-          rd_kind <= DK_PLAIN;
-          rd_tag  <= {1'b1, area};
-          state   <= S_PP_WAIT;
+          solo[x] <= 1'b0;
+          if (fsm_read_ok && !port_taken) begin
+            port_taken = 1'b1;
+            rd_en    <= 1'b1;
+            rd_src   <= SRC_WORK3;
+            rd_addr  <= {x, 7'd0} | W3_SCRATCH;
+            rd_diag  <= 1'b1;
+            rd_kind  <= DK_PLAIN;
+            rd_tag   <= {1'b1, x};
+            state[x] <= S_PP_WAIT;
+          end
         end
         S_PP_WAIT: begin
-          if (diag_valid) begin
+          if (diag_valid && diag_tag == {1'b1, x}) begin
             y_p   <= diag_y;
             t_p   <= diag_t;
-            state <= S_O_START;
+            state[x] <= S_O_START;
           end
         end
 
         // Unit-power weights to the egress
         S_O_START: begin
-          job_next   <= 8'd0;
+          job_next[x]   <= 8'd0;
           beats_left <= 4'd15;
-          y_cur      <= y_p;
-          state      <= user_zero[area] ? S_O_ZERO : S_O_WAVE;
+          y_out      <= y_p;
+          state[x]   <= user_zero[x] ? S_O_ZERO : S_O_WAVE;
         end
         S_O_WAVE: begin
-          if (job_next >= 8'd32) begin
-            if (!pipe_busy) begin
-              state <= S_USER_END;
+          if (job_next[x] >= 8'd32) begin
+            if (!ctx_busy[x]) begin
+              state[x] <= S_USER_END;
             end
           end else begin
-            for (int l = 0; l < LANES; l++) begin
-              job_a[l] <= 5'(job_next + 8'(l));
-              job_e[l] <= 9'(job_next + 8'(l));
+            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+            if (placed[2:0] != 3'd0) begin
+              for (int l = 0; l < LANES; l++) begin
+                job_a[x][l] <= 5'(job_next[x] + 8'(l));
+                job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              end
+              job_next[x] <= job_next[x] + 8'(placed[2:0]);
+              begin_pwave(x, K_OUT, placed, 7'd1, PT_OUT, TG_LIN0, 7'(t_p) + 7'sd7, S_O_WAVE);
             end
-            job_next <= job_next + 8'(lanes_for(8'd32 - job_next));
-            begin_pwave(K_OUT, lanes_for(8'd32 - job_next), 7'd1, PT_OUT, TG_LIN0, 7'(t_p) + 7'sd7, S_O_WAVE);
           end
         end
         S_O_ZERO: begin
@@ -2374,97 +2743,100 @@ module seq_ctrl #(
             beat_valid <= 1'b1;
             beat_data  <= 64'd0;
             beat_first <= beats_left == 4'd15;
-            beat_area  <= area;
-            beat_user  <= user;
-            beat_bank  <= bank;
+            beat_area  <= x;
+            beat_user  <= user[x];
+            beat_bank  <= cbank[x];
             beats_left <= beats_left - 4'd1;
             if (beats_left == 4'd0) begin
               sent_push         <= 1'b1;
-              sent_push_flags   <= {user == served - 4'd1, 1'b1};
-              sent_push_subband <= subband_now;
-              state           <= S_USER_END;
+              sent_push_flags   <= {user[x] == served_bank[cbank[x]] - 4'd1, 1'b1};
+              sent_push_subband <= subband_bank[cbank[x]];
+              state[x]           <= S_USER_END;
             end
           end
         end
 
-        // Next user or next subband
+        // Next user[x] or next subband
+        // Free the channel set once the last user of its subband has ended
         S_USER_END: begin
-          if (user == served - 4'd1) begin
-            state <= S_SUBBAND_END;
-          end else if (hold_req) begin
-            state <= S_HOLD;
-          end else begin
-            user  <= user + 4'd1;
-            state <= S_Q_START;
+          if (user[x] == served_bank[cbank[x]] - 4'd1) begin
+            set_release[set_bank[cbank[x]]] <= 1'b1;
           end
-        end
-        S_SUBBAND_END: begin
-          set_release[set_now] <= 1'b1;
-          core_set             <= ~core_set;
-          state                <= S_IDLE;
-        end
-        S_HOLD: begin
-          state <= S_HOLD;
+          older    <= ~x;
+          state[x] <= S_IDLE;
         end
 
         // Issue the terms of a wave
         S_RUN: begin
           if (scale_go) begin
-            wv_fresh <= 1'b1;
+            wv_fresh[x] <= 1'b1;
           end else begin
-            wv_fresh <= step_done;
-            pending  <= pend_now & ~grant;
+            wv_fresh[x] <= step_done[x];
+            pending[x]  <= pend_now[x] & ~grant[x];
           end
-          if (spec_restart[area]) begin
-            wv_t     <= 7'd0;
-            wv_fresh <= 1'b1;
-          end else if (step_done) begin
-            if (wv_t == wv_terms - 7'd1) begin
-              wv_issue <= 1'b0;
-              if (wv_pipe && wv_owns) begin
-                slot_busy[wv_slot] <= 1'b1;
+          if (spec_restart[x]) begin
+            wv_t[x]     <= 7'd0;
+            wv_fresh[x] <= 1'b1;
+          end else if (step_done[x]) begin
+            if (wv_t[x] == wv_terms[x] - 7'd1) begin
+              wv_issue[x] <= 1'b0;
+              if (wv_pipe[x] && wv_owns[x]) begin
+                slot_busy[wv_slot[x]] <= 1'b1;
               end
-              if (wv_pipe) begin
+              if (wv_pipe[x] && tok_next[x].post == PT_HOLD) begin
+                slot_hold[wv_slot[x]]     <= 1'b1;
+                slot_hold_ctx[wv_slot[x]] <= x;
+              end
+              if (wv_pipe[x]) begin
                 // Start the next wave of a streaming phase in the cycle this one ends
-                state <= ret;
-                case (ret)
+                state[x] <= ret[x];
+                case (ret[x])
                   S_R2_PAIRS: begin
-                    if (elem_next < 9'd480) begin
-                      next_r_pairs();
+                    placed = fit(x, stream_lanes, 1'b1);
+                    if (elem_next < 9'd480 && !hold_req && placed[2:0] != 3'd0) begin
+                      next_r_pairs(x, placed);
                     end
                   end
                   S_Q_PAIRS: begin
-                    if (elem_next < 9'd480) begin
-                      next_q_pairs();
+                    placed = fit(x, q_lanes, 1'b1);
+                    if (elem_next < 9'd480 && placed[2:0] != 3'd0) begin
+                      next_q_pairs(x, placed);
                     end
                   end
                   S_C_WAVE: begin
-                    next_chol();
+                    placed = fit(x, chol_lanes[x], 1'b1);
+                    if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
+                      placed = 6'd0;
+                    end
+                    if (placed[2:0] != 3'd0) begin
+                      next_chol(x, placed);
+                    end
                   end
                   default: begin
                   end
                 endcase
               end else begin
-                count <= 5'd10;
-                state <= S_DRAIN;
+                count[x] <= 5'd10;
+                state[x] <= S_DRAIN;
               end
             end else begin
-              wv_t <= wv_t + 7'd1;
+              wv_t[x] <= wv_t[x] + 7'd1;
             end
           end
         end
         S_DRAIN: begin
-          if (count == 5'd0) begin
-            state <= ret;
+          if (count[x] == 5'd0) begin
+            state[x] <= ret[x];
           end else begin
-            count <= count - 5'd1;
+            count[x] <= count[x] - 5'd1;
           end
         end
 
         default: begin
-          state <= S_IDLE;
+          state[x] <= S_IDLE;
         end
       endcase
+      end
 
       // Retire pipelined waves in order: round, scale and write their results
       case (rt_state)
@@ -2473,14 +2845,14 @@ module seq_ctrl #(
             rt_tok <= tok_q[0];
             case (tok_q[0].post)
               PT_CFIRST: begin
-                write_word(SRC_WORK3, {tok_q[0].area, 7'd0} | 8'(tok_q[0].column), WD_RAW, 3'd0, 3'd0, 1'b0);
+                write_word(SRC_WORK3, {tok_q[0].area, 7'd0} | 8'(tok_q[0].column), WD_RAW, tok_q[0].base, 3'd0, 1'b0);
                 if (tok_q[0].lanes == 3'd1) begin
                   slot_busy[tok_q[0].slot] <= 1'b0;
                 end
                 rt_state <= RT_CF_READ;
               end
               PT_MS: begin
-                rt_round(tok_q[0].lanes, tok_q[0].slot, tok_q[0].shift, RT_MS);
+                rt_round(tok_q[0].lanes, tok_q[0].base, tok_q[0].slot, tok_q[0].shift, RT_MS);
               end
               PT_POW: begin
                 rt_count <= 5'd2;
@@ -2489,7 +2861,7 @@ module seq_ctrl #(
               end
               PT_OUT: begin
                 rt_lane <= 3'd0;
-                rt_round(tok_q[0].lanes, tok_q[0].slot, tok_q[0].shift, RT_OUT);
+                rt_round(tok_q[0].lanes, tok_q[0].base, tok_q[0].slot, tok_q[0].shift, RT_OUT);
               end
               PT_FWD, PT_BACK: begin
                 rt_count <= 5'd0;
@@ -2497,7 +2869,7 @@ module seq_ctrl #(
               end
               default: begin
                 round_go                 <= 1'b1;
-                round_mask               <= first_lanes(7'(tok_q[0].lanes));
+                round_mask               <= lane_mask(tok_q[0].lanes, tok_q[0].base);
                 round_slot_q             <= tok_q[0].slot;
                 round_shift_q            <= (tok_q[0].post == PT_CHOL) ? 7'sd15 - 7'(k_cur) : tok_q[0].shift;
                 slot_busy[tok_q[0].slot] <= 1'b0;
@@ -2511,7 +2883,7 @@ module seq_ctrl #(
                 launch_gap               <= launch_need - 3'd1;
                 if (tok_q[0].post == PT_CHOL) begin
                   scale_go   <= 1'b1;
-                  scale_mask <= first_lanes(7'(tok_q[0].lanes));
+                  scale_mask <= lane_mask(tok_q[0].lanes, tok_q[0].base);
                 end
               end
             endcase
@@ -2539,20 +2911,20 @@ module seq_ctrl #(
               round_slot_q                  <= rt_tok.column[0];
               slot_busy[rt_tok.column[0]]   <= 1'b0;
             end else begin
-              round_mask              <= first_lanes(7'(rt_tok.lanes));
+              round_mask              <= lane_mask(rt_tok.lanes, rt_tok.base);
               round_slot_q            <= rt_tok.slot;
               slot_busy[rt_tok.slot]  <= 1'b0;
             end
           end
           if (rt_count == 5'd1 && rt_tok.word_r[3]) begin
             round_go               <= 1'b1;
-            round_mask             <= first_lanes(7'd1);
+            round_mask             <= lane_mask(3'd1, rt_tok.base);
             round_slot_q           <= rt_tok.slot;
             slot_busy[rt_tok.slot] <= 1'b0;
           end
           if (rt_count == 5'd3) begin
             for (int l = 0; l < LANES && l < 4; l++) begin
-              u_all[rt_tok.word_r[1:0]][l] <= lane_round_out[l];
+              u_all[rt_tok.word_r[1:0]][l] <= pick32(lane_round_out, 3'(l) + (rt_tok.word_r[3] ? 3'd0 : rt_tok.base));
             end
             if (!rt_tok.word_r[3]) begin
               pow_done[rt_tok.word_r[1:0]] <= 1'b1;
@@ -2560,7 +2932,7 @@ module seq_ctrl #(
             end
           end
           if (rt_count == 5'd4) begin
-            u_all[rt_tok.word_r[1:0]][3] <= lane_round_out[0];
+            u_all[rt_tok.word_r[1:0]][3] <= pick32(lane_round_out, rt_tok.base);
             pow_done[rt_tok.word_r[1:0]] <= 1'b1;
             rt_state                     <= RT_IDLE;
           end
@@ -2588,8 +2960,8 @@ module seq_ctrl #(
               round_slot_q                 <= rt_tok.word_r[0];
               slot_busy[rt_tok.word_r[0]]  <= 1'b0;
             end else begin
-              round_mask             <= first_lanes(7'(rt_tok.lanes));
-              scale_mask             <= first_lanes(7'(rt_tok.lanes));
+              round_mask             <= lane_mask(rt_tok.lanes, rt_tok.base);
+              scale_mask             <= lane_mask(rt_tok.lanes, rt_tok.base);
               round_slot_q           <= rt_tok.slot;
               slot_busy[rt_tok.slot] <= 1'b0;
             end
@@ -2609,9 +2981,9 @@ module seq_ctrl #(
           // Take the lane that holds two vectors of the row a second time, once its first value is captured
           if (rt_count == 5'd4 && rt_tok.word_r[3]) begin
             round_go               <= 1'b1;
-            round_mask             <= first_lanes(7'd1);
+            round_mask             <= lane_mask(3'd1, rt_tok.base);
             scale_go               <= 1'b1;
-            scale_mask             <= first_lanes(7'd1);
+            scale_mask             <= lane_mask(3'd1, rt_tok.base);
             round_slot_q           <= rt_tok.slot;
             slot_busy[rt_tok.slot] <= 1'b0;
           end
@@ -2637,13 +3009,13 @@ module seq_ctrl #(
             end
           end else begin
             if (!rt_tok.column[0] && rt_count == 5'd9) begin
-              write_word(SRC_WORK3, {rt_tok.area, 7'd0} | (W3_W + 8'(rt_tok.column[4:1])), WD_HOLDW, 3'd0, 3'd0, 1'b1);
+              write_word(SRC_WORK3, {rt_tok.area, 7'd0} | (W3_W + 8'(rt_tok.column[4:1])), WD_HOLDW, rt_tok.base, 3'd0, 1'b1);
             end
             if (rt_tok.column[0] && rt_count == 5'd10) begin
-              hold_w <= lane_scale_out[0];
+              hold_w <= pick32(lane_scale_out, rt_tok.base);
             end
             if (!rt_tok.column[0] && rt_count == 5'd10) begin
-              hold_even_w <= lane_scale_out[0];
+              hold_even_w <= pick32(lane_scale_out, rt_tok.base);
             end
             // Release the next row as early as its read of the holding registers allows
             if (rt_count == 5'd6) begin
@@ -2663,7 +3035,7 @@ module seq_ctrl #(
             beat_bank <= rt_tok.bank;
             if (rt_elem[0]) begin
               beat_valid <= 1'b1;
-              beat_data  <= {pick32(lane_round_out, rt_lane), hold_pair};
+              beat_data  <= {pick32(lane_round_out, rt_lane + rt_tok.base), hold_pair[rt_tok.area]};
               beat_first <= rt_elem[4:1] == 4'd0;
               rt_lane    <= rt_lane + 3'd1;
               if (rt_lane + 3'd1 >= rt_tok.lanes) begin
@@ -2671,7 +3043,7 @@ module seq_ctrl #(
               end
             end else if (rt_lane + 3'd1 < rt_tok.lanes) begin
               beat_valid <= 1'b1;
-              beat_data  <= {pick32(lane_round_out, rt_lane + 3'd1), pick32(lane_round_out, rt_lane)};
+              beat_data  <= {pick32(lane_round_out, rt_lane + rt_tok.base + 3'd1), pick32(lane_round_out, rt_lane + rt_tok.base)};
               beat_first <= rt_elem[4:1] == 4'd0;
               rt_lane    <= rt_lane + 3'd2;
               if (rt_lane + 3'd2 >= rt_tok.lanes) begin
@@ -2679,7 +3051,8 @@ module seq_ctrl #(
               end
             end else begin
               hold_take  <= 1'b1;
-              hold_lane  <= rt_lane;
+              hold_lane  <= rt_lane + rt_tok.base;
+              hold_ctx   <= rt_tok.area;
               rt_state   <= RT_IDLE;
             end
             if (rt_elem[4:0] == 5'd31 || rt_elem[4:0] == 5'd30 && rt_lane + 3'd1 < rt_tok.lanes) begin
@@ -2694,7 +3067,7 @@ module seq_ctrl #(
         RT_MS: begin
           for (int l = 0; l < LANES; l++) begin
             if (3'(l) < rt_tok.lanes) begin
-              ms[4'(rt_tok.elem[l])] <= lane_round_out[l];
+              ms[4'(rt_tok.elem[l])] <= pick32(lane_round_out, 3'(l) + rt_tok.base);
             end
           end
           rt_state <= RT_IDLE;
@@ -2720,13 +3093,13 @@ module seq_ctrl #(
           if (rt_count == 5'd5) begin
             if (rt_tok.lanes > 3'd1) begin
               scale_go   <= 1'b1;
-              scale_mask <= first_lanes(7'(rt_tok.lanes)) & ~first_lanes(7'd1);
+              scale_mask <= lane_mask(rt_tok.lanes, rt_tok.base) & ~lane_mask(3'd1, rt_tok.base);
               wv_ylive   <= 1'b1;
             end
           end
           if (rt_count == 5'd7 && rt_tok.lanes > 3'd1) begin
             round_go      <= 1'b1;
-            round_mask    <= first_lanes(7'(rt_tok.lanes)) & ~first_lanes(7'd1);
+            round_mask    <= lane_mask(rt_tok.lanes, rt_tok.base) & ~lane_mask(3'd1, rt_tok.base);
             round_slot_q  <= rt_tok.slot;
             round_shift_q <= 7'sd15 - 7'(k_cur);
             slot_busy[rt_tok.slot] <= 1'b0;
@@ -2835,12 +3208,12 @@ module seq_ctrl #(
     if (!rst_n) begin
       core_busy <= 1'b0;
     end else begin
-      core_busy <= (state != S_IDLE) || !eg_idle;
+      core_busy <= (state[0] != S_IDLE) || (state[1] != S_IDLE) || !eg_idle;
     end
   end
 
-  assign core_held   = state == S_HOLD;
-  assign core_active = state != S_IDLE && state != S_HOLD;
+  assign core_held   = hold_req && state[0] == S_IDLE && state[1] == S_IDLE && !pipe_busy;
+  assign core_active = state[0] != S_IDLE || state[1] != S_IDLE;
 
   // Feed the crossbar's diagonal register four cycles after the read
   always_ff @(posedge clk) begin
@@ -2896,9 +3269,15 @@ module seq_ctrl #(
   ready_known : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) ready_count <= tok_count);
 
   // Every result of the diagonal unit reaches the program that asked for it
-  clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) state == S_CLAMP_WAIT && diag_valid |-> diag_tag == {1'b0, bank});
+  clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+      (state[0] == S_CLAMP_WAIT || state[1] == S_CLAMP_WAIT) && diag_valid && !diag_tag[1] |-> diag_tag[0] == bank);
   pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, rt_tok.area});
-  power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) state == S_PP_WAIT && diag_valid |-> diag_tag == {1'b1, area});
+  power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+      diag_valid && diag_tag[1] && rt_state != RT_CF_LOOP |-> state[diag_tag[0]] == S_PP_WAIT);
+
+  // Two waves in flight never share a lane, and at most one wave ends in a cycle
+  lanes_apart : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (wv_held[0] & wv_held[1]) == '0);
+  one_end : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(last_now[0] && last_now[1]));
 
   one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(wr_en && wx_en));
 
