@@ -2,7 +2,7 @@
 
 module seq_ctrl #(
   parameter int LANES = 4,
-  parameter bit OVERLAP = 1'b0
+  parameter bit OVERLAP = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -785,6 +785,22 @@ module seq_ctrl #(
     end
   end
 
+  // A lane keeps one initial value from its capture to the accumulate stage of its wave's first term, three
+  // cycles after that term's operands. A short wave of one context can be followed on its lanes by a wave of the
+  // other at once, so no initial value is taken on a lane whose first term issued in the last three cycles.
+  logic [LANES-1:0]   recent_first;
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      recent_first[p] = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        if (issue_pipe[k][p].fire && issue_pipe[k][p].first && !issue_pipe[k][p].scale) begin
+          recent_first[p] = 1'b1;
+        end
+      end
+    end
+  end
+
   // Serve one address of each memory a cycle, the older context first; a step ends when every request is served
   logic [15:0]        mem_taken [2];
   logic               c_taken;
@@ -836,6 +852,9 @@ module seq_ctrl #(
       end
       for (int l = 0; l < LANES; l++) begin
         if (q_mem[x][3*l+2] && (q_src[x][3*l+2] != c_first_src[x] || q_addr[x][3*l+2] != c_first_addr[x] || c_taken)) begin
+          grant[x][3*l+2] = 1'b0;
+        end
+        if (l + int'(wv_base[x]) < LANES && recent_first[l + int'(wv_base[x])]) begin
           grant[x][3*l+2] = 1'b0;
         end
       end
@@ -2882,6 +2901,7 @@ module seq_ctrl #(
                 last_scaled              <= tok_q[0].post == PT_CHOL;
                 launch_gap               <= launch_need - 3'd1;
                 if (tok_q[0].post == PT_CHOL) begin
+                  y_cur      <= y_col[tok_q[0].area][tok_q[0].column];
                   scale_go   <= 1'b1;
                   scale_mask <= lane_mask(tok_q[0].lanes, tok_q[0].base);
                 end
