@@ -2088,6 +2088,7 @@ module seq_ctrl #(
         wv_lanes[c]   <= '0;
         wv_base[c]    <= 3'd0;
         solo[c]       <= 1'b0;
+        wave_two[c]   <= 1'b0;
         cbank[c]      <= 1'b0;
         user[c]       <= 4'd0;
       end
@@ -2158,7 +2159,10 @@ module seq_ctrl #(
         S_IDLE: begin
           if (!hold_req && x == next_area) begin
             if (next_needs_r) begin
-              if (set_full[next_set] && cfg_enable && (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1)) begin
+              // The set after the present one must be full and free: the last users of the subband two before
+              // may still read it, and it is released a cycle after their end
+              if (set_full[next_set] && !set_release[next_set] && cfg_enable &&
+                  (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1 && set_bank[cbank[~x]] != next_set)) begin
                 // Copy from the bank in use when the configuration is not copied, never keep the older bank
                 bank                    <= ~bank;
                 set_bank[~bank]         <= next_set;
