@@ -294,6 +294,7 @@ module seq_ctrl #(
   logic               slot_hold_ctx [2];
   logic               started;
   logic               begun;
+  logic               begin_blocked;
   logic               port_taken;
 
   // Wave state
@@ -416,9 +417,6 @@ module seq_ctrl #(
   logic [5:0]         solve_n;
   logic [12:0]        solve_ref;
   logic [4:0]         wv_col [2];
-  logic               c_first_found [2];
-  logic [3:0]         c_first_src [2];
-  logic [7:0]         c_first_addr [2];
 
   // Memory ports from the resolver and the sequencer
   logic               read_req  [12];
@@ -754,7 +752,7 @@ module seq_ctrl #(
   end
 
   // A scaling term takes the lane inputs for one cycle and restarts the terms being issued. Only one wave ends in
-  // a cycle, so the younger context's last term waits while the older one's issues.
+  // a cycle, so the younger context's last term waits while the older one's issues (in the resolver below).
   logic               last_now [2];
   logic               landed_valid;
   logic [4:0]         landed_column;
@@ -762,15 +760,10 @@ module seq_ctrl #(
   logic               column_landed [2];
 
   always_comb begin
-    logic y;
-    y = ~older;
     for (int x = 0; x < 2; x++) begin
       hazard[x] = wv_gate[x] && wv_t[x] == wv_real[x] - 7'd1 && (wv_solve[x] ? solve_pending[x] : !column_landed[x]) ||
                   wv_pipe[x] && wv_t[x] == wv_terms[x] - 7'd1 && slot_busy[wv_slot[x]];
     end
-    issue_on[older] = wv_issue[older] & ~scale_go & ~hazard[older];
-    issue_on[y]     = wv_issue[y] & ~scale_go & ~hazard[y] &
-                      ~(last_now[older] && wv_t[y] == wv_terms[y] - 7'd1);
   end
 
   // A wave's last term writes its result slot, so it waits until the slot's last result is rounded
@@ -801,45 +794,81 @@ module seq_ctrl #(
     end
   end
 
-  // Serve one address of each memory a cycle, the older context first; a step ends when every request is served
-  logic [15:0]        mem_taken [2];
-  logic               c_taken;
+  // Serve one address of each memory a cycle, the older context first; a step ends when every request is served.
+  // The younger context gives way to every request of an issuing older wave, served or not, so that the two
+  // contexts resolve side by side.
+  logic               older_at_last;
+  logic [15:0]        asked [2];
+  logic               asked_c [2];
+
+  logic               older_may_stream;
+
+  assign older_at_last    = wv_issue[older] && wv_t[older] == wv_terms[older] - 7'd1;
+  assign older_may_stream = older_at_last && wv_pipe[older] && !hazard[older];
 
   always_comb begin
-    logic hit;
-    logic x;
-    hit      = 1'b0;
-    c_taken  = 1'b0;
-    mem_taken[0] = '0;
-    mem_taken[1] = '0;
-    for (int k = 0; k < 2; k++) begin
-      x = 1'(k) ^ older;
-      mem_taken[x] = (k == 0) ? mem_busy : mem_taken[~x];
-      grant[x] = '0;
+    for (int x = 0; x < 2; x++) begin
+      asked[x]   = '0;
+      asked_c[x] = 1'b0;
       for (int q = 0; q < NQ; q++) begin
         pend_now[x][q] = wv_fresh[x] ? q_on[x][q] : pending[x][q];
       end
       for (int q = 0; q < NQ; q++) begin
-        leader[x][q] = pend_now[x][q] & q_mem[x][q] & ~mem_taken[x][q_src[x][q]] & issue_on[x];
+        if (wv_issue[x] && pend_now[x][q] && q_mem[x][q]) begin
+          asked[x][q_src[x][q]] = 1'b1;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (wv_issue[x] && pend_now[x][3*l+2] && q_mem[x][3*l+2]) begin
+          asked_c[x] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    logic        younger;
+    logic        hit;
+    logic        first_found;
+    logic [3:0]  first_src;
+    logic [7:0]  first_addr;
+    logic [15:0] taken;
+    logic [NQ-1:0] pre_grant;
+    for (int x = 0; x < 2; x++) begin
+      younger = older != 1'(x);
+      taken   = mem_busy | (younger ? asked[1-x] : 16'd0);
+
+      // Issue unless scaling or a hazard holds the wave; only one wave ends in a cycle
+      issue_on[x] = wv_issue[x] & ~scale_go & ~hazard[x] &
+                    ~(younger && older_at_last && wv_t[x] == wv_terms[x] - 7'd1);
+
+      // Pick one leader for each memory
+      for (int q = 0; q < NQ; q++) begin
+        leader[x][q] = pend_now[x][q] & q_mem[x][q] & ~taken[q_src[x][q]];
         for (int p = 0; p < q; p++) begin
           if (pend_now[x][p] && q_mem[x][p] && q_src[x][p] == q_src[x][q]) begin
             leader[x][q] = 1'b0;
           end
         end
       end
-      c_first_found[x] = 1'b0;
-      c_first_src[x]   = 4'd0;
-      c_first_addr[x]  = 8'd0;
+
+      // Find the first initial-value word
+      first_found = 1'b0;
+      first_src   = 4'd0;
+      first_addr  = 8'd0;
       for (int l = 0; l < LANES; l++) begin
-        if (!c_first_found[x] && pend_now[x][3*l+2] && q_mem[x][3*l+2] && !mem_taken[x][q_src[x][3*l+2]]) begin
-          c_first_found[x] = 1'b1;
-          c_first_src[x]   = q_src[x][3*l+2];
-          c_first_addr[x]  = q_addr[x][3*l+2];
+        if (!first_found && pend_now[x][3*l+2] && q_mem[x][3*l+2] && !taken[q_src[x][3*l+2]]) begin
+          first_found = 1'b1;
+          first_src   = q_src[x][3*l+2];
+          first_addr  = q_addr[x][3*l+2];
         end
       end
+
+      // Grant every request that shares a leader's word
+      hit = 1'b0;
       for (int q = 0; q < NQ; q++) begin
         if (!q_mem[x][q]) begin
-          grant[x][q] = pend_now[x][q] & issue_on[x];
+          pre_grant[q] = pend_now[x][q];
         end else begin
           hit = 1'b0;
           for (int p = 0; p <= q; p++) begin
@@ -847,31 +876,26 @@ module seq_ctrl #(
               hit = 1'b1;
             end
           end
-          grant[x][q] = pend_now[x][q] & hit;
+          pre_grant[q] = pend_now[x][q] & hit;
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        if (q_mem[x][3*l+2] && (q_src[x][3*l+2] != c_first_src[x] || q_addr[x][3*l+2] != c_first_addr[x] || c_taken)) begin
-          grant[x][3*l+2] = 1'b0;
+        if (q_mem[x][3*l+2] && (q_src[x][3*l+2] != first_src || q_addr[x][3*l+2] != first_addr ||
+                                younger && asked_c[1-x])) begin
+          pre_grant[3*l+2] = 1'b0;
         end
-        if (l + int'(wv_base[x]) < LANES && recent_first[l + int'(wv_base[x])]) begin
-          grant[x][3*l+2] = 1'b0;
+        for (int p = 0; p < LANES; p++) begin
+          if (p == l + int'(wv_base[x]) && recent_first[p]) begin
+            pre_grant[3*l+2] = 1'b0;
+          end
         end
       end
-      step_done[x] = issue_on[x] && ((pend_now[x] & ~grant[x]) == '0);
-      last_now[x]  = step_done[x] && wv_t[x] == wv_terms[x] - 7'd1;
 
-      // Leave the macros that this context reads, and the initial-value word, to it alone
-      for (int q = 0; q < NQ; q++) begin
-        if (leader[x][q]) begin
-          mem_taken[x][q_src[x][q]] = 1'b1;
-        end
-      end
-      for (int l = 0; l < LANES; l++) begin
-        if (grant[x][3*l+2] && q_mem[x][3*l+2]) begin
-          c_taken = 1'b1;
-        end
-      end
+      // Let the issue enable in last, since a hazard settles late
+      step_done[x] = issue_on[x] && ((pend_now[x] & ~pre_grant) == '0);
+      last_now[x]  = step_done[x] && wv_t[x] == wv_terms[x] - 7'd1;
+      leader[x]    = leader[x] & {NQ{issue_on[x]}};
+      grant[x]     = pre_grant & {NQ{issue_on[x]}};
     end
   end
 
@@ -897,38 +921,38 @@ module seq_ctrl #(
   logic [LANES-1:0]   scale_mask;
 
   always_comb begin
-    int l;
     for (int p = 0; p < LANES; p++) begin
       issue_now[p] = '0;
       for (int x = 0; x < 2; x++) begin
-        l = p - int'(wv_base[x]);
-        if (issue_on[x] && wv_held[x][p]) begin
-          issue_now[p].a_cap   = grant[x][3*l] & (rq_a_src[x][l] != SRC_SELF);
-          issue_now[p].row     = grant[x][3*l] & rq_row[x][l];
-          issue_now[p].a_self  = grant[x][3*l] & (rq_a_src[x][l] == SRC_SELF);
-          issue_now[p].a_src   = rq_a_src[x][l];
-          issue_now[p].a_half  = rq_a_half[x][l];
-          issue_now[p].a_shift = rq_a_shift[x][l];
-          issue_now[p].a_reg   = rq_a_reg[x][l];
-          issue_now[p].b_cap   = grant[x][3*l+1];
-          issue_now[p].b_src   = rq_b_src[x][l];
-          issue_now[p].b_half  = rq_b_half[x][l];
-          issue_now[p].b_reg   = rq_b_reg[x][l];
-          issue_now[p].c_cap   = grant[x][3*l+2];
-          issue_now[p].c_src   = rq_c_src[x][l];
-          issue_now[p].c_mode  = rq_c_mode[x][l];
-          issue_now[p].c_conj  = rq_c_conj[x][l];
-          issue_now[p].c_shift = rq_c_shift[x][l];
-          issue_now[p].c_add   = rq_c_add[x][l];
-          issue_now[p].fire    = step_done[x];
-          issue_now[p].first   = wv_t[x] == 7'd0;
-          issue_now[p].last    = wv_t[x] == wv_terms[x] - 7'd1;
-          issue_now[p].conj    = rq_conj[x][l];
-          issue_now[p].negate  = rq_negate[x][l];
-          issue_now[p].slot    = wv_slot[x];
-          issue_now[p].start   = wv_start;
-          issue_now[p].c       = job_c[x][l];
-          issue_now[p].t       = wv_t[x];
+        for (int l = 0; l < LANES; l++) begin
+          if (issue_on[x] && wv_held[x][p] && l + int'(wv_base[x]) == p) begin
+            issue_now[p].a_cap   = grant[x][3*l] & (rq_a_src[x][l] != SRC_SELF);
+            issue_now[p].row     = grant[x][3*l] & rq_row[x][l];
+            issue_now[p].a_self  = grant[x][3*l] & (rq_a_src[x][l] == SRC_SELF);
+            issue_now[p].a_src   = rq_a_src[x][l];
+            issue_now[p].a_half  = rq_a_half[x][l];
+            issue_now[p].a_shift = rq_a_shift[x][l];
+            issue_now[p].a_reg   = rq_a_reg[x][l];
+            issue_now[p].b_cap   = grant[x][3*l+1];
+            issue_now[p].b_src   = rq_b_src[x][l];
+            issue_now[p].b_half  = rq_b_half[x][l];
+            issue_now[p].b_reg   = rq_b_reg[x][l];
+            issue_now[p].c_cap   = grant[x][3*l+2];
+            issue_now[p].c_src   = rq_c_src[x][l];
+            issue_now[p].c_mode  = rq_c_mode[x][l];
+            issue_now[p].c_conj  = rq_c_conj[x][l];
+            issue_now[p].c_shift = rq_c_shift[x][l];
+            issue_now[p].c_add   = rq_c_add[x][l];
+            issue_now[p].fire    = step_done[x];
+            issue_now[p].first   = wv_t[x] == 7'd0;
+            issue_now[p].last    = wv_t[x] == wv_terms[x] - 7'd1;
+            issue_now[p].conj    = rq_conj[x][l];
+            issue_now[p].negate  = rq_negate[x][l];
+            issue_now[p].slot    = wv_slot[x];
+            issue_now[p].start   = wv_start;
+            issue_now[p].c       = job_c[x][l];
+            issue_now[p].t       = wv_t[x];
+          end
         end
       end
       if (scale_go && scale_mask[p]) begin
@@ -1858,7 +1882,7 @@ module seq_ctrl #(
   // no wave starts beside a context that runs alone. A wave never takes the slot that the other context's held
   // wave keeps for its one-lane partner, because it could then hold the lanes that the partner needs.
   function automatic logic [5:0] fit(input logic x, input logic [2:0] n, input logic narrow);
-    if (begun || solo[~x] || solo_want[~x] && !solo[x] || hold_open[~x] && next_slot == held_slot[~x]) begin
+    if (begun || begin_blocked || solo[~x] || solo_want[~x] && !solo[x] || hold_open[~x] && next_slot == held_slot[~x]) begin
       return 6'd0;
     end
     return place(free_lanes[x], n, narrow);
@@ -2050,10 +2074,725 @@ module seq_ctrl #(
     end
   end
 
+  // One step of context x; called for the older context first, with x constant in each call so that no read or
+  // write of the contexts' registers is steered by the order
+  task automatic step_context(input logic x, input logic next_set);
+    logic [5:0] placed;
+    logic       began_before;
+    case (state[x])
+      // Admit the programs in order: the R phases of a subband on the set after the present one, once the last
+      // user of the present subband has ended Q, then its users, each in the context of its factor area. MBIST
+      // admits none.
+      S_IDLE: begin
+        if (!hold_req && x == next_area) begin
+          if (next_needs_r) begin
+            // The set after the present one must be full and free: the last users of the subband two before
+            // may still read it, and it is released a cycle after their end
+            if (set_full[next_set] && !set_release[next_set] && cfg_enable &&
+                (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1 && set_bank[cbank[~x]] != next_set)) begin
+              // Copy from the bank in use when the configuration is not copied, never keep the older bank
+              bank                    <= ~bank;
+              set_bank[~bank]         <= next_set;
+              subband_bank[~bank]     <= set_subband[next_set];
+              headroom_bank[~bank]    <= set_headroom[next_set];
+              served_bank[~bank]      <= cfg_copy ? cfg_served : served_bank[bank];
+              iterations_bank[~bank]  <= cfg_copy ? cfg_iterations : iterations_bank[bank];
+              noise_floor_bank[~bank] <= cfg_copy ? cfg_noise_floor : noise_floor;
+              diag_floor_bank[~bank]  <= cfg_copy ? cfg_diag_floor : diag_floor;
+              core_set     <= next_set;
+              started      <= 1'b1;
+              cbank[x]     <= ~bank;
+              next_needs_r <= 1'b0;
+              next_user    <= 4'd0;
+              r_busy       <= 1'b1;
+              older        <= (state[~x] == S_IDLE) ? x : ~x;
+              job_next[x]  <= 8'd0;
+              bits_max[x]  <= 6'd0;
+              state[x]     <= S_R1_WAVE;
+            end
+          end else if (!r_busy && (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1)) begin
+            user[x]   <= next_user;
+            cbank[x]  <= bank;
+            next_user <= next_user + 4'd1;
+            next_area <= ~next_area;
+            if (next_user == served_bank[bank] - 4'd1) begin
+              next_needs_r <= 1'b1;
+            end
+            older    <= (state[~x] == S_IDLE) ? x : ~x;
+            state[x] <= S_Q_START;
+          end
+        end
+      end
+
+      // Diagonal of R with the noise floor, for its exponent
+      S_R1_WAVE: begin
+        if (job_next[x] >= 8'd32) begin
+          if (!ctx_busy[x]) begin
+            state[x] <= S_R_SHIFT;
+          end
+        end else if (hold_req) begin
+          state[x] <= S_ABANDON;
+        end else begin
+          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[x][l] <= 5'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_RDIAG, placed, 7'd64, PT_NONE, TG_LIN0, 7'sd0, S_R1_WAVE);
+          end
+        end
+      end
+      S_R_SHIFT: begin
+        shift_r_bank[bank] <= (bits_max[x] > 6'd15) ? bits_max[x] - 6'd15 : 6'd0;
+        state[x]   <= S_R_LOAD;
+      end
+      S_R_LOAD: begin
+        loading_bank[bank] <= (nf_round > 32'(diag_floor)) ? 17'(nf_round) : 17'(diag_floor);
+        state[x]   <= S_CLAMP_WRITE;
+      end
+
+      // Reciprocal of the pivot clamp value
+      S_CLAMP_WRITE: begin
+        if (fsm_write_ok && !port_taken) begin
+          port_taken = 1'b1;
+          write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
+          state[x] <= S_CLAMP_READ;
+        end
+      end
+      S_CLAMP_READ: begin
+        if (fsm_read_ok && !port_taken) begin
+          port_taken = 1'b1;
+          rd_en    <= 1'b1;
+          rd_src   <= SRC_WORK3;
+          rd_addr  <= W3_CLAMP;
+          rd_diag  <= 1'b1;
+          rd_kind  <= DK_CLAMP;
+          rd_tag   <= {1'b0, cbank[x]};
+          state[x] <= S_CLAMP_WAIT;
+        end
+      end
+      S_CLAMP_WAIT: begin
+        if (diag_valid && diag_tag == {1'b0, cbank[x]}) begin
+          word_r[x]     <= 4'd0;
+          state[x]      <= S_R2_WAVE;
+        end
+      end
+
+      // Pass words of R, then every other entry packed over the lanes
+      S_R2_WAVE: begin
+        placed = fit(x, 3'd3, 1'b0);
+        if (hold_req) begin
+          state[x] <= S_ABANDON;
+        end else if (placed[2:0] != 3'd0) begin
+          job_a[x][0] <= {word_r[x], 1'b0};
+          job_b[x][0] <= {word_r[x], 1'b0};
+          job_a[x][1] <= {word_r[x], 1'b1};
+          job_b[x][1] <= {word_r[x], 1'b1};
+          job_a[x][2] <= {word_r[x], 1'b0};
+          job_b[x][2] <= {word_r[x], 1'b1};
+          word_r[x]   <= word_r[x] + 4'd1;
+          elem_next   <= 9'd0;
+          begin_pwave(x, K_RALL, placed, 7'd64, PT_RPASS, TG_LIN0, 7'($signed({1'b0, shift_r_bank[cbank[x]]})),
+                      (word_r[x] == 4'd15) ? S_R2_PAIRS : S_R2_WAVE);
+        end
+      end
+      S_R2_PAIRS: begin
+        if (elem_next >= 9'd480) begin
+          if (!ctx_busy[x]) begin
+            r_busy   <= 1'b0;
+            state[x] <= S_IDLE;
+          end
+        end else if (hold_req) begin
+          state[x] <= S_ABANDON;
+        end else begin
+          placed = fit(x, stream_lanes, 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            next_r_pairs(x, placed);
+          end
+        end
+      end
+
+      // Drop the R phases of a subband that MBIST stops, once their waves have left the retire engine
+      S_ABANDON: begin
+        if (!ctx_busy[x]) begin
+          state[x] <= S_IDLE;
+        end
+      end
+
+      // Leakage-plus-noise matrix of one served_bank[cbank[x]] user[x], in the same order
+      S_Q_START: begin
+        word_r[x]      <= 4'd0;
+        user_pivots[x] <= 6'd0;
+        user_zero[x]   <= 1'b0;
+        state[x]       <= S_Q_WAVE;
+      end
+      S_Q_WAVE: begin
+        placed = fit(x, 3'd3, 1'b0);
+        if (placed[2:0] != 3'd0) begin
+          job_a[x][0] <= {word_r[x], 1'b0};
+          job_b[x][0] <= {word_r[x], 1'b0};
+          job_a[x][1] <= {word_r[x], 1'b1};
+          job_b[x][1] <= {word_r[x], 1'b1};
+          job_a[x][2] <= {word_r[x], 1'b0};
+          job_b[x][2] <= {word_r[x], 1'b1};
+          word_r[x]   <= word_r[x] + 4'd1;
+          elem_next   <= 9'd0;
+          begin_pwave(x, K_Q, placed, 7'd4, PT_QPASS, TG_LIN1, 7'($signed({1'b0, shift_r_bank[cbank[x]]})),
+                      (word_r[x] == 4'd15) ? S_Q_PAIRS : S_Q_WAVE);
+        end
+      end
+      S_Q_PAIRS: begin
+        if (elem_next >= 9'd480) begin
+          if (!ctx_busy[x] && may_enter(x, 4'd2)) begin
+            state[x] <= S_C_START;
+          end
+        end else begin
+          placed = fit(x, q_lanes, 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            next_q_pairs(x, placed);
+          end
+        end
+      end
+
+      // Cholesky columns; a column[x] starts once the previous one is written
+      S_C_START: begin
+        column[x]     <= 5'd0;
+        row_next[x]   <= 5'd0;
+        first_wave[x] <= 1'b1;
+        landed_valid <= 1'b0;
+        state[x]      <= S_C_WAVE;
+      end
+      S_C_WAVE: begin
+        // The first wave of a column keeps its width, because the diagonal loop ends on the write of its
+        // first word pair
+        placed = fit(x, chol_lanes[x], 1'b1);
+        if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
+          placed = 6'd0;
+        end
+        if (placed[2:0] != 3'd0) begin
+          next_chol(x, placed);
+        end
+      end
+      S_C_END: begin
+        if (!ctx_busy[x] && may_enter(x, 4'd4)) begin
+          state[x] <= S_F_START;
+        end
+      end
+
+      // Forward solves, one row of four vectors at a time; a row issues
+      // while the row before it retires and holds its last term until then
+      S_F_START: begin
+        column[x]     <= 5'd0;
+        exponent[x] <= -10'($signed({1'b0, headroom_bank[cbank[x]][4*user[x] +: 4]}));
+        bits_max[x] <= 6'd0;
+        wave_two[x]   <= 1'b0;
+        state[x]      <= S_F_WAVE;
+      end
+      S_F_WAVE: begin
+        for (int l = 0; l < LANES; l++) begin
+          job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
+        end
+        placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
+        if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
+          placed = 6'd0;
+        end
+        if (placed[2:0] != 3'd0) begin
+          if (LANES < 4 && !wave_two[x]) begin
+            begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_HOLD, TG_LIN0, 7'sd0, S_F_WAVE);
+            held_slot[x] <= next_slot;
+            wave_two[x]  <= 1'b1;
+          end else begin
+            begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_FWD, TG_LIN0, 7'sd0, S_F_NEXT);
+            tok_next[x].word_r <= {LANES < 4, 2'b00, held_slot[x]};
+            wave_two[x]        <= 1'b0;
+            if (LANES < 4) begin
+              wv_slot[x]       <= ~held_slot[x];
+              tok_next[x].slot <= ~held_slot[x];
+              next_slot        <= held_slot[x];
+            end
+          end
+          wv_measure[x] <= 1'b1;
+          wv_gate[x]    <= 1'b1;
+          wv_solve[x]   <= 1'b1;
+        end
+      end
+      S_F_NEXT: begin
+        if (column[x] == 5'd31) begin
+          state[x] <= S_F_END;
+        end else begin
+          column[x] <= column[x] + 5'd1;
+          state[x]  <= S_F_WAVE;
+        end
+      end
+      S_F_END: begin
+        if (!ctx_busy[x] && may_enter(x, 4'd4)) begin
+          exp_g    <= exponent[x];
+          job_next[x] <= 8'd0;
+          state[x]    <= S_G_WAVE;
+        end
+      end
+
+      // Align G to its last exponent, in place
+      S_G_WAVE: begin
+        if (job_next[x] >= 8'd128) begin
+          if (!ctx_busy[x] && may_enter(x, 4'd6)) begin
+            job_next[x] <= 8'd0;
+            bits_max[x] <= 6'd0;
+            state[x]    <= S_MD_WAVE;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd128 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_c[x][l] <= 2'((job_next[x] + 8'(l)) >> 5);
+              job_a[x][l] <= 5'(job_next[x] + 8'(l));
+              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_ALIGNG, placed, 7'd1, PT_PAIRS, TG_CHAN, 7'sd0, S_G_WAVE);
+          end
+        end
+      end
+
+      // Diagonal of the Gram matrix, for its exponent
+      S_MD_WAVE: begin
+        if (job_next[x] >= 8'd4) begin
+          if (!ctx_busy[x]) begin
+            shift_m  <= (bits_max[x] > 6'd15) ? bits_max[x] - 6'd15 : 6'd0;
+            job_next[x] <= 8'd0;
+            state[x]    <= S_MA_WAVE;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd4 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_c[x][l] <= 2'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_MDIAG, placed, 7'd32, PT_NONE, TG_LIN0, 7'sd0, S_MD_WAVE);
+          end
+        end
+      end
+
+      // Upper triangle of the Gram matrix, rounded into Ms
+      S_MA_WAVE: begin
+        if (job_next[x] >= 8'd10) begin
+          if (!ctx_busy[x] && may_enter(x, 4'd7)) begin
+            start      <= 2'd0;
+            best_valid <= 1'b0;
+            state[x]      <= S_P_START;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd10 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              case (4'(job_next[x] + 8'(l)))
+                4'd0:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd0; end
+                4'd1:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd1; end
+                4'd2:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd2; end
+                4'd3:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd3; end
+                4'd4:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd1; end
+                4'd5:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd2; end
+                4'd6:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd3; end
+                4'd7:    begin job_c[x][l] <= 2'd2; job_b[x][l] <= 5'd2; end
+                4'd8:    begin job_c[x][l] <= 2'd2; job_b[x][l] <= 5'd3; end
+                default: begin job_c[x][l] <= 2'd3; job_b[x][l] <= 5'd3; end
+              endcase
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_MALL, placed, 7'd32, PT_MS, TG_LIN0, 7'($signed({1'b0, shift_m})),
+                        S_MA_WAVE);
+          end
+        end
+      end
+
+      // Power iteration, the four starts interleaved
+      S_P_START: begin
+        for (int t = 0; t < 4; t++) begin
+          for (int c = 0; c < 4; c++) begin
+            u_all[t][c] <= (c == t) ? 32'd16384 : 32'd0;
+          end
+        end
+        for (int t = 0; t < 4; t++) begin
+          bits_pow[t] <= 6'd0;
+        end
+        iteration <= 4'd0;
+        start     <= 2'd0;
+        wave_two[x]  <= 1'b0;
+        pow_done  <= 4'b1111;
+        state[x]     <= S_P_WAVE;
+      end
+      S_P_WAVE: begin
+        placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
+        if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
+          placed = 6'd0;
+        end
+        if (pow_done[start] && placed[2:0] != 3'd0) begin
+          for (int l = 0; l < LANES; l++) begin
+            job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
+          end
+          if (LANES < 4 && !wave_two[x]) begin
+            begin_pwave(x, K_POW, placed, 7'd4, PT_HOLD, TG_LIN0, 7'sd0, S_P_WAVE);
+            held_slot[x] <= next_slot;
+            wave_two[x]  <= 1'b1;
+          end else begin
+            begin_pwave(x, K_POW, placed, 7'd4, PT_POW, TG_LIN0, 7'sd0, S_P_ROUND);
+            tok_next[x].word_r    <= {LANES < 4, 1'b0, start};
+            tok_next[x].column[0] <= held_slot[x];
+            if (LANES < 4) begin
+              wv_slot[x]       <= ~held_slot[x];
+              tok_next[x].slot <= ~held_slot[x];
+              next_slot        <= held_slot[x];
+            end
+            pow_done[start]    <= 1'b0;
+            wave_two[x]           <= 1'b0;
+          end
+          wv_measure[x] <= 1'b1;
+          wv_start   <= start;
+        end
+      end
+      S_P_ROUND: begin
+        start <= start + 2'd1;
+        if (start == 2'd3) begin
+          if (iteration == iterations_bank[cbank[x]]) begin
+            state[x] <= S_P_END;
+          end else begin
+            iteration <= iteration + 4'd1;
+            state[x]     <= S_P_WAVE;
+          end
+        end else begin
+          state[x] <= S_P_WAVE;
+        end
+      end
+      S_P_END: begin
+        if (!ctx_busy[x]) begin
+          start      <= 2'd0;
+          best_valid <= 1'b0;
+          count[x]      <= 5'd2;
+          state[x]      <= S_P_GROW;
+        end
+      end
+      S_P_GROW: begin
+        if (count[x] != 5'd0) begin
+          count[x] <= count[x] - 5'd1;
+        end else begin
+          cur_zmax <= u_max_now;
+          cur_umax <= pow_umax[start];
+          cur_ns   <= pow_ns[start];
+          state[x]    <= S_P_DECIDE;
+        end
+      end
+      S_P_DECIDE: begin
+        if (cur_umax == 16'd0) begin
+          state[x] <= S_P_NEXT;
+        end else if (!best_valid || delta_ns >= 8'sd3) begin
+          best_valid <= 1'b1;
+          best_zmax  <= cur_zmax;
+          best_umax  <= cur_umax;
+          best_ns    <= cur_ns;
+          for (int c = 0; c < 4; c++) begin
+            u_star[c] <= u_cur[c];
+          end
+          state[x] <= S_P_NEXT;
+        end else if (delta_ns <= -8'sd3) begin
+          state[x] <= S_P_NEXT;
+        end else if (!begun && !begin_blocked && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
+          grow_p  <= (delta_ns > 8'sd0) ? (3'd1 << delta_ns[1:0]) : 3'd1;
+          solo[x] <= 1'b1;
+          begin_wave(x, K_GROW, 3'd1,
+                     (delta_ns > 8'sd0) ? 7'd1 + (7'd1 << delta_ns[1:0]) : 7'd1 + (7'd1 << (2'd0 - delta_ns[1:0])),
+                     1'b0, S_P_JUDGE);
+        end
+      end
+      S_P_JUDGE: begin
+        if (!lane_raw_re[0][39] && lane_raw_re[0] != 40'sd0) begin
+          best_zmax <= cur_zmax;
+          best_umax <= cur_umax;
+          best_ns   <= cur_ns;
+          for (int c = 0; c < 4; c++) begin
+            u_star[c] <= u_cur[c];
+          end
+        end
+        solo[x]  <= 1'b0;
+        state[x] <= S_P_NEXT;
+      end
+      S_P_NEXT: begin
+        if (start == 2'd3 && may_enter(x, 4'd7)) begin
+          if (!best_valid) begin
+            user_zero[x] <= 1'b1;
+            for (int c = 0; c < 4; c++) begin
+              u_star[c] <= 32'd0;
+            end
+          end
+          job_next[x] <= 8'd0;
+          bits_max[x] <= 6'd0;
+          state[x]    <= S_S1_WAVE;
+        end else if (start != 2'd3) begin
+          start <= start + 2'd1;
+          count[x] <= 5'd2;
+          state[x] <= S_P_GROW;
+        end
+      end
+
+      // Steered vector v = A u*, first for its exponent, then rounded
+      S_S1_WAVE: begin
+        if (job_next[x] >= 8'd32) begin
+          if (!ctx_busy[x]) begin
+            job_next[x] <= 8'd0;
+            state[x]    <= S_S2_WAVE;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[x][l] <= 5'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_STEER, placed, 7'd4, PT_NONE, TG_LIN0, 7'sd0, S_S1_WAVE);
+          end
+        end
+      end
+      S_S2_WAVE: begin
+        if (job_next[x] >= 8'd32) begin
+          if (!ctx_busy[x] && may_enter(x, 4'd9)) begin
+            state[x] <= S_B_START;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[x][l] <= 5'(job_next[x] + 8'(l));
+              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_STEER, placed, 7'd4, PT_PAIRS, TG_VS,
+                        7'($signed({1'b0, bits_max[x]})) - 7'sd14, S_S2_WAVE);
+          end
+        end
+      end
+
+      // Back solve, rows 31 down to 0, overlapped as the forward solve
+      S_B_START: begin
+        column[x]   <= 5'd31;
+        exponent[x] <= 10'sd0;
+        bits_max[x] <= 6'd0;
+        state[x]    <= S_B_WAVE;
+      end
+      S_B_WAVE: begin
+        placed = fit(x, 3'd1, 1'b1);
+        if (placed[2:0] != 3'd0) begin
+          job_a[x][0] <= column[x];
+          begin_pwave(x, K_BACK, placed, 7'd31 - 7'(column[x]), PT_BACK, TG_LIN0, 7'sd0, S_B_NEXT);
+          wv_measure[x] <= 1'b1;
+          wv_gate[x]    <= 1'b1;
+          wv_solve[x]   <= 1'b1;
+        end
+      end
+      S_B_NEXT: begin
+        if (column[x] == 5'd0) begin
+          state[x] <= S_B_END;
+        end else begin
+          column[x] <= column[x] - 5'd1;
+          state[x]  <= S_B_WAVE;
+        end
+      end
+      S_B_END: begin
+        if (!ctx_busy[x] && may_enter(x, 4'd10)) begin
+          exp_w    <= exponent[x];
+          job_next[x] <= 8'd0;
+          state[x]    <= S_AW_WAVE;
+        end
+      end
+
+      // Align w to its last exponent, in place
+      S_AW_WAVE: begin
+        if (job_next[x] >= 8'd32) begin
+          if (!ctx_busy[x]) begin
+            state[x] <= S_PP_WAVE;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[x][l] <= 5'(job_next[x] + 8'(l));
+              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_ALIGNW, placed, 7'd1, PT_PAIRS, TG_W, 7'sd0, S_AW_WAVE);
+          end
+        end
+      end
+
+      // Power of the aligned w and its reciprocal square root
+      S_PP_WAVE: begin
+        if (!begun && !begin_blocked && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
+          solo[x] <= 1'b1;
+          begin_wave(x, K_POWP, 3'd1, 7'd32, 1'b0, S_PP_POST);
+        end
+      end
+      S_PP_POST: begin
+        if (lane_raw_re[0] == 40'sd0) begin
+          user_zero[x] <= 1'b1;
+          solo[x]      <= 1'b0;
+          state[x]     <= S_O_START;
+        end else if (fsm_write_ok && !port_taken) begin
+          port_taken = 1'b1;
+          write_word(SRC_WORK3, {x, 7'd0} | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
+          state[x] <= S_PP_READ;
+        end
+      end
+      S_PP_READ: begin
+        solo[x] <= 1'b0;
+        if (fsm_read_ok && !port_taken) begin
+          port_taken = 1'b1;
+          rd_en    <= 1'b1;
+          rd_src   <= SRC_WORK3;
+          rd_addr  <= {x, 7'd0} | W3_SCRATCH;
+          rd_diag  <= 1'b1;
+          rd_kind  <= DK_PLAIN;
+          rd_tag   <= {1'b1, x};
+          state[x] <= S_PP_WAIT;
+        end
+      end
+      S_PP_WAIT: begin
+        if (diag_valid && diag_tag == {1'b1, x}) begin
+          y_p   <= diag_y;
+          t_p   <= diag_t;
+          state[x] <= S_O_START;
+        end
+      end
+
+      // Unit-power weights to the egress
+      S_O_START: begin
+        job_next[x]   <= 8'd0;
+        beats_left <= 4'd15;
+        y_out      <= y_p;
+        state[x]   <= user_zero[x] ? S_O_ZERO : S_O_WAVE;
+      end
+      S_O_WAVE: begin
+        if (job_next[x] >= 8'd32) begin
+          if (!ctx_busy[x]) begin
+            state[x] <= S_USER_END;
+          end
+        end else begin
+          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          if (placed[2:0] != 3'd0) begin
+            for (int l = 0; l < LANES; l++) begin
+              job_a[x][l] <= 5'(job_next[x] + 8'(l));
+              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+            end
+            job_next[x] <= job_next[x] + 8'(placed[2:0]);
+            begin_pwave(x, K_OUT, placed, 7'd1, PT_OUT, TG_LIN0, 7'(t_p) + 7'sd7, S_O_WAVE);
+          end
+        end
+      end
+      S_O_ZERO: begin
+        if (!beat_valid || eg_ready) begin
+          beat_valid <= 1'b1;
+          beat_data  <= 64'd0;
+          beat_first <= beats_left == 4'd15;
+          beat_area  <= x;
+          beat_user  <= user[x];
+          beat_bank  <= cbank[x];
+          beats_left <= beats_left - 4'd1;
+          if (beats_left == 4'd0) begin
+            sent_push         <= 1'b1;
+            sent_push_flags   <= {user[x] == served_bank[cbank[x]] - 4'd1, 1'b1};
+            sent_push_subband <= subband_bank[cbank[x]];
+            state[x]           <= S_USER_END;
+          end
+        end
+      end
+
+      // Next user[x] or next subband
+      // Free the channel set once the last user of its subband has ended
+      S_USER_END: begin
+        if (user[x] == served_bank[cbank[x]] - 4'd1) begin
+          set_release[set_bank[cbank[x]]] <= 1'b1;
+        end
+        older    <= ~x;
+        state[x] <= S_IDLE;
+      end
+
+      // Issue the terms of a wave
+      S_RUN: begin
+        if (scale_go) begin
+          wv_fresh[x] <= 1'b1;
+        end else begin
+          wv_fresh[x] <= step_done[x];
+          pending[x]  <= pend_now[x] & ~grant[x];
+        end
+        if (spec_restart[x]) begin
+          wv_t[x]     <= 7'd0;
+          wv_fresh[x] <= 1'b1;
+        end else if (step_done[x]) begin
+          if (wv_t[x] == wv_terms[x] - 7'd1) begin
+            wv_issue[x] <= 1'b0;
+            if (wv_pipe[x] && wv_owns[x]) begin
+              slot_busy[wv_slot[x]] <= 1'b1;
+            end
+            if (wv_pipe[x] && tok_next[x].post == PT_HOLD) begin
+              slot_hold[wv_slot[x]]     <= 1'b1;
+              slot_hold_ctx[wv_slot[x]] <= x;
+            end
+            if (wv_pipe[x]) begin
+              // Start the next wave of a streaming phase in the cycle this one ends. Such a start leaves begun
+              // as it was, since the other context already gives way to it by older_may_stream.
+              began_before = begun;
+              state[x] <= ret[x];
+              case (ret[x])
+                S_R2_PAIRS: begin
+                  placed = fit(x, stream_lanes, 1'b1);
+                  if (elem_next < 9'd480 && !hold_req && placed[2:0] != 3'd0) begin
+                    next_r_pairs(x, placed);
+                  end
+                end
+                S_Q_PAIRS: begin
+                  placed = fit(x, q_lanes, 1'b1);
+                  if (elem_next < 9'd480 && placed[2:0] != 3'd0) begin
+                    next_q_pairs(x, placed);
+                  end
+                end
+                S_C_WAVE: begin
+                  placed = fit(x, chol_lanes[x], 1'b1);
+                  if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
+                    placed = 6'd0;
+                  end
+                  if (placed[2:0] != 3'd0) begin
+                    next_chol(x, placed);
+                  end
+                end
+                default: begin
+                end
+              endcase
+              begun = began_before;
+            end else begin
+              count[x] <= 5'd10;
+              state[x] <= S_DRAIN;
+            end
+          end else begin
+            wv_t[x] <= wv_t[x] + 7'd1;
+          end
+        end
+      end
+      S_DRAIN: begin
+        if (count[x] == 5'd0) begin
+          state[x] <= ret[x];
+        end else begin
+          count[x] <= count[x] - 5'd1;
+        end
+      end
+
+      default: begin
+        state[x] <= S_IDLE;
+      end
+    endcase
+  endtask
+
   // Phase sequencer
   always_ff @(posedge clk) begin
-    logic       x;
-    logic [5:0] placed;
     logic       next_set;
     wr_en      <= 1'b0;
     wr_first   <= 1'b0;
@@ -2150,715 +2889,18 @@ module seq_ctrl #(
       begun      = 1'b0;
       port_taken = 1'b0;
       next_set   = started ? ~core_set : core_set;
-      for (int k = 0; k < 2; k++) begin
-      x = 1'(k) ^ older;
-      case (state[x])
-        // Admit the programs in order: the R phases of a subband on the set after the present one, once the last
-        // user of the present subband has ended Q, then its users, each in the context of its factor area. MBIST
-        // admits none.
-        S_IDLE: begin
-          if (!hold_req && x == next_area) begin
-            if (next_needs_r) begin
-              // The set after the present one must be full and free: the last users of the subband two before
-              // may still read it, and it is released a cycle after their end
-              if (set_full[next_set] && !set_release[next_set] && cfg_enable &&
-                  (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1 && set_bank[cbank[~x]] != next_set)) begin
-                // Copy from the bank in use when the configuration is not copied, never keep the older bank
-                bank                    <= ~bank;
-                set_bank[~bank]         <= next_set;
-                subband_bank[~bank]     <= set_subband[next_set];
-                headroom_bank[~bank]    <= set_headroom[next_set];
-                served_bank[~bank]      <= cfg_copy ? cfg_served : served_bank[bank];
-                iterations_bank[~bank]  <= cfg_copy ? cfg_iterations : iterations_bank[bank];
-                noise_floor_bank[~bank] <= cfg_copy ? cfg_noise_floor : noise_floor;
-                diag_floor_bank[~bank]  <= cfg_copy ? cfg_diag_floor : diag_floor;
-                core_set     <= next_set;
-                started      <= 1'b1;
-                cbank[x]     <= ~bank;
-                next_needs_r <= 1'b0;
-                next_user    <= 4'd0;
-                r_busy       <= 1'b1;
-                older        <= (state[~x] == S_IDLE) ? x : ~x;
-                job_next[x]  <= 8'd0;
-                bits_max[x]  <= 6'd0;
-                state[x]     <= S_R1_WAVE;
-              end
-            end else if (!r_busy && (state[~x] == S_IDLE || OVERLAP && phase_index(state[~x], ret[~x]) > 4'd1)) begin
-              user[x]   <= next_user;
-              cbank[x]  <= bank;
-              next_user <= next_user + 4'd1;
-              next_area <= ~next_area;
-              if (next_user == served_bank[bank] - 4'd1) begin
-                next_needs_r <= 1'b1;
-              end
-              older    <= (state[~x] == S_IDLE) ? x : ~x;
-              state[x] <= S_Q_START;
-            end
-          end
-        end
-
-        // Diagonal of R with the noise floor, for its exponent
-        S_R1_WAVE: begin
-          if (job_next[x] >= 8'd32) begin
-            if (!ctx_busy[x]) begin
-              state[x] <= S_R_SHIFT;
-            end
-          end else if (hold_req) begin
-            state[x] <= S_ABANDON;
-          end else begin
-            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_a[x][l] <= 5'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_RDIAG, placed, 7'd64, PT_NONE, TG_LIN0, 7'sd0, S_R1_WAVE);
-            end
-          end
-        end
-        S_R_SHIFT: begin
-          shift_r_bank[bank] <= (bits_max[x] > 6'd15) ? bits_max[x] - 6'd15 : 6'd0;
-          state[x]   <= S_R_LOAD;
-        end
-        S_R_LOAD: begin
-          loading_bank[bank] <= (nf_round > 32'(diag_floor)) ? 17'(nf_round) : 17'(diag_floor);
-          state[x]   <= S_CLAMP_WRITE;
-        end
-
-        // Reciprocal of the pivot clamp value
-        S_CLAMP_WRITE: begin
-          if (fsm_write_ok && !port_taken) begin
-            port_taken = 1'b1;
-            write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
-            state[x] <= S_CLAMP_READ;
-          end
-        end
-        S_CLAMP_READ: begin
-          if (fsm_read_ok && !port_taken) begin
-            port_taken = 1'b1;
-            rd_en    <= 1'b1;
-            rd_src   <= SRC_WORK3;
-            rd_addr  <= W3_CLAMP;
-            rd_diag  <= 1'b1;
-            rd_kind  <= DK_CLAMP;
-            rd_tag   <= {1'b0, cbank[x]};
-            state[x] <= S_CLAMP_WAIT;
-          end
-        end
-        S_CLAMP_WAIT: begin
-          if (diag_valid && diag_tag == {1'b0, cbank[x]}) begin
-            word_r[x]     <= 4'd0;
-            state[x]      <= S_R2_WAVE;
-          end
-        end
-
-        // Pass words of R, then every other entry packed over the lanes
-        S_R2_WAVE: begin
-          placed = fit(x, 3'd3, 1'b0);
-          if (hold_req) begin
-            state[x] <= S_ABANDON;
-          end else if (placed[2:0] != 3'd0) begin
-            job_a[x][0] <= {word_r[x], 1'b0};
-            job_b[x][0] <= {word_r[x], 1'b0};
-            job_a[x][1] <= {word_r[x], 1'b1};
-            job_b[x][1] <= {word_r[x], 1'b1};
-            job_a[x][2] <= {word_r[x], 1'b0};
-            job_b[x][2] <= {word_r[x], 1'b1};
-            word_r[x]   <= word_r[x] + 4'd1;
-            elem_next   <= 9'd0;
-            begin_pwave(x, K_RALL, placed, 7'd64, PT_RPASS, TG_LIN0, 7'($signed({1'b0, shift_r_bank[cbank[x]]})),
-                        (word_r[x] == 4'd15) ? S_R2_PAIRS : S_R2_WAVE);
-          end
-        end
-        S_R2_PAIRS: begin
-          if (elem_next >= 9'd480) begin
-            if (!ctx_busy[x]) begin
-              r_busy   <= 1'b0;
-              state[x] <= S_IDLE;
-            end
-          end else if (hold_req) begin
-            state[x] <= S_ABANDON;
-          end else begin
-            placed = fit(x, stream_lanes, 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              next_r_pairs(x, placed);
-            end
-          end
-        end
-
-        // Drop the R phases of a subband that MBIST stops, once their waves have left the retire engine
-        S_ABANDON: begin
-          if (!ctx_busy[x]) begin
-            state[x] <= S_IDLE;
-          end
-        end
-
-        // Leakage-plus-noise matrix of one served_bank[cbank[x]] user[x], in the same order
-        S_Q_START: begin
-          word_r[x]      <= 4'd0;
-          user_pivots[x] <= 6'd0;
-          user_zero[x]   <= 1'b0;
-          state[x]       <= S_Q_WAVE;
-        end
-        S_Q_WAVE: begin
-          placed = fit(x, 3'd3, 1'b0);
-          if (placed[2:0] != 3'd0) begin
-            job_a[x][0] <= {word_r[x], 1'b0};
-            job_b[x][0] <= {word_r[x], 1'b0};
-            job_a[x][1] <= {word_r[x], 1'b1};
-            job_b[x][1] <= {word_r[x], 1'b1};
-            job_a[x][2] <= {word_r[x], 1'b0};
-            job_b[x][2] <= {word_r[x], 1'b1};
-            word_r[x]   <= word_r[x] + 4'd1;
-            elem_next   <= 9'd0;
-            begin_pwave(x, K_Q, placed, 7'd4, PT_QPASS, TG_LIN1, 7'($signed({1'b0, shift_r_bank[cbank[x]]})),
-                        (word_r[x] == 4'd15) ? S_Q_PAIRS : S_Q_WAVE);
-          end
-        end
-        S_Q_PAIRS: begin
-          if (elem_next >= 9'd480) begin
-            if (!ctx_busy[x] && may_enter(x, 4'd2)) begin
-              state[x] <= S_C_START;
-            end
-          end else begin
-            placed = fit(x, q_lanes, 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              next_q_pairs(x, placed);
-            end
-          end
-        end
-
-        // Cholesky columns; a column[x] starts once the previous one is written
-        S_C_START: begin
-          column[x]     <= 5'd0;
-          row_next[x]   <= 5'd0;
-          first_wave[x] <= 1'b1;
-          landed_valid <= 1'b0;
-          state[x]      <= S_C_WAVE;
-        end
-        S_C_WAVE: begin
-          // The first wave of a column keeps its width, because the diagonal loop ends on the write of its
-          // first word pair
-          placed = fit(x, chol_lanes[x], 1'b1);
-          if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
-            placed = 6'd0;
-          end
-          if (placed[2:0] != 3'd0) begin
-            next_chol(x, placed);
-          end
-        end
-        S_C_END: begin
-          if (!ctx_busy[x] && may_enter(x, 4'd4)) begin
-            state[x] <= S_F_START;
-          end
-        end
-
-        // Forward solves, one row of four vectors at a time; a row issues
-        // while the row before it retires and holds its last term until then
-        S_F_START: begin
-          column[x]     <= 5'd0;
-          exponent[x] <= -10'($signed({1'b0, headroom_bank[cbank[x]][4*user[x] +: 4]}));
-          bits_max[x] <= 6'd0;
-          wave_two[x]   <= 1'b0;
-          state[x]      <= S_F_WAVE;
-        end
-        S_F_WAVE: begin
-          for (int l = 0; l < LANES; l++) begin
-            job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
-          end
-          placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
-          if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
-            placed = 6'd0;
-          end
-          if (placed[2:0] != 3'd0) begin
-            if (LANES < 4 && !wave_two[x]) begin
-              begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_HOLD, TG_LIN0, 7'sd0, S_F_WAVE);
-              held_slot[x] <= next_slot;
-              wave_two[x]  <= 1'b1;
-            end else begin
-              begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_FWD, TG_LIN0, 7'sd0, S_F_NEXT);
-              tok_next[x].word_r <= {LANES < 4, 2'b00, held_slot[x]};
-              wave_two[x]        <= 1'b0;
-              if (LANES < 4) begin
-                wv_slot[x]       <= ~held_slot[x];
-                tok_next[x].slot <= ~held_slot[x];
-                next_slot        <= held_slot[x];
-              end
-            end
-            wv_measure[x] <= 1'b1;
-            wv_gate[x]    <= 1'b1;
-            wv_solve[x]   <= 1'b1;
-          end
-        end
-        S_F_NEXT: begin
-          if (column[x] == 5'd31) begin
-            state[x] <= S_F_END;
-          end else begin
-            column[x] <= column[x] + 5'd1;
-            state[x]  <= S_F_WAVE;
-          end
-        end
-        S_F_END: begin
-          if (!ctx_busy[x] && may_enter(x, 4'd4)) begin
-            exp_g    <= exponent[x];
-            job_next[x] <= 8'd0;
-            state[x]    <= S_G_WAVE;
-          end
-        end
-
-        // Align G to its last exponent, in place
-        S_G_WAVE: begin
-          if (job_next[x] >= 8'd128) begin
-            if (!ctx_busy[x] && may_enter(x, 4'd6)) begin
-              job_next[x] <= 8'd0;
-              bits_max[x] <= 6'd0;
-              state[x]    <= S_MD_WAVE;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd128 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_c[x][l] <= 2'((job_next[x] + 8'(l)) >> 5);
-                job_a[x][l] <= 5'(job_next[x] + 8'(l));
-                job_e[x][l] <= 9'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_ALIGNG, placed, 7'd1, PT_PAIRS, TG_CHAN, 7'sd0, S_G_WAVE);
-            end
-          end
-        end
-
-        // Diagonal of the Gram matrix, for its exponent
-        S_MD_WAVE: begin
-          if (job_next[x] >= 8'd4) begin
-            if (!ctx_busy[x]) begin
-              shift_m  <= (bits_max[x] > 6'd15) ? bits_max[x] - 6'd15 : 6'd0;
-              job_next[x] <= 8'd0;
-              state[x]    <= S_MA_WAVE;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd4 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_c[x][l] <= 2'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_MDIAG, placed, 7'd32, PT_NONE, TG_LIN0, 7'sd0, S_MD_WAVE);
-            end
-          end
-        end
-
-        // Upper triangle of the Gram matrix, rounded into Ms
-        S_MA_WAVE: begin
-          if (job_next[x] >= 8'd10) begin
-            if (!ctx_busy[x] && may_enter(x, 4'd7)) begin
-              start      <= 2'd0;
-              best_valid <= 1'b0;
-              state[x]      <= S_P_START;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd10 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_e[x][l] <= 9'(job_next[x] + 8'(l));
-                case (4'(job_next[x] + 8'(l)))
-                  4'd0:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd0; end
-                  4'd1:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd1; end
-                  4'd2:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd2; end
-                  4'd3:    begin job_c[x][l] <= 2'd0; job_b[x][l] <= 5'd3; end
-                  4'd4:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd1; end
-                  4'd5:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd2; end
-                  4'd6:    begin job_c[x][l] <= 2'd1; job_b[x][l] <= 5'd3; end
-                  4'd7:    begin job_c[x][l] <= 2'd2; job_b[x][l] <= 5'd2; end
-                  4'd8:    begin job_c[x][l] <= 2'd2; job_b[x][l] <= 5'd3; end
-                  default: begin job_c[x][l] <= 2'd3; job_b[x][l] <= 5'd3; end
-                endcase
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_MALL, placed, 7'd32, PT_MS, TG_LIN0, 7'($signed({1'b0, shift_m})),
-                          S_MA_WAVE);
-            end
-          end
-        end
-
-        // Power iteration, the four starts interleaved
-        S_P_START: begin
-          for (int t = 0; t < 4; t++) begin
-            for (int c = 0; c < 4; c++) begin
-              u_all[t][c] <= (c == t) ? 32'd16384 : 32'd0;
-            end
-          end
-          for (int t = 0; t < 4; t++) begin
-            bits_pow[t] <= 6'd0;
-          end
-          iteration <= 4'd0;
-          start     <= 2'd0;
-          wave_two[x]  <= 1'b0;
-          pow_done  <= 4'b1111;
-          state[x]     <= S_P_WAVE;
-        end
-        S_P_WAVE: begin
-          placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
-          if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
-            placed = 6'd0;
-          end
-          if (pow_done[start] && placed[2:0] != 3'd0) begin
-            for (int l = 0; l < LANES; l++) begin
-              job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
-            end
-            if (LANES < 4 && !wave_two[x]) begin
-              begin_pwave(x, K_POW, placed, 7'd4, PT_HOLD, TG_LIN0, 7'sd0, S_P_WAVE);
-              held_slot[x] <= next_slot;
-              wave_two[x]  <= 1'b1;
-            end else begin
-              begin_pwave(x, K_POW, placed, 7'd4, PT_POW, TG_LIN0, 7'sd0, S_P_ROUND);
-              tok_next[x].word_r    <= {LANES < 4, 1'b0, start};
-              tok_next[x].column[0] <= held_slot[x];
-              if (LANES < 4) begin
-                wv_slot[x]       <= ~held_slot[x];
-                tok_next[x].slot <= ~held_slot[x];
-                next_slot        <= held_slot[x];
-              end
-              pow_done[start]    <= 1'b0;
-              wave_two[x]           <= 1'b0;
-            end
-            wv_measure[x] <= 1'b1;
-            wv_start   <= start;
-          end
-        end
-        S_P_ROUND: begin
-          start <= start + 2'd1;
-          if (start == 2'd3) begin
-            if (iteration == iterations_bank[cbank[x]]) begin
-              state[x] <= S_P_END;
-            end else begin
-              iteration <= iteration + 4'd1;
-              state[x]     <= S_P_WAVE;
-            end
-          end else begin
-            state[x] <= S_P_WAVE;
-          end
-        end
-        S_P_END: begin
-          if (!ctx_busy[x]) begin
-            start      <= 2'd0;
-            best_valid <= 1'b0;
-            count[x]      <= 5'd2;
-            state[x]      <= S_P_GROW;
-          end
-        end
-        S_P_GROW: begin
-          if (count[x] != 5'd0) begin
-            count[x] <= count[x] - 5'd1;
-          end else begin
-            cur_zmax <= u_max_now;
-            cur_umax <= pow_umax[start];
-            cur_ns   <= pow_ns[start];
-            state[x]    <= S_P_DECIDE;
-          end
-        end
-        S_P_DECIDE: begin
-          if (cur_umax == 16'd0) begin
-            state[x] <= S_P_NEXT;
-          end else if (!best_valid || delta_ns >= 8'sd3) begin
-            best_valid <= 1'b1;
-            best_zmax  <= cur_zmax;
-            best_umax  <= cur_umax;
-            best_ns    <= cur_ns;
-            for (int c = 0; c < 4; c++) begin
-              u_star[c] <= u_cur[c];
-            end
-            state[x] <= S_P_NEXT;
-          end else if (delta_ns <= -8'sd3) begin
-            state[x] <= S_P_NEXT;
-          end else if (!begun && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
-            grow_p  <= (delta_ns > 8'sd0) ? (3'd1 << delta_ns[1:0]) : 3'd1;
-            solo[x] <= 1'b1;
-            begin_wave(x, K_GROW, 3'd1,
-                       (delta_ns > 8'sd0) ? 7'd1 + (7'd1 << delta_ns[1:0]) : 7'd1 + (7'd1 << (2'd0 - delta_ns[1:0])),
-                       1'b0, S_P_JUDGE);
-          end
-        end
-        S_P_JUDGE: begin
-          if (!lane_raw_re[0][39] && lane_raw_re[0] != 40'sd0) begin
-            best_zmax <= cur_zmax;
-            best_umax <= cur_umax;
-            best_ns   <= cur_ns;
-            for (int c = 0; c < 4; c++) begin
-              u_star[c] <= u_cur[c];
-            end
-          end
-          solo[x]  <= 1'b0;
-          state[x] <= S_P_NEXT;
-        end
-        S_P_NEXT: begin
-          if (start == 2'd3 && may_enter(x, 4'd7)) begin
-            if (!best_valid) begin
-              user_zero[x] <= 1'b1;
-              for (int c = 0; c < 4; c++) begin
-                u_star[c] <= 32'd0;
-              end
-            end
-            job_next[x] <= 8'd0;
-            bits_max[x] <= 6'd0;
-            state[x]    <= S_S1_WAVE;
-          end else if (start != 2'd3) begin
-            start <= start + 2'd1;
-            count[x] <= 5'd2;
-            state[x] <= S_P_GROW;
-          end
-        end
-
-        // Steered vector v = A u*, first for its exponent, then rounded
-        S_S1_WAVE: begin
-          if (job_next[x] >= 8'd32) begin
-            if (!ctx_busy[x]) begin
-              job_next[x] <= 8'd0;
-              state[x]    <= S_S2_WAVE;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_a[x][l] <= 5'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_STEER, placed, 7'd4, PT_NONE, TG_LIN0, 7'sd0, S_S1_WAVE);
-            end
-          end
-        end
-        S_S2_WAVE: begin
-          if (job_next[x] >= 8'd32) begin
-            if (!ctx_busy[x] && may_enter(x, 4'd9)) begin
-              state[x] <= S_B_START;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_a[x][l] <= 5'(job_next[x] + 8'(l));
-                job_e[x][l] <= 9'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_STEER, placed, 7'd4, PT_PAIRS, TG_VS,
-                          7'($signed({1'b0, bits_max[x]})) - 7'sd14, S_S2_WAVE);
-            end
-          end
-        end
-
-        // Back solve, rows 31 down to 0, overlapped as the forward solve
-        S_B_START: begin
-          column[x]   <= 5'd31;
-          exponent[x] <= 10'sd0;
-          bits_max[x] <= 6'd0;
-          state[x]    <= S_B_WAVE;
-        end
-        S_B_WAVE: begin
-          placed = fit(x, 3'd1, 1'b1);
-          if (placed[2:0] != 3'd0) begin
-            job_a[x][0] <= column[x];
-            begin_pwave(x, K_BACK, placed, 7'd31 - 7'(column[x]), PT_BACK, TG_LIN0, 7'sd0, S_B_NEXT);
-            wv_measure[x] <= 1'b1;
-            wv_gate[x]    <= 1'b1;
-            wv_solve[x]   <= 1'b1;
-          end
-        end
-        S_B_NEXT: begin
-          if (column[x] == 5'd0) begin
-            state[x] <= S_B_END;
-          end else begin
-            column[x] <= column[x] - 5'd1;
-            state[x]  <= S_B_WAVE;
-          end
-        end
-        S_B_END: begin
-          if (!ctx_busy[x] && may_enter(x, 4'd10)) begin
-            exp_w    <= exponent[x];
-            job_next[x] <= 8'd0;
-            state[x]    <= S_AW_WAVE;
-          end
-        end
-
-        // Align w to its last exponent, in place
-        S_AW_WAVE: begin
-          if (job_next[x] >= 8'd32) begin
-            if (!ctx_busy[x]) begin
-              state[x] <= S_PP_WAVE;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_a[x][l] <= 5'(job_next[x] + 8'(l));
-                job_e[x][l] <= 9'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_ALIGNW, placed, 7'd1, PT_PAIRS, TG_W, 7'sd0, S_AW_WAVE);
-            end
-          end
-        end
-
-        // Power of the aligned w and its reciprocal square root
-        S_PP_WAVE: begin
-          if (!begun && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
-            solo[x] <= 1'b1;
-            begin_wave(x, K_POWP, 3'd1, 7'd32, 1'b0, S_PP_POST);
-          end
-        end
-        S_PP_POST: begin
-          if (lane_raw_re[0] == 40'sd0) begin
-            user_zero[x] <= 1'b1;
-            solo[x]      <= 1'b0;
-            state[x]     <= S_O_START;
-          end else if (fsm_write_ok && !port_taken) begin
-            port_taken = 1'b1;
-            write_word(SRC_WORK3, {x, 7'd0} | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
-            state[x] <= S_PP_READ;
-          end
-        end
-        S_PP_READ: begin
-          solo[x] <= 1'b0;
-          if (fsm_read_ok && !port_taken) begin
-            port_taken = 1'b1;
-            rd_en    <= 1'b1;
-            rd_src   <= SRC_WORK3;
-            rd_addr  <= {x, 7'd0} | W3_SCRATCH;
-            rd_diag  <= 1'b1;
-            rd_kind  <= DK_PLAIN;
-            rd_tag   <= {1'b1, x};
-            state[x] <= S_PP_WAIT;
-          end
-        end
-        S_PP_WAIT: begin
-          if (diag_valid && diag_tag == {1'b1, x}) begin
-            y_p   <= diag_y;
-            t_p   <= diag_t;
-            state[x] <= S_O_START;
-          end
-        end
-
-        // Unit-power weights to the egress
-        S_O_START: begin
-          job_next[x]   <= 8'd0;
-          beats_left <= 4'd15;
-          y_out      <= y_p;
-          state[x]   <= user_zero[x] ? S_O_ZERO : S_O_WAVE;
-        end
-        S_O_WAVE: begin
-          if (job_next[x] >= 8'd32) begin
-            if (!ctx_busy[x]) begin
-              state[x] <= S_USER_END;
-            end
-          end else begin
-            placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
-            if (placed[2:0] != 3'd0) begin
-              for (int l = 0; l < LANES; l++) begin
-                job_a[x][l] <= 5'(job_next[x] + 8'(l));
-                job_e[x][l] <= 9'(job_next[x] + 8'(l));
-              end
-              job_next[x] <= job_next[x] + 8'(placed[2:0]);
-              begin_pwave(x, K_OUT, placed, 7'd1, PT_OUT, TG_LIN0, 7'(t_p) + 7'sd7, S_O_WAVE);
-            end
-          end
-        end
-        S_O_ZERO: begin
-          if (!beat_valid || eg_ready) begin
-            beat_valid <= 1'b1;
-            beat_data  <= 64'd0;
-            beat_first <= beats_left == 4'd15;
-            beat_area  <= x;
-            beat_user  <= user[x];
-            beat_bank  <= cbank[x];
-            beats_left <= beats_left - 4'd1;
-            if (beats_left == 4'd0) begin
-              sent_push         <= 1'b1;
-              sent_push_flags   <= {user[x] == served_bank[cbank[x]] - 4'd1, 1'b1};
-              sent_push_subband <= subband_bank[cbank[x]];
-              state[x]           <= S_USER_END;
-            end
-          end
-        end
-
-        // Next user[x] or next subband
-        // Free the channel set once the last user of its subband has ended
-        S_USER_END: begin
-          if (user[x] == served_bank[cbank[x]] - 4'd1) begin
-            set_release[set_bank[cbank[x]]] <= 1'b1;
-          end
-          older    <= ~x;
-          state[x] <= S_IDLE;
-        end
-
-        // Issue the terms of a wave
-        S_RUN: begin
-          if (scale_go) begin
-            wv_fresh[x] <= 1'b1;
-          end else begin
-            wv_fresh[x] <= step_done[x];
-            pending[x]  <= pend_now[x] & ~grant[x];
-          end
-          if (spec_restart[x]) begin
-            wv_t[x]     <= 7'd0;
-            wv_fresh[x] <= 1'b1;
-          end else if (step_done[x]) begin
-            if (wv_t[x] == wv_terms[x] - 7'd1) begin
-              wv_issue[x] <= 1'b0;
-              if (wv_pipe[x] && wv_owns[x]) begin
-                slot_busy[wv_slot[x]] <= 1'b1;
-              end
-              if (wv_pipe[x] && tok_next[x].post == PT_HOLD) begin
-                slot_hold[wv_slot[x]]     <= 1'b1;
-                slot_hold_ctx[wv_slot[x]] <= x;
-              end
-              if (wv_pipe[x]) begin
-                // Start the next wave of a streaming phase in the cycle this one ends
-                state[x] <= ret[x];
-                case (ret[x])
-                  S_R2_PAIRS: begin
-                    placed = fit(x, stream_lanes, 1'b1);
-                    if (elem_next < 9'd480 && !hold_req && placed[2:0] != 3'd0) begin
-                      next_r_pairs(x, placed);
-                    end
-                  end
-                  S_Q_PAIRS: begin
-                    placed = fit(x, q_lanes, 1'b1);
-                    if (elem_next < 9'd480 && placed[2:0] != 3'd0) begin
-                      next_q_pairs(x, placed);
-                    end
-                  end
-                  S_C_WAVE: begin
-                    placed = fit(x, chol_lanes[x], 1'b1);
-                    if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
-                      placed = 6'd0;
-                    end
-                    if (placed[2:0] != 3'd0) begin
-                      next_chol(x, placed);
-                    end
-                  end
-                  default: begin
-                  end
-                endcase
-              end else begin
-                count[x] <= 5'd10;
-                state[x] <= S_DRAIN;
-              end
-            end else begin
-              wv_t[x] <= wv_t[x] + 7'd1;
-            end
-          end
-        end
-        S_DRAIN: begin
-          if (count[x] == 5'd0) begin
-            state[x] <= ret[x];
-          end else begin
-            count[x] <= count[x] - 5'd1;
-          end
-        end
-
-        default: begin
-          state[x] <= S_IDLE;
-        end
-      endcase
+      // A younger start waits while the older context starts a wave or may start one by streaming
+      begin_blocked = 1'b0;
+      if (older) begin
+        step_context(1'b1, next_set);
+        begin_blocked = begun || older_may_stream;
+        begun         = 1'b0;
+        step_context(1'b0, next_set);
+      end else begin
+        step_context(1'b0, next_set);
+        begin_blocked = begun || older_may_stream;
+        begun         = 1'b0;
+        step_context(1'b1, next_set);
       end
 
       // Retire pipelined waves in order: round, scale and write their results
