@@ -11,9 +11,9 @@ read_constraints
 
 # Route signals on M2 to M7; M1 holds the cells' pins, and M8 and M9 carry only power
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Detailed routing filled only 23% of the M2 tracks over the crossbar and 24% at the notch's inner corner, where
-# global routing had overflowed M2 with half of it held back; hold back 30%
-set_global_routing_layer_adjustment M2 0.3
+# Detailed routing filled at most 32% of the M2 tracks in the crowded windows of the bend, where global routing of
+# the two-context sequencer overflowed M2 with 30% held back; hold back 20%
+set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.3
 
 # At the west leg's clock hub and above the west pair, detailed routing filled up to 59% of the M5 tracks and 56% of
