@@ -1680,6 +1680,7 @@ module seq_ctrl #(
   logic               rd_diag;
   logic [1:0]         rd_kind;
   logic [1:0]         rd_tag;
+  logic               rd_bank;
   logic [1:0]         take_kind [4];
   logic [1:0]         take_tag  [4];
   logic               take_bank [4];
@@ -2169,6 +2170,7 @@ module seq_ctrl #(
           rd_diag  <= 1'b1;
           rd_kind  <= DK_CLAMP;
           rd_tag   <= {1'b0, cbank[x]};
+          rd_bank  <= cbank[x];
           state[x] <= S_CLAMP_WAIT;
         end
       end
@@ -2653,6 +2655,7 @@ module seq_ctrl #(
           rd_diag  <= 1'b1;
           rd_kind  <= DK_PLAIN;
           rd_tag   <= {1'b1, x};
+          rd_bank  <= cbank[x];
           state[x] <= S_PP_WAIT;
         end
       end
@@ -3148,6 +3151,7 @@ module seq_ctrl #(
           rd_diag    <= 1'b1;
           rd_kind    <= DK_PIVOT;
           rd_tag     <= {1'b1, rt_tok.area};
+          rd_bank    <= rt_tok.bank;
           rt_count   <= 5'd0;
           rt_state   <= RT_CF_LOOP;
         end
@@ -3290,11 +3294,12 @@ module seq_ctrl #(
     end
   end
 
-  // Carry the kind, clamp bank and requester of each read beside it
+  // Carry the kind, clamp bank and requester of each read beside it. The bank is the requester's own, because
+  // the next R flips the bank in use while the last user of the present subband still factors.
   always_ff @(posedge clk) begin
     take_kind[0] <= rd_kind;
     take_tag[0]  <= rd_tag;
-    take_bank[0] <= bank;
+    take_bank[0] <= rd_bank;
     for (int k = 1; k < 4; k++) begin
       take_kind[k] <= take_kind[k-1];
       take_tag[k]  <= take_tag[k-1];
@@ -3338,6 +3343,9 @@ module seq_ctrl #(
   clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
       (state[0] == S_CLAMP_WAIT || state[1] == S_CLAMP_WAIT) && diag_valid && !diag_tag[1] |-> diag_tag[0] == bank);
   pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, rt_tok.area});
+  // A pivot is clamped with the reciprocal of its own subband
+  pivot_bank : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+      take_diag[3] && take_kind[3] == DK_PIVOT |-> take_bank[3] == rt_tok.bank);
   power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
       diag_valid && diag_tag[1] && rt_state != RT_CF_LOOP |-> state[diag_tag[0]] == S_PP_WAIT);
 
