@@ -259,7 +259,7 @@ Schedule
 
 The sequencer runs one subband at a time and, within it, one served user at a time. A subband starts with the total covariance R. Each served user then runs the user phases in order, from Q to the weight beats, and the next user starts only when the last write of the previous one has landed. Within a phase the sequencer issues waves. A wave gives each of its lanes one accumulation of a fixed number of terms, and the next wave issues while the retire engine rounds, scales and writes the results of the one before. Two result slots in every lane let two waves be in flight in this way. Users never overlap, however, and each phase waits for the retire engine to drain before the next phase starts.
 
-Some of the state that a second user in flight needs is built, although one user runs at a time. Each user has its own factor area (memory map below). The subband shadows (set, subband index, headroom, ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR``, ``DIAG_FLOOR``, the R shift and the loading) are kept in two banks, and a subband start fills the other bank and then uses it. When the configuration is not copied at that start (``reg_rst_n`` or ``ENABLE`` low), that bank is filled from the bank in use, never left with the values of two subbands before. The diagonal unit keeps the clamp reciprocal of each bank, and each of its results carries the tag of its requester (the R phases of a bank, or the user of a factor area), which assertions in ``seq_ctrl`` check against the program that takes it. The token queue of the retire engine holds four tokens and the writer three jobs, and assertions check that neither overflows.
+Some of the state that a second user in flight needs is built, although one user runs at a time. Each user has its own factor area (memory map below). The subband shadows (set, subband index, headroom, ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR``, ``DIAG_FLOOR``, the R shift and the loading) are kept in two banks, and a subband start fills the other bank and then uses it. When the configuration is not copied at that start (``reg_rst_n`` or ``ENABLE`` low), that bank is filled from the bank in use, never left with the values of two subbands before. The diagonal unit keeps the clamp reciprocal of each bank, and each of its results carries the tag of its requester (the R phases of a bank, or the user of a factor area), which assertions in ``seq_ctrl`` check against the program that takes it. Each request also names the bank of its requester (a pivot, the bank of its token) rather than the bank in use, because the next R changes the bank in use while the last user of the present subband still factors. The token queue of the retire engine holds four tokens and the writer three jobs, and assertions check that neither overflows.
 
 Phases
 ~~~~~~
@@ -1295,7 +1295,7 @@ The cases below would have to be handled by an RTL of this schedule. None of the
 - Result slots. A lane's two result slots can hold waves of both users. The younger user's wave must not end on a lane whose older slot holds a token that waits on the retire engine.
 - Bank and port budgets. Both users read ``u_work[1]`` and ``u_work[2]`` (0.43 accesses a cycle each over a subband) and the channel set. A write of one user's retire holds off the other user's reads of that macro, and today's rule that a write to ``u_work[1]`` also holds ``u_work[2]`` goes away with the copy.
 - Token queue. Two programs can end waves in the same cycles, so the retire engine's token queue and the writer's queue must be deeper than today, and the assertion that they never overflow must cover both users.
-- Clamp value. ``chol_diag`` holds one clamp reciprocal, which the next R reloads while the last user of the present subband still factors. Keep two, chosen by subband parity, and tag every request of the diagonal unit so that each result reaches the program that asked for it.
+- Clamp value. ``chol_diag`` holds one clamp reciprocal, which the next R reloads while the last user of the present subband still factors. Keep two, chosen by subband parity, and tag every request of the diagonal unit so that each result reaches the program that asked for it. Every request must also carry its requester's bank, because a pivot clamped after the next R has started would otherwise take that R's reciprocal.
 - Diagonal loop port. The pivot's write and read-back of ``u_work[3]`` must take that macro ahead of every wave, or the loop takes 17 cycles.
 - Column gate. A Cholesky column's last term must wait for this program's previous column to land, by tag, and not for the whole retire pipe or a fixed count, which weight back-pressure breaks.
 - Skipped copy. When ``reg_rst_n`` makes the sequencer skip the shadow copy at the next R's start, it must copy from the other bank.
