@@ -247,6 +247,17 @@ def mbist_next_case():
     return channels, [(s, config(3)) for s in range(len(channels))]
 
 
+def reset_shadow_case():
+    # Sets 0 and 1 run on configuration B, so that both shadow banks hold it when rst_n pulses. Set 2 then starts
+    # with the copy skipped: result 2 is its outcome on the registers' reset values, which rst_n gives the shadows,
+    # and result 3 its outcome on configuration C, which the registers hold at that start.
+    source = Source(868)
+    channels = [users(source, 2, 4), users(source, 2, 6), users(source, 8, 3)]
+    before = config(2, iterations=3, noise_floor=1 << 22, diag_floor=40)
+    written = config(8, iterations=3, noise_floor=1 << 22, diag_floor=40)
+    return channels, [(0, before), (1, before), (2, config(8)), (2, written)]
+
+
 def hazard_cases():
     return {
         "clamp_floor": clamp_floor_case(),
@@ -255,6 +266,7 @@ def hazard_cases():
         "reg_reset": reg_reset_case(),
         "short_late": short_late_case(),
         "mbist_next": mbist_next_case(),
+        "reset_shadow": reset_shadow_case(),
     }
 
 
@@ -315,6 +327,11 @@ def check_hazard(name, channels, results, computed):
             for a, b, c in zip(own.users, before.users, older.users):
                 beats = {model.weight_beats(user.weights)[0] for user in (a, b, c)}
                 assert len(beats) == 3, f"reg_reset set {s} user {a.slot}: outcomes agree"
+    if name == "reset_shadow":
+        # The start after rst_n must show which configuration it ran on in the first beat of every packet
+        for a, b in zip(computed[2].users, computed[3].users):
+            assert model.weight_beats(a.weights)[0] != model.weight_beats(b.weights)[0], \
+                f"reset_shadow user {a.slot}: reset values and configuration C agree"
 
 
 def main():

@@ -1377,6 +1377,80 @@ module two_user_tb;
     check_counters("mbist_restart");
   endtask
 
+  // rst_n returns the shadow configuration to the registers' reset values. Two subbands on configuration B fill
+  // both shadow banks before the pulse. The first set after it is left waiting with ENABLE 0 and configuration C
+  // written, and ENABLE is then set on the edge after reg_rst_n falls, so that the start skips the copy. The
+  // subband must run on the reset values (SERVED 8, ITERATIONS 8, NOISE_FLOOR 0, DIAG_FLOOR 12): eight packets
+  // with their weights and no ninth. A start on configuration C means that the copy was taken, and the run fails,
+  // because it then tests nothing of the shadows.
+  task automatic test_reset_shadow();
+    logic [31:0] status;
+    logic [6:0] index;
+    longint accepted;
+    watchdog_limit = 400000;
+    load_case("reset_shadow");
+    write_config(0);
+    reg_write(REG_CONTROL, 32'h1);
+    for (int s = 0; s < 2; s++) begin
+      queue_set(set_of(s), index_of(100, s), 0, 1023, 1'b1, 1'b1);
+      expect_result(s, index_of(100, s));
+    end
+    wait_weights(3 * subband_budget, "reset_shadow");
+    check_counters("reset_shadow before rst_n");
+
+    // Pulse rst_n with the core idle and ENABLE 0
+    reg_write(REG_CONTROL, 32'h0);
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    rst_n_drive = 1'b0;
+    repeat (20) @(posedge clk);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_CORE_RESET]) begin
+      tb_error($sformatf("reset_shadow: STATUS 0x%08h while rst_n is low", status));
+    end
+    @(posedge clk);
+    #(DRIVE_SKEW);
+    rst_n_drive = 1'b1;
+    repeat (10) @(posedge clk);
+    seen_subbands = 0;
+    seen_zero = 0;
+    seen_pivots = 0;
+    seen_short = 0;
+    note("reset_shadow: rst_n pulsed after two subbands on configuration B");
+
+    // Fill a set with configuration C in the registers. Ingress opens only with ENABLE 1, and a packet that has
+    // started is taken to its end, so ENABLE is cleared once the first beats are in.
+    write_config(3);
+    index = index_of(100, 2);
+    accepted = chan_accepted;
+    queue_set(set_of(2), index, 0, 1023, 1'b1, 1'b1);
+    expect_result(2, index);
+    allow_other(index, 3);
+    reg_write(REG_CONTROL, 32'h1);
+    while (chan_accepted < accepted + 64) begin
+      @(posedge clk);
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    while (chan_packets < 3) begin
+      @(posedge clk);
+    end
+    repeat (100) @(posedge clk);
+    reg_check(REG_STATUS, 32'h8, "reset_shadow: STATUS with the set held");
+
+    // Start inside the reg_rst_n window
+    enable_in_reset("reset_shadow");
+    wait_weights(2 * subband_budget, "reset_shadow");
+    if (index_choice[index] == 2'd1) begin
+      note("reset_shadow: subband started with the copy skipped, on the reset values");
+    end else begin
+      tb_error("reset_shadow: subband ran on configuration C, so the start took the copy and the shadows' reset went untested");
+    end
+    wait_core_idle(subband_budget, "reset_shadow");
+    reg_check(REG_CONTROL, 32'h0, "reset_shadow: CONTROL after reg_rst_n");
+    reg_check(REG_SERVED, 32'd8, "reset_shadow: SERVED after reg_rst_n");
+    check_counters("reset_shadow");
+  endtask
+
   // Run the test named on the command line
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1392,6 +1466,7 @@ module two_user_tb;
       "short_late":  test_short_late();
       "mbist_next":  test_mbist_next();
       "mbist_restart": test_mbist_restart();
+      "reset_shadow":  test_reset_shadow();
       default:       tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk);
