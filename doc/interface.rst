@@ -333,7 +333,7 @@ A write of 1 to ``CLEAR_COUNTS`` is passed to the core as a toggle, which ``reg_
 Configuration and the core
 --------------------------
 
-The core copies ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR`` and ``DIAG_FLOOR`` into its own shadow registers when it starts a subband. A write takes effect from the next subband start, and a subband always runs with one consistent set of values. A write whose register changes on the same ``clk`` edge as the copy is not seen by that subband. ``CONTROL.ENABLE`` is not shadowed: the core starts a subband only while it is 1, and a subband that has started always finishes.
+The core copies ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR`` and ``DIAG_FLOOR`` into its own shadow registers when it starts a subband. A write takes effect from the next subband start, and a subband always runs with one consistent set of values. A write whose register changes on the same ``clk`` edge as the copy is not seen by that subband. ``CONTROL.ENABLE`` is not shadowed: the core starts a subband only while it is 1, and a subband that has started always finishes. A subband that starts while ``reg_rst_n`` holds the copy back runs on the shadowed values of the subband before it. Because ``rst_n`` returns the shadow registers to the registers' reset values, the first such subband after ``rst_n`` runs on those.
 
 AXI4-Lite
 ---------
@@ -352,7 +352,7 @@ Each reset may be asserted and released at any time. ``rst_n`` and ``reg_rst_n``
      - While asserted
      - After release
    * - ``rst_n``
-     - Core, ingress, egress and MBIST to idle. Channel sets and weights in flight are lost. ``chan_tready`` and ``wgt_tvalid`` are low from the third ``clk`` edge after ``rst_n`` falls. A transfer taken on the first three edges is lost with the rest. Registers keep their values, and ``STATUS.CORE_RESET`` is high. The four counters clear.
+     - Core, ingress, egress and MBIST to idle. Channel sets and weights in flight are lost. ``chan_tready`` and ``wgt_tvalid`` are low from the third ``clk`` edge after ``rst_n`` falls. A transfer taken on the first three edges is lost with the rest. Registers keep their values, the core's shadow registers take the registers' reset values, and ``STATUS.CORE_RESET`` is high. The four counters clear.
      - Ingress discards beats until one marked first. Egress starts with a packet marked first. ``chan_tready`` may be high from the third ``clk`` edge after release.
    * - ``reg_rst_n``
      - AXI4-Lite ready and valid outputs low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values on the fifth. The core stops copying configuration before they change, finishes the subband in progress with its shadowed values and then holds, because ``ENABLE`` is 0.
