@@ -155,6 +155,48 @@ def test_accumulator_limit():
         model.subband(h, 1, diag_floor=50176)
 
 
+
+# Lengths at the normalizations
+
+def faint_set(seed):
+    source = random.Random(seed)
+    h = gen_cases.empty()
+    kind = seed % 4
+    for slot in range(source.randint(1, model.SLOTS)):
+        lone_antenna = source.randrange(32)
+        for vector in range(4):
+            for antenna in range(32):
+                if kind == 0:
+                    h[slot][vector][antenna] = (source.randint(-2, 2), source.randint(-2, 2))
+                elif kind == 1 and antenna == lone_antenna:
+                    h[slot][vector][antenna] = (source.choice([-1, 1]) * source.randint(1, 40), 0)
+                elif kind == 2 and vector > 0:
+                    h[slot][vector][antenna] = h[slot][0][antenna]
+                elif kind == 2:
+                    h[slot][vector][antenna] = (source.randint(-200, 200), source.randint(-200, 200))
+                elif kind == 3 and antenna == slot:
+                    h[slot][vector][antenna] = (source.randint(-3000, 3000), source.randint(-3000, 3000))
+    return h
+
+
+# A NORM input is zero or at least 8 bits long, so no lane's bit length under 8 ever sets its shift. Channels of a
+# few LSBs, lone samples, repeated vectors and one antenna a user come nearest.
+@pytest.mark.parametrize("seed", range(32))
+def test_norm_input_length(seed, monkeypatch):
+    lengths = []
+    plain = model.norm
+
+    def measured(values):
+        lengths.append(model.bitlen(model.maxabs(values)))
+        return plain(values)
+
+    monkeypatch.setattr(model, "norm", measured)
+    for iterations in (1, 8):
+        model.subband(faint_set(seed), 1 + seed % 8, iterations=iterations)
+    shortest = min((length for length in lengths if length), default=None)
+    print(f"normalizations: set {seed}, {len(lengths)} inputs, shortest nonzero {shortest} bits")
+    assert all(length == 0 or length >= 8 for length in lengths)
+
 # Streams and case files
 
 def test_beat_layout():
