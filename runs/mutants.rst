@@ -137,3 +137,113 @@ testbench, run with ``test=workload``, ``lone_user``, ``rst_core``, ``backpressu
        every normalization before it is read.
 
 The benches simulate only 3 lanes, so the 4- and 5-lane branches of the sequencer are not run at all.
+
+Built schedule
+--------------
+
+The built schedule's sequencer (RTL of ``b1d8a72``) moved the draw, and the benches then caught 23 of the 30
+mutants over all modules. Both rows below come from
+``signoff run signoff/dottyback.toml --only mutants -j 4 --out build/signoff/mut``, which took 502 and 475 seconds.
+The first row ran on ``0d9c609``, whose RTL and benches are those of ``4af239e``. The second ran on ``dca9519``,
+which adds the run ``reset_shadow`` to the second-user bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Benches
+     - All modules
+     - Control logic
+   * - Twelve runs and the second-user bench's seven
+     - 23 of 30
+     - 17 of 20
+   * - With ``reset_shadow``
+     - 24 of 30
+     - 17 of 20
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   note: all: 76.7% by the design's own bench alone, which is what binds at a release
+
+The design's own bench alone still catches 23, because the new run is in the second-user bench, which counts for
+this check but not at a release.
+
+Mutant 27 gave the served-user shadow of bank 0 the reset value 10 instead of 8. Every start that copies the
+configuration overwrites the shadow, so the reset value shows only when the first subband after ``rst_n`` starts
+with the copy skipped. ``test=reset_shadow`` runs two subbands on configuration B, pulses ``rst_n`` and fills the
+next set with configuration C written and ``ENABLE`` at 0. It then sets ``ENABLE`` on the ``reg_clk`` edge after
+``reg_rst_n`` falls, as trial 7 of ``test=reg_reset`` does. The subband must run on the reset values and send
+eight packets with the weights that the model gives for them. The case generator checks that the reset values and
+configuration C differ in the first beat of every packet, so a start that took the copy fails the run too. On the
+mutant the core sends ten packets, and the run fails in the mutant check with::
+
+   ERROR at cycle 141243: unexpected weight packet (beat 0 tuser 0x01, data 0xf3a4f719dd701246)
+
+The run passes on the design in 0.8 seconds in ``make sim``, where all 21 runs pass, and in the mutant check. The
+interface document now states the outcome, in its Resets and Configuration and the core sections.
+
+Survivors of the built schedule
+-------------------------------
+
+None of the six survivors below can change an output under any input sequence, so no test can catch them, and the
+all-modules bar stays two short and on the pending list. Mutants 2, 7 and 26 are in modules that the sequencer
+work does not touch. Mutants 22, 24 and 25 are in the sequencer and will be drawn again on its next version. Where
+a figure comes from a monitor, the monitor is a copy of the second-user bench built outside the checkout that
+reads the sequencer's registers or prints the cycle of every weight packet. It is not part of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Mutant
+     - Change
+     - Why no input sequence shows it
+   * - 2, ``mbist_ctrl``
+     - the address clears in IDLE instead of CLEAR
+     - The state compare of the CLEAR branch matches IDLE instead, so the address is cleared in every IDLE cycle
+       and kept in CLEAR. MARCH is reached only from CLEAR, CLEAR only from HOLD and HOLD only from IDLE, and
+       neither HOLD nor CLEAR changes the address, so every March C- starts at address 0 in both designs. An
+       abandoned run returns to IDLE, which clears it again. The address reaches ``bist_addr`` and the element
+       end only in MARCH.
+   * - 7, ``blk_exp`` of lane 1
+     - bit lengths 4 to 7 read as 0 to 3
+     - Bit 2 is lost after the stage of bit 10, so only lengths 4 to 7 change, and a wave's length is the
+       largest over its lanes. The exponents of R and the Gram matrix, max(0, B - 15), and the solves' shift,
+       max(0, B + k - 29) with k at most 14, are 0 for every B under 16. Only the normalizations of the power
+       iteration and of the steered vector act at small B. The first step gives 2^14 times an integer column of
+       Ms, and for a Hermitian Ms the ratio of the length of Ms u to that of u never falls below that of the
+       first step, which is at least 1. Every later input therefore has a part of at least 2^11. The steered
+       vector is A u*, with u* of the same size and a Rayleigh quotient of at least 1. The model test
+       ``test_norm_input_length`` holds every such input to zero or at least 8 bits over 32 subbands of faint,
+       lone-sample, repeated-vector and one-antenna channels, and the shortest nonzero input there is 24 bits.
+   * - 22, ``seq_ctrl`` writer queue
+     - the third entry's delay stops at 2
+     - Only Cholesky jobs carry a delay (7), and the retire engine launches them at least four cycles apart, so
+       when a third job enters the queue the oldest was launched at least 8 cycles earlier and leaves after at
+       most two writes. The third entry therefore never holds the value 2. The monitor saw its delay at 0 in every
+       cycle after reset of the second-user bench's eight runs.
+   * - 24, ``seq_ctrl`` result slots
+     - the forward solve's second wave of a row leaves ``next_slot`` at 1
+     - At 3 lanes a forward row is a held wave of three vectors and a wave of one, which flip ``next_slot``
+       twice, so the design gives every row the same pair of slots. The mutant gives every row from the second
+       on the slots in the other order when the solve started on slot 0, and all later waves then have their
+       labels exchanged. Both slots are alike: each token names its slot, and the round and hold steps read the
+       slot that the token names. The row gate holds each row's last real term until the row before it has left both
+       slots, so no wave waits on a slot longer than in the design. With the monitor, ``test=loop_users``,
+       ``clamp_floor`` and ``reset_shadow`` send every weight packet in the same cycle on the design and on
+       mutants 22 and 24.
+   * - 25, ``u_work[1]`` address bit 4
+     - one address bit inverted at every access
+     - Only this register addresses that memory in functional mode, so each word is only stored in another place.
+       MBIST has its own address and leaves every word at 0. A difference would need an output that depends on a
+       word that no functional write has set since power-up. Such an output would also fail sign-off's gate-level
+       runs, which fill the memories at random.
+   * - 26, ``chol_diag``
+     - the reset value of the clamp shift of bank 1 is 4 instead of 0
+     - The clamp value is used only for a pivot that is not positive. Every subband start reads the clamp word
+       of its own bank into the unit (states S_CLAMP_WRITE to S_CLAMP_WAIT) thousands of cycles before its first
+       pivot, and ``rst_n`` returns the sequencer to idle together with the unit. No pivot can therefore read a
+       reset value.
+
+The control-logic draw passes with 17 of 20. Its survivors 99, 106 and 109 are the earlier draw's 99, 105 and 108
+(the step-count compare, ``k_cur`` and ``bits_pow``), whose reasons are given above.
