@@ -1149,10 +1149,12 @@ module two_user_tb;
   // set full behind them. The short packet is discarded and counted, and the beats without a first beat are
   // dropped and not counted; the interface gives no weights for either, so neither may start R on the set in
   // use or repeat its packets. Each trial starts the pair at another offset from a weight packet of the
-  // subband, between the packet of user 0 and that of user 2, and changes their order.
+  // subband, between the packet of user 0 and that of user 2, and changes their order. With two users in flight
+  // the packet of user 2 follows that of user 1 by about 3,300 cycles, and the pair takes about 1,700 cycles to
+  // enter, so the last trial starts 1,000 cycles after the packet of user 1.
   task automatic test_short_late();
     int anchor_user [4] = '{0, 0, 1, 1};
-    int anchor_offset [4] = '{0, 5000, 0, 5000};
+    int anchor_offset [4] = '{0, 5000, 0, 1000};
     bit short_first [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
     int base;
     int n;
