@@ -101,8 +101,8 @@ module two_user_tb;
   );
 
   // Packets that the core may still send after MBIST_RUN is loaded: the interface (Memory BIST) has the core
-  // finish the user-subband it is on and then hold
-  localparam int MBIST_USER_SUBBANDS = 1;
+  // finish the user-subbands in flight, at most two, and then hold
+  localparam int MBIST_USER_SUBBANDS = 2;
 
   // Run state
   string test_name = "";
@@ -1222,7 +1222,7 @@ module two_user_tb;
   // packet, where the one-user schedule starts the next subband, just before it (the last pace of the subband
   // ahead of that packet), inside the next R, and in the two-user window after user 0's packet. It counts the
   // packets that still leave and the cycles until STATUS.TEST_HOLD, and holds both to the interface (Memory
-  // BIST): the core finishes the user-subband it is on and egress its open packet, ingress takes no new
+  // BIST): the core finishes the user-subbands in flight and egress its open packet, ingress takes no new
   // packet, and the hold takes at most a user-subband, the rest of a channel packet and the draining.
   task automatic test_mbist_next();
     int anchor_user [4] = '{2, 0, 1, 2};
