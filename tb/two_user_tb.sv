@@ -1073,7 +1073,8 @@ module two_user_tb;
   // the two-user one (the last user starts once user 0 has sent its packet). Trials 5 to 7 pin the start to
   // the reset instead: ENABLE is cleared while the subband runs and set again with the reset (enable_in_reset),
   // at two offsets where the two-user schedule has ended the last user's Q, and last from idle, where today's
-  // one-user schedule starts the next subband with the copy skipped.
+  // one-user schedule starts the next subband with the copy skipped. A trial whose next subband starts uses two
+  // sets, so with two users in flight the ten sets of the case run out before the last trials.
   task automatic test_reg_reset();
     int kind [8] = '{0, 0, 0, 0, 0, 1, 1, 2};
     int anchor_user [8] = '{0, 0, 0, 1, 2, 0, 1, 0};
@@ -1097,10 +1098,6 @@ module two_user_tb;
     n = 0;
     for (int t = 0; t < 8; t++) begin
       what = $sformatf("reg_reset trial %0d", t);
-      if (n + 1 >= result_total / 2) begin
-        note($sformatf("%s: channel sets used up, trial left out", what));
-        break;
-      end
       allow_other(index_of(base, n + 1), 2 * (n + 1) + 1);
       wait_packet(index_of(base, n), kind[t] == 1 ? 0 : anchor_user[t], 2 * subband_budget, anchor);
       if (kind[t] != 0) begin
@@ -1134,6 +1131,12 @@ module two_user_tb;
       end
       n += ran ? 2 : 1;
       if (t == 7) begin
+        break;
+      end
+
+      // Stop before resuming when no set is left for the next trial, because the resume waits for its packet
+      if (n + 1 >= result_total / 2) begin
+        note($sformatf("%s: channel sets used up, %0d later trials left out", what, 7 - t));
         break;
       end
       resume_reg_reset(n, base, what);
