@@ -46,7 +46,12 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair hold, then setup, on the extracted wires, holding unchanged cells in place
+# Buffer every wire over 80 um and repair slew with a 20% margin on the extracted wires. Sign-off's timer gave up to
+# 377 ps of slew at the far loads of long nets (limit 320 ps), where the router's timer gave 160 ps on the same
+# parasitics, so slew margin alone does not reach them.
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 80
+
+# Repair hold, then setup, holding unchanged cells in place
 repair_timing -hold -hold_margin 12 -allow_setup_violations
 repair_timing -setup -skip_pin_swap -setup_margin 8
 foreach inst [$block getInsts] {
