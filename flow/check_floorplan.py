@@ -5,6 +5,10 @@ import os
 import re
 import sys
 
+# Outline of the RTL freeze, which sized the L at 54% with the frozen netlist
+FROZEN_WIDTH = 264.06
+FROZEN_HEIGHT = 176.04
+
 MACRO = "fakeram_256x64"
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 PREFIX_EDGES = [
@@ -100,12 +104,13 @@ def main():
     margin = float(re.search(r"set notch_margin (\S+)", open("flow/common.tcl").read()).group(1))
     report = Report()
 
-    print("check: utilization over the L")
+    print("check: outline and utilization over the L")
     l_area = 0.75 * width * height
     area = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values())
     placed_pct = 100 * area / l_area
-    report.check(abs(size["utilization"] - 54.0) <= 1.0,
-                 f"sized at {size['utilization']:.2f}% of the L with the synthesized cells (54% at freeze)")
+    frozen = abs(width - FROZEN_WIDTH) < 1e-3 and abs(height - FROZEN_HEIGHT) < 1e-3
+    report.check(frozen, f"die {width:.2f} x {height:.2f} um, frozen at {FROZEN_WIDTH:.2f} x {FROZEN_HEIGHT:.2f} um")
+    print(f"      sized: {size['utilization']:.2f}% of the L with the synthesized cells (54% at RTL freeze)")
     print(f"      placed: {placed_pct:.2f}% of the L ({area:.0f} of {l_area:.0f} um2, cells, taps and macros)")
 
     print("check: nothing in the notch")

@@ -24,11 +24,17 @@ def drop_lockup(text):
     return re.sub(r"- scan_lockup_\S+ DLLx1_ASAP7_75t_\w+", "- scan_lockup_gone DLLx1_ASAP7_75t_L", text, count=1)
 
 
+def grow_die(text):
+    return re.sub(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 4000} {m.group(2)} ) ;",
+                  text, count=1)
+
+
 CASES = [
     ("placed design", None, None),
     ("macro turned R90", turn_macro, "u_chan_buf[7] upright (W)"),
     ("channel pin moved to the south edge", move_pin, "chan_tdata[5] on none"),
     ("lockup latch missing", drop_lockup, "is none in the layout"),
+    ("die widened by 4 um", grow_die, "frozen at 264.06 x 176.04 um"),
 ]
 
 
@@ -36,7 +42,7 @@ def main():
     os.makedirs(FOLDER, exist_ok=True)
     text = open(PLACED).read()
     results = []
-    print("floorplan check: the placed design and three spoiled copies")
+    print("floorplan check: the placed design and four spoiled copies")
     for name, spoil, expected in CASES:
         path = PLACED
         if spoil:
