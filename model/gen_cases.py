@@ -199,6 +199,19 @@ def clamp_floor_case():
     return channels, results
 
 
+def clamp_lone_case():
+    # One served user and four neighbors, so that the lone user factors beside the next subband's R, whose clamp
+    # value differs, and clamps the last columns of its factor
+    source = Source(868)
+    channels = [users(source, 1, 4, 10, 30) for _ in range(4)]
+    loadings = [2, 0, 3, 200]
+    results = []
+    for s, (h, loading_lsb) in enumerate(zip(channels, loadings)):
+        noise_floor = loading_lsb << covariance_exponent(h, 0)
+        results.append((s, config(1, noise_floor=noise_floor, diag_floor=0)))
+    return channels, results
+
+
 def loop_users_case():
     # Eight served users in every subband, with the iteration count changed at each start so that the older
     # user's latency-bound phases fall on different columns of the younger user's factor
@@ -261,6 +274,7 @@ def reset_shadow_case():
 def hazard_cases():
     return {
         "clamp_floor": clamp_floor_case(),
+        "clamp_lone": clamp_lone_case(),
         "loop_users": loop_users_case(),
         "stall_out": stall_out_case(),
         "reg_reset": reg_reset_case(),
@@ -308,7 +322,7 @@ def weights_with_clamp(h, k, result, clamp_loading, iterations):
 
 
 def check_hazard(name, channels, results, computed):
-    if name == "clamp_floor":
+    if name in ("clamp_floor", "clamp_lone"):
         # The last user of every subband but the last clamps, and the next subband's clamp value changes its weights
         for (s, settings), result, after in zip(results, computed, computed[1:]):
             last = result.users[-1]

@@ -879,6 +879,16 @@ module two_user_tb;
     check_counters("clamp_floor");
   endtask
 
+  // One served user, so that its whole factor runs beside the next subband's R, which loads the other clamp
+  // register. NOISE_FLOOR changes at each start as in clamp_floor, and the user clamps the last columns of its
+  // factor, so a pivot that took the next subband's clamp value would change its weights.
+  task automatic test_clamp_lone();
+    watchdog_limit = 400000;
+    load_case("clamp_lone");
+    stream_results(result_total - 1, 100, "clamp_lone");
+    check_counters("clamp_lone");
+  endtask
+
   // Eight served users in back-to-back subbands, with the iteration count changed at each start. A second
   // user in flight runs its Cholesky columns beside the older user's phases, and the next R beside the last
   // users; the RTL's loop_within_16 assertion fails the run if the diagonal loop ever takes more than 16 cycles.
@@ -1465,6 +1475,7 @@ module two_user_tb;
     initial_reset();
     case (test_name)
       "clamp_floor": test_clamp_floor();
+      "clamp_lone":  test_clamp_lone();
       "loop_users":  test_loop_users();
       "stall_out":   test_stall_out();
       "reg_reset":   test_reg_reset();
