@@ -800,6 +800,7 @@ module seq_ctrl #(
   logic               older_at_last;
   logic [15:0]        asked [2];
   logic               asked_c [2];
+  logic [LANES-1:0]   c_bus [2];
 
   logic               older_may_stream;
 
@@ -818,8 +819,10 @@ module seq_ctrl #(
           asked[x][q_src[x][q]] = 1'b1;
         end
       end
+      // Count the noise floor of the R diagonal as well, because it comes over the same bus as a memory word
       for (int l = 0; l < LANES; l++) begin
-        if (wv_issue[x] && pend_now[x][3*l+2] && q_mem[x][3*l+2]) begin
+        c_bus[x][l] = q_src[x][3*l+2] != SRC_ZERO;
+        if (wv_issue[x] && pend_now[x][3*l+2] && c_bus[x][l]) begin
           asked_c[x] = 1'b1;
         end
       end
@@ -857,7 +860,7 @@ module seq_ctrl #(
       first_src   = 4'd0;
       first_addr  = 8'd0;
       for (int l = 0; l < LANES; l++) begin
-        if (!first_found && pend_now[x][3*l+2] && q_mem[x][3*l+2] && !taken[q_src[x][3*l+2]]) begin
+        if (!first_found && pend_now[x][3*l+2] && c_bus[x][l] && !taken[q_src[x][3*l+2]]) begin
           first_found = 1'b1;
           first_src   = q_src[x][3*l+2];
           first_addr  = q_addr[x][3*l+2];
@@ -880,8 +883,8 @@ module seq_ctrl #(
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        if (q_mem[x][3*l+2] && (q_src[x][3*l+2] != first_src || q_addr[x][3*l+2] != first_addr ||
-                                younger && asked_c[1-x])) begin
+        if (c_bus[x][l] && (q_src[x][3*l+2] != first_src || q_addr[x][3*l+2] != first_addr ||
+                            younger && asked_c[1-x])) begin
           pre_grant[3*l+2] = 1'b0;
         end
         for (int p = 0; p < LANES; p++) begin
@@ -1000,9 +1003,10 @@ module seq_ctrl #(
   // Select the crossbar sources four cycles after issue
   always_comb begin
     issue_t rec;
+    // Steer the bus by a lane that reads it, since a lane that starts from zero may capture beside it
     c_source = SRC_ZERO;
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (issue_pipe[3][l].c_cap) begin
+      if (issue_pipe[3][l].c_cap && issue_pipe[3][l].c_src != SRC_ZERO) begin
         c_source = issue_pipe[3][l].c_src;
       end
     end
@@ -3354,5 +3358,19 @@ module seq_ctrl #(
   one_end : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(last_now[0] && last_now[1]));
 
   one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(wr_en && wx_en));
+
+  // Every lane that takes an initial word from the bus gets the source it asked for
+  logic initial_word_shared;
+
+  always_comb begin
+    initial_word_shared = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      if (issue_pipe[3][l].c_cap && issue_pipe[3][l].c_src != SRC_ZERO && issue_pipe[3][l].c_src != c_source) begin
+        initial_word_shared = 1'b0;
+      end
+    end
+  end
+
+  one_initial_word : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) initial_word_shared);
 
 endmodule
