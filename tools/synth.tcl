@@ -39,7 +39,7 @@ set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Build
-synthesize -tradeoff 30 -stages $out_dir/stages
+synthesize -tradeoff 30 -tries 4 -stages $out_dir/stages
 write_hints $out_dir/hints
 report_results
 report_cell_usage -flat > $out_dir/cells.rpt
