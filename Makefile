@@ -320,9 +320,12 @@ OWN_CHECKS = gate-scan gate-mbist control-x final-layout workload-power clock-re
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
 
-# Full sign-off of the routed layout in every mode, then the project's own checks
+# Full sign-off of the routed layout in every mode, then the project's own checks; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW)/final.gds $(FLOW)/bumps.toml
-	status=0; signoff run signoff/dottyback.toml --out build/signoff/dottyback || status=1; \
+	status=0; signoff run signoff/dottyback.toml $(SIGNOFF_FLAGS) --out build/signoff/dottyback || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 # Run any OpenROAD Tcl script in the router, for tests
