@@ -116,7 +116,7 @@ Findings
 Review of the second user in flight
 -----------------------------------
 
-The schedule with a second user in flight (plan, Second user in flight) was reviewed against the requirements before any RTL, by a reviewer who had no part in it. The reviewer worked the concrete cases of ``rst_n`` and ``reg_rst_n`` alone, MBIST_RUN, a discarded channel packet, weight back-pressure, a configuration change at the subband start, the diagonal loop and the bank and port budgets through the plan and the cycle model, and checked the model's figure. The model's faults were fixed in the model, and each new check was seen to fail once on the old code. The design faults went into the plan, because the model shows that the schedule misses the goal and it was not built. The corrected model gives 7,852 cycles per user-subband, against 7,538 before the review.
+The schedule with a second user in flight (plan, Second user in flight) was reviewed against the requirements before any RTL, by a reviewer who had no part in it. The reviewer worked the concrete cases of ``rst_n`` and ``reg_rst_n`` alone, MBIST_RUN, a discarded channel packet, weight back-pressure, a configuration change at the subband start, the diagonal loop and the bank and port budgets through the plan and the cycle model, and checked the model's figure. The model's faults were fixed in the model, and each new check was seen to fail once on the old code. The design faults went into the plan's Hazards list before the schedule was built in release 1.1. The corrected model gave 7,852 cycles per user-subband, against 7,538 before the review, and the built schedule gives 7,308 in the workload run (plan, Second user in flight).
 
 The reviewer found no fault in ``rst_n`` alone (every program clears, and the weights in flight are lost as the interface says), in the parity of the factor areas under a change of ``SERVED``, in the macro addresses of the two factor areas, or in the token queue (it peaks at four). No schedule within the same resources was found that reaches 7,333 cycles.
 
@@ -142,13 +142,13 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
    * - 3
      - The clamp reciprocal in ``chol_diag`` is single and untagged. The next R's clamp steps reload it while the last user of the present subband still factors, and a pivot clamped after that is scaled for the next subband's loading. A pivot that reaches the diagonal unit inside the clamp window is taken as the clamp value.
      - high
-     - The plan's Hazards list now asks for two clamp registers chosen by subband parity and a requester tag on every diagonal-unit result. The schedule is not built.
-     - ``two_user_tb`` run ``clamp_floor`` (NOISE_FLOOR changed at every subband start, clamped pivots in the last user, against the reference model) and the assertions ``clamp_tag`` and ``pivot_tag`` in ``seq_ctrl``. The built sequencer has the two clamp registers and the tags but runs one user at a time.
+     - The plan's Hazards list asks for two clamp registers chosen by subband parity and a requester tag on every diagonal-unit result. The built sequencer has both, and every diagonal-unit read carries its requester's bank, not the bank in use.
+     - ``two_user_tb`` runs ``clamp_floor`` (NOISE_FLOOR changed at every subband start, clamped pivots in the last user, against the reference model) and ``clamp_lone`` (one served user beside the next R), and the assertions ``clamp_tag``, ``pivot_tag`` and ``pivot_bank`` in ``seq_ctrl``. Both runs failed on the first two-context build, which took the bank in use (runs/two-user.rst).
    * - 4
      - The diagonal loop's read-back of ``u_work[3]`` met another program's read of that macro in 136 of 1,024 columns. With the older program's address first, the loop takes 17 cycles and ``loop_within_16`` fails.
      - high
      - The pivot write and read-back now take ``u_work[3]`` ahead of every wave and late word in the model, and the plan states that priority.
-     - model assertion that the loop's write and read-back are never delayed, and ``two_user_tb`` run ``loop_users`` (8 users, three subbands back to back, under ``loop_within_16``). The built sequencer runs one user at a time, so that run does not yet have two users in flight.
+     - model assertion that the loop's write and read-back are never delayed, and ``two_user_tb`` run ``loop_users`` (8 users, three subbands back to back, two users in flight, under ``loop_within_16``). The loop peaks at 16 cycles.
    * - 5
      - Late initial words looked only at the writer, while the words of L were counted as stall cycles. 50 late words found no free cycle on their macro.
      - medium
@@ -158,7 +158,7 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
      - The RTL gates a Cholesky column's last term on the whole retire pipe, which holds the other program's tokens in 498 of 992 gated first waves. Under weight back-pressure the retire engine stops in its output state, and a fixed 20-cycle turnaround would read a column that is not yet written.
      - medium
      - The plan's Hazards list now states the gate as this program's previous column having landed, by tag.
-     - ``two_user_tb`` run ``stall_out`` (``wgt_tready`` held low for over 10,000 cycles three times while a packet is partly sent, against the reference model). The built column gate follows the writer by column and row, but no run holds a term on it, so a fault in the gate is not caught.
+     - ``two_user_tb`` run ``stall_out`` (``wgt_tready`` held low for over 10,000 cycles three times while a packet is partly sent, with two users in flight, against the reference model). The built column gate follows the writer by column and row, but no run is known to hold a term on it, so a fault in the gate may not be caught.
    * - 7
      - The writer queue was unbounded in the model (up to 8 jobs), while the RTL has 3 entries, and the tokens that wait for an idle writer were not modelled.
      - low
@@ -168,16 +168,16 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
      - With doubled configuration shadows, ``reg_rst_n`` can make the sequencer skip the copy at the next R's start, which would then run on the shadows of two subbands before.
      - medium
      - The plan's Hazards list now says to copy from the other bank when the copy is skipped.
-     - ``two_user_tb`` run ``reg_reset`` (eight pulses of ``reg_rst_n`` at offsets taken from the observed packets, three of them with a start inside the reset). The copy from the other bank is built; only the trial that starts from idle skips the copy on the one-user sequencer.
+     - ``two_user_tb`` runs ``reg_reset`` (pulses of ``reg_rst_n`` at offsets taken from the observed packets, with starts inside the reset) and ``reset_shadow``. The copy from the other bank is built. With two users in flight the run's channel sets are used up after seven trials, so the trial that starts from idle with the copy skipped is left out.
    * - 9
      - With set A full until its last user ends, a short packet for the next subband leaves A as the only full set, and the present start test would run R on A again and send duplicate packets.
      - medium
      - The plan's Hazards list now says that the next R takes the other set, and only once it is full.
-     - ``two_user_tb`` run ``short_late`` (a short packet and a packet without its first beat, in both orders, at four offsets during the last users of a subband).
+     - ``two_user_tb`` run ``short_late`` (a short packet and a packet without its first beat, in both orders, at four offsets during the last users of a subband). It also found that the next R's register word and the last user's memory word could share the one initial-value bus in a cycle, which is fixed, with the assertion ``one_initial_word``.
    * - 10
      - The interface does not say what MBIST_RUN does to two users and the next R in flight, and the hold grows from about 9,900 cycles to about 20,000.
      - medium
-     - The plan's Hazards list now gives the outcome (admit no new program, finish both users, abandon the next R) and the longer hold.
+     - The plan's Hazards list gives the outcome (admit no new program, finish both users, abandon the next R), and the interface (Memory BIST) states it with the hold measured in the built schedule, up to 13,668 cycles.
      - ``two_user_tb`` runs ``mbist_next`` (MBIST_RUN at four points around the last packet and the next R, counting packets and hold time) and ``mbist_restart``. The second found that the ingress took the first beat of a packet on the edge on which the restart resets it, which is fixed.
 
 Areas the review did not reach

@@ -355,7 +355,7 @@ Each reset may be asserted and released at any time. ``rst_n`` and ``reg_rst_n``
      - Core, ingress, egress and MBIST to idle. Channel sets and weights in flight are lost. ``chan_tready`` and ``wgt_tvalid`` are low from the third ``clk`` edge after ``rst_n`` falls. A transfer taken on the first three edges is lost with the rest. Registers keep their values, the core's shadow registers take the registers' reset values, and ``STATUS.CORE_RESET`` is high. The four counters clear.
      - Ingress discards beats until one marked first. Egress starts with a packet marked first. ``chan_tready`` may be high from the third ``clk`` edge after release.
    * - ``reg_rst_n``
-     - AXI4-Lite ready and valid outputs low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values on the fifth. The core stops copying configuration before they change, finishes the subband in progress with its shadowed values and then holds, because ``ENABLE`` is 0.
+     - AXI4-Lite ready and valid outputs low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values on the fifth. The core stops copying configuration before they change, finishes every subband whose R has started with its shadowed values (the last users of one subband and the next subband, when its R runs beside them) and then holds, because ``ENABLE`` is 0.
      - The AXI4-Lite ready outputs rise on the third ``reg_clk`` edge after release, so the first transfer is taken on the fourth.
    * - ``trst_n``
      - TAP in Test-Logic-Reset, instruction IDCODE, scan mode and MBIST request dropped.
