@@ -662,6 +662,10 @@ LATE_WINDOW = 3
 SCALE_SLACK = 3
 SCALE_LOOP = 8
 
+# The RTL drains the power of w for ten cycles and writes and reads it back before the other program may start
+# a wave
+SOLO_DRAIN = 12
+
 
 @dataclass
 class Options:
@@ -682,6 +686,15 @@ class Options:
     held_solve: bool = False     # the solves' next row takes the row before from holding registers (long retire only)
     row_gate: bool = False       # a column's first wave waits for the rows it reads of the column before, not all of it
     early_round: bool = False    # with held_solve, a solve row is rounded before its bit length is known
+    ahead: bool = False          # a wave takes its lanes in the cycle before its first term
+    chained: bool = False        # with ahead, R's and Q's packed entries and the factor take the next wave's lanes
+                                 # in the cycle of the last term, before the other program
+    whole_first: bool = False    # the first wave of a column, a forward row and a power step needs its whole width
+    slot_pair: bool = False      # two result slots for all lanes, taken in start order; a held slot stops the
+                                 # other program's starts
+    solo: bool = False           # the growth compare and the power of w run with no other wave
+    scale_stall: bool = False    # a scaling term stops every lane for a cycle
+    held_gate: bool = False      # a gated wave starts as soon as it can and holds its lanes until the gate opens
     subbands: int = 4
 
 
@@ -697,6 +710,9 @@ class Round:
     whole: bool = False
     slotted: bool = True
     tail: int = 0
+    chain: bool = False          # with chained, the next wave of this phase takes the lanes in the cycle they free
+    whole_first: bool = False    # with whole_first, the round's first wave needs its whole width
+    solo: int = 0                # with solo, cycles from the wave's start in which no other wave may start
 
 
 @dataclass
@@ -710,6 +726,7 @@ class Spec:
     post: str = ""               # retire kind: "first" and "direct" wait for an idle writer, "column" is scaled
     pivot: tuple = None          # pivot word that the diagonal loop writes and reads back
     hold: bool = False           # keeps its result slot for the next wave's token to round
+    stalls: list = field(default_factory=list)  # with scale_stall, cycles after dispatch that stop every lane
 
 
 class Context:
@@ -821,7 +838,7 @@ def r_program(ctx):
         yield Round("r_entries", pass_jobs(w), 3, entry_build, gap_first=delay, whole=True, tail=tail)
         delay = 1
     order = packed_order(lanes, ctx.options.packing)
-    yield Round("r_entries", order, lanes, entry_build)
+    yield Round("r_entries", order, lanes, entry_build, chain=True)
     yield ENTRY_EXIT["r_entries"]
 
 
@@ -861,7 +878,7 @@ def user_program(ctx, iterations):
         yield Round("q", pass_jobs(w), 3, q_build, gap_first=1 + delay, whole=True)
         delay = 0
     q_lanes = min(lanes, 4)
-    yield Round("q", packed_order(q_lanes, options.packing), q_lanes, q_build)
+    yield Round("q", packed_order(q_lanes, options.packing), q_lanes, q_build, chain=True)
 
     # Cholesky, one round a column
     delay = ENTRY_EXIT["q"]
@@ -885,14 +902,19 @@ def user_program(ctx, iterations):
                 terms.append(out)
             # a stall cycle for each word of L written back, and the word itself on the writer
             written = [r for r in rows if r & 1 and r > j]
-            extra = [] if options.scale_slot else [[]]
+            extra = [] if options.scale_slot or options.scale_stall else [[]]
             writes = []
             for r in written:
                 extra.append([])
                 writes.append(ctx.factor_writes(r, j))
             scale = ("loop" if first else "column") if options.scale_slot else ""
+
+            # the scaling term of a column's first wave sits in the diagonal loop, the others follow the dispatch
+            stalls = []
+            if options.scale_stall and not (first and len(rows) == 1):
+                stalls = [SCALE_LOOP] if first else [1]
             return Spec(terms, extra=extra, need=max(len(rows), 4), writes=writes, scale=scale,
-                        post="first" if first else "column", pivot=(WORK3, w3 + j) if first else None)
+                        post="first" if first else "column", pivot=(WORK3, w3 + j) if first else None, stalls=stalls)
 
         width = min(lanes, 4)
         gate = 0 if last is None else last + CHOL_TURN
@@ -901,7 +923,7 @@ def user_program(ctx, iterations):
             covering = min((j + width - 1) - (j - 1), ANTENNAS - j) // width
             gate = previous[min(covering, len(previous) - 1)][0] + CHOL_TURN
         result = yield Round("cholesky", list(range(j, ANTENNAS)), width, chol_build, gap_first=delay, gate=gate,
-                             tail=delay)
+                             tail=delay, chain=True, whole_first=True)
         previous = result
         last = result[-1][0] + result[-1][2]
         delay = 0
@@ -935,12 +957,17 @@ def user_program(ctx, iterations):
                     extra += [[] for _ in range(G_WRITE_CLASH)]
             if i & 1:
                 writes = [chan(u, c, i) for c in vectors]
-            return Spec(terms, extra=extra, need=len(vectors), writes=writes, post="direct")
+
+            # the row's token scales it, and a second time for the lane that holds two vectors
+            closing = index == groups - 1
+            stalls = ([2, 6] if groups > 1 else [2]) if closing else []
+            hold = options.slot_pair and index == 0 and groups > 1
+            return Spec(terms, extra=extra, need=len(vectors), writes=writes, post="direct", stalls=stalls, hold=hold)
 
         gate = 0 if last is None else last + forward_turn
         result = yield Round("forward", list(range(VECTORS)), 3 if lanes < 4 else 4, forward_build,
                              gap_first=delay, gap_next=1, gate=gate,
-                             tail=delay if i == 0 else 0)
+                             tail=delay if i == 0 else 0, whole_first=lanes < 4)
         first_cycles = result[0][1]
         if i > 0:
             restart.append(restart_cost(first_cycles, forward_turn, 3))
@@ -993,7 +1020,7 @@ def user_program(ctx, iterations):
     for _ in range(steps):
         if lanes < 4:
             result = yield Round("power", list(range(VECTORS)), 3, power_build, gap_first=delay, gap_next=1,
-                                 gate=release, slotted=False, tail=delay)
+                                 gate=release, slotted=False, tail=delay, whole_first=True)
             release = result[-1][0] + READY + result[-1][2] + RETIRE_WAIT + 1 + SLOT_REUSE
             delay = 2
         else:
@@ -1003,9 +1030,16 @@ def user_program(ctx, iterations):
             delay = 2
     delay += VECTORS * JUDGE
     for _ in range(GROW_WAVES):
-        yield Round("power", [0], 1, lambda jobs, index: Spec([[]], retire=False), gap_first=delay + GROW_WAVE - 1)
-        delay = 0
-    delay = ENTRY_EXIT["power"]
+        if options.solo:
+            # the compare runs alone from its start until it has drained, and the other program may start a wave
+            # in the cycle before the next compare
+            yield Round("power", [0], 1, lambda jobs, index: Spec([[]], retire=False), gap_first=delay,
+                        solo=GROW_WAVE - 2)
+            delay = GROW_WAVE - 1
+        else:
+            yield Round("power", [0], 1, lambda jobs, index: Spec([[]], retire=False), gap_first=delay + GROW_WAVE - 1)
+            delay = 0
+    delay = ENTRY_EXIT["power"] + (GROW_WAVE - 1 if options.solo else 0)
 
     # steered vector
     def steer_build(rows, index):
@@ -1037,7 +1071,7 @@ def user_program(ctx, iterations):
                     out.append((WORK3, w3 + W3_VS + (i >> 1), True))
                 terms.append(out)
             writes = [(WORK3, w3 + W3_W + (i >> 1))] if i & 1 == 0 else []
-            return Spec(terms, extra=[[]], need=1, writes=writes, post="direct")
+            return Spec(terms, extra=[[]], need=1, writes=writes, post="direct", stalls=[2])
 
         gate = 0 if last is None else last + back_turn
         result = yield Round("back", [i], 1, back_build, gap_first=delay, gate=gate,
@@ -1058,7 +1092,7 @@ def user_program(ctx, iterations):
         return Spec(terms, need=1, writes=[(WORK3, w3 + W3_SCRATCH)])
 
     yield Round("align_w", list(range(ANTENNAS)), lanes, w_build, gap_first=delay + 1, gap_next=1, tail=delay)
-    yield Round("align_w", [0], 1, w_power_build, gap_first=1, slotted=False)
+    yield Round("align_w", [0], 1, w_power_build, gap_first=1, slotted=False, solo=ANTENNAS + SOLO_DRAIN)
 
     # weight beats
     def out_build(elements, index):
@@ -1095,6 +1129,10 @@ class Program:
         self.finished = None
         self.started = None
         self.held = []
+        self.held_slot = None
+        self.hold_close = float("inf")
+        self.solo_until = -1
+        self.last_final = None
 
     def label(self):
         return f"R{self.subband}" if self.kind == "r" else f"U{self.subband}.{self.user}"
@@ -1113,6 +1151,7 @@ class Wave:
         self.extra = 0
         self.pending = None
         self.estimate = nominal_cycles(spec, late)
+        self.first = start
         self.phase = program.phase
         self.touched = None
 
@@ -1153,6 +1192,10 @@ class Scheduler:
         self.blocked = set()
         self.scaling = set()
         self.gate_stall = 0
+        self.pair = [0, 0]
+        self.next_slot = 0
+        self.stall_cycles = set()
+        self.pipe_free = 0
         for subband in range(options.subbands):
             self.queue.append(Program("r", subband, None, None))
             for user in range(served):
@@ -1228,13 +1271,49 @@ class Scheduler:
         return min(self.slot_free[lane])
 
     def wave_bound(self, wave):
+        if self.options.slot_pair:
+            return 0 if wave.round.solo else self.pair[wave.slot]
         # a lane's result slots are shared, so the bound holds whenever another program is in flight
         if not (wave.round.slotted or len(self.flight) > 1):
             return 0
         return max(self.slot_bound(lane) for lane in wave.lanes)
 
-    def free_lanes(self):
-        return [lane for lane in range(self.lanes) if self.lane_holder[lane] is None]
+    def free_lanes(self, program=None):
+        # the lanes of a wave that ends in this cycle are free only for its own program
+        def own_ending(lane):
+            holder = self.lane_holder[lane]
+            return lane in self.freeing and holder.program is program
+        return [lane for lane in range(self.lanes) if self.lane_holder[lane] is None or own_ending(lane)]
+
+    def hold_open(self, program):
+        return program.held_slot is not None and self.cycle < program.hold_close
+
+    # A held slot stops every other program from starting a wave that would take it, and a held wave from
+    # starting beside another one
+    def slot_pair_blocks(self, program, round_):
+        for other in self.flight:
+            if other is program or not self.hold_open(other):
+                continue
+            if other.held_slot == self.next_slot:
+                return True
+            if round_.whole_first and round_.phase in ("forward", "power") and program.waves == 0:
+                return True
+        return False
+
+    def wants_solo(self, program):
+        round_ = program.round
+        return (round_ is not None and round_.solo and program.wave is None and program.taken == 0
+                and program.ready <= self.cycle)
+
+    # A program that runs alone waits for every other wave and an empty retire pipe, and no other wave starts
+    # while it waits or runs
+    def solo_blocks(self, program, round_):
+        others = [p for p in self.flight if p is not program]
+        if any(p.solo_until >= self.cycle for p in others):
+            return True
+        if round_.solo:
+            return any(p.wave is not None for p in others) or self.cycle < self.pipe_free
+        return any(self.wants_solo(p) for p in others)
 
     def older_need(self, program):
         # earliest cycle and lane count of the older program's next wave
@@ -1255,19 +1334,27 @@ class Scheduler:
             start = max(start, round_.gate - nominal_cycles(spec, self.options.late_initial) + 1)
         return start, width
 
-    def try_start(self, program):
+    def try_start(self, program, chaining=False):
         round_ = program.round
-        if round_ is None or program.ready > self.cycle or not self.phase_allowed(program):
+        lead = 1 if self.options.ahead else 0
+        if round_ is None or program.ready > self.cycle + lead or not self.phase_allowed(program):
+            return
+        if self.options.ahead and program.last_final == self.cycle and not chaining:
             return
         if program.phase not in program.phase_start:
             program.phase_start[program.phase] = self.cycle
-        free = self.free_lanes()
+        if self.options.solo and self.solo_blocks(program, round_):
+            return
+        if self.options.slot_pair and not round_.solo and self.slot_pair_blocks(program, round_):
+            return
+        free = self.free_lanes(program)
         left = len(round_.jobs) - program.taken
         width = min(round_.width, left)
         younger = self.older_of(program) is not None
-        count = min(width, len(free))
         partial = younger or (self.options.partial_older and len(self.flight) > 1 and round_.phase != "power")
-        if count < width and (round_.whole or not partial or count == 0):
+        whole = round_.whole or self.options.whole_first and round_.whole_first and program.waves == 0
+        count = min(width, len(free))
+        if count < width and (whole or not partial or count == 0):
             return
         jobs = round_.jobs[program.taken:program.taken + count]
         spec = round_.build(jobs, program.waves)
@@ -1275,10 +1362,12 @@ class Scheduler:
         free.sort(key=self.slot_bound)
         lanes = free[:count]
         bound = max(self.slot_bound(lane) for lane in lanes) if round_.slotted or len(self.flight) > 1 else 0
+        if self.options.slot_pair:
+            bound = 0 if round_.solo else self.pair[self.slot_for(program, spec)]
         estimate = nominal_cycles(spec, self.options.late_initial)
 
         # start a gated wave late, so that it does not hold its lanes through the gate
-        if self.cycle < max(gate, bound) - estimate + 1:
+        if self.cycle < max(gate, bound) - estimate + 1 and not self.options.held_gate:
             return
 
         # start a gated wave only once its column, row or result slot has landed
@@ -1301,16 +1390,49 @@ class Scheduler:
             assert last is None or last.subband == program.subband or self.q_ended(last), \
                 f"{program.label()} writes R while {last.label()} reads it in Q"
         wave = Wave(program, spec, lanes, self.cycle, gate, bound, round_, self.options.late_initial)
+        wave.first = self.cycle + lead
         for lane in lanes:
+            if lane in self.freeing:
+                self.freeing.remove(lane)
             self.lane_holder[lane] = wave
         program.wave = wave
+        if round_.solo:
+            program.solo_until = self.cycle + round_.solo - 1
+        if self.options.slot_pair:
+            self.take_slot(program, wave)
         if younger:
             self.check_reserve(program)
         program.taken += count
         program.waves += 1
 
+    # Slots are taken in turn. The partner of a held wave takes the other slot and leaves the held one next.
+    def slot_for(self, program, spec):
+        if program.held_slot is not None and self.hold_open(program) and not spec.hold:
+            return 1 - program.held_slot
+        return self.next_slot
+
+    def take_slot(self, program, wave):
+        spec = wave.spec
+        wave.slot = self.slot_for(program, spec)
+        if program.held_slot is not None and self.hold_open(program) and not spec.hold:
+            self.next_slot = program.held_slot
+            return
+        if spec.retire or spec.hold:
+            self.next_slot = 1 - self.next_slot
+        if spec.hold:
+            program.held_slot = wave.slot
+            program.hold_close = float("inf")
+
+    # A streaming phase takes the lanes of its next wave in the cycle of its last term, before the other program
+    def chain(self, program, ended):
+        following = program.round
+        if (self.options.chained and self.options.ahead and following is not None and following.chain
+                and following.phase == ended.phase and program.ready == self.cycle + 1):
+            self.try_start(program, chaining=True)
+
     def held_by(self, program):
-        return sum(1 for holder in self.lane_holder if holder is not None and holder.program is program)
+        return sum(1 for lane, holder in enumerate(self.lane_holder)
+                   if holder is not None and holder.program is program and lane not in self.freeing)
 
     # lanes the younger program must leave to the older one
     def reserved(self, program):
@@ -1330,6 +1452,8 @@ class Scheduler:
         program = wave.program
         key = (program.label(), program.phase)
         user = id(program)
+        if self.cycle < wave.first:
+            return False
         if wave.term < len(wave.spec.terms):
             # a scaling term at its deadline takes the lanes and restarts the term being issued
             if self.blocked.intersection(wave.lanes):
@@ -1500,11 +1624,14 @@ class Scheduler:
         final = self.cycle
         self.freeing += wave.lanes
         dispatch = final
-        if wave.spec.retire or wave.spec.hold:
+        pair = self.options.slot_pair
+        if (wave.spec.retire or wave.spec.hold) and not pair:
             for lane in wave.lanes:
                 assert self.slot_bound(lane) <= final, \
                     f"{program.label()} {program.phase} wave ends on lane {lane} with both result slots held"
-        if wave.spec.hold:
+        if wave.spec.hold and pair:
+            self.pair[wave.slot] = float("inf")
+        elif wave.spec.hold:
             for lane in wave.lanes:
                 slots = self.slot_free[lane]
                 slot = slots.index(min(slots))
@@ -1516,12 +1643,22 @@ class Scheduler:
             dispatch = self.writer_allows(dispatch, wave.spec.post)
             self.retire_last = dispatch
             self.retire_busy += wave.spec.need
-            for lane in wave.lanes:
-                slots = self.slot_free[lane]
-                slots[slots.index(min(slots))] = dispatch + SLOT_REUSE
-            for lane, slot in program.held:
-                self.slot_free[lane][slot] = dispatch + RETIRE_WAIT + 1 + SLOT_REUSE
-            program.held = []
+            if pair and not wave.spec.hold:
+                self.pair[wave.slot] = dispatch + SLOT_REUSE
+                if program.held_slot is not None and program.hold_close == float("inf"):
+                    # a solve row rounds the held slot as it starts, a power step after its wait
+                    release = dispatch + (1 if program.phase == "forward" else RETIRE_WAIT + 1)
+                    self.pair[program.held_slot] = release + SLOT_REUSE
+                    program.hold_close = release + 1
+            elif not pair:
+                for lane in wave.lanes:
+                    slots = self.slot_free[lane]
+                    slots[slots.index(min(slots))] = dispatch + SLOT_REUSE
+                for lane, slot in program.held:
+                    self.slot_free[lane][slot] = dispatch + RETIRE_WAIT + 1 + SLOT_REUSE
+                program.held = []
+            if self.options.scale_stall:
+                self.stall_cycles.update(dispatch + offset for offset in wave.spec.stalls)
             if wave.spec.pivot is not None:
                 self.open_loop(dispatch, wave.spec.pivot[0], program)
             if wave.spec.scale:
@@ -1537,16 +1674,18 @@ class Scheduler:
             delay = {"cholesky": CHOL_WRITE_DELAY, "forward": FORWARD_WRITE_DELAY,
                      "back": BACK_WRITE_DELAY}.get(program.phase, WRITE_DELAY)
             self.queue_writes(wave.spec, dispatch, dispatch + delay, program)
+            self.pipe_free = max(self.pipe_free, dispatch + wave.spec.need, self.writer_tail + 1)
         program.wave = None
         program.results.append((final, wave.estimate, dispatch - final - READY if wave.spec.retire else 0))
         round_ = program.round
         if program.taken < len(round_.jobs):
             program.ready = final + 1 + round_.gap_next
-            return
-        program.ready = final + 1
-        results = program.results
-        program.round = None
-        self.advance_round(program, results)
+        else:
+            program.ready = final + 1
+            results = program.results
+            program.round = None
+            self.advance_round(program, results)
+        program.last_final = final
 
     # Writer jobs leave in order, one word a cycle, each from a fixed offset after its
     # dispatch. A job is queued from its dispatch until its last write. The wait of the
@@ -1628,12 +1767,17 @@ class Scheduler:
             self.claim_loop(claims, state)
             self.serve_late(claims, state)
             self.scale_at_deadline()
+            if self.cycle in self.stall_cycles:
+                self.stall_cycles.discard(self.cycle)
+                self.blocked = set(range(self.lanes))
             for program in list(self.flight):
                 if program.wave is None and program.round is not None:
                     self.try_start(program)
                 if program.wave is not None:
                     if self.step(program.wave, claims, state):
-                        self.finish(program.wave)
+                        ended = program.wave
+                        self.finish(ended)
+                        self.chain(program, ended)
             self.scale_in_free_cycles()
             busy = set()
             for wave in {h for h in self.lane_holder if h is not None}:
@@ -1657,6 +1801,10 @@ class Scheduler:
                     self.done.append(program)
             self.admit()
         return self
+
+
+# Issue rules of the RTL's two program contexts
+CONTEXT_RULES = ("ahead", "chained", "whole_first", "slot_pair", "solo", "scale_stall", "held_gate")
 
 
 def two_user_schedule(options, served=SERVED, iterations=ITERATIONS):
@@ -1684,6 +1832,13 @@ def measured_subbands(options):
 def steady_cycles(scheduler):
     ends = subband_ends(scheduler)
     return (ends[-2] - ends[-2 - PERIOD]) / (PERIOD * scheduler.served)
+
+
+# The workload run takes its figure from the last two subband ends. With a second user in flight that leaves out
+# the next R, and the R of the last subband when the user before it ends only after that R.
+def workload_cycles(scheduler):
+    ends = subband_ends(scheduler)
+    return (ends[-1] - ends[-2]) / scheduler.served
 
 
 def phase_spans(scheduler, subbands):
@@ -1753,7 +1908,8 @@ def print_two_user_table(options, served, iterations, bandwidth):
     print(f"LANES {lanes}, two users in flight: {options.second_user}, R beside the last user: {options.r_overlap}, "
           f"packed order: {options.packing}, short solve retire: {options.short_retire}, factor layout: {options.layout}, "
           f"late initial values: {options.late_initial}, scaling in free cycles: {options.scale_slot}, "
-          f"lanes kept for the older user: {options.reserve}, gated start: {options.gated_start}")
+          f"lanes kept for the older user: {options.reserve}, gated start: {options.gated_start}, "
+          f"RTL contexts: {all(getattr(options, name) for name in CONTEXT_RULES)}")
     print(f"  {'phase':34s} {'MACs':>7s} {'held':>7s} {'span':>8s} {'use':>5s} {'shared':>6s} {'crossed':>7s}")
     for row in rows:
         use = row["macs"] / row["lane_cycles"] if row["lane_cycles"] else 0
@@ -1767,6 +1923,7 @@ def print_two_user_table(options, served, iterations, bandwidth):
     crossed = sum(row["crossed"] for row in rows)
     print(f"  {'per user-subband':34s} {macs:7.0f} {held:7.0f} {cycles:8.1f} {macs / (lanes * cycles):5.2f} "
           f"{held / (lanes * cycles):6.2f} {crossed:7.1f}")
+    print(f"  last subband, as the workload run measures it: {workload_cycles(scheduler):.1f}")
     print(f"  retire engine busy {scheduler.retire_busy / scheduler.cycle:.2f} of the cycles")
     print(f"  lane-cycles held by last terms waiting on their gates: {scheduler.gate_stall / users_all(scheduler):.0f} a user")
     users = scheduler.served * scheduler.options.subbands
@@ -1802,6 +1959,8 @@ def main():
     parser.add_argument("--backfill", action="store_true")
     parser.add_argument("--reserve", action="store_true", help="keep lanes for the older user's latency-bound phases")
     parser.add_argument("--gated-start", action="store_true", help="start a gated wave only once its gates are open")
+    parser.add_argument("--contexts", action="store_true",
+                        help="the issue rules of the RTL's two program contexts, with R in one of them")
     parser.add_argument("--layout", choices=["split", "whole", "copy"],
                         help="factor layout: split by default with two users, copy with one")
     args = parser.parse_args()
@@ -1813,12 +1972,14 @@ def main():
                                   held_solve=args.held_solve, row_gate=args.row_gate,
                                   early_round=args.early_round)
             else:
+                rules = {name: True for name in CONTEXT_RULES} if args.contexts else {}
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
                                   short_retire=not args.long_retire, layout=args.layout or "split", backfill=args.backfill,
-                                  r_third=not args.r_after_two, late_initial=not args.no_late_initial,
+                                  r_third=not (args.r_after_two or args.contexts), late_initial=not args.no_late_initial,
                                   scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
                                   reserve=args.reserve, gated_start=args.gated_start,
-                                  held_solve=args.held_solve, row_gate=args.row_gate, early_round=args.early_round)
+                                  held_solve=args.held_solve, row_gate=args.row_gate, early_round=args.early_round,
+                                  **rules)
             print_two_user_table(options, args.served, args.iterations, args.bandwidth)
         return
     for lanes in args.lanes:
