@@ -116,3 +116,22 @@ def test_built_schedule():
     error = cycles / BUILT_MEASURED - 1
     print(f"LANES 3, built schedule: model {cycles:.1f}, workload run {BUILT_MEASURED}, {100 * error:+.2f}%")
     assert abs(error) <= TOLERANCE
+
+
+# The built two-user schedule: the one-user changes above with the RTL's two program contexts, R in one of
+# them, the solve retire through holding registers, no late capture of initial values and the scaling term in
+# its wave. The workload run prints each subband's completion cycle, and the steady state is the second subband
+# (87,328 to 159,174 over 8 users). Its FIGURE line takes the last subband, which has no next R beside it.
+BUILT_TWO = model.Options(3, packing=True, short_retire=False, layout="split", late_initial=False, scale_slot=False,
+                          r_third=False, held_solve=True, row_gate=True, early_round=True,
+                          **{name: True for name in model.CONTEXT_RULES})
+BUILT_TWO_MEASURED = 8981
+
+
+def test_built_two_users():
+    scheduler = model.two_user_schedule(BUILT_TWO)
+    cycles = model.steady_cycles(scheduler)
+    error = cycles / BUILT_TWO_MEASURED - 1
+    print(f"LANES 3, built two-user schedule: model {cycles:.1f}, workload run {BUILT_TWO_MEASURED}, "
+          f"{100 * error:+.2f}%; last subband {model.workload_cycles(scheduler):.1f}")
+    assert abs(error) <= TOLERANCE
