@@ -1961,6 +1961,8 @@ def main():
     parser.add_argument("--gated-start", action="store_true", help="start a gated wave only once its gates are open")
     parser.add_argument("--contexts", action="store_true",
                         help="the issue rules of the RTL's two program contexts, with R in one of them")
+    parser.add_argument("--without", nargs="*", default=[], choices=CONTEXT_RULES,
+                        help="with --contexts, rules to leave out")
     parser.add_argument("--layout", choices=["split", "whole", "copy"],
                         help="factor layout: split by default with two users, copy with one")
     args = parser.parse_args()
@@ -1972,7 +1974,7 @@ def main():
                                   held_solve=args.held_solve, row_gate=args.row_gate,
                                   early_round=args.early_round)
             else:
-                rules = {name: True for name in CONTEXT_RULES} if args.contexts else {}
+                rules = {name: name not in args.without for name in CONTEXT_RULES} if args.contexts else {}
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
                                   short_retire=not args.long_retire, layout=args.layout or "split", backfill=args.backfill,
                                   r_third=not (args.r_after_two or args.contexts), late_initial=not args.no_late_initial,
