@@ -701,9 +701,9 @@ The goal needs 2,549 cycles fewer than 9,882 at 3 lanes. The next section models
 Second user in flight
 ~~~~~~~~~~~~~~~~~~~~~
 
-This is the schedule that the previous section names as the only change big enough for the goal. It was worked out in the cycle model before any RTL, and the model shows that it misses the goal, so it was not built. The RTL, the interface and the sections above describe the one-user schedule. Run ``python3 model/cycle_model.py --two-users --lanes 3 --bandwidth`` for the tables below. Each idea can be switched off (``--no-r-overlap``, ``--no-packing``, ``--long-retire``, ``--no-late-initial``, ``--no-scale-slot``), and ``--one-user`` runs the same list scheduler with the second user disabled. All figures are model estimates at ``LANES`` 3, 8 served users and 8 iterations, taken over two subbands.
+This is the schedule that the previous section names as the only change big enough for the goal. It was worked out in the cycle model before any RTL, and the model shows that it misses the goal. The subsections from Schedule to Lanes for the older user describe that reviewed schedule, and ``python3 model/cycle_model.py --two-users --lanes 3 --bandwidth`` prints their tables. Each idea can be switched off (``--no-r-overlap``, ``--no-packing``, ``--long-retire``, ``--no-late-initial``, ``--no-scale-slot``), and ``--one-user`` runs the same list scheduler with the second user disabled. All figures are model estimates at ``LANES`` 3, 8 served users and 8 iterations, taken over two subbands. A sequencer with two program contexts has since been built at commit ``05a6b0c`` with simpler issue rules, and it misses the goal by more (Built schedule).
 
-The RTL now has the parts of this schedule that serve one user at a time as well: the factor areas split by row pair (user n in area n mod 2, no copy), the packed order of R and Q, two banks of subband shadows, one clamp reciprocal per subband parity with tagged results of the diagonal unit, a token queue of four, and a Cholesky gate by column and row through the writer. The solves reach turnarounds of 20 cycles forward and 17 back in another way than the short retire below, through holding registers and early rounding. The sequencer still runs one user at a time, at 9,290 cycles per user-subband in the workload run, which the list scheduler gives as 9,351 with ``--one-user --layout split --packing --held-solve --row-gate --early-round``. The second program in flight, its doubled registers and the hazards below that concern two users are not built.
+The RTL now has the parts of this schedule that serve one user at a time as well: the factor areas split by row pair (user n in area n mod 2, no copy), the packed order of R and Q, two banks of subband shadows, one clamp reciprocal per subband parity with tagged results of the diagonal unit, a token queue of four, and a Cholesky gate by column and row through the writer. The solves reach turnarounds of 20 cycles forward and 17 back in another way than the short retire below, through holding registers and early rounding. With one user at a time they give 9,290 cycles per user-subband in the workload run, which the list scheduler gives as 9,351 with ``--one-user --layout split --packing --held-solve --row-gate --early-round``.
 
 The result is 7,852 cycles per user-subband, or 23,555 lane-cycles. That misses the specification's goal of 22,000 (7,333 cycles) by 7.1%. No combination of the ideas reaches it, and the best variant found (the next subband's diagonal of R beside the last user's Q, ``--r-diag-early``) gives 7,807. The limit is the lanes. The waves hold 20,213 lane-cycles per user-subband for 16,032 MACs, so the schedule cannot go below 6,738 cycles even with every lane held in every cycle. The model keeps the lanes held 86% of the time, where the goal needs 92%. The review of this schedule (design review, Review of the second user in flight) corrected the model on five points and raised the figure from 7,538 to 7,852.
 
@@ -1281,10 +1281,193 @@ The same rules on the rows of the ladder, in cycles per user-subband, give the s
 
 ``model/test_cycle_model.py`` pins the eight figures of the first table at 1%. The scheduler asserts that a younger wave never takes kept lanes, and that with gated starts no last term waits on a gate. Each assertion was seen to fail once, on a rule off by one lane and on a start that ignored the gates.
 
+Built schedule
+^^^^^^^^^^^^^^
+
+The sequencer of commit ``05a6b0c`` has two program contexts, one for each factor area. The R phases of a subband take the context that the user two places before them has left, so at most two programs are in flight and the next R runs beside the last user only. The phase rule is the one in the table above. The contexts issue under the following rules, which are simpler than those of the reviewed schedule:
+
+- A wave takes its lanes in the cycle before its first term, the older context first. A context forms a wave only on lanes that the other context does not hold.
+- A wave of R's or Q's packed entries or of the factor starts the next wave of its phase on its own lanes in the cycle of its last term. The other context sees those lanes free only when the phase ends or waits.
+- The first wave of a Cholesky column, of a forward row and of a power step needs its full width.
+- Two result slots serve all lanes and are taken in turn as waves start. The three-lane wave of a forward row or power step keeps its slot until the row's token has rounded it, and while it does, the other context starts no wave that would take that slot.
+- A gated wave starts as soon as it can and holds its lanes until its gate opens.
+- The growth compare and the power of w run alone, once the other context's wave and the retire pipe have drained.
+- Every scaling term stops all lanes for one cycle.
+- Initial values are not captured late, the factor's scaling term has no free-cycle slot, and the solves take the row before from holding registers with early rounding (turnarounds of 20 cycles forward and 17 back).
+
+The cycle model has these rules as options of the list scheduler. Run ``python3 model/cycle_model.py --two-users --lanes 3 --layout split --packing --long-retire --held-solve --early-round --row-gate --no-late-initial --no-scale-slot --contexts`` for the built schedule. ``model/test_cycle_model.py`` holds its steady state to the workload run at 1%.
+
+.. list-table:: Built schedule at LANES 3, workload run of commit ``05a6b0c`` against the cycle model
+   :header-rows: 1
+
+   * - Figure
+     - Workload run
+     - Cycle model
+   * - Cycles per user-subband, steady state (second subband)
+     - 8,981
+     - 8,999
+   * - Lane-cycles per user-subband, steady state
+     - 26,942
+     - 26,998
+   * - Cycles per user-subband, last subband (the run's ``FIGURE user_subband_cycles``)
+     - 7,244
+     - 8,838
+   * - Lane-cycles held per user-subband
+     - 23,016
+     - 23,836
+
+The steady state misses the specification's goal of 22,000 lane-cycles by 22%, and it is only 3.3% below the 9,290 cycles of one user at a time. The run's ``FIGURE`` line does not show this, because it measures a different window. It takes the last of three subbands, from the last packet of the second to the last packet of the third. With two programs in flight the R phases of a subband run beside the last user of the subband before, and in the run that user ends only after them. Its back solve reaches its last row while R's pass entries alternate with its rows, and R's packed entries then keep all three lanes for about 12,400 cycles, so that row waits until they are done. The window of the last subband therefore starts after its own R and holds no R phases at all. The steady state is taken over the second subband, whose window runs from the end of one R to the end of the next. The bench prints the completion cycle of each subband (87,328, 159,174 and 217,123), and (159,174 - 87,328) / 8 gives 8,981. In the model the last user's back solve is a few rows further on when R's entries start, so it ends during the pass entries and the model's last-subband figure includes most of that R. The model's steady state, over two subbands, is within 0.2% of the run.
+
+With the built one-user changes, the reviewed schedule gives 7,804 cycles in the model (first row below), 13% below the run's steady state. Four ideas that ``--two-users`` turns on are not built and add 770 cycles, and the issue rules of the two contexts add 425 more.
+
+.. list-table:: From the reviewed schedule to the built one, LANES 3, steady state
+   :header-rows: 1
+   :widths: 46 24 15 15
+
+   * - Schedule
+     - Switches added
+     - Cycles per user-subband
+     - Lane-cycles held
+   * - Reviewed schedule with the built one-user changes
+     - ``--two-users --lanes 3 --layout split --packing --held-solve --row-gate --early-round``
+     - 7,804
+     - 20,450
+   * - Solve rows from holding registers with early rounding
+     - ``--long-retire``
+     - 7,813
+     - 20,414
+   * - R phases in one of the two contexts
+     - ``--r-after-two``
+     - 7,827
+     - 20,413
+   * - No late capture of initial values
+     - ``--no-late-initial``
+     - 8,443
+     - 21,437
+   * - Scaling term in its own wave
+     - ``--no-scale-slot``
+     - 8,574
+     - 22,001
+   * - Issue rules of the two contexts
+     - ``--contexts``
+     - 8,999
+     - 23,836
+
+The rules of the contexts interact, so the table below takes each one out of the built schedule alone (``--without NAME``). The two result slots shared by all lanes cost most, because a forward row or power step of the older user stops the younger user's starts until the row's token has rounded. Taking out the wave that keeps its lanes (``chained``) or the early start of gated waves (``held_gate``) makes the schedule slower, because the younger user's Q and factor are the longest chain of each pair and these rules let them run ahead of the older user's short waves.
+
+.. list-table:: Each rule of the contexts taken out alone, LANES 3, steady state
+   :header-rows: 1
+
+   * - Rule taken out
+     - Cycles per user-subband
+     - Lane-cycles held
+   * - none
+     - 8,999
+     - 23,836
+   * - ``ahead`` (lanes taken in the cycle before the first term, which ``chained`` also needs)
+     - 9,149
+     - 23,699
+   * - ``chained``
+     - 9,374
+     - 25,076
+   * - ``whole_first``
+     - 9,019
+     - 24,090
+   * - ``slot_pair``
+     - 8,538
+     - 22,896
+   * - ``solo``
+     - 8,878
+     - 23,962
+   * - ``scale_stall``
+     - 8,935
+     - 23,701
+   * - ``held_gate``
+     - 9,128
+     - 22,435
+
+The phase spans and lane-cycles held per user-subband of the second subband come from a trace of the sequencer's phase states in the same workload run. The lane-cycles agree within 4% in total. The spans differ more. In the run every user finishes Q during the steered vector of the user before it and factors during that user's back solve. The model alternates, and every second user finishes Q before the older user's power iteration and factors beside it. That moves time from Q and the back solve to the Gram matrix and the power iteration. The back solve of the run also holds the last user's wait for the next R.
+
+.. list-table:: Phases of the built schedule per user-subband, LANES 3, steady state
+   :header-rows: 1
+
+   * - Phase
+     - Span, run
+     - Span, model
+     - Lane-cycles held, run
+     - Lane-cycles held, model
+   * - Diagonal of R
+     - 394
+     - 227
+     - 268
+     - 272
+   * - Entries of R
+     - 1,723
+     - 1,739
+     - 5,022
+     - 5,026
+   * - Q
+     - 3,380
+     - 2,718
+     - 2,908
+     - 2,942
+   * - Cholesky
+     - 3,449
+     - 3,250
+     - 8,416
+     - 8,251
+   * - Forward solve
+     - 1,494
+     - 1,902
+     - 2,835
+     - 3,040
+   * - Alignment of G
+     - 235
+     - 412
+     - 511
+     - 903
+   * - Gram matrix
+     - 233
+     - 808
+     - 448
+     - 465
+   * - Power iteration
+     - 831
+     - 2,219
+     - 1,423
+     - 1,568
+   * - Steered vector
+     - 992
+     - 564
+     - 274
+     - 320
+   * - Back solve
+     - 4,470
+     - 2,272
+     - 665
+     - 700
+   * - Alignment and power of w
+     - 294
+     - 186
+     - 174
+     - 190
+   * - Weight beats
+     - 347
+     - 143
+     - 72
+     - 159
+   * - Per user-subband
+     -
+     -
+     - 23,016
+     - 23,836
+
+In the workload run every younger program entered its phases only after the older one had ended the phase that the phase rule names (230 phase entries), and each R wrote ``u_work[0]`` only after the last user of the subband before had ended Q.
+
 Hazards
 ^^^^^^^
 
-The cases below would have to be handled by an RTL of this schedule. None of them arises in the one-user schedule that is built.
+The cases below must be handled by a sequencer with two programs in flight, the built one included. None of them arises with one user at a time.
 
 - Discarded channel packet. The next subband's R may start only on a set that has been swapped in. When the ingress discards a packet, the sequencer must wait for the next complete one, with the last users of the present subband still running. The ingress must also hold off writing the set of the present subband until its last user has finished with ``H_k`` and G, because that set is refilled while the next R reads the other one.
 - Reset with two users in flight. A core reset drops both users and the next R. The egress must not send a packet of the younger user, and the interface document must say which users of the subband get a packet.
