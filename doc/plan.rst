@@ -1295,28 +1295,35 @@ The sequencer of commit ``05a6b0c`` has two program contexts, one for each facto
 - Every scaling term stops all lanes for one cycle.
 - Initial values are not captured late, the factor's scaling term has no free-cycle slot, and the solves take the row before from holding registers with early rounding (turnarounds of 20 cycles forward and 17 back).
 
+Release 1.1 (commit ``8cd5691``) adds four rules for timing and for two hazards that its runs found. Each only delays the younger context. The younger context gives way to every memory request of an issuing older wave, served or not, and its last term waits while the older wave is at its last term. A younger wave starts only when the older context neither starts one nor may start one by streaming. The one initial-value bus carries one word a cycle, a register word included, and the younger context waits while the older one asks for it. Every diagonal-unit read carries its requester's bank.
+
 The cycle model has these rules as options of the list scheduler. Run ``python3 model/cycle_model.py --two-users --lanes 3 --layout split --packing --long-retire --held-solve --early-round --row-gate --no-late-initial --no-scale-slot --contexts`` for the built schedule. ``model/test_cycle_model.py`` holds its steady state to the workload run at 1%.
 
-.. list-table:: Built schedule at LANES 3, workload run of commit ``05a6b0c`` against the cycle model
+.. list-table:: Built schedule at LANES 3, workload runs of commits ``05a6b0c`` and ``8cd5691`` against the cycle model
    :header-rows: 1
 
    * - Figure
-     - Workload run
+     - Run, ``05a6b0c``
+     - Run, ``8cd5691``
      - Cycle model
    * - Cycles per user-subband, steady state (second subband)
      - 8,981
+     - 9,049
      - 8,999
    * - Lane-cycles per user-subband, steady state
      - 26,942
+     - 27,146
      - 26,998
    * - Cycles per user-subband, last subband (the run's ``FIGURE user_subband_cycles``)
      - 7,244
+     - 7,308
      - 8,838
    * - Lane-cycles held per user-subband
      - 23,016
+     - not traced
      - 23,836
 
-The steady state misses the specification's goal of 22,000 lane-cycles by 22%, and it is only 3.3% below the 9,290 cycles of one user at a time. The run's ``FIGURE`` line does not show this, because it measures a different window. It takes the last of three subbands, from the last packet of the second to the last packet of the third. With two programs in flight the R phases of a subband run beside the last user of the subband before, and in the run that user ends only after them. Its back solve reaches its last row while R's pass entries alternate with its rows, and R's packed entries then keep all three lanes for about 12,400 cycles, so that row waits until they are done. The window of the last subband therefore starts after its own R and holds no R phases at all. The steady state is taken over the second subband, whose window runs from the end of one R to the end of the next. The bench prints the completion cycle of each subband (87,328, 159,174 and 217,123), and (159,174 - 87,328) / 8 gives 8,981. In the model the last user's back solve is a few rows further on when R's entries start, so it ends during the pass entries and the model's last-subband figure includes most of that R. The model's steady state, over two subbands, is within 0.2% of the run.
+The steady state misses the specification's goal of 22,000 lane-cycles by 22%, and it is only 3.3% below the 9,290 cycles of one user at a time. The run's ``FIGURE`` line does not show this, because it measures a different window. It takes the last of three subbands, from the last packet of the second to the last packet of the third. With two programs in flight the R phases of a subband run beside the last user of the subband before, and in the run that user ends only after them. Its back solve reaches its last row while R's pass entries alternate with its rows, and R's packed entries then keep all three lanes for about 12,400 cycles, so that row waits until they are done. The window of the last subband therefore starts after its own R and holds no R phases at all. The steady state is taken over the second subband, whose window runs from the end of one R to the end of the next. The bench prints the completion cycle of each subband (87,328, 159,174 and 217,123), and (159,174 - 87,328) / 8 gives 8,981. In the model the last user's back solve is a few rows further on when R's entries start, so it ends during the pass entries and the model's last-subband figure includes most of that R. The model's steady state, over two subbands, is within 0.2% of the run of ``05a6b0c`` and 0.6% of that of ``8cd5691`` (subbands complete at cycles 87,870, 160,263 and 218,723, so (160,263 - 87,870) / 8 gives 9,049).
 
 With the built one-user changes, the reviewed schedule gives 7,804 cycles in the model (first row below), 13% below the run's steady state. Four ideas that ``--two-users`` turns on are not built and add 770 cycles, and the issue rules of the two contexts add 425 more.
 

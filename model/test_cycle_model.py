@@ -121,11 +121,12 @@ def test_built_schedule():
 # The built two-user schedule: the one-user changes above with the RTL's two program contexts, R in one of
 # them, the solve retire through holding registers, no late capture of initial values and the scaling term in
 # its wave. The workload run prints each subband's completion cycle, and the steady state is the second subband
-# (87,328 to 159,174 over 8 users). Its FIGURE line takes the last subband, which has no next R beside it.
+# (87,870 to 160,263 over 8 users, release 1.1). Its FIGURE line takes the last subband, which has no next R
+# beside it.
 BUILT_TWO = model.Options(3, packing=True, short_retire=False, layout="split", late_initial=False, scale_slot=False,
                           r_third=False, held_solve=True, row_gate=True, early_round=True,
                           **{name: True for name in model.CONTEXT_RULES})
-BUILT_TWO_MEASURED = 8981
+BUILT_TWO_MEASURED = 9049
 
 
 def test_built_two_users():
