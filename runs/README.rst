@@ -127,7 +127,80 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 11, and 3 after repair
      - 0
      - 12,825
+   * - ``grt-overflow-1``
+     - ``aa0485d``
+     - global route
+     - +37.2 (router)
+     -
+     - +12.0 (router)
+     - 19, and 13 after repair
+     -
+     - not counted
+   * - ``grt-overflow-2``
+     - ``aa0485d``
+     - global route
+     - +22.0 (router)
+     -
+     - +12.0 (router)
+     - 8, and 6 after repair
+     -
+     - not counted
+   * - ``grt-overflow-3``
+     - ``83dde25``
+     - routed (router only)
+     - +17.0 (router)
+     -
+     - +15.0 (router)
+     - 0, and 0 after repair
+     - 0
+     - not counted
+   * - ``views-1.0``
+     - ``aa0485d`` and ``02b1cfe``
+     - sign-off timing on release 1.0's final DEF, hand-off views
+     - +39.5
+     - 0
+     - +14.4
+     -
+     -
+     - 12,825
+   * - ``route-split``
+     - ``4af239e``
+     - routed, sign-off from an empty build folder and own checks (electrical failed)
+     - +29.8
+     - 0
+     - +12.0
+     - 0, and 0 after repair
+     - 0
+     - 13,179
+   * - ``two-user-route``
+     - ``ecfbc71``
+     - routed (router only)
+     - +16.2 (router)
+     -
+     - +14.3 (router)
+     - 0, and 0 after repair
+     - 0
+     - not counted
+   * - ``two-user-slew``
+     - ``6df0605``
+     - routed, sign-off slack and electrical only
+     - +14.3
+     - 0
+     - +6.3
+     - 0, and 0 after repair
+     - 0
+     - not counted
+   * - ``release-1.1``
+     - ``8cd5691``
+     - release: sign-off from an empty build folder, own checks and the read-back of the views
+     - +14.9
+     - 0
+     - +12.1
+     - 3, and 1 after repair
+     - 0
+     - 16,150
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
-``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
+``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
+``two-user.rst``, ``release-1.1.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
 figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.

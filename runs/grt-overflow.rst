@@ -226,3 +226,50 @@ Not checked
 Runs ``grt-overflow-1`` and ``-2`` did not run detailed routing, so their effect on route markers and extracted timing
 is unknown. The layer of each overflowing edge was not read from the router, only the totals per layer. The setting
 was not tried on the netlist of release 1.0 through detailed routing.
+
+Two-context netlist
+-------------------
+
+The sequencer with two program contexts adds about 30% to the standard-cell area (86,560 cells after synthesis in
+release 1.1). With the setting above, its first netlist overflowed M2 and M6 by 3 tracks each at x 73 to 84 um,
+y 47 to 57 um, just above the west pair (``u_chan_buf[3]``), where 172 of the 624 cells in the window are timing
+repair's buffers. The global route now holds back 20% of M2 as well, since the detailed router of ``release-1.0``
+filled at most 32% of M2 in the crowded windows. Run ``two-user-route`` then routed that netlist with no overflow.
+Release 1.1's netlist, another draw of synthesis (the best of four at a free period), overflows the same place by
+one track on M4 and two on M6.
+
+.. list-table:: Global-route overflow of the two-context netlists
+   :header-rows: 1
+
+   * - Run
+     - M2 held back
+     - First route (tracks)
+     - After repair (tracks)
+     - Setup / hold after repair (ps)
+   * - ``two-user-route``, first
+     - 30%
+     - 6 (M2 3, M6 3)
+     - 2
+     - +25.1 / +12.0
+   * - ``two-user-route``
+     - 20%
+     - 0
+     - 0
+     - +24.5 / +12.0
+   * - ``release-1.1``
+     - 20%
+     - 3 (M4 1, M6 2)
+     - 1
+     - +14.9 / +12.0
+
+.. code-block:: text
+
+   release-1.1, build/flow/grt.log
+   M4              763901        354033           46.35%             1 /  0 /  1
+   M6              567797        228584           40.26%             1 /  0 /  2
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+Every edge still has free tracks, and detailed routing of release 1.1 ends with no violations. No setting was tried
+on release 1.1's netlist, so the overflow goal stays missed there, with M4 and M6 (15% held back) above the west
+pair as the next place to look.
