@@ -1,5 +1,128 @@
-Dottyback-SLNR release 1.0
-==========================
+Dottyback-SLNR releases
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is the ``dottyback`` block with a second user in flight: the routed layout of commit ``8cd5691``, its
+hand-off views, and the interface and integration notes of this repository. Its figures come from run
+``release-1.1``, which is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of
+``8cd5691``, in 90 minutes. The run's record is ``runs/release-1.1.rst``.
+
+Verdict
+~~~~~~~
+
+The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 27 passed; open: mutants; not applicable:
+lock, frozen, antenna, levels, faults, record``. Every check of timing, slew, power, layout, crossings, equivalence,
+gate-level simulation, coverage and the goals passed. Every own check passed, and make ended with exit 0. The block
+is not signed off:
+
+- ``mutants``: 22 of 30 caught against 26, and 12 of 20 in control logic against 14, on the draw of the new
+  sequencer.
+- ``goals``: the check passes on the workload run's last subband (7,308 cycles, 21,924 lane-cycles), but the steady
+  state is 9,049 cycles per user-subband (27,146 lane-cycles against 22,000), so the goal stays on the pending list.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The sequencer has two program contexts, so the next user starts while the present one finishes, and the next
+  subband's R runs beside the last user of a subband. The steady state falls from 9,882 to 9,049 cycles per
+  user-subband, and the cells after synthesis rise from 63,294 to 86,560 in the frozen outline.
+- MBIST_RUN lets the core finish both user-subbands in flight, and the hold can take up to about 13,700 cycles
+  (interface, Memory BIST). ``reg_rst_n`` lets every subband whose R has started finish.
+- In ``shift`` and ``capture`` the constraints hold scan mode on the logic pins behind the TAP's register and leave
+  the clock gates' test enables unknown, so that OpenSTA times every register behind a gate. Chip integration's
+  timer now times every endpoint and port bit of every mode.
+- The views' SPEF is the sign-off command's extraction of the final layout, so the views read sign-off's slack.
+- Setup falls from +39.5 to +14.9 ps and hold from +14.4 to +12.1 ps. Global-route overflow falls from 11 and 3
+  tracks to 3 and 1.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Manifest from run ``release-1.1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 160,945,844
+     - ``ab5b3ab0bf87ccb987e5f005e93aab4366856ff1df6d9b0241eb080835e46499``
+   * - ``dottyback.v``
+     - 24,218,971
+     - ``a98cf7a464913075bbaa2b1cdf5d82ff322e9ea2a61aa377397a0a68e40ece43``
+   * - ``dottyback.lef``
+     - 3,450,267
+     - ``016578ba10e2f7e161940a77a790a8ab03822a52cde3cb1fed7db082ef26a41f``
+   * - ``dottyback_SS.lib``
+     - 743,359
+     - ``7897cb136f3611a3e05d24745a0024fc7eaba5d53d2e9c6b4d1de9a30945d336``
+   * - ``dottyback_FF.lib``
+     - 741,733
+     - ``d075fb76946a9d5fcb182bf0a07e3b106bcba1667d89fa824767c561033322d8``
+   * - ``dottyback_SS.spef``
+     - 203,773,543
+     - ``b05a97de6b8f48613806e87622414f3fbcf1a00845e84a34d6dd4fb9a82bef56``
+   * - ``dottyback_FF.spef``
+     - 203,773,543
+     - ``b05a97de6b8f48613806e87622414f3fbcf1a00845e84a34d6dd4fb9a82bef56``
+   * - ``dottyback_func.sdc``
+     - 125,911
+     - ``24f221dbdaf0fb2288d5037ca1f8f062ee0de002dcafe235f5dbe9d3aa6e940b``
+   * - ``dottyback_shift.sdc``
+     - 287,328
+     - ``a3ba100041112c9e2d78e62faf2412bfa09b9eb47de6088add02f063ea49719b``
+   * - ``dottyback_capture.sdc``
+     - 287,328
+     - ``22ae08e331e49d17021c9b0bfe3eda9377754d9521f325f015b432a7a7313244``
+   * - ``dottyback_mbist.sdc``
+     - 125,911
+     - ``9db78fd068e018b6bdca9e265f263790cb6bd33e2fcf4eee8df40c6c0d8a187f``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,258,750
+     - ``64cb8d0482b782b42c82bfdfce7a164350a26bcebdae1935b0585c4b0ac9756a``
+   * - ``dottyback_scan_chains.rst``
+     - 1,937
+     - ``30931e608e43dddadce72fd6f715721920ba89a2f9d7b9b0dcad2da3a4fe12a9``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+
+``make readback`` read them back in 20 fresh sessions of the router and the timer, every view without error, and
+every endpoint and port bit timed in every session. ``make test-handoff-readback`` saw the check fail on each
+spoiled copy.
+
+Known misses
+~~~~~~~~~~~~
+
+- The throughput goal at steady state: 3 lanes x 9,049 cycles, 27,146 against 22,000. The workload run's figure
+  takes a subband with no R beside it.
+- The mutant bars on the new sequencer's draw: 22 of 30 and 12 of 20.
+- Global-route overflow of 3 tracks in the first route and 1 after repair, each with free tracks beside it.
+  Detailed routing and DRC are clean.
+- The precision study's own bound, which four of its nine channel sets miss at the chosen defaults.
+- The timing models carry no derate on their clock-to-output arcs and leave out the exceptions given with ``-to``.
+- Power and drop come from zero-delay activity and the macro's typical-only Liberty.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The list of release 1.0 holds, and the run's ``record`` check compared nothing, since the run renewed the figures.
+
+Release 1.0
+-----------
 
 Release 1.0 is the ``dottyback`` block as chip integration takes it: the routed layout of commit ``aa0485d``, its
 hand-off views, and the interface and integration notes of this repository. Its figures come from run
@@ -7,7 +130,7 @@ hand-off views, and the interface and integration notes of this repository. Its 
 HOME, in 65 minutes. The run's record is ``runs/release-1.0.rst``.
 
 Verdict
--------
+~~~~~~~
 
 The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 27 passed; open: mutants, goals; not
 applicable: lock, frozen, antenna, levels, faults``. Every check of timing, power, layout, crossings, equivalence,
@@ -22,7 +145,7 @@ check of ``make signoff`` passed, and make ended with exit 0, so the block is no
 open items.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +203,7 @@ Figures
      - 25 of 30, 16 of 20 (missed, pending)
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` wrote the views into ``build/handoff`` from the routed database. The integration notes describe each
 one. Their manifest from run ``release-1.0``:
@@ -149,7 +272,7 @@ corner and mode. Every view was read without error, and every one of the 300 por
 session. ``make test-handoff-readback`` saw the check fail on six spoiled copies of the views.
 
 Known misses
-------------
+~~~~~~~~~~~~
 
 - The throughput goal: 3 lanes x 9,882 cycles per user-subband, 29,646 against 22,000, after two sequencer designs
   and a modelled second user in flight (7,852 cycles, not built).
@@ -165,7 +288,7 @@ Known misses
 - Power and drop come from zero-delay activity and the macro's typical-only Liberty.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - No antenna check: the kit has no antenna rules.
 - No comparison with the locked limits inside the run, which has no lock folder beside a fresh clone. The limits in
