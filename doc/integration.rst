@@ -140,7 +140,7 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
-The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.0``), and the static drop at 1.25 times the worse one.
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.1``), and the static drop at 1.25 times the worse one.
 
 .. list-table::
    :header-rows: 1
@@ -149,27 +149,27 @@ The supply must carry the worse of two workloads. The table gives their power at
      - Power (mW)
      - VDD drop at 1x (mV)
      - VSS drop at 1x (mV)
-   * - sustained, 9,882 cycles of one user-subband
-     - 95.54
-     - 7.96
-     - 6.93
+   * - sustained, 7,308 cycles of the workload run's last user-subband
+     - 99.88
+     - 8.03
+     - 6.91
    * - MBIST on all twelve macros
-     - 91.38
-     - 7.98
+     - 94.44
+     - 8.09
      - 6.89
    * - 1.25 times the sustained workload
-     - 119.42
-     - 9.94 (1.58%)
-     - 8.66 (1.37%)
+     - 124.85
+     - 10.04 (1.59%)
+     - 8.64 (1.37%)
 
-The limit is 3% of VDD on each rail. MBIST draws less power but drops VDD 0.02 mV more, because its current is gathered in the macros. Scaled to 1.25 times, it would read 1.58% as well. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
+The limit is 3% of VDD on each rail. MBIST draws less power but drops VDD 0.06 mV more, because its current is gathered in the macros. Scaled to 1.25 times, it would read 1.60%. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
 
 Clock trees
 -----------
 
 The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of four buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.0``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.1``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
 
 .. list-table:: Insertion delay per branch
    :header-rows: 1
@@ -183,53 +183,53 @@ The tables come from the final layout with extracted wires in the functional mod
      - Mean at FF
      - Latest at FF
    * - ``clk`` west leg, registers
-     - 7,861
-     - 261.1
-     - 298.4
-     - 334.6
-     - 153.1
-     - 175.1
-     - 195.3
+     - 9,722
+     - 274.2
+     - 304.8
+     - 339.9
+     - 160.6
+     - 179.2
+     - 201.8
    * - ``clk`` west leg, macros
      - 10
-     - 324.0
-     - 340.3
-     - 350.5
-     - 185.8
-     - 199.6
-     - 208.6
+     - 314.2
+     - 348.2
+     - 362.4
+     - 180.6
+     - 204.5
+     - 216.0
    * - ``clk`` south leg, registers
-     - 6,399
-     - 254.9
-     - 285.0
-     - 314.4
-     - 147.8
-     - 162.3
-     - 175.0
+     - 6,200
+     - 273.2
+     - 305.7
+     - 319.0
+     - 159.1
+     - 176.9
+     - 185.0
    * - ``clk`` south leg, macros
      - 2
-     - 320.7
-     - 322.6
-     - 324.5
-     - 182.8
-     - 184.0
-     - 185.1
+     - 336.8
+     - 337.4
+     - 337.9
+     - 193.2
+     - 194.4
+     - 195.6
    * - ``reg_clk``
      - 239
-     - 274.0
-     - 283.4
-     - 292.9
-     - 142.5
-     - 147.0
-     - 151.7
+     - 323.1
+     - 326.1
+     - 329.7
+     - 167.4
+     - 169.7
+     - 171.8
    * - ``tck``
      - 52
-     - 111.6
-     - 112.9
-     - 124.0
-     - 58.1
-     - 58.7
-     - 59.1
+     - 198.1
+     - 198.3
+     - 200.1
+     - 105.0
+     - 109.1
+     - 109.6
 
 The next table gives the arrival at the registers that take or drive each group of ports. The port budgets of the constraints are measured from the register nearest the mean arrival of the port's clock.
 
@@ -245,51 +245,51 @@ The next table gives the arrival at the registers that take or drive each group 
    * - ``chan_*`` inputs
      - ``clk``
      - 104
-     - 276.4
-     - 40.9
-     - 162.5
+     - 296.0
+     - 37.1
+     - 176.6
    * - ``chan_tready``
      - ``clk``
      - 1
-     - 261.2
+     - 285.9
      - 0.0
-     - 151.5
+     - 169.3
    * - ``wgt_tready``
      - ``clk``
      - 58
-     - 262.0
-     - 2.9
-     - 150.8
+     - 283.3
+     - 17.8
+     - 166.3
    * - ``wgt_*`` outputs
      - ``clk``
      - 74
-     - 288.1
-     - 35.5
-     - 162.7
+     - 304.8
+     - 23.2
+     - 176.0
    * - ``cfg_*`` inputs
      - ``reg_clk``
      - 64
-     - 287.1
-     - 18.4
-     - 148.7
+     - 325.4
+     - 4.5
+     - 169.1
    * - ``cfg_*`` outputs
      - ``reg_clk``
      - 38
-     - 285.9
-     - 18.2
-     - 148.1
+     - 325.7
+     - 6.3
+     - 169.5
    * - ``jtag_*`` inputs
      - ``tck``
-     - 13
-     - 112.4
-     - 1.0
-     - 58.7
+     - 14
+     - 198.4
+     - 0.4
+     - 109.4
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 2
-     - 124.0
-     - 0.0
-     - 58.4
+     - 199.8
+     - 0.5
+     - 105.1
 
 Scan
 ----
@@ -473,9 +473,9 @@ The router still reads 4.6 ps of hold in ``shift`` and ``capture`` at FF (6.6 ps
 Known misses
 ------------
 
-- Throughput goal: 29,646 lane-cycles per user-subband (3 lanes x 9,882 cycles) against 22,000. At 9,882 cycles, the 144 user-subbands of a 2 ms SRS period take 1.45 ms, so the block keeps up with the period.
-- Testbench mutants: 25 of 30 caught against 26.
-- Global route: 11 tracks of overflow in the first route and 3 after repair, on single edges with free tracks. Detailed routing and DRC are clean.
+- Throughput goal: 27,146 lane-cycles per user-subband at steady state (3 lanes x 9,049 cycles) against 22,000. At 9,049 cycles, the 144 user-subbands of a 2 ms SRS period take 1.33 ms, so the block keeps up with the period.
+- Testbench mutants: 22 of 30 caught against 26, and 12 of 20 in control logic against 14.
+- Global route: 3 tracks of overflow in the first route and 1 after repair, on single edges with free tracks. Detailed routing and DRC are clean.
 - Precision study: four of its nine channel sets miss its own bound (mean SLNR loss 0.1 dB, 99th percentile 0.5 dB) at the chosen defaults.
 - The power and drop figures use zero-delay activity and the macro's typical-only Liberty, so they are estimates.
 - The router reads 4.6 ps of hold in ``shift`` and ``capture`` at FF, against 14.4 ps in the timer and in sign-off, because its own delay calculation puts the output budget's reference register 25 ps later (see Parasitics).
