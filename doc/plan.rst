@@ -696,7 +696,7 @@ The following changes were not made. The savings are the first estimates of the 
    * - Late capture of initial values, so that a wave whose lanes need different initial words does not stall its first term on the one initial-value bus
      - 20
 
-The goal needs 2,549 cycles fewer than 9,882 at 3 lanes. The next section models all five ideas together, with a second user in flight, in a list scheduler of the cycle model. With every idea in they remove 2,030 cycles there, and 2,075 with the diagonal of the next R moved up as well, and the goal stays 474 cycles (6.5%) away, because the lanes themselves are then nearly full. The schedule was therefore not built, and the goal stays on the pending list at the built figure of 29,646 lane-cycles.
+The goal needs 2,549 cycles fewer than 9,882 at 3 lanes. The next section models all five ideas together, with a second user in flight, in a list scheduler of the cycle model. With every idea in they remove 2,030 cycles there, and 2,075 with the diagonal of the next R moved up as well, and the goal stays 474 cycles (6.5%) away, because the lanes themselves are then nearly full. The schedule was therefore not built in release 1.0, whose goal stayed on the pending list at 29,646 lane-cycles. Release 1.1 built it (Second user in flight, Built schedule).
 
 Second user in flight
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2074,7 +2074,7 @@ The global routes crowd in two places. Above the macro pairs of the south edge, 
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``c74e2b1``. From there on an RTL change needs a reason from a report, a review or a failing test, and the run record that follows it gives that reason. Three changes have been made since, all recorded in run ``route-closure``. The crossing check, run with the reset scheme, showed that the raw resets reached the data inputs of their domains, so the reset synchronizers now take the reset through two plain flops (``78f16be``) and have no scan bypass (``b80d0cd``). The timing report of the next layout then showed the path from ingress to the discarded-packet counter 30 ps short, so that event is registered in ingress (``34d61ef``). The second user in flight, the third attempt at the throughput goal, was modelled and not built (Second user in flight). The outline stays as frozen.
+The RTL was frozen at commit ``c74e2b1``. From there on an RTL change needs a reason from a report, a review or a failing test, and the run record that follows it gives that reason. Three changes have been made since, all recorded in run ``route-closure``. The crossing check, run with the reset scheme, showed that the raw resets reached the data inputs of their domains, so the reset synchronizers now take the reset through two plain flops (``78f16be``) and have no scan bypass (``b80d0cd``). The timing report of the next layout then showed the path from ingress to the discarded-packet counter 30 ps short, so that event is registered in ingress (``34d61ef``). The second user in flight, the third attempt at the throughput goal, was modelled and not built in release 1.0, and built in release 1.1 for the throughput that it adds, with its runs' fixes recorded in ``runs/two-user.rst`` (Second user in flight, Built schedule). It gives 86,560 cells after synthesis, 62.3% of the frozen L by the sizing's measure and 70.76% routed. The outline stays as frozen.
 
 .. list-table:: Design at RTL freeze
    :header-rows: 1
