@@ -271,6 +271,11 @@ def reset_shadow_case():
     return channels, [(0, before), (1, before), (2, config(8)), (2, written)]
 
 
+def throughput_case():
+    # The workload's three channel sets in back-to-back subbands on the default configuration
+    return workload_channels(), [(s, config(8)) for s in range(3)]
+
+
 def hazard_cases():
     return {
         "clamp_floor": clamp_floor_case(),
@@ -281,6 +286,7 @@ def hazard_cases():
         "short_late": short_late_case(),
         "mbist_next": mbist_next_case(),
         "reset_shadow": reset_shadow_case(),
+        "throughput": throughput_case(),
     }
 
 

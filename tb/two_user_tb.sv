@@ -1466,6 +1466,46 @@ module two_user_tb;
     check_counters("reset_shadow");
   endtask
 
+  // The workload's three channel sets back to back with eight served users, measured as the design's own bench
+  // measures its workload: the cycles between the last weight packets of the last two subbands, divided by the
+  // served users. Lanes times that figure must be at most 22,000 lane-cycles per user-subband.
+  task automatic test_throughput();
+    logic [31:0] value;
+    int lanes;
+    int served;
+    longint done [3];
+    longint per_user;
+    watchdog_limit = 400000;
+    load_case("throughput");
+    reg_read(REG_CAPABILITY, value);
+    lanes = int'(value[3:0]);
+    served = served_of(0);
+    write_config(0);
+    for (int s = 0; s < 3; s++) begin
+      queue_set(set_of(s), index_of(110, s), 0, 1023, 1'b1, 1'b1);
+      expect_result(s, index_of(110, s));
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    note("throughput: streaming");
+    wait_weights(4 * subband_budget, "throughput");
+    if (packet_end.size() != 3 * served) begin
+      tb_error($sformatf("throughput: %0d weight packets, expected %0d", packet_end.size(), 3 * served));
+      return;
+    end
+    for (int s = 0; s < 3; s++) begin
+      done[s] = packet_end[(s + 1) * served - 1];
+      note($sformatf("throughput: subband %0d weights complete at cycle %0d", s, done[s]));
+    end
+    per_user = (done[2] - done[1] + longint'(served / 2)) / longint'(served);
+    note($sformatf("throughput: %0d cycles per user-subband at %0d lanes, %0d lane-cycles", per_user, lanes,
+                   per_user * lanes));
+    if (lanes < 1 || per_user * longint'(lanes) > 22000) begin
+      tb_error($sformatf("throughput: %0d lanes x %0d cycles per user-subband, over 22,000 lane-cycles", lanes,
+                         per_user));
+    end
+    check_counters("throughput");
+  endtask
+
   // Run the test named on the command line
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1483,6 +1523,7 @@ module two_user_tb;
       "mbist_next":  test_mbist_next();
       "mbist_restart": test_mbist_restart();
       "reset_shadow":  test_reset_shadow();
+      "throughput":    test_throughput();
       default:       tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk);
