@@ -276,6 +276,32 @@ def throughput_case():
     return workload_channels(), [(s, config(8)) for s in range(3)]
 
 
+def no_channel():
+    return [[(0, 0)] * model.ANTENNAS for _ in range(model.VECTORS)]
+
+
+def dominant_set(seed, served, zero_last):
+    # Served user 0 has one vector 10 dB above its other three, so that one entry leads the Gram diagonal
+    source = Source(seed)
+    h = users(source, served, 4)
+    h[0] = [source.vector(30 if vector == 1 else 20) for vector in range(model.VECTORS)]
+    if zero_last:
+        h[served - 1] = no_channel()
+    return h
+
+
+def zero_hold_case():
+    # The last served user of the first two subbands has no channel, so that its zero packet is the one that
+    # waits for a held weight stream, and with three served users the two zero users fall in different contexts.
+    # User 0 of the second and third subbands runs ahead while the zero packet waits. Its largest diagonal entry
+    # of the Gram matrix exceeds the other three together and lies less than the first antenna's term above a
+    # power of two, so that the exponent of Ms rests on that entry and on every term of its sum.
+    first = users(Source(898), 3, 4)
+    first[2] = no_channel()
+    channels = [first, dominant_set(3290, 3, True), dominant_set(1273, 2, False)]
+    return channels, [(0, config(3)), (1, config(3)), (2, config(2))]
+
+
 def hazard_cases():
     return {
         "clamp_floor": clamp_floor_case(),
@@ -287,6 +313,7 @@ def hazard_cases():
         "mbist_next": mbist_next_case(),
         "reset_shadow": reset_shadow_case(),
         "throughput": throughput_case(),
+        "zero_hold": zero_hold_case(),
     }
 
 
@@ -327,6 +354,15 @@ def weights_with_clamp(h, k, result, clamp_loading, iterations):
     return model.finish(user, iterations, store).weights
 
 
+def gram_edge(user):
+    # The largest diagonal entry of the Gram matrix exceeds the others together and loses a bit without the first
+    # antenna's term
+    full = [user.M[c][c][0] for c in range(len(user.M))]
+    rest = [m - user.A[0][c][0] ** 2 - user.A[0][c][1] ** 2 for c, m in enumerate(full)]
+    bits = model.bitlen(max(full))
+    return bits > 15 and bits != model.bitlen(max(rest)) and sum(full) - max(full) < 1 << (bits - 1)
+
+
 def check_hazard(name, channels, results, computed):
     if name in ("clamp_floor", "clamp_lone"):
         # The last user of every subband but the last clamps, and the next subband's clamp value changes its weights
@@ -347,6 +383,12 @@ def check_hazard(name, channels, results, computed):
             for a, b, c in zip(own.users, before.users, older.users):
                 beats = {model.weight_beats(user.weights)[0] for user in (a, b, c)}
                 assert len(beats) == 3, f"reg_reset set {s} user {a.slot}: outcomes agree"
+    if name == "zero_hold":
+        # Only the last user of the first two subbands is zero, and user 0 of the later two is at the edge
+        zero = [[user.zero for user in result.users] for result in computed]
+        assert zero == [[False, False, True], [False, False, True], [False, False]], f"zero_hold flags {zero}"
+        for s, result in enumerate(computed[1:], 1):
+            assert gram_edge(result.users[0]), f"zero_hold set {s}: user 0 is not at the edge"
     if name == "reset_shadow":
         # The start after rst_n must show which configuration it ran on in the first beat of every packet
         for a, b in zip(computed[2].users, computed[3].users):

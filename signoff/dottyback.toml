@@ -107,4 +107,5 @@ built = "build/flow/bumps.toml"
 top = "two_user_tb"
 files = ["tb/dottyback_tb_pkg.sv", "tb/two_user_tb.sv"]
 plusargs = ["+test=clamp_floor", "+test=clamp_lone", "+test=loop_users", "+test=stall_out", "+test=reg_reset",
-            "+test=short_late", "+test=mbist_next", "+test=mbist_restart", "+test=reset_shadow", "+test=throughput"]
+            "+test=short_late", "+test=mbist_next", "+test=mbist_restart", "+test=reset_shadow", "+test=throughput",
+            "+test=zero_hold"]

@@ -1506,6 +1506,42 @@ module two_user_tb;
     check_counters("throughput");
   endtask
 
+  // The last served user of the first two subbands has no channel. The weight stream is held from before the
+  // first packet of each of them, so that the first two packets fill the egress and the zero packet waits for
+  // wgt_tready. The next subband's R and its first user then run while the zero user cannot end, as far as the
+  // phase rule lets a younger user go, and that user measures the exponent of a Gram diagonal at a power of two
+  // (see the case). Once the hold ends, the next user starts in the context that the zero user leaves and must
+  // run on its own subband's set and configuration. The hold is longer than an R and a user-subband together.
+  localparam longint ZERO_HOLD_CYCLES = 80000;
+
+  task automatic test_zero_hold();
+    longint start;
+    watchdog_limit = 500000;
+    load_case("zero_hold");
+    ready_hold = 1'b1;
+    fork
+      stream_results(result_total - 1, 125, "zero_hold");
+      begin
+        for (int s = 0; s < 2; s++) begin
+          start = cycle;
+          ready_hold = 1'b1;
+          note($sformatf("zero_hold: wgt_tready held low before the first packet of subband %0d", s));
+          wait_until(start + ZERO_HOLD_CYCLES);
+          if (packet_start.size() != 3 * s) begin
+            tb_error($sformatf("zero_hold: %0d weight packets begun during hold %0d, expected %0d", packet_start.size(),
+                               s, 3 * s));
+          end
+          ready_hold = 1'b0;
+          note($sformatf("zero_hold: wgt_tready released, %0d packets begun", packet_start.size()));
+          while (packet_end.size() < 3 * (s + 1) && !abort_run) begin
+            @(posedge clk);
+          end
+        end
+      end
+    join
+    check_counters("zero_hold");
+  endtask
+
   // Run the test named on the command line
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1524,6 +1560,7 @@ module two_user_tb;
       "mbist_restart": test_mbist_restart();
       "reset_shadow":  test_reset_shadow();
       "throughput":    test_throughput();
+      "zero_hold":     test_zero_hold();
       default:       tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk);
