@@ -247,3 +247,180 @@ reads the sequencer's registers or prints the cycle of every weight packet. It i
 
 The control-logic draw passes with 17 of 20. Its survivors 99, 106 and 109 are the earlier draw's 99, 105 and 108
 (the step-count compare, ``k_cur`` and ``bits_pow``), whose reasons are given above.
+
+Two-context sequencer
+---------------------
+
+The sequencer with two program contexts (RTL of ``8cd5691``) drew new mutants in ``seq_ctrl``. Both rows below come
+from ``signoff run signoff/dottyback.toml --only mutants -j 6``. Run ``mutants-two-user`` ran on ``8cd5691``. Run
+``mutants-zero-hold`` ran on ``f6e3bd0``, which adds the runs ``throughput`` and ``zero_hold`` to the second-user
+bench and leaves the RTL as it was. It took 664 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Benches
+     - All modules
+     - Control logic
+   * - ``mutants-two-user``
+     - Twelve runs and the second-user bench's nine
+     - 22 of 30
+     - 12 of 20
+   * - ``mutants-zero-hold``
+     - With ``throughput`` and ``zero_hold``
+     - 23 of 30
+     - 14 of 20
+
+.. code-block:: text
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   pass control: 70 % (at least 70), 14 of 20 caught (2 others proved equivalent)
+
+The control-logic bar now passes. The all-modules bar stays three short, and no test found here closes it (see the
+survivors below).
+
+The sequencer steps the older context first in each cycle, and each order has its own copy of the step's logic, so
+a mutant in ``step_context`` changes one context in one order only. Where the record below names the copy, it was
+found with copies of the RTL outside the checkout that carry the change in one copy of the step at a time. The
+copy whose verdicts and weight-packet cycles match those of the check's mutant in every run is the one named.
+
+Added tests
+~~~~~~~~~~~
+
+``test=throughput`` streams the workload's three channel sets with eight served users and the default configuration
+(case ``throughput``), and measures the cycles per user-subband as the design's own workload run does: the cycles
+between the last weight packets of the last two subbands, divided by the served users. It fails when the lanes times
+that figure exceed the specification's 22,000 lane-cycles. The design gives 7,308 cycles at 3 lanes (21,924
+lane-cycles), the same figure as the design's own workload run. Mutant 24 inverts bit 4 of the drain count's compare
+in the second context, so that each drain of a wave that runs alone takes 16 cycles more. The run fails on it with::
+
+   ERROR at cycle 219425: throughput: 3 lanes x 7340 cycles per user-subband, over 22,000 lane-cycles
+
+``test=zero_hold`` runs three subbands (case ``zero_hold``). The last served user of the first two has no channel,
+and ``wgt_tready`` is held low from before the first packet of each of them for 80,000 cycles. The first two packets
+then fill the egress, and the zero user waits in its zero packet, which takes no lanes and leaves the retire engine
+free. The next subband's R and its first user run meanwhile, and that user goes on as the younger user as far as the
+phase rule lets it, up to the end of its back solve. When the hold ends, the zero user ends and the next user starts
+in the context that it leaves, beside a user that is past its Cholesky factor. With three served users the two zero
+users fall in different contexts. User 0 of the second and third subbands has one vector 10 dB above its other
+three. Its largest diagonal entry of the Gram matrix exceeds the other three together and lies less than the first
+antenna's term above a power of two, so the exponent of Ms rests on that entry and on every term of its sum. The
+case generator checks both properties and the zero flags. The run catches two mutants:
+
+- Mutant 106 inverts the match of S_Q_START in the logic of ``user_zero``, so the flag is cleared in the other
+  states and set only for a cycle. The zero packet leaves without its flag::
+
+     ERROR at cycle 80187: zero_hold result 0 (set 0, SERVED 3, ITERATIONS 8, NOISE_FLOOR 0x00000000, DIAG_FLOOR 12) user 2, subband index 125: packet differs (tuser 0x05 0xfa, expected 0x25 0xfa)
+
+- Mutant 103 starts the waves of the Gram diagonal at term 1 in the copy of the step that runs for context 0
+  while context 1 is the older. The first term is lost and the lane keeps the accumulator of its last wave, so
+  the measured bit length and the exponent of Ms change. A younger user reaches the Gram diagonal only while the
+  older user cannot end, which no other run brings about::
+
+     ERROR at cycle 160443: zero_hold result 2 (set 2, SERVED 2, ITERATIONS 8, NOISE_FLOOR 0x00000000, DIAG_FLOOR 12) user 0, subband index 127: beat 0 wgt_tdata 0xfa7a095d0afbf69c, expected 0x0a53fc97f18fffd5
+
+Each of the three was also applied by hand to a copy of the RTL outside the checkout and run with the committed
+bench. The drain count of the second context inverted at bit 4 failed ``throughput`` at 7,340 cycles. The zero flag
+cleared in every state but S_Q_START failed ``zero_hold`` on the same packet as above. The first term skipped in both
+younger copies failed ``zero_hold`` at subband 1, user 0. The unchanged RTL passes both runs, and ``make sim`` passes
+all 24 runs, among them ``throughput`` in 1.5 seconds and ``zero_hold`` in 1.2 seconds.
+
+A first version of ``zero_hold`` used users of like vectors, and mutant 103 passed it. There the one-lane wave of
+the fourth vector followed on lane 0 and added the first wave's result, which kept the bit length. The same case
+without the hold (Gram edges in back-to-back subbands) failed a hand copy that skips the first term in every copy
+of the step, because there the older user measures the diagonal, and passed the check's mutant, so it was not
+kept. A ``zero_users`` case (a zero user in
+each context without a hold) caught mutant 106 too and was dropped because ``zero_hold`` covers it.
+
+Survivors of the two-context sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below come from a monitor that is not part of the testbench: a copy of the RTL outside the checkout with
+counters in the sequencer, run with all 23 runs of both benches. Mutants 2 and 7 are in modules that did not change
+and keep the reasons given under the built schedule. Mutant 29 is the earlier draw's 22, the third entry of the
+writer queue, and keeps its reason there. The monitor saw entries 1 and 2 of the writer queue at a delay of 2 in no
+cycle of the 23 runs, where entry 0 holds it in every Cholesky job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Mutant
+     - Change
+     - Why no input sequence shows it
+   * - 22
+     - bit 5 of the second context's state stuck at 0 in the match of S_P_WAVE, in the logic of ``elem_next``
+     - S_P_WAVE is code 23, whose bit 5 is 0, so the match differs only for code 55. The state takes only the
+       48 codes of its type, and its default arm returns to S_IDLE.
+   * - 17
+     - the grant of a shared word stuck at 0 for the initial-value word of lane 1 and an operand word of lane 2
+     - At 3 lanes the two are never one word. The initial value is asked for only at term 0. Q takes it from
+       ``u_work[0]`` and its operands from the channel memories. The forward solve reads vectors 1 and 2, whose
+       words differ in address. The Cholesky wave reads entry (a, j) for lane 1 and entry (a + 1, 0) or row j of
+       term 0 for lane 2, which share a word only in column 0, where the wave has no real term. The back solve, the
+       power of w and the output run on one lane. The monitor never saw the two words equal.
+   * - 102
+     - the phase compare inverted in the admission of a user, in the logic of ``cbank``, in the older context's copy
+     - The compare matters only when the other context is busy. A context that is idle while the other is busy is
+       never the older, because a start makes the context that was already busy the older, a user's end makes the
+       other context the older, and while R runs no user can start in the other context. The copy of the older
+       context therefore never sees the changed compare, and the monitor never saw an idle older context beside a
+       busy one. The same change in the younger context's copy fails ``zero_hold`` with weights of the wrong set.
+   * - 104
+     - the wave start of the power iteration stuck at 0 in the logic of ``wv_gate``
+     - The start clears ``wv_gate``, which is already 0. The waves of G, the Gram matrix and the growth compare
+       clear it, and only the Cholesky factor and the solves set it. The monitor saw it at 0 in every cycle of
+       S_P_WAVE.
+   * - 109
+     - bit 0 of ``rd_kind`` inverted in the copy of the step that runs first, where no state writes it
+     - ``rd_kind`` then toggles in cycles without a read. It is read only into the crossbar's kind pipeline, whose
+       value the diagonal unit uses only in the cycle of a read, and every read writes ``rd_kind`` on the same edge
+       as ``rd_en``, in both contexts and in the retire engine.
+   * - 111
+     - the wave start of the power of w stuck at 1 in the logic of ``wv_col``
+     - ``wv_col`` is written with ``column`` in every cycle of S_PP_WAVE. The last waves before it, the alignment
+       of w, already set it to ``column``, which holds 0 since the end of the back solve. The monitor saw the two
+       equal in every cycle of S_PP_WAVE.
+
+Four survivors can change the schedule or an output, and no test was found for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Mutant
+     - Change
+     - Why it stays
+   * - 0
+     - the end of the Gram matrix's waves never seen, in a younger context's copy
+     - The younger user cannot leave S_MA_WAVE until it becomes the older. Only ``zero_hold`` brings a younger user
+       to the end of S_MA_WAVE (26 cycles in the monitor, none in the other 22 runs). The mutant sends the same
+       weights there and delays the last two packets of the run by 4,926 and 1,522 cycles. With a ready weight
+       stream the younger user reaches its forward solve only after the older has ended, so the throughput does
+       not change. The interface gives no bound on the latency of a user that waits for a held stream.
+   * - 20
+     - ``slot_hold`` written on the other result slot, in a younger context's copy
+     - The older context's copies of the same change stall every run. The younger user issues a held wave of the
+       forward solve or the power iteration only while the older cannot end (136 last terms in ``zero_hold``, none
+       elsewhere). The older then sits in its zero packet and starts no wave, so no wave takes the unmarked slot.
+       The younger user's solves end thousands of cycles before the hold does. A test would have to end the hold
+       inside that user's forward solve, which depends on this schedule's cycle counts.
+   * - 90
+     - ``!rt_dispatch`` stuck at 1 in ``fsm_write_ok``
+     - The write of the clamp word at an R start may then meet a launch of the retire engine. Only the launch of a
+       column's first wave writes in the same cycle and drops the clamp word, and a pivot must then clamp in that
+       subband with a loading that differs from the subband before. In the 23 runs the clamp write met a launch in
+       4 cycles of ``clamp_floor`` and never a column's first wave. A test would have to time the R start to a
+       cycle of the other user's factor.
+   * - 92
+     - the streamed start of a Cholesky wave keeps the last row of the wave before, in the logic of
+       ``wv_row_last``
+     - The gate of the wave's last term then checks the rows of the wave before instead of its own. The gate
+       opens anyway once the column's first wave has written, and the rows of the previous column were written
+       long before in every run. A copy with the change in every copy of the step gives the same packet cycles
+       and weights as the design in all 11 runs of the second-user bench. A test would need the writer to lag
+       the previous column by more than a wave, which no input sequence was found to cause.
+
+The benches simulate only 3 lanes, so the 4- and 5-lane branches of the sequencer are not run at all, and the
+reasons for mutants 17 and 29 hold at 3 lanes only.
