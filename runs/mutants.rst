@@ -292,8 +292,11 @@ Added tests
 (case ``throughput``), and measures the cycles per user-subband as the design's own workload run does: the cycles
 between the last weight packets of the last two subbands, divided by the served users. It fails when the lanes times
 that figure exceed the specification's 22,000 lane-cycles. The design gives 7,308 cycles at 3 lanes (21,924
-lane-cycles), the same figure as the design's own workload run. Mutant 24 inverts bit 4 of the drain count's compare
-in the second context, so that each drain of a wave that runs alone takes 16 cycles more. The run fails on it with::
+lane-cycles), the same figure as the design's own workload run. Like that run it takes the last subband, in which
+no R of a next subband runs beside the last users. The second subband of the same run, which has the next R beside
+it, took 72,393 cycles (9,049 a user-subband), so the run holds the goal as the design's own bench states it and not
+at steady state. Mutant 24 inverts bit 4 of the drain count's compare in the second context, so that each drain of
+a wave that runs alone takes 16 cycles more. The run fails on it with::
 
    ERROR at cycle 219425: throughput: 3 lanes x 7340 cycles per user-subband, over 22,000 lane-cycles
 
