@@ -9,8 +9,8 @@ needed are listed at the end.
 Netlist out of reach
 --------------------
 
-The first two-context netlist missed the clock by 315 ps by the synthesis estimate, and synthesis relaxed the whole
-clock (FLOW-042), so the lanes' multipliers, which met with 11 ps to spare in the one-user netlist, missed by as
+The first two-context netlist missed the clock by 315 ps by the synthesis estimate, and synthesis then relaxed its
+aim for the whole clock, so the lanes' multipliers, which met with 11 ps to spare in the one-user netlist, missed by as
 much. The synthesis log also reported combinational loops through the resolver's ``leader``, ``grant`` and
 ``c_first_found``, because the two contexts were resolved in one loop whose index followed the older context.
 
@@ -32,7 +32,7 @@ last. Each change only delays the younger context.
 
    * - Netlist
      - Fixed clock, 1,017 ps
-     - Free period, trade-off 30
+     - Free period
    * - Contexts resolved in one loop
      - missed by 315 ps
      - not run
@@ -46,8 +46,8 @@ last. Each change only delays the younger context.
      - missed by 249 ps (relaxed)
      - 1,001 ps, area 21,430.8
 
-At the fixed clock the netlist fell into the relaxed build by turns, so synthesis now runs with a free period at a
-trade-off of 30 (tools/). The workload run went from 7,244 to 7,308 cycles per user-subband with these changes.
+At the fixed clock the netlist fell into the relaxed build by turns, so synthesis now runs with a free period and
+keeps the best of four draws (tools/). The workload run went from 7,244 to 7,308 cycles per user-subband with these changes.
 
 Layout
 ------
