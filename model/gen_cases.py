@@ -56,6 +56,13 @@ def workload_channels():
     return [users(source, 8, neighbors) for neighbors in (8, 3, 5)]
 
 
+def workload_long_channels():
+    # Six subbands, so that the steady state has three intervals clear of the pipeline fill and of the last
+    # subband, which has no next R beside it
+    source = Source(111)
+    return [users(source, 8, neighbors) for neighbors in (8, 3, 5, 1, 7, 4)]
+
+
 def small_channels():
     source = Source(202)
     return [users(source, 2, 2, 10, 20), users(source, 2, 1, 25, 30)]
@@ -142,6 +149,7 @@ def cases():
     defaults = dict(iterations=model.ITERATIONS, noise_floor=model.NOISE_FLOOR, diag_floor=model.DIAG_FLOOR)
     return {
         "workload": (workload_channels(), dict(defaults, served=8)),
+        "workload_long": (workload_long_channels(), dict(defaults, served=8)),
         "small": (small, dict(defaults, served=2)),
         "cfg_b": (small, dict(served=2, iterations=3, noise_floor=cfg_b_noise_floor(small), diag_floor=40)),
         "lone_user": (lone_channels(), dict(defaults, served=1)),
