@@ -1105,11 +1105,18 @@ module dottyback_tb;
       logic [31:0] value;
       int lanes;
       int base;
+      int last;
       longint done [MAX_SUBBANDS];
+      longint interval;
       longint per_user;
-      longint served;
+      longint users;
+      longint period_ps;
+      realtime edge_ns;
+      realtime from_ns;
+      realtime to_ns;
+      string role;
       watchdog_limit = 1200000;
-      load_case("workload");
+      load_case("workload_long");
       junk_user = 1'b1;
       reg_read(REG_CAPABILITY, value);
       lanes = int'(value[3:0]);
@@ -1134,13 +1141,41 @@ module dottyback_tb;
         done[s] = wgt_done_cycle[base + (s + 1) * case_served - 1];
         note($sformatf("workload: subband %0d weights complete at cycle %0d", s, done[s]));
       end
-      if (case_subbands < 3) begin
-        tb_error("workload: fewer than three subbands, no steady-state figure");
+      if (case_subbands < 4) begin
+        tb_error("workload: fewer than four subbands, no steady-state interval");
         return;
       end
-      served = longint'(case_served);
-      per_user = (done[case_subbands - 1] - done[case_subbands - 2] + served / 2) / served;
+
+      // Print every interval between subband completions
+      last = case_subbands - 1;
+      for (int s = 1; s <= last; s++) begin
+        interval = done[s] - done[s - 1];
+        if (s == 1) begin
+          role = "pipeline fill, left out";
+        end else if (s == last) begin
+          role = "no next R beside it, left out";
+        end else begin
+          role = "steady state";
+        end
+        note($sformatf("workload: subbands %0d to %0d, %0d cycles, %0d a user (%s)", s - 1, s, interval,
+                       (interval + case_served / 2) / case_served, role));
+      end
+
+      // Take the steady state from the end of subband 1 to the end of the one before the last
+      users = longint'((last - 2) * case_served);
+      per_user = (done[last - 1] - done[1] + users / 2) / users;
       $display("FIGURE user_subband_cycles %0d", per_user);
+      note($sformatf("workload: %0d lane-cycles per user-subband over %0d intervals", lanes * per_user, last - 2));
+
+      // Time the window's ends from a clock edge whose cycle number is known
+      period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+      @(posedge clk);
+      #(DRIVE_SKEW);
+      edge_ns = $realtime - DRIVE_SKEW;
+      from_ns = edge_ns - real'((cycle - done[1]) * period_ps) / 1000.0;
+      to_ns = edge_ns - real'((cycle - done[last - 1]) * period_ps) / 1000.0;
+      $display("FIGURE steady_from_ns %0.3f", from_ns);
+      $display("FIGURE steady_to_ns %0.3f", to_ns);
 
       // Hold the steady state to the schedule
       if (lanes < 3 || lanes > 5) begin
