@@ -109,3 +109,9 @@ files = ["tb/dottyback_tb_pkg.sv", "tb/two_user_tb.sv"]
 plusargs = ["+test=clamp_floor", "+test=clamp_lone", "+test=loop_users", "+test=stall_out", "+test=reg_reset",
             "+test=short_late", "+test=mbist_next", "+test=mbist_restart", "+test=reset_shadow", "+test=throughput",
             "+test=zero_hold"]
+
+# Power from the workload run's steady state, between the completions that the run prints
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
