@@ -127,24 +127,33 @@ def bench_run(simulator, listing, workload, period_ns, out, cpus):
     return lines
 
 
-# Take one user-subband period from the middle of the first subband. Every unit is then in its repeating
-# schedule, as in later subbands, and the run reaches it sooner.
-def workload_window(lines):
-    done = {}
-    period = None
+# Rising edge k of the bench's clock, in ps; the bench starts with the low phase
+def edge_ps(cycle, period_ps):
+    return period_ps - (period_ps + 1) // 2 + (cycle - 1) * period_ps
+
+
+# Take the steady-state window that the workload run prints, the same that sign-off counts power over
+def workload_window(lines, period_ns):
+    times = {}
     for line in lines:
-        found = re.search(r"subband (\d+) weights complete at cycle (\d+)", line)
+        found = re.match(r"FIGURE (steady_from_ns|steady_to_ns) ([-+]?\d+(?:\.\d*)?)\s*$", line)
         if found:
-            done[int(found.group(1))] = int(found.group(2))
-        found = re.search(r"FIGURE user_subband_cycles (\d+)", line)
-        if found:
-            period = int(found.group(1))
-    if len(done) < 3 or period is None:
-        raise CheckError("the workload run gave no steady-state figures, so no window can be chosen")
-    start = done[0] // 2 - period // 2
-    if start < period or start + period > done[0] - period:
-        raise CheckError(f"the first subband ({done[0]} cycles) is too short for a window of {period} cycles")
-    return start, period + period % 2
+            times[found.group(1)] = float(found.group(2))
+    if len(times) < 2:
+        raise CheckError("the workload run printed no FIGURE steady_from_ns and steady_to_ns, so no window can be "
+                         "chosen")
+    period_ps = round(period_ns * 1000)
+    cycles = {}
+    for key, time_ns in times.items():
+        cycle = round((time_ns * 1000 - edge_ps(1, period_ps)) / period_ps) + 1
+        if cycle < 1 or abs(time_ns * 1000 - edge_ps(cycle, period_ps)) > 1:
+            raise CheckError(f"{key} {time_ns} ns is not on a rising edge of the {period_ps} ps clock")
+        cycles[key] = cycle
+    first, last = cycles["steady_from_ns"], cycles["steady_to_ns"]
+    if last <= first:
+        raise CheckError(f"the steady-state window ends at {times['steady_to_ns']} ns, not after its start at "
+                         f"{times['steady_from_ns']} ns")
+    return first, last - first
 
 
 def window_run(simulator, listing, workload, period_ns, window, out, cpus):
@@ -376,7 +385,8 @@ def main():
     parser.add_argument("--limits", default="signoff/dottyback.limits.toml")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--cpus", type=int, default=4)
-    parser.add_argument("--workload-cycles", type=int, help="window length; one user-subband period by default")
+    parser.add_argument("--workload-cycles", type=int,
+                        help="window length from the steady state's start; the whole steady-state window by default")
     parser.add_argument("--mbist-cycles", type=int, default=2000)
     parser.add_argument("--reuse-activity", type=Path, help="folder of an earlier run whose dumps are taken")
     args = parser.parse_args()
@@ -428,12 +438,16 @@ def check(args):
         for workload in WORKLOADS:
             lines = bench_run(args.simulator, listing, workload, period_ns, args.out, args.cpus)
             if workload == "sustained":
-                window = workload_window(lines)
+                window = workload_window(lines, period_ns)
+                say(f"      {workload}: steady-state window of {window[1]} cycles from cycle {window[0]}")
                 if args.workload_cycles:
                     window = (window[0], args.workload_cycles)
             else:
                 window = (None, args.mbist_cycles)
             raw, facts = window_run(args.simulator, listing, workload, period_ns, window, args.out, args.cpus)
+            if workload == "sustained" and (facts["first"], facts["cycles"]) != window:
+                raise CheckError(f"the dump holds {facts['cycles']} cycles from cycle {facts['first']}, not the "
+                                 f"window's {window[1]} from {window[0]}")
             dump = args.out / f"{workload}.vcd"
             annotated, instances = pin_dump(raw, pins, ports, dump, facts["end_ps"])
             raw.unlink()
@@ -444,8 +458,7 @@ def check(args):
         record.write_text(json.dumps(activity, indent=1))
 
     # Active macros: all twelve in the sustained workload, where channel sets A and B take turns between subbands and
-    # one fills while the other is read, although a window of one user-subband can miss the filling set; in the MBIST
-    # window, those enabled in at least one cycle
+    # one fills while the other is read; in the MBIST window, those enabled in at least one cycle
     results = {}
     for workload, facts in activity.items():
         active = [macro for macro, count in zip(macro_order(macros), facts["enabled"])

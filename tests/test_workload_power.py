@@ -2,6 +2,7 @@
 # Workload power check on the routed layout and on spoiled bump files
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -10,6 +11,41 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "checks"))
+
+import workload_power  # noqa: E402
+
+# FIGURE lines of the RTL's workload run, whose steady state runs from cycle 160,362 to cycle 377,636
+STEADY = ["FIGURE user_subband_cycles 9053", "FIGURE steady_from_ns 163087.645", "FIGURE steady_to_ns 384055.303"]
+STEADY_WINDOW = (160362, 217274)
+
+
+def spoiled(old, new):
+    return [line.replace(old, new) for line in STEADY]
+
+
+WINDOW_CASES = [
+    ("steady-state window of the workload run", STEADY, None),
+    ("window end missing", [line for line in STEADY if "steady_to_ns" not in line], "printed no FIGURE"),
+    ("window end before its start", spoiled("384055.303", "163077.475"), "not after its start"),
+    ("window start off the clock edge", spoiled("163087.645", "163087.900"), "not on a rising edge"),
+]
+
+
+# Hold the window parser to the run's lines and to spoiled copies of them
+def window_cases(period_ns):
+    results = []
+    for name, lines, expected in WINDOW_CASES:
+        try:
+            window = workload_power.workload_window(lines, period_ns)
+            ok = expected is None and window == STEADY_WINDOW
+            seen = f"{window[1]} cycles from cycle {window[0]}"
+        except workload_power.CheckError as error:
+            ok = expected is not None and expected in str(error)
+            seen = f"FAIL  {error}"
+        print(f"{'pass' if ok else 'FAIL'}  {name}: {seen}", flush=True)
+        results.append(ok)
+    return results
 
 
 def points_text(net, points):
@@ -51,7 +87,10 @@ def main():
 
     args.out.mkdir(parents=True, exist_ok=True)
     sources = tomllib.loads((ROOT / "signoff/bumps.toml").read_text())["power"]["sources"]
-    results = []
+    period_ns = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+    print("workload power check: the steady-state window from the workload run's lines and from three spoiled copies",
+          flush=True)
+    results = window_cases(period_ns)
     print("workload power check: the committed bump file and two spoiled copies, on the earlier run's activity",
           flush=True)
     for name, spoil, expected in CASES:
