@@ -1834,11 +1834,17 @@ def steady_cycles(scheduler):
     return (ends[-2] - ends[-2 - PERIOD]) / (PERIOD * scheduler.served)
 
 
-# The workload run takes its figure from the last two subband ends. With a second user in flight that leaves out
-# the next R, and the R of the last subband when the user before it ends only after that R.
-def workload_cycles(scheduler):
+# The last subband has no next R beside its last users, and with a second user in flight its window also leaves out
+# its own R when the user before it ends only after that R
+def last_subband_cycles(scheduler):
     ends = subband_ends(scheduler)
     return (ends[-1] - ends[-2]) / scheduler.served
+
+
+# The workload run takes the mean interval between subband ends, leaving out the first (pipeline fill) and the last
+def workload_cycles(scheduler):
+    ends = subband_ends(scheduler)
+    return (ends[-2] - ends[1]) / ((len(ends) - 3) * scheduler.served)
 
 
 def phase_spans(scheduler, subbands):
@@ -1923,7 +1929,10 @@ def print_two_user_table(options, served, iterations, bandwidth):
     crossed = sum(row["crossed"] for row in rows)
     print(f"  {'per user-subband':34s} {macs:7.0f} {held:7.0f} {cycles:8.1f} {macs / (lanes * cycles):5.2f} "
           f"{held / (lanes * cycles):6.2f} {crossed:7.1f}")
-    print(f"  last subband, as the workload run measures it: {workload_cycles(scheduler):.1f}")
+    if options.subbands >= 4:
+        print(f"  steady state, as the workload run measures it over {options.subbands} subbands: "
+              f"{workload_cycles(scheduler):.1f}")
+    print(f"  last subband, with no next R beside it: {last_subband_cycles(scheduler):.1f}")
     print(f"  retire engine busy {scheduler.retire_busy / scheduler.cycle:.2f} of the cycles")
     print(f"  lane-cycles held by last terms waiting on their gates: {scheduler.gate_stall / users_all(scheduler):.0f} a user")
     users = scheduler.served * scheduler.options.subbands
@@ -1940,6 +1949,7 @@ def main():
     parser.add_argument("--served", type=int, default=SERVED)
     parser.add_argument("--iterations", type=int, default=ITERATIONS)
     parser.add_argument("--bandwidth", action="store_true")
+    parser.add_argument("--subbands", type=int, default=4, help="subbands of the list-scheduled run")
     parser.add_argument("--two-users", action="store_true", help="list-scheduled table with a second user in flight")
     parser.add_argument("--one-user", action="store_true", help="list scheduler with the second user disabled")
     parser.add_argument("--no-r-overlap", action="store_true")
@@ -1972,7 +1982,7 @@ def main():
                 options = Options(lanes, second_user=False, r_overlap=False, packing=args.packing, short_retire=False,
                                   layout=args.layout or "copy", late_initial=False, scale_slot=False,
                                   held_solve=args.held_solve, row_gate=args.row_gate,
-                                  early_round=args.early_round)
+                                  early_round=args.early_round, subbands=args.subbands)
             else:
                 rules = {name: name not in args.without for name in CONTEXT_RULES} if args.contexts else {}
                 options = Options(lanes, r_overlap=not args.no_r_overlap, packing=not args.no_packing,
@@ -1981,7 +1991,7 @@ def main():
                                   scale_slot=not args.no_scale_slot, r_diag_early=args.r_diag_early,
                                   reserve=args.reserve, gated_start=args.gated_start,
                                   held_solve=args.held_solve, row_gate=args.row_gate, early_round=args.early_round,
-                                  **rules)
+                                  subbands=args.subbands, **rules)
             print_two_user_table(options, args.served, args.iterations, args.bandwidth)
         return
     for lanes in args.lanes:

@@ -120,19 +120,19 @@ def test_built_schedule():
 
 # The built two-user schedule: the one-user changes above with the RTL's two program contexts, R in one of
 # them, the solve retire through holding registers, no late capture of initial values and the scaling term in
-# its wave. The workload run prints each subband's completion cycle, and the steady state is the second subband
-# (87,870 to 160,263 over 8 users, release 1.1). Its FIGURE line takes the last subband, which has no next R
-# beside it.
+# its wave. The workload run streams the six subbands of the case workload_long and takes the mean interval
+# between subband completions from the end of subband 1 to the end of subband 4, leaving out the pipeline fill
+# and the last subband, which has no next R beside it (160,362 to 377,636 over 3 x 8 users).
 BUILT_TWO = model.Options(3, packing=True, short_retire=False, layout="split", late_initial=False, scale_slot=False,
-                          r_third=False, held_solve=True, row_gate=True, early_round=True,
+                          r_third=False, held_solve=True, row_gate=True, early_round=True, subbands=6,
                           **{name: True for name in model.CONTEXT_RULES})
-BUILT_TWO_MEASURED = 9049
+BUILT_TWO_MEASURED = 9053
 
 
 def test_built_two_users():
     scheduler = model.two_user_schedule(BUILT_TWO)
-    cycles = model.steady_cycles(scheduler)
+    cycles = model.workload_cycles(scheduler)
     error = cycles / BUILT_TWO_MEASURED - 1
     print(f"LANES 3, built two-user schedule: model {cycles:.1f}, workload run {BUILT_TWO_MEASURED}, "
-          f"{100 * error:+.2f}%; last subband {model.workload_cycles(scheduler):.1f}")
+          f"{100 * error:+.2f}%; last subband {model.last_subband_cycles(scheduler):.1f}")
     assert abs(error) <= TOLERANCE
