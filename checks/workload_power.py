@@ -136,11 +136,11 @@ def edge_ps(cycle, period_ps):
 def workload_window(lines, period_ns):
     times = {}
     for line in lines:
-        found = re.match(r"FIGURE (steady_from_ns|steady_to_ns) ([-+]?\d+(?:\.\d*)?)\s*$", line)
+        found = re.match(r"FIGURE (power_from_ns|power_to_ns) ([-+]?\d+(?:\.\d*)?)\s*$", line)
         if found:
             times[found.group(1)] = float(found.group(2))
     if len(times) < 2:
-        raise CheckError("the workload run printed no FIGURE steady_from_ns and steady_to_ns, so no window can be "
+        raise CheckError("the workload run printed no FIGURE power_from_ns and power_to_ns, so no window can be "
                          "chosen")
     period_ps = round(period_ns * 1000)
     cycles = {}
@@ -149,10 +149,10 @@ def workload_window(lines, period_ns):
         if cycle < 1 or abs(time_ns * 1000 - edge_ps(cycle, period_ps)) > 1:
             raise CheckError(f"{key} {time_ns} ns is not on a rising edge of the {period_ps} ps clock")
         cycles[key] = cycle
-    first, last = cycles["steady_from_ns"], cycles["steady_to_ns"]
+    first, last = cycles["power_from_ns"], cycles["power_to_ns"]
     if last <= first:
-        raise CheckError(f"the steady-state window ends at {times['steady_to_ns']} ns, not after its start at "
-                         f"{times['steady_from_ns']} ns")
+        raise CheckError(f"the steady-state window ends at {times['power_to_ns']} ns, not after its start at "
+                         f"{times['power_from_ns']} ns")
     return first, last - first
 
 

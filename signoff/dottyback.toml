@@ -113,5 +113,5 @@ plusargs = ["+test=clamp_floor", "+test=clamp_lone", "+test=loop_users", "+test=
 # Power from the workload run's steady state, between the completions that the run prints
 [power]
 workload = "test=workload"
-from_ns = "steady_from_ns"
-to_ns = "steady_to_ns"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

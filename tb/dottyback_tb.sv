@@ -1106,6 +1106,7 @@ module dottyback_tb;
       int lanes;
       int base;
       int last;
+      int middle;
       longint done [MAX_SUBBANDS];
       longint interval;
       longint per_user;
@@ -1167,15 +1168,17 @@ module dottyback_tb;
       $display("FIGURE user_subband_cycles %0d", per_user);
       note($sformatf("workload: %0d lane-cycles per user-subband over %0d intervals", lanes * per_user, last - 2));
 
-      // Time the window's ends from a clock edge whose cycle number is known
+      // Take the power window as the middle interval of the steady state, which holds every phase of a subband
+      // once, and time its ends from a clock edge whose cycle number is known
+      middle = (last + 1) / 2;
       period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
       @(posedge clk);
       #(DRIVE_SKEW);
       edge_ns = $realtime - DRIVE_SKEW;
-      from_ns = edge_ns - real'((cycle - done[1]) * period_ps) / 1000.0;
-      to_ns = edge_ns - real'((cycle - done[last - 1]) * period_ps) / 1000.0;
-      $display("FIGURE steady_from_ns %0.3f", from_ns);
-      $display("FIGURE steady_to_ns %0.3f", to_ns);
+      from_ns = edge_ns - real'((cycle - done[middle - 1]) * period_ps) / 1000.0;
+      to_ns = edge_ns - real'((cycle - done[middle]) * period_ps) / 1000.0;
+      $display("FIGURE power_from_ns %0.3f", from_ns);
+      $display("FIGURE power_to_ns %0.3f", to_ns);
 
       // Hold the steady state to the schedule
       if (lanes < 3 || lanes > 5) begin

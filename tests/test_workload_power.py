@@ -15,9 +15,9 @@ sys.path.insert(0, str(ROOT / "checks"))
 
 import workload_power  # noqa: E402
 
-# FIGURE lines of the RTL's workload run, whose steady state runs from cycle 160,362 to cycle 377,636
-STEADY = ["FIGURE user_subband_cycles 9053", "FIGURE steady_from_ns 163087.645", "FIGURE steady_to_ns 384055.303"]
-STEADY_WINDOW = (160362, 217274)
+# FIGURE lines of the RTL's workload run, whose power window is the steady interval from cycle 232,763 to cycle 305,269
+STEADY = ["FIGURE user_subband_cycles 9053", "FIGURE power_from_ns 236719.462", "FIGURE power_to_ns 310458.064"]
+STEADY_WINDOW = (232763, 72506)
 
 
 def spoiled(old, new):
@@ -26,9 +26,9 @@ def spoiled(old, new):
 
 WINDOW_CASES = [
     ("steady-state window of the workload run", STEADY, None),
-    ("window end missing", [line for line in STEADY if "steady_to_ns" not in line], "printed no FIGURE"),
-    ("window end before its start", spoiled("384055.303", "163077.475"), "not after its start"),
-    ("window start off the clock edge", spoiled("163087.645", "163087.900"), "not on a rising edge"),
+    ("window end missing", [line for line in STEADY if "power_to_ns" not in line], "printed no FIGURE"),
+    ("window end before its start", spoiled("310458.064", "236709.292"), "not after its start"),
+    ("window start off the clock edge", spoiled("236719.462", "236719.900"), "not on a rising edge"),
 ]
 
 
