@@ -302,6 +302,25 @@ def zero_hold_case():
     return channels, [(0, config(3)), (1, config(3)), (2, config(2))]
 
 
+# Peak bit lengths of slot 15, so that its headroom (1, 5, 9 and 3) changes at every subband and in each channel set
+LATE_HEADROOM_BITS = [14, 10, 6, 12]
+
+
+def late_headroom_case():
+    # Slot 15 is the last user of the packet, whose headroom ingress writes after the set is full. The peak of
+    # each served slot takes 9 to 16 bits, three more each subband modulo eight, so that its headroom changes
+    # from subband to subband and a stale copy of it would change the weights.
+    source = Source(878)
+    channels = []
+    for s, bits in enumerate(LATE_HEADROOM_BITS):
+        h = users(source, 8, 8)
+        for slot in range(8):
+            h[slot] = with_peak(h[slot], 16 - (slot + 3 * s) % 8)
+        h[15] = with_peak(h[15], bits)
+        channels.append(h)
+    return channels, [(s, config(8)) for s in range(len(channels))]
+
+
 def hazard_cases():
     return {
         "clamp_floor": clamp_floor_case(),
@@ -314,6 +333,7 @@ def hazard_cases():
         "reset_shadow": reset_shadow_case(),
         "throughput": throughput_case(),
         "zero_hold": zero_hold_case(),
+        "late_headroom": late_headroom_case(),
     }
 
 
@@ -389,6 +409,14 @@ def check_hazard(name, channels, results, computed):
         assert zero == [[False, False, True], [False, False, True], [False, False]], f"zero_hold flags {zero}"
         for s, result in enumerate(computed[1:], 1):
             assert gram_edge(result.users[0]), f"zero_hold set {s}: user 0 is not at the edge"
+    if name == "late_headroom":
+        # Slot 15 changes from subband to subband and from the set's value before, and so does every served slot
+        z = [model.headroom(h) for h in channels]
+        assert all(row[15] != 0 for row in z), f"late_headroom slot 15 headroom {[row[15] for row in z]}"
+        for before, after in zip([[0] * model.SLOTS] * 2 + z, z):
+            assert after[15] != before[15], f"late_headroom slot 15 headroom {[row[15] for row in z]}"
+        for before, after in zip(z, z[1:]):
+            assert all(a != b for a, b in zip(before[:8], after[:8])), f"late_headroom served headroom {z}"
     if name == "reset_shadow":
         # The start after rst_n must show which configuration it ran on in the first beat of every packet
         for a, b in zip(computed[2].users, computed[3].users):
