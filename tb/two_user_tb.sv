@@ -100,6 +100,10 @@ module two_user_tb;
     .scan_out    (scan_out)
   );
 
+  ingress_probe probe (
+    .clk (clk)
+  );
+
   // Packets that the core may still send after MBIST_RUN is loaded: the interface (Memory BIST) has the core
   // finish the user-subbands in flight, at most two, and then hold
   localparam int MBIST_USER_SUBBANDS = 2;
@@ -1542,6 +1546,69 @@ module two_user_tb;
     check_counters("zero_hold");
   endtask
 
+  // R starts on the edge after the sequencer sees set_full, and ingress writes the headroom of slot 15, the
+  // packet's last user, one edge later. Three starts are timed so: the first subband after ENABLE, with the core
+  // idle; subband 2, whose packet is held back until subband 1 has sent the packet of user 6, so that the
+  // sequencer waits for the set while the other context runs user 7; and subband 3, sent once the core has gone
+  // idle again. Subband 1 follows subband 0 back to back. Every weight packet must match the model, and the
+  // probe checks each read of the headroom copy, the subband index and the channel macros against the cycle of
+  // its write by ingress.
+  task automatic test_late_headroom();
+    int base;
+    int served;
+    bit found;
+    longint start;
+    watchdog_limit = 500000;
+    base = 70;
+    probe.active = 1'b1;
+    load_case("late_headroom");
+    served = served_of(0);
+    write_config(0);
+    reg_write(REG_CONTROL, 32'h1);
+    note("late_headroom: configuration and ENABLE written, streaming subbands 0 and 1");
+    for (int s = 0; s < 2; s++) begin
+      queue_set(set_of(s), index_of(base, s), 0, 1023, 1'b1, 1'b1);
+      expect_result(s, index_of(base, s));
+    end
+
+    // Hold subband 2 back until the sequencer waits for its set beside the last user of subband 1
+    wait_packet(index_of(base, 1), served - 2, 3 * subband_budget, start);
+    queue_set(set_of(2), index_of(base, 2), 0, 1023, 1'b1, 1'b1);
+    expect_result(2, index_of(base, 2));
+    note($sformatf("late_headroom: subband 2 sent after the packet of subband 1 user %0d", served - 2));
+
+    // Send subband 3 to an idle core
+    wait_packet(index_of(base, 2), served - 1, 2 * subband_budget, start);
+    wait_core_idle(subband_budget, "late_headroom");
+    queue_set(set_of(3), index_of(base, 3), 0, 1023, 1'b1, 1'b1);
+    expect_result(3, index_of(base, 3));
+    note("late_headroom: subband 3 sent to the idle core");
+    wait_weights(3 * subband_budget, "late_headroom");
+
+    // Each timed start must copy on the edge after set_full rises
+    foreach (probe.started_index[i]) begin
+      note($sformatf("late_headroom: R of subband %0d copied the set at set_full + %0d",
+                     int'(probe.started_index[i]) - base, probe.started_wait[i]));
+    end
+    for (int s = 0; s < 4; s++) begin
+      found = 1'b0;
+      foreach (probe.started_index[i]) begin
+        if (probe.started_index[i] == index_of(base, s)) begin
+          found = 1'b1;
+          if (s != 1 && probe.started_wait[i] != 1) begin
+            tb_error($sformatf("late_headroom: R of subband %0d started %0d cycles after set_full, not on the next cycle",
+                               s, probe.started_wait[i]));
+          end
+        end
+      end
+      if (!found) begin
+        tb_error($sformatf("late_headroom: the probe saw no start of subband %0d", s));
+      end
+    end
+    probe.close_all();
+    check_counters("late_headroom");
+  endtask
+
   // Run the test named on the command line
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1561,6 +1628,7 @@ module two_user_tb;
       "reset_shadow":  test_reset_shadow();
       "throughput":    test_throughput();
       "zero_hold":     test_zero_hold();
+      "late_headroom": test_late_headroom();
       default:       tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (200) @(posedge clk);
