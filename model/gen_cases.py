@@ -410,13 +410,14 @@ def check_hazard(name, channels, results, computed):
         for s, result in enumerate(computed[1:], 1):
             assert gram_edge(result.users[0]), f"zero_hold set {s}: user 0 is not at the edge"
     if name == "late_headroom":
-        # Slot 15 changes from subband to subband and from the set's value before, and so does every served slot
+        # Slot 15 is not zero and changes from the subband before and from the value its set held before, which
+        # is zero ahead of the first two. Every served slot changes from the two subbands before.
         z = [model.headroom(h) for h in channels]
-        assert all(row[15] != 0 for row in z), f"late_headroom slot 15 headroom {[row[15] for row in z]}"
-        for before, after in zip([[0] * model.SLOTS] * 2 + z, z):
-            assert after[15] != before[15], f"late_headroom slot 15 headroom {[row[15] for row in z]}"
-        for before, after in zip(z, z[1:]):
-            assert all(a != b for a, b in zip(before[:8], after[:8])), f"late_headroom served headroom {z}"
+        held = [[0] * model.SLOTS] * 2 + z
+        for s, row in enumerate(z):
+            assert row[15] not in (0, held[s][15], held[s + 1][15]), f"late_headroom slot 15 headroom {z}"
+            for before in z[max(0, s - 2):s]:
+                assert all(a != b for a, b in zip(row[:8], before[:8])), f"late_headroom served headroom {z}"
     if name == "reset_shadow":
         # The start after rst_n must show which configuration it ran on in the first beat of every packet
         for a, b in zip(computed[2].users, computed[3].users):

@@ -21,6 +21,8 @@ module ingress_probe (
   longint headroom_edge [2][16];
   longint tail_write [2][TAIL];
   logic [1:0] full_before = 2'b00;
+  logic [6:0] subband_seen [2];
+  logic [63:0] headroom_seen [2];
 
   // Channel macros: the fill of its set that wrote each word last
   int written_by [8][256];
@@ -125,6 +127,11 @@ module ingress_probe (
       start_stale[b][u] = headroom_edge[s][u] < 0 || headroom_edge[s][u] >= start_edge[b];
     end
     start_late[b] = headroom_edge[s][15] - start_edge[b];
+    if (start_subband[b] !== two_user_tb.dut.set_subband[s] || subband_edge[s] >= start_edge[b]) begin
+      probe_error($sformatf("start %0d copied subband index %0d at edge %0d, and ingress wrote %0d at edge %0d; egress reads the copy for every packet",
+                            start_number[b], start_subband[b], start_edge[b], two_user_tb.dut.set_subband[s],
+                            subband_edge[s]));
+    end
     least = 1 << 30;
     closest = -1;
     for (t = 0; t < TAIL; t++) begin
@@ -213,7 +220,26 @@ module ingress_probe (
         filling[s] = 1'b0;
       end
       if (two_user_tb.dut.u_ingress.peak_valid && two_user_tb.dut.u_ingress.peak_end) begin
-        headroom_edge[two_user_tb.dut.u_ingress.peak_set][two_user_tb.dut.u_ingress.peak_user] = cycle;
+        s = two_user_tb.dut.u_ingress.peak_set;
+        if (cycle > headroom_edge[s][two_user_tb.dut.u_ingress.peak_user]) begin
+          headroom_edge[s][two_user_tb.dut.u_ingress.peak_user] = cycle;
+        end
+      end
+
+      // Take a write as the later of the ingress's own write and the last change of the register, so that a
+      // register written late is still seen
+      for (s = 0; s < 2; s++) begin
+        if (two_user_tb.dut.set_subband[s] !== subband_seen[s] && cycle - 1 > subband_edge[s]) begin
+          subband_edge[s] = cycle - 1;
+        end
+        for (int u = 0; u < 16; u++) begin
+          if (two_user_tb.dut.set_headroom[s][4 * u +: 4] !== headroom_seen[s][4 * u +: 4]
+              && cycle - 1 > headroom_edge[s][u]) begin
+            headroom_edge[s][u] = cycle - 1;
+          end
+        end
+        subband_seen[s] = two_user_tb.dut.set_subband[s];
+        headroom_seen[s] = two_user_tb.dut.set_headroom[s];
       end
 
       // Check every read of a channel macro against the fill that wrote the word
@@ -313,11 +339,6 @@ module ingress_probe (
         starts_seen++;
         started_index.push_back(start_subband[b]);
         started_wait.push_back(start_edge[b] - start_full[b]);
-        if (start_subband[b] !== two_user_tb.dut.set_subband[s] || subband_edge[s] >= start_edge[b]) begin
-          probe_error($sformatf("start %0d copied subband index %0d at edge %0d, before ingress wrote %0d at edge %0d; egress reads it for every packet",
-                                start_number[b], start_subband[b], start_edge[b], two_user_tb.dut.set_subband[s],
-                                subband_edge[s]));
-        end
       end
       bank_before = two_user_tb.dut.u_seq.bank;
 
