@@ -205,6 +205,8 @@ User slots 0 to ``SERVED - 1`` are served users. The other slots are neighbor-ce
 
 A packet is complete when ``chan_tlast`` comes with beat 1,023. It is short when ``chan_tlast`` comes earlier, and long when beat 1,023 has no ``chan_tlast``. A short packet ends at its ``chan_tlast``. A long packet is ended at beat 1,023, and every further beat is discarded until the next beat marked first. In both cases the set being filled is discarded, ``SHORT_COUNT`` counts one, and no weights are produced for that subband. A beat marked first in the middle of a packet ends the packet as short and starts a new one with that beat.
 
+A subband can start on the cycle after its packet completes, which is two cycles after the last beat is taken. Every value that the subband reads from its channel set is written by then, or long before it is read. The set is marked full on the same edge that records its subband index. The last beats reach the macros by the third edge after they are taken, and the subband's R reads them first at least 80 cycles later. The headroom of a user slot is recorded on the third edge after the slot's last beat. For user slot 15 that is one edge after the earliest start, so the copy that the core takes at its start can hold the slot's headroom from the packet before. The core reads the headroom of served users only, whose last beats come at least 512 beats before the end of the packet, so the weights never depend on that copy (run ``late_headroom`` of the second testbench).
+
 Weight stream
 -------------
 

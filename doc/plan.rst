@@ -1491,6 +1491,7 @@ The cases below must be handled by a sequencer with two programs in flight, the 
 - Skipped copy. When ``reg_rst_n`` makes the sequencer skip the shadow copy at the next R's start, it must copy from the other bank.
 - Next set. The next R takes the channel set other than the present one, and only once that set is full, so that a discarded packet cannot run the present subband again.
 - MBIST outcome. Loading MBIST_RUN admits no new program, finishes both users (two weight packets) and abandons the next R. The hold can then take about 20,000 cycles, against about 9,900 today.
+- Last headroom. An idle sequencer starts the next R one cycle after the set is full, and copies the set's headroom then, while the ingress records the headroom of user slot 15 one cycle later. The copy can hold slot 15's headroom of the packet before. Only served users' headroom is read, and slot 15 is a neighbor slot, because ``SERVED`` is at most 8. Any later change that reads a neighbor slot's headroom must delay the start or the copy by two cycles.
 
 The model leaves out the following. The diagonal unit is not a resource in it, so its arbitration between the pivots, the clamp value of the next R and the power of w costs nothing. The writes a program makes to the macros its own waves read are still counted as the calibrated stall cycles of the one-user model as well. A solve row whose exponent grows adds its mean restart time as a delay with the lanes free. The token queue of the retire engine is not bounded (it reaches four).
 
