@@ -1807,6 +1807,13 @@ class Scheduler:
 CONTEXT_RULES = ("ahead", "chained", "whole_first", "slot_pair", "solo", "scale_stall", "held_gate")
 
 
+# The built two-user schedule: split factor areas, packed order of R and Q, solve rows from holding registers with
+# early rounding, the row gate of the Cholesky waves, and the RTL's two program contexts with R in one of them
+BUILT_TWO = Options(3, packing=True, short_retire=False, layout="split", late_initial=False, scale_slot=False,
+                    r_third=False, held_solve=True, row_gate=True, early_round=True,
+                    **{name: True for name in CONTEXT_RULES})
+
+
 def two_user_schedule(options, served=SERVED, iterations=ITERATIONS):
     return Scheduler(options, served, iterations).run()
 

@@ -1,9 +1,11 @@
 # Testbench cases from the reference model
 
 import argparse
+import dataclasses
 import random
 from pathlib import Path
 
+import cycle_model
 import slnr_model as model
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -280,8 +282,31 @@ def reset_shadow_case():
 
 
 def throughput_case():
-    # The workload's three channel sets in back-to-back subbands on the default configuration
-    return workload_channels(), [(s, config(8)) for s in range(3)]
+    # The workload's three channel sets and four more in back-to-back subbands on the default configuration
+    source = Source(878)
+    channels = workload_channels() + [users(source, 8, neighbors) for neighbors in (6, 2, 7, 4)]
+    return channels, [(s, config(8)) for s in range(len(channels))]
+
+
+def steady_files(results):
+    # Run the built two-user schedule over the case's subbands. The window runs from the end of subband 1 to that
+    # of the subband before the last, leaving out the pipeline fill and the last subband, which has no next R.
+    served = {settings["served"] for _, settings in results}
+    iterations = {settings["iterations"] for _, settings in results}
+    assert len(served) == 1 and len(iterations) == 1, "steady figure needs one configuration"
+    served, iterations = served.pop(), iterations.pop()
+    options = dataclasses.replace(cycle_model.BUILT_TWO, subbands=len(results))
+    ends = cycle_model.subband_ends(cycle_model.two_user_schedule(options, served, iterations))
+    window = ends[-2] - ends[1]
+    user_subbands = (len(ends) - 3) * served
+    print(f"gen_cases: throughput: subband ends {ends} in the cycle model, {window / user_subbands:.1f} cycles per "
+          f"user-subband over subbands 2 to {len(ends) - 2}", flush=True)
+    return {
+        "steady.hex": "\n".join(f"{value:08x}" for value in (options.lanes, window, user_subbands)) + "\n",
+        "README": ["steady.hex holds the figure of the built two-user schedule of model/cycle_model.py for the",
+                   "same subbands: LANES, the cycles from the end of subband 1 to that of the subband before the",
+                   "last, and the user-subbands in that window."],
+    }
 
 
 def no_channel():
@@ -422,6 +447,10 @@ def main():
     for name, (channels, results) in hazard_cases().items():
         files, computed = render_results(channels, results)
         check_hazard(name, channels, results, computed)
+        if name == "throughput":
+            steady = steady_files(results)
+            files["README"] += "\n".join(steady.pop("README")) + "\n"
+            files.update(steady)
         folder = args.out / name
         folder.mkdir(parents=True, exist_ok=True)
         for file, text in files.items():

@@ -1,5 +1,7 @@
 # Cycle model against the RTL
 
+import dataclasses
+
 import pytest
 
 import cycle_model as model
@@ -123,9 +125,7 @@ def test_built_schedule():
 # its wave. The workload run streams the six subbands of the case workload_long and takes the mean interval
 # between subband completions from the end of subband 1 to the end of subband 4, leaving out the pipeline fill
 # and the last subband, which has no next R beside it (160,362 to 377,636 over 3 x 8 users).
-BUILT_TWO = model.Options(3, packing=True, short_retire=False, layout="split", late_initial=False, scale_slot=False,
-                          r_third=False, held_solve=True, row_gate=True, early_round=True, subbands=6,
-                          **{name: True for name in model.CONTEXT_RULES})
+BUILT_TWO = dataclasses.replace(model.BUILT_TWO, subbands=6)
 BUILT_TWO_MEASURED = 9053
 
 
