@@ -1466,42 +1466,77 @@ module two_user_tb;
     check_counters("reset_shadow");
   endtask
 
-  // The workload's three channel sets back to back with eight served users, measured as the design's own bench
-  // measures its workload: the cycles between the last weight packets of the last two subbands, divided by the
-  // served users. Lanes times that figure must be at most 22,000 lane-cycles per user-subband.
+  // Seven channel sets back to back with eight served users and the default configuration (case throughput).
+  // The steady-state figure is the mean interval between subband completions per served user, leaving out the
+  // first interval (pipeline fill) and the last (no next R beside its last users). It must lie within 1% of the
+  // cycle model's figure for the same subbands and window, which the case holds in steady.hex.
+  localparam int STEADY_TOLERANCE_PERCENT = 1;
+
   task automatic test_throughput();
     logic [31:0] value;
+    logic [31:0] steady [3];
     int lanes;
     int served;
-    longint done [3];
-    longint per_user;
-    watchdog_limit = 400000;
+    int subbands;
+    longint done [$];
+    longint window;
+    longint model_window;
+    longint user_subbands;
+    real measured;
+    real expected;
+    watchdog_limit = 900000;
     load_case("throughput");
+    steady = '{default: 32'hFFFF_FFFF};
+    $readmemh("tests/cases/throughput/steady.hex", steady);
     reg_read(REG_CAPABILITY, value);
     lanes = int'(value[3:0]);
     served = served_of(0);
+    subbands = result_total;
+    model_window = longint'(steady[1]);
+    user_subbands = longint'(subbands - 3) * longint'(served);
+    if (subbands < 5 || steady[2] == 32'hFFFF_FFFF || longint'(steady[2]) != user_subbands) begin
+      tb_error($sformatf("throughput: steady.hex holds %0d user-subbands, the case's %0d subbands give %0d",
+                         steady[2], subbands, user_subbands));
+      return;
+    end
+    if (int'(steady[0]) != lanes) begin
+      tb_error($sformatf("throughput: the model's figure is for %0d lanes, CAPABILITY gives %0d", steady[0], lanes));
+      return;
+    end
+
+    // Stream every set, then take each subband's last packet
     write_config(0);
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < subbands; s++) begin
       queue_set(set_of(s), index_of(110, s), 0, 1023, 1'b1, 1'b1);
       expect_result(s, index_of(110, s));
     end
     reg_write(REG_CONTROL, 32'h1);
-    note("throughput: streaming");
-    wait_weights(4 * subband_budget, "throughput");
-    if (packet_end.size() != 3 * served) begin
-      tb_error($sformatf("throughput: %0d weight packets, expected %0d", packet_end.size(), 3 * served));
+    note($sformatf("throughput: streaming %0d subbands", subbands));
+    wait_weights(longint'(subbands + 1) * subband_budget, "throughput");
+    if (packet_end.size() != subbands * served) begin
+      tb_error($sformatf("throughput: %0d weight packets, expected %0d", packet_end.size(), subbands * served));
       return;
     end
-    for (int s = 0; s < 3; s++) begin
-      done[s] = packet_end[(s + 1) * served - 1];
+    for (int s = 0; s < subbands; s++) begin
+      done.push_back(packet_end[(s + 1) * served - 1]);
       note($sformatf("throughput: subband %0d weights complete at cycle %0d", s, done[s]));
     end
-    per_user = (done[2] - done[1] + longint'(served / 2)) / longint'(served);
-    note($sformatf("throughput: %0d cycles per user-subband at %0d lanes, %0d lane-cycles", per_user, lanes,
-                   per_user * lanes));
-    if (lanes < 1 || per_user * longint'(lanes) > 22000) begin
-      tb_error($sformatf("throughput: %0d lanes x %0d cycles per user-subband, over 22,000 lane-cycles", lanes,
-                         per_user));
+    for (int s = 1; s < subbands; s++) begin
+      note($sformatf("throughput: subbands %0d to %0d, %0d cycles, %0.1f a user-subband", s - 1, s,
+                     done[s] - done[s - 1], real'(done[s] - done[s - 1]) / real'(served)));
+    end
+
+    // Compare the window with the model's
+    window = done[subbands - 2] - done[1];
+    measured = real'(window) / real'(user_subbands);
+    expected = real'(model_window) / real'(user_subbands);
+    note($sformatf("throughput: %0.1f cycles per user-subband over subbands 2 to %0d at %0d lanes", measured,
+                   subbands - 2, lanes));
+    note($sformatf("throughput: model %0.1f, difference %0.2f%%", expected, 100.0 * (measured / expected - 1.0)));
+    if (100 * (window > model_window ? window - model_window : model_window - window)
+        > STEADY_TOLERANCE_PERCENT * model_window) begin
+      tb_error($sformatf("throughput: %0.1f cycles per user-subband, more than %0d%% from the model's %0.1f", measured,
+                         STEADY_TOLERANCE_PERCENT, expected));
     end
     check_counters("throughput");
   endtask
