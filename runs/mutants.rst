@@ -427,3 +427,78 @@ Four survivors can change the schedule or an output, and no test was found for t
 
 The benches simulate only 3 lanes, so the 4- and 5-lane branches of the sequencer are not run at all, and the
 reasons for mutants 17 and 29 hold at 3 lanes only.
+
+Steady-state throughput against the cycle model
+-----------------------------------------------
+
+``test=throughput`` bounded lanes times the cycles of the last subband by 22,000 lane-cycles, which repeats the
+sign-off goals check and measures the subband that has no next R beside it. The run now streams seven channel sets
+(the workload's three and four more, case ``throughput``) with eight served users and the default configuration. It
+prints the interval between the last packets of each pair of subbands, leaves out the first interval (pipeline
+fill) and the last, and holds the mean of the other four per served user within 1% of the cycle model's figure.
+The case generator runs the built two-user schedule of the cycle model (``BUILT_TWO``) over the same seven subbands
+and writes the cycles of that window to ``steady.hex`` in the case folder. The model takes the number of subbands,
+the served users and the iterations, and not the channel data, so its restarts on exponent growth are averages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subbands
+     - Design (cycles)
+     - Model (cycles)
+   * - 0 to 1, left out
+     - 72,393
+     - 71,995
+   * - 1 to 2
+     - 72,392
+     - 71,995
+   * - 2 to 3
+     - 72,459
+     - 71,995
+   * - 3 to 4
+     - 72,427
+     - 71,995
+   * - 4 to 5
+     - 72,407
+     - 71,995
+   * - 5 to 6, left out
+     - 58,487
+     - 70,703
+
+.. code-block:: text
+
+   508369  throughput: 9052.7 cycles per user-subband over subbands 2 to 5 at 3 lanes
+   508369  throughput: model 8999.4, difference 0.59%
+
+The last packets of the seven subbands end at cycles 87,804, 160,197, 232,589, 305,048, 377,475, 449,882 and
+508,369. With a copy of the case folder whose ``steady.hex`` held a window 2% longer (293,740 cycles in place of
+287,980), the run failed with::
+
+   ERROR at cycle 508369: throughput: 9052.7 cycles per user-subband, more than 1% from the model's 9179.4
+
+Run ``thru-mutants`` (``signoff run signoff/dottyback.toml --only mutants -j 6``, 700 seconds) on the same RTL and
+draw as ``mutants-zero-hold``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - ``mutants-zero-hold``, 22,000 lane-cycle bound
+     - 23 of 30
+     - 14 of 20
+   * - ``thru-mutants``, held to the model within 1%
+     - 22 of 30
+     - 14 of 20
+
+.. code-block:: text
+
+   fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+
+Mutant 24 (the drain count of the second context inverted at bit 4) now survives. It adds 256 cycles to every
+interval (32 a user-subband), and its window gives 9,084.7 cycles per user-subband, 0.95% above the model, where
+the design sits 0.59% above it. The old bound caught it only because the last subband moved from 7,308 to 7,340
+cycles, over the 7,333 that 22,000 lane-cycles allow. Mutants 0 and 20 end every subband of the run in the same
+cycle as the design, so no tolerance on this figure catches them. Both act only while a younger user runs beside an older one that cannot end,
+which needs a held weight stream, as their entries under Survivors of the two-context sequencer give.
