@@ -477,7 +477,8 @@ The last packets of the seven subbands end at cycles 87,804, 160,197, 232,589, 3
    ERROR at cycle 508369: throughput: 9052.7 cycles per user-subband, more than 1% from the model's 9179.4
 
 Run ``thru-mutants`` (``signoff run signoff/dottyback.toml --only mutants -j 6``, 700 seconds) on the same RTL and
-draw as ``mutants-zero-hold``:
+draw as ``mutants-zero-hold``. A second run of the same command, with the design's own bench taking the workload
+run over the six subbands of ``workload_long``, gave the same verdict for every mutant in 717 seconds:
 
 .. list-table::
    :header-rows: 1
