@@ -1476,6 +1476,9 @@ module two_user_tb;
   // cycle model's figure for the same subbands and window, which the case holds in steady.hex.
   localparam int STEADY_TOLERANCE_PERCENT = 1;
 
+  // The interface's throughput at LANES 3: at most 9,060 cycles a user-subband over the steady window
+  localparam int STEADY_MOST_CYCLES = 9060;
+
   task automatic test_throughput();
     logic [31:0] value;
     logic [31:0] steady [3];
@@ -1541,6 +1544,10 @@ module two_user_tb;
         > STEADY_TOLERANCE_PERCENT * model_window) begin
       tb_error($sformatf("throughput: %0.1f cycles per user-subband, more than %0d%% from the model's %0.1f", measured,
                          STEADY_TOLERANCE_PERCENT, expected));
+    end
+    if (lanes == 3 && window > longint'(STEADY_MOST_CYCLES) * user_subbands) begin
+      tb_error($sformatf("throughput: %0.1f cycles per user-subband, over the interface's %0d", measured,
+                         STEADY_MOST_CYCLES));
     end
     check_counters("throughput");
   endtask
