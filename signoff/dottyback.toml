@@ -105,7 +105,7 @@ built = "build/flow/bumps.toml"
 # Hazards of the second user in flight, against the reference model
 [[extra_bench]]
 top = "two_user_tb"
-files = ["tb/dottyback_tb_pkg.sv", "tb/ingress_probe.sv", "tb/two_user_tb.sv"]
+files = ["tb/dottyback_tb_pkg.sv", "tb/two_user_tb.sv"]
 plusargs = ["+test=clamp_floor", "+test=clamp_lone", "+test=loop_users", "+test=stall_out", "+test=reg_reset",
             "+test=short_late", "+test=mbist_next", "+test=mbist_restart", "+test=reset_shadow", "+test=throughput",
             "+test=zero_hold", "+test=late_headroom"]

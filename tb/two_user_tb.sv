@@ -100,9 +100,12 @@ module two_user_tb;
     .scan_out    (scan_out)
   );
 
+  // The probe reads the RTL's own signals, so it is built only into the runs of the RTL that name it
+`ifdef INGRESS_PROBE
   ingress_probe probe (
     .clk (clk)
   );
+`endif
 
   // Packets that the core may still send after MBIST_RUN is loaded: the interface (Memory BIST) has the core
   // finish the user-subbands in flight, at most two, and then hold
@@ -1602,7 +1605,11 @@ module two_user_tb;
     longint start;
     watchdog_limit = 500000;
     base = 70;
+`ifdef INGRESS_PROBE
     probe.active = 1'b1;
+`else
+    note("late_headroom: built without the ingress probe, so the start cycles and reads are not checked");
+`endif
     load_case("late_headroom");
     served = served_of(0);
     write_config(0);
@@ -1627,6 +1634,7 @@ module two_user_tb;
     note("late_headroom: subband 3 sent to the idle core");
     wait_weights(3 * subband_budget, "late_headroom");
 
+`ifdef INGRESS_PROBE
     // Each timed start must copy on the edge after set_full rises
     foreach (probe.started_index[i]) begin
       note($sformatf("late_headroom: R of subband %0d copied the set at set_full + %0d",
@@ -1648,6 +1656,7 @@ module two_user_tb;
       end
     end
     probe.close_all();
+`endif
     check_counters("late_headroom");
   endtask
 

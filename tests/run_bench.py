@@ -11,6 +11,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 
+# Probes that read the RTL's own signals, built only into these four-state runs of the RTL
+PROBES = {"two_user_tb": ["+define+INGRESS_PROBE", "tb/ingress_probe.sv"]}
+
 # A run with a memory that reads bit 0 stuck at 1, which the workload must catch
 SPOILED = "+test=workload +sram_fault=u_chan_buf[0]"
 
@@ -56,7 +59,11 @@ def main():
     # Run every entry of each further bench
     for other in extra:
         listing = args.out / f"{other['top']}.f"
-        listing.write_text("\n".join(str(ROOT / name) for name in [*design["files"], *memories, *other["files"]]) + "\n")
+        probes = PROBES.get(other["top"], [])
+        names = [str(ROOT / name) for name in [*design["files"], *memories]]
+        names += [name if name.startswith("+") else str(ROOT / name) for name in probes]
+        names += [str(ROOT / name) for name in other["files"]]
+        listing.write_text("\n".join(names) + "\n")
         for plusargs in other["plusargs"]:
             passed, seconds, last = run(args.simulator, listing, other["top"], plusargs, period_ns)
             print(f"{'pass' if passed else 'FAIL'}  {other['top']} {plusargs} ({seconds:.1f} s): {last}", flush=True)
