@@ -503,3 +503,27 @@ the design sits 0.59% above it. The old bound caught it only because the last su
 cycles, over the 7,333 that 22,000 lane-cycles allow. Mutants 0 and 20 end every subband of the run in the same
 cycle as the design, so no tolerance on this figure catches them. Both act only while a younger user runs beside an older one that cannot end,
 which needs a held weight stream, as their entries under Survivors of the two-context sequencer give.
+
+The interface document now states the block's steady-state throughput at ``LANES`` 3, at most 9,060 cycles a
+user-subband (Weight stream), and ``test=throughput`` holds the design to it beside the model check. With the
+bound set to 9,050 in a copy of the bench, the run failed with ``throughput: 9052.7 cycles per user-subband, over
+the interface's 9050``. Run ``mutants-12`` (``signoff run signoff/dottyback.toml --only mutants``, 414 seconds, on the
+same draw) catches mutant 24 there again:
+
+.. code-block:: text
+
+   fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - ``mutants-12``, the model check and the interface's throughput
+     - 23 of 30
+     - 14 of 20
+
+Mutants 0 and 20 survive, and five more (2, 7, 17, 22 and 29) cannot change any output, as given under Survivors of
+the two-context sequencer. The all-modules bar stays on the pending list.
+
