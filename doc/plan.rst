@@ -427,7 +427,7 @@ The table is the output of the cycle model (``python3 model/cycle_model.py``). I
      - 7,342
      - 7,255
 
-The testbench's workload run prints ``FIGURE user_subband_cycles``, the time between the last weight packets of the last two subbands divided by the served users. The figures at 4 and 5 lanes come from the same run on a copy of the RTL with only the ``LANES`` default of the top changed. The model is within 0.2% of all three, and ``model/test_cycle_model.py`` fails if it strays by more than 1%. Per phase, the model is within 2% of the cycles that a monitor of the sequencer's state counted in the same runs, except the alignment of w at 5 lanes (6% low). The monitor is not part of the testbench.
+In release 1.0 the testbench's workload run printed ``FIGURE user_subband_cycles`` as the time between the last weight packets of the last two subbands divided by the served users, which with one user at a time is the steady state (release 1.2 takes the mean over the steady state, see Built schedule). The figures at 4 and 5 lanes come from the same run on a copy of the RTL with only the ``LANES`` default of the top changed. The model is within 0.2% of all three, and ``model/test_cycle_model.py`` fails if it strays by more than 1%. Per phase, the model is within 2% of the cycles that a monitor of the sequencer's state counted in the same runs, except the alignment of w at 5 lanes (6% low). The monitor is not part of the testbench.
 
 Memory bandwidth
 ~~~~~~~~~~~~~~~~
@@ -1299,31 +1299,40 @@ Release 1.1 (commit ``8cd5691``) adds four rules for timing and for two hazards 
 
 The cycle model has these rules as options of the list scheduler. Run ``python3 model/cycle_model.py --two-users --lanes 3 --layout split --packing --long-retire --held-solve --early-round --row-gate --no-late-initial --no-scale-slot --contexts`` for the built schedule. ``model/test_cycle_model.py`` holds its steady state to the workload run at 1%.
 
-.. list-table:: Built schedule at LANES 3, workload runs of commits ``05a6b0c`` and ``8cd5691`` against the cycle model
+.. list-table:: Built schedule at LANES 3, workload runs against the cycle model
    :header-rows: 1
 
    * - Figure
      - Run, ``05a6b0c``
      - Run, ``8cd5691``
+     - Run, release 1.2
      - Cycle model
-   * - Cycles per user-subband, steady state (second subband)
+   * - Cycles per user-subband, steady state
      - 8,981
      - 9,049
+     - 9,053
      - 8,999
    * - Lane-cycles per user-subband, steady state
      - 26,942
      - 27,146
+     - 27,159
      - 26,998
-   * - Cycles per user-subband, last subband (the run's ``FIGURE user_subband_cycles``)
+   * - Cycles per user-subband, last subband
      - 7,244
      - 7,308
+     - 7,312
      - 8,838
    * - Lane-cycles held per user-subband
      - 23,016
      - not traced
+     - not traced
      - 23,836
 
-The steady state misses the specification's goal of 22,000 lane-cycles by 22%, and it is only 3.3% below the 9,290 cycles of one user at a time. The run's ``FIGURE`` line does not show this, because it measures a different window. It takes the last of three subbands, from the last packet of the second to the last packet of the third. With two programs in flight the R phases of a subband run beside the last user of the subband before, and in the run that user ends only after them. Its back solve reaches its last row while R's pass entries alternate with its rows, and R's packed entries then keep all three lanes for about 12,400 cycles, so that row waits until they are done. The window of the last subband therefore starts after its own R and holds no R phases at all. The steady state is taken over the second subband, whose window runs from the end of one R to the end of the next. The bench prints the completion cycle of each subband (87,328, 159,174 and 217,123), and (159,174 - 87,328) / 8 gives 8,981. In the model the last user's back solve is a few rows further on when R's entries start, so it ends during the pass entries and the model's last-subband figure includes most of that R. The model's steady state, over two subbands, is within 0.2% of the run of ``05a6b0c`` and 0.6% of that of ``8cd5691`` (subbands complete at cycles 87,870, 160,263 and 218,723, so (160,263 - 87,870) / 8 gives 9,049).
+The steady state misses the specification's goal of 22,000 lane-cycles by 23%, and it is only 2.6% below the 9,290 cycles of one user at a time. The workload run streams the six subbands of case ``workload_long`` and prints the interval between the last packets of each pair of subbands. Its ``FIGURE user_subband_cycles`` is the mean interval per served user without the first interval, which fills the pipeline, and without the last. The runs of ``05a6b0c`` and ``8cd5691`` streamed three subbands and printed the last interval, and their steady-state figures above are taken from the second subband. In release 1.2 the subbands complete at cycles 87,943, 160,362, 232,763, 305,269, 377,636 and 436,131, so (377,636 - 160,362) / 24 gives 9,053.
+
+The last subband is much shorter because, with two programs in flight, the R phases of a subband run beside the last user of the subband before, and in the run that user ends only after them. Its back solve reaches its last row while R's pass entries alternate with its rows, and R's packed entries then keep all three lanes for about 12,400 cycles, so that row waits until they are done. The last subband's window therefore starts after its own R, and no next R runs beside it. In the model the last user's back solve is a few rows further on when R's entries start, so it ends during the pass entries and the model's last-subband figure includes most of that R. ``model/test_cycle_model.py`` holds the model's steady state over the six subbands to the run's within 1% (8,999.4 against 9,053, 0.6%), and the second testbench's ``throughput`` run holds its own seven subbands to the model within 1% and to the interface's 9,060 cycles.
+
+The power window of the sign-off command and of ``make workload-power`` is the middle interval of the steady state, from the end of subband 2 to the end of subband 3 (72,506 cycles), which the run prints as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. It holds every phase of one subband once.
 
 With the built one-user changes, the reviewed schedule gives 7,804 cycles in the model (first row below), 13% below the run's steady state. Four ideas that ``--two-users`` turns on are not built and add 770 cycles, and the issue rules of the two contexts add 425 more.
 
