@@ -180,6 +180,29 @@ The reviewer found no fault in ``rst_n`` alone (every program clears, and the we
      - The plan's Hazards list gives the outcome (admit no new program, finish both users, abandon the next R), and the interface (Memory BIST) states it with the hold measured in the built schedule, up to 13,668 cycles.
      - ``two_user_tb`` runs ``mbist_next`` (MBIST_RUN at four points around the last packet and the next R, counting packets and hold time) and ``mbist_restart``. The second found that the ingress took the first beat of a packet on the edge on which the restart resets it, which is fixed.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL, constraint, flow or synthesis script, so no design was put to review. The race that
+release 1.1 listed between the ingress's headroom of user slot 15 and the start of the next subband was tested on
+the release 1.1 RTL. The start copies that headroom one cycle before the ingress writes it, but no output reads it,
+so the race needed no fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - An idle sequencer starts R on the cycle after ``set_full`` rises and copies the headroom of user slot 15 from the packet before, which the ingress replaces one cycle later (x, 1 and 5 in place of 1, 9 and 3 at three starts).
+     - none
+     - No fix. The core reads only the headroom of served users, slots below ``SERVED`` (at most 8), so slot 15 is always a neighbor. The plan's Hazards list (Last headroom) and the interface (Channel stream) state the rule for later changes.
+     - ``two_user_tb`` run ``late_headroom`` with the ingress probe in ``make sim`` (``runs/eco-headroom.rst``)
+
 Areas the review did not reach
 ------------------------------
 
