@@ -140,7 +140,7 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
-The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.1``), and the static drop at 1.25 times the worse one.
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.2``), and the static drop at 1.25 times the worse one.
 
 .. list-table::
    :header-rows: 1
@@ -149,8 +149,8 @@ The supply must carry the worse of two workloads. The table gives their power at
      - Power (mW)
      - VDD drop at 1x (mV)
      - VSS drop at 1x (mV)
-   * - sustained, 7,308 cycles of the workload run's last user-subband
-     - 99.88
+   * - sustained, one subband of the workload run's steady state (72,506 cycles)
+     - 100.07
      - 8.03
      - 6.91
    * - MBIST on all twelve macros
@@ -158,8 +158,8 @@ The supply must carry the worse of two workloads. The table gives their power at
      - 8.09
      - 6.89
    * - 1.25 times the sustained workload
-     - 124.85
-     - 10.04 (1.59%)
+     - 125.08
+     - 10.03 (1.59%)
      - 8.64 (1.37%)
 
 The limit is 3% of VDD on each rail. MBIST draws less power but drops VDD 0.06 mV more, because its current is gathered in the macros. Scaled to 1.25 times, it would read 1.60%. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
@@ -169,7 +169,7 @@ Clock trees
 
 The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of four buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.1``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.2``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
 
 .. list-table:: Insertion delay per branch
    :header-rows: 1
@@ -473,8 +473,8 @@ The router still reads 4.6 ps of hold in ``shift`` and ``capture`` at FF (6.6 ps
 Known misses
 ------------
 
-- Throughput goal: 27,146 lane-cycles per user-subband at steady state (3 lanes x 9,049 cycles) against 22,000. At 9,049 cycles, the 144 user-subbands of a 2 ms SRS period take 1.33 ms, so the block keeps up with the period.
-- Testbench mutants: 22 of 30 caught against 26, and 12 of 20 in control logic against 14.
+- Throughput goal: 27,159 lane-cycles per user-subband at steady state (3 lanes x 9,053 cycles) against 22,000. At 9,053 cycles, the 144 user-subbands of a 2 ms SRS period take 1.33 ms, so the block keeps up with the period.
+- Testbench mutants: 23 of 30 caught against 26. The control-logic bar is met (14 of 20).
 - Global route: 3 tracks of overflow in the first route and 1 after repair, on single edges with free tracks. Detailed routing and DRC are clean.
 - Precision study: four of its nine channel sets miss its own bound (mean SLNR loss 0.1 dB, 99th percentile 0.5 dB) at the chosen defaults.
 - The power and drop figures use zero-delay activity and the macro's typical-only Liberty, so they are estimates.

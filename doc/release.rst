@@ -1,6 +1,128 @@
 Dottyback-SLNR releases
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's block, tested for the race between the ingress and the next subband's start, with the
+throughput and the power window taken at steady state. Its RTL, constraints, flow and synthesis script are release
+1.1's, and the rebuild gives release 1.1's final DEF again, byte for byte. Its figures come from run
+``release-1.2``, which is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of
+commit ``a9d4ded``. The run's record is ``runs/eco-headroom.rst``.
+
+Verdict
+~~~~~~~
+
+The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not
+applicable: lock, frozen, antenna, levels, faults, record``. Every check of timing, slew, power, layout, crossings,
+equivalence, gate-level simulation and coverage passed. Every own check passed, and make ended with exit 0. The
+block is not signed off:
+
+- ``mutants``: 23 of 30 caught against 26. The control-logic bar is met (14 of 20).
+- ``goals``: 3 lanes x 9,053 cycles, 27,159 lane-cycles per user-subband against 22,000. The check now sees the
+  steady state, so it fails, and the goal stays on the pending list.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- No change to the block. The start of a subband copies the headroom of user slot 15 one cycle before the ingress
+  writes it, but no output reads it, so no ECO was needed. The interface (Channel stream) states the rule between a
+  completed packet and the start.
+- The workload run streams six subbands and prints the mean interval over the steady state, without the first and
+  the last. The throughput figure rises from 7,308 to 9,053 cycles per user-subband, which is the steady state that
+  release 1.1 measured by hand (9,049).
+- The power of the sign-off command and of ``make workload-power`` is taken over one subband in the middle of the
+  steady state: 99.79 mW in sign-off and 100.07 mW in ``make workload-power``, against 99.54 and 99.88 before. The
+  drop at 1.25 times is unchanged at 1.59% on VDD and 1.37% on VSS.
+- The interface (Weight stream) states the steady-state throughput at ``LANES`` 3, at most 9,060 cycles a
+  user-subband.
+- The integration notes ask for ``rst_n`` low for at least eight ``clk`` edges, in place of four.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Manifest from run ``release-1.2``. Every view equals release 1.1's, except the dates in the GDS's library and cell
+headers and in the SPEF's header line, which hold the time they were written. The LEF is identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 160,945,844
+     - ``37805c4f8d9740a8c7100554ca1e776dd0a529573c76ceaff21cf67ebaa4a1cd``
+   * - ``dottyback.v``
+     - 24,218,971
+     - ``a98cf7a464913075bbaa2b1cdf5d82ff322e9ea2a61aa377397a0a68e40ece43``
+   * - ``dottyback.lef``
+     - 3,450,267
+     - ``016578ba10e2f7e161940a77a790a8ab03822a52cde3cb1fed7db082ef26a41f``
+   * - ``dottyback_SS.lib``
+     - 743,359
+     - ``7897cb136f3611a3e05d24745a0024fc7eaba5d53d2e9c6b4d1de9a30945d336``
+   * - ``dottyback_FF.lib``
+     - 741,733
+     - ``d075fb76946a9d5fcb182bf0a07e3b106bcba1667d89fa824767c561033322d8``
+   * - ``dottyback_SS.spef``
+     - 203,773,543
+     - ``73e0840322260017c26fc149b505e189fe21221a6990a6253e1ed1346643be3a``
+   * - ``dottyback_FF.spef``
+     - 203,773,543
+     - ``73e0840322260017c26fc149b505e189fe21221a6990a6253e1ed1346643be3a``
+   * - ``dottyback_func.sdc``
+     - 125,911
+     - ``24f221dbdaf0fb2288d5037ca1f8f062ee0de002dcafe235f5dbe9d3aa6e940b``
+   * - ``dottyback_shift.sdc``
+     - 287,328
+     - ``a3ba100041112c9e2d78e62faf2412bfa09b9eb47de6088add02f063ea49719b``
+   * - ``dottyback_capture.sdc``
+     - 287,328
+     - ``22ae08e331e49d17021c9b0bfe3eda9377754d9521f325f015b432a7a7313244``
+   * - ``dottyback_mbist.sdc``
+     - 125,911
+     - ``9db78fd068e018b6bdca9e265f263790cb6bd33e2fcf4eee8df40c6c0d8a187f``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,258,750
+     - ``64cb8d0482b782b42c82bfdfce7a164350a26bcebdae1935b0585c4b0ac9756a``
+   * - ``dottyback_scan_chains.rst``
+     - 1,937
+     - ``30931e608e43dddadce72fd6f715721920ba89a2f9d7b9b0dcad2da3a4fe12a9``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+
+``make readback`` read them back in 20 fresh sessions of the router and the timer, every view without error, and
+every endpoint and port bit timed in every session.
+
+Known misses
+~~~~~~~~~~~~
+
+- The throughput goal at steady state: 3 lanes x 9,053 cycles, 27,159 against 22,000.
+- The all-modules mutant bar: 23 of 30 against 26.
+- Global-route overflow of 3 tracks in the first route and 1 after repair, each with free tracks beside it.
+  Detailed routing and DRC are clean.
+- The precision study's own bound, which four of its nine channel sets miss at the chosen defaults.
+- The timing models carry no derate on their clock-to-output arcs and leave out the exceptions given with ``-to``.
+- Power and drop come from zero-delay activity and the macro's typical-only Liberty.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The list of release 1.0 holds, and the run's ``record`` check compared nothing, since the run renewed the figures.
+The ingress probe of ``test=late_headroom`` runs only in the four-state runs of ``make sim``, not in the sign-off
+command's runs of the second testbench.
+
 Release 1.1
 -----------
 

@@ -199,8 +199,27 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 3, and 1 after repair
      - 0
      - 16,150
+   * - ``late-headroom``
+     - ``9931899``
+     - simulation of the race between the ingress's slot-15 headroom and the next start, on release 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-1.2``
+     - ``a9d4ded``
+     - release: sign-off from an empty build folder, own checks and the read-back of the views; the final DEF of
+       ``release-1.1`` rebuilt byte for byte
+     - +14.9
+     - 0
+     - +12.1
+     - 3, and 1 after repair
+     - 0
+     - 16,150
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
-``two-user.rst``, ``release-1.1.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
+``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
 figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.

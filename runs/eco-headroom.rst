@@ -33,7 +33,7 @@ not keep the RTL's signal names.
 What the runs show
 ------------------
 
-Four-state simulator, run ``late_headroom`` on the RTL of release 1.1 (lines shortened)::
+Run ``late-headroom``: the four-state simulator, ``test=late_headroom`` on the RTL of release 1.1 at commit ``9931899`` (lines shortened)::
 
    start 0 on set 0, subband index 70, context 0 (other S_IDLE): last beat taken in cycle T=1203; set_full T+1;
      copy T+2; subband index written T+1, copied 70, set holds 70; slot 15 headroom written T+3, copied x,
@@ -152,3 +152,77 @@ in flight, a stale result arrived after the release while the sequencer was idle
 or 8 edges it did not. The sequencer reads ``diag_valid`` only in states that it cannot reach within a few cycles
 of a reset, so the stale result is ignored, but that was read from the code and watched for 12 cycles only. The
 integration notes ask for a reset of 8 edges or more.
+
+Release run
+-----------
+
+Run ``release-1.2`` is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of commit
+``a9d4ded``. The final DEF has the SHA-256 of release 1.1's. Its own checks all passed, and make ended with exit 0.
+The run took 121 minutes: about 4 to rebuild the layout, about 72 in the sign-off command, whose ``rtl`` check took
+70 beside the others, and about 45 in the own checks, of which ``workload-power`` took 32, most of them to dump its
+window of 72,506 cycles (3.4 GB).
+
+::
+
+   PASS  equiv        6 of 6 items passed, 254 s
+   PASS  electrical   25 of 25 items passed, 1265 s
+   PASS  slack        84 of 84 items passed, 1271 s
+   PASS  gatesim      24 of 24 items passed, 1396 s
+   PASS  power        5 of 5 items passed, 1717 s
+   PASS  ir           2 of 2 items passed, 1822 s
+   OPEN  mutants      1 of 2 items passed, 1846 s
+   PASS  rtl          7 of 7 items passed, 4203 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - ``release-1.1`` (``8cd5691``)
+     - ``release-1.2`` (``a9d4ded``)
+   * - Final DEF, SHA-256
+     - ``4173d0ff...a1a23d29b``
+     - the same
+   * - Setup, worst over four modes and three corners
+     - +14.9 ps
+     - +14.9 ps
+   * - Hold, worst over four modes and three corners
+     - +12.1 ps
+     - +12.1 ps
+   * - Global-route overflow, first route and after repair
+     - 3 and 1 tracks
+     - 3 and 1 tracks
+   * - DRC (router and deck)
+     - 0
+     - 0
+   * - Cells after synthesis
+     - 86,560
+     - 86,560
+   * - Workload figure, cycles per user-subband
+     - 7,308 (last subband)
+     - 9,053 (steady state over six subbands)
+   * - Goal check, lane-cycles per user-subband
+     - 21,924, passed
+     - 27,159, open
+   * - Power in sign-off, SS
+     - 99.54 mW over the whole workload run
+     - 99.79 mW over one steady-state subband
+   * - Power in ``make workload-power``, sustained, SS
+     - 99.88 mW over the last user-subband
+     - 100.07 mW over one steady-state subband
+   * - Static drop at 1.25 times the worse workload
+     - VDD 1.59%, VSS 1.37%
+     - VDD 1.59%, VSS 1.37%
+   * - Mutants, all modules and control logic
+     - 22 of 30, 12 of 20
+     - 23 of 30, 14 of 20
+   * - Coverage, lines and branches
+     - 98.7%, 97.1%
+     - 98.7%, 97.2%
+   * - Testbench runs in ``make sim``
+     - 24
+     - 25
+
+The hand-off views equal release 1.1's except for the dates that the GDS and the SPEF carry in their headers. The
+GDS differs only in the date fields of its library record and its 285 cell records.

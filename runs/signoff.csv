@@ -1,16 +1,18 @@
 name,figure,value
 dottyback,bench_lanes,3
-dottyback,bench_user_subband_cycles,7308
+dottyback,bench_power_from_ns,236719
+dottyback,bench_power_to_ns,310458
+dottyback,bench_user_subband_cycles,9053
 dottyback,cell_area_um2,16149.6
 dottyback,core_area_um2,46342.5
 dottyback,die_area_um2,46485.1
 dottyback,excepted_endpoints,9828
 dottyback,exceptions,20
 dottyback,hold_slack_ns,0.012097
-dottyback,lane_cycles_per_user_subband,21924
+dottyback,lane_cycles_per_user_subband,27159
 dottyback,max_delays_ns,33.0516
 dottyback,period_ns,1.0172
-dottyback,power_mw,99.5423
+dottyback,power_mw,99.7905
 dottyback,setup_slack_ns,0.01486
 dottyback,synth_cells,86560
 dottyback,timed_endpoints,145416
