@@ -3,6 +3,9 @@
 # Synthesis: script, output folder, constraints, sources
 SYNTHESIS = gatesyn tools/synth.tcl
 
+# Synthesis for measurement: output folder, constraints, build kind, sources
+SYNTHESIS_MEASURE = gatesyn tools/synth_measure.tcl
+
 # Router: runs one OpenROAD Tcl script and exits
 ROUTER = laypnr -exit
 
