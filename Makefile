@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
+.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -56,6 +56,64 @@ synth: $(FLOW)/synth/dottyback.v
 $(FLOW)/synth/dottyback.v: $(FLOW)/synth.sum
 	mkdir -p $$(readlink -m $(FLOW)/synth)
 	$(SYNTHESIS) $(FLOW)/synth constraints/func.sdc $(RTL) 2>&1 | tee $(FLOW)/synth/synth.log
+
+# Measurement builds of the sequencer against release 1.0 at the core clock's period: cells by module, by function
+# (in a copy that keeps the nets at the borders of the request generator and the resolver) and in copies that step
+# each context once, step the first context alone or place every wave at lane 0. Beside them, the worst paths of one
+# try at the core clock. The copies are written under build/measure and never into rtl/.
+MEASURE = build/measure
+MEASURE_OLD = $(MEASURE)/release-1.0/rtl
+# Period of the core clock in the functional constraints
+MEASURE_PERIOD = 1017.2
+MEASURE_BUILDS = flow hier fixed clock fixed-1.0 core core-flat core-1.0 marked marked-1.0 fixed_order first_only \
+                 plain_fit
+
+$(MEASURE)/flow/dottyback.v: MEASURE_KIND = flat
+$(MEASURE)/hier/dottyback.v: MEASURE_KIND = hier
+$(MEASURE)/fixed/dottyback.v $(MEASURE)/fixed-1.0/dottyback.v: MEASURE_KIND = fixed
+$(MEASURE)/clock/dottyback.v: MEASURE_KIND = clock
+$(MEASURE)/core-flat/dottyback.v: MEASURE_KIND = flat:$(MEASURE_PERIOD)
+MEASURE_KIND = hier:$(MEASURE_PERIOD)
+
+$(MEASURE)/marked/dottyback.v $(MEASURE)/marked-1.0/dottyback.v: MEASURE_VARIANT = marked
+$(MEASURE)/fixed_order/dottyback.v: MEASURE_VARIANT = fixed_order
+$(MEASURE)/first_only/dottyback.v: MEASURE_VARIANT = first_only
+$(MEASURE)/plain_fit/dottyback.v: MEASURE_VARIANT = plain_fit
+
+MEASURE_SOURCE = rtl
+$(MEASURE)/%-1.0/dottyback.v: MEASURE_SOURCE = $(MEASURE_OLD)
+
+# Release 1.0's RTL
+$(MEASURE_OLD):
+	mkdir -p $(@D)
+	git archive aa0485d rtl | tar -x -C $(@D)
+
+# Build, with a copy of the sequencer in the place of its source where the build names one
+$(MEASURE)/%/dottyback.v: tools/synth_measure.tcl flow/measure_variants.py $(RTL) $(SDC) | $(MEASURE_OLD)
+	mkdir -p $(@D)
+	$(if $(MEASURE_VARIANT),python3 flow/measure_variants.py $(MEASURE_VARIANT) $(MEASURE_SOURCE)/seq_ctrl.sv $(@D)/seq_ctrl.sv)
+	start=$$(date +%s) && \
+	$(SYNTHESIS_MEASURE) $(@D) constraints/func.sdc $(MEASURE_KIND) \
+	    $$(ls $(MEASURE_SOURCE)/*.sv $(if $(MEASURE_VARIANT),| sed 's|.*/seq_ctrl.sv$$|$(@D)/seq_ctrl.sv|')) \
+	    2>&1 | tee $(@D)/synth.log && \
+	echo "$* took $$(( $$(date +%s) - start )) s" | tee $(@D)/wall.txt
+
+$(MEASURE)/summary.txt: $(MEASURE_BUILDS:%=$(MEASURE)/%/dottyback.v) flow/measure_cells.py
+	{ echo "Builds"; \
+	  python3 flow/measure_cells.py builds $(MEASURE_BUILDS:%=$(MEASURE)/%); \
+	  cat $(MEASURE_BUILDS:%=$(MEASURE)/%/wall.txt); \
+	  echo; echo "Cells by module, release 1.0 against this tree"; \
+	  python3 flow/measure_cells.py modules $(MEASURE)/core-1.0/cells.rpt $(MEASURE)/core/cells.rpt; \
+	  echo; echo "Sequencer by function, release 1.0"; \
+	  python3 flow/measure_cells.py functions $(MEASURE)/marked-1.0/dottyback.v; \
+	  echo; echo "Sequencer by function, this tree"; \
+	  python3 flow/measure_cells.py functions $(MEASURE)/marked/dottyback.v --detail; \
+	  echo; echo "Worst endpoints of one try at the core clock"; \
+	  python3 flow/measure_cells.py paths $(MEASURE)/fixed/timing.rpt; \
+	  echo; echo "Worst paths by register pair"; \
+	  python3 flow/measure_cells.py paths $(MEASURE)/fixed/timing.rpt --distinct; } 2>&1 | tee $@
+
+synth-measure: $(MEASURE)/summary.txt
 
 # Sizes of the die and of the power grid
 $(FLOW)/size.tcl: $(FLOW)/size.sum
