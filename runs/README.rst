@@ -218,8 +218,18 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 3, and 1 after repair
      - 0
      - 16,150
+   * - ``sequencer-measure``
+     - ``d8fb857``
+     - synthesis only: cells by module and by sequencer function against release 1.0, and one try at the core clock
+     - -232 (one try, synthesis estimate)
+     -
+     -
+     -
+     -
+     - 86,560 / 81,817 at the core clock's period / 79,330 in one try (cells)
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
-``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and ``place-margin.rst``. The
-figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.
+``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
+``sequencer-measure.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and
+``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.
