@@ -68,6 +68,7 @@ module chol_diag (
   // Reciprocal square root
   rsqrt_unit u_rsqrt (
     .clk       (clk),
+    .rst_n     (rst_n),
     .in_valid  (diag_valid),
     .in_p      (diag_data),
     .in_bits   (diag_bits),

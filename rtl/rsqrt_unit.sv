@@ -2,6 +2,7 @@
 
 module rsqrt_unit (
   input  logic              clk,
+  input  logic              rst_n,
   input  logic              in_valid,
   input  logic [39:0]       in_p,
   input  logic [5:0]        in_bits,
@@ -47,8 +48,24 @@ module rsqrt_unit (
   assign p_wide  = (p_shift >= 0) ? (56'(in_p) >> p_shift) : (56'(in_p) << (-p_shift));
   assign x_norm  = p_wide[15:0];
 
+  // Clear the valid bits in reset, so that no result from before it arrives after the release
   always_ff @(posedge clk) begin
-    valid_1 <= in_valid;
+    if (!rst_n) begin
+      valid_1   <= 1'b0;
+      valid_2   <= 1'b0;
+      valid_3   <= 1'b0;
+      valid_4   <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      valid_1   <= in_valid;
+      valid_2   <= valid_1;
+      valid_3   <= valid_2;
+      valid_4   <= valid_3;
+      out_valid <= valid_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     t_1     <= t_norm;
     x_1     <= x_norm;
   end
@@ -110,7 +127,6 @@ module rsqrt_unit (
 
   // Start x times the squared seed
   always_ff @(posedge clk) begin
-    valid_2   <= valid_1;
     t_2       <= t_1;
     y0_2      <= seed;
     xs_low_2  <= x_1 * square[7:0];
@@ -121,7 +137,6 @@ module rsqrt_unit (
   assign xs_3 = {xs_high_2, 8'd0} + {8'd0, xs_low_2};
 
   always_ff @(posedge clk) begin
-    valid_3 <= valid_2;
     t_3     <= t_2;
     y0_3    <= y0_2;
     r_3     <= 18'sd49152 - $signed({2'b00, xs_3[31:16]});
@@ -129,7 +144,6 @@ module rsqrt_unit (
 
   // Start y0 times r
   always_ff @(posedge clk) begin
-    valid_4   <= valid_3;
     t_4       <= t_3;
     yr_low_4  <= y0_3 * r_3[7:0];
     yr_high_4 <= $signed({1'b0, y0_3}) * (r_3 >>> 8);
@@ -140,7 +154,6 @@ module rsqrt_unit (
   assign y1_5 = 20'(yr_5 >>> 15);
 
   always_ff @(posedge clk) begin
-    out_valid <= valid_4;
     out_t     <= t_4;
     out_y     <= (y1_5 > 20'sd32767) ? 16'd32767 : y1_5[15:0];
   end
