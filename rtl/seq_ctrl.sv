@@ -3334,30 +3334,40 @@ module seq_ctrl #(
 
   assign loop_write = (wr_en & wr_first) | (wx_en & wx_first);
 
+  // Judge the checks only after the core's reset has acted once. The flag starts at 0 in every simulation, from
+  // a random start too, and nothing but the checks reads it, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Sample the checks on the falling edge, where every edge sees the state that the next rising edge would
-  // sample, and hold them off until the synchronized reset is known, two edges after power-up
-  loop_within_16 : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) loop_open |-> loop_count <= 5'd16);
+  // sample, and hold them off until the synchronized reset is known and has acted
+  loop_within_16 : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) loop_open |-> loop_count <= 5'd16);
 
   // Queues of the retire engine never overflow
-  token_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) tok_pushed |-> tok_count < 3'd4 || rt_dispatch);
-  writer_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) wp_valid |-> wq_count < 2'd3 || (w_go && w_done));
-  ready_known : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) ready_count <= tok_count);
+  token_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) tok_pushed |-> tok_count < 3'd4 || rt_dispatch);
+  writer_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) wp_valid |-> wq_count < 2'd3 || (w_go && w_done));
+  ready_known : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) ready_count <= tok_count);
 
   // Every result of the diagonal unit reaches the program that asked for it
-  clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+  clamp_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
       (state[0] == S_CLAMP_WAIT || state[1] == S_CLAMP_WAIT) && diag_valid && !diag_tag[1] |-> diag_tag[0] == bank);
-  pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, rt_tok.area});
+  pivot_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) rt_state == RT_CF_LOOP && rt_count == 5'd10 |-> diag_valid && diag_tag == {1'b1, rt_tok.area});
   // A pivot is clamped with the reciprocal of its own subband
-  pivot_bank : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+  pivot_bank : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
       take_diag[3] && take_kind[3] == DK_PIVOT |-> take_bank[3] == rt_tok.bank);
-  power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
+  power_tag : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
       diag_valid && diag_tag[1] && rt_state != RT_CF_LOOP |-> state[diag_tag[0]] == S_PP_WAIT);
 
   // Two waves in flight never share a lane, and at most one wave ends in a cycle
-  lanes_apart : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) (wv_held[0] & wv_held[1]) == '0);
-  one_end : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(last_now[0] && last_now[1]));
+  lanes_apart : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) (wv_held[0] & wv_held[1]) == '0);
+  one_end : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(last_now[0] && last_now[1]));
 
-  one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(wr_en && wx_en));
+  one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(wr_en && wx_en));
 
   // Every lane that takes an initial word from the bus gets the source it asked for
   logic initial_word_shared;
@@ -3371,6 +3381,6 @@ module seq_ctrl #(
     end
   end
 
-  one_initial_word : assert property (@(negedge clk) disable iff (rst_n !== 1'b1) initial_word_shared);
+  one_initial_word : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) initial_word_shared);
 
 endmodule
