@@ -110,6 +110,15 @@ plusargs = ["+test=clamp_floor", "+test=clamp_lone", "+test=loop_users", "+test=
             "+test=short_late", "+test=mbist_next", "+test=mbist_restart", "+test=reset_shadow", "+test=throughput",
             "+test=zero_hold", "+test=late_headroom"]
 
+# Core resets of two and five clk edges, from a random start and in mid-run across the power read of lone_user.
+# Each run sets its own random start; its seed follows the one that sign-off puts first, and so replaces it.
+[[extra_bench]]
+top = "reset_length_tb"
+files = ["tb/dottyback_tb_pkg.sv", "tb/reset_length_tb.sv"]
+plusargs = ["+reset_edges=2 +verilator+rand+reset+2 +verilator+seed+5",
+            "+reset_edges=2 +pulses=12 +pulse_lead=86 +verilator+rand+reset+2 +verilator+seed+2",
+            "+reset_edges=5 +pulses=12 +pulse_lead=86 +verilator+rand+reset+2 +verilator+seed+9"]
+
 # Power from the workload run's steady state, between the completions that the run prints
 [power]
 workload = "test=workload"
