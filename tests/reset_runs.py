@@ -76,6 +76,8 @@ def main():
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
+    for old in args.out.glob("edges*.log"):
+        old.unlink()
     period_ns = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
     lengths = [int(text) for text in args.lengths.split(",")]
 
