@@ -40,11 +40,11 @@ Bring the block up in this order:
 1. Ramp VDD with ``rst_n``, ``reg_rst_n`` and ``trst_n`` low. The block has one supply and no power switch, and its
    outputs are unknown until the resets act.
 2. Start ``clk`` and ``reg_clk`` with aligned rising edges, and ``tck`` if the TAP is used.
-3. Keep ``rst_n`` low for at least eight ``clk`` edges and ``reg_rst_n`` for at least four ``reg_clk`` edges.
+3. Keep ``rst_n`` low for at least two ``clk`` edges and ``reg_rst_n`` for at least four ``reg_clk`` edges.
 4. Release ``trst_n`` with ``jtag_tms`` high, then release ``reg_rst_n`` and ``rst_n`` in either order.
 5. Write the configuration registers over AXI4-Lite, then set ``CONTROL.ENABLE``.
 
-The three resets are independent. Each can be asserted at any time and released in any order, and none needs another. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls. Hold ``reg_rst_n`` low for at least four edges and ``rst_n`` for at least eight. The diagonal unit's result pipe has no reset, and after a shorter ``rst_n`` a result that was in flight can arrive while the sequencer is idle. The sequencer ignores it, but the sequencer's assertion ``power_tag`` fires on it in simulation (``runs/eco-headroom.rst``).
+The three resets are independent. Each can be asserted at any time and released in any order, and none needs another. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls. The two-edge minimum of ``rst_n`` comes from run ``reset-length`` (run record Core reset length), in which every length from two to eight edges passed, from random starts and as pulses in mid-run with reads of the diagonal unit in flight. After a single edge, a request held in the crossbar's register of diagonal reads, which has no reset, reaches the diagonal unit after the release and returns a result to the idle sequencer. The weights of those runs were right, because the sequencer ignores such a result, but its assertion ``power_tag`` fails on it.
 
 The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high. The TAP then stays in Test-Logic-Reset on the first ``tck`` edges, whatever happens on the edge nearest the release. The block's constraints rely on this. They treat ``trst_n`` as an asynchronous input, bound its wires to one ``tck`` period (20 ns) and make no removal check. Assert ``trst_n`` at power-up, so that scan mode and the MBIST request start low. If it cannot be asserted, hold ``jtag_tms`` high for five ``tck`` edges before you use the block.
 

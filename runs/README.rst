@@ -227,9 +227,20 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      -
      -
      - 86,560 / 81,817 at the core clock's period / 79,330 in one try (cells)
+   * - ``reset-length``
+     - ``d16cb00``
+     - simulation: ``rst_n`` of 1 to 8 ``clk`` edges from random starts and in mid-run, on release 1.2's RTL and with
+       the reciprocal unit's valid bits reset
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``, ``place-first.rst`` and
-``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their run logs at the time, which were not kept.
+``sequencer-measure.rst``, ``reset-length.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
+run logs at the time, which were not kept.

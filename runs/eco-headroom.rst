@@ -153,6 +153,10 @@ or 8 edges it did not. The sequencer reads ``diag_valid`` only in states that it
 of a reset, so the stale result is ignored, but that was read from the code and watched for 12 cycles only. The
 integration notes ask for a reset of 8 edges or more.
 
+A later change resets the valid bits of the reciprocal square root and holds the sequencer's assertions until the
+core's reset has acted. The run record Core reset length gives its runs from random starts and with ``rst_n`` of 1 to
+8 edges, on release 1.2 and on the change, and the integration notes now ask for two edges.
+
 Release run
 -----------
 

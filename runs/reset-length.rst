@@ -1,0 +1,178 @@
+Core reset length: result valid bits reset, checks held until the reset acts
+=============================================================================
+
+The diagonal unit returns each reciprocal square root five cycles after its request, through the valid pipe of the
+reciprocal unit and the tag pipe beside it. In release 1.2 neither pipe had a reset. After a short ``rst_n``, or from
+a random start, a result could reach a sequencer that had just been reset, and the sequencer's assertion
+``power_tag`` failed on it. The integration notes therefore asked for eight ``clk`` edges of ``rst_n``. The valid bits
+now clear in reset, the sequencer's assertions wait until the core's reset has acted, and run ``reset-length`` shows
+that two edges of ``rst_n`` are enough.
+
+Cause
+-----
+
+Two paths led to the failure, both described in the run record of the ingress headroom hazard (The assertion
+``power_tag``).
+
+From a random start, the reset synchronizer, which has no reset of its own, can read 1 before the port's 0 has passed
+it. The assertions were enabled by that 1 and judged at the falling edge of 1.017 ns. Where the synchronizer's second
+flop also started at 1, no register had been reset yet, and any assertion could fail (``ready_known``,
+``loop_within_16``, ``pivot_bank``, ``lanes_apart``). Where it started at 0, the sequencer had one reset edge behind
+it, but the valid pipe still held its start values, and ``power_tag`` saw a result while the sequencer was in
+``S_IDLE``.
+
+In mid-run, the valid pipe kept shifting through the reset. A diagonal read in flight when the core's reset began
+left the pipe after the release whenever ``rst_n`` was shorter than seven edges, and ``power_tag`` failed on it.
+
+Fix
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``rsqrt_unit``
+     - New input ``rst_n``. ``valid_1`` to ``valid_4`` and ``out_valid`` clear synchronously in reset. Data, shifts
+       and the tag pipe keep no reset, and a result still leaves five cycles after its request.
+   * - ``chol_diag``
+     - Passes its own reset, the core's logic reset that also resets the sequencer, to the reciprocal unit.
+   * - ``seq_ctrl``
+     - Flag ``reset_seen``, declared with the value 0, which every simulator applies from a random start too. Any
+       ``clk`` edge with ``rst_n`` low sets it. Every assertion is disabled while ``rst_n`` or ``reset_seen`` is not
+       1. Only the assertions read the flag.
+
+A synthesis of commit ``5210b76`` (the team's synthesis script at four threads, outside the flow) has no register for
+``reset_seen`` and warns that its start value is not held by cells. The five valid flops are mapped as flops with a
+synchronous reset.
+
+The runs
+--------
+
+The testbench ``reset_length_tb`` drives ``rst_n`` low from time 0 for exactly ``+reset_edges=N`` rising ``clk``
+edges, with ``reg_rst_n`` low for four ``reg_clk`` edges and ``trst_n`` released with ``jtag_tms`` high. It then
+writes the configuration of the case ``lone_user`` and checks its weight packet against the model. With
+``+pulses=M``, it streams the same channel set M more times and pulses ``rst_n`` low for N edges at a given number of
+cycles before the first weight beat of the run from power-up, one cycle later each time. No weight packet may follow a
+pulse. After the last pulse the case runs once more, and its weights and its latency must equal the first run's.
+
+``make reset-runs`` (``tests/reset_runs.py``) builds the bench once in Verilator and runs every point with
+``+verilator+rand+reset+2`` and a seed of its own:
+
+* 15 random starts for each length from 2 to 8 edges, 105 in all, each with the case run from power-up;
+* three random starts for each length with 41 pulses from 100 to 60 cycles before the first weight beat (``power``),
+  across the power read, which enters the diagonal unit 79 cycles before the weights;
+* three random starts for each length with 41 pulses from 3,780 to 3,740 cycles before it (``factor``), across a
+  pivot read of one of the factor's last columns, 3,756 cycles before the weights.
+
+A run fails on any failed assertion, ``$error`` or bench error, and the error limit is raised so that every assertion
+that fails in a run is listed. The 147 runs take about 100 seconds at four processes, a third of it in the build.
+
+.. code-block:: text
+
+   python3 tests/reset_runs.py --out build/reset_runs --jobs 4              (make reset-runs)
+   python3 tests/reset_runs.py --rtl RELEASE/rtl --out build/reset_runs_1.2   (RELEASE from git archive a9d4ded rtl)
+   python3 tests/reset_runs.py --lengths 1 --out build/reset_runs_1
+
+Results
+-------
+
+Passed runs of each kind, on the RTL of release 1.2 (``a9d4ded``), on that RTL with the sequencer of ``5210b76``
+alone, and on ``d16cb00``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` edges
+     - Release 1.2: random starts, ``power``, ``factor``
+     - Sequencer fix alone
+     - Both fixes
+   * - 2
+     - 5/15, 0/3, 0/3
+     - 6/15, 0/3, 0/3
+     - 15/15, 3/3, 3/3
+   * - 3
+     - 7/15, 0/3, 0/3
+     - 7/15, 0/3, 0/3
+     - 15/15, 3/3, 3/3
+   * - 4
+     - 9/15, 0/3, 0/3
+     - 9/15, 0/3, 0/3
+     - 15/15, 3/3, 3/3
+   * - 5
+     - 13/15, 0/3, 0/3
+     - 13/15, 0/3, 0/3
+     - 15/15, 3/3, 3/3
+   * - 6
+     - 13/15, 0/3, 0/3
+     - 13/15, 0/3, 0/3
+     - 15/15, 3/3, 3/3
+   * - 7
+     - 13/15, 3/3, 3/3
+     - 14/15, 3/3, 3/3
+     - 15/15, 3/3, 3/3
+   * - 8
+     - 13/15, 3/3, 3/3
+     - 14/15, 3/3, 3/3
+     - 15/15, 3/3, 3/3
+   * - All
+     - 85 of 147
+     - 88 of 147
+     - 147 of 147
+
+On release 1.2, ``power_tag`` failed after the pulses in all 30 pulse runs from 2 to 6 edges, and at power-up in
+40 runs over all lengths. ``loop_within_16``, ``pivot_bank``, ``ready_known`` and ``lanes_apart`` failed at 1.017 ns
+in four runs, where nothing had been reset. With the sequencer's fix alone these four pass, but ``power_tag`` still
+fails at power-up in 38 runs (at 1.017 ns, or just after a short reset) and after the pulses in the same 30 runs, so
+both changes are needed.
+Lines from the runs (Verilator prints the time in ps, rounded to the ns):
+
+.. code-block:: text
+
+   release 1.2
+      1/147 FAIL  edges2_seed1_start [loop_within_16, power_tag, ready_known]: [1000] %Error: seq_ctrl.sv:3339:
+                  Assertion failed in reset_length_tb.dut.u_seq.loop_within_16
+     95/147 FAIL  edges8_seed95_start [power_tag]: [1000] %Error: seq_ctrl.sv:3353: Assertion failed in
+                  reset_length_tb.dut.u_seq.power_tag
+   sequencer fix alone
+      1/147 FAIL  edges2_seed1_start [power_tag]: [7000] %Error: seq_ctrl.sv:3363: Assertion failed in
+                  reset_length_tb.dut.u_seq.power_tag
+   both fixes
+   reset runs: 147 of 147 passed; lengths passing every run: 2, 3, 4, 5, 6, 7, 8
+
+One edge of ``rst_n`` is too short. With both fixes, ``--lengths 1`` passed 14 of 15 random starts and none of the
+six pulse runs, each failing once on ``power_tag``, although every weight packet was right. The crossbar's register
+of diagonal requests has no reset. A request that it holds on the one reset edge enters the cleared valid pipe on the
+next edge, after the release, and arrives while the sequencer is idle. A second edge clears it, because the
+sequencer's request register is reset on the first. A probe of the first failing pulse run (seed 16) shows it:
+
+.. code-block:: text
+
+   cycle 432924  logic reset 0 (its only edge), sequencer's take_diag 1000, crossbar diag_valid 0, valid_1 0
+   cycle 432925  logic reset 1, take_diag 0000, crossbar diag_valid 1, valid_1 0
+   cycle 432926  logic reset 1, crossbar diag_valid 0, valid_1 1, sequencer idle; power_tag fails five cycles on
+
+Two edges are therefore the shortest ``rst_n`` that passes every run, and the integration notes ask for two. A reset
+of the crossbar's register would remove the one-edge case, but it was left as it is.
+
+Sign-off and the four-state runs
+--------------------------------
+
+The sign-off configuration runs three entries of the bench as another testbench: two edges from a random start (seed
+5), and twelve pulses from 86 to 75 cycles before the weights at two edges (seed 2) and at five (seed 9). Sign-off
+puts its own seed first, and the later seed of the entry replaces it. The ``coverage`` and ``mutants`` checks run these
+entries, and ``bench`` runs only the design's own testbench. In ``signoff run --only coverage`` all three passed.
+``make sim`` runs them in the four-state simulator, where the registers start unknown and not at random. There, on the
+RTL of release 1.2, both pulse entries failed on ``power_tag`` and the random-start entry passed. On ``d16cb00``
+all 28 runs of ``make sim`` passed, and so did ``signoff run --only design,bench``. ``signoff run --only mutants``
+(17 minutes at four cores) caught 23 of 30 and 14 of 20 with the same survivors as before, so the item listed as
+pending is unchanged.
+
+Not checked
+-----------
+
+The bench was not run on the synthesized or the final netlist, and the layout was not rebuilt with the changed RTL.
+The pulse windows were placed from a trace of the diagonal unit's requests on this RTL. The ``power`` window follows
+the weights, to which the power read has a fixed path, but the ``factor`` window moves with the column schedule, so
+a change of the sequencer needs a new trace before the windows can be trusted. The runs use the case ``lone_user``
+only, with ``reg_rst_n`` always four ``reg_clk`` edges long.
