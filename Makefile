@@ -203,7 +203,7 @@ study:
 sim:
 	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
 
-# Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 90 s
+# Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 100 s
 reset-runs:
 	python3 tests/reset_runs.py --out build/reset_runs --jobs 4
 
