@@ -203,6 +203,68 @@ so the race needed no fix.
      - No fix. The core reads only the headroom of served users, slots below ``SERVED`` (at most 8), so slot 15 is always a neighbor. The plan's Hazards list (Last headroom) and the interface (Channel stream) state the rule for later changes.
      - ``two_user_tb`` run ``late_headroom`` with the ingress probe in ``make sim`` (``runs/eco-headroom.rst``)
 
+Release 1.3
+-----------
+
+Release 1.3 changes the sequencer's issue logic (plan, Issue structure). That subsection was given, with the plan's Built schedule and Hazards, the interface document and the requirements, to one reviewer who had no part in it and saw no RTL. The reviewer worked cases through the text and reported nine findings and eight claims without evidence. Each was checked against the RTL and the runs below. Five findings were faults of the text only, where the design already did what the reviewer asked, and the text now says so. Two changed the interface or the plan's figures, and none changed the RTL. The claims without evidence got the runs and assertions named in the last column (run ``issue-trace``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - An older wave held at its gate still forms requests, and the read address takes the older context's request while the younger is served on that memory. A pivot read-back or a retire write on a memory with a pending wave request takes the wave's address.
+     - high (text)
+     - No RTL change. "Issuing" means holding lanes, gated or not, and the younger context gives way to every request of such a wave, so it is never served there. Sequencer reads and writes take the port ahead of the waves in the port merge, and no wave is served on a busy memory. The plan now says both.
+     - assertion ``read_address``; run ``issue-trace`` (every port request and address equal to release 1.2's in all 27 runs)
+   * - 2
+     - The token held for one cycle is invisible to the solo, MBIST and phase-end drain checks and to the queue room, so a solo wave or MBIST could start beside a retiring wave, or a token could be lost under back-pressure.
+     - high (text)
+     - No RTL change. The first stage of the delay line marks the wave in the hold cycle, and every drain check reads the delay line. The queue-room assertion covers the held token, and the hold is reset. The plan now says so.
+     - assertions ``token_seen`` and ``token_room``; runs ``stall_out``, ``backpressure``, ``mbist_next``, ``rst_core``
+   * - 3
+     - The step end from requests as listed omits release 1.1's rule that the younger context waits while the older one asks for the initial-value bus.
+     - high (text)
+     - The RTL has the rule. The plan's list now gives every term of the step end by context.
+     - assertion ``step_served`` (step end equal to the grants' form in every run)
+   * - 4
+     - ``start_want`` formed from a context's own registers would leave out the solo wait and the held slot of the other context, so the schedule would change.
+     - medium (text)
+     - No RTL change. The place that ``start_want`` reads carries the checks of release 1.2's ``fit``, and ``start_want`` includes the solo waves. The plan now says so.
+     - run ``issue-trace``; assertion ``one_start``
+   * - 5
+     - An alignment wave that takes its shift at its start could use an exponent that a late growth of the last solve row changes.
+     - medium (text)
+     - No RTL change. The alignment waves start only once the solve's rows have left the retire engine and are never gated. The plan now says so.
+     - run ``issue-trace``; the testbench's weights against the reference model
+   * - 6
+     - The interface's throughput bound of 72,480 cycles a subband "at most" is broken by one interval of the workload run (72,506 cycles).
+     - medium
+     - The interface now states the bound as a mean over the steady state, which is what the throughput run checks, and names the longest interval.
+     - ``two_user_tb`` run ``throughput``
+   * - 7
+     - The block's cell count lies far above the specification's estimate of 50,000, so the outline and utilization would not hold.
+     - none
+     - The figures are of the whole block. The outline is frozen and placement reports its utilization in every run (50% in ``release-1.3``). The lane count is set in the plan (Lane count).
+     - ``make check-floorplan``
+   * - 8
+     - The 150-cycle cost given for registered requests is the cost of taking out the ``ahead`` rule, not of registering the requests.
+     - low
+     - The figure is removed, and the plan says that registered requests were not modelled.
+     -
+   * - 9
+     - Two figures were rounded down (13% for 13.8%, 1.01% for 1.02%), and release 1.2's synthesis row was built under a relaxed aim.
+     - low
+     - Corrected. The table notes that the relaxed row does not compare.
+     -
+
+The claims that lacked evidence now have it: the cycle-for-cycle schedule (run ``issue-trace``), the claims of the older step (assertion ``one_start``, run ``issue-trace``), one start and one port a cycle (``one_start``, ``one_port``), the runs behind ``step_served`` and ``read_address`` (``make sim``, sign-off's bench, coverage and mutant runs), the token's path to the retire engine (``token_seen``) and the synthesis estimate (runs ``sequencer-rework`` and ``release-1.3``). The packed-order table is built from the search itself at elaboration. No testbench run brings both contexts to the memory port in one cycle, even with the younger context's port claim ignored, so ``one_port`` was seen to fail only on a copy that sets the flag of both contexts.
+
 Areas the review did not reach
 ------------------------------
 

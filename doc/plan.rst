@@ -240,9 +240,6 @@ Every unit is one module in its own file. The instance names below are the ones 
    * - ``sram_256x64``
      - ``u_chan_buf[0..7].u_ram``, ``u_work[0..3].u_ram``
      - macro ``fakeram_256x64`` (``u_macro``) with input and output registers, the BIST multiplexer and a comparator with a sticky fail flag
-   * - ``clock_gate``
-     -
-     - ICGx1_ASAP7_75t_R, with scan mode on its SE pin
    * - ``sync_2ff``
      - ``u_sync_mbist``, ``u_sync_cfgrst``, two in ``u_tap``
      - two-flop synchronizer
@@ -1334,7 +1331,7 @@ The last subband is much shorter because, with two programs in flight, the R pha
 
 The power window of the sign-off command and of ``make workload-power`` is the middle interval of the steady state, from the end of subband 2 to the end of subband 3 (72,506 cycles), which the run prints as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. It holds every phase of one subband once.
 
-With the built one-user changes, the reviewed schedule gives 7,804 cycles in the model (first row below), 13% below the run's steady state. Four ideas that ``--two-users`` turns on are not built and add 770 cycles, and the issue rules of the two contexts add 425 more.
+With the built one-user changes, the reviewed schedule gives 7,804 cycles in the model (first row below), 14% below the run's steady state. Four ideas that ``--two-users`` turns on are not built and add 770 cycles, and the issue rules of the two contexts add 425 more.
 
 .. list-table:: From the reviewed schedule to the built one, LANES 3, steady state
    :header-rows: 1
@@ -1480,6 +1477,41 @@ The phase spans and lane-cycles held per user-subband of the second subband come
 
 In the workload run every younger program entered its phases only after the older one had ended the phase that the phase rule names (230 phase entries), and each R wrote ``u_work[0]`` only after the last user of the subband before had ended Q.
 
+Issue structure
+^^^^^^^^^^^^^^^
+
+Release 1.2 stepped each context in both orders. The ``if (older)`` arms of the phase sequencer called ``step_context`` four times, and the younger context's step read the older one's through two blocking flags, one for the wave that starts in a cycle and one for the sequencer's memory port. Its timing then rested on the draw of synthesis (runs ``two-user-synth`` and ``sequencer-measure``). Release 1.3 keeps the built schedule and its rules, cycle for cycle, and changes how the contexts reach them.
+
+- Claims from registers. Before either step, each context forms its next wave from its own registers: the width that its phase asks for, placed on the lanes that the other context leaves free (``next_place``). The place already leaves out the slot that the other context's held wave keeps and every start beside a context that runs alone or waits to, as release 1.2's ``fit`` did. From that it states whether it wants to start a wave (``start_want``, including a solo wave of the growth compare or the power of w) and whether it wants the memory port (``port_want``). The older context's claims are granted. The younger context may start a wave only while the older one neither wants to start one nor may start one by streaming (``start_ok``), and may take the port only while the older one does not want it (``port_ok``). Each context is then stepped once, context 0 first in the text, with no blocking variable between the two steps. The claims are the conditions under which release 1.2's older step started a wave or took the port, so the younger context waits in the same cycles as before. Assertions check that at most one wave starts and one context takes the port in a cycle (``one_start``, ``one_port``), and run ``issue-trace`` compares the issue state of every cycle with release 1.2's in every testbench run.
+- Lanes, not contexts, form requests. Each lane generates the requests of the wave that holds it, of either context, from that context's registers and its own place in the wave (``lane_ctx``, ``lane_pos``). Release 1.2 generated requests for both contexts on every lane, which the measurement put at 7,916 cells with the resolver's 10,518 beside them. The resolver now serves the nine entries of the three lanes once, each with the context of its lane, and the pending flags are kept by lane.
+- Step end from requests. A step ends when every pending request is served. Release 1.2 found that at the end of the resolver, from the grants. Release 1.3 finds it from the requests alone, in parallel with the grants. The step of a context ends unless one of its pending requests meets a memory that is taken, two of its pending requests name different words of one memory, two of its pending initial words differ, its initial word waits while the older context asks for the bus (younger context only), or its initial word falls on a lane that took one in the last three cycles. A scaling term holds every step, as before. An assertion (``step_served``) holds the two forms equal in every run.
+- Addresses from requests. A memory's read address is that of the older context's first pending request for it, else the younger context's, without waiting for the grants. An issuing wave is one that holds its lanes, whether or not its term issues in the cycle (a gate, a full slot or a scaling term can hold it), so the younger context is never served on a memory that such a wave asks for. A sequencer write or read of the memory still takes the port ahead of every wave, and no wave is served on it in that cycle. The address is therefore right whenever a wave's read is served (assertion ``read_address``).
+- Retire hand-over. The context whose wave may end in a cycle is known from the term counters, since the younger context's last term waits while the older one is at its last term. The token of an ended wave is held for one cycle before the queue takes it. The first stage of the retire engine's delay line marks the wave in that cycle, so every check that waits for the retire engine to drain (a solo wave, the MBIST hold, a phase end) still sees it (assertion ``token_seen``). The retire engine takes a token only once the delay line shows its results ready, eight cycles after the last term, and the queue-room assertion covers the held token.
+- Operand shifts. The alignment waves of G and w compute their operand shifts when they start. They start only after every row of their solve has left the retire engine, and they are never gated, so the exponents are final. A solve term carries the exponents that it reads at issue through the first stage of the issue pipe, and the shift is formed there from those values.
+- Packed order. The places of the packed words of R and Q come from one table built at elaboration, in place of a search on every wave.
+
+The younger context's grants still read the older context's requests of the same cycle (the memories that it asks for), but not its grants. Both contexts' requests come from their registers through the same depth of logic, so the younger context's resolver waits only for the older context's request decode. Registering the requests would need each term's requests a cycle before the term, from the state that the step writes in that same cycle, and it was not modelled.
+
+No simplification of the built schedule is taken back. A trial that stopped only the lanes of a scaling term, in place of every lane, gave 9,041 cycles in the workload run (12 fewer), where the cycle model gave 8,949 (50 fewer, ``--scale-lanes``). The model then stood 1.02% under the run, outside its 1% check, so the trial was not kept. The other simplifications change the lanes, the result slots or the retire engine, and this release changes only the issue logic.
+
+.. list-table:: Synthesis at the core clock, one try, high effort
+   :header-rows: 1
+
+   * - Sequencer
+     - Standard cells
+     - Estimate against the core clock
+   * - Release 1.2
+     - 75,604
+     - missed by 146 ps, aim relaxed
+   * - Claims from registers, step end and addresses from requests, hand-over, shifts and packed order
+     - 75,472
+     - met
+   * - With requests formed by lane (release 1.3)
+     - 73,344
+     - met
+
+Synthesis trades every picosecond that the estimate leaves for area, so a met estimate always shows a few picoseconds to spare. Release 1.2's row was built under a relaxed aim, and its count does not compare with the others. Two builds of one module differ by up to about 1,000 cells (run ``sequencer-measure``). The cycle model needs no change, since the schedule is that of release 1.2. Its figure stays 8,999 cycles per user-subband, and the workload run gives 9,053 as before.
+
 Hazards
 ^^^^^^^
 
@@ -1531,7 +1563,7 @@ Clocks
 
 ``tck`` is asynchronous to both. The MBIST request enters ``clk`` through ``u_sync_mbist``, and the TAP brings MBIST done and running into ``tck`` through its own synchronizers. The fail flags are captured only while the synchronized done is high, when they are stable. The scan-mode level is not synchronized. It is static during scan and changes only while the core is held.
 
-Clock gates are ``clock_gate`` wrappers. Scan mode drives their test enable, so they pass the clock in shift and capture.
+The RTL instantiates no clock gate. Synthesis turns the enables of register groups into ICGx1_ASAP7_75t_R gates on ``clk``, with the test enable tied low, and the placement stage's scan insertion moves every test enable to scan mode, so gated registers pass the clock in shift and capture. The scan stage stops with an error on a gate whose test enable is anything else.
 
 Resets
 ------
