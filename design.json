@@ -3,7 +3,6 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/rsqrt_unit.sv",
     "rtl/blk_exp.sv",

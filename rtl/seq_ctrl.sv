@@ -293,9 +293,8 @@ module seq_ctrl #(
   logic               slot_hold [2];
   logic               slot_hold_ctx [2];
   logic               started;
-  logic               begun;
-  logic               begin_blocked;
-  logic               port_taken;
+  logic               began [2];
+  logic               ported [2];
 
   // Wave state
   logic [3:0]         wv_kind [2];
@@ -309,11 +308,12 @@ module seq_ctrl #(
   logic               wv_issue [2];
   logic               wv_fresh [2];
   logic               wv_ylive;
-  logic [NQ-1:0]      pending [2];
+  logic [NQ-1:0]      pending;
   logic [4:0]         job_a [2][LANES];
   logic [4:0]         job_b [2][LANES];
   logic [1:0]         job_c [2][LANES];
   logic               job_diag [2][LANES];
+  logic [4:0]         job_shift [2][LANES];
 
   // Arithmetic state
   logic [4:0]         column [2];
@@ -364,39 +364,44 @@ module seq_ctrl #(
   logic [3:0]         word_r [2];
 
   // Request generator outputs
-  logic               rq_a_on    [2][LANES];
-  logic [3:0]         rq_a_src   [2][LANES];
-  logic [7:0]         rq_a_addr  [2][LANES];
-  logic               rq_a_half  [2][LANES];
-  logic [4:0]         rq_a_shift [2][LANES];
-  logic [2:0]         rq_a_reg   [2][LANES];
-  logic               rq_b_on    [2][LANES];
-  logic [3:0]         rq_b_src   [2][LANES];
-  logic [7:0]         rq_b_addr  [2][LANES];
-  logic               rq_b_half  [2][LANES];
-  logic [2:0]         rq_b_reg   [2][LANES];
-  logic               rq_c_on    [2][LANES];
-  logic [3:0]         rq_c_src   [2][LANES];
-  logic [7:0]         rq_c_addr  [2][LANES];
-  logic [2:0]         rq_c_mode  [2][LANES];
-  logic               rq_c_conj  [2][LANES];
-  logic signed [6:0]  rq_c_shift [2][LANES];
-  logic [16:0]        rq_c_add   [2][LANES];
-  logic               rq_conj    [2][LANES];
-  logic               rq_negate  [2][LANES];
-  logic               rq_row     [2][LANES];
+  logic               rq_a_on    [LANES];
+  logic [3:0]         rq_a_src   [LANES];
+  logic [7:0]         rq_a_addr  [LANES];
+  logic               rq_a_half  [LANES];
+  logic [4:0]         rq_a_shift [LANES];
+  logic               rq_a_exp_on [LANES];
+  logic signed [9:0]  rq_a_e [LANES];
+  logic [2:0]         rq_a_reg   [LANES];
+  logic               rq_b_on    [LANES];
+  logic [3:0]         rq_b_src   [LANES];
+  logic [7:0]         rq_b_addr  [LANES];
+  logic               rq_b_half  [LANES];
+  logic [2:0]         rq_b_reg   [LANES];
+  logic               rq_c_on    [LANES];
+  logic [3:0]         rq_c_src   [LANES];
+  logic [7:0]         rq_c_addr  [LANES];
+  logic [2:0]         rq_c_mode  [LANES];
+  logic               rq_c_conj  [LANES];
+  logic signed [6:0]  rq_c_shift [LANES];
+  logic [16:0]        rq_c_add   [LANES];
+  logic               rq_conj    [LANES];
+  logic               rq_negate  [LANES];
+  logic               rq_row     [LANES];
 
   // Resolver
-  logic               q_on [2][NQ];
-  logic [3:0]         q_src [2][NQ];
-  logic [7:0]         q_addr [2][NQ];
-  logic [NQ-1:0]      q_mem [2];
-  logic [NQ-1:0]      pend_now [2];
-  logic [NQ-1:0]      leader [2];
-  logic [NQ-1:0]      grant [2];
+  logic               q_on [NQ];
+  logic [3:0]         q_src [NQ];
+  logic [7:0]         q_addr [NQ];
+  logic               q_ctx [NQ];
+  logic [NQ-1:0]      q_mem;
+  logic [NQ-1:0]      pend_now;
+  logic [NQ-1:0]      leader;
+  logic [NQ-1:0]      grant;
   logic               step_done [2];
+  logic               step_full [2];
   logic [15:0]        mem_busy;
   logic               scale_go;
+  logic [LANES-1:0]   scale_mask;
   logic               wv_pipe [2];
   logic [1:0]         slot_busy;
   logic               pipe_busy;
@@ -447,6 +452,9 @@ module seq_ctrl #(
     logic        c_conj;
     logic [6:0]  c_shift;
     logic [16:0] c_add;
+    logic        a_exp_on;
+    logic [9:0]  a_exp;
+    logic [9:0]  a_e;
     logic        fire;
     logic        first;
     logic        last;
@@ -478,7 +486,26 @@ module seq_ctrl #(
     endcase
   endfunction
 
-  // Generate the requests of every lane of each context for its term wv_t[x]
+  // Each lane serves the wave that holds it, of either context, at its place in that wave
+  logic               lane_on  [LANES];
+  logic               lane_ctx [LANES];
+  logic [2:0]         lane_pos [LANES];
+  logic signed [9:0]  e_fwd_now [2];
+  logic signed [9:0]  e_back_now [2];
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      lane_ctx[p] = wv_held[1][p];
+      lane_on[p]  = wv_held[0][p] | wv_held[1][p];
+      lane_pos[p] = 3'(p) - wv_base[lane_ctx[p]];
+    end
+    for (int x = 0; x < 2; x++) begin
+      e_fwd_now[x]  = e_fwd[wv_t[x][4:0]];
+      e_back_now[x] = e_back[5'd31 - wv_t[x][4:0]];
+    end
+  end
+
+  // Generate the requests of every lane for the term of the wave that holds it
   always_comb begin
     logic [12:0] ca;
     logic [12:0] cb;
@@ -487,73 +514,78 @@ module seq_ctrl #(
     logic [4:0]  m;
     logic [4:0]  i;
     logic        real_term;
-    for (int x = 0; x < 2; x++) begin
-    for (int l = 0; l < LANES; l++) begin
-      rq_a_on[x][l]    = 1'b0;
-      rq_a_src[x][l]   = SRC_ZERO;
-      rq_a_addr[x][l]  = 8'd0;
-      rq_a_half[x][l]  = 1'b0;
-      rq_a_shift[x][l] = 5'd0;
-      rq_a_reg[x][l]   = 3'd0;
-      rq_b_on[x][l]    = 1'b0;
-      rq_b_src[x][l]   = SRC_ZERO;
-      rq_b_addr[x][l]  = 8'd0;
-      rq_b_half[x][l]  = 1'b0;
-      rq_b_reg[x][l]   = 3'd0;
-      rq_c_on[x][l]    = 1'b0;
-      rq_c_src[x][l]   = SRC_ZERO;
-      rq_c_addr[x][l]  = 8'd0;
-      rq_c_mode[x][l]  = INIT_ZERO;
-      rq_c_conj[x][l]  = 1'b0;
-      rq_c_shift[x][l] = 7'sd0;
-      rq_c_add[x][l]   = 17'd0;
-      rq_conj[x][l]    = 1'b0;
-      rq_negate[x][l]  = 1'b0;
-      rq_row[x][l]     = 1'b0;
-      real_term     = wv_t[x] < wv_real[x];
-      ca            = 13'd0;
-      cb            = 13'd0;
-      fa            = 9'd0;
-      fb            = 9'd0;
-      m             = wv_t[x][4:0];
-      i             = wv_col[x];
-      if (wv_lanes[x][l]) begin
-        rq_a_on[x][l] = 1'b1;
-        rq_b_on[x][l] = 1'b1;
-        rq_c_on[x][l] = wv_t[x] == 7'd0;
+    logic        x;
+    logic [2:0]  l;
+    for (int p = 0; p < LANES; p++) begin
+      x = lane_ctx[p];
+      l = lane_pos[p];
+      rq_a_on[p]     = 1'b0;
+      rq_a_src[p]    = SRC_ZERO;
+      rq_a_addr[p]   = 8'd0;
+      rq_a_half[p]   = 1'b0;
+      rq_a_shift[p]  = 5'd0;
+      rq_a_exp_on[p] = 1'b0;
+      rq_a_e[p]      = 10'sd0;
+      rq_a_reg[p]    = 3'd0;
+      rq_b_on[p]     = 1'b0;
+      rq_b_src[p]    = SRC_ZERO;
+      rq_b_addr[p]   = 8'd0;
+      rq_b_half[p]   = 1'b0;
+      rq_b_reg[p]    = 3'd0;
+      rq_c_on[p]     = 1'b0;
+      rq_c_src[p]    = SRC_ZERO;
+      rq_c_addr[p]   = 8'd0;
+      rq_c_mode[p]   = INIT_ZERO;
+      rq_c_conj[p]   = 1'b0;
+      rq_c_shift[p]  = 7'sd0;
+      rq_c_add[p]    = 17'd0;
+      rq_conj[p]     = 1'b0;
+      rq_negate[p]   = 1'b0;
+      rq_row[p]      = 1'b0;
+      real_term      = wv_t[x] < wv_real[x];
+      ca             = 13'd0;
+      cb             = 13'd0;
+      fa             = 9'd0;
+      fb             = 9'd0;
+      m              = wv_t[x][4:0];
+      i              = wv_col[x];
+      if (lane_on[p]) begin
+        rq_a_on[p] = 1'b1;
+        rq_b_on[p] = 1'b1;
+        rq_c_on[p] = wv_t[x] == 7'd0;
         case (wv_kind[x])
           K_RDIAG: begin
             ca = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_a[x][l]);
-            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = ca;
-            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = ca;
-            rq_conj[x][l] = 1'b1;
-            rq_c_on[x][l]   = (wv_t[x] == 7'd0);
-            rq_c_src[x][l]  = SRC_REG;
-            rq_c_mode[x][l] = INIT_RAW;
+            {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = ca;
+            {rq_b_src[p], rq_b_addr[p], rq_b_half[p]} = ca;
+            rq_conj[p] = 1'b1;
+            rq_c_on[p]   = (wv_t[x] == 7'd0);
+            rq_c_src[p]  = SRC_REG;
+            rq_c_mode[p] = INIT_RAW;
           end
           K_RALL: begin
-            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_a[x][l]);
-            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_b[x][l]);
-            rq_conj[x][l] = 1'b1;
+            {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_a[x][l]);
+            {rq_b_src[p], rq_b_addr[p], rq_b_half[p]} = chan_ref(set_bank[cbank[x]], wv_t[x][5:2], wv_t[x][1:0], job_b[x][l]);
+            rq_conj[p] = 1'b1;
           end
           K_Q: begin
             if (real_term) begin
-              {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_a[x][l]);
-              {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_b[x][l]);
+              {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_a[x][l]);
+              {rq_b_src[p], rq_b_addr[p], rq_b_half[p]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_b[x][l]);
             end
-            rq_conj[x][l]   = 1'b1;
-            rq_negate[x][l] = 1'b1;
-            rq_c_on[x][l]    = (wv_t[x] == 7'd0);
-            rq_c_src[x][l]   = SRC_WORK0;
-            rq_c_shift[x][l] = -7'($signed({1'b0, shift_r_bank[cbank[x]]}));
+            rq_conj[p]   = 1'b1;
+            rq_negate[p] = 1'b1;
+            rq_c_on[p]    = (wv_t[x] == 7'd0);
+            rq_c_src[p]   = SRC_WORK0;
+            rq_c_shift[p] = -7'($signed({1'b0, shift_r_bank[cbank[x]]}));
             if (job_a[x][l] == job_b[x][l]) begin
-              rq_c_addr[x][l] = 8'd240 + 8'(job_b[x][l][4:1]);
-              rq_c_mode[x][l] = job_b[x][l][0] ? INIT_REAL_HI : INIT_REAL_LO;
-              rq_c_add[x][l]  = loading_bank[cbank[x]];
+              rq_c_addr[p] = 8'd240 + 8'(job_b[x][l][4:1]);
+              rq_c_mode[p] = job_b[x][l][0] ? INIT_REAL_HI : INIT_REAL_LO;
+              rq_c_add[p]  = loading_bank[cbank[x]];
             end else begin
               fb = fpos(job_b[x][l], job_a[x][l]);
-              rq_c_addr[x][l] = fb[8:1];
-              rq_c_mode[x][l] = fb[0] ? INIT_HIGH : INIT_LOW;
+              rq_c_addr[p] = fb[8:1];
+              rq_c_mode[p] = fb[0] ? INIT_HIGH : INIT_LOW;
             end
           end
           K_CHOL: begin
@@ -561,175 +593,177 @@ module seq_ctrl #(
             if (real_term) begin
               fa = fpos(job_diag[x][l] ? wv_col[x] : job_a[x][l], m);
               fb = fpos(wv_col[x], m);
-              rq_a_src[x][l]  = factor_macro(1'(x), job_diag[x][l] ? wv_col[x] : job_a[x][l]);
-              rq_a_addr[x][l] = fa[8:1];
-              rq_a_half[x][l] = fa[0];
-              rq_row[x][l]    = job_diag[x][l];
+              rq_a_src[p]  = factor_macro(x, job_diag[x][l] ? wv_col[x] : job_a[x][l]);
+              rq_a_addr[p] = fa[8:1];
+              rq_a_half[p] = fa[0];
+              rq_row[p]    = job_diag[x][l];
               if (job_diag[x][0]) begin
-                rq_b_src[x][l]  = factor_macro(1'(x), wv_col[x]);
-                rq_b_addr[x][l] = fb[8:1];
-                rq_b_half[x][l] = fb[0];
+                rq_b_src[p]  = factor_macro(x, wv_col[x]);
+                rq_b_addr[p] = fb[8:1];
+                rq_b_half[p] = fb[0];
               end else begin
-                rq_b_src[x][l] = SRC_REG;
-                rq_b_reg[x][l] = BREG_ROW;
+                rq_b_src[p] = SRC_REG;
+                rq_b_reg[p] = BREG_ROW;
               end
             end
-            rq_conj[x][l]   = 1'b1;
-            rq_negate[x][l] = 1'b1;
-            rq_c_on[x][l]   = (wv_t[x] == 7'd0);
+            rq_conj[p]   = 1'b1;
+            rq_negate[p] = 1'b1;
+            rq_c_on[p]   = (wv_t[x] == 7'd0);
             if (job_diag[x][l]) begin
-              rq_c_src[x][l]  = SRC_WORK3;
-              rq_c_addr[x][l] = {1'(x), 7'd0} | 8'(wv_col[x]);
-              rq_c_mode[x][l] = INIT_RAW;
+              rq_c_src[p]  = SRC_WORK3;
+              rq_c_addr[p] = {x, 7'd0} | 8'(wv_col[x]);
+              rq_c_mode[p] = INIT_RAW;
             end else begin
               fa = fpos(job_a[x][l], wv_col[x]);
-              rq_c_src[x][l]   = factor_macro(1'(x), job_a[x][l]);
-              rq_c_addr[x][l]  = fa[8:1];
-              rq_c_mode[x][l]  = fa[0] ? INIT_HIGH : INIT_LOW;
-              rq_c_conj[x][l]  = 1'b1;
-              rq_c_shift[x][l] = -7'sd15;
+              rq_c_src[p]   = factor_macro(x, job_a[x][l]);
+              rq_c_addr[p]  = fa[8:1];
+              rq_c_mode[p]  = fa[0] ? INIT_HIGH : INIT_LOW;
+              rq_c_conj[p]  = 1'b1;
+              rq_c_shift[p] = -7'sd15;
             end
           end
           K_FWD: begin
             if (real_term) begin
               // Take an even row from the holding register until the odd row after it has written the pair
               if (!m[0] && (m == i - 5'd1 || m == i - 5'd2)) begin
-                rq_a_src[x][l] = SRC_REG;
-                rq_a_reg[x][l] = AREG_HOLDG;
+                rq_a_src[p] = SRC_REG;
+                rq_a_reg[p] = AREG_HOLDG;
               end else if (m[0] && m == i - 5'd1) begin
-                rq_a_src[x][l] = SRC_REG;
-                rq_a_reg[x][l] = AREG_ODDG;
+                rq_a_src[p] = SRC_REG;
+                rq_a_reg[p] = AREG_ODDG;
               end else begin
-                {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
+                {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
               end
-              rq_a_shift[x][l] = limit_shift(11'(exponent[x]) - 11'(e_fwd[m]));
+              rq_a_exp_on[p] = 1'b1;
+              rq_a_e[p]      = e_fwd_now[x];
               fb = fpos(i, m);
-              rq_b_src[x][l]  = factor_macro(1'(x), i);
-              rq_b_addr[x][l] = fb[8:1];
-              rq_b_half[x][l] = fb[0];
+              rq_b_src[p]  = factor_macro(x, i);
+              rq_b_addr[p] = fb[8:1];
+              rq_b_half[p] = fb[0];
             end
-            rq_negate[x][l] = 1'b1;
-            rq_c_on[x][l]   = (wv_t[x] == 7'd0);
+            rq_negate[p] = 1'b1;
+            rq_c_on[p]   = (wv_t[x] == 7'd0);
             cb = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], i);
-            rq_c_src[x][l]   = cb[12:9];
-            rq_c_addr[x][l]  = cb[8:1];
-            rq_c_mode[x][l]  = cb[0] ? INIT_HIGH : INIT_LOW;
-            rq_c_shift[x][l] = limit_init(11'(exponent[x]) - 11'sd15);
+            rq_c_src[p]   = cb[12:9];
+            rq_c_addr[p]  = cb[8:1];
+            rq_c_mode[p]  = cb[0] ? INIT_HIGH : INIT_LOW;
+            rq_c_shift[p] = limit_init(11'(exponent[x]) - 11'sd15);
           end
           K_ALIGNG: begin
-            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], job_a[x][l]);
-            rq_a_shift[x][l] = limit_shift(11'(exp_g) - 11'(e_fwd[job_a[x][l]]));
-            rq_b_src[x][l]   = SRC_REG;
-            rq_b_reg[x][l]   = BREG_ONE;
+            {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], job_a[x][l]);
+            rq_a_shift[p] = job_shift[x][l];
+            rq_b_src[p]   = SRC_REG;
+            rq_b_reg[p]   = BREG_ONE;
           end
           K_MDIAG: begin
             ca = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
-            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = ca;
-            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = ca;
-            rq_conj[x][l] = 1'b1;
+            {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = ca;
+            {rq_b_src[p], rq_b_addr[p], rq_b_half[p]} = ca;
+            rq_conj[p] = 1'b1;
           end
           K_MALL: begin
-            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_b[x][l][1:0], m);
-            {rq_b_src[x][l], rq_b_addr[x][l], rq_b_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
-            rq_conj[x][l] = 1'b1;
+            {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = chan_ref(set_bank[cbank[x]], user[x], job_b[x][l][1:0], m);
+            {rq_b_src[p], rq_b_addr[p], rq_b_half[p]} = chan_ref(set_bank[cbank[x]], user[x], job_c[x][l], m);
+            rq_conj[p] = 1'b1;
           end
           K_POW: begin
-            rq_a_src[x][l] = SRC_REG;
-            rq_a_reg[x][l] = AREG_U;
-            rq_b_src[x][l] = SRC_REG;
-            rq_b_reg[x][l] = BREG_MS;
-            rq_conj[x][l]  = job_c[x][l] > wv_t[x][1:0];
+            rq_a_src[p] = SRC_REG;
+            rq_a_reg[p] = AREG_U;
+            rq_b_src[p] = SRC_REG;
+            rq_b_reg[p] = BREG_MS;
+            rq_conj[p]  = job_c[x][l] > wv_t[x][1:0];
           end
           K_GROW: begin
-            rq_a_src[x][l]  = SRC_REG;
-            rq_a_reg[x][l]  = AREG_GROW;
-            rq_b_src[x][l]  = SRC_REG;
-            rq_b_reg[x][l]  = BREG_GROW;
-            rq_negate[x][l] = wv_t[x] >= 7'(grow_p);
+            rq_a_src[p]  = SRC_REG;
+            rq_a_reg[p]  = AREG_GROW;
+            rq_b_src[p]  = SRC_REG;
+            rq_b_reg[p]  = BREG_GROW;
+            rq_negate[p] = wv_t[x] >= 7'(grow_p);
           end
           K_STEER: begin
-            {rq_a_src[x][l], rq_a_addr[x][l], rq_a_half[x][l]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_a[x][l]);
-            rq_b_src[x][l] = SRC_REG;
-            rq_b_reg[x][l] = BREG_USTAR;
+            {rq_a_src[p], rq_a_addr[p], rq_a_half[p]} = chan_ref(set_bank[cbank[x]], user[x], wv_t[x][1:0], job_a[x][l]);
+            rq_b_src[p] = SRC_REG;
+            rq_b_reg[p] = BREG_USTAR;
           end
           K_BACK: begin
             if (real_term) begin
               m = 5'd31 - wv_t[x][4:0];
               if (m[0] && (m == i + 5'd1 || m == i + 5'd2)) begin
-                rq_a_src[x][l] = SRC_REG;
-                rq_a_reg[x][l] = AREG_HOLDW;
+                rq_a_src[p] = SRC_REG;
+                rq_a_reg[p] = AREG_HOLDW;
               end else if (!m[0] && m == i + 5'd1) begin
-                rq_a_src[x][l] = SRC_REG;
-                rq_a_reg[x][l] = AREG_EVENW;
+                rq_a_src[p] = SRC_REG;
+                rq_a_reg[p] = AREG_EVENW;
               end else begin
-                rq_a_src[x][l]  = SRC_WORK3;
-                rq_a_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(m[4:1]));
-                rq_a_half[x][l] = m[0];
+                rq_a_src[p]  = SRC_WORK3;
+                rq_a_addr[p] = {x, 7'd0} | (W3_W + 8'(m[4:1]));
+                rq_a_half[p] = m[0];
               end
-              rq_a_shift[x][l] = limit_shift(11'(exponent[x]) - 11'(e_back[m]));
+              rq_a_exp_on[p] = 1'b1;
+              rq_a_e[p]      = e_back_now[x];
               fb = fpos(m, i);
-              rq_b_src[x][l]  = factor_macro(1'(x), m);
-              rq_b_addr[x][l] = fb[8:1];
-              rq_b_half[x][l] = fb[0];
+              rq_b_src[p]  = factor_macro(x, m);
+              rq_b_addr[p] = fb[8:1];
+              rq_b_half[p] = fb[0];
             end
-            rq_conj[x][l]    = 1'b1;
-            rq_negate[x][l]  = 1'b1;
-            rq_c_on[x][l]    = (wv_t[x] == 7'd0);
-            rq_c_src[x][l]   = SRC_WORK3;
-            rq_c_addr[x][l]  = {1'(x), 7'd0} | (W3_VS + 8'(i[4:1]));
-            rq_c_mode[x][l]  = i[0] ? INIT_HIGH : INIT_LOW;
-            rq_c_shift[x][l] = limit_init(11'(exponent[x]) - 11'sd15);
+            rq_conj[p]    = 1'b1;
+            rq_negate[p]  = 1'b1;
+            rq_c_on[p]    = (wv_t[x] == 7'd0);
+            rq_c_src[p]   = SRC_WORK3;
+            rq_c_addr[p]  = {x, 7'd0} | (W3_VS + 8'(i[4:1]));
+            rq_c_mode[p]  = i[0] ? INIT_HIGH : INIT_LOW;
+            rq_c_shift[p] = limit_init(11'(exponent[x]) - 11'sd15);
           end
           K_ALIGNW: begin
-            rq_a_src[x][l]   = SRC_WORK3;
-            rq_a_addr[x][l]  = {1'(x), 7'd0} | (W3_W + 8'(job_a[x][l][4:1]));
-            rq_a_half[x][l]  = job_a[x][l][0];
-            rq_a_shift[x][l] = limit_shift(11'(exp_w) - 11'(e_back[job_a[x][l]]));
-            rq_b_src[x][l]   = SRC_REG;
-            rq_b_reg[x][l]   = BREG_ONE;
+            rq_a_src[p]   = SRC_WORK3;
+            rq_a_addr[p]  = {x, 7'd0} | (W3_W + 8'(job_a[x][l][4:1]));
+            rq_a_half[p]  = job_a[x][l][0];
+            rq_a_shift[p] = job_shift[x][l];
+            rq_b_src[p]   = SRC_REG;
+            rq_b_reg[p]   = BREG_ONE;
           end
           K_POWP: begin
-            rq_a_src[x][l]  = SRC_WORK3;
-            rq_a_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(m[4:1]));
-            rq_a_half[x][l] = m[0];
-            rq_b_src[x][l]  = SRC_WORK3;
-            rq_b_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(m[4:1]));
-            rq_b_half[x][l] = m[0];
-            rq_conj[x][l]   = 1'b1;
+            rq_a_src[p]  = SRC_WORK3;
+            rq_a_addr[p] = {x, 7'd0} | (W3_W + 8'(m[4:1]));
+            rq_a_half[p] = m[0];
+            rq_b_src[p]  = SRC_WORK3;
+            rq_b_addr[p] = {x, 7'd0} | (W3_W + 8'(m[4:1]));
+            rq_b_half[p] = m[0];
+            rq_conj[p]   = 1'b1;
           end
           K_OUT: begin
-            rq_a_src[x][l]  = SRC_WORK3;
-            rq_a_addr[x][l] = {1'(x), 7'd0} | (W3_W + 8'(job_a[x][l][4:1]));
-            rq_a_half[x][l] = job_a[x][l][0];
-            rq_b_src[x][l]  = SRC_REG;
-            rq_b_reg[x][l]  = BREG_YOUT;
+            rq_a_src[p]  = SRC_WORK3;
+            rq_a_addr[p] = {x, 7'd0} | (W3_W + 8'(job_a[x][l][4:1]));
+            rq_a_half[p] = job_a[x][l][0];
+            rq_b_src[p]  = SRC_REG;
+            rq_b_reg[p]  = BREG_YOUT;
           end
           default: begin
-            rq_a_on[x][l] = 1'b1;
+            rq_a_on[p] = 1'b1;
           end
         endcase
       end
     end
   end
-  end
 
-  // Flatten the requests: A, B and C of lane l are entries 3l, 3l+1, 3l+2
+  // Flatten the requests: A, B and C of lane p are entries 3p, 3p+1, 3p+2
   always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      for (int l = 0; l < LANES; l++) begin
-        q_on[x][3*l]     = rq_a_on[x][l];
-        q_src[x][3*l]    = rq_a_src[x][l];
-        q_addr[x][3*l]   = rq_a_addr[x][l];
-        q_on[x][3*l+1]   = rq_b_on[x][l];
-        q_src[x][3*l+1]  = rq_b_src[x][l];
-        q_addr[x][3*l+1] = rq_b_addr[x][l];
-        q_on[x][3*l+2]   = rq_c_on[x][l];
-        q_src[x][3*l+2]  = rq_c_src[x][l];
-        q_addr[x][3*l+2] = rq_c_addr[x][l];
+    for (int p = 0; p < LANES; p++) begin
+      q_on[3*p]     = rq_a_on[p];
+      q_src[3*p]    = rq_a_src[p];
+      q_addr[3*p]   = rq_a_addr[p];
+      q_on[3*p+1]   = rq_b_on[p];
+      q_src[3*p+1]  = rq_b_src[p];
+      q_addr[3*p+1] = rq_b_addr[p];
+      q_on[3*p+2]   = rq_c_on[p];
+      q_src[3*p+2]  = rq_c_src[p];
+      q_addr[3*p+2] = rq_c_addr[p];
+      for (int k = 0; k < 3; k++) begin
+        q_ctx[3*p+k] = lane_ctx[p];
       end
-      for (int q = 0; q < NQ; q++) begin
-        q_mem[x][q] = q_src[x][q] < SRC_REG;
-      end
+    end
+    for (int q = 0; q < NQ; q++) begin
+      q_mem[q] = q_src[q] < SRC_REG;
     end
   end
 
@@ -800,7 +834,7 @@ module seq_ctrl #(
   logic               older_at_last;
   logic [15:0]        asked [2];
   logic               asked_c [2];
-  logic [LANES-1:0]   c_bus [2];
+  logic [LANES-1:0]   c_bus;
 
   logic               older_may_stream;
 
@@ -808,155 +842,206 @@ module seq_ctrl #(
   assign older_may_stream = older_at_last && wv_pipe[older] && !hazard[older];
 
   always_comb begin
-    for (int x = 0; x < 2; x++) begin
-      asked[x]   = '0;
-      asked_c[x] = 1'b0;
-      for (int q = 0; q < NQ; q++) begin
-        pend_now[x][q] = wv_fresh[x] ? q_on[x][q] : pending[x][q];
+    for (int c = 0; c < 2; c++) begin
+      asked[c]   = '0;
+      asked_c[c] = 1'b0;
+    end
+    for (int q = 0; q < NQ; q++) begin
+      pend_now[q] = lane_on[q/3] && (wv_fresh[q_ctx[q]] ? q_on[q] : pending[q]);
+      if (pend_now[q] && q_mem[q]) begin
+        asked[q_ctx[q]][q_src[q]] = 1'b1;
       end
-      for (int q = 0; q < NQ; q++) begin
-        if (wv_issue[x] && pend_now[x][q] && q_mem[x][q]) begin
-          asked[x][q_src[x][q]] = 1'b1;
-        end
-      end
-      // Count the noise floor of the R diagonal as well, because it comes over the same bus as a memory word
-      for (int l = 0; l < LANES; l++) begin
-        c_bus[x][l] = q_src[x][3*l+2] != SRC_ZERO;
-        if (wv_issue[x] && pend_now[x][3*l+2] && c_bus[x][l]) begin
-          asked_c[x] = 1'b1;
-        end
+    end
+
+    // Count the noise floor of the R diagonal as well, because it comes over the same bus as a memory word
+    for (int p = 0; p < LANES; p++) begin
+      c_bus[p] = q_src[3*p+2] != SRC_ZERO;
+      if (pend_now[3*p+2] && c_bus[p]) begin
+        asked_c[lane_ctx[p]] = 1'b1;
       end
     end
   end
 
   always_comb begin
-    logic        younger;
-    logic        hit;
-    logic        first_found;
-    logic [3:0]  first_src;
-    logic [7:0]  first_addr;
-    logic [15:0] taken;
+    logic          younger [2];
+    logic [15:0]   taken [2];
+    logic          first_found [2];
+    logic [3:0]    first_src [2];
+    logic [7:0]    first_word [2];
+    logic          hit;
     logic [NQ-1:0] pre_grant;
-    for (int x = 0; x < 2; x++) begin
-      younger = older != 1'(x);
-      taken   = mem_busy | (younger ? asked[1-x] : 16'd0);
+    logic          blocked [2];
+    logic          x;
+    for (int c = 0; c < 2; c++) begin
+      younger[c] = older != 1'(c);
+      taken[c]   = mem_busy | (younger[c] ? asked[1-c] : 16'd0);
 
       // Issue unless scaling or a hazard holds the wave; only one wave ends in a cycle
-      issue_on[x] = wv_issue[x] & ~scale_go & ~hazard[x] &
-                    ~(younger && older_at_last && wv_t[x] == wv_terms[x] - 7'd1);
+      issue_on[c] = wv_issue[c] & ~scale_go & ~hazard[c] &
+                    ~(younger[c] && older_at_last && wv_t[c] == wv_terms[c] - 7'd1);
+    end
 
-      // Pick one leader for each memory
-      for (int q = 0; q < NQ; q++) begin
-        leader[x][q] = pend_now[x][q] & q_mem[x][q] & ~taken[q_src[x][q]];
-        for (int p = 0; p < q; p++) begin
-          if (pend_now[x][p] && q_mem[x][p] && q_src[x][p] == q_src[x][q]) begin
-            leader[x][q] = 1'b0;
+    // Pick one leader for each memory and context
+    for (int q = 0; q < NQ; q++) begin
+      leader[q] = pend_now[q] & q_mem[q] & ~taken[q_ctx[q]][q_src[q]];
+      for (int p = 0; p < q; p++) begin
+        if (pend_now[p] && q_mem[p] && q_ctx[p] == q_ctx[q] && q_src[p] == q_src[q]) begin
+          leader[q] = 1'b0;
+        end
+      end
+    end
+
+    // Find the first initial-value word of each context
+    for (int c = 0; c < 2; c++) begin
+      first_found[c] = 1'b0;
+      first_src[c]   = 4'd0;
+      first_word[c]  = 8'd0;
+      for (int p = 0; p < LANES; p++) begin
+        if (!first_found[c] && lane_ctx[p] == 1'(c) && pend_now[3*p+2] && c_bus[p] && !taken[c][q_src[3*p+2]]) begin
+          first_found[c] = 1'b1;
+          first_src[c]   = q_src[3*p+2];
+          first_word[c]  = q_addr[3*p+2];
+        end
+      end
+    end
+
+    // Grant every request that shares a leader's word
+    for (int q = 0; q < NQ; q++) begin
+      if (!q_mem[q]) begin
+        pre_grant[q] = pend_now[q];
+      end else begin
+        hit = 1'b0;
+        for (int p = 0; p <= q; p++) begin
+          if (leader[p] && q_ctx[p] == q_ctx[q] && q_src[p] == q_src[q] && q_addr[p] == q_addr[q]) begin
+            hit = 1'b1;
+          end
+        end
+        pre_grant[q] = pend_now[q] & hit;
+      end
+    end
+    for (int p = 0; p < LANES; p++) begin
+      x = lane_ctx[p];
+      if (c_bus[p] && (q_src[3*p+2] != first_src[x] || q_addr[3*p+2] != first_word[x] || younger[x] && asked_c[~x])) begin
+        pre_grant[3*p+2] = 1'b0;
+      end
+      if (recent_first[p]) begin
+        pre_grant[3*p+2] = 1'b0;
+      end
+    end
+
+    // End the step when every pending request is served. The test is written from the requests alone, in
+    // parallel with the grants: no request meets a taken memory, another word of its own memory, or another
+    // initial word. The issue enable comes in last, since a hazard settles late.
+    for (int c = 0; c < 2; c++) begin
+      blocked[c] = (asked[c] & taken[c]) != '0;
+    end
+    for (int p = 0; p < NQ; p++) begin
+      for (int q = p + 1; q < NQ; q++) begin
+        if (pend_now[p] && q_mem[p] && pend_now[q] && q_mem[q] && q_ctx[p] == q_ctx[q] && q_src[p] == q_src[q] &&
+            q_addr[p] != q_addr[q]) begin
+          blocked[q_ctx[q]] = 1'b1;
+        end
+      end
+    end
+    for (int p = 0; p < LANES; p++) begin
+      x = lane_ctx[p];
+      if (pend_now[3*p+2] && c_bus[p]) begin
+        if (younger[x] && asked_c[~x]) begin
+          blocked[x] = 1'b1;
+        end
+        for (int k = p + 1; k < LANES; k++) begin
+          if (lane_ctx[k] == x && pend_now[3*k+2] && c_bus[k] &&
+              (q_src[3*p+2] != q_src[3*k+2] || q_addr[3*p+2] != q_addr[3*k+2])) begin
+            blocked[x] = 1'b1;
           end
         end
       end
-
-      // Find the first initial-value word
-      first_found = 1'b0;
-      first_src   = 4'd0;
-      first_addr  = 8'd0;
-      for (int l = 0; l < LANES; l++) begin
-        if (!first_found && pend_now[x][3*l+2] && c_bus[x][l] && !taken[q_src[x][3*l+2]]) begin
-          first_found = 1'b1;
-          first_src   = q_src[x][3*l+2];
-          first_addr  = q_addr[x][3*l+2];
-        end
+      if (recent_first[p] && pend_now[3*p+2]) begin
+        blocked[x] = 1'b1;
       end
-
-      // Grant every request that shares a leader's word
-      hit = 1'b0;
-      for (int q = 0; q < NQ; q++) begin
-        if (!q_mem[x][q]) begin
-          pre_grant[q] = pend_now[x][q];
-        end else begin
-          hit = 1'b0;
-          for (int p = 0; p <= q; p++) begin
-            if (leader[x][p] && q_src[x][p] == q_src[x][q] && q_addr[x][p] == q_addr[x][q]) begin
-              hit = 1'b1;
-            end
-          end
-          pre_grant[q] = pend_now[x][q] & hit;
-        end
+    end
+    for (int c = 0; c < 2; c++) begin
+      step_done[c] = issue_on[c] && !blocked[c];
+      step_full[c] = issue_on[c];
+      last_now[c]  = step_done[c] && wv_t[c] == wv_terms[c] - 7'd1;
+    end
+    for (int q = 0; q < NQ; q++) begin
+      if (pend_now[q] && !pre_grant[q]) begin
+        step_full[q_ctx[q]] = 1'b0;
       end
-      for (int l = 0; l < LANES; l++) begin
-        if (c_bus[x][l] && (q_src[x][3*l+2] != first_src || q_addr[x][3*l+2] != first_addr ||
-                            younger && asked_c[1-x])) begin
-          pre_grant[3*l+2] = 1'b0;
-        end
-        for (int p = 0; p < LANES; p++) begin
-          if (p == l + int'(wv_base[x]) && recent_first[p]) begin
-            pre_grant[3*l+2] = 1'b0;
-          end
-        end
-      end
-
-      // Let the issue enable in last, since a hazard settles late
-      step_done[x] = issue_on[x] && ((pend_now[x] & ~pre_grant) == '0);
-      last_now[x]  = step_done[x] && wv_t[x] == wv_terms[x] - 7'd1;
-      leader[x]    = leader[x] & {NQ{issue_on[x]}};
-      grant[x]     = pre_grant & {NQ{issue_on[x]}};
+      leader[q] = leader[q] & issue_on[q_ctx[q]];
+      grant[q]  = pre_grant[q] & issue_on[q_ctx[q]];
     end
   end
 
-  // Drive the memories that the served requests name
+  // Drive the memories that the served requests name. A memory's address comes from the first pending request
+  // of the older context, else of the younger one, without waiting for the grants: the younger context is never
+  // served on a memory that an issuing older wave asks for.
+  logic [7:0]         first_addr [2][12];
+  logic               first_asks [2][12];
+
   always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int id = 0; id < 12; id++) begin
+        first_asks[c][id] = 1'b0;
+        first_addr[c][id] = 8'd0;
+      end
+    end
+    for (int q = NQ - 1; q >= 0; q--) begin
+      if (pend_now[q] && q_mem[q]) begin
+        first_asks[q_ctx[q]][q_src[q]] = 1'b1;
+        first_addr[q_ctx[q]][q_src[q]] = q_addr[q];
+      end
+    end
     for (int id = 0; id < 12; id++) begin
       read_req[id]  = 1'b0;
-      read_addr[id] = 8'd0;
+      read_addr[id] = (wv_issue[older] && first_asks[older][id]) ? first_addr[older][id] : first_addr[~older][id];
     end
-    for (int x = 0; x < 2; x++) begin
-      if (issue_on[x]) begin
-        for (int q = 0; q < NQ; q++) begin
-          if (leader[x][q]) begin
-            read_req[q_src[x][q]]  = 1'b1;
-            read_addr[q_src[x][q]] = q_addr[x][q];
-          end
-        end
+    for (int q = 0; q < NQ; q++) begin
+      if (leader[q]) begin
+        read_req[q_src[q]] = 1'b1;
       end
     end
   end
 
-  // Record what each lane takes in this cycle, from the context whose wave holds it
-  logic [LANES-1:0]   scale_mask;
-
+  // Record what each lane takes in this cycle, from the wave that holds it
   always_comb begin
+    logic       x;
+    logic [2:0] l;
     for (int p = 0; p < LANES; p++) begin
+      x = lane_ctx[p];
+      l = lane_pos[p];
       issue_now[p] = '0;
-      for (int x = 0; x < 2; x++) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (issue_on[x] && wv_held[x][p] && l + int'(wv_base[x]) == p) begin
-            issue_now[p].a_cap   = grant[x][3*l] & (rq_a_src[x][l] != SRC_SELF);
-            issue_now[p].row     = grant[x][3*l] & rq_row[x][l];
-            issue_now[p].a_self  = grant[x][3*l] & (rq_a_src[x][l] == SRC_SELF);
-            issue_now[p].a_src   = rq_a_src[x][l];
-            issue_now[p].a_half  = rq_a_half[x][l];
-            issue_now[p].a_shift = rq_a_shift[x][l];
-            issue_now[p].a_reg   = rq_a_reg[x][l];
-            issue_now[p].b_cap   = grant[x][3*l+1];
-            issue_now[p].b_src   = rq_b_src[x][l];
-            issue_now[p].b_half  = rq_b_half[x][l];
-            issue_now[p].b_reg   = rq_b_reg[x][l];
-            issue_now[p].c_cap   = grant[x][3*l+2];
-            issue_now[p].c_src   = rq_c_src[x][l];
-            issue_now[p].c_mode  = rq_c_mode[x][l];
-            issue_now[p].c_conj  = rq_c_conj[x][l];
-            issue_now[p].c_shift = rq_c_shift[x][l];
-            issue_now[p].c_add   = rq_c_add[x][l];
-            issue_now[p].fire    = step_done[x];
-            issue_now[p].first   = wv_t[x] == 7'd0;
-            issue_now[p].last    = wv_t[x] == wv_terms[x] - 7'd1;
-            issue_now[p].conj    = rq_conj[x][l];
-            issue_now[p].negate  = rq_negate[x][l];
-            issue_now[p].slot    = wv_slot[x];
-            issue_now[p].start   = wv_start;
-            issue_now[p].c       = job_c[x][l];
-            issue_now[p].t       = wv_t[x];
-          end
-        end
+      if (lane_on[p] && issue_on[x]) begin
+        issue_now[p].a_cap    = grant[3*p] & (rq_a_src[p] != SRC_SELF);
+        issue_now[p].row      = grant[3*p] & rq_row[p];
+        issue_now[p].a_self   = grant[3*p] & (rq_a_src[p] == SRC_SELF);
+        issue_now[p].a_src    = rq_a_src[p];
+        issue_now[p].a_half   = rq_a_half[p];
+        issue_now[p].a_shift  = rq_a_shift[p];
+        issue_now[p].a_exp_on = rq_a_exp_on[p];
+        issue_now[p].a_exp    = exponent[x];
+        issue_now[p].a_e      = rq_a_e[p];
+        issue_now[p].a_reg    = rq_a_reg[p];
+        issue_now[p].b_cap    = grant[3*p+1];
+        issue_now[p].b_src    = rq_b_src[p];
+        issue_now[p].b_half   = rq_b_half[p];
+        issue_now[p].b_reg    = rq_b_reg[p];
+        issue_now[p].c_cap    = grant[3*p+2];
+        issue_now[p].c_src    = rq_c_src[p];
+        issue_now[p].c_mode   = rq_c_mode[p];
+        issue_now[p].c_conj   = rq_c_conj[p];
+        issue_now[p].c_shift  = rq_c_shift[p];
+        issue_now[p].c_add    = rq_c_add[p];
+        issue_now[p].fire     = step_done[x];
+        issue_now[p].first    = wv_t[x] == 7'd0;
+        issue_now[p].last     = wv_t[x] == wv_terms[x] - 7'd1;
+        issue_now[p].conj     = rq_conj[p];
+        issue_now[p].negate   = rq_negate[p];
+        issue_now[p].slot     = wv_slot[x];
+        issue_now[p].start    = wv_start;
+        issue_now[p].c        = job_c[x][l];
+        issue_now[p].t        = wv_t[x];
       end
       if (scale_go && scale_mask[p]) begin
         issue_now[p]        = '0;
@@ -982,6 +1067,12 @@ module seq_ctrl #(
       for (int l = 0; l < LANES; l++) begin
         issue_pipe[0][l] <= issue_now[l];
         issue_pipe[1][l] <= issue_pipe[0][l];
+
+        // Form a solve term's operand shift from the exponents taken at issue, a stage later, since the
+        // lane needs it only at the end of the pipe
+        if (issue_pipe[0][l].a_exp_on) begin
+          issue_pipe[1][l].a_shift <= limit_shift(11'($signed(issue_pipe[0][l].a_exp)) - 11'($signed(issue_pipe[0][l].a_e)));
+        end
         issue_pipe[2][l] <= issue_pipe[1][l];
         issue_pipe[3][l] <= issue_pipe[2][l];
         issue_pipe[4][l] <= issue_pipe[3][l];
@@ -1253,6 +1344,8 @@ module seq_ctrl #(
   rt_state_t          rt_ret;
   token_t             tok_next [2];
   token_t             tok_push;
+  token_t             tok_held;
+  logic               tok_held_valid;
   token_t             tok_q [4];
   logic [2:0]         tok_count;
   logic [2:0]         ready_count;
@@ -1321,6 +1414,19 @@ module seq_ctrl #(
     return {r, 5'(address - 8'(r * (r - 4'd1)))};
   endfunction
 
+  // Places of the packed words, so that a wave's entries come from one table
+  typedef logic [8:0] place_table_t [240];
+
+  function automatic place_table_t packed_places();
+    place_table_t table_out;
+    for (int k = 0; k < 240; k++) begin
+      table_out[k] = pair_place(PACKED_WORD[k]);
+    end
+    return table_out;
+  endfunction
+
+  localparam place_table_t PACKED_PLACE = packed_places();
+
   // Entries of the next packed wave of R or Q
   always_comb begin
     logic [8:0] e;
@@ -1328,7 +1434,7 @@ module seq_ctrl #(
     for (int l = 0; l < LANES; l++) begin
       e            = elem_next + 9'(l);
       pair_elem[l] = {(e[8:1] < 8'd240) ? PACKED_WORD[e[8:1]] : 8'd0, e[0]};
-      place        = pair_place(pair_elem[l][8:1]);
+      place        = (e[8:1] < 8'd240) ? PACKED_PLACE[e[8:1]] : pair_place(8'd0);
       pair_m[l]    = place[4:0];
       pair_i[l]    = {place[8:5], e[0]};
     end
@@ -1354,8 +1460,9 @@ module seq_ctrl #(
     end
   end
 
-  // The context whose wave ends in this cycle; at most one does
-  assign issuer     = last_now[older] ? older : ~older;
+  // The context whose wave may end in this cycle. The younger context's last term waits while the older one is
+  // at its last term, so this needs no grant.
+  assign issuer     = older_at_last ? older : ~older;
   assign last_issue = (last_now[0] && wv_pipe[0]) || (last_now[1] && wv_pipe[1]);
   assign tok_pushed = last_issue && tok_next[issuer].post != PT_NONE && tok_next[issuer].post != PT_HOLD;
   assign pipe_busy  = dl_valid != '0 || tok_count != 3'd0 || rt_state != RT_IDLE || wq_count != 2'd0 || wp_valid || wx_en;
@@ -1403,14 +1510,22 @@ module seq_ctrl #(
     end
   end
 
+  // Hold the token for a cycle before the queue takes it, since the issuing wave ends late in the cycle. The
+  // retire engine reads it seven cycles later at the earliest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tok_count   <= 3'd0;
-      ready_count <= 3'd0;
+      tok_held_valid <= 1'b0;
+      tok_count      <= 3'd0;
+      ready_count    <= 3'd0;
     end else begin
-      ready_count <= ready_count + 3'(dl_token[7]) - 3'(rt_dispatch);
-      tok_count   <= tok_count + 3'(tok_pushed) - 3'(rt_dispatch);
+      tok_held_valid <= tok_pushed;
+      ready_count    <= ready_count + 3'(dl_token[7]) - 3'(rt_dispatch);
+      tok_count      <= tok_count + 3'(tok_held_valid) - 3'(rt_dispatch);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tok_held <= tok_push;
   end
 
   always_ff @(posedge clk) begin
@@ -1419,8 +1534,8 @@ module seq_ctrl #(
         tok_q[k] <= tok_q[k+1];
       end
     end
-    if (tok_pushed) begin
-      tok_q[2'(tok_count - 3'(rt_dispatch))] <= tok_push;
+    if (tok_held_valid) begin
+      tok_q[2'(tok_count - 3'(rt_dispatch))] <= tok_held;
     end
   end
 
@@ -1883,21 +1998,11 @@ module seq_ctrl #(
     return {best_base, best_width};
   endfunction
 
-  // Width that context x may start a wave with in this cycle: one wave starts a cycle, older context first, and
-  // no wave starts beside a context that runs alone. A wave never takes the slot that the other context's held
-  // wave keeps for its one-lane partner, because it could then hold the lanes that the partner needs.
-  function automatic logic [5:0] fit(input logic x, input logic [2:0] n, input logic narrow);
-    if (begun || begin_blocked || solo[~x] || solo_want[~x] && !solo[x] || hold_open[~x] && next_slot == held_slot[~x]) begin
-      return 6'd0;
-    end
-    return place(free_lanes[x], n, narrow);
-  endfunction
-
   // Start a wave that runs alone, the retire engine and the other context idle; S_RUN issues it and S_DRAIN
   // waits for its results
   task automatic begin_wave(input logic x, input logic [3:0] kind, input logic [2:0] lanes, input logic [6:0] real_terms,
                             input logic slot, input state_t next);
-    begun         = 1'b1;
+    began[x]      = 1'b1;
     wv_kind[x]    <= kind;
     wv_lanes[x]   <= first_lanes(7'(lanes));
     wv_base[x]    <= 3'd0;
@@ -1923,7 +2028,7 @@ module seq_ctrl #(
                              input state_t next);
     logic [2:0] lanes;
     lanes               = placed[2:0];
-    begun               = 1'b1;
+    began[x]            = 1'b1;
     wv_kind[x]          <= kind;
     wv_lanes[x]         <= first_lanes(7'(lanes));
     wv_base[x]          <= placed[5:3];
@@ -2079,11 +2184,116 @@ module seq_ctrl #(
     end
   end
 
-  // One step of context x; called for the older context first, with x constant in each call so that no read or
-  // write of the contexts' registers is steered by the order
+  // Next wave of each context, placed on the lanes that the other context leaves free
+  logic [5:0]         next_place [2];
+  logic               start_want [2];
+  logic               port_want [2];
+  logic               start_ok [2];
+  logic               port_ok [2];
+
+  always_comb begin
+    state_t     wave_state;
+    logic [2:0] width;
+    logic       narrow;
+    logic       work_left;
+    for (int x = 0; x < 2; x++) begin
+      wave_state = (state[x] == S_RUN) ? ret[x] : state[x];
+      width      = 3'd0;
+      narrow     = 1'b1;
+      work_left  = 1'b1;
+      case (wave_state)
+        S_R1_WAVE: begin
+          width     = lanes_for(8'd32 - job_next[x]);
+          work_left = job_next[x] < 8'd32 && !hold_req;
+        end
+        S_R2_WAVE: begin
+          width     = 3'd3;
+          narrow    = 1'b0;
+          work_left = !hold_req;
+        end
+        S_R2_PAIRS: begin
+          width     = stream_lanes;
+          work_left = elem_next < 9'd480 && !hold_req;
+        end
+        S_Q_WAVE: begin
+          width  = 3'd3;
+          narrow = 1'b0;
+        end
+        S_Q_PAIRS: begin
+          width     = q_lanes;
+          work_left = elem_next < 9'd480;
+        end
+        S_C_WAVE: begin
+          width = chol_lanes[x];
+        end
+        S_F_WAVE, S_P_WAVE: begin
+          width     = wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4);
+          narrow    = wave_two[x];
+          work_left = wave_state == S_F_WAVE || pow_done[start];
+        end
+        S_G_WAVE: begin
+          width     = lanes_for(8'd128 - job_next[x]);
+          work_left = job_next[x] < 8'd128;
+        end
+        S_MD_WAVE: begin
+          width     = lanes_for(8'd4 - job_next[x]);
+          work_left = job_next[x] < 8'd4;
+        end
+        S_MA_WAVE: begin
+          width     = lanes_for(8'd10 - job_next[x]);
+          work_left = job_next[x] < 8'd10;
+        end
+        S_S1_WAVE, S_S2_WAVE, S_AW_WAVE, S_O_WAVE: begin
+          width     = lanes_for(8'd32 - job_next[x]);
+          work_left = job_next[x] < 8'd32;
+        end
+        S_B_WAVE: begin
+          width = 3'd1;
+        end
+        default: begin
+          work_left = 1'b0;
+        end
+      endcase
+
+      // No wave starts beside a context that runs alone, nor on the slot that the other context's held wave
+      // keeps for its one-lane partner, because it could then hold the lanes that the partner needs
+      if (width == 3'd0 || solo[1-x] || solo_want[1-x] && !solo[x] || hold_open[1-x] && next_slot == held_slot[1-x]) begin
+        next_place[x] = 6'd0;
+      end else begin
+        next_place[x] = place(free_lanes[x], width, narrow);
+      end
+
+      // Keep the width of a column's first wave, since the diagonal loop ends on the write of its first word
+      // pair, and start the three-lane wave of a row or step only while the other context holds no slot
+      if (wave_state == S_C_WAVE && first_wave[x] && next_place[x][2:0] != chol_lanes[x] ||
+          (wave_state == S_F_WAVE || wave_state == S_P_WAVE) && LANES < 4 && !wave_two[x] && hold_open[1-x]) begin
+        next_place[x] = 6'd0;
+      end
+
+      // Claims of the wave start and the sequencer's memory port, from registers alone
+      start_want[x] = state[x] != S_RUN && work_left && next_place[x][2:0] != 3'd0 ||
+                      state[x] == S_PP_WAVE ||
+                      state[x] == S_P_DECIDE && cur_umax != 16'd0 && best_valid && delta_ns < 8'sd3 && delta_ns > -8'sd3;
+      port_want[x]  = (state[x] == S_CLAMP_WRITE || state[x] == S_PP_POST && lane_raw_re[0] != 40'sd0) && fsm_write_ok ||
+                      (state[x] == S_CLAMP_READ || state[x] == S_PP_READ) && fsm_read_ok;
+    end
+
+    // The younger context starts no wave while the older one starts or may start one by streaming, and takes
+    // the port only when the older one leaves it
+    start_ok[older]  = 1'b1;
+    start_ok[~older] = !(start_want[older] || older_may_stream);
+    port_ok[older]   = 1'b1;
+    port_ok[~older]  = !port_want[older];
+  end
+
+  // Placed next wave of context x, if it may start in this cycle
+  function automatic logic [5:0] fit(input logic x);
+    return start_ok[x] ? next_place[x] : 6'd0;
+  endfunction
+
+  // One step of context x; its claims on the shared wave start and port are settled by start_ok and port_ok
   task automatic step_context(input logic x, input logic next_set);
     logic [5:0] placed;
-    logic       began_before;
     case (state[x])
       // Admit the programs in order: the R phases of a subband on the set after the present one, once the last
       // user of the present subband has ended Q, then its users, each in the context of its factor area. MBIST
@@ -2138,7 +2348,7 @@ module seq_ctrl #(
         end else if (hold_req) begin
           state[x] <= S_ABANDON;
         end else begin
-          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
               job_a[x][l] <= 5'(job_next[x] + 8'(l));
@@ -2159,15 +2369,15 @@ module seq_ctrl #(
 
       // Reciprocal of the pivot clamp value
       S_CLAMP_WRITE: begin
-        if (fsm_write_ok && !port_taken) begin
-          port_taken = 1'b1;
+        if (fsm_write_ok && port_ok[x]) begin
+          ported[x] = 1'b1;
           write_word(SRC_WORK3, W3_CLAMP, WD_CONST, 3'd0, 3'd0, 1'b0);
           state[x] <= S_CLAMP_READ;
         end
       end
       S_CLAMP_READ: begin
-        if (fsm_read_ok && !port_taken) begin
-          port_taken = 1'b1;
+        if (fsm_read_ok && port_ok[x]) begin
+          ported[x] = 1'b1;
           rd_en    <= 1'b1;
           rd_src   <= SRC_WORK3;
           rd_addr  <= W3_CLAMP;
@@ -2187,7 +2397,7 @@ module seq_ctrl #(
 
       // Pass words of R, then every other entry packed over the lanes
       S_R2_WAVE: begin
-        placed = fit(x, 3'd3, 1'b0);
+        placed = fit(x);
         if (hold_req) begin
           state[x] <= S_ABANDON;
         end else if (placed[2:0] != 3'd0) begin
@@ -2212,7 +2422,7 @@ module seq_ctrl #(
         end else if (hold_req) begin
           state[x] <= S_ABANDON;
         end else begin
-          placed = fit(x, stream_lanes, 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             next_r_pairs(x, placed);
           end
@@ -2234,7 +2444,7 @@ module seq_ctrl #(
         state[x]       <= S_Q_WAVE;
       end
       S_Q_WAVE: begin
-        placed = fit(x, 3'd3, 1'b0);
+        placed = fit(x);
         if (placed[2:0] != 3'd0) begin
           job_a[x][0] <= {word_r[x], 1'b0};
           job_b[x][0] <= {word_r[x], 1'b0};
@@ -2254,7 +2464,7 @@ module seq_ctrl #(
             state[x] <= S_C_START;
           end
         end else begin
-          placed = fit(x, q_lanes, 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             next_q_pairs(x, placed);
           end
@@ -2272,10 +2482,7 @@ module seq_ctrl #(
       S_C_WAVE: begin
         // The first wave of a column keeps its width, because the diagonal loop ends on the write of its
         // first word pair
-        placed = fit(x, chol_lanes[x], 1'b1);
-        if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
-          placed = 6'd0;
-        end
+        placed = fit(x);
         if (placed[2:0] != 3'd0) begin
           next_chol(x, placed);
         end
@@ -2299,10 +2506,7 @@ module seq_ctrl #(
         for (int l = 0; l < LANES; l++) begin
           job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
         end
-        placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
-        if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
-          placed = 6'd0;
-        end
+        placed = fit(x);
         if (placed[2:0] != 3'd0) begin
           if (LANES < 4 && !wave_two[x]) begin
             begin_pwave(x, K_FWD, placed, 7'(column[x]), PT_HOLD, TG_LIN0, 7'sd0, S_F_WAVE);
@@ -2348,12 +2552,13 @@ module seq_ctrl #(
             state[x]    <= S_MD_WAVE;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd128 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
-              job_c[x][l] <= 2'((job_next[x] + 8'(l)) >> 5);
-              job_a[x][l] <= 5'(job_next[x] + 8'(l));
-              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              job_c[x][l]     <= 2'((job_next[x] + 8'(l)) >> 5);
+              job_a[x][l]     <= 5'(job_next[x] + 8'(l));
+              job_e[x][l]     <= 9'(job_next[x] + 8'(l));
+              job_shift[x][l] <= limit_shift(11'(exp_g) - 11'(e_fwd[5'(job_next[x] + 8'(l))]));
             end
             job_next[x] <= job_next[x] + 8'(placed[2:0]);
             begin_pwave(x, K_ALIGNG, placed, 7'd1, PT_PAIRS, TG_CHAN, 7'sd0, S_G_WAVE);
@@ -2370,7 +2575,7 @@ module seq_ctrl #(
             state[x]    <= S_MA_WAVE;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd4 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
               job_c[x][l] <= 2'(job_next[x] + 8'(l));
@@ -2390,7 +2595,7 @@ module seq_ctrl #(
             state[x]      <= S_P_START;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd10 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
               job_e[x][l] <= 9'(job_next[x] + 8'(l));
@@ -2431,10 +2636,7 @@ module seq_ctrl #(
         state[x]     <= S_P_WAVE;
       end
       S_P_WAVE: begin
-        placed = fit(x, (wave_two[x] ? 3'(4 - LANES) : ((LANES < 4) ? LANE_COUNT : 3'd4)), wave_two[x]);
-        if (LANES < 4 && !wave_two[x] && hold_open[~x]) begin
-          placed = 6'd0;
-        end
+        placed = fit(x);
         if (pow_done[start] && placed[2:0] != 3'd0) begin
           for (int l = 0; l < LANES; l++) begin
             job_c[x][l] <= 2'((wave_two[x] ? LANES : 0) + l);
@@ -2504,7 +2706,7 @@ module seq_ctrl #(
           state[x] <= S_P_NEXT;
         end else if (delta_ns <= -8'sd3) begin
           state[x] <= S_P_NEXT;
-        end else if (!begun && !begin_blocked && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
+        end else if (start_ok[x] && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
           grow_p  <= (delta_ns > 8'sd0) ? (3'd1 << delta_ns[1:0]) : 3'd1;
           solo[x] <= 1'b1;
           begin_wave(x, K_GROW, 3'd1,
@@ -2550,7 +2752,7 @@ module seq_ctrl #(
             state[x]    <= S_S2_WAVE;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
               job_a[x][l] <= 5'(job_next[x] + 8'(l));
@@ -2566,7 +2768,7 @@ module seq_ctrl #(
             state[x] <= S_B_START;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
               job_a[x][l] <= 5'(job_next[x] + 8'(l));
@@ -2587,7 +2789,7 @@ module seq_ctrl #(
         state[x]    <= S_B_WAVE;
       end
       S_B_WAVE: begin
-        placed = fit(x, 3'd1, 1'b1);
+        placed = fit(x);
         if (placed[2:0] != 3'd0) begin
           job_a[x][0] <= column[x];
           begin_pwave(x, K_BACK, placed, 7'd31 - 7'(column[x]), PT_BACK, TG_LIN0, 7'sd0, S_B_NEXT);
@@ -2619,11 +2821,12 @@ module seq_ctrl #(
             state[x] <= S_PP_WAVE;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
-              job_a[x][l] <= 5'(job_next[x] + 8'(l));
-              job_e[x][l] <= 9'(job_next[x] + 8'(l));
+              job_a[x][l]     <= 5'(job_next[x] + 8'(l));
+              job_e[x][l]     <= 9'(job_next[x] + 8'(l));
+              job_shift[x][l] <= limit_shift(11'(exp_w) - 11'(e_back[5'(job_next[x] + 8'(l))]));
             end
             job_next[x] <= job_next[x] + 8'(placed[2:0]);
             begin_pwave(x, K_ALIGNW, placed, 7'd1, PT_PAIRS, TG_W, 7'sd0, S_AW_WAVE);
@@ -2633,7 +2836,7 @@ module seq_ctrl #(
 
       // Power of the aligned w and its reciprocal square root
       S_PP_WAVE: begin
-        if (!begun && !begin_blocked && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
+        if (start_ok[x] && !wv_issue[~x] && !pipe_busy && !solo[~x]) begin
           solo[x] <= 1'b1;
           begin_wave(x, K_POWP, 3'd1, 7'd32, 1'b0, S_PP_POST);
         end
@@ -2643,16 +2846,16 @@ module seq_ctrl #(
           user_zero[x] <= 1'b1;
           solo[x]      <= 1'b0;
           state[x]     <= S_O_START;
-        end else if (fsm_write_ok && !port_taken) begin
-          port_taken = 1'b1;
+        end else if (fsm_write_ok && port_ok[x]) begin
+          ported[x] = 1'b1;
           write_word(SRC_WORK3, {x, 7'd0} | W3_SCRATCH, WD_RAW, 3'd0, 3'd0, 1'b0);
           state[x] <= S_PP_READ;
         end
       end
       S_PP_READ: begin
         solo[x] <= 1'b0;
-        if (fsm_read_ok && !port_taken) begin
-          port_taken = 1'b1;
+        if (fsm_read_ok && port_ok[x]) begin
+          ported[x] = 1'b1;
           rd_en    <= 1'b1;
           rd_src   <= SRC_WORK3;
           rd_addr  <= {x, 7'd0} | W3_SCRATCH;
@@ -2684,7 +2887,7 @@ module seq_ctrl #(
             state[x] <= S_USER_END;
           end
         end else begin
-          placed = fit(x, lanes_for(8'd32 - job_next[x]), 1'b1);
+          placed = fit(x);
           if (placed[2:0] != 3'd0) begin
             for (int l = 0; l < LANES; l++) begin
               job_a[x][l] <= 5'(job_next[x] + 8'(l));
@@ -2719,7 +2922,9 @@ module seq_ctrl #(
         if (user[x] == served_bank[cbank[x]] - 4'd1) begin
           set_release[set_bank[cbank[x]]] <= 1'b1;
         end
-        older    <= ~x;
+        if (state[~x] != S_IDLE) begin
+          older <= ~x;
+        end
         state[x] <= S_IDLE;
       end
 
@@ -2729,7 +2934,11 @@ module seq_ctrl #(
           wv_fresh[x] <= 1'b1;
         end else begin
           wv_fresh[x] <= step_done[x];
-          pending[x]  <= pend_now[x] & ~grant[x];
+          for (int q = 0; q < NQ; q++) begin
+            if (lane_on[q/3] && lane_ctx[q/3] == x) begin
+              pending[q] <= pend_now[q] & ~grant[q];
+            end
+          end
         end
         if (spec_restart[x]) begin
           wv_t[x]     <= 7'd0;
@@ -2745,28 +2954,23 @@ module seq_ctrl #(
               slot_hold_ctx[wv_slot[x]] <= x;
             end
             if (wv_pipe[x]) begin
-              // Start the next wave of a streaming phase in the cycle this one ends. Such a start leaves begun
-              // as it was, since the other context already gives way to it by older_may_stream.
-              began_before = begun;
+              // Start the next wave of a streaming phase in the cycle this one ends
               state[x] <= ret[x];
               case (ret[x])
                 S_R2_PAIRS: begin
-                  placed = fit(x, stream_lanes, 1'b1);
+                  placed = fit(x);
                   if (elem_next < 9'd480 && !hold_req && placed[2:0] != 3'd0) begin
                     next_r_pairs(x, placed);
                   end
                 end
                 S_Q_PAIRS: begin
-                  placed = fit(x, q_lanes, 1'b1);
+                  placed = fit(x);
                   if (elem_next < 9'd480 && placed[2:0] != 3'd0) begin
                     next_q_pairs(x, placed);
                   end
                 end
                 S_C_WAVE: begin
-                  placed = fit(x, chol_lanes[x], 1'b1);
-                  if (first_wave[x] && placed[2:0] != chol_lanes[x]) begin
-                    placed = 6'd0;
-                  end
+                  placed = fit(x);
                   if (placed[2:0] != 3'd0) begin
                     next_chol(x, placed);
                   end
@@ -2774,7 +2978,6 @@ module seq_ctrl #(
                 default: begin
                 end
               endcase
-              begun = began_before;
             end else begin
               count[x] <= 5'd10;
               state[x] <= S_DRAIN;
@@ -2892,23 +3095,14 @@ module seq_ctrl #(
         beat_valid <= 1'b0;
       end
 
-      // Serve the older context first
-      begun      = 1'b0;
-      port_taken = 1'b0;
-      next_set   = started ? ~core_set : core_set;
-      // A younger start waits while the older context starts a wave or may start one by streaming
-      begin_blocked = 1'b0;
-      if (older) begin
-        step_context(1'b1, next_set);
-        begin_blocked = begun || older_may_stream;
-        begun         = 1'b0;
-        step_context(1'b0, next_set);
-      end else begin
-        step_context(1'b0, next_set);
-        begin_blocked = begun || older_may_stream;
-        begun         = 1'b0;
-        step_context(1'b1, next_set);
-      end
+      // Step each context once; the older one's claims were resolved above
+      next_set  = started ? ~core_set : core_set;
+      began[0]  = 1'b0;
+      began[1]  = 1'b0;
+      ported[0] = 1'b0;
+      ported[1] = 1'b0;
+      step_context(1'b0, next_set);
+      step_context(1'b1, next_set);
 
       // Retire pipelined waves in order: round, scale and write their results
       case (rt_state)
@@ -3349,7 +3543,7 @@ module seq_ctrl #(
   loop_within_16 : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) loop_open |-> loop_count <= 5'd16);
 
   // Queues of the retire engine never overflow
-  token_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) tok_pushed |-> tok_count < 3'd4 || rt_dispatch);
+  token_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) tok_held_valid |-> tok_count < 3'd4 || rt_dispatch);
   writer_room : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) wp_valid |-> wq_count < 2'd3 || (w_go && w_done));
   ready_known : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) ready_count <= tok_count);
 
@@ -3366,6 +3560,30 @@ module seq_ctrl #(
   // Two waves in flight never share a lane, and at most one wave ends in a cycle
   lanes_apart : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) (wv_held[0] & wv_held[1]) == '0);
   one_end : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(last_now[0] && last_now[1]));
+
+  // Every memory that is read takes the address of the request that leads it
+  logic read_address_led;
+
+  always_comb begin
+    read_address_led = 1'b1;
+    for (int q = 0; q < NQ; q++) begin
+      if (leader[q] && read_addr[q_src[q]] != q_addr[q]) begin
+        read_address_led = 1'b0;
+      end
+    end
+  end
+
+  read_address : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) read_address_led);
+
+  // At most one wave starts and one context takes the memory port in a cycle, and a held token is in the delay
+  // line, which every drain check reads
+  one_start : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(began[0] && began[1]));
+  one_port : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(ported[0] && ported[1]));
+  token_seen : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) tok_held_valid |-> dl_valid[0]);
+
+  // A step ends exactly when every pending request is granted
+  step_served : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
+      step_done[0] == step_full[0] && step_done[1] == step_full[1]);
 
   one_writer : assert property (@(negedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1) !(wr_en && wx_en));
 
