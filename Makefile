@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs bench mutants report picture router ci FORCE
+.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -206,6 +206,14 @@ sim:
 # Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 100 s
 reset-runs:
 	python3 tests/reset_runs.py --out build/reset_runs --jobs 4
+
+# Issue state of every cycle of every four-state run, against the sequencer before the rework of its issue logic
+# (commit 3cdb1ed, the schedule of release 1.2); outside CI, about a minute at five jobs
+TRACE_BASE = build/trace/base
+issue-trace:
+	rm -rf $(TRACE_BASE) && mkdir -p $(TRACE_BASE)
+	git archive 3cdb1ed rtl | tar -x -C $(TRACE_BASE)
+	python3 tests/trace_compare.py --simulator "$(SIMULATOR)" --rtl-a $(TRACE_BASE)/rtl --rtl-b rtl --out build/trace --jobs 5
 
 # Design description, testbench, coverage and mutants on the RTL
 bench:
