@@ -38,10 +38,12 @@ read_sdc -read_dir constraints -read_dir /opt/signoff $sdc_file
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.15 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Build
-synthesize -tradeoff 30 -tries 4 -stages $out_dir/stages
+# Build once at the core clock. High effort meets it where medium effort relaxes the aim by 136 ps (run
+# sequencer-rework).
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 report_results
+report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 5 > $out_dir/timing.rpt
 write_netlist $out_dir/$top.v
