@@ -2280,10 +2280,10 @@ module seq_ctrl #(
 
     // The younger context starts no wave while the older one starts or may start one by streaming, and takes
     // the port only when the older one leaves it
-    start_ok[older]  = 1'b1;
-    start_ok[~older] = !(start_want[older] || older_may_stream);
-    port_ok[older]   = 1'b1;
-    port_ok[~older]  = !port_want[older];
+    for (int x = 0; x < 2; x++) begin
+      start_ok[x] = older == 1'(x) || !(start_want[older] || older_may_stream);
+      port_ok[x]  = older == 1'(x) || !port_want[older];
+    end
   end
 
   // Placed next wave of context x, if it may start in this cycle
