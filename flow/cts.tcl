@@ -219,8 +219,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_step "the clock tree"
 
-# Repair setup, then hold with a margin for the fast corner and routing
-repair_timing -setup -skip_pin_swap
+# Repair setup, then hold with a margin for the fast corner and routing. The setup margin is the target of 39.5 ps
+# at sign-off, whose timer read the router's final layout 12 ps better on the reworked sequencer.
+repair_timing -setup -skip_pin_swap -setup_margin 40
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -49,11 +49,17 @@ foreach net [$block getNets] {
 # Buffer every wire over 80 um and repair slew with a 20% margin on the extracted wires. Sign-off's timer gave up to
 # 377 ps of slew at the far loads of long nets (limit 320 ps), where the router's timer gave 160 ps on the same
 # parasitics, so slew margin alone does not reach them.
+# The layout constraints hold the scan-mode register constant, and repair then leaves its wires to the clock gates'
+# test enables alone, while sign-off limits their slew in every mode (476 ps at SS behind one INVx1 on the first
+# netlist of the reworked sequencer). Free scan mode for this repair and hold it again after.
+lassign [test_control_pin u_tap.scan_mode* 0] scan_value scan_pin
+unset_case_analysis $scan_pin
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 80
+set_case_analysis $scan_value $scan_pin
 
 # Repair hold, then setup, holding unchanged cells in place
 repair_timing -hold -hold_margin 12 -allow_setup_violations
-repair_timing -setup -skip_pin_swap -setup_margin 8
+repair_timing -setup -skip_pin_swap -setup_margin 30
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
