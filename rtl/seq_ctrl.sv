@@ -3004,6 +3004,11 @@ module seq_ctrl #(
   // Phase sequencer
   always_ff @(posedge clk) begin
     logic       next_set;
+    // Clear the flags of the checks at every edge, in reset too, since a random start may set them
+    began[0]   = 1'b0;
+    began[1]   = 1'b0;
+    ported[0]  = 1'b0;
+    ported[1]  = 1'b0;
     wr_en      <= 1'b0;
     wr_first   <= 1'b0;
     rd_en      <= 1'b0;
@@ -3096,11 +3101,7 @@ module seq_ctrl #(
       end
 
       // Step each context once; the older one's claims were resolved above
-      next_set  = started ? ~core_set : core_set;
-      began[0]  = 1'b0;
-      began[1]  = 1'b0;
-      ported[0] = 1'b0;
-      ported[1] = 1'b0;
+      next_set = started ? ~core_set : core_set;
       step_context(1'b0, next_set);
       step_context(1'b1, next_set);
 
