@@ -527,3 +527,124 @@ same draw) catches mutant 24 there again:
 Mutants 0 and 20 survive, and five more (2, 7, 17, 22 and 29) cannot change any output, as given under Survivors of
 the two-context sequencer. The all-modules bar stays on the pending list.
 
+
+Reworked sequencer
+------------------
+
+The reworked sequencer (plan, Issue structure, and run record Sequencer rework) moved the draw again. Run
+``mutants-13`` is ``signoff run signoff/dottyback.toml --only mutants -j 4`` on the RTL and benches of ``e1e6e06``,
+which took 722 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+   * - ``mutants-12``, two-context sequencer
+     - 23 of 30
+     - 14 of 20
+   * - ``mutants-13``, reworked sequencer
+     - 25 of 30
+     - 16 of 20
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   pass control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   note: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+No test was added. None of the five survivors of the all-modules draw can change an output, so the bar stays one
+mutant short on this draw and on the pending list. Three of the four control survivors cannot change an output
+either, and no test was found for mutant 90. The control bar passes with both benches, but the design's own bench
+alone catches 13 of 20, one under the release bar, because mutants 100, 101 and 106 are caught only by the
+second-user bench.
+
+Where a survivor exists in one copy of ``step_context``, the copy was read from the check's mutated model. Context
+0 steps first in the sequencer's block, so its copy is the one whose multiplexers take the register itself. Figures
+from a monitor come from a copy of the RTL outside the checkout with counters in the sequencer, run with the twelve
+runs of the second-user bench and with ``test=workload``, ``rst_core``, ``backpressure``, ``lone_user`` and
+``cfg_change``. The monitor is not part of the testbench.
+
+Survivors of the reworked sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Mutant
+     - Change
+     - Why no input sequence shows it
+   * - 2, ``mbist_ctrl``
+     - the address clears in IDLE instead of CLEAR
+     - The module has not changed, and the reason given under Survivors of the built schedule holds.
+   * - 7, ``blk_exp`` of lane 1
+     - bit lengths 4 to 7 read as 0 to 3
+     - The module has not changed, and the mutated model still drops bit 2 after the stage of bit 10. The rework
+       changed no line that reads ``lane_bits``, ``bits_max`` or ``bits_pow``, so the exponents and shifts
+       listed under Survivors of the built schedule are the same, and that reason holds.
+   * - 26
+     - bit 3 of ``job_next`` inverted in ``job_next[x] < 8'd32``, in the logic of ``start_want``
+     - The compare is true exactly when bits 7 to 5 are 0, so bit 3 never changes its result. The mutant equals
+       the design for every value, in every cycle. The check's proof did not settle it in its time.
+   * - 28
+     - the third entry of the writer queue stops counting down at a delay of 2
+     - Only ``w_go`` reads the delays, and only that of entry 0. The mutant keeps entry 2 at 2 where the design
+       goes on to 1 and 0. A pop moves entry 2 to entry 1 less one (1 against 0), and entry 1 reaches entry 0
+       either after counting down to 0 or through a pop that takes one more off, so entry 0 receives 0 in both.
+       A push writes the same delay into its entry in both. Entry 0 therefore holds the same delay in every
+       cycle, for any schedule, which replaces the launch-spacing reason given for this entry before.
+   * - 29, ``u_work[2]`` address bit 4
+     - one address bit inverted at every functional access
+     - The reason given under Survivors of the built schedule for ``u_work[1]`` holds: each word is only stored
+       in another place, and MBIST has its own address.
+   * - 95
+     - in context 0's copy, the arm of S_CLAMP_READ in the logic of ``rd_tag`` taken in every other state and not
+       in S_CLAMP_READ
+     - Outside its two read states the copy writes the clamp tag whenever the port is free to it, and every other
+       read writes its own tag later in the block. The only read that can carry a wrong tag is context 0's clamp
+       read, which keeps the tag of the cycle before. In the cycle of the clamp write, ``fsm_write_ok`` holds, so
+       the retire engine is idle and the copy writes the clamp tag, which no other read replaces, because
+       context 0 has the port. The read then issues in the next cycle unless context 1 takes the port by
+       arriving in S_PP_POST in that very cycle. The power-of-w wave before S_PP_POST runs alone for at least 32
+       cycles with the port free, so context 0 writes its clamp word within four cycles of that wave's start
+       if its R1 waves are done, and otherwise after context 1's read. The monitor saw context 0 in S_CLAMP_READ
+       for exactly one cycle every time.
+   * - 102
+     - the wave start of the power iteration does not clear ``wv_gate``
+     - Only the Cholesky factor and the forward and back solves set ``wv_gate``. Between the forward solve and
+       S_P_WAVE the context issues at least one wave of G, which clears it, and the back solve comes after the
+       power iteration. Reset clears it too, so it is already 0 at every start of S_P_WAVE.
+   * - 103
+     - in context 0's copy, bit 0 of ``rd_kind`` inverted in every cycle in which that context does not read
+     - ``rd_kind`` then toggles while idle. The three reads (context 0's, context 1's later in the block and the
+       retire engine's last) each write it in the cycle of ``rd_en``. The diagonal unit uses the kind only
+       under ``diag_valid`` (the clamp load and the pivot flag) and in ``early_t``, which the retire engine takes
+       at count 6 of the diagonal loop, in the slot of its own pivot read. The unit's ``early_pivot`` goes to no
+       load at the top.
+
+No test was found for mutant 90:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Mutant
+     - Change
+     - Why it stays
+   * - 90
+     - ``!rt_dispatch`` stuck at 1 in ``fsm_write_ok``
+     - The clamp write of an R start can then meet a launch of the retire engine. Only the launch of a column's
+       first wave writes in its own cycle, and its write wins, so the new clamp word is lost and a clamped pivot
+       of that subband would take the clamp value of the subband before. The power-of-w write cannot meet a
+       launch, because its wave starts with the pipeline empty and runs alone. The monitor saw the clamp write
+       wait on a launch in 4 cycles of ``clamp_floor``, and on a column's first wave in none. In ``clamp_lone``
+       the first R beside a factor starts one cycle after that factor's S_C_START, the earliest start that the
+       phase rule allows, and its R1 waves get only the lanes that the factor leaves. The clamp write then comes
+       83 cycles after the factor's last first-wave launch there and in ``lone_user``. The other 64 R starts
+       that follow a factor in the monitored runs write their clamp word 2,346 cycles or more after its last
+       first-wave launch. No input was found that ends the R1 waves inside the older user's factor.
+
+The benches simulate only 3 lanes, so the 4- and 5-lane branches of the sequencer are not run at all, and the
+figures of the monitor hold at 3 lanes only. ``make sim`` passes all 28 four-state runs on this commit.
