@@ -60,13 +60,15 @@ $(FLOW)/synth/dottyback.v: $(FLOW)/synth.sum
 # Measurement builds of the sequencer against release 1.0 at the core clock's period: cells by module, by function
 # (in a copy that keeps the nets at the borders of the request generator and the resolver) and in copies that step
 # each context once, step the first context alone or place every wave at lane 0. Beside them, the worst paths of one
-# try at the core clock. The copies are written under build/measure and never into rtl/.
+# try at the core clock. The copies are written under build/measure and never into rtl/. The builds measure release
+# 1.2's RTL (commit a9d4ded), release 1.0's where they end in -1.0, and this tree's in core-1.3.
 MEASURE = build/measure
 MEASURE_OLD = $(MEASURE)/release-1.0/rtl
+MEASURE_12 = $(MEASURE)/release-1.2/rtl
 # Period of the core clock in the functional constraints
 MEASURE_PERIOD = 1017.2
 MEASURE_BUILDS = flow hier fixed clock fixed-1.0 core core-flat core-1.0 marked marked-1.0 fixed_order first_only \
-                 plain_fit
+                 plain_fit core-1.3
 
 $(MEASURE)/flow/dottyback.v: MEASURE_KIND = flat
 $(MEASURE)/hier/dottyback.v: MEASURE_KIND = hier
@@ -80,16 +82,22 @@ $(MEASURE)/fixed_order/dottyback.v: MEASURE_VARIANT = fixed_order
 $(MEASURE)/first_only/dottyback.v: MEASURE_VARIANT = first_only
 $(MEASURE)/plain_fit/dottyback.v: MEASURE_VARIANT = plain_fit
 
-MEASURE_SOURCE = rtl
+MEASURE_SOURCE = $(MEASURE_12)
 $(MEASURE)/%-1.0/dottyback.v: MEASURE_SOURCE = $(MEASURE_OLD)
+$(MEASURE)/core-1.3/dottyback.v: MEASURE_SOURCE = rtl
 
 # Release 1.0's RTL
 $(MEASURE_OLD):
 	mkdir -p $(@D)
 	git archive aa0485d rtl | tar -x -C $(@D)
 
+# Release 1.2's RTL
+$(MEASURE_12):
+	mkdir -p $(@D)
+	git archive a9d4ded rtl | tar -x -C $(@D)
+
 # Build, with a copy of the sequencer in the place of its source where the build names one
-$(MEASURE)/%/dottyback.v: tools/synth_measure.tcl flow/measure_variants.py $(RTL) $(SDC) | $(MEASURE_OLD)
+$(MEASURE)/%/dottyback.v: tools/synth_measure.tcl flow/measure_variants.py $(RTL) $(SDC) | $(MEASURE_OLD) $(MEASURE_12)
 	mkdir -p $(@D)
 	$(if $(MEASURE_VARIANT),python3 flow/measure_variants.py $(MEASURE_VARIANT) $(MEASURE_SOURCE)/seq_ctrl.sv $(@D)/seq_ctrl.sv)
 	start=$$(date +%s) && \
@@ -102,11 +110,13 @@ $(MEASURE)/summary.txt: $(MEASURE_BUILDS:%=$(MEASURE)/%/dottyback.v) flow/measur
 	{ echo "Builds"; \
 	  python3 flow/measure_cells.py builds $(MEASURE_BUILDS:%=$(MEASURE)/%); \
 	  cat $(MEASURE_BUILDS:%=$(MEASURE)/%/wall.txt); \
-	  echo; echo "Cells by module, release 1.0 against this tree"; \
+	  echo; echo "Cells by module, release 1.0 against release 1.2"; \
 	  python3 flow/measure_cells.py modules $(MEASURE)/core-1.0/cells.rpt $(MEASURE)/core/cells.rpt; \
+	  echo; echo "Cells by module, release 1.2 against this tree"; \
+	  python3 flow/measure_cells.py modules $(MEASURE)/core/cells.rpt $(MEASURE)/core-1.3/cells.rpt; \
 	  echo; echo "Sequencer by function, release 1.0"; \
 	  python3 flow/measure_cells.py functions $(MEASURE)/marked-1.0/dottyback.v; \
-	  echo; echo "Sequencer by function, this tree"; \
+	  echo; echo "Sequencer by function, release 1.2"; \
 	  python3 flow/measure_cells.py functions $(MEASURE)/marked/dottyback.v --detail; \
 	  echo; echo "Worst endpoints of one try at the core clock"; \
 	  python3 flow/measure_cells.py paths $(MEASURE)/fixed/timing.rpt; \

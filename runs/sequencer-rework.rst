@@ -96,6 +96,89 @@ a given clock relaxes its aim on the first paths that miss, and the rest follows
 one try, and the synthesis script now builds that way. A trial that kept the sequencer's wave registers out of
 clock gating gained 18 ps at medium effort and was not needed at high effort.
 
+Cells by module
+---------------
+
+The flow's netlist falls from 86,560 cells (release 1.2) to 73,251. Most of that is the way synthesis builds: release
+1.2's RTL in one try at high effort gives 75,604 cells (relaxed), against 86,560 at a free period that went 21 ps
+below the clock. Held to one setting, the modules kept and a free period no lower than the core clock (builds
+``core`` and ``core-1.3`` of ``make synth-measure``, 109 and 67 s), the rework takes 2,627 cells out of the
+sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - seq_ctrl
+     - 1
+     - 44,274
+     - 41,647
+     - -2,627
+   * - cmac_lane
+     - 3
+     - 16,336
+     - 16,826
+     - +490
+   * - sram_256x64, without the macros
+     - 12
+     - 4,489
+     - 4,483
+     - -6
+   * - blk_exp
+     - 3
+     - 4,390
+     - 4,399
+     - +9
+   * - wgt_egress
+     - 1
+     - 3,902
+     - 3,911
+     - +9
+   * - bank_xbar
+     - 1
+     - 3,427
+     - 3,425
+     - -2
+   * - rsqrt_unit
+     - 1
+     - 1,955
+     - 2,011
+     - +56
+   * - top, with jtag_tap, mbist_ctrl, sync_2ff and reset_sync
+     - 1
+     - 1,115
+     - 1,126
+     - +11
+   * - chan_ingress
+     - 1
+     - 1,071
+     - 1,070
+     - -1
+   * - cfg_regs
+     - 1
+     - 617
+     - 628
+     - +11
+   * - chol_diag
+     - 1
+     - 252
+     - 243
+     - -9
+   * - Total, with lane_array
+     - 
+     - 81,829
+     - 79,771
+     - -2,058
+
+The sequencer's saving is the second request generator and resolver. The lanes moved by 490 cells with the same
+text, inside the spread of about 1,000 cells between two builds of one module (run ``sequencer-measure``). The
+sequencer therefore still carries most of the second context's cost, and the target of 75,000 cells is met by the
+build at the core clock rather than by the RTL alone.
+
 Schedule
 --------
 
