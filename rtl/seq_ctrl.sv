@@ -3049,6 +3049,11 @@ module seq_ctrl #(
       older        <= 1'b0;
       slot_hold[0] <= 1'b0;
       slot_hold[1] <= 1'b0;
+      // Reset the held slots' owners too, since both contexts' next waves now read them in every cycle
+      held_slot[0]     <= 1'b0;
+      held_slot[1]     <= 1'b0;
+      slot_hold_ctx[0] <= 1'b0;
+      slot_hold_ctx[1] <= 1'b0;
       next_area    <= 1'b0;
       next_user    <= 4'd0;
       next_needs_r <= 1'b1;
