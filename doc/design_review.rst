@@ -250,7 +250,7 @@ Release 1.3 changes the sequencer's issue logic (plan, Issue structure). That su
    * - 7
      - The block's cell count lies far above the specification's estimate of 50,000, so the outline and utilization would not hold.
      - none
-     - The figures are of the whole block. The outline is frozen and placement reports its utilization in every run (50% in ``release-1.3``). The lane count is set in the plan (Lane count).
+     - The figures are of the whole block. The outline is frozen and placement reports its utilization in every run (50.7% in ``release-1.3``). The lane count is set in the plan (Lane count).
      - ``make check-floorplan``
    * - 8
      - The 150-cycle cost given for registered requests is the cost of taking out the ``ahead`` rule, not of registering the requests.
