@@ -140,7 +140,7 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
-The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.2``), and the static drop at 1.25 times the worse one.
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.3``), and the static drop at 1.25 times the worse one.
 
 .. list-table::
    :header-rows: 1
@@ -150,26 +150,26 @@ The supply must carry the worse of two workloads. The table gives their power at
      - VDD drop at 1x (mV)
      - VSS drop at 1x (mV)
    * - sustained, one subband of the workload run's steady state (72,506 cycles)
-     - 100.07
-     - 8.03
-     - 6.91
+     - 100.42
+     - 8.01
+     - 6.94
    * - MBIST on all twelve macros
-     - 94.44
-     - 8.09
+     - 94.64
+     - 8.01
      - 6.89
    * - 1.25 times the sustained workload
-     - 125.08
-     - 10.03 (1.59%)
-     - 8.64 (1.37%)
+     - 125.53
+     - 10.02 (1.59%)
+     - 8.68 (1.38%)
 
-The limit is 3% of VDD on each rail. MBIST draws less power but drops VDD 0.06 mV more, because its current is gathered in the macros. Scaled to 1.25 times, it would read 1.60%. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
+The limit is 3% of VDD on each rail. The two workloads drop VDD alike (8.01 mV), because MBIST's smaller current is gathered in the macros, and the sustained workload drops VSS more. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
 
 Clock trees
 -----------
 
 The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of four buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.2``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.3``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
 
 .. list-table:: Insertion delay per branch
    :header-rows: 1
@@ -183,53 +183,53 @@ The tables come from the final layout with extracted wires in the functional mod
      - Mean at FF
      - Latest at FF
    * - ``clk`` west leg, registers
-     - 9,722
-     - 274.2
-     - 304.8
-     - 339.9
-     - 160.6
-     - 179.2
-     - 201.8
+     - 9,084
+     - 265.8
+     - 297.5
+     - 332.8
+     - 154.3
+     - 174.5
+     - 197.7
    * - ``clk`` west leg, macros
      - 10
-     - 314.2
-     - 348.2
-     - 362.4
-     - 180.6
-     - 204.5
-     - 216.0
+     - 308.4
+     - 334.7
+     - 353.5
+     - 175.7
+     - 195.4
+     - 211.9
    * - ``clk`` south leg, registers
-     - 6,200
-     - 273.2
-     - 305.7
-     - 319.0
-     - 159.1
-     - 176.9
-     - 185.0
+     - 6,986
+     - 261.2
+     - 298.2
+     - 323.5
+     - 152.5
+     - 172.1
+     - 187.0
    * - ``clk`` south leg, macros
      - 2
-     - 336.8
-     - 337.4
-     - 337.9
-     - 193.2
-     - 194.4
-     - 195.6
+     - 319.0
+     - 324.1
+     - 329.2
+     - 182.9
+     - 186.4
+     - 189.9
    * - ``reg_clk``
      - 239
-     - 323.1
-     - 326.1
-     - 329.7
-     - 167.4
-     - 169.7
-     - 171.8
+     - 281.0
+     - 291.1
+     - 300.4
+     - 146.1
+     - 151.1
+     - 155.3
    * - ``tck``
      - 52
-     - 198.1
-     - 198.3
-     - 200.1
-     - 105.0
-     - 109.1
-     - 109.6
+     - 144.0
+     - 144.7
+     - 149.6
+     - 73.2
+     - 74.7
+     - 75.6
 
 The next table gives the arrival at the registers that take or drive each group of ports. The port budgets of the constraints are measured from the register nearest the mean arrival of the port's clock.
 
@@ -245,51 +245,51 @@ The next table gives the arrival at the registers that take or drive each group 
    * - ``chan_*`` inputs
      - ``clk``
      - 104
-     - 296.0
-     - 37.1
-     - 176.6
+     - 287.2
+     - 55.6
+     - 171.1
    * - ``chan_tready``
      - ``clk``
      - 1
-     - 285.9
+     - 280.7
      - 0.0
-     - 169.3
+     - 165.7
    * - ``wgt_tready``
      - ``clk``
      - 58
-     - 283.3
-     - 17.8
-     - 166.3
+     - 270.3
+     - 8.0
+     - 158.6
    * - ``wgt_*`` outputs
      - ``clk``
      - 74
-     - 304.8
-     - 23.2
-     - 176.0
+     - 297.2
+     - 35.7
+     - 170.9
    * - ``cfg_*`` inputs
      - ``reg_clk``
      - 64
-     - 325.4
-     - 4.5
-     - 169.1
+     - 294.0
+     - 17.8
+     - 152.5
    * - ``cfg_*`` outputs
      - ``reg_clk``
      - 38
-     - 325.7
-     - 6.3
-     - 169.5
+     - 294.6
+     - 16.7
+     - 152.7
    * - ``jtag_*`` inputs
      - ``tck``
-     - 14
-     - 198.4
-     - 0.4
-     - 109.4
+     - 13
+     - 144.6
+     - 0.5
+     - 74.6
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 2
-     - 199.8
-     - 0.5
-     - 105.1
+     - 149.6
+     - 0.0
+     - 73.2
 
 Scan
 ----

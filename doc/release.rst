@@ -1,6 +1,127 @@
 Dottyback-SLNR releases
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 is the ``dottyback`` block with its sequencer's issue logic rebuilt for timing margin and area, with
+release 1.2's schedule cycle for cycle (plan, Issue structure). It is a new netlist in the frozen outline, with the
+pins, macros and clock structure of release 1.2. Its figures come from run ``release-1.3``, which is ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of commit ``a3f2b4c``. The run's record is
+``runs/release-1.3.rst``, and the work that led to it is in ``runs/sequencer-rework.rst``.
+
+Verdict
+~~~~~~~
+
+The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not applicable: lock, frozen, antenna, levels, faults, record``. Every own check passed, and make ended with exit 0. The block is not signed off:
+
+- ``mutants``: 25 of 30 caught against 26. The control-logic bar is met (16 of 20).
+- ``goals``: 3 lanes x 9,053 cycles, 27,159 lane-cycles per user-subband against 22,000.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The sequencer steps each context once, forms its wave-start and port claims from registers, forms requests by
+  lane, and ends a step from the requests (plan, Issue structure). The schedule is release 1.2's (``make
+  issue-trace``), so the workload figure (9,053 cycles), the power window and the weights are unchanged.
+- Synthesis builds once at the core clock, at high effort: 73,906 cells against 86,560, with the estimate met and
+  no relaxed aim.
+- Setup +31.0 ps and hold +12.7 ps worst over four modes and three corners, against +14.9 and +12.1 ps. The
+  flow's repair aims 40 ps above zero before routing and 30 ps in the ECO, and the ECO repairs the slew of the
+  scan-mode wires to the clock gates' test enables.
+- Global routing ends with 0 and 0 tracks (3 and 1 in release 1.2).
+- Power 100.42 mW sustained and 94.64 mW in MBIST, with a drop at 1.25 times of VDD 1.59% and VSS
+  1.38% (100.07 mW, 94.44 mW, 1.59% and 1.37%). The power is not lower, because the repair for the setup
+  target sized cells up and took more SLVT cells.
+- The reciprocal square root's valid bits reset with the diagonal unit, and the integration notes ask for two
+  ``clk`` edges of ``rst_n`` in place of eight (run ``reset-length``).
+- The interface (Weight stream) states the throughput bound as a mean over the steady state.
+- The unused clock-gate wrapper is gone from the RTL; synthesis inserts every clock gate (plan, Clocks).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Manifest from run ``release-1.3``. The LEF's pins are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 155,583,714
+     - ``cdc9e3ec61b53bbc717b329d1a93de867201e5ad6e6ba9241c63ff791b1ba4ee``
+   * - ``dottyback.v``
+     - 25,089,976
+     - ``798dda87d4712a67fe08adf2817cc4b6c0abc9d652c96ddced6a91d3bd606a7f``
+   * - ``dottyback.lef``
+     - 3,135,976
+     - ``c97c2045e7f0559e4572b4821970b799ee6220d76209a537fb3339203b635d60``
+   * - ``dottyback_SS.lib``
+     - 712,441
+     - ``9fa251d5db3b50dfd87c8de11bead07ea1f05bdc63f15541ea4a0c2c992a60d5``
+   * - ``dottyback_FF.lib``
+     - 719,847
+     - ``34430e520e86f9da16fe6c6dc8dfa83e3d99b4f7583418e16177eb83f4835df4``
+   * - ``dottyback_SS.spef``
+     - 191,618,184
+     - ``50e8b86b42849b487eb1d9e994fa827ee6939b42071744717382344700633b9e``
+   * - ``dottyback_FF.spef``
+     - 191,618,184
+     - ``50e8b86b42849b487eb1d9e994fa827ee6939b42071744717382344700633b9e``
+   * - ``dottyback_func.sdc``
+     - 126,375
+     - ``a586a18c370ccb48bfafc17e36d0c427b0fa8549a7fc0c95975a07eaa8ae9c18``
+   * - ``dottyback_shift.sdc``
+     - 287,910
+     - ``2641b7eb96ff6ecd9acc2f46dfd4c3a15c2d7f6142e52937f3db391490c604d8``
+   * - ``dottyback_capture.sdc``
+     - 287,910
+     - ``c93b2e70d7b2b1dd16e720cbba3a4d674e0e1e14051161ba784569657b325168``
+   * - ``dottyback_mbist.sdc``
+     - 126,375
+     - ``a65f3c83b821a3077a2c46cf343c69354178545b8779f287b72cec108fc4ab00``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,270,428
+     - ``61c93f7091da79cb5a5e530dd278e00ce6230e66858a1cd794a13021ef26d5a3``
+   * - ``dottyback_scan_chains.rst``
+     - 1,937
+     - ``8fc83f3db40b6fe582725a8c5e1957b5ca6b1a01eee7eb4b391aa0f3f1849447``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+
+``make readback`` read them back in 20 fresh sessions of the router and the timer, every view without error, and
+every endpoint and port bit timed in every session.
+
+Known misses
+~~~~~~~~~~~~
+
+- The throughput goal at steady state: 3 lanes x 9,053 cycles, 27,159 against 22,000.
+- Release 1.3's own setup target: +31.0 ps against at least +39.5 ps (+39.6 ps on the trial netlist of
+  ``6193abd``).
+- The all-modules mutant bar: 25 of 30 against 26.
+- Release 1.3's own power target (lower than release 1.2's): 100.42 mW sustained against 100.07 mW.
+- The precision study's own bound, which four of its nine channel sets miss at the chosen defaults.
+- The timing models carry no derate on their clock-to-output arcs and leave out the exceptions given with ``-to``.
+- Power and drop come from zero-delay activity and the macro's typical-only Liberty.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The list of release 1.0 holds, and the run's ``record`` check compared nothing, since the run renewed the figures.
+The setup figure was not tried on other placements.
+
 Release 1.2
 -----------
 

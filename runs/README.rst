@@ -237,10 +237,30 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      -
      -
      -
+   * - ``sequencer-rework``
+     - ``6193abd``
+     - synthesis trials at the core clock, issue trace and layout trials of the reworked sequencer; sign-off's slack
+       and electrical checks only, on the trial layout
+     - +39.6
+     - 0
+     - +13.6
+     - 0, and 0 after repair
+     - 0
+     - 73,251 (cells)
+   * - ``release-1.3``
+     - ``a3f2b4c``
+     - release: sign-off from an empty build folder, own checks and the read-back of the views, on the reworked
+       sequencer
+     - +31.0
+     - 0
+     - +12.7
+     - 0, and 0 after repair
+     - 0
+     - 14,984
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``reset-length.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
 ``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
 run logs at the time, which were not kept.

@@ -3,17 +3,17 @@ dottyback,bench_lanes,3
 dottyback,bench_power_from_ns,236719
 dottyback,bench_power_to_ns,310458
 dottyback,bench_user_subband_cycles,9053
-dottyback,cell_area_um2,16149.6
+dottyback,cell_area_um2,14983.5
 dottyback,core_area_um2,46342.5
 dottyback,die_area_um2,46485.1
-dottyback,excepted_endpoints,9828
+dottyback,excepted_endpoints,9840
 dottyback,exceptions,20
-dottyback,hold_slack_ns,0.012097
+dottyback,hold_slack_ns,0.012682
 dottyback,lane_cycles_per_user_subband,27159
 dottyback,max_delays_ns,33.0516
 dottyback,period_ns,1.0172
-dottyback,power_mw,99.7905
-dottyback,setup_slack_ns,0.01486
-dottyback,synth_cells,86560
-dottyback,timed_endpoints,145416
-dottyback,wire_length_um,880985
+dottyback,power_mw,100.139
+dottyback,setup_slack_ns,0.031016
+dottyback,synth_cells,73906
+dottyback,timed_endpoints,146626
+dottyback,wire_length_um,823312
