@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -273,6 +273,18 @@ control-x:
 # Checks that the gate-level checks fail on bad inputs
 test-gate-checks:
 	python3 tests/test_gate_checks.py $(FLOW)/final.v $(FLOW)/scan_chains.tsv --simulator "$(SIMULATOR_NETLIST)" --out build/gate/tests
+
+# Flip-flops that a held reset leaves unknown, by three-valued simulation of the final netlist; about 10 s.
+# RESET_NETLIST picks another netlist, and RESET_CHECK names a file of registers that must have a reset.
+RESET_NETLIST = $(FLOW)/final.v
+RESET_CHECK =
+
+reset-audit:
+	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_audit $(if $(RESET_CHECK),--check $(RESET_CHECK))
+
+# Checks that the reset audit stops on spoiled copies of the netlist and the Liberty; about a minute
+test-reset-audit:
+	python3 tests/test_reset_audit.py $(RESET_NETLIST) --out build/reset_audit/tests
 
 # Outline, utilization, threshold mix and scan chains of the routed design
 final-layout:
