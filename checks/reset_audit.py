@@ -1026,7 +1026,7 @@ def simulate(design, held, forced, cycles):
 
 FLOP_HEADER = ["instance", "cell", "suffix", "reset_kind", "module", "path", "register", "bit", "clock", "clock_gate",
                "gate_enable", "forced", "result", "cycles", "value"]
-REGISTER_HEADER = ["module", "register", "instances", "bits", "suffixes", "reset_kind", "defined", "undefined",
+REGISTER_HEADER = ["module", "register", "instances", "bits", "suffixes", "reset_kind", "own", "later", "undefined",
                    "gated_off", "cycles"]
 
 
@@ -1051,13 +1051,16 @@ def write_reports(out, rows, netlist_path, cycles, seconds):
     summary = []
     for (module, register), members in sorted(groups.items()):
         defined = [row for row in members if row["result"] == "defined"]
+        own = [row for row in defined if int(row["cycles"]) <= 1]
         summary.append({
             "module": module, "register": register,
             "instances": len({row["path"] for row in members}),
             "bits": len(members),
             "suffixes": ",".join(sorted({row["suffix"] for row in members})),
             "reset_kind": ",".join(sorted({row["reset_kind"] for row in members})),
-            "defined": len(defined), "undefined": len(members) - len(defined),
+            "defined": len(defined), "undefined": len(members) - len(defined), "own": len(own),
+            "later": len(defined) - len(own),
+            "later_cycles": cycle_range([int(row["cycles"]) for row in defined if int(row["cycles"]) > 1]),
             "gated_off": sum(1 for row in members if row["result"] != "defined" and row["gate_enable"] == "0"),
             "cycles": cycle_range([int(row["cycles"]) for row in defined]),
         })
@@ -1066,24 +1069,30 @@ def write_reports(out, rows, netlist_path, cycles, seconds):
         for entry in summary:
             table.write("\t".join(str(entry[key]) for key in REGISTER_HEADER) + "\n")
 
+    # A register has a reset of its own when the first reset edge defines it. One that a later edge defines
+    # follows other registers that reset, and a one-edge reset leaves it unknown.
     flops = [row for row in rows if row["reset_kind"] != "latch"]
-    with_reset = sum(1 for row in flops if row["result"] == "defined")
+    own = sum(1 for row in flops if row["result"] == "defined" and int(row["cycles"]) <= 1)
+    later = sum(1 for row in flops if row["result"] == "defined" and int(row["cycles"]) > 1)
     latches = len(rows) - len(flops)
-    without = [entry for entry in summary if entry["undefined"]]
-    lines = [f"Registers without reset in {netlist_path}",
+    without = [entry for entry in summary if entry["own"] < entry["bits"]]
+    lines = [f"Registers without a reset of their own in {netlist_path}",
              f"Reset held for {cycles} cycles from an unknown start; the audit took {seconds:.0f} s.", "",
-             f"flip-flops      {len(flops)}",
-             f"with reset      {with_reset}",
-             f"without reset   {len(flops) - with_reset}",
-             f"registers       {len(summary)}, {len(without)} of them with bits left undefined",
-             f"lockup latches  {latches} (not counted)", ""]
+             f"flip-flops                 {len(flops)}",
+             f"with a reset of their own  {own}",
+             f"defined on a later edge    {later}",
+             f"never defined              {len(flops) - own - later}",
+             f"registers                  {len(summary)}, {len(without)} of them with bits that have no reset of their own",
+             f"lockup latches             {latches} (not counted)", ""]
     widths = [max([len("module")] + [len(entry["module"]) for entry in without]),
               max([len("register")] + [len(entry["register"]) for entry in without])]
-    lines.append(f"{'module':{widths[0]}}  {'register':{widths[1]}}  {'bits':>5}  {'of':>5}  {'instances':>9}  "
-                 f"{'gated off':>9}  suffixes")
+    lines.append(f"{'module':{widths[0]}}  {'register':{widths[1]}}  {'bits':>5}  {'of':>5}  {'later':>5}  "
+                 f"{'on edge':>7}  {'never':>5}  {'instances':>9}  {'gated off':>9}  suffixes")
     for entry in without:
-        lines.append(f"{entry['module']:{widths[0]}}  {entry['register']:{widths[1]}}  {entry['undefined']:>5}  "
-                     f"{entry['bits']:>5}  {entry['instances']:>9}  {entry['gated_off']:>9}  {entry['suffixes']}")
+        lines.append(f"{entry['module']:{widths[0]}}  {entry['register']:{widths[1]}}  "
+                     f"{entry['bits'] - entry['own']:>5}  {entry['bits']:>5}  {entry['later']:>5}  "
+                     f"{entry['later_cycles']:>7}  {entry['undefined']:>5}  {entry['instances']:>9}  "
+                     f"{entry['gated_off']:>9}  {entry['suffixes']}")
     (out / "no_reset.txt").write_text("\n".join(lines) + "\n")
 
     # Compare each result with the reset that the register's suffix names
@@ -1137,7 +1146,7 @@ def check_registers(wanted, rows):
             members = [row for row in rows if (row["register"] if row["path"] == "-"
                                                else f"{row['path']}.{row['register']}") == words[0]]
         label = " ".join(words)
-        left = [row for row in members if row["result"] != "defined"]
+        left = [row for row in members if row["result"] != "defined" or int(row["cycles"]) > 1]
         if not members:
             print(f"check: FAIL {label}: not in the netlist")
             failed += 1
@@ -1266,9 +1275,9 @@ def main():
         seconds = time.time() - begin
         summary = write_reports(args.out, rows, args.netlist, args.cycles, seconds)
         flops = [row for row in rows if row["reset_kind"] != "latch"]
-        with_reset = sum(1 for row in flops if row["result"] == "defined")
-        progress(f"{len(flops)} flip-flops, {with_reset} with reset, {len(flops) - with_reset} without, in "
-                 f"{sum(1 for entry in summary if entry['undefined'])} registers ({seconds:.0f} s)")
+        own = sum(1 for row in flops if row["result"] == "defined" and int(row["cycles"]) <= 1)
+        progress(f"{len(flops)} flip-flops, {own} with a reset of their own, {len(flops) - own} without, in "
+                 f"{sum(1 for entry in summary if entry['own'] < entry['bits'])} registers ({seconds:.0f} s)")
         progress(f"reports in {args.out}: flops.tsv, registers.tsv, no_reset.txt, suffixes.txt")
 
         if args.check:

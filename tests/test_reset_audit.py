@@ -21,6 +21,10 @@ import reset_audit  # noqa: E402
 BYPASSED = ["hold_ack$_SDFF_PP0_", "u_seq.wx_hold$_SDFF_PP0_"]
 LISTED = ["dottyback hold_ack", "u_seq.wx_hold"]
 
+# A register with a reset of its own, whose output the first bypassed register copies in another spoiled copy,
+# so that only the second reset edge defines it
+FOLLOWED = "hold_req_q$_SDFF_PP0_"
+
 # A port that is unknown under reset
 STRAY_NET = "chan_tvalid"
 
@@ -111,6 +115,11 @@ def main():
     unknown = args.out / "unknown_cell.v"
     cell = unknown_cell(text, unknown)
     print(f"reset audit tests: one cell renamed to {cell}", flush=True)
+    following = args.out / "following.v"
+    start, end = instance_span(text, FOLLOWED)
+    followed_net = re.search(r"\.QN\(([^)]*)\)", text[start:end]).group(1).strip()
+    bypass_reset(text, following, [BYPASSED[0]], followed_net)
+    print(f"reset audit tests: D of {BYPASSED[0]} tied to the output of {FOLLOWED}", flush=True)
     truncated = args.out / "truncated.v"
     truncate(text, truncated)
     stray = args.out / "stray_line.v"
@@ -124,6 +133,9 @@ def main():
          0, [f"check: pass {line}" for line in LISTED]),
         ("reset gates bypassed", [str(bypassed), "--out", str(args.out / "bypassed"), "--check", str(listing)],
          1, [f"check: FAIL {line}: 1 of 1 bits without reset" for line in LISTED]),
+        ("register that only follows a reset", [str(following), "--out", str(args.out / "following"),
+                                                 "--check", str(listing)],
+         1, [f"check: FAIL {LISTED[0]}: 1 of 1 bits without reset", f"check: pass {LISTED[1]}"]),
         ("unknown cell", [str(unknown), "--out", str(args.out / "unknown")], 2,
          [f"cells without a Liberty view: {cell} (1)"]),
         ("truncated netlist", [str(truncated), "--out", str(args.out / "truncated")], 2, ["the netlist ends"]),
