@@ -26,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?")
     parser.add_argument("--rtl", action="store_true", help="run on the RTL instead of a netlist")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--run-cycles", type=int, default=500)
@@ -35,13 +36,13 @@ def main():
         parser.error("give a netlist or --rtl")
     args.out.mkdir(parents=True, exist_ok=True)
     begin = time.time()
-    design = "the RTL" if args.rtl else args.netlist
+    design = f"the RTL of {args.design}" if args.rtl else args.netlist
     name = "rtl" if args.rtl else "netlist"
     report = [f"Control outputs after reset on {design}, from an unknown start", ""]
 
     try:
         words = gatelib.simulator_words(args.simulator)
-        files = [*gatelib.design_files(args.out, None if args.rtl else args.netlist),
+        files = [*gatelib.design_files(args.out, None if args.rtl else args.netlist, args.design),
                  gatelib.ROOT / "tb" / "control_x_tb.sv"]
         listing = gatelib.write_list(args.out, f"control_x_{name}_files.f", files)
         code, lines, seconds = gatelib.simulate(words, listing, "control_x_tb", [f"+run_cycles={args.run_cycles}"],

@@ -87,16 +87,16 @@ def netlist_copy(netlist, out):
     return copy
 
 
-def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_files(description="design.json"):
+    design = json.loads(require(ROOT / description, "design description").read_text())
     return [require(ROOT / name, "RTL source") for name in design["files"]]
 
 
 # List the netlist with its cell models, or the RTL, and the macro model
-def design_files(out, netlist=None):
+def design_files(out, netlist=None, description="design.json"):
     macro = require(MACRO_MODEL, "macro model")
     if netlist is None:
-        return [*rtl_files(), macro]
+        return [*rtl_files(description), macro]
     return [*cell_models(out), netlist_copy(netlist, out), macro]
 
 

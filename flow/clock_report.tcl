@@ -3,14 +3,15 @@
 # Read the final layout at one corner, as sign-off times it
 set corner $::env(CORNER)
 source flow/common.tcl
-read_db $build_dir/final.odb
+set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : $build_dir}]
+read_db $layout_dir/final.odb
 foreach file [corner_libraries $corner] {
     read_liberty $file
 }
 set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+read_spef $layout_dir/final.spef
 
 # Latency of the clock edge that a register's clock pin takes, midway between early and late; a pin that takes the
 # falling edge of its clock is measured from that edge

@@ -9,7 +9,7 @@ set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "cells"}]
 foreach file $lef_files {
     read_lef $file
 }
-read_def $build_dir/$stage.def
+read_def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/$stage.def"}]
 set block [ord::get_db_block]
 
 # Every net of a clock tree below a net, clock gates included
