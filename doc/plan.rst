@@ -1579,7 +1579,7 @@ Each reset is asynchronous to the clocks, may come at any time, and can be relea
      - Alone it does
    * - ``rst_n``
      - ``u_rst_core`` in ``clk``
-     - Every ``clk`` flop resets on the third ``clk`` edge. Ingress, sequencer, lanes, egress and MBIST return to idle, the channel sets and the weights in flight are lost, and the four counters clear. The registers in ``reg_clk`` keep their values, and ``STATUS.CORE_RESET`` is high. After release, ingress waits for a beat marked first, and egress starts with a new packet.
+     - Every control register of ``clk`` resets on the third ``clk`` edge, and data registers keep their values (Registers without reset, below). Ingress, sequencer, lanes, egress and MBIST return to idle, the channel sets and the weights in flight are lost, and the four counters clear. The registers in ``reg_clk`` keep their values, and ``STATUS.CORE_RESET`` is high. After release, ingress waits for a beat marked first, and egress starts with a new packet.
    * - ``reg_rst_n``
      - ``u_rst_reg`` in ``reg_clk``, a third ``reg_clk`` stage for the configuration, and ``u_sync_cfgrst`` in ``clk``
      - The AXI4-Lite ready and valid outputs fall after the second ``reg_clk`` edge, and the handshake flops reset on the third. The core sees the reset through ``u_sync_cfgrst`` and stops copying configuration. The configuration registers clear on the fifth ``reg_clk`` edge. The core finishes the subband in progress with its shadow values and then holds, because ``CONTROL.ENABLE`` is 0. Core state and counters are untouched.
@@ -1592,6 +1592,350 @@ The order within ``reg_rst_n`` matters. The output of ``u_sync_cfgrst`` falls on
 The TAP takes ``trst_n`` without a synchronizer, because a synchronized release would make it miss its first two ``tck`` edges. Release ``trst_n`` with ``jtag_tms`` high, so that the TAP stays in Test-Logic-Reset whatever happens on the edge nearest the release. The constraints treat ``trst_n`` as an asynchronous input. Its wires are bounded to one ``tck`` period (20 ns), and it has no removal check, because the TAP stays in Test-Logic-Reset on whichever edge first sees the release.
 
 No reset bypasses its synchronizer, in scan mode either. The synchronizers' flops are scan cells, so a pattern sets each domain's reset through the chain, and the raw resets reach only the synchronizers in every mode.
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronous resets act on the edge after the synchronizer's second flop falls, so a reset of one captured edge lasts one cycle inside. A register that resets defines its value on that edge. One that only copies registers that reset, such as a pipe behind a valid bit, is defined an edge or more later, and after a one-edge reset it may still carry a value from before the reset into the first cycles of the run.
+
+A register is control when its value, without a write after reset, can start a transfer, a request, a memory access, a state change, a count or an output. Every control register must reset on the first edge. The others are data: each is written before it is read after any reset, and the table names the control bit that guarantees it. Data registers have no reset, because a reset on their wide buses would cost area and timing on the lanes' and the sequencer's critical paths and change nothing that leaves the block.
+
+``make reset-audit`` finds the registers without a reset of their own in a netlist. It holds every reset asserted, scan and MBIST modes off and every other input and register unknown, simulates the netlist's logic in three values for eight edges, and gives each flip-flop the edge that first defines it. On release 1.3's final netlist it found 1,937 of 16,359 flip-flops defined on the first edge, 652 on a later edge and 13,770 never, in 261 registers of 424. Bits in the table are summed over instances (three lanes and twelve memories). Synchronizers, the delayed configuration reset and a register whose reset synthesis merged into its data logic have rows of their own kind. One of them is control: ``diag_valid`` in the crossbar copies the sequencer's diagonal request on every edge. After a one-edge reset, a request held in it reaches the diagonal unit's freshly cleared pipe and returns a result to the idle sequencer, whose assertion ``power_tag`` fails (run ``reset-length``). Release 1.4 resets it by the reset ECO below. The table classes every other register.
+
+.. list-table:: Registers without a reset of their own, release 1.3
+   :header-rows: 1
+   :widths: 13 33 7 13 34
+
+   * - Module
+     - Registers
+     - Bits
+     - Class
+     - Qualifier or reason
+   * - ``chan_ingress``
+     - ``subband``
+     - 7
+     - data
+     - ``in_packet``, set only by the first beat, which writes it
+   * - ``chan_ingress``
+     - ``set_subband``, ``set_headroom``
+     - 142
+     - data
+     - ``set_full``, because the sequencer copies only a full set
+   * - ``chan_ingress``
+     - ``write_set``, ``write_macro``, ``write_addr``, ``write_data``
+     - 75
+     - data
+     - ``write_req``, the only qualifier of the buffer write (macro select and address)
+   * - ``chan_ingress``
+     - ``taken_user``, ``taken_first``, ``taken_end``, ``taken_set``, ``beat_peak``, ``peak_user``, ``peak_first``, ``peak_end``, ``peak_set``
+     - 30
+     - data
+     - ``write_req``, then ``peak_valid``
+   * - ``chan_ingress``
+     - ``user_peak``
+     - 16
+     - data
+     - ``peak_valid`` with ``peak_first``, because the first beat after a reset overwrites it
+   * - ``seq_ctrl``
+     - ``set_bank``, ``subband_bank``, ``headroom_bank``, ``shift_r_bank``, ``loading_bank``
+     - 190
+     - data
+     - the R of each bank, which runs first because ``next_needs_r`` resets to 1. ``set_bank`` selects the channel set to release.
+   * - ``seq_ctrl``
+     - ``chan_addr``, ``work_addr``, ``port_wdata``
+     - 160
+     - data
+     - ``chan_req``, ``work_req`` and their write enables (memory addresses)
+   * - ``seq_ctrl``
+     - ``rd_addr``, ``rd_src``, ``rd_kind``, ``rd_tag``, ``rd_bank``
+     - 17
+     - data
+     - ``rd_en``, a one-cycle flag (port select and address)
+   * - ``seq_ctrl``
+     - ``take_kind``, ``take_tag``, ``take_bank``
+     - 20
+     - data
+     - ``take_diag``. They reach the diagonal unit beside ``u_xbar.diag_valid``, which has no reset before release 1.4.
+   * - ``seq_ctrl``
+     - ``wr_src``, ``wr_addr``, ``wr_kind``, ``wr_p``, ``wr_q``, ``wr_c``, ``wr_scale``
+     - 25
+     - data
+     - ``wr_en``, a one-cycle flag (port select and address)
+   * - ``seq_ctrl``
+     - ``wx_src``, ``wx_addr``, ``wx_kind``, ``wx_p``, ``wx_q``, ``wx_scale``, ``wx_ctx``, ``wx_column``, ``wx_row``
+     - 34
+     - data
+     - ``wx_en`` (port select and address)
+   * - ``seq_ctrl``
+     - ``wp_job``, ``wp_delay``
+     - 63
+     - data
+     - ``wp_valid``, a one-cycle flag
+   * - ``seq_ctrl``
+     - ``wq``, ``wq_delay``
+     - 189
+     - data
+     - ``wq_count``, because a write starts only from an entry below it
+   * - ``seq_ctrl``
+     - ``hold_ctx``, ``hold_lane``, ``hold_pair``, ``wx_hold_lane``, ``wx_hold_scale``
+     - 72
+     - data
+     - ``hold_take`` and ``wx_hold``
+   * - ``seq_ctrl``
+     - ``job_a``, ``job_b``, ``job_c``, ``job_diag``, ``job_shift``
+     - 108
+     - data
+     - ``wv_issue``, because requests are formed only for the lanes that a wave holds
+   * - ``seq_ctrl``
+     - ``wv_kind``, ``wv_t``, ``wv_terms``, ``wv_real``, ``wv_slot``, ``wv_owns``, ``wv_solve``, ``wv_row_last``, ``wv_col``, ``wv_start``, ``pending``
+     - 87
+     - data
+     - ``wv_issue``, ``wv_gate``, ``wv_pipe`` and ``wv_fresh``, which gate each use (term counts and kinds)
+   * - ``seq_ctrl``
+     - ``row_buffer``
+     - 1,024
+     - data
+     - ``first_wave``, because only the later waves of a Cholesky column read what its first wave loaded
+   * - ``seq_ctrl``
+     - ``tok_next``, ``job_e``, ``tok_held``
+     - 189
+     - data
+     - ``last_issue`` and ``wv_pipe``, then ``tok_held_valid``
+   * - ``seq_ctrl``
+     - ``tok_q``
+     - 252
+     - data
+     - ``tok_count`` and ``ready_count``, because dispatch and the busy test read only the entries below them
+   * - ``seq_ctrl``
+     - ``rt_tok``, ``rt_count``, ``rt_lane``, ``k_cur``, ``solve_n_used``
+     - 76
+     - data
+     - ``rt_state``, idle after reset, whose steps write them before they read them
+   * - ``seq_ctrl``
+     - ``k_col``, ``y_col``
+     - 1,408
+     - data
+     - ``rt_state``, written in each column's pivot step before its later tokens and solves
+   * - ``seq_ctrl``
+     - ``round_shift_q``, ``round_slot_q``, ``y_cur``
+     - 24
+     - data
+     - ``round_go`` and ``scale_go``, one-cycle flags
+   * - ``seq_ctrl``
+     - ``dl_lanes``, ``dl_start``, ``dl_area``
+     - 72
+     - data
+     - ``dl_valid``, ``dl_measure`` and ``dl_pow``, which gate the writes of ``bits_max`` and ``bits_pow`` that they index
+   * - ``seq_ctrl``
+     - ``job_next``, ``column``, ``elem_next``, ``word_r``, ``row_next``, ``first_wave``, ``iteration``, ``count``, ``beats_left``
+     - 73
+     - data
+     - ``state``, idle after reset, because each counter is set on entry to the states that compare its end
+   * - ``seq_ctrl``
+     - ``exponent``, ``exp_g``, ``exp_w``, ``e_fwd``, ``e_back``, ``shift_m``, ``grow_p``, ``t_p``, ``y_p``, ``y_out``, ``bits_max``, ``bits_pow``, ``user_pivots``, ``user_zero``
+     - 777
+     - data
+     - ``state``, because each phase writes them before the state that reads them (``user_zero`` chooses the zero packet)
+   * - ``seq_ctrl``
+     - ``ms``, ``u_all``, ``u_star``, ``part_max``, ``zs_max``, ``pow_done``, ``pow_umax``, ``pow_ns``, ``start``, ``best_valid``, ``best_zmax``, ``best_umax``, ``best_ns``, ``cur_zmax``, ``cur_umax``, ``cur_ns``
+     - 1,217
+     - data
+     - ``state``, because the Gram phase and ``S_P_START`` write them and ``best_valid`` is cleared before each decision
+   * - ``seq_ctrl``
+     - ``hold_g``, ``hold_odd_g``, ``hold_w``, ``hold_even_w``
+     - 320
+     - data
+     - the solve order, which ``wv_gate`` keeps (operands only)
+   * - ``seq_ctrl``
+     - ``beat_data``, ``beat_first``, ``beat_user``, ``beat_area``, ``beat_bank``
+     - 70
+     - data
+     - ``beat_valid``
+   * - ``seq_ctrl``
+     - ``sent_push_flags``, ``sent_push_subband``, ``sent_flags``, ``sent_subband``
+     - 45
+     - data
+     - ``sent_push``, then ``sent_head`` and ``sent_tail``
+   * - ``seq_ctrl``
+     - ``landed_column``, ``landed_row``
+     - 10
+     - data
+     - ``landed_valid``
+   * - ``seq_ctrl``
+     - ``clear_seen``
+     - 1
+     - control, reset in the RTL
+     - loads ``clear_toggle`` in reset and in run, and synthesis merged the two branches into a plain flop
+   * - ``bank_xbar``
+     - ``diag_valid``
+     - 1
+     - control
+     - none in release 1.3. The reset ECO of release 1.4 resets it from ``logic_rst_n``.
+   * - ``bank_xbar``
+     - ``a_data``, ``b_data``, ``c_data``
+     - 256
+     - data
+     - ``lane_a_cap``, ``lane_b_cap`` and ``lane_c_cap`` of the sequencer
+   * - ``bank_xbar``
+     - ``diag_data``, ``diag_bits``
+     - 46
+     - data
+     - ``diag_valid``, then the valid pipe of ``u_rsqrt``
+   * - ``chol_diag``
+     - ``kind``, ``bank``, ``request``
+     - 5
+     - data
+     - ``u_xbar.diag_valid``, which they follow. Before release 1.4 a stale ``kind`` can load a clamp value or flag a pivot.
+   * - ``chol_diag``
+     - ``tag_pipe``, ``bank_pipe``
+     - 15
+     - data
+     - ``load_pipe``, ``pivot_pipe`` and the valid pipe of ``u_rsqrt``
+   * - ``chol_diag``
+     - ``early_t``
+     - 6
+     - data
+     - ``rt_state`` of the sequencer, which reads it at a fixed time after its own pivot read
+   * - ``rsqrt_unit``
+     - ``t_1``, ``x_1``, ``t_2``, ``y0_2``, ``xs_low_2``, ``xs_high_2``, ``t_3``, ``y0_3``, ``r_3``, ``t_4``, ``yr_low_4``, ``yr_high_4``, ``out_t``, ``out_y``
+     - 190
+     - data
+     - ``valid_1`` to ``valid_4`` and ``out_valid``
+   * - ``cmac_lane``
+     - ``a_re``, ``a_im``, ``b_re``, ``b_im``
+     - 192
+     - data
+     - ``fire_0`` to ``fire_3``, because products move on only with them
+   * - ``cmac_lane``
+     - ``init_re``, ``init_im``
+     - 240
+     - data
+     - ``fire_3`` with ``first_3``
+   * - ``cmac_lane``
+     - ``first_0``, ``last_0``, ``conj_0``, ``negate_0``, ``slot_0``, ``scale_0``, ``first_1``, ``last_1``, ``conj_1``, ``negate_1``, ``slot_1``, ``scale_1``, ``first_2``, ``last_2``, ``conj_2``, ``negate_2``, ``slot_2``, ``scale_2``, ``first_3``, ``last_3``, ``negate_3``, ``slot_3``, ``scale_3``
+     - 69
+     - data
+     - ``fire_0`` to ``fire_3``, because each action ANDs a flag with the valid bit of its stage
+   * - ``cmac_lane``
+     - ``rr_high_1``, ``ii_high_1``, ``ri_high_1``, ``ir_high_1``, ``rr_low_1``, ``ii_low_1``, ``ri_low_1``, ``ir_low_1``, ``rr_2``, ``ii_2``, ``ri_2``, ``ir_2``, ``sum_re_3``, ``sum_im_3``
+     - 1,176
+     - data
+     - ``fire_1`` to ``fire_3``
+   * - ``cmac_lane``
+     - ``acc_re``, ``acc_im``
+     - 240
+     - data
+     - ``fire_3``, read only after the first term has overwritten them
+   * - ``cmac_lane``
+     - ``result_re``, ``result_im``, ``result_slot``
+     - 483
+     - data
+     - ``result_valid`` and the state of the sequencer
+   * - ``cmac_lane``
+     - ``scale_out``
+     - 96
+     - data
+     - ``fire_2`` with ``scale_2``, read in the solve and output states only
+   * - ``blk_exp``
+     - ``magnitude_re``, ``magnitude_im``, ``bits``
+     - 258
+     - data
+     - ``measure_q`` and ``bits_valid``, then ``dl_measure`` of the sequencer
+   * - ``blk_exp``
+     - ``half_re``, ``half_im``, ``out_re``, ``out_im``
+     - 204
+     - data
+     - ``round_q`` and ``out_valid``
+   * - ``wgt_egress``
+     - ``beats``
+     - 2,048
+     - data
+     - ``whole_packets`` and ``out_beat``
+   * - ``wgt_egress``
+     - ``headers``
+     - 48
+     - data
+     - ``header_write`` and ``header_read``, because the sequencer marks the first beat after a reset
+   * - ``wgt_egress``
+     - ``wgt_tdata``
+     - 64
+     - data
+     - ``wgt_tvalid``, because the port carries no meaning while it is low
+   * - ``cfg_regs``
+     - ``write_word``, ``write_data``, ``write_strobe``
+     - 46
+     - data
+     - ``write_address_held`` and ``write_data_held``
+   * - ``cfg_regs``
+     - ``read_word``, ``cfg_rdata``
+     - 42
+     - data
+     - ``read_address_held`` and ``rvalid_q``. ``cfg_rdata`` carries no meaning while ``cfg_rvalid`` is low.
+   * - ``cfg_regs``
+     - ``subband_count_q``, ``short_count_q``, ``pivot_count_q``, ``zero_count_q``, ``last_subband_q``, ``status_q``
+     - 74
+     - data
+     - ``read_address_held`` and ``irq_enable``. They sample core registers that reset, on each ``reg_clk`` edge.
+   * - ``cfg_regs``
+     - ``ctrl_enable``, ``irq_enable``, ``cfg_served``, ``cfg_iterations``, ``cfg_noise_floor``, ``cfg_diag_floor``, ``cfg_irq``
+     - 59
+     - reset by a later edge
+     - ``config_rst_n``, two ``reg_clk`` edges after the handshake reset, to let the core stop copying first
+   * - ``cfg_regs``
+     - ``config_rst_delay``
+     - 1
+     - reset delay
+     - none, because it shifts ``handshake_rst_n`` into ``config_rst_n`` (second stage only)
+   * - ``reset_sync``
+     - ``held`` (``u_regs.u_rst_reg``)
+     - 1
+     - reset synchronizer
+     - none, because its output is the reset of ``reg_clk``
+   * - ``sram_256x64``
+     - ``address_q``, ``wdata_q``
+     - 864
+     - data
+     - ``request_q`` and ``write_q`` (macro address)
+   * - ``sram_256x64``
+     - ``bist_address_q``, ``bist_data_q``
+     - 108
+     - data
+     - ``bist_mode_q`` and ``bist_request_q``
+   * - ``sram_256x64``
+     - ``expect_at_macro``, ``expect_at_output``
+     - 24
+     - data
+     - ``check_at_macro`` and ``check_at_output``, which gate the comparator
+   * - ``sram_256x64``
+     - ``rdata``
+     - 768
+     - data
+     - ``read_at_macro``, and ``check_at_output`` for the comparator
+   * - ``sync_2ff``
+     - ``meta``, ``q`` (``u_tap.u_sync_done``, ``u_tap.u_sync_running``)
+     - 4
+     - synchronizer
+     - none, because they are read only at Capture-DR of ``MBIST_STATUS``, long after they refill from ``clk`` flops that reset
+   * - ``reset_sync``
+     - ``held`` (``u_rst_core``)
+     - 1
+     - reset synchronizer
+     - none, because its output is the core reset
+
+Reset ECO
+~~~~~~~~~
+
+Release 1.3's layout has been handed off, so the reset of ``diag_valid`` comes as a functional ECO on its routed database, and its pins, outline, placement and clock tree stay as they are. The RTL of release 1.3 is unchanged in ``rtl/``, and make rebuilds its final layout to the same SHA-256. ``eco/reset.patch`` gives the crossbar an input ``rst_n``, connects it to ``logic_rst_n`` at the top as the sequencer and the diagonal unit have it, and ends the crossbar's register block with ``if (!rst_n) diag_valid <= 1'b0;``, so that the reset overrides the copy of the request. Make applies the patch to a copy of the RTL in the build folder and synthesizes that copy as the flow synthesizes ``rtl/``.
+
+The ECO stage (``flow/eco_reset.tcl``) reads release 1.3's final database with its own extraction and changes it as follows:
+
+1. ``flow/eco_reset_list.py`` finds the patch's registers in the release's netlist by name (``u_xbar.diag_valid``), with the value that each bit resets to and its clock gate, if any. It stops on a register that has a reset already, and on a clock gate that also clocks registers without one.
+2. The stage forms ``logic_rst_n`` again, since synthesis merged it into the sequencer's logic: an inverter on the output of ``u_rst_core.held``, which gives ``core_rst_n``, and an AND gate with the inverted output of ``restart``. Both stand beside the flops that drive them.
+3. An AND gate of the register's data and ``logic_rst_n`` is put in front of its D pin (an OR gate with the inverted reset for a register that resets to 1). A register behind a clock gate would also need the gate's enable ORed with the reset, which the list refuses where the gate serves other registers.
+4. Every cell of the release is held in place and kept from repair. The new cells go into the fillers' space beside their drivers by detailed placement, and the fillers that they replace are named in ``signoff/eco_fillers.toml`` for the sign-off's check of frozen items. Repair of slew, capacitance, setup and hold may then change only the new cells and nets.
+5. The nets whose pins changed lose their wires and are routed again, incrementally. Filler goes back into the gaps, and the layout is extracted.
+
+``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` prove it equal to the patched synthesis and to the patched RTL, register by register. The configuration ``signoff/dottyback_eco.toml`` holds the ECO's layout to the same locked limits, keeps the release's ports, pins, pin order, outline, clock tree and placement through its frozen items, and sets the ECO's goals. Run ``reset-length`` is repeated on the patched RTL and on the ECO's netlist for resets of one and two edges.
 
 Modes
 -----
