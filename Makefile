@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -335,7 +335,7 @@ test-gate-checks:
 # Flip-flops that a held reset leaves unknown, by three-valued simulation of the final netlist; about 10 s.
 # RESET_NETLIST picks another netlist, and RESET_CHECK names a file of registers that must have a reset.
 RESET_NETLIST = $(LAYOUT)/final.v
-RESET_CHECK =
+RESET_CHECK = eco/control_registers.txt
 
 reset-audit:
 	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_audit $(if $(RESET_CHECK),--check $(RESET_CHECK))
@@ -343,6 +343,10 @@ reset-audit:
 # Checks that the reset audit stops on spoiled copies of the netlist and the Liberty; about a minute
 test-reset-audit:
 	python3 tests/test_reset_audit.py $(RESET_NETLIST) --out build/reset_audit/tests
+
+# Checks that the ECO's register list stops on spoiled patches
+test-eco-list: $(FLOW)/final.odb
+	python3 tests/test_eco_list.py $(FLOW)/final.v --out build/eco_list_tests
 
 # Outline, utilization, threshold mix and scan chains of the routed design
 final-layout:
@@ -463,9 +467,9 @@ test-handoff-checks:
 	python3 tests/test_handoff_checks.py
 
 # The project's own checks of the routed layout, each run even when another fails
-OWN_CHECKS = gate-scan gate-mbist control-x final-layout workload-power clock-report handoff \
-             test-gate-checks test-final-layout test-workload-power test-handoff-checks test-tap-checks test-scan-order \
-             readback test-handoff-readback
+OWN_CHECKS = gate-scan gate-mbist control-x reset-audit final-layout workload-power clock-report handoff \
+             test-gate-checks test-reset-audit test-eco-list test-final-layout test-workload-power test-handoff-checks \
+             test-tap-checks test-scan-order readback test-handoff-readback
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
