@@ -215,7 +215,21 @@ module reset_length_tb;
   longint chan_packets = 0;
   longint last_beat_cycle = 0;
   int reset_run = 0;
-  int since_release = 1000;
+  int reset_count = 0;
+  int reset_wrong = 0;
+
+  // rst_n as the last three clk edges sampled it. The synchronizer makes the core's reset act two edges after
+  // rst_n is sampled low, so a reset of N edges acts on N edges, and the ports' registered ready and valid bits
+  // are low on the N edges after that.
+  logic [2:0] rst_n_seen = 3'b111;
+
+  function automatic bit core_reset_acts();
+    return rst_n_seen[1] == 1'b0;
+  endfunction
+
+  function automatic bit core_reset_acted();
+    return rst_n_seen[2] == 1'b0;
+  endfunction
 
   task automatic queue_subband(input int subband, input logic [6:0] index);
     channel_beat_t beat;
@@ -230,10 +244,8 @@ module reset_length_tb;
   task automatic chan_step();
     channel_beat_t beat;
     if (chan_tvalid && chan_tready) begin
-      if (checks_on && !rst_n && reset_run >= 4) begin
-        tb_error("channel beat accepted while rst_n is asserted");
-      end else if (checks_on && rst_n && since_release <= 2) begin
-        tb_error($sformatf("channel beat accepted on clk edge %0d after rst_n release", since_release));
+      if (checks_on && core_reset_acted()) begin
+        tb_error("channel beat accepted on an edge after the core's reset acted");
       end
       if (chan_tlast) begin
         chan_packets++;
@@ -279,13 +291,15 @@ module reset_length_tb;
     end
   endtask
 
-  // The core's reset acts on the third clk edge of the run, so the outputs are judged from the fourth
+  // The core's reset acts on the third clk edge of the run, so the outputs are judged from the fourth. An open
+  // packet ends on the edges where the core's reset acts, not where rst_n is low, because a packet goes on for
+  // the two edges that the synchronizer takes.
   task automatic weight_step();
     string label;
     logic [7:0] expected_user;
-    if (!rst_n || cycle <= 3) begin
-      if (checks_on && wgt_tvalid && reset_run >= 4) begin
-        tb_error("wgt_tvalid high while rst_n is asserted");
+    if (core_reset_acts() || core_reset_acted() || cycle <= 3) begin
+      if (checks_on && wgt_tvalid && core_reset_acted()) begin
+        tb_error("wgt_tvalid high with the core in reset");
       end
       wgt_beat = 0;
       wgt_current = null;
@@ -334,16 +348,20 @@ module reset_length_tb;
   // Clock-edge bookkeeping and watchdog
   always @(posedge clk) begin
     cycle = cycle + 1;
+    rst_n_seen = {rst_n_seen[1:0], rst_n};
     if (!rst_n) begin
-      since_release = 0;
       if (reset_run < 1000) begin
         reset_run++;
       end
     end else begin
-      reset_run = 0;
-      if (since_release < 1000) begin
-        since_release++;
+      if (reset_run > 0) begin
+        reset_count++;
+        if (reset_run != reset_edges) begin
+          reset_wrong++;
+          tb_error($sformatf("rst_n was low for %0d clk edges, not %0d", reset_run, reset_edges));
+        end
       end
+      reset_run = 0;
     end
     chan_step();
     weight_step();
@@ -602,6 +620,8 @@ module reset_length_tb;
     if (exp_q.size() != 0 || wgt_beat != 0) begin
       tb_error($sformatf("%0d weight packets outstanding at the end", exp_q.size()));
     end
+    note($sformatf("rst_n asserted %0d times, %0d of them for other than %0d clk edges", reset_count, reset_wrong,
+                   reset_edges));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -609,5 +629,46 @@ module reset_length_tb;
     end
     $finish;
   end
+
+`ifdef DIAG_TRACE
+  // Requests of the diagonal unit in the run from power-up, and the diagonal pipe on every edge where the core's
+  // reset acts in the pulses, in cycles ahead of the first weight beat. Built into the RTL runs that place the
+  // pulse windows, never into a netlist run.
+  bit trace_weight_seen = 1'b0;
+  longint trace_last_beat = 0;
+  longint trace_latency = 0;
+
+  always @(posedge clk) begin
+    if (chan_tvalid && chan_tready && chan_tlast) begin
+      trace_last_beat = cycle;
+    end
+    if (checks_on && !pulse_phase && !trace_weight_seen && rst_n) begin
+      if (dut.u_seq.rd_en && dut.u_seq.rd_diag) begin
+        $display("TRACE %0d read kind %0d tag %0d address %0d", cycle, dut.u_seq.rd_kind, dut.u_seq.rd_tag,
+                 dut.u_seq.rd_addr);
+      end
+      if (dut.diag_take) begin
+        $display("TRACE %0d take", cycle);
+      end
+      if (dut.u_xbar.diag_valid) begin
+        $display("TRACE %0d crossbar", cycle);
+      end
+      if (dut.diag_valid) begin
+        $display("TRACE %0d result tag %0d", cycle, dut.diag_tag);
+      end
+      if (wgt_tvalid && wgt_tready) begin
+        $display("TRACE %0d weight", cycle);
+        trace_weight_seen = 1'b1;
+        trace_latency = cycle - trace_last_beat;
+      end
+    end
+    if (pulse_phase && chan_q.size() == 0 && !dut.logic_rst_n) begin
+      $display("TRACE %0d reset %0d ahead take %b crossbar %b unit %b%b%b%b%b", cycle,
+               trace_latency - (cycle - trace_last_beat), dut.u_seq.take_diag, dut.u_xbar.diag_valid,
+               dut.u_diag.u_rsqrt.valid_1, dut.u_diag.u_rsqrt.valid_2, dut.u_diag.u_rsqrt.valid_3,
+               dut.u_diag.u_rsqrt.valid_4, dut.u_diag.u_rsqrt.out_valid);
+    end
+  end
+`endif
 
 endmodule
