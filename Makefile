@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -213,9 +213,32 @@ study:
 sim:
 	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
 
-# Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 100 s
+# Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 75 s
 reset-runs:
 	python3 tests/reset_runs.py --out build/reset_runs --jobs 4
+
+# Core resets of one and two clk edges on a netlist in the four-state simulator, from an unknown start; outside CI,
+# about 12 minutes on the final netlist
+NETLIST = $(FLOW)/final.v
+
+reset-runs-netlist:
+	python3 tests/reset_runs.py --netlist $(NETLIST) --simulator "$(SIMULATOR_NETLIST)" --lengths 1,2 \
+	    --out build/reset_runs_netlist --jobs 4
+
+# Core resets of one and two clk edges on a copy of the RTL with the reset patch, then on copies that each leave
+# one of its reset lines out
+RESET_PATCH = eco/reset.patch
+
+reset-runs-eco:
+	python3 tests/reset_runs.py --patch $(RESET_PATCH) --lengths 1,2 --out build/reset_runs_eco --jobs 4
+
+reset-runs-leave-out:
+	python3 tests/reset_runs.py --patch $(RESET_PATCH) --leave-out --out build/reset_runs_leave_out --jobs 4
+
+# Checks that the reset runs stop on a patch that they can't read or apply, and fail a run whose rst_n count
+# is wrong
+test-reset-runs:
+	python3 tests/test_reset_runs.py
 
 # Issue state of every cycle of every four-state run, against the sequencer before the rework of its issue logic
 # (commit 3cdb1ed, the schedule of release 1.2); outside CI, about a minute at five jobs
@@ -412,6 +435,6 @@ signoff: $(FLOW)/final.gds $(FLOW)/bumps.toml
 router:
 	$(ROUTER) $(SCRIPT)
 
-ci: test-model sim bench mutants place equivalence early check-floorplan test-flow test-handoff-checks
+ci: test-model test-reset-runs sim bench mutants place equivalence early check-floorplan test-flow test-handoff-checks
 
 FORCE:
