@@ -176,3 +176,106 @@ The pulse windows were placed from a trace of the diagonal unit's requests on th
 the weights, to which the power read has a fixed path, but the ``factor`` window moves with the column schedule, so
 a change of the sequencer needs a new trace before the windows can be trusted. The runs use the case ``lone_user``
 only, with ``reg_rst_n`` always four ``reg_clk`` edges long.
+
+Release 1.3
+-----------
+
+The sequencer of release 1.3 keeps release 1.2's schedule, and a new trace confirms that the pulse windows still
+cross the diagonal reads. ``python3 tests/reset_runs.py --trace`` builds the bench with ``+define+DIAG_TRACE``, lists
+every diagonal read of the run from power-up (seed 2, two edges) in cycles ahead of the first weight beat, and prints
+the diagonal pipe at the edge where each one-edge pulse resets the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Issued
+     - ``diag_take``
+     - Crossbar ``diag_valid``
+     - Result
+   * - Clamp value
+     - 20,928
+     - 20,924
+     - 20,923
+     - 20,918
+   * - Pivot of column 29
+     - 3,760
+     - 3,756
+     - 3,755
+     - 3,750
+   * - Pivot of column 30
+     - 3,727
+     - 3,723
+     - 3,722
+     - 3,717
+   * - Power
+     - 83
+     - 79
+     - 78
+     - 73
+
+Pulse n of a window resets the core on the edge ``pulse_lead`` - n - 3 cycles ahead of the weights. Pulse 18 of the
+``power`` window and pulse 21 of the ``factor`` window reset it with the request in the last ``take_diag`` stage, the
+one-edge case of the crossbar's unreset ``diag_valid``, so both windows stay as they were. A third window,
+``clamp`` (41 pulses from 20,945 cycles ahead), puts the clamp read in the same place at pulse 18:
+
+.. code-block:: text
+
+   pulse 18 of lead 100, reset 79 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
+   pulse 21 of lead 3780, reset 3756 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
+   pulse 18 of lead 20945, reset 20924 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
+
+The bench now counts the ``clk`` edges of every ``rst_n`` assertion, and a run fails unless there were exactly one
+more assertions than pulses, each ``+reset_edges`` long. Its weight sink and port checks follow the core's reset,
+which acts two edges behind ``rst_n``. With one edge the core is reset on the second edge after the release, and the
+earlier checks, keyed to ``rst_n`` itself, would have dropped an open weight packet while the core still sent it.
+
+Runs at one and two edges on release 1.3 (``--lengths 1,2``), on a copy with a draft of the reset patch that resets
+only the crossbar's ``diag_valid`` (``make reset-runs-eco RESET_PATCH=...``), and on the final netlist of run
+``release-1.3`` from an unknown start (``make reset-runs-netlist``). Each cell gives passed runs of random starts (one
+unknown start for the netlist) and of the ``power``, ``factor`` and ``clamp`` windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` edges
+     - Release 1.3 RTL
+     - With ``diag_valid`` reset
+     - Final netlist, four-state
+   * - 1
+     - 14/15, 0/3, 0/3, 3/3
+     - 15/15, 3/3, 3/3, 3/3
+     - 1/1, 1/1, 1/1, 1/1
+   * - 2
+     - 15/15, 3/3, 3/3, 3/3
+     - 15/15, 3/3, 3/3, 3/3
+     - 1/1, 1/1, 1/1, 1/1
+   * - Time at four jobs
+     - 33 s with the build
+     - 38 s with the build
+     - 821 s
+
+On the RTL, ``power_tag`` failed at power-up in one run and after the pulses in all six ``power`` and ``factor`` runs,
+the 7 of 21 one-edge runs seen before. The clamp read's stray result carries a clamp tag, which no assertion
+judges, and the weights after it were right. ``make reset-runs`` (2 to 8 edges, now 168 runs) passed 168 of 168 in
+75 s.
+
+``make reset-runs-leave-out`` on the draft patch builds the patched copy and a copy without its one reset line, two at
+a time, and runs 24 points of each at one and two edges (55 s):
+
+.. code-block:: text
+
+   register    module file    1 edge  2 edges  assertions fired (runs)                         first error
+   (none)      (whole patch)   24/24    24/24  none                                            none
+   diag_valid  bank_xbar.sv    17/24    24/24  power_tag at power-up (1), power_tag later (6)  edges1_seed1_start: [8000] %Error: seq_ctrl.sv:3563: Assertion failed in reset_length_tb.dut.u_seq.power_tag: 'assert' failed.
+
+The netlist passed every run, but it carries none of the sequencer's assertions, so a stray result that leaves the
+weights right passes there. A probe of the netlist's flops in the ``clamp`` run at one edge (outside the repository)
+showed the crossbar's ``diag_valid`` unknown on cycle 4, after the one reset edge at power-up, and the unknown reaching
+the reciprocal unit's ``out_valid`` on cycle 9, with no effect on any output. No run failed through the pessimism of
+the four-state simulation. The ``power`` and ``factor`` runs took 600 to 820 s each and the starts 20 s. The same
+runs on the RTL in the four-state simulator fail at one edge on ``power_tag`` in both windows and pass from the
+unknown start.
+
+Not checked: the netlist runs use one unknown start for each point and no random starts, and the leave-out table was
+made only for the draft patch, since the reset patch of the ECO does not exist yet.
