@@ -237,6 +237,16 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      -
      -
      -
+   * - ``reset-length``, release 1.3
+     - ``70ab267``
+     - simulation: ``rst_n`` of 1 and 2 ``clk`` edges on release 1.3's RTL, with the crossbar's ``diag_valid`` reset,
+       and on the final netlist from an unknown start; pulse windows traced again
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``sequencer-rework``
      - ``6193abd``
      - synthesis trials at the core clock, issue trace and layout trials of the reworked sequencer; sign-off's slack

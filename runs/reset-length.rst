@@ -225,10 +225,12 @@ one-edge case of the crossbar's unreset ``diag_valid``, so both windows stay as 
    pulse 21 of lead 3780, reset 3756 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
    pulse 18 of lead 20945, reset 20924 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
 
-The bench now counts the ``clk`` edges of every ``rst_n`` assertion, and a run fails unless there were exactly one
-more assertions than pulses, each ``+reset_edges`` long. Its weight sink and port checks follow the core's reset,
-which acts two edges behind ``rst_n``. With one edge the core is reset on the second edge after the release, and the
-earlier checks, keyed to ``rst_n`` itself, would have dropped an open weight packet while the core still sent it.
+The bench now counts the ``clk`` edges of every ``rst_n`` assertion, and a run fails unless ``rst_n`` was asserted
+once at power-up and once for each pulse, each time for exactly ``+reset_edges`` edges. Its weight sink and port
+checks now follow the core's reset, which acts two edges behind ``rst_n``. The earlier checks were keyed to ``rst_n``
+itself. They ended an open weight packet on the first edge with ``rst_n`` low, while the core sends for two more
+edges, and at one edge they would have failed a channel beat taken on the first edge after the release, before the
+core's reset acts.
 
 Runs at one and two edges on release 1.3 (``--lengths 1,2``), on a copy with a draft of the reset patch that resets
 only the crossbar's ``diag_valid`` (``make reset-runs-eco RESET_PATCH=...``), and on the final netlist of run
