@@ -188,8 +188,8 @@ the diagonal pipe at the edge where each one-edge pulse resets the core:
 .. list-table::
    :header-rows: 1
 
-   * - Read
-     - Issued
+   * - Request
+     - Memory read
      - ``diag_take``
      - Crossbar ``diag_valid``
      - Result
@@ -221,9 +221,9 @@ one-edge case of the crossbar's unreset ``diag_valid``, so both windows stay as 
 
 .. code-block:: text
 
-   pulse 18 of lead 100, reset 79 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
-   pulse 21 of lead 3780, reset 3756 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
-   pulse 18 of lead 20945, reset 20924 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
+   power pulse 18, reset 79 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
+   factor pulse 21, reset 3756 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
+   clamp pulse 18, reset 20924 cycles ahead of the weights: diag_take stages 1000, crossbar diag_valid 0, reciprocal valid pipe 00000
 
 The bench now counts the ``clk`` edges of every ``rst_n`` assertion, and a run fails unless ``rst_n`` was asserted
 once at power-up and once for each pulse, each time for exactly ``+reset_edges`` edges. Its weight sink and port

@@ -301,7 +301,6 @@ def trace(args, period_ns):
               f"{stages['result'][number]:6d}  {kinds.get(words[2], words[2]):5}  {words[4]:>3}  {words[6]:>7}",
               flush=True)
     for window in args.windows:
-        lead = int(re.search(r"\+pulse_lead=(\d+)", WINDOWS[window]).group(1))
         print(f"\n{window} window at one edge: pulses that reset the core with a diagonal request in flight",
               flush=True)
         resets = [line.split() for line in (out / f"edges1_seed2_{window}.log").read_text().splitlines()
@@ -309,7 +308,7 @@ def trace(args, period_ns):
         for pulse, words in enumerate(resets):
             ahead, take, crossbar, unit = int(words[3]), words[6], words[8], words[10]
             if "1" in take + crossbar + unit:
-                print(f"  pulse {pulse + 1:2d} of lead {lead}, reset {ahead} cycles ahead of the weights: diag_take "
+                print(f"  {window} pulse {pulse + 1:2d}, reset {ahead} cycles ahead of the weights: diag_take "
                       f"stages {take}, crossbar diag_valid {crossbar}, reciprocal valid pipe {unit}", flush=True)
     return [result for result in entry["results"] if result["crashed"]]
 
