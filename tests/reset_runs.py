@@ -382,6 +382,8 @@ def main():
         parser.error("--netlist runs alone")
     if args.netlist and not args.simulator:
         parser.error("--netlist needs --simulator")
+    if args.patch and not args.patch.is_file():
+        sys.exit(f"reset runs: ERROR no patch file {args.patch}")
     args.windows = [name for name in args.windows.split(",") if name]
     unknown = [name for name in args.windows if name not in WINDOWS]
     if unknown:
