@@ -185,7 +185,8 @@ $(ECO)/synth.sum: $(RTL) eco/reset.patch $(SDC) tools/synth.tcl FORCE
 	$(inputs_sum)
 $(ECO)/list.sum: eco/reset.patch $(RTL) $(FLOW)/final.v flow/eco_reset_list.py FORCE
 	$(inputs_sum)
-$(ECO)/stage.sum: $(FLOW)/final.odb $(FLOW)/final.spef $(ECO)/reset_flops.tsv $(SDC) flow/eco_reset.tcl $(STAGE_SCRIPTS) FORCE
+$(ECO)/stage.sum: $(FLOW)/final.odb $(FLOW)/final.spef $(ECO)/reset_flops.tsv $(ECO)/reset_nets.tsv $(SDC) \
+        flow/eco_reset.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
 
 # Patched copy of the RTL
@@ -201,11 +202,14 @@ $(ECO)/synth/dottyback.v: $(ECO)/synth.sum | $(ECO)/rtl/patched
 	mkdir -p $$(readlink -m $(ECO)/synth)
 	$(SYNTHESIS) $(ECO)/synth constraints/func.sdc $(ECO_RTL) 2>&1 | tee $(ECO)/synth/synth.log
 
-# Flip-flops of the patch's registers in the release's netlist, with their reset values and clock gates
-$(ECO)/reset_flops.tsv: $(ECO)/list.sum
-	python3 flow/eco_reset_list.py eco/reset.patch $(FLOW)/final.v $@
+# Flip-flops of the patch's registers in the release's netlist, with their reset values and clock gates, and the
+# nets that carry the logic reset
+$(ECO)/reset_flops.tsv $(ECO)/reset_nets.tsv &: $(ECO)/list.sum
+	python3 flow/eco_reset_list.py eco/reset.patch $(FLOW)/final.v $(ECO)/reset_flops.tsv $(ECO)/reset_nets.tsv
 
+# The stage starts only from release 1.3's own layout
 $(ECO)/final.odb: $(ECO)/stage.sum
+	sha256sum -c eco/release-1.3.sha256
 	$(ROUTER) flow/eco_reset.tcl 2>&1 | tee $(ECO)/eco.log
 
 $(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
@@ -459,6 +463,20 @@ $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst &: $
 test-tap-checks: $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_mbist_status.tsv
 	python3 tests/test_tap_checks.py --probe-log build/gate/tap/tap_probe.log --mbist-logs build/gate/mbist
 
+# Release 1.3's abstract, written from its rebuilt layout as the hand-off writes it, against the ECO's, file to file.
+# The session also writes a timing model from the router's extraction, which nothing reads.
+HANDOFF_BASE = build/handoff-1.3
+
+$(HANDOFF_BASE)/dottyback.lef: $(FLOW)/final.odb flow/handoff.tcl flow/common.tcl constraints/handoff.sdc
+	mkdir -p $(HANDOFF_BASE)
+	cp $(FLOW)/final.spef $(HANDOFF_BASE)/dottyback_SS.spef
+	CORNER=SS DATABASE=$(FLOW)/final.odb SIZE=$(FLOW)/size.tcl HANDOFF_DIR=$(HANDOFF_BASE) $(ROUTER) flow/handoff.tcl \
+	    2>&1 | tee $(HANDOFF_BASE)/SS.log
+
+handoff-lef: $(HANDOFF_BASE)/dottyback.lef $(HANDOFF)/dottyback.lef
+	cmp $(HANDOFF_BASE)/dottyback.lef $(HANDOFF)/dottyback.lef
+	@echo "handoff-lef: the ECO's abstract equals release 1.3's, file to file"
+
 handoff: $(HANDOFF_VIEWS) checks/handoff_manifest.py
 	python3 checks/handoff_manifest.py $(HANDOFF)/manifest.tsv $(HANDOFF_VIEWS)
 
@@ -490,7 +508,7 @@ test-handoff-checks:
 	python3 tests/test_handoff_checks.py
 
 # The project's own checks of the routed layout, each run even when another fails
-OWN_CHECKS = gate-scan gate-mbist control-x reset-audit final-layout workload-power clock-report handoff \
+OWN_CHECKS = gate-scan gate-mbist control-x reset-audit final-layout workload-power clock-report handoff handoff-lef \
              test-gate-checks test-reset-audit test-eco-list test-final-layout test-workload-power test-handoff-checks \
              test-tap-checks test-scan-order readback test-handoff-readback
 

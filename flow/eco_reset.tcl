@@ -18,7 +18,9 @@ read_db $build_dir/final.odb
 read_libraries
 set_opt_config -area_per_period 10
 source $build_dir/size.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Route the ECO's nets on M2 to M4, which the release's wires cover almost wholly already, so that its abstract's
+# obstructions on M5 to M7 stay as they are
+set_routing_layers -signal M2-M4 -clock M4-M7
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -79,31 +81,39 @@ proc place_beside {name cell} {
     $inst setPlacementStatus PLACED
 }
 
-# Build the logic reset from the core reset synchronizer and the test restart, as the RTL forms logic_rst_n
-set held [register_cell {u_rst_core.held$*}]
-set restart [register_cell {restart$*}]
-make_net eco_core_rst_n
-make_instance eco_reset_core_n INVx2_ASAP7_75t_R
-connect_pin [get_full_name [get_nets -of_objects [cell_pin $held QN]]] eco_reset_core_n/A
-connect_pin eco_core_rst_n eco_reset_core_n/Y
-place_beside eco_reset_core_n $held
-make_net eco_logic_rst_n
-make_instance eco_reset_logic_n AND2x2_ASAP7_75t_R
-connect_pin eco_core_rst_n eco_reset_logic_n/A
-connect_pin [get_full_name [get_nets -of_objects [cell_pin $restart QN]]] eco_reset_logic_n/B
-connect_pin eco_logic_rst_n eco_reset_logic_n/Y
-place_beside eco_reset_logic_n $restart
-
-# Invert it for the registers that reset to 1 and for clock gate enables, once one needs it
-proc logic_reset_high {} {
-    if {[get_nets -quiet eco_logic_rst] eq ""} {
-        make_net eco_logic_rst
-        make_instance eco_reset_logic INVx2_ASAP7_75t_R
-        connect_pin eco_logic_rst_n eco_reset_logic/A
-        connect_pin eco_logic_rst eco_reset_logic/Y
-        place_beside eco_reset_logic $::restart
+# Read the nets that carry the logic reset (low) or its complement (high), and take the one nearest a cell
+set reset_nets [dict create low {} high {}]
+set nets_file [open [setting RESET_NETS $eco_dir/reset_nets.tsv]]
+foreach line [split [read $nets_file] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+        lassign [split $line \t] net polarity
+        dict lappend reset_nets $polarity $net
     }
-    return eco_logic_rst
+}
+close $nets_file
+proc nearest_reset {polarity cell} {
+    lassign [[$::block findInst [get_full_name $cell]] getLocation] x y
+    set best ""
+    foreach name [dict get $::reset_nets $polarity] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: reset net $name is not in the layout"
+        }
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no net carries the logic reset active $polarity"
+    }
+    puts [format "eco: [get_full_name $cell] takes the logic reset active %s from %s, %.2f um away" $polarity $best \
+        [expr {$best_distance / double([$::block getDbUnitsPerMicron])}]]
+    return $best
 }
 
 # Gate each listed register's data with the reset: an AND for a reset value of 0, an OR for 1
@@ -129,9 +139,9 @@ foreach line [split [read $list_file] \n] {
     set flop [register_cell $register]
     set name eco_reset_[regsub -all {[^A-Za-z0-9]+} [regsub {\$_.*} $register ""] _]
     if {$value eq "0"} {
-        gate_pin [cell_pin $flop D] AND eco_logic_rst_n $name $flop
+        gate_pin [cell_pin $flop D] AND [nearest_reset low $flop] $name $flop
     } elseif {$value eq "1"} {
-        gate_pin [cell_pin $flop D] OR [logic_reset_high] $name $flop
+        gate_pin [cell_pin $flop D] OR [nearest_reset high $flop] $name $flop
     } else {
         error "eco: $register has reset value '$value'"
     }
@@ -140,7 +150,7 @@ foreach line [split [read $list_file] \n] {
     # Open the register's clock gate during reset, since a gated register can't take a synchronous reset
     if {$clock_gate ne "" && ![dict exists $gated_clocks $clock_gate]} {
         set gate [register_cell $clock_gate]
-        gate_pin [cell_pin $gate ENA] OR [logic_reset_high] eco_reset_enable_[regsub -all {[^A-Za-z0-9]+} $clock_gate _] $gate
+        gate_pin [cell_pin $gate ENA] OR [nearest_reset high $gate] eco_reset_enable_[regsub -all {[^A-Za-z0-9]+} $clock_gate _] $gate
         dict set gated_clocks $clock_gate 1
     }
 }
@@ -176,6 +186,45 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement -verbose
+
+# Give each new cell the threshold flavour of the fillers it displaced, so that the implant layers, which the
+# abstract's obstructions carry, keep their shapes when the gaps are filled again beside it
+set db [ord::get_db]
+set fillers [dict create]
+dict for {name place} $cells {
+    lassign $place master location
+    if {[string match FILLER* $master]} {
+        lassign $location x y
+        dict lappend fillers $y [list $x [expr {$x + [[$db findMaster $master] getWidth]}] [regsub {.*_} $master ""]]
+    }
+}
+set flavoured 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set flavours {}
+    if {[dict exists $fillers [$box yMin]]} {
+        foreach filler [dict get $fillers [$box yMin]] {
+            lassign $filler left right flavour
+            if {$left < [$box xMax] && $right > [$box xMin] && $flavour ni $flavours} {
+                lappend flavours $flavour
+            }
+        }
+    }
+    set master [[$inst getMaster] getName]
+    if {[llength $flavours] != 1} {
+        puts "eco: [$inst getName] ($master) displaced fillers of flavours '$flavours'; its flavour is kept"
+        continue
+    }
+    set wanted [regsub {_[A-Z]+$} $master "_[lindex $flavours 0]"]
+    if {$wanted ne $master} {
+        $inst swapMaster [$db findMaster $wanted]
+        incr flavoured
+    }
+}
+puts "eco: $flavoured new cells took the flavour of the fillers they displaced"
 
 # Count what moved, which must be nothing of the release
 set moved 0
@@ -214,7 +263,7 @@ puts "eco: [dict size $touched] nets to route"
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $eco_dir/route_drc.rpt -verbose 1
 
-# Fill the rows again, and name the fillers of the release that the new cells displaced
+# Fill the rows again, and list the fillers of the release that the new cells displaced
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
@@ -231,15 +280,9 @@ dict for {name place} $cells {
     }
 }
 puts "eco: [llength $displaced] fillers of the release displaced"
-set toml [open $eco_dir/fillers.toml w]
-puts $toml "# Generated by the reset ECO (flow/eco_reset.tcl): fillers of the release that its new cells displaced"
-puts $toml "\[frozen\]"
-puts $toml "except = \["
-foreach name [lsort $displaced] {
-    puts $toml "    \"$name\","
-}
-puts $toml "\]"
-close $toml
+set listing [open $eco_dir/displaced_fillers.txt w]
+puts $listing [join [lsort $displaced] \n]
+close $listing
 
 # Save the layout, its netlist and its parasitics
 write_db $eco_dir/final.odb

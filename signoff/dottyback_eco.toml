@@ -1,5 +1,5 @@
 # Release 1.3's layout with the reset ECO: the patched RTL, its synthesis and the ECO stage's layout
-include = ["signoff/dottyback.limits.toml", "signoff/bumps.toml", "signoff/eco_fillers.toml"]
+include = ["signoff/dottyback.limits.toml", "signoff/bumps.toml"]
 design = "design_eco.json"
 
 # reg_clk is clk divided by 2 outside the block, with rising edges aligned, in every mode
@@ -14,7 +14,7 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds reset gates, their buffers and repair on the routed release; the fillers in whose place the new cells stand are listed in the included file, which the ECO stage writes"
+reason = "the ECO adds reset gates and the buffers of their repair on the routed release, in the place of fillers, which the check does not count"
 
 # The kit's macro, with the project's model: plain writes and the Liberty's read timing
 [[macro]]
@@ -104,14 +104,10 @@ scheme = "static"
 from = ["u_tap.scan_mode*"]
 reason = "scan mode changes only through the TAP while the core is held in reset, before scan clocks start"
 
-# The bump feed points are written by the grid stage, and the displaced fillers by the ECO stage
+# The bump feed points are written by the grid stage
 [[rebuilt]]
 committed = "signoff/bumps.toml"
 built = "build/flow/bumps.toml"
-
-[[rebuilt]]
-committed = "signoff/eco_fillers.toml"
-built = "build/eco/fillers.toml"
 
 # Hazards of the second user in flight, against the reference model
 [[extra_bench]]

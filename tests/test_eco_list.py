@@ -16,7 +16,8 @@ def one_line_patch(path, module_file, line):
 
 
 def run(name, patch, netlist, out, expected_code, expected):
-    command = [sys.executable, str(ROOT / "flow" / "eco_reset_list.py"), str(patch), str(netlist), str(out)]
+    command = [sys.executable, str(ROOT / "flow" / "eco_reset_list.py"), str(patch), str(netlist), str(out),
+               str(out.with_name("reset_nets.tsv"))]
     print(f"test: {name}", flush=True)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     output = result.stdout + result.stderr
