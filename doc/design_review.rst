@@ -284,3 +284,68 @@ Areas the review did not reach
      - Covered by ``test=backpressure``. The core stalls, nothing is lost, and ``chan_tready`` stays low once both channel sets are full.
    * - Exact scan-chain counts
      - Placement stitches 16 chains of 905 and 906 flops with 2 lockup latches, and ``make check-floorplan`` holds them to the 2% bound in CI (run ``place-margin``). ``make gate-scan`` shifts a pattern through every chain of the final netlist, and ``make final-layout`` checks the lengths and a lockup latch at every change of clock or leg on the routed design (run ``route-legs``).
+
+Release 1.4
+-----------
+
+Release 1.4 resets the crossbar's ``diag_valid`` by a functional ECO on release 1.3's routed database (plan, Resets). Before the database was changed for the release, the requirements, the interface document, the plan's Resets section (with the class of every register without a reset of its own and the plan of the ECO) and the patch were given to one reviewer who had no part in the work and saw no RTL or run. The reviewer reported ten findings. The ECO stage had been tried on the same patch while it was written. The plan that the reviewer read formed ``logic_rst_n`` anew from two gates beside the reset flops. The ECO now takes the nearest existing net of it, which keeps its new wires short and the hand-off abstract unchanged, and no finding depends on that choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A ``rst_n`` pulse shorter than a ``clk`` period, or one that falls in the first synchronizer flop's setup window, is sampled by no edge or takes effect an edge late. The interface allowed a reset "at any time" and promised the third edge. A short ``reg_rst_n`` can reach ``u_sync_cfgrst`` and miss ``u_rst_reg``.
+     - medium (text)
+     - The interface now asks for each reset held for at least two edges of its clock with the clock running, says that the core resets completely from one sampled edge, and counts edges from the first that samples the reset, one later when the fall meets the first flop's setup window. The integration notes' reset length follows the runs (target table of run ``eco-reset``).
+     - run ``reset-length`` at one and two edges on the patched RTL and the ECO's netlist
+   * - 2
+     - Only one directed run found ``diag_valid``. The audit holds the resets asserted, so its 652 flops defined on a later edge are exactly those that can carry a stale value through a one-edge reset, and they were classed by reading the RTL.
+     - high
+     - ``make reset-one-edge``: every flop unknown, one reset edge, idle inputs, then 30 edges. No flop that the reset defined may turn unknown, and no output may be unknown except data outputs whose valid is low. It is run on both netlists.
+     - ``make reset-one-edge`` on release 1.3's netlist and on the ECO's
+   * - 3
+     - The table omits registers without reset, such as the ``CLEAR_COUNTS`` toggle and ``u_sync_cfgrst``, yet sums to the audit's count.
+     - medium (text)
+     - Both reset on the first edge with every reset asserted (the toggle from the core reset, the synchronizer from ``core_rst_n``), so they are not in the audit's list. The plan now defines the table's population by the audit, and the counters keep their values under ``reg_rst_n`` alone, as the interface says.
+     - ``make reset-audit``; the testbench's ``rst_reg`` run
+   * - 4
+     - The netlist runs of ``reset-length`` cannot fail: the netlist has none of the RTL's assertions, and the weights stay right in release 1.3 too.
+     - medium
+     - The netlist runs read the crossbar's and the diagonal unit's flops by name and fail when ``diag_valid`` is not 0 after a reset edge, or a diagonal result returns before a new request. One-edge pulses land while a request is in flight.
+     - ``make reset-runs-netlist`` on release 1.3's netlist (fails) and on the ECO's (passes)
+   * - 5
+     - The ECO chooses AND or OR from the RTL's reset value. A flop that stores the complement would be held at 1.
+     - low
+     - Synthesis keeps every register's polarity (the plan now says so), and the equivalence proofs would stop a wrong phase.
+     - ``make eco-equivalence``; sign-off ``equiv`` and ``rtl``
+   * - 6
+     - The plan re-runs only ``reset-length`` on the ECO, though scan shift, MBIST and the four-state run are required on the final netlist.
+     - medium (text)
+     - Every own check runs on the ECO's netlist and layout in ``make signoff``, and the plan now lists them.
+     - ``make signoff`` (``gate-scan``, ``gate-mbist``, ``control-x``, ``workload-power``)
+   * - 7
+     - The interface says that scan mode holds the core in reset, and also that patterns set the resets through the synchronizers. If scan mode forced the reset, the rebuilt ``logic_rst_n`` would lack that term.
+     - medium (text)
+     - Scan mode holds only egress in reset and stops ingress. ``logic_rst_n`` has no scan term in the RTL, and the ECO takes an existing net of it. The interface now says so.
+     - sign-off ``equiv`` and ``rtl``; ``make gate-scan``
+   * - 8
+     - "None of them needs the others" is false at power-up: without ``trst_n``, scan mode and the test hold are unknown.
+     - medium (text)
+     - The interface now makes ``trst_n`` at power-up the condition, as the integration notes' power-up steps already do.
+     - ``make control-x`` (all three resets asserted at the start)
+   * - 9
+     - The ECO runs on a rebuilt database. If placement or routing differed, the ECO would start from another layout.
+     - low
+     - The ECO stage and ``make signoff`` stop unless the rebuilt final DEF has release 1.3's SHA-256 (``eco/release-1.3.sha256``). The fillers that the ECO displaces are listed in the build folder.
+     - ``make base-check``
+   * - 10
+     - The interface says that only ``rst_n`` and ``CLEAR_COUNTS`` clear the counters, and its MBIST section adds the restart. ``STATUS`` reads 0 at reset but ``CORE_RESET`` is 1 while ``rst_n`` holds. The plan spoke of a third ``reg_clk`` stage where there are two after the synchronizer.
+     - low (text)
+     - The text now names the restart, says which reset values the read-only registers have, and names ``config_rst_delay``.
+     - the testbench's ``rst_core``, ``rst_reg`` and ``mbist_traffic`` runs

@@ -328,11 +328,13 @@ The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. `
      - 0
      - [6:0] subband index of the last subband counted in ``SUBBAND_COUNT``
 
+The reset values of the read-only registers are those read once every reset has ended and the core is idle. While ``rst_n`` holds the core, ``STATUS.CORE_RESET`` reads 1, and ``reg_rst_n`` alone leaves the counters as they are.
+
 ``STATUS.CORE_BUSY`` is high while a subband is being processed or weights wait in the egress buffer. ``CORE_RESET`` is high while ``rst_n`` holds the core. ``TEST_HOLD`` is high while MBIST or scan mode holds the core. ``SET_FULL`` is high while a complete channel set waits for the core. ``SHORT_SEEN``, ``PIVOT_SEEN`` and ``ZERO_SEEN`` are high while the matching counter is not zero.
 
 ``cfg_irq`` is high while ``CONTROL.IRQ_ENABLE`` is 1 and any of ``SHORT_SEEN``, ``PIVOT_SEEN`` or ``ZERO_SEEN`` is high. Clear it with ``COMMAND.CLEAR_COUNTS``.
 
-A write of 1 to ``CLEAR_COUNTS`` is passed to the core as a toggle, which ``reg_rst_n`` does not change, so a register reset never clears the counters. The four counters live in the ``clk`` domain and are cleared only by ``rst_n`` and by ``COMMAND.CLEAR_COUNTS``. ``reg_rst_n`` does not clear them.
+A write of 1 to ``CLEAR_COUNTS`` is passed to the core as a toggle, which ``reg_rst_n`` does not change, so a register reset never clears the counters. The four counters live in the ``clk`` domain and are cleared only by ``rst_n``, by ``COMMAND.CLEAR_COUNTS`` and by the restart after MBIST. ``reg_rst_n`` does not clear them.
 
 Configuration and the core
 --------------------------
@@ -347,7 +349,7 @@ The slave takes one write and one read at a time. The address and data may come 
 Resets
 ------
 
-Each reset may be asserted and released at any time. ``rst_n`` and ``reg_rst_n`` pass through a two-flop synchronizer in their own domain, both ways, and ``trst_n`` resets the TAP directly. None of them needs the others.
+Each reset may be asserted and released at any time while its clock runs. ``rst_n`` and ``reg_rst_n`` pass through a two-flop synchronizer in their own domain, both ways, and ``trst_n`` resets the TAP directly. Once ``trst_n`` has been asserted after power-up, none of them needs the others. A reset acts only if its synchronizer samples it. Hold ``rst_n`` low for at least two ``clk`` edges and ``reg_rst_n`` for at least two ``reg_clk`` edges, so that the first flop samples it cleanly on at least one edge even when the fall comes inside that flop's setup window. The core resets completely from one sampled edge. Edge counts below are from the first edge that samples the reset, so a fall inside the setup window of the first flop delays them by one edge.
 
 .. list-table::
    :header-rows: 1
@@ -466,4 +468,4 @@ Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet
 Scan mode
 ---------
 
-While ``SCAN_MODE`` is current, the core is held in reset functionally and clock gates pass the clock. ``rst_n`` and ``reg_rst_n`` still pass through their synchronizers, whose flip-flops are on the chains, so a pattern sets each domain's reset by the data it shifts into them. ``scan_en`` then selects shift. The tester loads ``SCAN_MODE``, stops ``tck``, runs scan on ``clk`` and ``reg_clk`` at up to 100 MHz, and leaves scan mode through the TAP. The TAP's flip-flops and the scan-mode flip-flop are not on any chain. In scan mode the AXI4-Lite outputs, ``cfg_irq``, ``wgt_tdata``, ``wgt_tlast`` and ``wgt_tuser`` follow the shifted data and carry no meaning. Hold ``rst_n`` and ``reg_rst_n`` low while you enter and leave scan mode, so that the block starts from reset afterwards.
+While ``SCAN_MODE`` is current, ingress refuses channel beats, egress is held in reset and clock gates pass the clock. The rest of the core is reset only through the synchronizers. ``rst_n`` and ``reg_rst_n`` still pass through their synchronizers, whose flip-flops are on the chains, so a pattern sets each domain's reset by the data it shifts into them. ``scan_en`` then selects shift. The tester loads ``SCAN_MODE``, stops ``tck``, runs scan on ``clk`` and ``reg_clk`` at up to 100 MHz, and leaves scan mode through the TAP. The TAP's flip-flops and the scan-mode flip-flop are not on any chain. In scan mode the AXI4-Lite outputs, ``cfg_irq``, ``wgt_tdata``, ``wgt_tlast`` and ``wgt_tuser`` follow the shifted data and carry no meaning. Hold ``rst_n`` and ``reg_rst_n`` low while you enter and leave scan mode, so that the block starts from reset afterwards.

@@ -1581,7 +1581,7 @@ Each reset is asynchronous to the clocks, may come at any time, and can be relea
      - ``u_rst_core`` in ``clk``
      - Every control register of ``clk`` resets on the third ``clk`` edge, and data registers keep their values (Registers without reset, below). Ingress, sequencer, lanes, egress and MBIST return to idle, the channel sets and the weights in flight are lost, and the four counters clear. The registers in ``reg_clk`` keep their values, and ``STATUS.CORE_RESET`` is high. After release, ingress waits for a beat marked first, and egress starts with a new packet.
    * - ``reg_rst_n``
-     - ``u_rst_reg`` in ``reg_clk``, a third ``reg_clk`` stage for the configuration, and ``u_sync_cfgrst`` in ``clk``
+     - ``u_rst_reg`` in ``reg_clk``, two further ``reg_clk`` stages (``config_rst_delay``) for the configuration, and ``u_sync_cfgrst`` in ``clk``
      - The AXI4-Lite ready and valid outputs fall after the second ``reg_clk`` edge, and the handshake flops reset on the third. The core sees the reset through ``u_sync_cfgrst`` and stops copying configuration. The configuration registers clear on the fifth ``reg_clk`` edge. The core finishes the subband in progress with its shadow values and then holds, because ``CONTROL.ENABLE`` is 0. Core state and counters are untouched.
    * - ``trst_n``
      - none, straight to the TAP
@@ -1600,7 +1600,7 @@ The synchronous resets act on the edge after the synchronizer's second flop fall
 
 A register is control when its value, without a write after reset, can start a transfer, a request, a memory access, a state change, a count or an output. Every control register must reset on the first edge. The others are data: each is written before it is read after any reset, and the table names the control bit that guarantees it. Data registers have no reset, because a reset on their wide buses would cost area and timing on the lanes' and the sequencer's critical paths and change nothing that leaves the block.
 
-``make reset-audit`` finds the registers without a reset of their own in a netlist. It holds every reset asserted, scan and MBIST modes off and every other input and register unknown, simulates the netlist's logic in three values for eight edges, and gives each flip-flop the edge that first defines it. On release 1.3's final netlist it found 1,937 of 16,359 flip-flops defined on the first edge, 652 on a later edge and 13,770 never, in 261 registers of 424. Bits in the table are summed over instances (three lanes and twelve memories). Synchronizers, the delayed configuration reset and a register whose reset synthesis merged into its data logic have rows of their own kind. One of them is control: ``diag_valid`` in the crossbar copies the sequencer's diagonal request on every edge. After a one-edge reset, a request held in it reaches the diagonal unit's freshly cleared pipe and returns a result to the idle sequencer, whose assertion ``power_tag`` fails (run ``reset-length``). Release 1.4 resets it by the reset ECO below. The table classes every other register.
+``make reset-audit`` finds the registers without a reset of their own in a netlist. It holds every reset asserted, scan and MBIST modes off and every other input and register unknown, simulates the netlist's logic in three values for eight edges, and gives each flip-flop the edge that first defines it. On release 1.3's final netlist it found 1,937 of 16,359 flip-flops defined on the first edge, 652 on a later edge and 13,770 never, in 261 registers of 424. The table holds every register that the first edge leaves undefined with every reset asserted together. A register that only one reset clears, such as the counters' clear toggle, which only ``rst_n`` clears, is defined there and has no row. Bits in the table are summed over instances (three lanes and twelve memories). Synchronizers, the delayed configuration reset and a register whose reset synthesis merged into its data logic have rows of their own kind. One of them is control: ``diag_valid`` in the crossbar copies the sequencer's diagonal request on every edge. After a one-edge reset, a request held in it reaches the diagonal unit's freshly cleared pipe and returns a result to the idle sequencer, whose assertion ``power_tag`` fails (run ``reset-length``). Release 1.4 resets it by the reset ECO below. The table classes every other register.
 
 .. list-table:: Registers without a reset of their own, release 1.3
    :header-rows: 1
@@ -1927,15 +1927,17 @@ Reset ECO
 
 Release 1.3's layout has been handed off, so the reset of ``diag_valid`` comes as a functional ECO on its routed database, and its pins, outline, placement and clock tree stay as they are. The RTL of release 1.3 is unchanged in ``rtl/``, and make rebuilds its final layout to the same SHA-256. ``eco/reset.patch`` gives the crossbar an input ``rst_n``, connects it to ``logic_rst_n`` at the top as the sequencer and the diagonal unit have it, and ends the crossbar's register block with ``if (!rst_n) diag_valid <= 1'b0;``, so that the reset overrides the copy of the request. Make applies the patch to a copy of the RTL in the build folder and synthesizes that copy as the flow synthesizes ``rtl/``.
 
-The ECO stage (``flow/eco_reset.tcl``) reads release 1.3's final database with its own extraction and changes it as follows:
+The ECO stage (``flow/eco_reset.tcl``) reads release 1.3's final database with the flow's extraction and changes it as follows:
 
-1. ``flow/eco_reset_list.py`` finds the patch's registers in the release's netlist by name (``u_xbar.diag_valid``), with the value that each bit resets to and its clock gate, if any. It stops on a register that has a reset already, and on a clock gate that also clocks registers without one.
-2. The stage forms ``logic_rst_n`` again, since synthesis merged it into the sequencer's logic: an inverter on the output of ``u_rst_core.held``, which gives ``core_rst_n``, and an AND gate with the inverted output of ``restart``. Both stand beside the flops that drive them.
-3. An AND gate of the register's data and ``logic_rst_n`` is put in front of its D pin (an OR gate with the inverted reset for a register that resets to 1). A register behind a clock gate would also need the gate's enable ORed with the reset, which the list refuses where the gate serves other registers.
-4. Every cell of the release is held in place and kept from repair. The new cells go into the fillers' space beside their drivers by detailed placement, and the fillers that they replace are named in ``signoff/eco_fillers.toml`` for the sign-off's check of frozen items. Repair of slew, capacitance, setup and hold may then change only the new cells and nets.
-5. The nets whose pins changed lose their wires and are routed again, incrementally. Filler goes back into the gaps, and the layout is extracted.
+1. ``flow/eco_reset_list.py`` finds the patch's registers in the release's netlist by name (``u_xbar.diag_valid``), with the value that each bit resets to and its clock gate, if any. It stops on a register that has a reset already, and on a clock gate that also clocks registers without one. Synthesis keeps every register's polarity, so a flop's D pin carries the RTL's next value.
+2. The same script finds every net that carries ``logic_rst_n`` or its complement, by the function that buffers, inverters and two-input gates form from the inverted outputs of ``u_rst_core.held`` and ``restart``. Synthesis buffers ``logic_rst_n`` to the sequencer's and the diagonal unit's registers over 38 such nets.
+3. An AND gate of the register's data and the nearest net that carries ``logic_rst_n`` is put in front of its D pin (an OR gate with the complement for a register that resets to 1). A register behind a clock gate would also need the gate's enable ORed with the reset, which the list refuses where the gate serves other registers.
+4. Every cell of the release is locked in place and kept from repair. The new cells go into the fillers' space beside their registers by detailed placement, and each takes the threshold flavour of the fillers it displaces, so that the implant shapes stay as they were. Repair of slew, capacitance, setup and hold may then change only the new cells and nets.
+5. The nets whose pins changed lose their wires and are routed again on M2 to M4, incrementally. The release's wires cover almost all of those layers already, so the abstract's obstructions keep their shapes. Filler goes back into the gaps, and the layout is extracted.
 
-``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` prove it equal to the patched synthesis and to the patched RTL, register by register. The configuration ``signoff/dottyback_eco.toml`` holds the ECO's layout to the same locked limits, keeps the release's ports, pins, pin order, outline, clock tree and placement through its frozen items, and sets the ECO's goals. Run ``reset-length`` is repeated on the patched RTL and on the ECO's netlist for resets of one and two edges.
+For ``diag_valid`` this adds one AND gate, 3.0 um from a net of ``logic_rst_n``, and routes three nets. The stage refuses to start unless the rebuilt final DEF has release 1.3's SHA-256.
+
+``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL after a held reset, and sign-off's ``equiv`` and ``rtl`` prove it equal to the patched synthesis and to the patched RTL, register by register. The configuration ``signoff/dottyback_eco.toml`` holds the ECO's layout to the same locked limits, keeps the release's ports, pins, pin order, outline, clock tree and placement through its frozen items, and sets the ECO's goals. The project's own checks (scan shift, MBIST through the TAP, control outputs from an unknown start, power, the clock report, the hand-off views and their read-back) run on the ECO's netlist and layout, and ``make handoff-lef`` compares its abstract with release 1.3's, file to file. Run ``reset-length`` is repeated on the patched RTL and on the ECO's netlist for resets of one and two edges, and ``make reset-audit`` checks that ``diag_valid`` has a reset of its own in the ECO's netlist.
 
 Modes
 -----
