@@ -41,7 +41,7 @@ What changed from 1.2
 Hand-off views
 ~~~~~~~~~~~~~~
 
-Manifest from run ``release-1.3``. The final DEF's PINS section equals release 1.2's, byte for byte. The LEF files of the two releases were not compared, and their obstructions differ, since the layout under them is new.
+Manifest from run ``release-1.3``. The final DEF's PINS section equals release 1.2's, byte for byte. The LEF files of the two releases were not compared.
 
 .. list-table::
    :header-rows: 1
