@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -339,6 +339,13 @@ RESET_CHECK = eco/control_registers.txt
 
 reset-audit:
 	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_audit $(if $(RESET_CHECK),--check $(RESET_CHECK))
+
+# Flip-flops that one reset edge defines and a later edge leaves unknown, and unknown outputs, with every reset
+# released after that edge and the inputs idle for RESET_EDGES edges; about 15 s
+RESET_EDGES = 30
+
+reset-one-edge:
+	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_one_edge --one-edge $(RESET_EDGES)
 
 # Checks that the reset audit stops on spoiled copies of the netlist and the Liberty; about a minute
 test-reset-audit:

@@ -29,6 +29,30 @@ HELD_PORTS = {"rst_n": 0, "reg_rst_n": 0, "trst_n": 0, "scan_en": 0}
 FORCED_REGISTERS = {"u_rst_core.held": 0, "u_regs.u_rst_reg.held": 0, "u_sync_cfgrst.q": 0, "u_tap.scan_mode": 0,
                     "u_mbist.bist_mode": 0}
 
+# One-edge reset: every reset asserted for the first edge alone, then released with the functional inputs idle.
+# trst_n is released as well, and TMS held high keeps the TAP in Test-Logic-Reset on every TCK edge, so that the
+# TAP's own logic, not a held reset, has to keep scan mode off.
+IDLE_PORTS = {"scan_en": 0, "chan_tvalid": 0, "cfg_awvalid": 0, "cfg_wvalid": 0, "cfg_arvalid": 0, "cfg_bready": 1,
+              "cfg_rready": 1, "wgt_tready": 1, "jtag_tms": 1}
+RESET_EDGE_PORTS = {"rst_n": 0, "reg_rst_n": 0, "trst_n": 0, **IDLE_PORTS}
+RELEASED_PORTS = {"rst_n": 1, "reg_rst_n": 1, "trst_n": 1, **IDLE_PORTS}
+
+# Force only the reset synchronizers' outputs after the reset edge. The core reset clears both flops of the
+# reg_rst_n synchronizer on that edge, and the TAP and MBIST modes must then stay off by their own logic.
+RELEASED_REGISTERS = {"u_rst_core.held": 1, "u_regs.u_rst_reg.held": 1}
+MODE_REGISTERS = {"u_tap.scan_mode": 0, "u_mbist.bist_mode": 0}
+
+# Core edges per edge of each clock. reg_clk is the core clock halved and rises with it on the reset edge. TCK is
+# asynchronous to both and is clocked on every core edge, because its rate matters only to the TAP, which stays in
+# Test-Logic-Reset.
+CLOCK_DIVIDERS = {"clk": 1, "reg_clk": 2, "tck": 1}
+
+# Output data that a valid beside it qualifies, and outputs that only scan mode uses
+QUALIFIED_OUTPUTS = {"wgt_tdata": "wgt_tvalid", "wgt_tuser": "wgt_tvalid", "wgt_tlast": "wgt_tvalid",
+                     "cfg_rdata": "cfg_rvalid", "cfg_rresp": "cfg_rvalid", "cfg_bresp": "cfg_bvalid",
+                     "jtag_tdo": "jtag_tdo_en"}
+SCAN_OUTPUTS = ("scan_out",)
+
 SUFFIX = re.compile(r"^(.*)\$_([A-Z0-9]+_[A-Z0-9]+)_$")
 
 
@@ -768,6 +792,8 @@ def elaborate(netlist, models, physical):
     design.unknown_net = design.net("<unconnected>")
     design.constants = {design.net("1'b0"): 0, design.net("1'b1"): 1}
     design.inputs = {}
+    design.outputs = []
+    design.memory_outputs = {}
     drivers = {}
 
     def drive(net, what):
@@ -785,7 +811,9 @@ def elaborate(netlist, models, physical):
             for bit in bits:
                 design.inputs[bit] = design.net(bit)
                 drive(design.inputs[bit], f"input {bit}")
-        elif netlist.directions[port] != "output":
+        elif netlist.directions[port] == "output":
+            design.outputs.extend((port, bit, design.net(bit)) for bit in bits)
+        else:
             raise AuditError(f"port {port} is {netlist.directions[port]}")
 
     design.logic = []
@@ -837,6 +865,9 @@ def elaborate(netlist, models, physical):
                                                 "enables": [pin_net(pin) for pin in model.enables]}
         elif model.kind == "memory":
             design.memories += 1
+            for pin in model.outputs:
+                if pin in pins:
+                    design.memory_outputs[pins[pin]] = name
     if unknown:
         listed = ", ".join(f"{cell} ({count})" for cell, count in sorted(unknown.items()))
         raise AuditError(f"cells without a Liberty view: {listed}")
@@ -1022,6 +1053,158 @@ def simulate(design, held, forced, cycles):
     return states, first, gate_enables(registers, values)
 
 
+# Step the design through one reset edge from an unknown start, then with every reset released. A finding is a
+# flip-flop that the reset edge defines and a later edge leaves unknown, or an output that is unknown after the
+# reset edge and not qualified by a valid at 0. Each is traced back to the unknown registers, inputs and
+# memory outputs that reach it on the edge where it turns unknown.
+class OneEdgeRun:
+    def __init__(self, design):
+        self.design = design
+        self.values = bytearray([X]) * len(design.net_names)
+        for net, value in design.constants.items():
+            self.values[net] = value
+        self.registers = design.registers
+        self.register_of = {}
+        for index, register in enumerate(self.registers):
+            for net, _ in register["outputs"]:
+                self.register_of[net] = index
+        self.input_of = {net: port for port, net in design.inputs.items()}
+        self.dividers = []
+        for register in self.registers:
+            if register["root"] not in CLOCK_DIVIDERS:
+                raise AuditError(f"{register['name']}: clock {register['root']} has no rate in the one-edge run")
+            self.dividers.append(CLOCK_DIVIDERS[register["root"]])
+        self.states = bytearray([X]) * len(self.registers)
+
+    def hold(self, ports):
+        for port, value in ports.items():
+            self.values[self.design.inputs[port]] = value
+
+    def settle(self, forced):
+        values = self.values
+        for index, register in enumerate(self.registers):
+            state = forced.get(index, self.states[index])
+            for net, table in register["outputs"]:
+                values[net] = table[state]
+        for table, inputs, output in self.design.order:
+            index = 0
+            weight = 1
+            for net in inputs:
+                index += values[net] * weight
+                weight *= 3
+            values[output] = table[index]
+
+    # Next state of every register on one core edge, from the settled values
+    def next_states(self, edge):
+        values = self.values
+        enables = gate_enables(self.registers, values)
+        following = bytearray(len(self.registers))
+        for index, register in enumerate(self.registers):
+            state = self.states[index]
+            if (edge - 1) % self.dividers[index] == 0:
+                data = lookup(register["model"].data[1], register["data"], values)
+                enable = 1
+                for gate in register["gates"]:
+                    enable = both(enable, enables[gate["name"]])
+                if enable == 1:
+                    state = data
+                elif enable == X:
+                    state = merge(state, data)
+            following[index] = asynchronous(register, state, values)
+        return following
+
+    # Unknown registers, inputs, memory outputs and undriven nets behind unknown nets, through unknown logic
+    def sources(self, nets):
+        design = self.design
+        values = self.values
+        found = set()
+        seen = set()
+        stack = [net for net in nets if values[net] == X]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.register_of:
+                found.add(("register", self.register_of[net]))
+            elif net in design.producer:
+                stack.extend(source for source in design.logic[design.producer[net]][1] if values[source] == X)
+            elif net in self.input_of:
+                found.add(("input", self.input_of[net]))
+            elif net in design.memory_outputs:
+                found.add(("memory", design.memory_outputs[net]))
+            else:
+                found.add(("net", design.net_names[net]))
+        return found
+
+    def register_inputs(self, register):
+        nets = list(register["data"]) + list(register["clear"] or []) + list(register["preset"] or [])
+        for gate in register["gates"]:
+            nets.extend(gate["enables"])
+        return nets
+
+    def unknown_outputs(self):
+        values = self.values
+        by_name = {bit: net for _, bit, net in self.design.outputs}
+        qualifiers = {valid: values[by_name[valid]] for valid in set(QUALIFIED_OUTPUTS.values())}
+        unknown = []
+        for port, bit, net in self.design.outputs:
+            if values[net] != X or port in SCAN_OUTPUTS:
+                continue
+            if port in QUALIFIED_OUTPUTS and qualifiers[QUALIFIED_OUTPUTS[port]] == 0:
+                continue
+            unknown.append((port, bit, net))
+        return unknown
+
+    def run(self, reset_forced, released_forced, modes, edges):
+        registers = self.registers
+        count = len(registers)
+        self.hold(RESET_EDGE_PORTS)
+        self.settle(reset_forced)
+        self.states = bytearray(asynchronous(register, X, self.values) for register in registers)
+        progress(f"before the reset edge: {count - self.states.count(X)} of {count} defined")
+
+        # Apply the reset edge
+        self.settle(reset_forced)
+        self.states = self.next_states(1)
+        defined = [state != X for state in self.states]
+        progress(f"edge 1 (reset): {sum(defined)} of {count} defined")
+
+        # Release the resets and run
+        self.hold(RELEASED_PORTS)
+        flops = {}
+        outputs = {}
+        mode_faults = {}
+        unknown_edges = [0] * count
+        for edge in range(2, edges + 3):
+            self.settle(released_forced)
+            for port, bit, net in self.unknown_outputs():
+                entry = outputs.setdefault(bit, {"port": port, "first": edge - 1, "edges": 0,
+                                                 "sources": self.sources([net])})
+                entry["edges"] += 1
+            for index, value in modes.items():
+                if self.states[index] != value and index not in mode_faults:
+                    mode_faults[index] = (edge - 1, self.states[index])
+            if edge == edges + 2:
+                break
+            following = self.next_states(edge)
+            for index in range(count):
+                if following[index] != X or not defined[index]:
+                    continue
+                unknown_edges[index] += 1
+                if index not in flops:
+                    flops[index] = {"first": edge, "before": self.states[index],
+                                    "sources": self.sources(self.register_inputs(registers[index]))}
+            self.states = following
+            progress(f"edge {edge}: {count - self.states.count(X)} of {count} defined, "
+                     f"{sum(1 for index in flops if flops[index]['first'] == edge)} flip-flops newly unknown "
+                     f"after the reset edge defined them, {len(outputs)} output bits unknown so far")
+        for index, entry in flops.items():
+            entry["edges"] = unknown_edges[index]
+            entry["final"] = self.states[index]
+        return defined, flops, outputs, mode_faults
+
+
 # Reports
 
 FLOP_HEADER = ["instance", "cell", "suffix", "reset_kind", "module", "path", "register", "bit", "clock", "clock_gate",
@@ -1119,6 +1302,172 @@ def write_reports(out, rows, netlist_path, cycles, seconds):
     return summary
 
 
+# State of each named register that holds the given value, by register index
+def register_values(design, table):
+    held = {}
+    for index, register in enumerate(design.registers):
+        rtl_name = register["map"]["rtl_name"] if register["map"] else None
+        if rtl_name in table:
+            value = table[rtl_name]
+            held[index] = 1 - value if register["model"].inverted else value
+    found = {design.registers[index]["map"]["rtl_name"] for index in held}
+    missing = sorted(set(table) - found)
+    if missing:
+        raise AuditError(f"registers to hold are not in the netlist: {', '.join(missing)}")
+    return held
+
+
+def register_label(register):
+    mapping = register["map"]
+    if mapping is None:
+        return register["name"]
+    return mapping["register"] if mapping["path"] == "-" else f"{mapping['path']}.{mapping['register']}"
+
+
+def source_label(design, source):
+    kind, what = source
+    if kind == "register":
+        return register_label(design.registers[what])
+    return f"{kind} {what}"
+
+
+def listing(labels, limit=6):
+    counted = defaultdict(int)
+    for label in labels:
+        counted[label] += 1
+    names = [f"{label} ({number})" if number > 1 else label for label, number in sorted(counted.items())]
+    if not names:
+        return "-"
+    return ", ".join(names[:limit]) + (f", {len(names) - limit} more" if len(names) > limit else "")
+
+
+ONE_EDGE_HEADER = ["kind", "name", "register", "bit", "reset_kind", "first_unknown", "before", "unknown_edges", "final",
+                   "sources", "origins"]
+
+
+def one_edge(args, design, forced, begin):
+    for port in set(RESET_EDGE_PORTS) | set(RELEASED_PORTS):
+        if port not in design.inputs:
+            raise AuditError(f"no input port {port}")
+    outputs = {bit for _, bit, _ in design.outputs}
+    for port, valid in QUALIFIED_OUTPUTS.items():
+        if valid not in outputs or not any(name == port for name, _, _ in design.outputs):
+            raise AuditError(f"no output port {port} or {valid}")
+    released = register_values(design, RELEASED_REGISTERS)
+    modes = register_values(design, MODE_REGISTERS)
+    edges = args.one_edge
+    progress(f"one reset edge, then {edges} edges with every reset released and the inputs idle")
+
+    run = OneEdgeRun(design)
+    defined, flops, ports, mode_faults = run.run(forced, released, modes, edges)
+    registers = design.registers
+
+    # Follow each unknown source that is itself a finding back to where its unknown value began
+    origins = {}
+
+    def origin(index):
+        if index not in origins:
+            found = set()
+            for source in flops[index]["sources"]:
+                if source[0] == "register" and source[1] in flops and flops[source[1]]["first"] < flops[index]["first"]:
+                    found |= origin(source[1])
+                else:
+                    found.add(source_label(design, source))
+            origins[index] = frozenset(found)
+        return origins[index]
+
+    def port_origin(entry):
+        found = set()
+        for source in entry["sources"]:
+            if source[0] == "register" and source[1] in flops:
+                found |= origin(source[1])
+            else:
+                found.add(source_label(design, source))
+        return frozenset(found)
+
+    for index in sorted(flops, key=lambda index: flops[index]["first"]):
+        origin(index)
+
+    # Tabulate the findings
+    rows = []
+    for index in sorted(flops, key=lambda index: (flops[index]["first"], registers[index]["name"])):
+        register = registers[index]
+        entry = flops[index]
+        mapping = register["map"] or {"bit": "-", "suffix": "-"}
+        model = register["model"]
+        value = X if entry["before"] == X else (1 - entry["before"] if model.inverted else entry["before"])
+        final = X if entry["final"] == X else (1 - entry["final"] if model.inverted else entry["final"])
+        rows.append({"kind": "flip-flop", "name": register["name"], "register": register_label(register),
+                     "bit": mapping["bit"],
+                     "reset_kind": "latch" if model.kind == "latch" else reset_class(mapping["suffix"]),
+                     "first_unknown": entry["first"], "before": VALUE_TEXT[value], "unknown_edges": entry["edges"],
+                     "final": VALUE_TEXT[final],
+                     "sources": listing((source_label(design, source) for source in entry["sources"]), 12),
+                     "origins": listing(origin(index), 12), "origin_set": origin(index)})
+    for bit, entry in sorted(ports.items(), key=lambda item: (item[1]["first"], item[0])):
+        rows.append({"kind": "output", "name": bit, "register": entry["port"], "bit": bit[len(entry["port"]):] or "-",
+                     "reset_kind": "-", "first_unknown": entry["first"], "before": "-",
+                     "unknown_edges": entry["edges"], "final": "-",
+                     "sources": listing((source_label(design, source) for source in entry["sources"]), 12),
+                     "origins": listing(port_origin(entry), 12), "origin_set": port_origin(entry)})
+    for index, (edge, state) in sorted(mode_faults.items()):
+        register = registers[index]
+        value = X if state == X else (1 - state if register["model"].inverted else state)
+        rows.append({"kind": "mode", "name": register["name"], "register": register_label(register), "bit": "-",
+                     "reset_kind": "-", "first_unknown": edge, "before": "-", "unknown_edges": "-",
+                     "final": VALUE_TEXT[value], "sources": "-", "origins": "-", "origin_set": frozenset()})
+
+    out = args.out
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "one_edge.tsv", "w") as table:
+        table.write("\t".join(ONE_EDGE_HEADER) + "\n")
+        for row in rows:
+            table.write("\t".join(str(row[key]) for key in ONE_EDGE_HEADER) + "\n")
+
+    # Summarize the findings by register and port, with the origins most of its bits share first
+    groups = defaultdict(list)
+    for row in rows:
+        groups[(row["kind"], row["register"])].append(row)
+    seconds = time.time() - begin
+    lines = [f"One-edge reset of {args.netlist}",
+             f"One reset edge from an unknown start, then {edges} edges with every reset released and the inputs "
+             f"idle; the run took {seconds:.0f} s.", "",
+             f"flip-flops and latches              {len(registers)}",
+             f"defined by the reset edge           {sum(defined)}",
+             f"of those, unknown on a later edge   {len(flops)}",
+             f"output bits unknown after release   {len(ports)}",
+             f"mode registers not held off         {len(mode_faults)}", ""]
+    if groups:
+        widths = [max(len("kind"), *(len(kind) for kind, _ in groups)),
+                  max(len("register or port"), *(len(name) for _, name in groups))]
+        lines.append(f"{'kind':{widths[0]}}  {'register or port':{widths[1]}}  {'bits':>5}  {'first':>5}  "
+                     f"{'edges':>5}  origins")
+        for (kind, name), members in sorted(groups.items(), key=lambda item: (min(row["first_unknown"]
+                                                                                  for row in item[1]), item[0])):
+            first = cycle_range([row["first_unknown"] for row in members])
+            longest = max((row["unknown_edges"] for row in members if row["unknown_edges"] != "-"), default="-")
+            shared = defaultdict(int)
+            for row in members:
+                for label in row["origin_set"]:
+                    shared[label] += 1
+            found = sorted(shared, key=lambda label: (-shared[label], label))
+            lines.append(f"{kind:{widths[0]}}  {name:{widths[1]}}  {len(members):>5}  {first:>5}  {longest:>5}  "
+                         f"{', '.join(found) or '-'}")
+    else:
+        lines.append("No findings.")
+    (out / "one_edge.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[3:]), flush=True)
+    progress(f"reports in {out}: one_edge.tsv, one_edge.txt ({seconds:.0f} s)")
+
+    if rows:
+        print(f"reset-audit: FAIL, {len(flops)} flip-flops unknown after the reset edge defined them, "
+              f"{len(ports)} output bits unknown, {len(mode_faults)} mode registers not off", flush=True)
+        return 1
+    print("reset-audit: pass, no flip-flop that the reset edge defines turns unknown, and no output is unknown",
+          flush=True)
+    return 0
+
+
 # Registers that must have a reset, given as 'module register' or as 'path.register'
 def read_register_list(listing):
     path = Path(listing)
@@ -1167,7 +1516,11 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="*", help="cell LEF files in place of the kit's")
     parser.add_argument("--cycles", type=int, default=8)
     parser.add_argument("--check", type=Path, help="file of registers that must have a reset")
+    parser.add_argument("--one-edge", type=int, nargs="?", const=30, metavar="EDGES",
+                        help="reset for one edge, then run EDGES edges released (30 if not given)")
     args = parser.parse_args()
+    if args.one_edge is not None and (args.check or args.one_edge < 1):
+        parser.error("--one-edge takes a positive edge count and no --check")
     begin = time.time()
 
     try:
@@ -1230,18 +1583,12 @@ def main():
         modules = rtl_modules(args.rtl, memories)
         if top not in modules:
             raise AuditError(f"module {top} is not in {args.rtl}")
-        forced = {}
-        found = set()
-        for index, register in enumerate(design.registers):
+        for register in design.registers:
             register["map"] = map_register(register["name"], modules, top)
-            rtl_name = register["map"]["rtl_name"] if register["map"] else None
-            if rtl_name in FORCED_REGISTERS:
-                value = FORCED_REGISTERS[rtl_name]
-                forced[index] = 1 - value if register["model"].inverted else value
-                found.add(rtl_name)
-        missing = sorted(set(FORCED_REGISTERS) - found)
-        if missing:
-            raise AuditError(f"registers to hold are not in the netlist: {', '.join(missing)}")
+        forced = register_values(design, FORCED_REGISTERS)
+
+        if args.one_edge is not None:
+            return one_edge(args, design, forced, begin)
 
         own, first, enables = simulate(design, HELD_PORTS, forced, args.cycles)
 
