@@ -28,6 +28,12 @@ FOLLOWED = "hold_req_q$_SDFF_PP0_"
 # A port that is unknown under reset
 STRAY_NET = "chan_tvalid"
 
+# A reset register of the diagonal unit's pipe whose input is tied to another reset register's output in the
+# one-edge copy. It then carries a value from before the reset for one edge, as diag_valid did in release 1.3, and
+# the next stage of the pipe, which the reset edge defined, turns unknown.
+COPIER = "u_diag.u_rsqrt.valid_1$_SDFF_PP0_"
+NEXT_STAGE = "u_diag.u_rsqrt.valid_2"
+
 
 def instance_span(text, instance):
     found = re.search(rf"\\{re.escape(instance)}\s+\(", text)
@@ -120,6 +126,9 @@ def main():
     followed_net = re.search(r"\.QN\(([^)]*)\)", text[start:end]).group(1).strip()
     bypass_reset(text, following, [BYPASSED[0]], followed_net)
     print(f"reset audit tests: D of {BYPASSED[0]} tied to the output of {FOLLOWED}", flush=True)
+    copier = args.out / "copier.v"
+    bypass_reset(text, copier, [COPIER], followed_net)
+    print(f"reset audit tests: D of {COPIER} tied to the output of {FOLLOWED}", flush=True)
     truncated = args.out / "truncated.v"
     truncate(text, truncated)
     stray = args.out / "stray_line.v"
@@ -145,6 +154,11 @@ def main():
         ("register list missing", [str(args.netlist), "--out", str(args.out / "unlisted"),
                                    "--check", str(args.out / "no_such_list.txt")],
          2, ["missing register list"]),
+        ("one-edge reset of a pipe register that copies a reset register",
+         [str(copier), "--out", str(args.out / "copier"), "--one-edge", "10"],
+         1, ["reset-audit: FAIL", "flip-flop  " + NEXT_STAGE]),
+        ("one-edge reset of a truncated netlist", [str(truncated), "--out", str(args.out / "truncated_one_edge"),
+                                                  "--one-edge", "10"], 2, ["the netlist ends"]),
     ]
     results = [run(*case) for case in cases]
 
@@ -162,6 +176,16 @@ def main():
         ok = any(line.startswith("reset suffix, undefined") and f" {register} " in line for line in findings)
         print(f"{'pass' if ok else 'FAIL'}  {register} listed as a reset suffix left undefined")
         results.append(ok)
+
+    # Find the next pipe stage turning unknown on the edge after the reset edge, from the copying register
+    table = args.out / "copier" / "one_edge.tsv"
+    rows = [row.split("\t") for row in table.read_text().splitlines()[1:]] if table.is_file() else []
+    fields = next((row for row in rows if row[0] == "flip-flop" and row[2] == NEXT_STAGE), None)
+    copied = COPIER.split("$")[0]
+    ok = fields is not None and fields[5] == "2" and copied in fields[10].split(", ")
+    print(f"{'pass' if ok else 'FAIL'}  {NEXT_STAGE} unknown from edge 2 with origin {copied}: "
+          + (f"edge {fields[5]}, origins {fields[10]}" if fields else "no row"))
+    results.append(ok)
 
     print(f"reset-audit tests: {sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1
