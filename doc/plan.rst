@@ -1937,6 +1937,32 @@ The ECO stage (``flow/eco_reset.tcl``) reads release 1.3's final database with i
 
 ``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` prove it equal to the patched synthesis and to the patched RTL, register by register. The configuration ``signoff/dottyback_eco.toml`` holds the ECO's layout to the same locked limits, keeps the release's ports, pins, pin order, outline, clock tree and placement through its frozen items, and sets the ECO's goals. Run ``reset-length`` is repeated on the patched RTL and on the ECO's netlist for resets of one and two edges.
 
+One-edge reset audit
+~~~~~~~~~~~~~~~~~~~~
+
+``make reset-one-edge`` shows what a reset of one captured edge leaves unknown in the netlist that ``RESET_NETLIST`` names. It starts with every register unknown and applies one edge with the synchronizers' outputs, ``trst_n``, scan mode and MBIST mode as ``reset-audit`` holds them. It then releases every reset and runs 30 more edges with the inputs idle (no valid asserted, every ready high, ``scan_en`` low) and every data input unknown. ``jtag_tms`` stays high, so the TAP must stay in Test-Logic-Reset by its own logic, and ``reg_clk`` rises on every second edge, beginning with the reset edge. The check fails on a flip-flop that the reset edge defines and a later edge leaves unknown, and on an output that is unknown after the release. A data output is not checked while its valid (``wgt_tvalid``, ``cfg_rvalid``, ``cfg_bvalid`` or ``jtag_tdo_en``) is 0, and ``scan_out`` is not checked in functional mode.
+
+``one_edge.tsv`` lists each finding with the edge on which it turns unknown, the unknown registers that feed it on that edge, and its origins, which are those registers followed back through earlier findings. The origins name every unknown register reached, including data registers that a defined valid would mask. Note that three-valued simulation can also report an unknown where reconvergent logic gives a defined value, so you judge each finding from the listing. A run takes about 11 s.
+
+.. list-table:: One-edge reset, 30 edges after the reset edge
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Finding
+     - Release 1.3
+     - Release 1.4 (ECO)
+   * - ``u_diag``: ``load_pipe``, ``pivot_pipe``, the valid stages of ``u_rsqrt``, ``clamp_y`` and ``clamp_t``
+     - 59 flip-flops, from edge 2
+     - none
+   * - ``u_ingress.chan_tready`` and the output ``chan_tready``
+     - unknown after edges 2 to 5
+     - unknown after edges 2 to 5
+   * - Output ``cfg_irq``
+     - unknown after edges 1 to 4
+     - unknown after edges 1 to 4
+
+In release 1.3 the value that ``diag_valid`` holds from before the reset enters the diagonal unit's pipe on edge 2 and moves down it one stage per edge. Its result loads ``clamp_y`` and ``clamp_t`` on edge 7, and they keep the unknown value to the end of the run. The idle sequencer ignores the result, so none of its flip-flops turns unknown. The ECO's reset of ``diag_valid`` removes all 59. ``chan_tready`` and ``cfg_irq`` remain in both netlists, because the configuration registers clear two ``reg_clk`` edges after the handshake flops. Until then ``CONTROL.ENABLE`` and ``cfg_irq`` keep their values from before the reset, and the ingress, which has already left its reset, follows that enable.
+
 Modes
 -----
 
