@@ -368,11 +368,15 @@ reset-audit:
 	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_audit $(if $(RESET_CHECK),--check $(RESET_CHECK))
 
 # Flip-flops that one reset edge defines and a later edge leaves unknown, and unknown outputs, with every reset
-# released after that edge and the inputs idle for RESET_EDGES edges; about 15 s
+# released after that edge and the inputs idle for RESET_EDGES edges; about 30 s. The register reset is held alone
+# for RESET_REGISTER_EDGES reg_clk edges first, as the power-up sequence of the integration notes holds it, so that
+# the configuration has cleared before the core's one reset edge.
 RESET_EDGES = 30
+RESET_REGISTER_EDGES = 6
 
 reset-one-edge:
-	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_one_edge --one-edge $(RESET_EDGES)
+	python3 checks/reset_audit.py $(RESET_NETLIST) --out build/reset_one_edge --one-edge $(RESET_EDGES) \
+	    --register-reset $(RESET_REGISTER_EDGES)
 
 # Checks that the reset audit stops on spoiled copies of the netlist and the Liberty; about a minute
 test-reset-audit:
@@ -515,7 +519,7 @@ test-handoff-checks:
 	python3 tests/test_handoff_checks.py
 
 # The project's own checks of the routed layout, each run even when another fails
-OWN_CHECKS = gate-scan gate-mbist control-x reset-audit final-layout workload-power clock-report handoff handoff-lef \
+OWN_CHECKS = gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout workload-power clock-report handoff handoff-lef \
              test-gate-checks test-reset-audit test-eco-list test-final-layout test-workload-power test-handoff-checks \
              test-tap-checks test-scan-order readback test-handoff-readback
 

@@ -1156,12 +1156,21 @@ class OneEdgeRun:
             unknown.append((port, bit, net))
         return unknown
 
-    def run(self, reset_forced, released_forced, modes, edges):
+    def run(self, reset_forced, released_forced, modes, edges, early_forced=None, early_edges=0):
         registers = self.registers
         count = len(registers)
         self.hold(RESET_EDGE_PORTS)
         self.settle(reset_forced)
         self.states = bytearray(asynchronous(register, X, self.values) for register in registers)
+
+        # Hold the register reset alone for its own edges first, with the core released, so that the core's
+        # one reset edge comes after the configuration has cleared. The count is even, so reg_clk keeps its phase.
+        if early_edges:
+            self.hold({**RESET_EDGE_PORTS, "rst_n": 1})
+            for edge in range(1, early_edges + 1):
+                self.settle(early_forced)
+                self.states = self.next_states(edge)
+            self.hold(RESET_EDGE_PORTS)
         progress(f"before the reset edge: {count - self.states.count(X)} of {count} defined")
 
         # Apply the reset edge
@@ -1359,7 +1368,11 @@ def one_edge(args, design, forced, begin):
     progress(f"one reset edge, then {edges} edges with every reset released and the inputs idle")
 
     run = OneEdgeRun(design)
-    defined, flops, ports, mode_faults = run.run(forced, released, modes, edges)
+    early = {}
+    if args.register_reset:
+        early = {**forced, **register_values(design, {"u_rst_core.held": 1})}
+        progress(f"the register reset is held alone for {args.register_reset} reg_clk edges first")
+    defined, flops, ports, mode_faults = run.run(forced, released, modes, edges, early, 2 * args.register_reset)
     registers = design.registers
 
     # Follow each unknown source that is itself a finding back to where its unknown value began
@@ -1518,7 +1531,11 @@ def main():
     parser.add_argument("--check", type=Path, help="file of registers that must have a reset")
     parser.add_argument("--one-edge", type=int, nargs="?", const=30, metavar="EDGES",
                         help="reset for one edge, then run EDGES edges released (30 if not given)")
+    parser.add_argument("--register-reset", type=int, default=0, metavar="EDGES",
+                        help="with --one-edge, hold the register reset alone for EDGES reg_clk edges first")
     args = parser.parse_args()
+    if args.register_reset and args.one_edge is None:
+        parser.error("--register-reset goes with --one-edge")
     if args.one_edge is not None and (args.check or args.one_edge < 1):
         parser.error("--one-edge takes a positive edge count and no --check")
     begin = time.time()

@@ -40,11 +40,13 @@ Bring the block up in this order:
 1. Ramp VDD with ``rst_n``, ``reg_rst_n`` and ``trst_n`` low. The block has one supply and no power switch, and its
    outputs are unknown until the resets act.
 2. Start ``clk`` and ``reg_clk`` with aligned rising edges, and ``tck`` if the TAP is used.
-3. Keep ``rst_n`` low for at least two ``clk`` edges and ``reg_rst_n`` for at least four ``reg_clk`` edges.
+3. Keep ``reg_rst_n`` low for at least four ``reg_clk`` edges, and ``rst_n`` for at least two ``clk`` edges and until
+   the fifth ``reg_clk`` edge after ``reg_rst_n`` falls, so that ``CONTROL.ENABLE`` has cleared before the core runs
+   (plan, One-edge reset audit).
 4. Release ``trst_n`` with ``jtag_tms`` high, then release ``reg_rst_n`` and ``rst_n`` in either order.
 5. Write the configuration registers over AXI4-Lite, then set ``CONTROL.ENABLE``.
 
-The three resets are independent. Each can be asserted at any time and released in any order, and none needs another. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls. The two-edge minimum of ``rst_n`` comes from run ``reset-length`` (run record Core reset length), in which every length from two to eight edges passed, from random starts and as pulses in mid-run with reads of the diagonal unit in flight. After a single edge, a request held in the crossbar's register of diagonal reads, which has no reset, reaches the diagonal unit after the release and returns a result to the idle sequencer. The weights of those runs were right, because the sequencer ignores such a result, but its assertion ``power_tag`` fails on it.
+The three resets are independent once ``trst_n`` has been asserted after power-up. Each can be asserted at any time while its clock runs and released in any order. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls. From release 1.4 the core resets completely from a single edge that the synchronizer samples: in run ``reset-length`` every reset of one and of two edges passed on the patched RTL and on the final netlist, from random or unknown starts and as pulses in mid-run with reads of the diagonal unit in flight (run record Reset ECO). The minimum of two ``clk`` edges comes from the synchronizer. A fall of ``rst_n`` inside the first flop's setup window may be sampled late, so two edges make sure that one edge samples it. If ``rst_n`` is driven from a ``clk`` register, with setup and hold met at the synchronizer's first flop, one edge is enough. In release 1.3, a single edge left a request in the crossbar's register of diagonal reads, which had no reset, and the diagonal unit returned a result to the idle sequencer after the release.
 
 The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high. The TAP then stays in Test-Logic-Reset on the first ``tck`` edges, whatever happens on the edge nearest the release. The block's constraints rely on this. They treat ``trst_n`` as an asynchronous input, bound its wires to one ``tck`` period (20 ns) and make no removal check. Assert ``trst_n`` at power-up, so that scan mode and the MBIST request start low. If it cannot be asserted, hold ``jtag_tms`` high for five ``tck`` edges before you use the block.
 

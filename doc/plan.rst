@@ -1942,9 +1942,9 @@ For ``diag_valid`` this adds one AND gate, 3.0 um from a net of ``logic_rst_n``,
 One-edge reset audit
 ~~~~~~~~~~~~~~~~~~~~
 
-``make reset-one-edge`` shows what a reset of one captured edge leaves unknown in the netlist that ``RESET_NETLIST`` names. It starts with every register unknown and applies one edge with the synchronizers' outputs, ``trst_n``, scan mode and MBIST mode as ``reset-audit`` holds them. It then releases every reset and runs 30 more edges with the inputs idle (no valid asserted, every ready high, ``scan_en`` low) and every data input unknown. ``jtag_tms`` stays high, so the TAP must stay in Test-Logic-Reset by its own logic, and ``reg_clk`` rises on every second edge, beginning with the reset edge. The check fails on a flip-flop that the reset edge defines and a later edge leaves unknown, and on an output that is unknown after the release. A data output is not checked while its valid (``wgt_tvalid``, ``cfg_rvalid``, ``cfg_bvalid`` or ``jtag_tdo_en``) is 0, and ``scan_out`` is not checked in functional mode.
+``make reset-one-edge`` shows what a reset of one captured edge leaves unknown in the netlist that ``RESET_NETLIST`` names. It starts with every register unknown. It first holds the register reset alone for six ``reg_clk`` edges, as the power-up sequence of the integration notes holds it, so that the configuration has cleared. It then applies one edge with the synchronizers' outputs, ``trst_n``, scan mode and MBIST mode as ``reset-audit`` holds them, releases every reset and runs 30 more edges with the inputs idle (no valid asserted, every ready high, ``scan_en`` low) and every data input unknown. ``jtag_tms`` stays high, so the TAP must stay in Test-Logic-Reset by its own logic, and ``reg_clk`` rises on every second edge. The check fails on a flip-flop that the reset edge defines and a later edge leaves unknown, and on an output that is unknown after the release. A data output is not checked while its valid (``wgt_tvalid``, ``cfg_rvalid``, ``cfg_bvalid`` or ``jtag_tdo_en``) is 0, and ``scan_out`` is not checked in functional mode.
 
-``one_edge.tsv`` lists each finding with the edge on which it turns unknown, the unknown registers that feed it on that edge, and its origins, which are those registers followed back through earlier findings. The origins name every unknown register reached, including data registers that a defined valid would mask. Note that three-valued simulation can also report an unknown where reconvergent logic gives a defined value, so you judge each finding from the listing. A run takes about 11 s.
+``one_edge.tsv`` lists each finding with the edge on which it turns unknown, the unknown registers that feed it on that edge, and its origins, which are those registers followed back through earlier findings. The origins name every unknown register reached, including data registers that a defined valid would mask. Note that three-valued simulation can also report an unknown where reconvergent logic gives a defined value, so you judge each finding from the listing. A run takes about 30 s.
 
 .. list-table:: One-edge reset, 30 edges after the reset edge
    :header-rows: 1
@@ -1956,14 +1956,13 @@ One-edge reset audit
    * - ``u_diag``: ``load_pipe``, ``pivot_pipe``, the valid stages of ``u_rsqrt``, ``clamp_y`` and ``clamp_t``
      - 59 flip-flops, from edge 2
      - none
-   * - ``u_ingress.chan_tready`` and the output ``chan_tready``
-     - unknown after edges 2 to 5
-     - unknown after edges 2 to 5
-   * - Output ``cfg_irq``
-     - unknown after edges 1 to 4
-     - unknown after edges 1 to 4
+   * - With the register reset also of one edge: ``u_ingress.chan_tready``, the outputs ``chan_tready`` and ``cfg_irq``
+     - unknown after edges 1 to 5
+     - unknown after edges 1 to 5
 
-In release 1.3 the value that ``diag_valid`` holds from before the reset enters the diagonal unit's pipe on edge 2 and moves down it one stage per edge. Its result loads ``clamp_y`` and ``clamp_t`` on edge 7, and they keep the unknown value to the end of the run. The idle sequencer ignores the result, so none of its flip-flops turns unknown. The ECO's reset of ``diag_valid`` removes all 59. ``chan_tready`` and ``cfg_irq`` remain in both netlists, because the configuration registers clear two ``reg_clk`` edges after the handshake flops. Until then ``CONTROL.ENABLE`` and ``cfg_irq`` keep their values from before the reset, and the ingress, which has already left its reset, follows that enable.
+In release 1.3 the value that ``diag_valid`` holds from before the reset enters the diagonal unit's pipe on edge 2 and moves down it one stage per edge. Its result loads ``clamp_y`` and ``clamp_t`` on edge 7, and they keep the unknown value to the end of the run. The idle sequencer ignores the result, so none of its flip-flops turns unknown. The ECO's reset of ``diag_valid`` removes all 59.
+
+When the register reset lasts one edge too, ``chan_tready`` and ``cfg_irq`` are unknown for a few edges in both netlists, because the configuration registers clear two ``reg_clk`` edges after the handshake flops, by design (Resets). Until then ``CONTROL.ENABLE`` and ``cfg_irq`` keep their values from before the reset, and the ingress, which has already left its reset, follows that enable. At power-up those values are unknown, so the integration notes ask for ``rst_n`` to be released no earlier than the fifth ``reg_clk`` edge after ``reg_rst_n`` falls. A ``reg_rst_n`` alone in operation leaves ``CONTROL.ENABLE`` at its written value for those edges, which is the interface's stated order.
 
 Modes
 -----
