@@ -519,7 +519,8 @@ test-handoff-checks:
 	python3 tests/test_handoff_checks.py
 
 # The project's own checks of the routed layout, each run even when another fails
-OWN_CHECKS = gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout workload-power clock-report handoff handoff-lef \
+OWN_CHECKS = eco-equivalence gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout workload-power \
+             clock-report handoff handoff-lef \
              test-gate-checks test-reset-audit test-eco-list test-final-layout test-workload-power test-handoff-checks \
              test-tap-checks test-scan-order readback test-handoff-readback
 
