@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: signoff-paths handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -533,7 +533,14 @@ SIGNOFF_FLAGS ?=
 
 signoff: base-check $(LAYOUT)/final.gds $(FLOW)/bumps.toml
 	status=0; signoff run signoff/$(LAYOUT_CONFIG).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LAYOUT_CONFIG) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; $(MAKE) signoff-paths || status=1; exit $$status
+
+# The ten worst setup and five worst hold endpoints of the sign-off run over every mode and corner, with the logic
+# depth of each path from the router's timer on the run's own parasitics
+SIGNOFF_RUN = build/signoff/$(LAYOUT_CONFIG)
+
+signoff-paths:
+	python3 flow/path_table.py $(SIGNOFF_RUN) --layout $(LAYOUT) --router "$(ROUTER)" --out build/paths
 
 # Run any OpenROAD Tcl script in the router, for tests
 router:
