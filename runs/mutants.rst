@@ -648,3 +648,22 @@ No test was found for mutant 90:
 
 The benches simulate only 3 lanes, so the 4- and 5-lane branches of the sequencer are not run at all, and the
 figures of the monitor hold at 3 lanes only. ``make sim`` passes all 28 four-state runs on this commit.
+
+The reset ECO
+-------------
+
+Run ``mutants-14`` is ``signoff run signoff/dottyback_eco.toml --only mutants`` on the patched RTL of the reset ECO
+(run record Reset ECO) with the benches of ``3b128d6``, which took 597 seconds. The patch adds a reset input to the
+crossbar and one reset line, and the draw is release 1.3's: the same mutants survive.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   note: control: 65.0% by the design's own bench alone, which is what binds at a release
+   survivors (all): 2, 7, 26, 28, 29
+   survivors (control): 90, 95, 102, 103
+
+Each survivor is the one of the same number under Survivors of the reworked sequencer, on the same line of the same
+module, and its reason there holds, because the patch changes no line that any of them reads. No mutant of the draw
+falls on the new reset line. The all-modules bar stays one mutant short and on the pending list, now also under the
+ECO configuration's name.
