@@ -658,10 +658,13 @@ crossbar and one reset line, and the draw is release 1.3's: the same mutants sur
 
 .. code-block:: text
 
-   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-   note: control: 65.0% by the design's own bench alone, which is what binds at a release
-   survivors (all): 2, 7, 26, 28, 29
-   survivors (control): 90, 95, 102, 103
+   FAIL  mutants      1 of 2 items passed, 597 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+The check's notes name survivors 2, 7, 26, 28 and 29 of the all-modules draw, and 90, 95, 102 and 103 of the
+control draw, so the control bar passes with 16 of 20.
 
 Each survivor is the one of the same number under Survivors of the reworked sequencer, on the same line of the same
 module, and its reason there holds, because the patch changes no line that any of them reads. No mutant of the draw
