@@ -671,4 +671,64 @@ module reset_length_tb;
   end
 `endif
 
+`ifdef NETLIST_RESET_CHECK
+  // Reset checks on a netlist, which carries none of the sequencer's assertions. The flops keep their RTL names
+  // and have only a QN output, so each value is the inverse of QN and an unknown stays unknown. Values are read
+  // at the falling edge, when every flop output and gate has settled.
+  wire core_held = ~dut.\u_rst_core.held$_DFF_P_ .QN;
+  wire core_restart = ~dut.\restart$_SDFF_PP0_ .QN;
+  wire crossbar_valid = ~dut.\u_xbar.diag_valid$_DFF_P_ .QN;
+  wire result_valid = ~dut.\u_diag.u_rsqrt.out_valid$_SDFF_PP0_ .QN;
+  wire [3:0] take_stages = ~{dut.\u_seq.take_diag[3]$_SDFF_PP0_ .QN, dut.\u_seq.take_diag[2]$_SDFF_PP0_ .QN,
+                             dut.\u_seq.take_diag[1]$_SDFF_PP0_ .QN, dut.\u_seq.take_diag[0]$_SDFF_PP0_ .QN};
+  wire [3:0] valid_stages = ~{dut.\u_diag.u_rsqrt.valid_1$_SDFF_PP0_ .QN, dut.\u_diag.u_rsqrt.valid_2$_SDFF_PP0_ .QN,
+                              dut.\u_diag.u_rsqrt.valid_3$_SDFF_PP0_ .QN, dut.\u_diag.u_rsqrt.valid_4$_SDFF_PP0_ .QN};
+
+  bit reset_on_edge = 1'b0;
+  bit reset_seen = 1'b0;
+  bit result_quiet = 1'b0;
+  int reset_acts = 0;
+  longint reset_end = 0;
+
+  always @(negedge clk) begin
+    bit acts;
+
+    // Judge the edge just taken
+    if (reset_on_edge && crossbar_valid !== 1'b0) begin
+      tb_error($sformatf("reset check diag_valid_reset: u_xbar.diag_valid %b after a core reset edge", crossbar_valid));
+    end
+    if (result_quiet) begin
+      if (result_valid !== 1'b0) begin
+        tb_error($sformatf("reset check diag_result: u_diag.u_rsqrt.out_valid %b, %0d cycles after a core reset edge %s",
+                           result_valid, cycle - reset_end, "with no diagonal request since"));
+        result_quiet = 1'b0;
+      end else if (take_stages[3] === 1'b1) begin
+        result_quiet = 1'b0;
+      end else if (take_stages[3] !== 1'b0) begin
+        tb_error($sformatf("reset check diag_result: u_seq.take_diag[3] %b after a core reset edge", take_stages[3]));
+        result_quiet = 1'b0;
+      end
+    end
+    if (reset_seen && $isunknown({core_held, core_restart})) begin
+      tb_error($sformatf("reset check core_reset_known: u_rst_core.held %b, restart %b", core_held, core_restart));
+    end
+
+    // Find whether the core's reset acts on the next edge
+    acts = core_held === 1'b0 || core_restart === 1'b1;
+    if (acts && !reset_on_edge) begin
+      reset_acts++;
+      note($sformatf("core reset %0d acts on the next edge: u_seq.take_diag %b, u_xbar.diag_valid %b, %s %b%b",
+                     reset_acts, take_stages, crossbar_valid, "u_rsqrt valid pipe", valid_stages, result_valid));
+    end
+    if (reset_on_edge) begin
+      reset_seen = 1'b1;
+      reset_end = cycle;
+    end
+    if (acts) begin
+      result_quiet = 1'b1;
+    end
+    reset_on_edge = acts;
+  end
+`endif
+
 endmodule
