@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -269,13 +269,19 @@ sim:
 reset-runs:
 	python3 tests/reset_runs.py --out build/reset_runs --jobs 4
 
-# Core resets of one and two clk edges on a netlist in the four-state simulator, from an unknown start; outside CI,
-# about 12 minutes on the final netlist
-NETLIST = $(FLOW)/final.v
+# Core resets of one and two clk edges on the final netlist in the four-state simulator, from an unknown start, with
+# the bench's reset checks on the netlist's flops: the start, and one pulse of each window with a diagonal request
+# in flight; about a minute. Release 1.3's netlist, whose crossbar diag_valid has no reset, must fail every run.
+NETLIST = $(LAYOUT)/final.v
+RELEASE_NETLIST = $(FLOW)/final.v
 
 reset-runs-netlist:
 	python3 tests/reset_runs.py --netlist $(NETLIST) --simulator "$(SIMULATOR_NETLIST)" --lengths 1,2 \
 	    --out build/reset_runs_netlist --jobs 4
+
+test-reset-runs-netlist:
+	python3 tests/reset_runs.py --netlist $(RELEASE_NETLIST) --simulator "$(SIMULATOR_NETLIST)" --lengths 1,2 \
+	    --expect-failure --out build/reset_runs_netlist_1.3 --jobs 4
 
 # Core resets of one and two clk edges on a copy of the RTL with the reset patch, then on copies that each leave
 # one of its reset lines out
@@ -362,6 +368,7 @@ test-gate-checks:
 # Flip-flops that a held reset leaves unknown, by three-valued simulation of the final netlist; about 10 s.
 # RESET_NETLIST picks another netlist, and RESET_CHECK names a file of registers that must have a reset.
 RESET_NETLIST = $(LAYOUT)/final.v
+RELEASE_NETLIST = $(FLOW)/final.v
 RESET_CHECK = eco/control_registers.txt
 
 reset-audit:
@@ -510,7 +517,7 @@ test-handoff-checks:
 # The project's own checks of the routed layout, each run even when another fails
 OWN_CHECKS = gate-scan gate-mbist control-x reset-audit final-layout workload-power clock-report handoff handoff-lef \
              test-gate-checks test-reset-audit test-eco-list test-final-layout test-workload-power test-handoff-checks \
-             test-tap-checks test-scan-order readback test-handoff-readback
+             test-tap-checks test-scan-order readback test-handoff-readback reset-runs-netlist test-reset-runs-netlist
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)

@@ -31,7 +31,22 @@ WINDOWS = {
     "clamp": "+pulses=41 +pulse_lead=20945",
 }
 
+# The pulse of each window that resets the core with the diagonal request in the last take_diag stage. The netlist
+# runs take these alone, since a whole window costs about 13 minutes there, and fail a run whose pulse finds no
+# request in that stage, as the netlist's flops show it when the core's reset starts to act.
+IN_FLIGHT_PULSE = {"power": 18, "factor": 21, "clamp": 18}
+IN_FLIGHT = {}
+for window, pulse in IN_FLIGHT_PULSE.items():
+    lead = int(re.search(r"\+pulse_lead=(\d+)", WINDOWS[window]).group(1)) - (pulse - 1)
+    IN_FLIGHT[f"{window}_pulse{pulse}"] = f"+pulses=1 +pulse_lead={lead}"
+PULSE_RUNS = {**WINDOWS, **IN_FLIGHT}
+
+# Bench define of the netlist runs, which adds the reset checks on the netlist's flops
+NETLIST_DEFINE = "+define+NETLIST_RESET_CHECK"
+
 ASSERTION = re.compile(r"Assertion failed in \S*?\.(\w+)(?::|\s|$)")
+RESET_CHECK = re.compile(r"reset check (\w+):")
+RESET_ACTS = re.compile(r"core reset (\d+) acts on the next edge: u_seq\.take_diag (\w+)")
 RESET_COUNT = re.compile(r"rst_n asserted (\d+) times, (\d+) of them for other than (\d+) clk edges")
 
 # Added lines of a reset patch: a reset as the last statement of an always_ff block, or a reset port and its
@@ -167,7 +182,7 @@ def netlist_setup(netlist, simulator, out):
         listing = gatelib.write_list(out, "files.f", files)
     except gatelib.CheckError as error:
         raise RunError(str(error))
-    return [*words, "-f", str(listing), "--top", TOP]
+    return [*words, NETLIST_DEFINE, "-f", str(listing), "--top", TOP]
 
 
 def run(command, out, period_ns, length, seed, window, timeout, pinned):
@@ -176,8 +191,8 @@ def run(command, out, period_ns, length, seed, window, timeout, pinned):
     if seed:
         plusargs = ["+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+verilator+error+limit+50", *plusargs]
     if window:
-        plusargs += WINDOWS[window].split()
-    pulses = int(re.search(r"\+pulses=(\d+)", WINDOWS[window]).group(1)) if window else 0
+        plusargs += PULSE_RUNS[window].split()
+    pulses = int(re.search(r"\+pulses=(\d+)", PULSE_RUNS[window]).group(1)) if window else 0
     begin = time.time()
     crashed = ""
     try:
@@ -190,7 +205,7 @@ def run(command, out, period_ns, length, seed, window, timeout, pinned):
         crashed = f"no end after {timeout} s"
     (out / f"{name}.log").write_text(" ".join(plusargs) + "\n" + text)
     lines = [line.strip() for line in stdout.splitlines() if line.strip()]
-    fired = ASSERTION.findall(text)
+    fired = ASSERTION.findall(text) + RESET_CHECK.findall(text)
 
     # Tell the checks that failed before the first run of the case ended from those after a pulse
     early, _, late = text.partition("after power-up:")
@@ -205,12 +220,24 @@ def run(command, out, period_ns, length, seed, window, timeout, pinned):
         errors.append("ERROR: the bench gave no count of its rst_n assertions")
     elif counted and (int(counted.group(1)) != 1 + pulses or int(counted.group(2)) or int(counted.group(3)) != length):
         errors.append(f"ERROR: {counted.group(0)}, expected {1 + pulses} of {length}")
+
+    # A pulse in flight must find the diagonal request in the last take_diag stage
+    if window in IN_FLIGHT and ended:
+        stages = [found.group(2) for found in RESET_ACTS.finditer(stdout) if found.group(1) == "2"]
+        if not stages:
+            errors.append("ERROR: the bench named no take_diag stages where the pulse's reset acts")
+        elif not stages[0].startswith("1"):
+            errors.append(f"ERROR: the pulse's reset acts with u_seq.take_diag {stages[0]}, no request in its last "
+                          f"stage; trace the windows again")
     passed = (code == 0 and "BENCH PASS" in lines and not fired and not errors and not crashed
               and not any("BENCH FAIL" in line for line in lines))
     first = (([crashed] if crashed else []) or errors or [line for line in lines if "BENCH FAIL" in line]
              or [line for line in text.splitlines() if "Assertion failed" in line] or [text.strip()[-160:]])[0]
     return {"name": name, "length": length, "seed": seed, "window": window or "start", "passed": passed,
-            "fired": fired, "early": set(ASSERTION.findall(early)), "late": set(ASSERTION.findall(late)),
+            "fired": fired, "early": set(ASSERTION.findall(early) + RESET_CHECK.findall(early)),
+            "late": set(ASSERTION.findall(late) + RESET_CHECK.findall(late)),
+            "checks_early": sorted(set(RESET_CHECK.findall(early))),
+            "checks_late": sorted(set(RESET_CHECK.findall(late))),
             "seconds": time.time() - begin, "first": first, "crashed": crashed}
 
 
@@ -243,6 +270,19 @@ def run_grid(pool, sets, period_ns, timeout):
               f"{detail}", flush=True)
 
 
+# Runs of a netlist that lacks a reset must each fail on a reset check where the reset misses: at power-up in a
+# start, after the pulse in a pulse run
+def expected_failures(results):
+    missed = []
+    for result in results:
+        checks = result["checks_early"] if result["window"] == "start" else result["checks_late"]
+        if result["crashed"] or result["passed"] or not checks:
+            missed.append(f"{result['name']}: {'passed' if result['passed'] else result['first']}")
+        else:
+            print(f"reset runs: {result['name']} failed as expected on {', '.join(checks)}", flush=True)
+    return missed
+
+
 def fired_names(results):
     names = {}
     for result in results:
@@ -256,8 +296,9 @@ def fired_names(results):
 # Summarize by length and kind of run, and name the RTL or netlist that ran
 def summarize(entry, lengths, windows):
     results = entry["results"]
-    heads = ["random starts" if entry["random"] else "unknown start"] + [f"{window} window" for window in windows]
-    print(f"\nedges  {'  '.join(heads)}  assertions fired (runs)", flush=True)
+    heads = ["random starts" if entry["random"] else "unknown start"]
+    heads += [window.replace("_", " ") if window in IN_FLIGHT else f"{window} window" for window in windows]
+    print(f"\nedges  {'  '.join(heads)}  assertions and reset checks fired (runs)", flush=True)
     for length in lengths:
         cells = []
         for head, window in zip(heads, ["start", *windows]):
@@ -374,6 +415,11 @@ def main():
     parser.add_argument("--leave-out-pulses", type=int, default=3, help="pulse runs a length, window and variant")
     parser.add_argument("--netlist", type=Path, help="run on this netlist in the four-state simulator")
     parser.add_argument("--simulator", help="netlist simulator command, with --netlist")
+    parser.add_argument("--whole-windows", action="store_true",
+                        help="with --netlist, run every pulse of each window, not only the one with a request in flight")
+    parser.add_argument("--expect-failure", action="store_true",
+                        help="with --netlist, pass only if the reset checks fail every run, at power-up in the starts "
+                             "and after the pulse in the pulse runs")
     parser.add_argument("--trace", action="store_true", help="trace the diagonal requests that place the windows")
     args = parser.parse_args()
     if args.leave_out and not args.patch:
@@ -382,6 +428,8 @@ def main():
         parser.error("--netlist runs alone")
     if args.netlist and not args.simulator:
         parser.error("--netlist needs --simulator")
+    if (args.whole_windows or args.expect_failure) and not args.netlist:
+        parser.error("--whole-windows and --expect-failure need --netlist")
     if args.patch and not args.patch.is_file():
         sys.exit(f"reset runs: ERROR no patch file {args.patch}")
     args.windows = [name for name in args.windows.split(",") if name]
@@ -417,6 +465,8 @@ def main():
         if args.netlist:
             print(f"reset runs: netlist {args.netlist} in the four-state simulator, from an unknown start", flush=True)
             command = netlist_setup(args.netlist, args.simulator, args.out)
+            if not args.whole_windows:
+                args.windows = [f"{window}_pulse{IN_FLIGHT_PULSE[window]}" for window in args.windows]
             points = [(length, None, window) for window in [None, *args.windows] for length in lengths]
             sets = [{"command": command, "out": args.out, "points": points, "tag": "netlist",
                      "label": f"netlist {args.netlist}", "random": False, "pinned": True}]
@@ -443,6 +493,8 @@ def main():
         crashed = [result for result in failed if result["crashed"]]
         if args.leave_out:
             leave_out_table(sets)
+        if args.expect_failure:
+            missed = expected_failures(sets[0]["results"])
         if crashed:
             raise RunError(f"{len(crashed)} runs ended without a verdict, first {crashed[0]['name']}: "
                            f"{crashed[0]['first']}")
@@ -450,6 +502,12 @@ def main():
         sys.exit(f"reset runs: ERROR {error}")
     if not any(entry["results"] for entry in sets):
         sys.exit("reset runs: ERROR no run in the grid")
+    if args.expect_failure:
+        if missed:
+            sys.exit(f"reset runs: ERROR the reset checks missed {len(missed)} of {len(sets[0]['results'])} runs, "
+                     f"first {missed[0]}")
+        print("reset runs: the reset checks failed every run as expected", flush=True)
+        sys.exit(0)
     sys.exit(0 if args.leave_out or not failed else 1)
 
 

@@ -108,6 +108,37 @@ def main():
             passes += ok
             failures += not ok
 
+        # Judge made-up logs of the netlist bench: the pulse in flight must find the request in the last take_diag
+        # stage, and on a netlist without the reset the reset checks must fail where the reset misses
+        count = "rst_n asserted 2 times, 0 of them for other than 1 clk edges"
+        start = "core reset 1 acts on the next edge: u_seq.take_diag xxxx, u_xbar.diag_valid x"
+        pulse = "core reset 2 acts on the next edge: u_seq.take_diag {}, u_xbar.diag_valid 0"
+        early = "ERROR at cycle 3: reset check diag_valid_reset: u_xbar.diag_valid x after a core reset edge"
+        late = "ERROR at cycle 45393: reset check diag_valid_reset: u_xbar.diag_valid 1 after a core reset edge"
+        done = "after power-up: 1 weight packets as the case gives"
+        netlist_logs = {
+            "the request in flight": ([start, done, pulse.format("1000"), count, "BENCH PASS"], True, False),
+            "the pulse a cycle early": ([start, done, pulse.format("0100"), count, "BENCH PASS"], False, False),
+            "no stages at the pulse": ([start, done, count, "BENCH PASS"], False, False),
+            "both checks failing": ([start, early, done, pulse.format("1000"), late, count, "BENCH FAIL: 2 errors"],
+                                    False, True),
+            "a check failing at power-up alone": ([start, early, done, pulse.format("1000"), count,
+                                                   "BENCH FAIL: 1 errors"], False, False),
+            "another error after the pulse": ([start, done, pulse.format("1000"), "ERROR at cycle 45400: wgt_tlast 0",
+                                               count, "BENCH FAIL: 1 errors"], False, False),
+        }
+        for name, (lines, expected, caught) in netlist_logs.items():
+            command = [sys.executable, "-c", f"print({chr(10).join(lines)!r})"]
+            result = reset_runs.run(command, folder, 1.0172, 1, None, "power_pulse18", 60, False)
+            missed = reset_runs.expected_failures([result])
+            ok = result["passed"] == expected and (not missed) == caught
+            said = "passed" if result["passed"] else result["first"]
+            said += ", reset checks caught the missing reset" if not missed else ""
+            print(f"{'pass' if ok else 'FAIL'}  netlist log with {name}, power pulse 18 at one edge: {said}",
+                  flush=True)
+            passes += ok
+            failures += not ok
+
     print(f"{passes} passed, {failures} failed")
     return 1 if failures else 0
 
