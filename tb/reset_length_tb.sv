@@ -699,8 +699,8 @@ module reset_length_tb;
     end
     if (result_quiet) begin
       if (result_valid !== 1'b0) begin
-        tb_error($sformatf("reset check diag_result: u_diag.u_rsqrt.out_valid %b, %0d cycles after a core reset edge %s",
-                           result_valid, cycle - reset_end, "with no diagonal request since"));
+        tb_error($sformatf("reset check diag_result: u_diag.u_rsqrt.out_valid %b, %0d cycles after the last core %s",
+                           result_valid, cycle - reset_end, "reset edge and before a new diagonal request"));
         result_quiet = 1'b0;
       end else if (take_stages[3] === 1'b1) begin
         result_quiet = 1'b0;
