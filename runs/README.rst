@@ -247,6 +247,16 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      -
      -
      -
+   * - ``reset-length``, netlist checks
+     - ``db3f14c``
+     - simulation: the bench's reset checks on the flip-flops of release 1.3's and the ECO's final netlists, ``rst_n``
+       of 1 and 2 ``clk`` edges from an unknown start and at the pulse of each window with a request in flight
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``sequencer-rework``
      - ``6193abd``
      - synthesis trials at the core clock, issue trace and layout trials of the reworked sequencer; sign-off's slack

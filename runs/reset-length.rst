@@ -281,3 +281,86 @@ unknown start.
 
 Not checked: the netlist runs use one unknown start for each point and no random starts, and the leave-out table was
 made only for the draft patch, since the reset patch of the ECO does not exist yet.
+
+Reset checks on the netlist
+---------------------------
+
+The netlist runs above could not fail on the fault that they are meant to find. The netlist carries none of the
+sequencer's assertions, and the stray result after a one-edge reset leaves the weights right, so release 1.3's final
+netlist passed every run. The runner now compiles the bench with ``+define+NETLIST_RESET_CHECK`` for every netlist
+run, and the bench then reads these flip-flops of the netlist by instance name at every falling ``clk`` edge. Each is a
+scan cell with only a QN output, so the bench takes the inverse of QN, and an unknown stays unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Flip-flop instance
+     - Use
+   * - ``u_rst_core.held$_DFF_P_``, ``restart$_SDFF_PP0_``
+     - The core's reset acts on the next edge while ``held`` is 0 or ``restart`` is 1. Check ``core_reset_known``
+       fails if either is unknown once a reset has acted.
+   * - ``u_xbar.diag_valid$_DFF_P_``
+     - Check ``diag_valid_reset`` fails unless it is 0 after every edge on which the core's reset acts.
+   * - ``u_diag.u_rsqrt.out_valid$_SDFF_PP0_``
+     - The diagonal unit's result valid. Check ``diag_result`` fails unless it is 0 from the first reset edge until
+       ``u_seq.take_diag[3]`` carries a new request, and also fails on an unknown ``take_diag[3]`` in that time.
+   * - ``u_seq.take_diag[0]`` to ``[3]``, ``u_diag.u_rsqrt.valid_1`` to ``valid_4``
+     - Printed where each reset starts to act, as ``core reset N acts on the next edge``.
+
+Every check fails on an unknown value, because a register without reset stays unknown from the unknown start. The
+error names the check, the register, its value and the cycle.
+
+The netlist runs now take, instead of the whole windows, the one pulse of each window that finds the request in the
+last ``take_diag`` stage: ``power`` pulse 18, ``factor`` pulse 21 and ``clamp`` pulse 18, each run alone with
+``+pulse_lead`` set to 83, 3,760 or 20,928. A pulse run fails if the bench prints any other ``take_diag`` value for
+its reset, so a change of the schedule shows up as a failure and not as a run that misses the hazard.
+``--whole-windows`` runs every pulse. You run the checks with:
+
+.. code-block:: text
+
+   make reset-runs-netlist NETLIST=...                (the ECO's final netlist by default)
+   make test-reset-runs-netlist RELEASE_NETLIST=...   (release 1.3's final netlist by default)
+
+The second target passes only when the reset checks fail every run of release 1.3's netlist, at power-up in the start
+and after the pulse in each pulse run. Both are among the own checks of ``make signoff``. Each cell below gives the
+passed runs of the unknown start and of the three pulses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` edges
+     - Release 1.3 final netlist
+     - ECO final netlist
+   * - 1
+     - 0/1, 0/1, 0/1, 0/1
+     - 1/1, 1/1, 1/1, 1/1
+   * - 2
+     - 0/1, 0/1, 0/1, 0/1
+     - 1/1, 1/1, 1/1, 1/1
+   * - Time at four jobs
+     - 65 to 85 s (13 to 47 s a run)
+     - 64 to 77 s (13 to 48 s a run)
+
+On release 1.3, ``diag_valid_reset`` failed in all eight runs, at power-up and again at the pulse, and
+``diag_result`` failed in the four one-edge runs, at power-up and after the pulse. At two edges the second reset edge
+clears the crossbar's register before its request reaches the reciprocal unit, so no result leaves, as in the RTL
+runs. The one-edge ``power`` run of release 1.3:
+
+.. code-block:: text
+
+        2  core reset 1 acts on the next edge: u_seq.take_diag xxxx, u_xbar.diag_valid x, u_rsqrt valid pipe xxxxx
+   ERROR at cycle 3: reset check diag_valid_reset: u_xbar.diag_valid x after a core reset edge
+   ERROR at cycle 8: reset check diag_result: u_diag.u_rsqrt.out_valid x, 5 cycles after the last core reset edge and before a new diagonal request
+    45392  core reset 2 acts on the next edge: u_seq.take_diag 1000, u_xbar.diag_valid 0, u_rsqrt valid pipe 00000
+   ERROR at cycle 45393: reset check diag_valid_reset: u_xbar.diag_valid 1 after a core reset edge
+   ERROR at cycle 45398: reset check diag_result: u_diag.u_rsqrt.out_valid 1, 5 cycles after the last core reset edge and before a new diagonal request
+
+The ECO's AND gate holds ``diag_valid`` at 0 on every reset edge, from the unknown start too, and no check fired. The
+whole ``power``, ``factor`` and ``clamp`` windows at one edge also passed on the ECO's netlist (463, 444 and 59 s, run
+side by side), and their notes place the request in the last ``take_diag`` stage at pulse 18, 21 and 18.
+
+Not checked: the whole windows at two edges on either netlist, and the whole windows of release 1.3's netlist. The
+bench names the flip-flops as release 1.3's synthesis named them, so a netlist from a new synthesis may need new
+names, and a name that the simulator can't find stops the run before the bench starts, which the runner counts as a
+failure.
