@@ -357,7 +357,7 @@ gate-scan: $(HANDOFF)/dottyback_scan_chains.tsv
 gate-mbist: $(HANDOFF)/dottyback_mbist_status.tsv
 
 # Control outputs after reset from an unknown start, on the RTL and on the final netlist
-control-x:
+control-x: $(ECO)/rtl/patched
 	python3 checks/control_x.py --rtl --design $(LAYOUT_DESIGN) --simulator "$(SIMULATOR)" --out build/gate/control_x
 	python3 checks/control_x.py $(LAYOUT)/final.v --simulator "$(SIMULATOR_NETLIST)" --out build/gate/control_x
 
@@ -538,7 +538,7 @@ own-checks:
 # runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-signoff: base-check $(LAYOUT)/final.gds $(FLOW)/bumps.toml
+signoff: base-check $(ECO)/rtl/patched $(ECO)/synth/dottyback.v $(LAYOUT)/final.gds $(FLOW)/bumps.toml
 	status=0; signoff run signoff/$(LAYOUT_CONFIG).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LAYOUT_CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; $(MAKE) signoff-paths || status=1; exit $$status
 
