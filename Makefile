@@ -181,6 +181,12 @@ gds: $(FLOW)/final.gds
 ECO = build/eco
 ECO_RTL = $(RTL:rtl/%=$(ECO)/rtl/%)
 
+# The own checks, the hand-off views and the sign-off of this file judge the reset ECO's layout, whose RTL is the patched
+# copy. Release 1.3's layout is the start of the ECO, and its sign-off is release 1.3's own.
+LAYOUT = $(ECO)
+LAYOUT_CONFIG = dottyback_eco
+LAYOUT_DESIGN = design_eco.json
+
 $(ECO)/synth.sum: $(RTL) eco/reset.patch $(SDC) tools/synth.tcl FORCE
 	$(inputs_sum)
 $(ECO)/list.sum: eco/reset.patch $(RTL) $(FLOW)/final.v flow/eco_reset_list.py FORCE
@@ -334,12 +340,6 @@ picture: $(FLOW)/place.odb $(LAYOUT)/final.odb flow/picture.tcl flow/inset.py
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 	python3 flow/inset.py build/pictures/overview.png build/pictures/detail.png doc/img/layout.png --resolution 0.3 \
 	    --height 176.04 --area $(PICTURE_DETAIL) --at 462 14
-
-# The own checks, the hand-off views and the sign-off below judge the reset ECO's layout, whose RTL is the patched
-# copy. Release 1.3's layout is the start of the ECO, and its sign-off is release 1.3's own.
-LAYOUT = $(ECO)
-LAYOUT_CONFIG = dottyback_eco
-LAYOUT_DESIGN = design_eco.json
 
 # Clock insertion delay and skew per branch and at the port registers, one corner a session
 $(LAYOUT)/clock_report_%.txt: $(LAYOUT)/final.odb flow/clock_report.tcl flow/common.tcl
