@@ -142,7 +142,7 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
-The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.3``), and the static drop at 1.25 times the worse one.
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.4``, equal to release 1.3's), and the static drop at 1.25 times the worse one.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ Clock trees
 
 The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of four buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.3``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.4``, equal to release 1.3's). Times are clock arrivals at the register and macro clock pins, in ps from the port.
 
 .. list-table:: Insertion delay per branch
    :header-rows: 1

@@ -1,6 +1,124 @@
 Dottyback-SLNR releases
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's routed layout with the crossbar's ``diag_valid`` given a reset by a functional ECO
+(plan, Resets, Reset ECO). It keeps release 1.3's pins, outline, placement and clock tree, and its abstract is
+release 1.3's, byte for byte. Its RTL is release 1.3's with ``eco/reset.patch``, and ``rtl/`` holds release 1.3's
+unchanged. Its figures come from run ``release-1.4``, which is ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder in a fresh clone of commit ``4b92271``. The run rebuilt release 1.3's final layout to the same
+SHA-256, applied the ECO and signed off the ECO configuration (``signoff/dottyback_eco.toml``). The run's record
+is ``runs/eco-reset.rst``.
+
+Verdict
+~~~~~~~
+
+The sign-off command ended ``SIGNOFF OPEN dottyback_eco (not signed off): 27 passed; open: mutants, goals; not
+applicable: lock, antenna, levels, faults, record``. Its frozen items, equivalence with the patched synthesis and
+the patched RTL, and every check of timing, power, layout, crossings and gate-level simulation passed. Every own check passed, and make ended with exit 0, in 84 minutes. The
+block is not signed off:
+
+- ``mutants``: 25 of 30 caught against 26, with release 1.3's survivors. The control-logic bar is met (16 of 20).
+- ``goals``: 3 lanes x 9,053 cycles, 27,159 lane-cycles per user-subband against 22,000. The ECO's own goals (cells
+  added at most 8, none moved, setup at least +31.0 ps, hold at least +12.1 ps, no router or DRC violation) are
+  met.
+
+What changed from 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``u_xbar.diag_valid`` resets with ``logic_rst_n``. The ECO adds one AND gate in front of its D pin, taking the
+  reset from an existing net of the logic reset 3.0 um away, in the place of three fillers. No other cell moved, and
+  three nets were routed again.
+- The core resets completely from a single sampled edge of ``rst_n``, in the runs on the patched RTL and on the
+  ECO's netlist. The integration notes still ask for two ``clk`` edges, so that the synchronizer samples the reset
+  cleanly on at least one, and now ask for ``rst_n`` to stay low until the fifth ``reg_clk`` edge after ``reg_rst_n``
+  falls at power-up (integration notes, Power-up and resets).
+- Every register without a reset of its own is classed as data or control in the plan (Resets), with the control bit
+  that qualifies each data register. The reset audit, the one-edge reset audit and the netlist reset checks join the
+  own checks of ``make signoff``.
+- The interface (Resets) states the minimum assertion of each reset, from which edge its effects are counted, what
+  scan mode holds and that ``trst_n`` must be asserted at power-up.
+- Timing, power and drop are release 1.3's: setup +31.0 ps and hold +12.7 ps worst over four modes and three
+  corners, 100.42 mW sustained, VDD drop 1.59% at 1.25 times.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Manifest from run ``release-1.4``. ``make handoff-lef`` compares the LEF with release 1.3's, written from the
+rebuilt release 1.3 layout by the same script, file to file, and they are identical. That rebuilt LEF also equals
+the LEF of run ``release-1.3``, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 155,584,392
+     - ``71b32686ab89e1359b1dc4b3385e042b2e5fc6ea903b62765dbcda1ea360c763``
+   * - ``dottyback.v``
+     - 25,090,035
+     - ``d276d0826d988b7f478feb9ea03527894bbb2a4912d086737d2ddac8c026e38d``
+   * - ``dottyback.lef``
+     - 3,135,976
+     - ``c97c2045e7f0559e4572b4821970b799ee6220d76209a537fb3339203b635d60``
+   * - ``dottyback_SS.lib``
+     - 712,441
+     - ``93751fd8b8861e8e58b5965f16297d253900b14b97bb2699c16e058f6cbfb83b``
+   * - ``dottyback_FF.lib``
+     - 719,847
+     - ``c93fa136e33c7b0cbcd1400562ab1cf8dc718943e60bbb4dbec53c1db76fdef9``
+   * - ``dottyback_SS.spef``
+     - 191,619,092
+     - ``4be643ea323515dc0f2eea78c4094c43375812dc533a430c97e6bbeb46c7a642``
+   * - ``dottyback_FF.spef``
+     - 191,619,092
+     - ``4be643ea323515dc0f2eea78c4094c43375812dc533a430c97e6bbeb46c7a642``
+   * - ``dottyback_func.sdc``
+     - 126,375
+     - ``a586a18c370ccb48bfafc17e36d0c427b0fa8549a7fc0c95975a07eaa8ae9c18``
+   * - ``dottyback_shift.sdc``
+     - 287,910
+     - ``2641b7eb96ff6ecd9acc2f46dfd4c3a15c2d7f6142e52937f3db391490c604d8``
+   * - ``dottyback_capture.sdc``
+     - 287,910
+     - ``c93b2e70d7b2b1dd16e720cbba3a4d674e0e1e14051161ba784569657b325168``
+   * - ``dottyback_mbist.sdc``
+     - 126,375
+     - ``a65f3c83b821a3077a2c46cf343c69354178545b8779f287b72cec108fc4ab00``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,270,428
+     - ``61c93f7091da79cb5a5e530dd278e00ce6230e66858a1cd794a13021ef26d5a3``
+   * - ``dottyback_scan_chains.rst``
+     - 1,937
+     - ``8fc83f3db40b6fe582725a8c5e1957b5ca6b1a01eee7eb4b391aa0f3f1849447``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+
+Known misses
+~~~~~~~~~~~~
+
+- The throughput goal at steady state: 3 lanes x 9,053 cycles, 27,159 against 22,000.
+- The all-modules mutant bar: 25 of 30 against 26, with release 1.3's survivors.
+- Release 1.3's own setup and power targets stay missed, since the ECO leaves timing and power as they were.
+- With ``rst_n`` and ``reg_rst_n`` both of one edge, ``chan_tready`` and ``cfg_irq`` follow the configuration's
+  values from before the reset for up to four edges, until the configuration clears, by design. The power-up
+  sequence of the integration notes avoids it.
+- The lists of release 1.3 hold for the precision study, the timing models and the zero-delay power.
+
 Release 1.3
 -----------
 

@@ -277,10 +277,39 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 0, and 0 after repair
      - 0
      - 14,984
+   * - ``eco-reset``, trials
+     - ``3b128d6``
+     - ECO stage on release 1.3's final layout with the reset patch, in three forms; sign-off's frozen, equivalence,
+       slack, electrical, DRC and routing checks on the last
+     - +31.0
+     - 0
+     - +12.7
+     - 0 (incremental)
+     - 0
+     - 14,984 (1 cell added)
+   * - ``mutants-14``
+     - ``3b128d6``
+     - mutants of the ECO configuration on the patched RTL
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30, 16 of 20
+   * - ``release-1.4``
+     - ``4b92271``
+     - release: release 1.3 rebuilt to the same final DEF, the reset ECO, sign-off of the ECO configuration from an
+       empty build folder, own checks and the read-back of the views
+     - +31.0
+     - 0
+     - +12.7
+     - 0 (incremental)
+     - 0
+     - 14,984
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset`` and ``release-1.4``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
 ``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
 run logs at the time, which were not kept.
