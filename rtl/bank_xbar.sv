@@ -4,6 +4,7 @@ module bank_xbar #(
   parameter int LANES = 4
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic [63:0]      chan_rdata [8],
   input  logic [63:0]      work_rdata [4],
   // per-lane selects, valid in the cycle the data is taken
@@ -72,6 +73,7 @@ module bank_xbar #(
     diag_valid <= diag_take;
     diag_data  <= work_rdata[3][39:0];
     diag_bits  <= length;
+    if (!rst_n) diag_valid <= 1'b0;
   end
 
 endmodule

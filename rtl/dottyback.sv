@@ -414,6 +414,7 @@ module dottyback #(
 
   bank_xbar #(.LANES(LANES)) u_xbar (
     .clk        (clk),
+    .rst_n      (logic_rst_n),
     .chan_rdata (chan_rdata),
     .work_rdata (work_rdata),
     .a_source   (a_source),
