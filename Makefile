@@ -525,6 +525,23 @@ test-workload-power: build/power/activity.json
 test-handoff-checks:
 	python3 tests/test_handoff_checks.py
 
+# Spare cell clusters: the mix, the ties and open outputs, and every register within reach of a full cluster
+.PHONY: spares spares-placed test-spares
+SPARE_REACH = 40
+
+spares: $(LAYOUT)/final.odb
+	mkdir -p $(HANDOFF)
+	python3 checks/spares.py $(LAYOUT)/final.def $(CELL_LEF) --mix flow/spares.tsv --reach $(SPARE_REACH) \
+	    --list $(HANDOFF)/dottyback_spares.tsv
+
+spares-placed: $(FLOW)/place.odb
+	mkdir -p build/spares
+	python3 checks/spares.py $(FLOW)/place.def $(CELL_LEF) --mix flow/spares.tsv --reach $(SPARE_REACH) \
+	    --list build/spares/place_spares.tsv
+
+test-spares:
+	python3 tests/test_spares.py $(CELL_LEF) --out build/spares/tests
+
 # The project's own checks of the routed layout, each run even when another fails
 OWN_CHECKS = eco-equivalence gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout workload-power \
              clock-report handoff handoff-lef \
