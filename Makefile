@@ -526,7 +526,7 @@ test-handoff-checks:
 	python3 tests/test_handoff_checks.py
 
 # Spare cell clusters: the mix, the ties and open outputs, and every register within reach of a full cluster
-.PHONY: spares spares-placed test-spares
+.PHONY: spares spares-placed pin-hashes test-spares test-pin-hashes
 SPARE_REACH = 40
 
 spares: $(LAYOUT)/final.odb
@@ -541,6 +541,13 @@ spares-placed: $(FLOW)/place.odb
 
 test-spares:
 	python3 tests/test_spares.py $(CELL_LEF) --out build/spares/tests
+
+# Pins, pin order and outline of the abstract and the final DEF against release 1.3's
+pin-hashes: $(HANDOFF)/dottyback.lef
+	python3 checks/pin_hashes.py $(HANDOFF)/dottyback.lef $(LAYOUT)/final.def --hashes eco/release-1.3-pins.sha256
+
+test-pin-hashes:
+	python3 tests/test_pin_hashes.py --out build/pin_hashes/tests
 
 # The project's own checks of the routed layout, each run even when another fails
 OWN_CHECKS = eco-equivalence gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout workload-power \
