@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: signoff-paths handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: signoff-paths timer-correlation test-correlate handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -548,6 +548,20 @@ SIGNOFF_RUN = build/signoff/$(LAYOUT_CONFIG)
 
 signoff-paths:
 	python3 flow/path_table.py $(SIGNOFF_RUN) --layout $(LAYOUT) --router "$(ROUTER)" --out build/paths
+
+# Slack of the 200 worst setup (SS) and hold (FF) endpoints of a sign-off run in the func and shift modes, from the
+# router's timer on the layout's own extraction and on the run's parasitics, one session per mode, corner and
+# parasitics; about half a minute at four sessions
+CORRELATION_LAYOUT = $(LAYOUT)
+CORRELATION_RUN = $(SIGNOFF_RUN)
+
+timer-correlation:
+	python3 flow/correlate.py $(CORRELATION_RUN) --layout $(CORRELATION_LAYOUT) --router "$(ROUTER)" --jobs 4 \
+	    --out build/correlation
+
+# Checks that the correlation stops on a missing or spoiled sign-off table and on unmatched endpoints
+test-correlate:
+	python3 tests/test_correlate.py --out build/correlation/tests
 
 # Run any OpenROAD Tcl script in the router, for tests
 router:
