@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: signoff-paths handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE
+.PHONY: signoff-paths handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs reset-runs-overwrite test-reset-runs-overwrite issue-trace bench mutants report picture router ci FORCE
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -303,6 +303,28 @@ reset-runs-leave-out:
 # is wrong
 test-reset-runs:
 	python3 tests/test_reset_runs.py
+
+# Core resets of 2 to 8 clk edges and the four-state runs on a copy of the RTL whose sequencer overwrites each of its
+# registers without a reset of its own on every cycle of the core's reset, from a seed of each run; then a trace of
+# two seeds in both simulators. The count is the plan's table of the sequencer's registers without reset. Outside CI,
+# about two minutes at four jobs.
+OVERWRITE = build/overwrite
+OVERWRITE_REGISTERS = 129
+
+reset-runs-overwrite:
+	python3 tests/overwrite_copy.py --out $(OVERWRITE) --expect $(OVERWRITE_REGISTERS)
+	failed=0; \
+	python3 tests/reset_runs.py --rtl $(OVERWRITE)/rtl --out $(OVERWRITE)/reset_runs --jobs 4 || failed=1; \
+	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --rtl $(OVERWRITE)/rtl --seed-plusarg overwrite_seed \
+	    --out $(OVERWRITE)/sim || failed=1; \
+	python3 tests/overwrite_trace.py --bench $(OVERWRITE)/reset_runs/obj/bench --files $(OVERWRITE)/sim/files.f \
+	    --simulator "$(SIMULATOR)" --out $(OVERWRITE)/trace || failed=1; \
+	exit $$failed
+
+# Checks that the overwrite copy stops on a source that it can't read, and that a copy which also overwrites the
+# sequencer's state, with its reset taken out, fails the reset and four-state runs; about 90 s
+test-reset-runs-overwrite:
+	python3 tests/test_overwrite_copy.py --simulator "$(SIMULATOR)" --out build/test_overwrite --jobs 4
 
 # Issue state of every cycle of every four-state run, against the sequencer before the rework of its issue logic
 # (commit 3cdb1ed, the schedule of release 1.2); outside CI, about a minute at five jobs
