@@ -306,10 +306,21 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 0 (incremental)
      - 0
      - 14,984
+   * - ``eco-reset``, overwrite check
+     - ``a7e9c21``
+     - simulation: ``rst_n`` of 2 to 8 ``clk`` edges and the four-state runs on a copy of the RTL that overwrites the
+       sequencer's 129 registers without reset in reset (168 of 168, 28 of 28), and a copy with the state's reset
+       taken out, which fails 117 and 18 of them
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset`` and ``release-1.4``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
 ``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
 run logs at the time, which were not kept.

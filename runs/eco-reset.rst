@@ -65,9 +65,70 @@ register without a reset of its own: the crossbar's ``diag_valid`` (1 bit), whic
 the second defines. Every other register is data, a synchronizer, the delayed configuration reset, or a register
 whose reset synthesis built into its data logic.
 
-A copy of the RTL in which all 129 unreset registers of the sequencer were overwritten on every reset cycle passed
-every run of ``reset-length`` (2 to 8 edges, 147 of 147) and every run of both testbenches in the four-state
-simulator. That copy was made outside the checkout and is not kept. The one-edge audit below is the kept check.
+Overwrite check
+~~~~~~~~~~~~~~~
+
+``make reset-runs-overwrite`` shows that the sequencer does not depend on the values of its registers without a reset
+of their own. ``tests/overwrite_copy.py`` reads every ``always_ff`` block of ``seq_ctrl``, with the tasks that they
+call, and lists each register that is neither assigned in the branch of ``if (!rst_n)`` nor assigned a constant on
+every edge. It stops with an error on any statement or module item that it does not read, and on a count other than
+129. It then writes a copy of the RTL to ``build/overwrite/rtl`` in which every edge with ``rst_n`` low assigns each of
+these registers a value mixed from a seed, the cycle count and the element. The four-state runs give each run its
+number as ``+overwrite_seed``, and Verilator's runs draw the seed from their own random seed. The target runs the
+reset-length grid and every entry of ``make sim`` on the copy. It then traces the first register of each changed
+block at every reset edge for two seeds in both simulators, and fails if a traced value is unknown, repeats from one
+cycle to the next or is the same for both seeds.
+
+On commit ``a7e9c21`` the reader found 213 registers in 19 ``always_ff`` blocks and 8 tasks: 70 reset in the reset
+branch, 14 cleared on every edge (such as ``wr_en`` and ``rd_en``) and 129 without a reset, 6,620 bits at three lanes.
+These are, name for name, the 129 registers of the plan's table for ``seq_ctrl`` other than ``clear_seen``. The table
+gives 6,522 bits because it counts the netlist's flip-flops. The 98 bits that the netlist lacks are all in the rows of
+the token and writer-job registers and of ``beat_user``, whose top bit no output reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs on the overwrite copy
+     - Passed
+   * - ``reset-length``, 2 to 8 edges: random starts, ``power``, ``factor`` and ``clamp`` windows
+     - 105/105, 21/21, 21/21, 21/21 (168 of 168)
+   * - The same at one edge (``--lengths 1``)
+     - 24 of 24
+   * - Four-state runs of ``dottyback_tb`` (with the spoiled run, which fails as it must) and ``two_user_tb``
+     - 25 of 25
+   * - Four-state runs of the three ``reset_length_tb`` entries
+     - 3 of 3
+   * - Trace, seeds 1 and 2 in each simulator
+     - known, new every reset cycle, different for each seed
+
+The 147 runs of the earlier statement were the random starts and the ``power`` and ``factor`` windows. Release 1.3
+added the ``clamp`` window, so the grid now holds 168. The target took 106 seconds at four jobs: 17 s for the build,
+51 s for the 168 runs and 34 s for the 28 four-state runs. You repeat the one-edge runs with
+``python3 tests/reset_runs.py --rtl build/overwrite/rtl --lengths 1 --out build/overwrite/reset_runs_1``.
+
+.. code-block:: text
+
+   overwrite: 129 registers, 6620 bits at LANES=3
+   reset runs on build/overwrite/rtl: 168 of 168 passed, 204 s of runs; lengths passing every run: 2, 3, 4, 5, 6, 7, 8
+   four-state runs: 28 of 28 as expected
+   overwrite trace: values change every reset cycle and differ between seeds 1 and 2 in both simulators
+
+``make test-reset-runs-overwrite`` (88 s) shows that the check can fail. Ten spoiled inputs each stop the reader with
+their own message, among them a ``repeat`` statement, a plain ``always`` block, a reset read in a compound
+condition, a register written by two blocks, a function that writes a register and a reset line taken out (130
+registers, 129 expected). A copy that also overwrites ``state`` of both contexts, with its reset line taken out,
+fails 117 of the 168 reset runs (all 63 pulse runs and 54 of the 105 random starts) and 18 of the 28 four-state runs.
+The bench finds a first packet with the wrong ``tuser`` (63 runs), a weight packet after a pulse (45) or a packet that
+never comes (9). A random start can pass, because the default branch of ``step_context`` returns a value that is no
+phase state to ``S_IDLE``.
+
+.. code-block:: text
+
+      1/168 FAIL  edges2_seed1_start (0.0 s): ERROR at cycle 1369: lone_user subband 0 (index 0) user 0 beat 0: wgt_tuser 0x11, expected 0x01
+   reset runs on build/test_overwrite/fault/rtl: 51 of 168 passed, 155 s of runs; lengths passing every run: none
+
+The check covers the sequencer alone. The registers without reset of the other units in the plan's table are not
+overwritten.
 
 Reset runs before and after the patch
 -------------------------------------
