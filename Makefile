@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: signoff-paths timer-correlation test-correlate handoff-lef test-eco-list base-check eco-rtl eco-synth eco-reset eco-equivalence eco-bench synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist reset-runs-eco reset-runs-leave-out test-reset-runs issue-trace bench mutants report picture router ci FORCE reset-runs-overwrite test-reset-runs-overwrite
+.PHONY: signoff-paths timer-correlation test-correlate base-check synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist test-reset-runs issue-trace bench mutants report picture router ci FORCE reset-runs-overwrite test-reset-runs-overwrite recover final-equivalence eco-metal
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -37,7 +37,7 @@ $(FLOW)/floorplan.sum: $(FLOW)/setup.odb $(FLOW)/size.tcl flow/floorplan.tcl flo
 	$(inputs_sum)
 $(FLOW)/grid.sum: $(FLOW)/floorplan.odb $(FLOW)/grid_size.tcl flow/grid.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
-$(FLOW)/place.sum: $(FLOW)/grid.odb $(SDC) flow/place.tcl flow/pins.tcl flow/scan.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/place.sum: $(FLOW)/grid.odb $(SDC) flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl flow/spares.tsv $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
 $(FLOW)/cts.sum: $(FLOW)/place.odb $(SDC) flow/cts.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
@@ -47,7 +47,9 @@ $(FLOW)/route.sum: $(FLOW)/grt.odb flow/route.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
 $(FLOW)/eco.sum: $(FLOW)/route.odb $(SDC) flow/eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
-$(FLOW)/final.sum: $(FLOW)/eco.odb $(SDC) flow/final.tcl $(STAGE_SCRIPTS) FORCE
+$(FLOW)/recover.sum: $(FLOW)/eco.odb $(SDC) flow/recover.tcl flow/spares.tsv $(STAGE_SCRIPTS) FORCE
+	$(inputs_sum)
+$(FLOW)/final.sum: $(FLOW)/recover.odb $(SDC) flow/final.tcl $(STAGE_SCRIPTS) FORCE
 	$(inputs_sum)
 
 # Synthesis
@@ -157,6 +159,9 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 $(FLOW)/eco.odb: $(FLOW)/eco.sum
 	$(ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW)/eco.log
 
+$(FLOW)/recover.odb: $(FLOW)/recover.sum
+	$(ROUTER) flow/recover.tcl 2>&1 | tee $(FLOW)/recover.log
+
 $(FLOW)/final.odb: $(FLOW)/final.sum
 	$(ROUTER) flow/final.tcl 2>&1 | tee $(FLOW)/final.log
 
@@ -172,66 +177,33 @@ cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
 eco: $(FLOW)/eco.odb
+recover: $(FLOW)/recover.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
-# Reset ECO on the routed release. The release's RTL, constraints, flow and synthesis script stay as they are, so that
-# the stages above rebuild its layout. A copy of the RTL takes the patch, is synthesized as the flow does, and a
-# scripted stage gates the listed registers' data with the reset on the final layout.
-ECO = build/eco
-ECO_RTL = $(RTL:rtl/%=$(ECO)/rtl/%)
+# The layout that the views, the own checks and the sign-off judge
+LAYOUT = $(FLOW)
+LAYOUT_CONFIG = dottyback
+LAYOUT_DESIGN = design.json
 
-# The own checks, the hand-off views and the sign-off of this file judge the reset ECO's layout, whose RTL is the patched
-# copy. Release 1.3's layout is the start of the ECO, and its sign-off is release 1.3's own.
-LAYOUT = $(ECO)
-LAYOUT_CONFIG = dottyback_eco
-LAYOUT_DESIGN = design_eco.json
-
-$(ECO)/synth.sum: $(RTL) eco/reset.patch $(SDC) tools/synth.tcl FORCE
-	$(inputs_sum)
-$(ECO)/list.sum: eco/reset.patch $(RTL) $(FLOW)/final.v flow/eco_reset_list.py FORCE
-	$(inputs_sum)
-$(ECO)/stage.sum: $(FLOW)/final.odb $(FLOW)/final.spef $(ECO)/reset_flops.tsv $(ECO)/reset_nets.tsv $(SDC) \
-        flow/eco_reset.tcl $(STAGE_SCRIPTS) FORCE
-	$(inputs_sum)
-
-# Patched copy of the RTL
-$(ECO)/rtl/patched: eco/reset.patch $(RTL)
-	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
-	cp $(RTL) $(ECO)/rtl/
-	cd $(ECO) && patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/eco/reset.patch
-	touch $@
-
-eco-rtl: $(ECO)/rtl/patched
-
-$(ECO)/synth/dottyback.v: $(ECO)/synth.sum | $(ECO)/rtl/patched
-	mkdir -p $$(readlink -m $(ECO)/synth)
-	$(SYNTHESIS) $(ECO)/synth constraints/func.sdc $(ECO_RTL) 2>&1 | tee $(ECO)/synth/synth.log
-
-# Flip-flops of the patch's registers in the release's netlist, with their reset values and clock gates, and the
-# nets that carry the logic reset
-$(ECO)/reset_flops.tsv $(ECO)/reset_nets.tsv &: $(ECO)/list.sum
-	python3 flow/eco_reset_list.py eco/reset.patch $(FLOW)/final.v $(ECO)/reset_flops.tsv $(ECO)/reset_nets.tsv
-
-# The stage starts only from release 1.3's own layout
-$(ECO)/final.odb: $(ECO)/stage.sum
-	sha256sum -c eco/release-1.3.sha256
-	$(ROUTER) flow/eco_reset.tcl 2>&1 | tee $(ECO)/eco.log
-
-$(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ECO)/final.def $@
-
-# The rebuilt release layout against the final DEF of run release-1.3
+# The rebuilt final DEF against the SHA-256 of release 1.5's, which the next metal-only ECO starts from
 base-check: $(FLOW)/final.odb
-	sha256sum -c eco/release-1.3.sha256
+	sha256sum -c eco/release-1.5.sha256
 
-eco-synth: $(ECO)/synth/dottyback.v
-eco-reset: $(ECO)/final.gds
+# Metal-only ECO on the released layout, which must equal release 1.5's: ECO_EDITS names a Tcl file of netlist
+# edits that take spares (flow/eco_metal.tcl), and the stage writes into build/eco
+ECO = build/eco
+ECO_EDITS ?=
 
-# Equivalence of the ECO's netlist with the patched RTL
-eco-equivalence: $(ECO)/final.odb $(ECO)/synth/dottyback.v
-	$(EQUIVALENCE_JOB) $(ECO)/final.v $(FLOW)/synth/hints $(ECO)/equivalence $(ECO_RTL)
-	cd $$(realpath $(ECO)/equivalence) && $(EQUIVALENCE)
+eco-metal: $(FLOW)/final.odb flow/eco_metal.tcl
+	sha256sum -c eco/release-1.5.sha256
+	mkdir -p $(ECO)
+	ECO_DIR=$(ECO) ECO_EDITS=$(ECO_EDITS) $(ROUTER) flow/eco_metal.tcl 2>&1 | tee $(ECO)/eco.log
+
+# Equivalence of the final netlist with the RTL
+final-equivalence: $(FLOW)/final.odb
+	$(EQUIVALENCE_JOB) $(FLOW)/final.v $(FLOW)/synth/hints $(FLOW)/final_equivalence $(RTL)
+	cd $$(realpath $(FLOW)/final_equivalence) && $(EQUIVALENCE)
 
 # Bump feed points for the sign-off's drop analysis, from the grid stage; make bumps renews the committed copy
 $(FLOW)/bumps.toml: $(FLOW)/grid.odb
@@ -277,27 +249,20 @@ reset-runs:
 
 # Core resets of one and two clk edges on the final netlist in the four-state simulator, from an unknown start, with
 # the bench's reset checks on the netlist's flops: the start, and one pulse of each window with a diagonal request
-# in flight; about a minute. Release 1.3's netlist, whose crossbar diag_valid has no reset, must fail every run.
+# in flight; about a minute. A copy of the netlist whose crossbar diag_valid copies the sequencer's request with no
+# reset, as in release 1.3, must fail every run.
 NETLIST = $(LAYOUT)/final.v
-RELEASE_NETLIST = $(FLOW)/final.v
 
 reset-runs-netlist:
 	python3 tests/reset_runs.py --netlist $(NETLIST) --simulator "$(SIMULATOR_NETLIST)" --lengths 1,2 \
 	    --out build/reset_runs_netlist --jobs 4
 
 test-reset-runs-netlist:
-	python3 tests/reset_runs.py --netlist $(RELEASE_NETLIST) --simulator "$(SIMULATOR_NETLIST)" --lengths 1,2 \
-	    --expect-failure --out build/reset_runs_netlist_1.3 --jobs 4
-
-# Core resets of one and two clk edges on a copy of the RTL with the reset patch, then on copies that each leave
-# one of its reset lines out
-RESET_PATCH = eco/reset.patch
-
-reset-runs-eco:
-	python3 tests/reset_runs.py --patch $(RESET_PATCH) --lengths 1,2 --out build/reset_runs_eco --jobs 4
-
-reset-runs-leave-out:
-	python3 tests/reset_runs.py --patch $(RESET_PATCH) --leave-out --out build/reset_runs_leave_out --jobs 4
+	mkdir -p build/reset_runs_netlist_spoiled
+	python3 tests/spoil_reset.py $(NETLIST) 'u_xbar.diag_valid$$' 'u_seq.take_diag[3]$$' \
+	    build/reset_runs_netlist_spoiled/final.v
+	python3 tests/reset_runs.py --netlist build/reset_runs_netlist_spoiled/final.v --simulator "$(SIMULATOR_NETLIST)" \
+	    --lengths 1,2 --expect-failure --out build/reset_runs_netlist_spoiled --jobs 4
 
 # Checks that the reset runs stop on a patch that they can't read or apply, and fail a run whose rst_n count
 # is wrong
@@ -341,19 +306,16 @@ bench:
 mutants:
 	signoff run signoff/dottyback.toml --only mutants --out build/signoff/dottyback.mutants
 
-# The same on the patched RTL of the reset ECO
-eco-bench: $(ECO)/rtl/patched
-	signoff run signoff/dottyback_eco.toml --only lock,design,bench --out build/signoff/dottyback_eco.bench
-
 # Timing, hold, area and threshold mix of the placed design
 report: $(FLOW)/place.odb
 	STAGE=place $(ROUTER) flow/report.tcl 2>&1 | tee $(FLOW)/place_report.txt
 
 # Pictures of the placed and the routed layout, drawn by OpenROAD's viewer. The routed one carries a detail of the
-# area PICTURE_DETAIL (um), enlarged over the empty notch, where the rows and cells can be told apart.
+# area PICTURE_DETAIL (um), enlarged over the empty notch, where the rows and cells can be told apart, and a frame
+# round each spare cluster.
 PICTURE_DETAIL = 20 35 35 45
 
-picture: $(FLOW)/place.odb $(LAYOUT)/final.odb flow/picture.tcl flow/inset.py
+picture: $(FLOW)/place.odb $(LAYOUT)/final.odb $(HANDOFF)/dottyback_spares.tsv flow/picture.tcl flow/inset.py
 	mkdir -p build/pictures
 	STAGE=place RESOLUTION=0.25 IMAGE=doc/img/place.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 	STAGE=final DEF=$(LAYOUT)/final.def VIEW=overview RESOLUTION=0.3 IMAGE=build/pictures/overview.png QT_QPA_PLATFORM=offscreen \
@@ -361,7 +323,7 @@ picture: $(FLOW)/place.odb $(LAYOUT)/final.odb flow/picture.tcl flow/inset.py
 	STAGE=final DEF=$(LAYOUT)/final.def VIEW=detail AREA="$(PICTURE_DETAIL)" RESOLUTION=0.0375 IMAGE=build/pictures/detail.png \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl
 	python3 flow/inset.py build/pictures/overview.png build/pictures/detail.png doc/img/layout.png --resolution 0.3 \
-	    --height 176.04 --area $(PICTURE_DETAIL) --at 462 14
+	    --height 176.04 --area $(PICTURE_DETAIL) --at 462 14 --spares $(HANDOFF)/dottyback_spares.tsv
 
 # Clock insertion delay and skew per branch and at the port registers, one corner a session
 $(LAYOUT)/clock_report_%.txt: $(LAYOUT)/final.odb flow/clock_report.tcl flow/common.tcl
@@ -379,7 +341,7 @@ gate-scan: $(HANDOFF)/dottyback_scan_chains.tsv
 gate-mbist: $(HANDOFF)/dottyback_mbist_status.tsv
 
 # Control outputs after reset from an unknown start, on the RTL and on the final netlist
-control-x: $(ECO)/rtl/patched
+control-x:
 	python3 checks/control_x.py --rtl --design $(LAYOUT_DESIGN) --simulator "$(SIMULATOR)" --out build/gate/control_x
 	python3 checks/control_x.py $(LAYOUT)/final.v --simulator "$(SIMULATOR_NETLIST)" --out build/gate/control_x
 
@@ -390,7 +352,6 @@ test-gate-checks:
 # Flip-flops that a held reset leaves unknown, by three-valued simulation of the final netlist; about 10 s.
 # RESET_NETLIST picks another netlist, and RESET_CHECK names a file of registers that must have a reset.
 RESET_NETLIST = $(LAYOUT)/final.v
-RELEASE_NETLIST = $(FLOW)/final.v
 RESET_CHECK = eco/control_registers.txt
 
 reset-audit:
@@ -411,10 +372,6 @@ reset-one-edge:
 test-reset-audit:
 	python3 tests/test_reset_audit.py $(RESET_NETLIST) --out build/reset_audit/tests
 
-# Checks that the ECO's register list stops on spoiled patches
-test-eco-list: $(FLOW)/final.odb
-	python3 tests/test_eco_list.py $(FLOW)/final.v --out build/eco_list_tests
-
 # Outline, utilization, threshold mix and scan chains of the routed design
 final-layout:
 	python3 checks/final_layout.py $(LAYOUT)/final.def $(FLOW)/size.tcl --chains $(FLOW)/scan_chains.tsv
@@ -431,7 +388,8 @@ HANDOFF_VIEWS = $(HANDOFF)/dottyback.gds $(HANDOFF)/dottyback.v $(HANDOFF)/dotty
                 $(HANDOFF_MODES:%=$(HANDOFF)/dottyback_%.sdc) \
                 $(HANDOFF)/dottyback_scan_chains.tsv $(HANDOFF)/dottyback_scan_chains.rst \
                 $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_tap.rst \
-                $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst
+                $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst \
+                $(HANDOFF)/dottyback_spares.tsv
 HANDOFF_INPUTS = $(LAYOUT)/final.odb flow/handoff.tcl flow/common.tcl constraints/dottyback.sdc
 HANDOFF_ROUTER = DATABASE=$(LAYOUT)/final.odb PARASITICS=$(HANDOFF)/dottyback_SS.spef SIZE=$(FLOW)/size.tcl \
                  HANDOFF_DIR=$(HANDOFF) $(ROUTER) flow/handoff.tcl
@@ -503,20 +461,6 @@ $(HANDOFF)/dottyback_mbist_status.tsv $(HANDOFF)/dottyback_mbist_status.rst &: $
 test-tap-checks: $(HANDOFF)/dottyback_tap.tsv $(HANDOFF)/dottyback_mbist_status.tsv
 	python3 tests/test_tap_checks.py --probe-log build/gate/tap/tap_probe.log --mbist-logs build/gate/mbist
 
-# Release 1.3's abstract, written from its rebuilt layout as the hand-off writes it, against the ECO's, file to file.
-# The session also writes a timing model from the router's extraction, which nothing reads.
-HANDOFF_BASE = build/handoff-1.3
-
-$(HANDOFF_BASE)/dottyback.lef: $(FLOW)/final.odb flow/handoff.tcl flow/common.tcl constraints/handoff.sdc
-	mkdir -p $(HANDOFF_BASE)
-	cp $(FLOW)/final.spef $(HANDOFF_BASE)/dottyback_SS.spef
-	CORNER=SS DATABASE=$(FLOW)/final.odb SIZE=$(FLOW)/size.tcl HANDOFF_DIR=$(HANDOFF_BASE) $(ROUTER) flow/handoff.tcl \
-	    2>&1 | tee $(HANDOFF_BASE)/SS.log
-
-handoff-lef: $(HANDOFF_BASE)/dottyback.lef $(HANDOFF)/dottyback.lef
-	cmp $(HANDOFF_BASE)/dottyback.lef $(HANDOFF)/dottyback.lef
-	@echo "handoff-lef: the ECO's abstract equals release 1.3's, file to file"
-
 handoff: $(HANDOFF_VIEWS) checks/handoff_manifest.py
 	python3 checks/handoff_manifest.py $(HANDOFF)/manifest.tsv $(HANDOFF_VIEWS)
 
@@ -551,10 +495,12 @@ test-handoff-checks:
 .PHONY: spares spares-placed pin-hashes test-spares test-pin-hashes
 SPARE_REACH = 40
 
-spares: $(LAYOUT)/final.odb
+spares: $(HANDOFF)/dottyback_spares.tsv
+
+$(HANDOFF)/dottyback_spares.tsv: $(LAYOUT)/final.odb flow/spares.tsv checks/spares.py
 	mkdir -p $(HANDOFF)
 	python3 checks/spares.py $(LAYOUT)/final.def $(CELL_LEF) --mix flow/spares.tsv --reach $(SPARE_REACH) \
-	    --list $(HANDOFF)/dottyback_spares.tsv
+	    --list $@
 
 spares-placed: $(FLOW)/place.odb
 	mkdir -p build/spares
@@ -572,10 +518,11 @@ test-pin-hashes:
 	python3 tests/test_pin_hashes.py --out build/pin_hashes/tests
 
 # The project's own checks of the routed layout, each run even when another fails
-OWN_CHECKS = eco-equivalence gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout workload-power \
-             clock-report handoff handoff-lef \
-             test-gate-checks test-reset-audit test-eco-list test-final-layout test-workload-power test-handoff-checks \
-             test-tap-checks test-scan-order readback test-handoff-readback reset-runs-netlist test-reset-runs-netlist
+OWN_CHECKS = base-check final-equivalence gate-scan gate-mbist control-x reset-audit reset-one-edge final-layout \
+             workload-power clock-report handoff spares pin-hashes timer-correlation \
+             test-gate-checks test-reset-audit test-final-layout test-workload-power test-handoff-checks \
+             test-tap-checks test-scan-order readback test-handoff-readback reset-runs-netlist test-reset-runs-netlist \
+             test-spares test-pin-hashes test-correlate
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
@@ -584,7 +531,7 @@ own-checks:
 # runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-signoff: base-check $(ECO)/rtl/patched $(ECO)/synth/dottyback.v $(LAYOUT)/final.gds $(FLOW)/bumps.toml
+signoff: $(LAYOUT)/final.gds $(FLOW)/bumps.toml
 	status=0; signoff run signoff/$(LAYOUT_CONFIG).toml $(SIGNOFF_FLAGS) --out build/signoff/$(LAYOUT_CONFIG) || status=1; \
 	$(MAKE) own-checks || status=1; $(MAKE) signoff-paths || status=1; exit $$status
 
@@ -613,6 +560,7 @@ test-correlate:
 router:
 	$(ROUTER) $(SCRIPT)
 
-ci: test-model test-reset-runs sim bench eco-bench mutants place equivalence early check-floorplan test-flow test-handoff-checks
+ci: test-model test-reset-runs sim bench mutants place equivalence early check-floorplan spares-placed test-flow \
+    test-handoff-checks test-spares test-pin-hashes test-correlate
 
 FORCE:

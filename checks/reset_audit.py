@@ -733,6 +733,10 @@ def split_path(name):
     return parts
 
 
+# Spare flip-flops of the layout, whose input is tied and whose output is open
+SPARE = re.compile(r"spare_c\d+_dff_\d+$")
+
+
 def map_register(name, modules, top):
     match = SUFFIX.match(name)
     if match is None:
@@ -1620,13 +1624,15 @@ def main():
             enable = 1
             for gate in gates:
                 enable = both(enable, enables[gate["name"]])
+            spare = mapping is None and SPARE.match(register["name"]) is not None
             if mapping is None:
-                if model.kind != "latch":
+                if model.kind != "latch" and not spare:
                     raise AuditError(f"{register['name']}: flip-flop name without a register suffix")
-                mapping = {"module": "-", "path": "-", "register": register["name"], "bit": "-", "suffix": "-"}
+                mapping = {"module": "spare" if spare else "-", "path": "-", "register": register["name"], "bit": "-",
+                           "suffix": "-"}
             rows.append({
                 "instance": register["name"], "cell": register["cell"], "suffix": mapping["suffix"],
-                "reset_kind": "latch" if model.kind == "latch" else reset_class(mapping["suffix"]),
+                "reset_kind": "latch" if model.kind == "latch" else "spare" if spare else reset_class(mapping["suffix"]),
                 "module": mapping["module"], "path": mapping["path"], "register": mapping["register"],
                 "bit": mapping["bit"], "clock": register["root"],
                 "clock_gate": "+".join(gate["name"] for gate in gates) or "-",

@@ -30,6 +30,9 @@ proc corner_libraries {corner} {
     return $files
 }
 
+# Cells that synthesis bars too
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+
 # Read the libraries, barring the cells that synthesis bars too. A stage that sets two_corners times setup at the
 # slow corner and hold at both, so that hold repair sees the fast one.
 proc read_libraries {} {
@@ -46,7 +49,7 @@ proc read_libraries {} {
             read_liberty $file
         }
     }
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+    set_dont_use $::dont_use_cells
 }
 
 # Load the database that a stage saved

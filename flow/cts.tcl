@@ -92,6 +92,9 @@ foreach leg {west south} {
     [[$block findInst clk_branch_$leg] findITerm A] disconnect
     create_clock -name clk_$leg -period 1017.2 [get_pins clk_branch_$leg/Y]
 }
+# Build the trees without SLVT cells. The leaf buffers behind the clock gates, about 2,900 of them, came out as
+# BUFx12f in SLVT, whose leakage alone was 1.4 mW of the sustained workload's power at SS.
+set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_enable -balance_levels
 
@@ -102,6 +105,8 @@ foreach leg {west south} {
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -clk_nets [list [$clk_net getName]]
+unset_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL}
+set_dont_use $::dont_use_cells
 
 # Hang each macro on the nearest leaf buffer of the register tree
 proc leaf_buffers {} {
@@ -221,7 +226,7 @@ report_step "the clock tree"
 
 # Repair setup, then hold with a margin for the fast corner and routing. The setup margin is the target of 39.5 ps
 # at sign-off, whose timer read the router's final layout 12 ps better on the reworked sequencer.
-repair_timing -setup -skip_pin_swap -setup_margin 40
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose

@@ -59,7 +59,7 @@ set_case_analysis $scan_value $scan_pin
 
 # Repair hold, then setup, holding unchanged cells in place
 repair_timing -hold -hold_margin 12 -allow_setup_violations
-repair_timing -setup -skip_pin_swap -setup_margin 30
+repair_timing -setup -setup_margin 30
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]

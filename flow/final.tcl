@@ -2,7 +2,7 @@
 
 set two_corners 1
 source flow/common.tcl
-load_stage eco
+load_stage recover
 source $build_dir/size.tcl
 
 # Fill every row with plain fillers; decaps placed after routing could break spacing to the wires

@@ -45,7 +45,7 @@ report_step "global routing"
 # Repair antennas and timing on the global routes
 repair_antennas -iterations 5 -ratio_margin 30
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -setup_margin 40
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 12 -allow_setup_violations
 repair_design
 detailed_placement

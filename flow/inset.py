@@ -7,6 +7,7 @@ import sys
 import zlib
 
 FRAME = (255, 255, 255, 255)
+SPARE = (255, 48, 48, 255)
 
 
 def read_png(path):
@@ -68,12 +69,12 @@ def write_png(path, rows):
 
 
 # Draw a rectangle's outline, clipped to the picture
-def outline(rows, left, top, right, bottom, width=2):
+def outline(rows, left, top, right, bottom, width=2, colour=FRAME):
     for y in range(top - width, bottom + width):
         for x in range(left - width, right + width):
             inside = left <= x < right and top <= y < bottom
             if not inside and 0 <= y < len(rows) and 0 <= x < len(rows[0]):
-                rows[y][x] = FRAME
+                rows[y][x] = colour
 
 
 def main():
@@ -85,6 +86,7 @@ def main():
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--area", type=float, nargs=4, required=True, help="detail area x0 y0 x1 y1 in um")
     parser.add_argument("--at", type=int, nargs=2, required=True, help="inset's top left corner in pixels")
+    parser.add_argument("--spares", help="spare list whose clusters are framed")
     args = parser.parse_args()
 
     overview = read_png(args.overview)
@@ -92,6 +94,25 @@ def main():
     at_x, at_y = args.at
     if at_y + len(detail) > len(overview) or at_x + len(detail[0]) > len(overview[0]):
         sys.exit("inset: the detail does not fit in the overview at that place")
+
+    # Frame each spare cluster 4 um beyond its cells' centres
+    if args.spares:
+        clusters = {}
+        for line in open(args.spares):
+            if line.startswith("#") or line.startswith("instance\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                sys.exit(f"inset: can't read the spare line {line!r}")
+            x, y = float(fields[3]), float(fields[4])
+            box = clusters.setdefault(fields[5], [x, y, x, y])
+            clusters[fields[5]] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+        if not clusters:
+            sys.exit(f"inset: no spare cluster in {args.spares}")
+        for sx0, sy0, sx1, sy1 in clusters.values():
+            outline(overview, round((sx0 - 4) / args.resolution), round((args.height - sy1 - 4) / args.resolution),
+                    round((sx1 + 4) / args.resolution), round((args.height - sy0 + 4) / args.resolution), colour=SPARE)
+        print(f"inset: {len(clusters)} spare clusters framed")
 
     # Mark the detail's area, then paste the detail in its frame
     x0, y0, x1, y1 = args.area

@@ -8,6 +8,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Place the ports
 source flow/pins.tcl
 
+# Spare clusters lie on a checkerboard grid of this pitch, so that every place is within it of a cluster (Manhattan),
+# and within 40 um with the cluster's own width and the moves of legalization
+set spare_pitch 30.0
+
 # Place once for the chain order
 global_placement -density 0.65 -skip_routability
 
@@ -69,6 +73,10 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 foreach blockage [list $hub $corner_south $corner_west $edge_south $edge_west] {
     odb::dbBlockage_destroy $blockage
 }
+
+# Place the spare clusters for metal-only ECOs, before legalization and the clock tree
+source flow/spares.tcl
+place_spares flow/spares.tsv $spare_pitch $notch_x $notch_y
 
 # Report timing at the slow corner after global placement
 estimate_parasitics -placement

@@ -124,3 +124,23 @@ plusargs = ["+reset_edges=2 +verilator+rand+reset+2 +verilator+seed+5",
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# Targets of release 1.5 against release 1.4 (run record release-1.5), set before the first full run
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.031
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0121
+
+[[goal]]
+figure = "router_violations"
+max = 0
+
+[[goal]]
+figure = "drc_violations"
+max = 0
+
+[[goal]]
+figure = "power_mw"

@@ -677,7 +677,7 @@ module reset_length_tb;
   // at the falling edge, when every flop output and gate has settled.
   wire core_held = ~dut.\u_rst_core.held$_DFF_P_ .QN;
   wire core_restart = ~dut.\restart$_SDFF_PP0_ .QN;
-  wire crossbar_valid = ~dut.\u_xbar.diag_valid$_DFF_P_ .QN;
+  wire crossbar_valid = ~dut.\u_xbar.diag_valid$_SDFF_PP0_ .QN;
   wire result_valid = ~dut.\u_diag.u_rsqrt.out_valid$_SDFF_PP0_ .QN;
   wire [3:0] take_stages = ~{dut.\u_seq.take_diag[3]$_SDFF_PP0_ .QN, dut.\u_seq.take_diag[2]$_SDFF_PP0_ .QN,
                              dut.\u_seq.take_diag[1]$_SDFF_PP0_ .QN, dut.\u_seq.take_diag[0]$_SDFF_PP0_ .QN};

@@ -28,10 +28,29 @@ def diff(name, old, new):
                                         f"a/rtl/{name}", f"b/rtl/{name}"))
 
 
+# Take a line out of a text, where it must stand once
+def take_out(text, line):
+    if text.count(line) != 1:
+        raise SystemExit(f"test_reset_patch: line {line.strip()!r} stands {text.count(line)} times")
+    return text.replace(line, "")
+
+
+# Copy the RTL without the reset of the crossbar's diag_valid, as release 1.3 had it, for the patches to apply to
+def base_rtl(folder):
+    base = Path(folder) / "base"
+    base.mkdir()
+    for source in (ROOT / "rtl").glob("*.sv"):
+        (base / source.name).write_text(source.read_text())
+    crossbar = take_out(take_out((base / "bank_xbar.sv").read_text(), PORT[1]), RESET[1])
+    (base / "bank_xbar.sv").write_text(crossbar)
+    (base / "dottyback.sv").write_text(take_out((base / "dottyback.sv").read_text(), CONNECTION[1]))
+    return base
+
+
 # Write a patch that resets the crossbar's diag_valid, with its reset line or its text spoiled
 def make_patch(folder, name, spoil=lambda line: line, edit=lambda text: text, anchor=RESET[0]):
-    crossbar = (ROOT / "rtl" / "bank_xbar.sv").read_text()
-    top = (ROOT / "rtl" / "dottyback.sv").read_text()
+    crossbar = (Path(folder) / "base" / "bank_xbar.sv").read_text()
+    top = (Path(folder) / "base" / "dottyback.sv").read_text()
     new_crossbar = add_after(add_after(crossbar, *PORT), anchor, spoil(RESET[1]))
     patch = diff("bank_xbar.sv", crossbar, new_crossbar)
     patch += diff("dottyback.sv", top, add_after(top, *CONNECTION))
@@ -47,10 +66,11 @@ def main():
         folder = Path(folder)
 
         # Read, apply and place the good patch, then take its reset line out again
+        base = base_rtl(folder)
         good = make_patch(folder, "good.patch")
         try:
             resets = reset_runs.reset_lines(good)
-            rtl = reset_runs.patched_copy(ROOT / "rtl", good, folder / "good")
+            rtl = reset_runs.patched_copy(base, good, folder / "good")
             reset_runs.place_reset_lines(resets, folder / "good")
             copy = reset_runs.variant(rtl, resets[0], folder / "variant" / "rtl")
             taken = (copy / "bank_xbar.sv").read_text()
@@ -79,8 +99,8 @@ def main():
         }
 
         for name, (patch, expected) in spoiled.items():
-            result = subprocess.run([sys.executable, "tests/reset_runs.py", "--patch", str(patch), "--leave-out",
-                                     "--out", str(folder / patch.stem)], cwd=ROOT, capture_output=True, text=True,
+            result = subprocess.run([sys.executable, "tests/reset_runs.py", "--rtl", str(base), "--patch", str(patch),
+                                     "--leave-out", "--out", str(folder / patch.stem)], cwd=ROOT, capture_output=True, text=True,
                                     timeout=120)
             said = (result.stdout + result.stderr).strip().splitlines()[-1:] or [""]
             ok = result.returncode != 0 and expected in said[0] and "building" not in result.stdout
