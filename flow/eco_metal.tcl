@@ -46,7 +46,8 @@ foreach net [$block getNets] {
 }
 
 # Take the unused spare of a type nearest a place (um), and free its inputs from the cluster's tie cell. A spare is
-# unused while every input is still on its tie net.
+# unused while every input is still on its tie net. Spares and tie nets are held against repair, so the hold comes off
+# the spare for the change.
 proc take_spare {type x y} {
     set dbu [$::block getDbUnitsPerMicron]
     set best ""
@@ -75,9 +76,13 @@ proc take_spare {type x y} {
     if {$best eq ""} {
         error "eco: no unused spare of type $type"
     }
+    $best setDoNotTouch 0
     foreach iterm [$best getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            set tie [$iterm getNet]
+            $tie setDoNotTouch 0
             $iterm disconnect
+            $tie setDoNotTouch 1
         }
     }
     puts [format "eco: %s takes %s, %.1f um from %.1f %.1f" $type [$best getName] $best_distance $x $y]
