@@ -1600,7 +1600,7 @@ The synchronous resets act on the edge after the synchronizer's second flop fall
 
 A register is control when its value, without a write after reset, can start a transfer, a request, a memory access, a state change, a count or an output. Every control register must reset on the first edge. The others are data: each is written before it is read after any reset, and the table names the control bit that guarantees it. Data registers have no reset, because a reset on their wide buses would cost area and timing on the lanes' and the sequencer's critical paths and change nothing that leaves the block.
 
-``make reset-audit`` finds the registers without a reset of their own in a netlist. It holds every reset asserted, scan and MBIST modes off and every other input and register unknown, simulates the netlist's logic in three values for eight edges, and gives each flip-flop the edge that first defines it. On release 1.3's final netlist it found 1,937 of 16,359 flip-flops defined on the first edge, 652 on a later edge and 13,770 never, in 261 registers of 424. The table holds every register that the first edge leaves undefined with every reset asserted together. A register that only one reset clears, such as the counters' clear toggle, which only ``rst_n`` clears, is defined there and has no row. Bits in the table are summed over instances (three lanes and twelve memories). Synchronizers, the delayed configuration reset and a register whose reset synthesis merged into its data logic have rows of their own kind. One of them is control: ``diag_valid`` in the crossbar copies the sequencer's diagonal request on every edge. After a one-edge reset, a request held in it reaches the diagonal unit's freshly cleared pipe and returns a result to the idle sequencer, whose assertion ``power_tag`` fails (run ``reset-length``). Release 1.4 resets it by the reset ECO below. The table classes every other register.
+``make reset-audit`` finds the registers without a reset of their own in a netlist. It holds every reset asserted, scan and MBIST modes off and every other input and register unknown, simulates the netlist's logic in three values for eight edges, and gives each flip-flop the edge that first defines it. On release 1.3's final netlist it found 1,937 of 16,359 flip-flops defined on the first edge, 652 on a later edge and 13,770 never, in 261 registers of 424. The table holds every register that the first edge leaves undefined with every reset asserted together. A register that only one reset clears, such as the counters' clear toggle, which only ``rst_n`` clears, is defined there and has no row. Bits in the table are summed over instances (three lanes and twelve memories). Synchronizers, the delayed configuration reset and a register whose reset synthesis merged into its data logic have rows of their own kind. One of them is control: ``diag_valid`` in the crossbar copies the sequencer's diagonal request on every edge. After a one-edge reset, a request held in it reaches the diagonal unit's freshly cleared pipe and returns a result to the idle sequencer, whose assertion ``power_tag`` fails (run ``reset-length``). Release 1.4 reset it by a functional ECO, and the RTL of release 1.5 holds the same reset (Reset of ``diag_valid``, below). The table classes every other register.
 
 .. list-table:: Registers without a reset of their own, release 1.3
    :header-rows: 1
@@ -1770,7 +1770,7 @@ A register is control when its value, without a write after reset, can start a t
      - ``diag_valid``
      - 1
      - control
-     - none in release 1.3. The reset ECO of release 1.4 resets it from ``logic_rst_n``.
+     - none in release 1.3. The reset ECO of release 1.4 reset it from ``logic_rst_n``, and the RTL does so from release 1.5 on.
    * - ``bank_xbar``
      - ``a_data``, ``b_data``, ``c_data``
      - 256
@@ -1922,22 +1922,21 @@ A register is control when its value, without a write after reset, can start a t
      - reset synchronizer
      - none, because its output is the core reset
 
-Reset ECO
-~~~~~~~~~
+Reset of ``diag_valid``
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3's layout has been handed off, so the reset of ``diag_valid`` comes as a functional ECO on its routed database, and its pins, outline, placement and clock tree stay as they are. The RTL of release 1.3 is unchanged in ``rtl/``, and make rebuilds its final layout to the same SHA-256. ``eco/reset.patch`` gives the crossbar an input ``rst_n``, connects it to ``logic_rst_n`` at the top as the sequencer and the diagonal unit have it, and ends the crossbar's register block with ``if (!rst_n) diag_valid <= 1'b0;``, so that the reset overrides the copy of the request. Make applies the patch to a copy of the RTL in the build folder and synthesizes that copy as the flow synthesizes ``rtl/``.
+The crossbar takes ``logic_rst_n`` as ``rst_n``, as the sequencer and the diagonal unit do, and ends its register block
+with ``if (!rst_n) diag_valid <= 1'b0;``, so that the reset overrides the copy of the request. Release 1.4 added
+this reset as a functional ECO on release 1.3's routed layout, with one AND gate in front of the register, and left
+the RTL of release 1.3 unchanged. Release 1.5 holds those lines in ``rtl/`` and lays the design out again, and
+synthesis folds the reset into the register's data logic (``u_xbar.diag_valid$_SDFF_PP0_``). Release 1.4 stays
+buildable from its commit ``4b92271``.
 
-The ECO stage (``flow/eco_reset.tcl``) reads release 1.3's final database with the flow's extraction and changes it as follows:
-
-1. ``flow/eco_reset_list.py`` finds the patch's registers in the release's netlist by name (``u_xbar.diag_valid``), with the value that each bit resets to and its clock gate, if any. It stops on a register that has a reset already, and on a clock gate that also clocks registers without one. Synthesis keeps every register's polarity, so a flop's D pin carries the RTL's next value.
-2. The same script finds every net that carries ``logic_rst_n`` or its complement, by the function that buffers, inverters and two-input gates form from the inverted outputs of ``u_rst_core.held`` and ``restart``. Synthesis buffers ``logic_rst_n`` to the sequencer's and the diagonal unit's registers over 38 such nets.
-3. An AND gate of the register's data and the nearest net that carries ``logic_rst_n`` is put in front of its D pin (an OR gate with the complement for a register that resets to 1). A register behind a clock gate would also need the gate's enable ORed with the reset, which the list refuses where the gate serves other registers.
-4. Every cell of the release is locked in place and kept from repair. The new cells go into the fillers' space beside their registers by detailed placement, and each takes the threshold flavour of the fillers it displaces, so that the implant shapes stay as they were. Repair of slew, capacitance, setup and hold may then change only the new cells and nets.
-5. The nets whose pins changed lose their wires and are routed again on M2 to M4, incrementally. The release's wires cover almost all of those layers already, so the abstract's obstructions keep their shapes. Filler goes back into the gaps, and the layout is extracted.
-
-For ``diag_valid`` this adds one AND gate, 3.0 um from a net of ``logic_rst_n``, and routes three nets. The stage refuses to start unless the rebuilt final DEF has release 1.3's SHA-256.
-
-``make eco-equivalence`` proves the ECO's netlist equal to the patched RTL after a held reset, and sign-off's ``equiv`` and ``rtl`` prove it equal to the patched synthesis and to the patched RTL, register by register. The configuration ``signoff/dottyback_eco.toml`` holds the ECO's layout to the same locked limits, keeps the release's ports, pins, pin order, outline, clock tree and placement through its frozen items, and sets the ECO's goals. The project's own checks (scan shift, MBIST through the TAP, control outputs from an unknown start, power, the clock report, the hand-off views and their read-back) run on the ECO's netlist and layout, and ``make handoff-lef`` compares its abstract with release 1.3's, file to file. Run ``reset-length`` is repeated on the patched RTL and on the ECO's netlist for resets of one and two edges, and ``make reset-audit`` checks that ``diag_valid`` has a reset of its own in the ECO's netlist.
+``make reset-audit`` checks that ``diag_valid`` has a reset of its own in the final netlist
+(``eco/control_registers.txt``), and ``make test-reset-audit`` spoils copies of the netlist to show that it can fail.
+``make reset-runs-netlist`` runs core resets of one and two edges on the final netlist with the bench's reset checks
+on its flops, and ``make test-reset-runs-netlist`` runs them on a copy whose ``diag_valid`` copies the request with
+no reset, as in release 1.3, where every run must fail.
 
 One-edge reset audit
 ~~~~~~~~~~~~~~~~~~~~
@@ -1948,21 +1947,24 @@ One-edge reset audit
 
 .. list-table:: One-edge reset, 30 edges after the reset edge
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Finding
      - Release 1.3
      - Release 1.4 (ECO)
+     - Release 1.5
    * - ``u_diag``: ``load_pipe``, ``pivot_pipe``, the valid stages of ``u_rsqrt``, ``clamp_y`` and ``clamp_t``
      - 59 flip-flops, from edge 2
+     - none
      - none
    * - With the register reset also of one edge: ``u_ingress.chan_tready``, the outputs ``chan_tready`` and ``cfg_irq``
      - unknown after edges 1 to 5
      - unknown after edges 1 to 5
+     - ``cfg_irq`` unknown after edges 1 and 2, ``chan_tready`` after edges 2 and 3
 
-In release 1.3 the value that ``diag_valid`` holds from before the reset enters the diagonal unit's pipe on edge 2 and moves down it one stage per edge. Its result loads ``clamp_y`` and ``clamp_t`` on edge 7, and they keep the unknown value to the end of the run. The idle sequencer ignores the result, so none of its flip-flops turns unknown. The ECO's reset of ``diag_valid`` removes all 59.
+In release 1.3 the value that ``diag_valid`` holds from before the reset enters the diagonal unit's pipe on edge 2 and moves down it one stage per edge. Its result loads ``clamp_y`` and ``clamp_t`` on edge 7, and they keep the unknown value to the end of the run. The idle sequencer ignores the result, so none of its flip-flops turns unknown. The ECO's reset of ``diag_valid`` removes all 59, and so does the same reset in the RTL of release 1.5.
 
-When the register reset lasts one edge too, ``chan_tready`` and ``cfg_irq`` are unknown for a few edges in both netlists, because the configuration registers clear two ``reg_clk`` edges after the handshake flops, by design (Resets). Until then ``CONTROL.ENABLE`` and ``cfg_irq`` keep their values from before the reset, and the ingress, which has already left its reset, follows that enable. At power-up those values are unknown, so the integration notes ask for ``rst_n`` to be released no earlier than the fifth ``reg_clk`` edge after ``reg_rst_n`` falls. A ``reg_rst_n`` alone in operation leaves ``CONTROL.ENABLE`` at its written value for those edges, which is the interface's stated order.
+When the register reset lasts one edge too, ``chan_tready`` and ``cfg_irq`` are unknown for a few edges in every netlist, because the configuration registers clear two ``reg_clk`` edges after the handshake flops, by design (Resets). Until then ``CONTROL.ENABLE`` and ``cfg_irq`` keep their values from before the reset, and the ingress, which has already left its reset, follows that enable. At power-up those values are unknown, so the integration notes ask for ``rst_n`` to be released no earlier than the fifth ``reg_clk`` edge after ``reg_rst_n`` falls. A ``reg_rst_n`` alone in operation leaves ``CONTROL.ENABLE`` at its written value for those edges, which is the interface's stated order. A metal-only fix can close the window with five spare cells of one cluster (Spare cells).
 
 Modes
 -----
@@ -2425,10 +2427,94 @@ A strap of width W and pitch P, fed from both ends by straps S apart, drops ``J 
 
 A macro's own path below M7 (its M6 and M5 straps and the V4 cuts onto its pins) drops 0.47 mV, against 3.72 mV for the logic's path below M7. The logic's path therefore sets the total. Adding the worst drop of every level as though they met at one point overstates the total. The estimate models a bump cell in the middle of the array, however. Because a pad cannot overhang the die or the notch, the strips along the edges are farther from a bump of their rail. The farthest points are the south-west corner for VDD and the north end of the west leg beside ``u_work[3]`` for VSS, about 70 um from the nearest bump against 35 um inside the array. The drop analysis on the first placed design must show these corners within the budget before routing is worth starting.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a later fix of a few gates can be made in the metal layers alone, with every
+cell, implant and fill shape of the base layers kept. The mix follows from the changes that such a fix of this block
+must be able to make:
+
+.. list-table:: Spare cell mix, per cluster (``flow/spares.tsv``)
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Cell
+     - Count
+     - Change it serves
+   * - ``NAND2x1``
+     - 2
+     - a gate in a control path, or an AND or OR with the inverters
+   * - ``NOR2x1``
+     - 1
+     - a gate in a control path, or an OR of two enables
+   * - ``INVx1``
+     - 2
+     - an inverted enable, the inverted select of a two-input select, or Q from the flip-flop's QN
+   * - ``AND2x2``
+     - 2
+     - an ANDed enable, such as ``chan_tready`` and ``cfg_irq`` held low until the configuration reset clears
+   * - ``AO22x1``
+     - 1
+     - a two-input select, with one inverter for the select
+   * - ``BUFx4``
+     - 1
+     - a buffer on a long net
+   * - ``DFFHQNx1``
+     - 1
+     - a register, clocked by ``clk`` from the tree
+   * - ``TIELOx1``
+     - 1
+     - the cluster's tie cell, which holds every spare input low
+
+The one-edge reset finding (One-edge reset audit) is the case that sets the count of AND gates. With the register
+reset of one edge, ``chan_tready`` and ``cfg_irq`` follow the configuration from before the reset until the
+configuration registers clear. The register file's ``handshake_rst_n``, ``config_rst_delay[0]`` and
+``config_rst_n`` are all high only outside that window. A NAND gate of the first two, an inverter on the third and a
+NOR gate of those two results give one enable, and an AND gate in front of each output applies it. That takes five
+cells of one cluster, both AND gates included. Every spare is
+LVT, the flavour of most of the logic, because a metal-only fix can't change a cell's implant later. LVT is fast
+enough for a control path and leaks about a sixth of SLVT.
+
+The clusters stand on a checkerboard grid over the whole box, from its south-west corner: points 30 um apart in x and
+y, every other one kept. Every place then lies within 30 um (Manhattan) of a grid point. The rest of the 40 um reach
+allows for the cluster's own width (about 4 um) and for points that fall on a macro or in the notch's blockage, which
+move to the nearest free row stretch that holds the cluster whole. Points deep in the notch are left out. This gives
+28 clusters of 11 cells each, 308 cells and 30.6 um², 0.2% of the standard-cell area.
+
+``flow/spares.tcl`` places them in the placement stage, after the second global placement and before legalization,
+repair and the clock tree. It finds the free stretches by query, from the rows less the macros' halos and the hard
+blockages, and puts each cluster's cells side by side in one row. Their use in the layout is as follows:
+
+- Every input of a cluster's gates, and the flip-flop's D, is on the net of the cluster's own ``TIELOx1``. The tie
+  nets are held against repair, which would otherwise buffer a tie cell that drives 19 pins.
+- Outputs are left open.
+- The gates and tie cells are held against repair (dont_touch), which could otherwise resize or remove cells without
+  a load.
+- The flip-flop's clock is on ``clk`` before the trees are built, so the tree builder hangs it on its leg's tree and
+  balances it like any register. It is left free, because the tree builder stops on a sink that is held. Timing
+  repair then gives it RVT, since it has no timed path, and the power recovery stage gives it LVT again.
+- The flip-flops are plain ``DFFHQNx1`` and stay out of the scan chains. A flip-flop with a tied input tests nothing,
+  and the chains' lengths and order are a hand-off view that a spare must not change. A fix that uses one adds an
+  unscanned register, which its record must list.
+
+A metal-only fix starts from the final layout, whose DEF must equal ``eco/release-1.5.sha256`` (``make base-check``).
+``make eco-metal ECO_EDITS=FILE`` runs ``flow/eco_metal.tcl``, which reads the layout with its extraction, sources the
+edits, and refuses any cell that is new, removed, resized, moved or flipped. In the edits, ``take_spare TYPE X Y``
+takes the unused spare of that type nearest the place and frees its inputs from the tie net, and the router's netlist
+commands connect it. The stage routes only the nets whose pins changed, on the layers of the flow. The fix's sign-off
+configuration then holds the layout to the start with ``[frozen]``, ``start = "build/flow/final.def"`` and
+``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``, so that the same cells stand in the same places,
+fill included.
+
+``make spares`` measures the final layout and writes the spare list, a hand-off view. Each cluster must hold the mix
+exactly, each spare input must be on its own cluster's tie net, each output must be open, and every placed register
+must lie within 40 um (Manhattan, to the farthest cell of the cluster) of a full cluster. ``make spares-placed`` runs
+the same check on the placed design in CI.
+
 Clock trees
 -----------
 
-The trees are built by ``make cts`` on the placed design, with clock wires estimated on M5 and buffers of x4, x8 and x12 drive. ``clk`` has one main branch for each leg of the L. Its sinks are split between two x12 branch buffers, ``clk_branch_west`` and ``clk_branch_south``, each placed at the middle of its leg's sinks. A scan register goes to the leg that its chain was stitched for, and a clock gate to the leg of the registers behind it, so a chain passes between the two branches only at a lockup latch. Other sinks go by place. Each leg's tree is built with its branch buffer as the root, while the buffer is off the port, so that the tree builder balances that leg's gated branches against the rest of it and gathers no sink of the other leg. The trunk from the port to the two branch buffers is buffered afterwards. The leg that the trunk reaches first is then delayed by x4 buffers at its branch buffer's input until the mean arrivals of the two legs are within 16 ps, half the delay of one such buffer, because a finer limit sent the loop from one leg to the other.
+The trees are built by ``make cts`` on the placed design, with clock wires estimated on M5 and buffers of x4, x8 and x12 drive. From release 1.5 the tree builder may not use SLVT buffers or inverters. It had built the leaves behind the 1,995 clock gates from about 2,900 SLVT ``BUFx12f`` cells, which drove five or six registers each and leaked 1.3 mW at SS of the 14.1 mW that the tree drew in the sustained workload (run record of release 1.5, Power). ``clk`` has one main branch for each leg of the L. Its sinks are split between two x12 branch buffers, ``clk_branch_west`` and ``clk_branch_south``, each placed at the middle of its leg's sinks. A scan register goes to the leg that its chain was stitched for, and a clock gate to the leg of the registers behind it, so a chain passes between the two branches only at a lockup latch. Other sinks go by place. Each leg's tree is built with its branch buffer as the root, while the buffer is off the port, so that the tree builder balances that leg's gated branches against the rest of it and gathers no sink of the other leg. The trunk from the port to the two branch buffers is buffered afterwards. The leg that the trunk reaches first is then delayed by x4 buffers at its branch buffer's input until the mean arrivals of the two legs are within 16 ps, half the delay of one such buffer, because a finer limit sent the loop from one leg to the other.
 
 The twelve macros are taken off ``clk`` before the trees are built, so that the tree builder does not give them a tree of their own and clock them far ahead of the registers. Each macro is then hung on the nearest leaf of its leg's ungated tree through an x8 buffer beside that leaf, so that the wire out to the macro slows no register's clock. Leaves behind a clock gate are never used.
 
@@ -2480,7 +2566,7 @@ Within each leg the tree spreads arrivals over about 59 ps at the slow corner an
 Routing
 -------
 
-``make grt`` routes globally on M2 to M7, with 30% of M2, 15% of M4 and M6 and 30% of M3, M5 and M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed, and ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
+``make grt`` routes globally on M2 to M7, with 30% of M2, 15% of M4 and M6 and 30% of M3, M5 and M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed. ``make recover`` then saves power on the routed layout without touching a wire. It swaps SLVT cells to their LVT twins, and LVT cells to RVT, in passes from the cells with most setup slack down, and takes back every swap that leaves a path through the cell under 30 ps at the slow corner. The cells of the three flavours have the same pins and shapes, so only the implant changes. Sign-off read the 200 worst functional endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction, so 30 ps keeps the setup target of 31 ps. Repair of setup from release 1.5 may swap pins and rebuild cones of logic, which took the router's final slack of the same netlist and tree from +13.2 to +25.3 ps, and the final netlist is proved equal to the RTL (``make final-equivalence``). ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
 
 The global routes crowd in two places. Above the macro pairs of the south edge, the crossbar's and the sequencer's port registers gather, and the wires of each pair leave its channel there. At the notch's inner corner, every wire between the north of the west leg and the east of the south leg turns. Run ``route-legs`` ended its global route with 1,824 tracks of overflow against the reduced capacity, nearly all of it on the horizontal layers in those two places. The placement now holds the logic over the south pairs and beside the corner to 55% and keeps it out of 5 um along the notch's edges near the corner (``flow/place.tcl``), the weight pins stand on the notch's south edge only, the notch's obstruction starts 0.90 um in, and the held-back shares follow the detailed router's measured fill there (up to 64% of M4 and M6, and 25% of M2, without a marker). Run ``route-closure`` ends its global route with 11 tracks of overflow on 11 edges and 3 after the repair, one track each, and every such edge still has free tracks. Detailed routing ends without violations.
 
