@@ -2476,10 +2476,14 @@ LVT, the flavour of most of the logic, because a metal-only fix can't change a c
 enough for a control path and leaks about a sixth of SLVT.
 
 The clusters stand on a checkerboard grid over the whole box, from its south-west corner: points 30 um apart in x and
-y, every other one kept. Every place then lies within 30 um (Manhattan) of a grid point. The rest of the 40 um reach
-allows for the cluster's own width (about 4 um) and for points that fall on a macro or in the notch's blockage, which
-move to the nearest free row stretch that holds the cluster whole. Points deep in the notch are left out. This gives
-28 clusters of 11 cells each, 308 cells and 30.6 um², 0.2% of the standard-cell area.
+y, every other one kept. Away from the notch every place then lies within 30 um (Manhattan) of a grid point. The
+rest of the 40 um reach allows for the cluster's own width (about 4 um) and for points that fall on a macro or in
+the notch's blockage, which move to the nearest free row stretch that holds the cluster whole. Points more than
+15 um into the notch are left out. The notch's edges lie 12 um past a grid line in x and 28 um past one in y, so a
+place just west of the notch can lie up to 42 um from the nearest kept point, and the grid alone does not promise
+the reach there. The check below measures the placed registers instead: the farthest lies 36.0 um from a full
+cluster in release 1.5. This gives 28 clusters of 11 cells each, 308 cells and 30.6 um², 0.2% of the standard-cell
+area.
 
 ``flow/spares.tcl`` places them in the placement stage, after the second global placement and before legalization,
 repair and the clock tree. It finds the free stretches by query, from the rows less the macros' halos and the hard
@@ -2492,16 +2496,23 @@ blockages, and puts each cluster's cells side by side in one row. Their use in t
   a load.
 - The flip-flop's clock is on ``clk`` before the trees are built, so the tree builder hangs it on its leg's tree and
   balances it like any register. It is left free, because the tree builder stops on a sink that is held. Timing
-  repair then gives it RVT, since it has no timed path, and the power recovery stage gives it LVT again.
+  repair then gives it RVT, since it has no timed path, and the power recovery stage gives it LVT again. It serves
+  ``clk`` alone, with no reset of its own: a fix in ``reg_clk`` or ``tck``, or one that needs an asynchronous reset,
+  has no spare register, and moving a spare's clock pin to another tree is a clock-net change with its own skew
+  check.
 - The flip-flops are plain ``DFFHQNx1`` and stay out of the scan chains. A flip-flop with a tied input tests nothing,
   and the chains' lengths and order are a hand-off view that a spare must not change. A fix that uses one adds an
   unscanned register, which its record must list.
 
 A metal-only fix starts from the final layout, whose DEF must equal ``eco/release-1.5.sha256`` (``make base-check``).
 ``make eco-metal ECO_EDITS=FILE`` runs ``flow/eco_metal.tcl``, which reads the layout with its extraction, sources the
-edits, and refuses any cell that is new, removed, resized, moved or flipped. In the edits, ``take_spare TYPE X Y``
-takes the unused spare of that type nearest the place and frees its inputs from the tie net, and the router's netlist
-commands connect it. The stage routes only the nets whose pins changed, on the layers of the flow. The fix's sign-off
+edits, and refuses any cell that is new, removed, resized, moved or flipped. In the edits, ``take_spare TYPE X Y
+PINS`` takes the unused spare of that type nearest the place and frees the named inputs from the tie net (all of them
+when none are named), and the router's netlist commands connect it. The stage stops on a freed input left open,
+routes only the nets whose pins changed, on the layers of the flow, and fails on a routing violation or a negative
+slack. A trial (``eco/trial_buffer.tcl``) that puts a spare buffer in front of the port buffer of ``chan_tready``
+routed three nets without a violation, and the sign-off command's frozen check found base layers, ports, pins, pin
+order and outline unchanged (run record of release 1.5, Metal-only ECO trial). The fix's sign-off
 configuration then holds the layout to the start with ``[frozen]``, ``start = "build/flow/final.def"`` and
 ``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``, so that the same cells stand in the same places,
 fill included.

@@ -45,10 +45,10 @@ foreach net [$block getNets] {
     }
 }
 
-# Take the unused spare of a type nearest a place (um), and free its inputs from the cluster's tie cell. A spare is
-# unused while every input is still on its tie net. Spares and tie nets are held against repair, so the hold comes off
-# the spare for the change.
-proc take_spare {type x y} {
+# Take the unused spare of a type nearest a place (um), and free the named inputs, or all of them, from the cluster's
+# tie cell. A spare is unused while every input is still on its tie net. Spares and tie nets are held against repair,
+# so the hold comes off the spare for the change. Inputs that a change leaves on the tie net stay tied low.
+proc take_spare {type x y {pins {}}} {
     set dbu [$::block getDbUnitsPerMicron]
     set best ""
     foreach inst [$::block getInsts] {
@@ -78,7 +78,8 @@ proc take_spare {type x y} {
     }
     $best setDoNotTouch 0
     foreach iterm [$best getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ne "CLK" && ($pins eq {} || $pin in $pins)} {
             set tie [$iterm getNet]
             $tie setDoNotTouch 0
             $iterm disconnect
@@ -103,8 +104,31 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-if {$changed || [llength [$block getInsts]] != [dict size $cells]} {
-    error "eco: $changed cells new or changed, [expr {[dict size $cells] - [llength [$block getInsts]]}] removed; a metal-only change keeps every cell"
+set removed 0
+foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} {
+        puts "eco: $name is removed"
+        incr removed
+    }
+}
+if {$changed || $removed} {
+    error "eco: $changed cells new or changed, $removed removed; a metal-only change keeps every cell"
+}
+
+# Stop on a spare input that the change freed and left open
+set open 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                puts "eco: [$inst getName]/[[$iterm getMTerm] getName] is open"
+                incr open
+            }
+        }
+    }
+}
+if {$open} {
+    error "eco: $open spare inputs open; connect them or leave them on the tie net"
 }
 
 # Take the wires off every net whose pins changed, and route those nets again
@@ -131,5 +155,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/final.spef
 read_spef -corner slow $eco_dir/final.spef
 read_spef -corner fast $eco_dir/final.spef
-puts [format "eco final: setup %.1f ps, hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco final: setup %.1f ps, hold %.1f ps" $setup $hold]
+
+# Fail on a routing violation or a timing miss, which the change's own sign-off then judges in every mode
+set report [open $eco_dir/route_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if {$violations || $setup < 0 || $hold < 0} {
+    error "eco: $violations routing violations, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+}
