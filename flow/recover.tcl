@@ -46,7 +46,69 @@ proc cell_slack {inst} {
     return $worst
 }
 
-# Cells that a swap may take: logic and repair cells off the clock network, neither held nor spare
+# Cells between the ports and their registers. The router's timer and sign-off's take the port budgets from
+# different reference registers, so these paths read up to 44 ps apart (Timer correlation), and swaps on them in
+# the first recovery took the path from chan_tuser[0] to 28.9 ps at sign-off.
+proc port_cells {} {
+    set block [ord::get_db_block]
+    set cone [dict create]
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend forward $net
+        } else {
+            lappend backward $net
+        }
+    }
+    set seen [dict create]
+    while {[llength $forward]} {
+        set net [lindex $forward end]
+        set forward [lrange $forward 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $seen $inst]} {
+                continue
+            }
+            dict set seen $inst 1
+            dict set cone [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend forward [$output getNet]
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $backward]} {
+        set net [lindex $backward end]
+        set backward [lrange $backward 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isOutputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $seen $inst]} {
+                continue
+            }
+            dict set seen $inst 1
+            dict set cone [$inst getName] 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+                    lappend backward [$input getNet]
+                }
+            }
+        }
+    }
+    return $cone
+}
+set ports [port_cells]
+puts "recover: [dict size $ports] cells between the ports and their registers, left as they are"
+
+# Cells that a swap may take: logic and repair cells off the clock network and the port paths, neither held nor spare
 proc swap_candidates {from to} {
     set db [ord::get_db]
     set candidates {}
@@ -56,7 +118,8 @@ proc swap_candidates {from to} {
         if {![string match *_ASAP7_75t_$from $name] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
             continue
         }
-        if {[string match spare_* [$inst getName]] || [string match {SDF*} $name] || [string match {ICG*} $name]} {
+        if {[string match spare_* [$inst getName]] || [string match {SDF*} $name] || [string match {ICG*} $name]
+                || [dict exists $::ports [$inst getName]]} {
             continue
         }
         set clock 0
