@@ -1568,7 +1568,7 @@ The RTL instantiates no clock gate. Synthesis turns the enables of register grou
 Resets
 ------
 
-Each reset is asynchronous to the clocks, may come at any time, and can be released in any order. A reset synchronizer takes ``rst_n`` or ``reg_rst_n`` through two flops of its clock, and the flops behind it reset synchronously from the second, so a reset takes effect on the third edge after it falls and ends on the third edge after it rises. Only the TAP resets asynchronously. A synchronizer that asserted at once would let the raw reset reach the data input of every flop of its domain at any moment. The two-flop form keeps the raw reset to the synchronizer, which the crossing check verifies. The effects at the ports, with their cycle counts, are in the Resets section of the interface document.
+Each reset is asynchronous to the clocks, may come at any time, and can be released in any order. A reset synchronizer takes ``rst_n`` or ``reg_rst_n`` through two flops of its clock, and the flops behind it reset synchronously from the second, so a reset takes effect on the third edge after it falls and ends on the third edge after it rises, counted from the first edge that samples it. Only the TAP resets asynchronously. A synchronizer that asserted at once would let the raw reset reach the data input of every flop of its domain at any moment. The two-flop form keeps the raw reset to the synchronizer, which the crossing check verifies. The effects at the ports, with their cycle counts, are in the Resets section of the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -2577,7 +2577,7 @@ Within each leg the tree spreads arrivals over about 59 ps at the slow corner an
 Routing
 -------
 
-``make grt`` routes globally on M2 to M7, with 30% of M2, 15% of M4 and M6 and 30% of M3, M5 and M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed. ``make recover`` then saves power on the routed layout without touching a wire. It swaps SLVT cells to their LVT twins, and LVT cells to RVT, in passes from the cells with most setup slack down, and takes back every swap that leaves a path through the cell under 30 ps at the slow corner. The cells of the three flavours have the same pins and shapes, so only the implant changes. Sign-off read the 200 worst functional endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction, so 30 ps keeps the setup target of 31 ps. Repair of setup from release 1.5 may swap pins and rebuild cones of logic, which took the router's final slack of the same netlist and tree from +13.2 to +25.3 ps, and the final netlist is proved equal to the RTL (``make final-equivalence``). ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
+``make grt`` routes globally on M2 to M7, with 30% of M2, 15% of M4 and M6 and 30% of M3, M5 and M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed. ``make recover`` then saves power on the routed layout without touching a wire. It swaps SLVT cells to their LVT twins, and LVT cells to RVT, in passes from the cells with most setup slack down, and takes back every swap that leaves a path through the cell under 30 ps at the slow corner. It leaves the cells between the ports and their registers (2,082 in release 1.5) as they are, because the router's timer and sign-off's take the port budgets from different reference registers and read those paths up to 44 ps apart. In the first recovery, swaps on the path from ``chan_tuser[0]`` left it at +28.9 ps at sign-off, where the router read more than 40 ps. The cells of the three flavours have the same pins and shapes, so only the implant changes. Sign-off read the 200 worst functional endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction, so 30 ps keeps the setup target of 31 ps. Repair of setup from release 1.5 may swap pins and rebuild cones of logic, which took the router's final slack of the same netlist and tree from +13.2 to +25.3 ps, and the final netlist is proved equal to the RTL (``make final-equivalence``). ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
 
 The global routes crowd in two places. Above the macro pairs of the south edge, the crossbar's and the sequencer's port registers gather, and the wires of each pair leave its channel there. At the notch's inner corner, every wire between the north of the west leg and the east of the south leg turns. Run ``route-legs`` ended its global route with 1,824 tracks of overflow against the reduced capacity, nearly all of it on the horizontal layers in those two places. The placement now holds the logic over the south pairs and beside the corner to 55% and keeps it out of 5 um along the notch's edges near the corner (``flow/place.tcl``), the weight pins stand on the notch's south edge only, the notch's obstruction starts 0.90 um in, and the held-back shares follow the detailed router's measured fill there (up to 64% of M4 and M6, and 25% of M2, without a marker). Run ``route-closure`` ends its global route with 11 tracks of overflow on 11 edges and 3 after the repair, one track each, and every such edge still has free tracks. Detailed routing ends without violations.
 
