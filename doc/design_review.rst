@@ -349,3 +349,102 @@ Release 1.4 resets the crossbar's ``diag_valid`` by a functional ECO on release 
      - low (text)
      - The text now names the restart, says which reset values the read-only registers have, and names ``config_rst_delay``.
      - the testbench's ``rst_core``, ``rst_reg`` and ``mbist_traffic`` runs
+
+Release 1.5
+-----------
+
+Release 1.5 lays the design out again with the reset of ``diag_valid`` in the RTL, spare cells for metal-only
+fixes and a power recovery stage (plan, Spare cells, Clock trees and Routing). Three findings on the record of
+release 1.4 came first. The plan's Spare cells, Clock trees, Routing and Resets sections and the scripts behind them
+were then given to one reviewer who had no part in the work and saw no run or report. The reviewer reported nine
+findings, numbered 4 to 12 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The record of release 1.4 counts 147 passing runs of a copy of the RTL whose sequencer overwrote its 129
+       registers without reset in every reset cycle, a copy that was not kept.
+     - medium (text)
+     - A committed generator writes that copy under the build folder, and ``make reset-runs-overwrite`` runs 168
+       reset runs (the 147 and the clamp window) and 28 four-state runs on it. A copy that also overwrites the
+       sequencer's state fails 117 of 168.
+     - ``make reset-runs-overwrite``, ``make test-reset-runs-overwrite`` (run record Reset ECO, Overwrite check)
+   * - 2
+     - The router's timer and sign-off's differ on single paths (+22.0 against +45.0 ps on
+       ``u_diag.pivot_pipe[4]`` to ``u_xbar.b_data[79]``), and the repair margins were set from a setup aim.
+     - medium
+     - ``make timer-correlation`` compares the two timers on the 200 worst setup and hold endpoints of ``func`` and
+       ``shift``. The power recovery's margin comes from its table of release 1.4 and is checked on release 1.5's.
+     - ``make timer-correlation`` (run record of release 1.5, Timer correlation)
+   * - 3
+     - The worst setup paths of release 1.4 are 31 cells deep, and the RTL is locked.
+     - medium (text)
+     - The record gives what the new placement and the freer repair do for them, with the depth of the ten worst
+       paths of the release run.
+     - ``make signoff-paths`` (run record of release 1.5, Worst paths)
+   * - 4
+     - ``take_spare`` freed a spare's inputs without taking off the hold that the placement stage gives spares and
+       tie nets, so every metal-only fix stopped before its first change.
+     - high
+     - The hold comes off the taken spare and back onto the tie net around the change. A trial fix routes three nets
+       and passes the frozen check with base layers kept.
+     - ``make eco-metal ECO_EDITS=eco/trial_buffer.tcl``; sign-off ``frozen`` on the trial
+   * - 5
+     - An AND gate with the synchronized configuration reset does not close the one-edge window: that input is high
+       again before the configuration clears.
+     - medium
+     - The plan's fix takes ``handshake_rst_n``, ``config_rst_delay[0]`` and ``config_rst_n``, which are all high
+       only outside the window, through a NAND, an inverter and a NOR gate, and applies the result with an AND gate
+       on each output: five cells of one cluster.
+     - plan, Spare cells; not built
+   * - 6
+     - The grid does not promise 30 um beside the notch: a place just west of it can lie 42 um from the nearest
+       kept point.
+     - medium
+     - The plan now says so, and the reach rests on the check of the placed registers, which fails beyond 40 um.
+       The grid rule was kept, since the release's layout was built with it (farthest register 36.0 um).
+     - ``make spares``, ``make spares-placed``
+   * - 7
+     - The recovery stage's floor falls below its 30 ps margin when the layout starts under it, and new
+       near-critical paths full of RVT cells lie outside the sample that set the margin.
+     - medium
+     - Release 1.5's layout starts at +28.0 ps and ends at +27.6 ps. The correlation is measured again on the
+       recovered layout, and the sign-off's setup figure is the test.
+     - ``make timer-correlation`` on the release layout; sign-off ``slack``
+   * - 8
+     - ``take_spare`` freed every input, so a spare used in part would float.
+     - medium
+     - It frees only the inputs named, and the stage stops on a freed input left open.
+     - a spoiled edit that frees one input and connects none stops the stage
+   * - 9
+     - The spare flip-flop serves ``clk`` alone and has no reset.
+     - low
+     - The plan names the limit. A fix in ``reg_clk`` or ``tck`` would move a spare's clock pin with its own skew
+       check.
+     - plan, Spare cells
+   * - 10
+     - The ECO stage printed its slack and routing result but never failed on them.
+     - low
+     - It fails on a routing violation or a negative slack.
+     - ``flow/eco_metal.tcl``
+   * - 11
+     - The plan gives the core reset as acting on the third edge, while the synchronizer can sample a fall an edge
+       late.
+     - low (text)
+     - The interface counts edges from the first edge that samples the reset. The plan's statement is read the same
+       way.
+     - run ``reset-length``
+   * - 12
+     - The spoiled netlist for the netlist reset runs might pass a run with a two-edge reset, since ``diag_valid``
+       copies a request that has already reset.
+     - low
+     - The reset check reads ``diag_valid`` after the first reset edge, so the spoiled copy fails all 8 runs, those
+       of two edges included.
+     - ``make test-reset-runs-netlist``

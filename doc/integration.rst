@@ -46,7 +46,7 @@ Bring the block up in this order:
 4. Release ``trst_n`` with ``jtag_tms`` high, then release ``reg_rst_n`` and ``rst_n`` in either order.
 5. Write the configuration registers over AXI4-Lite, then set ``CONTROL.ENABLE``.
 
-The three resets are independent once ``trst_n`` has been asserted after power-up. Each can be asserted at any time while its clock runs and released in any order. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls. From release 1.4 the core resets completely from a single edge that the synchronizer samples: in run ``reset-length`` every reset of one and of two edges passed on the patched RTL and on the final netlist, from random or unknown starts and as pulses in mid-run with reads of the diagonal unit in flight (run record Reset ECO). The minimum of two ``clk`` edges comes from the synchronizer. A fall of ``rst_n`` inside the first flop's setup window may be sampled late, so two edges make sure that one edge samples it. If ``rst_n`` is driven from a ``clk`` register, with setup and hold met at the synchronizer's first flop, one edge is enough. In release 1.3, a single edge left a request in the crossbar's register of diagonal reads, which had no reset, and the diagonal unit returned a result to the idle sequencer after the release.
+The three resets are independent once ``trst_n`` has been asserted after power-up. Each can be asserted at any time while its clock runs and released in any order. ``rst_n`` and ``reg_rst_n`` are synchronized inside, so their release needs no alignment to a clock. Keep ``clk`` running while ``rst_n`` is low, and ``reg_clk`` while ``reg_rst_n`` is low, because the flops behind them reset on the clock. A reset takes effect on the third edge of its clock after it falls. From release 1.4 the core resets completely from a single edge that the synchronizer samples, by the reset ECO in release 1.4 and in the RTL from release 1.5: in run ``reset-length`` every reset of one and of two edges passed on the patched RTL and on the final netlist, from random or unknown starts and as pulses in mid-run with reads of the diagonal unit in flight (run record Reset ECO). The minimum of two ``clk`` edges comes from the synchronizer. A fall of ``rst_n`` inside the first flop's setup window may be sampled late, so two edges make sure that one edge samples it. If ``rst_n`` is driven from a ``clk`` register, with setup and hold met at the synchronizer's first flop, one edge is enough. In release 1.3, a single edge left a request in the crossbar's register of diagonal reads, which had no reset, and the diagonal unit returned a result to the idle sequencer after the release.
 
 The TAP resets asynchronously, straight from ``trst_n``. Release ``trst_n`` with ``jtag_tms`` high. The TAP then stays in Test-Logic-Reset on the first ``tck`` edges, whatever happens on the edge nearest the release. The block's constraints rely on this. They treat ``trst_n`` as an asynchronous input, bound its wires to one ``tck`` period (20 ns) and make no removal check. Assert ``trst_n`` at power-up, so that scan mode and the MBIST request start low. If it cannot be asserted, hold ``jtag_tms`` high for five ``tck`` edges before you use the block.
 
@@ -348,6 +348,9 @@ Hand-off views
      - TAP instruction table with each data register's length and capture measured on the routed netlist
    * - ``dottyback_mbist_status.tsv``, ``dottyback_mbist_status.rst``
      - MBIST status word read through the TAP on the routed netlist, for good memories and for each macro failing alone
+   * - ``dottyback_spares.tsv``
+     - Spare cells for metal-only fixes: instance, type, cell, centre in um and cluster, written by ``make spares``
+       from the final DEF (plan, Spare cells)
 
 The abstract's size is the whole 264.06 by 176.04 um box. The notch (x from 132.03 um, y from 88.02 um) carries no obstruction, so the top can route through it. If your placer keeps cells out of a block's whole box, you must open the notch to it yourself. The power pins are the block's M9 straps, on which the top's bumps land.
 
@@ -476,8 +479,7 @@ Known misses
 ------------
 
 - Throughput goal: 27,159 lane-cycles per user-subband at steady state (3 lanes x 9,053 cycles) against 22,000. At 9,053 cycles, the 144 user-subbands of a 2 ms SRS period take 1.33 ms, so the block keeps up with the period.
-- Testbench mutants: 23 of 30 caught against 26. The control-logic bar is met (14 of 20).
-- Global route: 3 tracks of overflow in the first route and 1 after repair, on single edges with free tracks. Detailed routing and DRC are clean.
+- Testbench mutants: 25 of 30 caught against 26. The control-logic bar is met (16 of 20).
 - Precision study: four of its nine channel sets miss its own bound (mean SLNR loss 0.1 dB, 99th percentile 0.5 dB) at the chosen defaults.
 - The power and drop figures use zero-delay activity and the macro's typical-only Liberty, so they are estimates.
 - The router reads 4.6 ps of hold in ``shift`` and ``capture`` at FF, against 14.4 ps in the timer and in sign-off, because its own delay calculation puts the output budget's reference register 25 ps later (see Parasitics).
