@@ -142,7 +142,7 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
-The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.4``, equal to release 1.3's), and the static drop at 1.25 times the worse one.
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.5b``), and the static drop at 1.25 times the worse one.
 
 .. list-table::
    :header-rows: 1
@@ -152,26 +152,26 @@ The supply must carry the worse of two workloads. The table gives their power at
      - VDD drop at 1x (mV)
      - VSS drop at 1x (mV)
    * - sustained, one subband of the workload run's steady state (72,506 cycles)
-     - 100.42
-     - 8.01
-     - 6.94
+     - 96.44
+     - 7.95
+     - 6.87
    * - MBIST on all twelve macros
-     - 94.64
+     - 90.85
      - 8.01
-     - 6.89
+     - 6.88
    * - 1.25 times the sustained workload
-     - 125.53
-     - 10.02 (1.59%)
-     - 8.68 (1.38%)
+     - 120.55
+     - 9.94 (1.58%)
+     - 8.59 (1.36%)
 
-The limit is 3% of VDD on each rail. The two workloads drop VDD alike (8.01 mV), because MBIST's smaller current is gathered in the macros, and the sustained workload drops VSS more. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
+The limit is 3% of VDD on each rail. The two workloads drop VDD alike (7.95 and 8.01 mV), because MBIST's smaller current is gathered in the macros, and they drop VSS alike too. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
 
 Clock trees
 -----------
 
-The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of four buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
+The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of five buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.4``, equal to release 1.3's). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.5b``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
 
 .. list-table:: Insertion delay per branch
    :header-rows: 1
@@ -185,53 +185,53 @@ The tables come from the final layout with extracted wires in the functional mod
      - Mean at FF
      - Latest at FF
    * - ``clk`` west leg, registers
-     - 9,084
-     - 265.8
-     - 297.5
-     - 332.8
-     - 154.3
-     - 174.5
-     - 197.7
+     - 9,031
+     - 298.5
+     - 328.9
+     - 363.2
+     - 170.0
+     - 187.0
+     - 207.4
    * - ``clk`` west leg, macros
      - 10
-     - 308.4
-     - 334.7
-     - 353.5
-     - 175.7
-     - 195.4
-     - 211.9
+     - 342.1
+     - 371.2
+     - 388.8
+     - 194.5
+     - 212.0
+     - 223.9
    * - ``clk`` south leg, registers
-     - 6,986
-     - 261.2
-     - 298.2
-     - 323.5
-     - 152.5
-     - 172.1
-     - 187.0
+     - 7,067
+     - 290.3
+     - 328.3
+     - 349.4
+     - 163.6
+     - 184.1
+     - 197.3
    * - ``clk`` south leg, macros
      - 2
-     - 319.0
-     - 324.1
-     - 329.2
-     - 182.9
-     - 186.4
-     - 189.9
+     - 351.0
+     - 359.3
+     - 367.6
+     - 197.7
+     - 202.8
+     - 207.9
    * - ``reg_clk``
      - 239
-     - 281.0
-     - 291.1
-     - 300.4
-     - 146.1
-     - 151.1
-     - 155.3
+     - 336.2
+     - 339.5
+     - 341.9
+     - 173.4
+     - 176.7
+     - 179.6
    * - ``tck``
      - 52
-     - 144.0
-     - 144.7
-     - 149.6
-     - 73.2
-     - 74.7
-     - 75.6
+     - 104.8
+     - 106.0
+     - 115.1
+     - 53.5
+     - 54.9
+     - 57.4
 
 The next table gives the arrival at the registers that take or drive each group of ports. The port budgets of the constraints are measured from the register nearest the mean arrival of the port's clock.
 
@@ -247,51 +247,51 @@ The next table gives the arrival at the registers that take or drive each group 
    * - ``chan_*`` inputs
      - ``clk``
      - 104
-     - 287.2
-     - 55.6
-     - 171.1
+     - 316.2
+     - 46.0
+     - 182.0
    * - ``chan_tready``
      - ``clk``
      - 1
-     - 280.7
+     - 304.8
      - 0.0
-     - 165.7
+     - 174.0
    * - ``wgt_tready``
      - ``clk``
      - 58
-     - 270.3
-     - 8.0
-     - 158.6
+     - 304.6
+     - 8.5
+     - 173.1
    * - ``wgt_*`` outputs
      - ``clk``
      - 74
-     - 297.2
-     - 35.7
-     - 170.9
+     - 333.7
+     - 46.3
+     - 187.4
    * - ``cfg_*`` inputs
      - ``reg_clk``
      - 64
-     - 294.0
-     - 17.8
-     - 152.5
+     - 339.0
+     - 3.4
+     - 175.5
    * - ``cfg_*`` outputs
      - ``reg_clk``
      - 38
-     - 294.6
-     - 16.7
-     - 152.7
+     - 338.9
+     - 2.5
+     - 174.9
    * - ``jtag_*`` inputs
      - ``tck``
      - 13
-     - 144.6
-     - 0.5
-     - 74.6
+     - 105.2
+     - 0.7
+     - 54.0
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 2
-     - 149.6
+     - 115.1
      - 0.0
-     - 73.2
+     - 56.7
 
 Scan
 ----

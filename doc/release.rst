@@ -1,6 +1,122 @@
 Dottyback-SLNR releases
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 is the next base layout of the block, as for a new mask set. Its RTL is release 1.3's with the reset of
+``diag_valid`` that release 1.4 added by ECO, now in ``rtl/``, and its function is release 1.4's. It is laid out
+again in release 1.3's outline with release 1.3's pins and pin order, carries 28 clusters of spare cells for later
+metal-only fixes, and draws less power. Its figures come from run ``release-1.5b``, which is ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of commit ``48c3dcc``. The run's record is
+``runs/release-1.5.rst``.
+
+Verdict
+~~~~~~~
+
+The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not
+applicable: lock, frozen, antenna, levels, faults, record``. Every check of timing, power, layout, crossings,
+equivalence and gate-level simulation passed, and so did the release's own goals (setup at least +31.0 ps, hold at
+least +12.1 ps, no router or DRC violation). Every own check passed, and make ended with exit 0, in 111
+minutes. The block is not signed off:
+
+- ``mutants``: 25 of 30 caught against 26, on release 1.3's draw with its survivors. The control-logic bar is met
+  (16 of 20).
+- ``goals``: 3 lanes x 9,053 cycles, 27,159 lane-cycles per user-subband against 22,000.
+
+What changed from 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``rtl/`` holds the reset of ``u_xbar.diag_valid``, exactly as release 1.4's patch had it, and synthesis folds it
+  into the register's data logic. The reset ECO's patch, configuration, base hash and stage are gone from the tree.
+- A new layout in the same outline, with the same pins, pin order and abstract size as releases 1.3 and 1.4 (``make
+  pin-hashes``). The abstract's obstructions and every view's contents are new.
+- 28 clusters of spare cells (two NAND2, one NOR2, two inverters, two AND2, one AO22, one buffer, one flip-flop on
+  ``clk`` and a tie cell each), every register within 36.0 um of one (plan, Spare cells). Their list is a new
+  hand-off view, ``dottyback_spares.tsv``, and ``make eco-metal`` runs a metal-only fix that uses them.
+- The clock trees have no SLVT buffers, and a recovery stage swaps cells with setup slack to higher threshold
+  flavours. Sustained power falls from 100.42 to 96.44 mW, and SLVT cells from 19.84% to 6.68% of instances.
+- Setup +34.4 ps and hold +13.8 ps worst over four modes and three corners (+31.0 and +12.7 ps in release 1.4).
+- The SHA-256 of the final DEF is committed (``eco/release-1.5.sha256``), so that the next metal-only fix starts
+  from exactly this layout.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Manifest from run ``release-1.5b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 157,186,286
+     - ``96f105ffd0b1591deaefa6c059018d33a8a0b8a3d4519e7e3527fff3d7a30f35``
+   * - ``dottyback.v``
+     - 25,042,050
+     - ``a7c290f381f24160c13883f137c9f68ae6af6f7d9927174c6d9c87d1d645d32f``
+   * - ``dottyback.lef``
+     - 2,664,899
+     - ``bebde0137fe64a08bd84add7f0731b96566926c53edc18ce9a45ab17d0f2778a``
+   * - ``dottyback_SS.lib``
+     - 713,457
+     - ``fa98d404167de46ad1cf626209d3ee212d61b926e29e67b20852360ee87df1a6``
+   * - ``dottyback_FF.lib``
+     - 708,800
+     - ``1789c138d189d264424f2455e401d154433be736ef2184d55d1a9621bb355212``
+   * - ``dottyback_SS.spef``
+     - 194,674,390
+     - ``c28d9df9d6628321188c33b88de017d4146b69efe78fa582316da067419bf30a``
+   * - ``dottyback_FF.spef``
+     - 194,674,390
+     - ``c28d9df9d6628321188c33b88de017d4146b69efe78fa582316da067419bf30a``
+   * - ``dottyback_func.sdc``
+     - 127,588
+     - ``2ca588e0a70ab1d0e21771d67f53ec3eff3b0c8ee6d6497f9b85c3d7884e8c26``
+   * - ``dottyback_shift.sdc``
+     - 288,787
+     - ``6b6cd9ed1de152746bacba8abf1783755fd4ce3bee76421531e0f591cae7f56e``
+   * - ``dottyback_capture.sdc``
+     - 288,787
+     - ``8a3d3a26e861900e61d933a1b0e5f260511fe6b71602192a28d8dc580cbca75e``
+   * - ``dottyback_mbist.sdc``
+     - 127,588
+     - ``5957df3835029474aceac0e7273af7275c7788cc2cc29daf53ba5947060bb3e8``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,270,567
+     - ``31b5d5909489d53a4ffb0db564f212a441aaa3c0716351ff80c93ba6bc3ed716``
+   * - ``dottyback_scan_chains.rst``
+     - 1,937
+     - ``36f59c60cb9f66c1e8f8045337b58136e0ddbf10f2d0785712f8a1ee4e91ae33``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+   * - ``dottyback_spares.tsv``
+     - 18,376
+     - ``d8be420cd6b5afa26e6bd0c4cad05bad011e81d977034eff6f980c1a3026a850``
+
+Known misses
+~~~~~~~~~~~~
+
+- The throughput goal at steady state: 3 lanes x 9,053 cycles, 27,159 against 22,000.
+- The all-modules mutant bar: 25 of 30 against 26, with release 1.3's survivors.
+- Release 1.3's own setup target (+39.5 ps) stays missed at +34.4 ps.
+- With ``rst_n`` and ``reg_rst_n`` both of one edge, ``chan_tready`` and ``cfg_irq`` follow the configuration's
+  values from before the reset for up to two edges, by design. The power-up sequence of the integration notes
+  avoids it, and a metal-only fix with five spare cells would close it (plan, Spare cells).
+- The lists of release 1.3 hold for the precision study, the timing models and the zero-delay power.
+
 Release 1.4
 -----------
 

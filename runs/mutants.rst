@@ -670,3 +670,21 @@ Each survivor is the one of the same number under Survivors of the reworked sequ
 module, and its reason there holds, because the patch changes no line that any of them reads. No mutant of the draw
 falls on the new reset line. The all-modules bar stays one mutant short and on the pending list, now also under the
 ECO configuration's name.
+
+Release 1.5
+-----------
+
+The release run of release 1.5 (run ``release-1.5b``, below in the run record of release 1.5) drew its mutants on
+the RTL with the reset of ``diag_valid`` rolled in, which is the reset ECO's patched RTL, and the draw is the same:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+           note: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+The survivors are 2, 7, 26, 28 and 29 of the all-modules draw, and 90, 95, 102 and 103 of the control draw, as in
+run ``mutants-14``. The reasons under Survivors of the reworked sequencer hold for each, since the rolled-in lines
+are the patch's and no survivor reads them, and mutant 90 still has no test. The all-modules bar stays one mutant
+short and on the pending list, and the control bar passes with 16 of 20 (13 by the design's own bench alone).
