@@ -317,10 +317,40 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      -
      -
      -
+   * - ``release-1.5``, trial layouts
+     - ``86dd6a9`` and scratch copies
+     - routed: seven trials of clock tree, setup repair and margins on the rolled-in netlist with spares, the
+       router's final setup on its own extraction from -21.6 to +28.0 ps (run record of release 1.5)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release-1.5``
+     - ``bc299f1``
+     - release attempt: new layout with spares, LVT clock trees and power recovery, sign-off and own checks from an
+       empty build folder; the setup goal failed on the ``chan_tuser[0]`` input path that the recovery slowed
+     - +28.9
+     - 0
+     - +13.8
+     - 0 and 0
+     - 0
+     - 15,103
+   * - ``release-1.5b``
+     - ``48c3dcc``
+     - release: as ``release-1.5`` with the port paths kept out of the recovery, sign-off, own checks, hand-off and
+       read-back
+     - +34.4
+     - 0
+     - +13.8
+     - 0 and 0
+     - 0
+     - 15,103
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``release-1.5.rst`` (its trial layouts, ``release-1.5`` and ``release-1.5b``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
 ``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
 run logs at the time, which were not kept.

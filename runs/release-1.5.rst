@@ -291,3 +291,260 @@ The first try stopped in ``take_spare`` on the hold that the placement stage put
 An edit that frees a spare input and leaves it open, and one that adds a cell, each stop the stage. The trial is
 not part of the release, and no functional fix was tried.
 
+Release 1.5
+-----------
+
+Run ``release-1.5b`` is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of
+commit ``48c3dcc``, started at 16:38 and ended with exit 0 after 111 minutes; the own checks of the first full run
+shared the machine for its first 45 minutes. The final DEF has the committed SHA-256
+(``3a22cb9f...a194``, ``make base-check``).
+
+::
+
+   PASS  equiv        6 of 6 items passed, 260 s
+   PASS  slack        84 of 84 items passed, 1462 s
+   OPEN  mutants      1 of 2 items passed, 1524 s
+   PASS  power        5 of 5 items passed, 2140 s
+   PASS  ir           2 of 2 items passed, 2260 s
+   PASS  rtl          7 of 7 items passed, 2651 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   figures: synth_cells=72925 cell_area_um2=15103 power_mw=96.152 setup_slack_ns=0.034369 hold_slack_ns=0.013821
+   SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not applicable: lock, frozen, antenna,
+   levels, faults, record
+
+Every own check passed: base check, final equivalence, scan shift, MBIST through the TAP, control outputs, reset
+audit and one-edge audit, final layout, workload power, clock report, hand-off and read-back, spares, pin hashes,
+timer correlation, the netlist reset runs, and every fault test. The router's own figures were setup +28.0 ps
+before the recovery and +27.6 ps after it, hold +14.3 ps, global-route overflow 0 and 0, no routing violation, and
+51.0% utilization at the last legalization.
+
+Power
+-----
+
+The sustained workload in ``make workload-power`` of the release run, split as for release 1.4 (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+     - Release 1.4
+   * - Macros (Liberty)
+     - 31.80
+     - 0.08
+     - 1.55
+     - 33.43
+     - 33.41
+   * - Clock tree
+     - 5.87
+     - 4.75
+     - 0.21
+     - 10.83
+     - 14.10
+   * - Registers
+     - 6.53
+     - 0.61
+     - 0.10
+     - 7.23
+     - 7.13
+   * - Other logic
+     - 2.20
+     - 3.38
+     - 0.66
+     - 6.23
+     - 7.02
+
+With the macros' add of 38.76 mW the sustained workload draws 96.44 mW against 100.42 mW, and sign-off's own
+figure is 96.15 mW against 100.14 mW. The target of at most 100.07 mW is met in the first attempt, spares in. The
+clock tree's leakage fell from 1.30 to 0.21 mW and its internal power from 8.06 to 5.87 mW, since LVT buffers draw
+less in each edge. The recovery swapped 7,655 cells from SLVT to LVT and 10,336 from LVT to RVT in the first full
+run, and the other logic's leakage fell from 1.17 to 0.53 mW there; leaving the 2,082 port-path cells alone took
+it back to 0.66 mW in the release. SLVT cells fell from 19.84% to 6.68% of instances. The static drop at 1.25
+times is VDD 1.58% and VSS 1.36% (1.59% and 1.38% in release 1.4).
+
+Timer correlation of release 1.5
+--------------------------------
+
+``make timer-correlation`` in the release run, sign-off's slack less the router's, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Parasitics
+     - Mean
+     - Least
+     - Largest
+     - 95% of sizes
+   * - ``func`` setup
+     - router's own
+     - +9.0
+     - +0.7
+     - +40.0
+     - 11.5
+   * - ``func`` setup
+     - sign-off's
+     - +0.8
+     - -0.1
+     - +24.4
+     - 2.7
+   * - ``func`` hold
+     - router's own
+     - -0.6
+     - -2.3
+     - +0.1
+     - 1.3
+   * - ``shift`` setup
+     - router's own
+     - +11.8
+     - -3.0
+     - +57.6
+     - 33.7
+   * - ``shift`` hold
+     - router's own
+     - -0.6
+     - -2.3
+     - +0.1
+     - 1.3
+
+The least functional setup difference fell from +2.4 to +0.7 ps (``u_ingress.chan_tready``, 42.2 against
+41.6 ps), so the recovery's 30 ps keeps 29.7 ps or more at sign-off on the paths that it touches, not the 31 ps it
+was set for. The release meets its target because the worst endpoints, at +34.4 ps, are paths that the recovery
+left slower than 30 ps in the router. The next layout's recovery margin should take this table's +0.7 ps, that is
+31 ps. Hold at sign-off lies up to 2.3 ps under the router's, so the router's final +14.3 ps gives at least
++12.0 ps; sign-off reads +13.8 ps. The largest functional difference is on ``u_seq.next_slot`` (sign-off +42.6 ps,
+router +2.6 ps on its own extraction and +18.2 ps on sign-off's parasitics), a path whose gate delays the two
+timers compute apart.
+
+The correlation session reads the parasitics before the constraints, as sign-off does, and the flow reads them the
+other way round. The port budgets pick their reference register when the constraints are read, so the flow's own
+timing of the port paths can differ from this table's router column; that is how the first recovery slowed the
+``chan_tuser`` paths.
+
+Spare placement
+---------------
+
+28 clusters on the 30 um checkerboard, each of the mix and a tie cell, 308 cells and 30.6 um² (0.20% of the
+standard-cell area). Points on macros moved up to 44.6 um to the nearest free row stretch that holds a cluster. On
+the final layout every one of 16,361 registers lies within 40 um of a full cluster:
+
+::
+
+   distance to the nearest full cluster, um   registers
+       0 to    10                          1709
+      10 to    20                          6148
+      20 to    30                          7362
+      30 to    40                          1142
+   worst register u_lanes.u_lane\[1\].u_mac.result_im\[0\]\[28\]$_DFFE_PP_, 36.04 um from cluster c20
+   pass  504 of 504 spare inputs on their cluster's tie net
+   pass  280 of 280 spare outputs open
+
+The spare flip-flops hang on 28 leaves of the ``clk`` tree, and the spare list is the hand-off view
+``dottyback_spares.tsv``. The layout picture frames each cluster.
+
+Worst paths
+-----------
+
+``make signoff-paths`` of the release run, with the logic depth from the router's timer on sign-off's parasitics:
+
+::
+
+   slack ps  depth  modes                   corner  startpoint -> endpoint
+       34.4     30  func/mbist              SS      u_seq.wv_base[1][0]$_SDFFE_PP0P_/QN -> u_seq.issue_pipe[0][1][81]$_SDFF_PP0_/D
+       36.6     30  func/mbist              SS      u_seq.wv_base[1][0]$_SDFFE_PP0P_/QN -> u_seq.issue_pipe[0][2][72]$_SDFF_PP0_/D
+       36.8     26  func/mbist              SS      u_lanes.u_lane[0].u_mac.result_re[0][12]$_DFFE_PP_/QN -> u_seq.state[0][4]$_SDFFE_PP0P_/D
+       37.0     31  func/mbist              SS      u_seq.wv_base[1][0]$_SDFFE_PP0P_/QN -> u_seq.issue_pipe[0][0][72]$_SDFF_PP0_/D
+       37.2     36  func/mbist              SS      u_seq.wv_base[1][0]$_SDFFE_PP0P_/QN -> u_seq.pending[8]$_DFFE_PP_/D
+       37.2     22  func/mbist              SS      u_lanes.u_lane[1].u_mac.u_exp.magnitude_im[1]$_DFFE_PP_/QN -> u_lanes.u_lane[1].u_mac.u_exp.bits[0]$_DFFE_PP_/D
+       37.5     17  func/mbist              SS      u_lanes.u_lane[0].u_mac.b_im[2]$_DFFE_PP_/QN -> u_lanes.u_lane[0].u_mac.ii_low_1[22]$_DFF_P_/D
+       37.5     30  func/mbist              SS      u_seq.bank$_SDFFE_PP0P_/QN -> u_seq.loading_bank[1][11]$_DFFE_PP_/D
+       37.5     30  func/mbist              SS      u_seq.bank$_SDFFE_PP0P_/QN -> u_seq.loading_bank[0][11]$_DFFE_PP_/D
+       37.7     23  func/mbist              SS      u_lanes.u_lane[0].u_mac.b_re[3]$_DFFE_PP_/QN -> u_lanes.u_lane[0].u_mac.rr_low_1[24]$_DFF_P_/D
+
+   slack ps  depth  modes                   corner  startpoint -> endpoint
+       13.8      0  func/shift/capture/mbist  FF      u_lanes.u_lane[1].u_mac.ri_2[17]$_DFF_P_/QN -> u_chan_buf[1].u_ram.rdata[20]$_DFFE_PP_/SI
+       13.9      0  func/shift/capture/mbist  FF      u_seq.k_col[1][138]$_DFFE_PP_/QN -> u_seq.k_col[1][36]$_DFFE_PP_/SI
+       14.2      0  func/shift/capture/mbist  FF      u_lanes.u_lane[1].u_mac.ii_high_1[0]$_DFF_P_/QN -> u_lanes.u_lane[1].u_mac.ii_low_1[9]$_DFF_P_/SI
+       14.2      0  func/shift/capture/mbist  FF      u_lanes.u_lane[2].u_mac.ii_high_1[0]$_DFF_P_/QN -> u_lanes.u_lane[2].u_mac.ii_high_1[3]$_DFF_P_/SI
+       14.5      0  func/shift/capture/mbist  FF      u_seq.issue_pipe[4][1][40]$_SDFF_PP0_/QN -> u_seq.issue_pipe[4][1][44]$_SDFF_PP0_/SI
+
+The deep paths of the sequencer are still the worst: 30 and 31 cells from ``u_seq.wv_base`` to the issue pipe and
+from ``u_seq.bank`` to ``loading_bank``, where release 1.4's worst ran 31 cells from ``u_seq.shift_r_bank`` to
+``loading_bank`` at +31.0 ps. The RTL is locked, so the placement did not shorten them. The freer repair rebuilt
+their cones and kept them 3.4 to 6.5 ps above release 1.4's worst, and the ``loading_bank`` paths now stand at
++37.5 ps. The worst hold endpoints are scan inputs beside their chain predecessors, with no logic between.
+
+Release 1.4 against release 1.5
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (run ``release-1.4``)
+     - Release 1.5 (run ``release-1.5b``)
+     - Target
+   * - RTL
+     - release 1.3's and the ECO patch
+     - the locked files
+     - met
+   * - Pins, pin order, outline
+     - release 1.3's
+     - release 1.3's (``make pin-hashes``)
+     - met
+   * - Spare cells
+     - none
+     - 28 clusters, 308 cells, every register within 36.0 um
+     - met
+   * - Setup, worst of four modes and three corners
+     - +31.0 ps
+     - +34.4 ps
+     - met (at least +31.0)
+   * - Hold, the same
+     - +12.7 ps
+     - +13.8 ps
+     - met (at least +12.1)
+   * - Router violations, overflow, DRC
+     - 0, 0 and 0
+     - 0, 0 and 0
+     - met
+   * - Utilization over the L, router's last legalization
+     - 50.71%
+     - 51.0%
+     - met (at most 54%)
+   * - SLVT share
+     - 19.84%
+     - 6.68% of 96,233
+     - met (at most 28%)
+   * - Sustained power, drop at 1.25 times
+     - 100.42 mW, VDD 1.59%
+     - 96.44 mW, VDD 1.58%
+     - met (at most 100.07 mW)
+   * - Reset audit, one-edge audit, netlist reset runs, control outputs
+     - pass on the ECO's netlist
+     - pass on the new netlist; ``test-reset-audit``, ``test-reset-runs-netlist`` and ``test-gate-checks`` fail
+       their spoiled copies, and the one-edge audit fails with a one-edge register reset
+     - met
+   * - Scan, MBIST and TAP on the final netlist
+     - pass
+     - pass
+     - met
+   * - Mutants
+     - 25 of 30, 16 of 20
+     - 25 of 30, 16 of 20, the same survivors with their arguments in ``runs/mutants.rst``
+     - all modules missed, pending
+
+Not run or not checked
+----------------------
+
+- No functional metal-only fix was tried; the trial only inserts a spare buffer, and its sign-off covered the frozen
+  check alone.
+- The one-edge audit's finding with a one-edge register reset (``cfg_irq`` and ``chan_tready``) was not fixed, and
+  its five-cell fix was not built.
+- The timer correlation covers the 200 worst endpoints of ``func`` and ``shift`` only, not ``capture`` or
+  ``mbist``, and not the port paths as the flow itself times them.
+- The trial layouts ran once each; their spread (+14.7 to +28.0 ps on one netlist) was not measured over more draws.
+- The control-logic survivors and mutant 90 were not revisited; the draw is release 1.3's.
