@@ -2605,4 +2605,4 @@ The RTL was frozen at commit ``c74e2b1``. From there on an RTL change needs a re
 Checks of the routed layout
 ---------------------------
 
-``make signoff`` runs the sign-off command and then the project's own checks. Scan shift through every chain and MBIST through the TAP, with good memories and with each macro failing in turn, run on the final netlist in the simulator. A short four-state run on the RTL and on the final netlist checks that no control output is unknown after reset. ``make final-layout`` measures utilization over the L, the SLVT share, the chains' lengths and a lockup latch at every change of clock or leg, from the routed DEF. ``make workload-power`` gives the power of the sustained workload and of MBIST on all twelve macros and the static drop at 1.25 times the worse. Each check has a fault test that spoils its input and expects it to fail. The block is flat, so the command's own timing is its flat timing, and no timing across a hierarchy is needed.
+``make signoff`` runs the sign-off command and then the project's own checks. Scan shift through every chain and MBIST through the TAP, with good memories and with each macro failing in turn, run on the final netlist in the simulator. A short four-state run on the RTL and on the final netlist checks that no control output is unknown after reset. ``make final-layout`` measures utilization over the L, the SLVT share, the chains' lengths and a lockup latch at every change of clock or leg, from the routed DEF. ``make workload-power`` gives the power of the sustained workload and of MBIST on all twelve macros and the static drop at 1.25 times the worse. ``make spares`` holds the spare clusters to their mix, ties and reach, ``make pin-hashes`` holds the abstract's pins and size and the final DEF's pins and outline to release 1.3's, ``make base-check`` compares the final DEF with the committed SHA-256, ``make final-equivalence`` proves the final netlist equal to the RTL, and ``make timer-correlation`` compares the router's timer with sign-off's on the worst endpoints. Each check has a fault test that spoils its input and expects it to fail, except the base check and the equivalence proof, whose failures are those of the tools that they run. The block is flat, so the command's own timing is its flat timing, and no timing across a hierarchy is needed.
