@@ -179,8 +179,8 @@ set reset_ports [get_ports {rst_n reg_rst_n}]
 set reg_period [expr {$sdc_mode in $core_modes ? 2 * $core_period : $core_period}]
 # rst_n is asserted at any time and reaches the core through u_rst_core, so its wires are bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# reg_rst_n reaches u_rst_reg and u_sync_cfgrst, and the AXI4-Lite ready outputs as it is asserted, so its wires are
-# bounded to one register clock period.
+# reg_rst_n reaches only the first flops of u_rst_reg and u_sync_cfgrst, so its wires are bounded to one register clock
+# period. The AXI4-Lite handshake outputs fall after the second reg_clk edge, through u_rst_reg.
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from $reset_ports ;# both resets are asynchronous, so no hold is checked
 

@@ -11,11 +11,14 @@ FROZEN_HEIGHT = 176.04
 
 MACRO = "fakeram_256x64"
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+# Each group's edges and their pin layers. Every edge listed must hold pins of the group.
+UPRIGHT = {"M4", "M6"}
+FLAT = {"M5", "M7"}
 PREFIX_EDGES = [
-    (("chan_",), {"west"}, {"M4", "M6"}),
-    (("wgt_",), {"notch_south"}, {"M5", "M7"}),
-    (("cfg_", "jtag_", "scan_", "trst_n"), {"south"}, {"M5", "M7"}),
-    (("clk", "reg_clk", "tck", "rst_n", "reg_rst_n"), {"south"}, {"M5", "M7"}),
+    (("chan_",), {"west": UPRIGHT}),
+    (("wgt_",), {"notch_west": UPRIGHT, "notch_south": FLAT}),
+    (("cfg_", "jtag_", "scan_", "trst_n"), {"south": FLAT}),
+    (("clk", "reg_clk", "tck", "rst_n", "reg_rst_n"), {"south": FLAT}),
 ]
 CLOCK_PORTS = {"clk", "reg_clk", "tck", "rst_n", "reg_rst_n"}
 SETTINGS = {"place": "flow/place.tcl", "grid": "flow/grid.tcl", "limits": "signoff/dottyback.limits.toml"}
@@ -130,21 +133,26 @@ def main():
     report.check(not inside, f"no cell or pin in the notch{': ' + ', '.join(inside[:5]) if inside else ''}")
 
     print("check: pin sides by prefix")
-    for prefixes, edges, layers in PREFIX_EDGES:
+    for prefixes, edges in PREFIX_EDGES:
         names = [name for name in pins if name.startswith(prefixes) and (prefixes[0] != "clk" or name in CLOCK_PORTS)]
         if prefixes[0] == "cfg_":
             names = [name for name in names if name not in CLOCK_PORTS]
         wrong = []
+        counts = dict.fromkeys(edges, 0)
         for name in names:
             layer, (x0, y0, x1, y1) = pins[name]
             edge = ("west" if x0 <= 1e-6 else "south" if y0 <= 1e-6
                     else "notch_west" if abs(x1 - (notch_x + margin)) < 0.2 and y0 >= notch_y
                     else "notch_south" if abs(y1 - (notch_y + margin)) < 0.2 and x0 >= notch_x else "none")
-            if edge not in edges or layer not in layers:
+            if edge not in edges or layer not in edges[edge]:
                 wrong.append(f"{name} on {edge} {layer}")
-            elif prefixes[0] == "clk" and abs(x0 - notch_x) > 0.25 * width:
+                continue
+            counts[edge] += 1
+            if prefixes[0] == "clk" and abs(x0 - notch_x) > 0.25 * width:
                 wrong.append(f"{name} {x0 - notch_x:.0f} um from the bend")
-        report.check(names and not wrong, f"{'/'.join(prefixes)}: {len(names)} pins on {' or '.join(sorted(edges))}"
+        wrong += [f"none on {edge}" for edge, count in sorted(counts.items()) if not count]
+        spread = ", ".join(f"{count} on {edge}" for edge, count in sorted(counts.items()))
+        report.check(names and not wrong, f"{'/'.join(prefixes)}: {len(names)} pins, {spread}"
                      f"{'; ' + ', '.join(wrong[:4]) if wrong else ''}")
 
     print("check: macro orientations and edges")

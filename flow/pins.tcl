@@ -117,11 +117,14 @@ proc ports_of {patterns} {
 # Channels on the west edge
 place_ports [ports_of chan_*] west 1.0 [expr {$die_height - 1.0}]
 
-# Weights on the notch's south edge, which faces egress in the south leg. On the west edge as well, half of them
-# turned the inner corner, and the global routes overflowed there.
-set weights [ports_of {wgt_tdata* wgt_tvalid wgt_tready wgt_tlast wgt_tuser*}]
+# Weights on both notch edges. Data and handshake take the south edge, which faces egress in the south leg. Only
+# the side band takes the west edge, close to the inner corner, because the wires between the legs crowd there and
+# half of the weights on that edge overflowed it.
+set weights [ports_of {wgt_tdata* wgt_tvalid wgt_tready wgt_tlast}]
 set weight_start [expr {$notch_x + $notch_margin + 3.0}]
 place_ports $weights notch_south $weight_start [expr {$notch_x + 60.0}]
+set side_band_start [expr {$notch_y + $notch_margin + 3.0}]
+place_ports [ports_of wgt_tuser*] notch_west $side_band_start [expr {$side_band_start + 20.0}]
 
 # Clocks and resets on the south edge, beside the work pair under the bend
 set work [$block findInst {u_work\[1\].u_ram.u_macro}]

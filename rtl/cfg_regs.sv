@@ -106,8 +106,9 @@ module cfg_regs #(
 
   assign config_rst_n = config_rst_delay[1];
 
-  // Drop the handshake outputs as soon as the reset asserts, ahead of the
-  // first reg_clk edge, so that no transfer is taken while the slave resets
+  // Gate the handshake outputs with the synchronized reset, so that they fall
+  // after the second reg_clk edge of reg_rst_n and no transfer is taken while
+  // the slave resets
   assign cfg_awready = awready_q & handshake_rst_n;
   assign cfg_wready  = wready_q & handshake_rst_n;
   assign cfg_bvalid  = bvalid_q & handshake_rst_n;

@@ -20,6 +20,11 @@ def move_pin(text):
     return re.sub(r"(- chan_tdata\[5\] .*?\+ (?:FIXED|PLACED) \( )\d+ \d+( \))", r"\g<1>150000 250\2", text, flags=re.S)
 
 
+def weights_south_only(text):
+    pattern = r"(- wgt_tuser\[\d\] .*?\+ LAYER )M[46]( \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \) \+ (?:FIXED|PLACED) \( )\d+ \d+( \) \w+ ;)"
+    return re.sub(pattern, lambda m: m.group(1) + "M5" + m.group(2) + "150000 88570" + m.group(3), text, flags=re.S)
+
+
 def drop_lockup(text):
     return re.sub(r"- scan_lockup_\S+ DLLx1_ASAP7_75t_\w+", "- scan_lockup_gone DLLx1_ASAP7_75t_L", text, count=1)
 
@@ -33,6 +38,7 @@ CASES = [
     ("placed design", None, None),
     ("macro turned R90", turn_macro, "u_chan_buf[7] upright (W)"),
     ("channel pin moved to the south edge", move_pin, "chan_tdata[5] on none"),
+    ("weight pins off the notch's west-facing edge", weights_south_only, "none on notch_west"),
     ("lockup latch missing", drop_lockup, "is none in the layout"),
     ("die widened by 4 um", grow_die, "frozen at 264.06 x 176.04 um"),
 ]
@@ -42,7 +48,7 @@ def main():
     os.makedirs(FOLDER, exist_ok=True)
     text = open(PLACED).read()
     results = []
-    print("floorplan check: the placed design and four spoiled copies")
+    print(f"floorplan check: the placed design and {len(CASES) - 1} spoiled copies")
     for name, spoil, expected in CASES:
         path = PLACED
         if spoil:
