@@ -13,10 +13,10 @@ read_constraints
 read_spef -corner slow $build_dir/eco.spef
 read_spef -corner fast $build_dir/eco.spef
 
-# Keep 30 ps of setup slack at the slow corner on every path that a swap touches. Sign-off read the 200 worst func
-# endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction (run record of release
-# 1.5, Timer correlation), so this holds the target of 31 ps with 1.4 ps to spare for a new layout.
-set recover_margin 30.0
+# Keep 32 ps of setup slack at the slow corner on every path that a swap touches. Sign-off read the func endpoints
+# of release 1.5 up to 0.7 ps below the router's timer on its own extraction (run record of release 1.5, Timer
+# correlation), so this holds the target of 31 ps.
+set recover_margin 32.0
 
 # Pairs of thresholds that a swap goes between; the cells' pins and shapes are the same in every flavor, so no wire
 # changes

@@ -21,8 +21,9 @@ def move_pin(text):
 
 
 def weights_south_only(text):
-    pattern = r"(- wgt_tuser\[\d\] .*?\+ LAYER )M[46]( \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \) \+ (?:FIXED|PLACED) \( )\d+ \d+( \) \w+ ;)"
-    return re.sub(pattern, lambda m: m.group(1) + "M5" + m.group(2) + "150000 88570" + m.group(3), text, flags=re.S)
+    pattern = r"(- wgt_tuser\[(\d)\] .*?\+ LAYER )M[46] \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)(\s+\+ (?:FIXED|PLACED) \( )\d+ \d+( \) \w+ ;)"
+    move = lambda m: f"{m.group(1)}M5 ( -12 -250 ) ( 12 250 ){m.group(3)}{200000 + 500 * int(m.group(2))} 88570{m.group(4)}"
+    return re.sub(pattern, move, text, flags=re.S)
 
 
 def drop_lockup(text):
