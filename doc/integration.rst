@@ -1,7 +1,7 @@
 Dottyback-SLNR integration notes
 ================================
 
-``dottyback`` is one flat block in the shape of an L, with the north-east quarter of its 3:2 box left for the weight-application engine's buffers. Channels enter on the west edge and weights leave from the notch's south edge. Configuration, test, clock and reset pins are on the south edge, with the clocks and resets near the bend. This note gives what the chip around the block must provide. The ports and registers themselves are specified in the interface document.
+``dottyback`` is one flat block in the shape of an L, with the north-east quarter of its 3:2 box left for the weight-application engine's buffers. Channels enter on the west edge and weights leave from the two edges of the notch. Configuration, test, clock and reset pins are on the south edge, with the clocks and resets near the bend. This note gives what the chip around the block must provide. The ports and registers themselves are specified in the interface document.
 
 Clocks
 ------
@@ -105,7 +105,7 @@ The budgets assume that every input, clocks and resets included, is driven by a 
 Pins
 ----
 
-Every signal pin is on the edge that its interface faces. Pins on the west edge use M4 and M6, and pins on the south edge and on the notch's south-facing edge use M5 and M7. Route to them on those layers. M8 and M9 carry only the block's power.
+Every signal pin is on the edge that its interface faces. Pins on the west edge and on the notch's west-facing edge use M4 and M6, and pins on the south edge and on the notch's south-facing edge use M5 and M7. Route to them on those layers. M8 and M9 carry only the block's power.
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +119,13 @@ Every signal pin is on the edge that its interface faces. Pins on the west edge 
      - west, y 3.0 to 174.5
      - M4, M6
    * - weights out
-     - ``wgt_*``, in bit order
+     - ``wgt_tdata``, ``wgt_tvalid``, ``wgt_tready``, ``wgt_tlast``, in bit order
      - notch, south-facing, y 88.57, x 136.3 to 191.6
      - M5, M7
+   * - weights out, side band
+     - ``wgt_tuser``, in bit order
+     - notch, west-facing, x 132.58, y 93.1 to 110.5
+     - M4, M6
    * - clocks and resets
      - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, ``tck``, west to east
      - south, x 155.5 to 161.9
@@ -135,7 +139,7 @@ Every signal pin is on the edge that its interface faces. Pins on the west edge 
      - south, x 191.1 to 262.8
      - M5, M7
 
-Coordinates are from the south-west corner of the 264.06 x 176.04 um box, as placed by ``make place``. The notch runs from (132.03, 88.02) to the north-east corner. The block has no cell there, and it obstructs every layer from 0.90 um inside the notch's edges, at x 132.93 and y 88.92. The weight pins stand on the south edge of that obstruction, from 3 um to 60 um east of the inner corner, so that the engine's buffers in the notch can reach them over short wires. The block's rows stop one row (0.27 um) short of its south and north edges, and nothing of it leaves the box. The clock and reset pins are grouped at the foot of the bend. Keep the wires to ``clk`` and ``reg_clk`` matched outside the block, because the 25 ps limit on their skew is measured at these pins.
+Coordinates are from the south-west corner of the 264.06 x 176.04 um box, as placed by ``make place``. The notch runs from (132.03, 88.02) to the north-east corner. The block has no cell there, and it obstructs every layer from 0.90 um inside the notch's edges, at x 132.93 and y 88.92. The weight pins stand on the edges of that obstruction, the data and handshake from 3 um to 60 um east of the inner corner and the side band from 4 um to 22 um north of it, so that the engine's buffers in the notch can reach them over short wires. The block's rows stop one row (0.27 um) short of its south and north edges, and nothing of it leaves the box. The clock and reset pins are grouped at the foot of the bend. Keep the wires to ``clk`` and ``reg_clk`` matched outside the block, because the 25 ps limit on their skew is measured at these pins.
 
 Power
 -----

@@ -2238,9 +2238,13 @@ Pins on an edge that runs north to south use the horizontal layers M4 and M6, an
      - west edge, y 3.0 to 174.5
      - M4, M6
    * - weights out
-     - ``wgt_*``, 75
+     - ``wgt_tdata``, ``wgt_tvalid``, ``wgt_tready``, ``wgt_tlast``, 67
      - south-facing notch edge, y 88.57, x 136.3 to 191.6
      - M5, M7
+   * - weights out, side band
+     - ``wgt_tuser``, 8
+     - west-facing notch edge, x 132.58, y 93.1 to 110.5
+     - M4, M6
    * - clocks and resets
      - ``rst_n``, ``clk``, ``reg_clk``, ``reg_rst_n``, ``tck``, west to east
      - south edge, x 155.5 to 161.9
@@ -2254,7 +2258,7 @@ Pins on an edge that runs north to south use the horizontal layers M4 and M6, an
      - south edge, x 191.1 to 262.8
      - M5, M7
 
-The weight pins stand on the south edge of the notch's routing obstruction, from 3 um to 60 um east of the inner corner, so that the engine's buffers in the notch reach them over a short wire. They face egress, which the placer puts in the east of the south leg. With half of them on the notch's west edge, those wires turned the inner corner, where the wires between the legs already crowd, and the global routes overflowed there. The clock and reset pins are on the south edge, 2 um east of ``u_work[1]`` and about 25 um east of the inner corner, at the foot of the bend. The clock tree's root will be there, so that its two main branches, one per leg, start from it. ``clk`` (x 157.12) and ``reg_clk`` (x 158.54) stand side by side, which helps the chip hold the skew between them within 25 ps. ``make check-floorplan`` holds every group to its edge and layers, and the clocks and resets to within a quarter of the box's width of the bend.
+The weight pins stand on both edges of the notch's routing obstruction, so that the engine's buffers in the notch reach them over a short wire. Data, ``wgt_tvalid``, ``wgt_tready`` and ``wgt_tlast`` stand on the south-facing edge, from 3 um to 60 um east of the inner corner, facing egress, which the placer puts in the east of the south leg. The eight side-band pins (``wgt_tuser``) stand on the west-facing edge, from 4 um to 22 um north of the corner. Their wires turn the inner corner, where the wires between the legs already crowd, so only the side band, which changes once a packet, goes there. With half of the weights on that edge, the global routes overflowed at the corner. With the side band alone, global routing of one netlist ends with the same overflow as with every weight pin on the south-facing edge, and the side band's outputs keep over 260 ps of their budget there (run ``pins-trial``). The clock and reset pins are on the south edge, 2 um east of ``u_work[1]`` and about 25 um east of the inner corner, at the foot of the bend. The clock tree's root will be there, so that its two main branches, one per leg, start from it. ``clk`` (x 157.12) and ``reg_clk`` (x 158.54) stand side by side, which helps the chip hold the skew between them within 25 ps. ``make check-floorplan`` holds every group to its edges and their layers, fails when an edge of a group holds none of its pins, and holds the clocks and resets to within a quarter of the box's width of the bend.
 
 Logic
 ~~~~~
@@ -2579,7 +2583,7 @@ Routing
 
 ``make grt`` routes globally on M2 to M7, with 30% of M2, 15% of M4 and M6 and 30% of M3, M5 and M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed. ``make recover`` then saves power on the routed layout without touching a wire. It swaps SLVT cells to their LVT twins, and LVT cells to RVT, in passes from the cells with most setup slack down, and takes back every swap that leaves a path through the cell under 30 ps at the slow corner. It leaves the cells between the ports and their registers (2,082 in release 1.5) as they are, because the router's timer and sign-off's take the port budgets from different reference registers and read those paths up to 44 ps apart. In the first recovery, swaps on the path from ``chan_tuser[0]`` left it at +28.9 ps at sign-off, where the router read more than 40 ps. The cells of the three flavours have the same pins and shapes, so only the implant changes. Sign-off read the 200 worst functional endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction, so 30 ps keeps the setup target of 31 ps. Repair of setup from release 1.5 may swap pins and rebuild cones of logic, which took the router's final slack of the same netlist and tree from +13.2 to +25.3 ps, and the final netlist is proved equal to the RTL (``make final-equivalence``). ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
 
-The global routes crowd in two places. Above the macro pairs of the south edge, the crossbar's and the sequencer's port registers gather, and the wires of each pair leave its channel there. At the notch's inner corner, every wire between the north of the west leg and the east of the south leg turns. Run ``route-legs`` ended its global route with 1,824 tracks of overflow against the reduced capacity, nearly all of it on the horizontal layers in those two places. The placement now holds the logic over the south pairs and beside the corner to 55% and keeps it out of 5 um along the notch's edges near the corner (``flow/place.tcl``), the weight pins stand on the notch's south edge only, the notch's obstruction starts 0.90 um in, and the held-back shares follow the detailed router's measured fill there (up to 64% of M4 and M6, and 25% of M2, without a marker). Run ``route-closure`` ends its global route with 11 tracks of overflow on 11 edges and 3 after the repair, one track each, and every such edge still has free tracks. Detailed routing ends without violations.
+The global routes crowd in two places. Above the macro pairs of the south edge, the crossbar's and the sequencer's port registers gather, and the wires of each pair leave its channel there. At the notch's inner corner, every wire between the north of the west leg and the east of the south leg turns. Run ``route-legs`` ended its global route with 1,824 tracks of overflow against the reduced capacity, nearly all of it on the horizontal layers in those two places. The placement now holds the logic over the south pairs and beside the corner to 55% and keeps it out of 5 um along the notch's edges near the corner (``flow/place.tcl``), of the weight pins only the side band stands on the notch's west-facing edge, the notch's obstruction starts 0.90 um in, and the held-back shares follow the detailed router's measured fill there (up to 64% of M4 and M6, and 25% of M2, without a marker). Run ``route-closure`` ends its global route with 11 tracks of overflow on 11 edges and 3 after the repair, one track each, and every such edge still has free tracks. Detailed routing ends without violations.
 
 RTL freeze
 ----------
