@@ -370,6 +370,58 @@ def hazard_cases():
     }
 
 
+# Cases of every lane count. ITERATIONS 1, NOISE_FLOOR 0 and DIAG_FLOOR 12 keep a user's phases short, so that
+# the alignment of one user's w runs beside the forward solve of the next user in one subband.
+LANES_CONFIG = dict(iterations=1, noise_floor=0, diag_floor=12)
+
+
+def crosspol_set(source, served, neighbors):
+    # Each served user sends two vectors on each polarization's 16 antennas, and each neighbor vector takes one
+    # antenna
+    h = empty()
+    for slot in range(served):
+        h[slot] = [source.vector(source.randint(10, 30), range(0, 16)) for _ in range(2)] + \
+                  [source.vector(source.randint(10, 30), range(16, 32)) for _ in range(2)]
+    for slot in range(served, served + neighbors):
+        h[slot] = [source.vector(source.randint(0, 30), [source.randrange(model.ANTENNAS)])
+                   for _ in range(model.VECTORS)]
+    return h
+
+
+def lanes_gauss_case():
+    source = Source(919)
+    channels = [users(source, 8, neighbors) for neighbors in (8, 3, 5, 0, 6, 2)]
+    return channels, [(s, config(8, **LANES_CONFIG)) for s in range(len(channels))]
+
+
+def lanes_crosspol_case():
+    source = Source(929)
+    channels = [crosspol_set(source, 8, neighbors) for neighbors in (8, 4, 6, 1, 7, 3)]
+    return channels, [(s, config(8, **LANES_CONFIG)) for s in range(len(channels))]
+
+
+def lanes_overlap_case():
+    # SERVED 1, 2 and 3 in turn, on Gaussian and cross-polarized sets in turn, streamed back to back
+    source = Source(939)
+    channels = []
+    results = []
+    for s in range(9):
+        served = 1 + s % 3
+        neighbors = source.randint(2, 8)
+        h = users(source, served, neighbors) if s % 2 == 0 else crosspol_set(source, served, neighbors)
+        channels.append(h)
+        results.append((s, config(served, **LANES_CONFIG)))
+    return channels, results
+
+
+def lanes_cases():
+    return {
+        "lanes_gauss": lanes_gauss_case(),
+        "lanes_crosspol": lanes_crosspol_case(),
+        "lanes_overlap": lanes_overlap_case(),
+    }
+
+
 def render_results(channels, results):
     # results.hex holds six words a result: set, SERVED, ITERATIONS, NOISE_FLOOR, DIAG_FLOOR and clamped pivots
     computed = [model.subband(channels[s], **settings) for s, settings in results]
@@ -461,8 +513,15 @@ def check_hazard(name, channels, results, computed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--only", nargs="+", help="write only these cases")
     args = parser.parse_args()
+
+    def wanted(name):
+        return not args.only or name in args.only
+
     for name, (channels, config) in cases().items():
+        if not wanted(name):
+            continue
         files, results = render(channels, config)
         check(name, results)
         folder = args.out / name
@@ -473,7 +532,9 @@ def main():
         print(f"gen_cases: {name}: {len(channels)} subbands, served {config['served']}, "
               f"iterations {config['iterations']}, noise floor {config['noise_floor']}, "
               f"diagonal floor {config['diag_floor']}, clamped pivots {pivots}", flush=True)
-    for name, (channels, results) in hazard_cases().items():
+    for name, (channels, results) in {**hazard_cases(), **lanes_cases()}.items():
+        if not wanted(name):
+            continue
         files, computed = render_results(channels, results)
         check_hazard(name, channels, results, computed)
         if name == "throughput":

@@ -220,3 +220,13 @@ def test_case_files(name):
     for file, text in files.items():
         print(f"case files: {name}/{file}")
         assert (folder / file).read_text() == text, f"{name}/{file} differs from {gen_cases.COMMAND}"
+
+
+@pytest.mark.parametrize("name", ["lanes_gauss", "lanes_crosspol", "lanes_overlap"])
+def test_lanes_case_files(name):
+    channels, results = gen_cases.lanes_cases()[name]
+    files, _ = gen_cases.render_results(channels, results)
+    folder = ROOT / "tests" / "cases" / name
+    for file, text in files.items():
+        print(f"case files: {name}/{file}")
+        assert (folder / file).read_text() == text, f"{name}/{file} differs from {gen_cases.COMMAND}"
