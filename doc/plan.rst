@@ -321,7 +321,7 @@ Phases
 A wave's terms issue one a cycle when every memory that the lanes name is asked for one word. The crossbar serves one address of each macro and one initial-value word a cycle, so lanes that need two words of one macro, or two initial words, cost an extra cycle. Three rules hold the serial phases back:
 
 - The last real term of a Cholesky wave waits until the writer has written the rows of the previous column that the wave reads. The writer reports the column and the highest row of every word of L that it writes, so the gate follows that column by tag and does not wait for other tokens in the retire engine. In the workload run this gate never held a term, because the rows a wave reads were always written by an earlier wave of the previous column.
-- The last term of a solve row waits until the row before it is in its holding register, 20 cycles after that row's last term in the forward solve at ``LANES`` 3 (21 from four lanes on) and 17 in the back solve. The last term reads the row before from that register (``hold_g`` and ``hold_odd_g`` forward, ``hold_w`` and ``hold_even_w`` back) four cycles after it issues, so it can issue before the register is loaded. The retire engine rounds a row at the exponent it has before the row's last bit length is known, three cycles later. When that bit length shows growth, it restores the exponent and rounds the row again from its result slot, which the next row cannot overwrite while it is held. When a row's exponent grows, the next row starts again from its first term.
+- The last term of a solve row waits until the row before it is in its holding register, 20 cycles after that row's last term in the forward solve at ``LANES`` 3 (21 from four lanes on) and 17 in the back solve. The last term reads the row before from that register (``hold_g`` and ``hold_odd_g`` forward, ``hold_w`` and ``hold_even_w`` back) four cycles after it issues, so it can issue before the register is loaded. The retire engine rounds a row at the exponent it has before the row's last bit length is known, three cycles later. When that bit length shows growth, it restores the exponent and rounds the row again from its result slot. The slot is released once, in the round that shows no growth, so no wave of either user can end in it between the two rounds. When a row's exponent grows, the next row starts again from its first term.
 - A wave's last term waits until the wave two before it in the same phase has been dispatched to the retire engine, because its result slot is still in use. This limits the one-term waves of the alignment and output phases to one every five cycles.
 
 Work and cycles

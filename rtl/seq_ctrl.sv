@@ -3231,23 +3231,23 @@ module seq_ctrl #(
               round_mask                   <= first_lanes(7'(LANES));
               scale_mask                   <= first_lanes(7'(LANES));
               round_slot_q                 <= rt_tok.word_r[0];
-              slot_busy[rt_tok.word_r[0]]  <= 1'b0;
             end else begin
               round_mask             <= lane_mask(rt_tok.lanes, rt_tok.base);
               scale_mask             <= lane_mask(rt_tok.lanes, rt_tok.base);
               round_slot_q           <= rt_tok.slot;
-              slot_busy[rt_tok.slot] <= 1'b0;
             end
           end
 
           // Round the row before its last bit length is known, and round it again from its result slot when
-          // that length shows growth. The next row is held until then, so it cannot overwrite the slot.
+          // that length shows growth. Release the slot only in the round that shows none, so that it is released
+          // once and no other wave can take it between the two rounds.
           if (rt_count == 5'd3) begin
             if (solve_n != solve_n_used) begin
               exponent[rt_tok.area] <= exponent[rt_tok.area] - 10'(solve_n_used);
               rt_count <= 5'd0;
             end else begin
               bits_max[rt_tok.area] <= 6'd0;
+              slot_busy[rt_tok.word_r[3] ? rt_tok.word_r[0] : rt_tok.slot] <= 1'b0;
             end
           end
 
