@@ -15,7 +15,7 @@ CELL_LEF = $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220
            $(LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF)/fakeram_256x64.lef
 STAGE_SCRIPTS = flow/common.tcl flow/checks.tcl
 
-.PHONY: signoff-paths timer-correlation test-correlate base-check synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim reset-runs reset-runs-netlist test-reset-runs-netlist test-reset-runs issue-trace bench mutants report picture router ci FORCE reset-runs-overwrite test-reset-runs-overwrite recover final-equivalence eco-metal
+.PHONY: signoff-paths timer-correlation test-correlate base-check synth synth-measure floorplan grid place cts grt route eco final gds bumps signoff clock-report gate-scan gate-mbist control-x test-gate-checks reset-audit reset-one-edge test-reset-audit handoff final-layout test-final-layout test-handoff-checks test-tap-checks test-scan-order readback test-handoff-readback workload-power test-workload-power own-checks equivalence early check-floorplan test-flow test-model study sim count-runs reset-runs reset-runs-netlist test-reset-runs-netlist test-reset-runs issue-trace bench mutants report picture router ci FORCE reset-runs-overwrite test-reset-runs-overwrite recover final-equivalence eco-metal
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage's inputs are hashed into a
 # .sum file, which is rewritten only when the hash differs, and the stage depends on that file alone.
@@ -242,6 +242,11 @@ study:
 # Testbench runs in the four-state simulator, and one with a faulty memory that must fail
 sim:
 	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
+
+# Counter events in the four-state simulator: one beat that discards two packets, and the short count across its top;
+# a few seconds
+count-runs:
+	python3 tests/count_runs.py --simulator "$(SIMULATOR)" --out build/count_runs
 
 # Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 75 s
 reset-runs:
@@ -560,7 +565,7 @@ test-correlate:
 router:
 	$(ROUTER) $(SCRIPT)
 
-ci: test-model test-reset-runs sim bench mutants place equivalence early check-floorplan spares-placed test-flow \
+ci: test-model test-reset-runs sim count-runs bench mutants place equivalence early check-floorplan spares-placed test-flow \
     test-handoff-checks test-spares test-pin-hashes test-correlate
 
 FORCE:

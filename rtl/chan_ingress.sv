@@ -24,7 +24,7 @@ module chan_ingress (
   output logic [1:0]  write_macro,
   output logic [7:0]  write_addr,
   output logic [63:0] write_data,
-  output logic        short_seen,
+  output logic [1:0]  short_events,
   output logic        idle
 );
 
@@ -34,7 +34,8 @@ module chan_ingress (
   logic        take;
   logic        first;
   logic        complete;
-  logic        cut_short;
+  logic        cut_open;
+  logic        cut_lone;
   logic        run_long;
   logic        starts;
   logic        in_packet_next;
@@ -64,10 +65,13 @@ module chan_ingress (
   assign starts    = take & first;
   assign complete  = take & in_packet & ~first & (beat == 10'd1023) & chan_tlast;
   assign run_long  = take & in_packet & ~first & (beat == 10'd1023) & ~chan_tlast;
-  assign cut_short = (take & in_packet & first) |
+  assign cut_open  = (take & in_packet & first) |
                      (take & in_packet & ~first & (beat != 10'd1023) & chan_tlast) |
-                     (take & ~in_packet & first & chan_tlast) |
                      run_long;
+
+  // A beat marked first and last is a short packet of its own, also when it cuts an open packet, so one beat can
+  // discard two packets
+  assign cut_lone  = take & first & chan_tlast;
 
   // Follow packets across beats
   always_comb begin
@@ -200,12 +204,12 @@ module chan_ingress (
     end
   end
 
-  // Register the discard for the counters, which are far from ingress and take it one cycle late
+  // Register the discards for the counters, which are far from ingress and take them one cycle late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      short_seen <= 1'b0;
+      short_events <= 2'd0;
     end else begin
-      short_seen <= cut_short;
+      short_events <= 2'(cut_open) + 2'(cut_lone);
     end
   end
 

@@ -164,7 +164,7 @@ module dottyback #(
   logic [1:0]  ingress_macro;
   logic [7:0]  ingress_addr;
   logic [63:0] ingress_data;
-  logic        short_seen;
+  logic [1:0]  short_events;
   logic        ingress_idle;
   logic        core_set;
   logic        core_active;
@@ -191,7 +191,7 @@ module dottyback #(
     .write_macro  (ingress_macro),
     .write_addr   (ingress_addr),
     .write_data   (ingress_data),
-    .short_seen   (short_seen),
+    .short_events (short_events),
     .idle         (ingress_idle)
   );
 
@@ -403,7 +403,7 @@ module dottyback #(
     .hold_req         (hold_req),
     .core_held        (core_held),
     .clear_toggle     (clear_toggle),
-    .short_seen       (short_seen),
+    .short_events     (short_events),
     .subband_count    (subband_count),
     .short_count      (short_count),
     .pivot_count      (pivot_count),

@@ -92,7 +92,7 @@ module seq_ctrl #(
   output logic               core_held,
   // counters and status
   input  logic               clear_toggle,
-  input  logic               short_seen,
+  input  logic [1:0]         short_events,
   output logic [15:0]        subband_count,
   output logic [15:0]        short_count,
   output logic [15:0]        pivot_count,
@@ -3442,6 +3442,13 @@ module seq_ctrl #(
 
   assign pivot_event = (rt_state == RT_CF_LOOP) && (rt_count == 5'd10) && diag_pivot;
 
+  // Add up to two events, holding at the top
+  function automatic logic [15:0] count_up(input logic [15:0] count, input logic [1:0] events);
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(events);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_seen    <= clear_toggle;
@@ -3467,8 +3474,8 @@ module seq_ctrl #(
             zero_count <= zero_count + 16'd1;
           end
         end
-        if (short_seen && short_count != 16'hFFFF) begin
-          short_count <= short_count + 16'd1;
+        if (short_events != 2'd0) begin
+          short_count <= count_up(short_count, short_events);
         end
         if (pivot_event && pivot_count != 16'hFFFF) begin
           pivot_count <= pivot_count + 16'd1;
