@@ -243,8 +243,8 @@ study:
 sim:
 	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
 
-# Counter events in the four-state simulator: one beat that discards two packets, and the short count across its top;
-# a few seconds
+# Counter events in the four-state simulator: one beat that discards two packets, the short count across its top, and
+# CLEAR_COUNTS swept across the count of each kind of event; about 20 s
 count-runs:
 	python3 tests/count_runs.py --simulator "$(SIMULATOR)" --out build/count_runs
 

@@ -336,6 +336,8 @@ The reset values of the read-only registers are those read once every reset has 
 
 A write of 1 to ``CLEAR_COUNTS`` is passed to the core as a toggle, which ``reg_rst_n`` does not change, so a register reset never clears the counters. The four counters live in the ``clk`` domain and are cleared only by ``rst_n``, by ``COMMAND.CLEAR_COUNTS`` and by the restart after MBIST. ``reg_rst_n`` does not clear them.
 
+When ``CLEAR_COUNTS`` and an event reach a counter on the same ``clk`` edge, the counter is cleared first and the event is counted after it.
+
 Configuration and the core
 --------------------------
 

@@ -3438,9 +3438,17 @@ module seq_ctrl #(
   end
 
   // Count subbands, discarded packets, clamped pivots and zero vectors
+  logic packet_done;
+  logic subband_event;
+  logic zero_event;
   logic pivot_event;
+  logic counts_clear;
 
-  assign pivot_event = (rt_state == RT_CF_LOOP) && (rt_count == 5'd10) && diag_pivot;
+  assign packet_done   = eg_packet_sent && sent_head != sent_tail;
+  assign subband_event = packet_done && sent_flags[sent_head][1];
+  assign zero_event    = packet_done && sent_flags[sent_head][0];
+  assign pivot_event   = (rt_state == RT_CF_LOOP) && (rt_count == 5'd10) && diag_pivot;
+  assign counts_clear  = clear_seen != clear_toggle;
 
   // Add up to two events, holding at the top
   function automatic logic [15:0] count_up(input logic [15:0] count, input logic [1:0] events);
@@ -3449,6 +3457,7 @@ module seq_ctrl #(
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // A clear takes effect before the events of its own edge, so those events count from zero
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_seen    <= clear_toggle;
@@ -3459,27 +3468,27 @@ module seq_ctrl #(
       last_subband  <= 7'd0;
     end else begin
       clear_seen <= clear_toggle;
-      if (clear_seen != clear_toggle) begin
-        subband_count <= 16'd0;
-        short_count   <= 16'd0;
-        pivot_count   <= 16'd0;
-        zero_count    <= 16'd0;
+      if (counts_clear) begin
+        subband_count <= 16'(subband_event);
+        short_count   <= 16'(short_events);
+        pivot_count   <= 16'(pivot_event);
+        zero_count    <= 16'(zero_event);
       end else begin
-        if (eg_packet_sent && sent_head != sent_tail) begin
-          if (sent_flags[sent_head][1]) begin
-            subband_count <= subband_count + 16'd1;
-            last_subband  <= sent_subband[sent_head];
-          end
-          if (sent_flags[sent_head][0] && zero_count != 16'hFFFF) begin
-            zero_count <= zero_count + 16'd1;
-          end
+        if (subband_event) begin
+          subband_count <= subband_count + 16'd1;
         end
         if (short_events != 2'd0) begin
           short_count <= count_up(short_count, short_events);
         end
-        if (pivot_event && pivot_count != 16'hFFFF) begin
-          pivot_count <= pivot_count + 16'd1;
+        if (pivot_event) begin
+          pivot_count <= count_up(pivot_count, 2'd1);
         end
+        if (zero_event) begin
+          zero_count <= count_up(zero_count, 2'd1);
+        end
+      end
+      if (subband_event) begin
+        last_subband <= sent_subband[sent_head];
       end
     end
   end

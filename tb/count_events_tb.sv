@@ -150,8 +150,9 @@ module count_events_tb;
     end
   end
 
-  // Channel data of the packets
+  // Channel data of the subband runs
   logic [63:0] case_chan [1024];
+  bit zero_user = 1'b0;
 
   // Channel source. A beat is offered from the edge held in chan_offer_edge on, so that a test can place the edge
   // on which it is taken.
@@ -172,7 +173,7 @@ module count_events_tb;
   // Queue beats 0 to count - 1 of a packet, the first one marked first
   task automatic queue_packet(input logic [6:0] index, input int count, input bit last);
     for (int b = 0; b < count; b++) begin
-      queue_beat(case_chan[b % 1024], b == 0, index, last && b == count - 1);
+      queue_beat(zero_user && b < 64 ? 64'd0 : case_chan[b % 1024], b == 0, index, last && b == count - 1);
     end
   endtask
 
@@ -207,17 +208,17 @@ module count_events_tb;
     repeat (8) @(posedge clk);
   endtask
 
-  // Weight sink
+  // Weight sink. With hold_last set, beat 15 of a packet waits for wgt_tready until the edge in take_edge.
   int wgt_beat = 0;
   longint wgt_packets = 0;
   longint last_beat_edge = -1;
-  logic [7:0] packet_user;
   logic [7:0] packet_index;
+  bit hold_last = 1'b0;
+  longint take_edge = 0;
 
   task automatic weight_step();
     if (wgt_tvalid && wgt_tready) begin
       if (wgt_beat == 0) begin
-        packet_user = wgt_tuser;
         if (wgt_tuser[3:0] !== 4'b0001) begin
           tb_error($sformatf("weight packet beat 0: wgt_tuser 0x%02h, expected user 0 marked first", wgt_tuser));
         end
@@ -236,8 +237,17 @@ module count_events_tb;
         wgt_beat++;
       end
     end
-    wgt_tready <= 1'b1;
+    wgt_tready <= !(hold_last && wgt_beat == 15 && cycle + 1 < take_edge);
   endtask
+
+  // Edge on which the counters next see a clear, found one half period ahead of it
+  longint clear_edge = -1;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_seq.clear_seen !== dut.clear_toggle) begin
+      clear_edge = cycle + 1;
+    end
+  end
 
   // Clock-edge bookkeeping and watchdog
   always @(posedge clk) begin
@@ -453,9 +463,311 @@ module count_events_tb;
     reg_check(REG_SHORT_COUNT, 32'h0000_FFFF, "short_saturate: one-beat packet at the top");
   endtask
 
+  // Clear against events
+
+  // Clk edges from a reg_clk edge to the edge on which the counters see a clear written from it
+  localparam int WRITE_DELAY = 4;
+  longint clear_lag = -1;
+
+  task automatic align_base(output longint base);
+    @(posedge reg_clk);
+    #0.1ns;
+    base = cycle;
+  endtask
+
+  task automatic clear_from_base();
+    repeat (WRITE_DELAY) @(posedge reg_clk);
+    #0.1ns;
+    reg_write(REG_COMMAND, 32'h1);
+  endtask
+
+  task automatic measure_clear_lag();
+    longint base;
+    align_base(base);
+    clear_edge = -1;
+    clear_from_base();
+    repeat (10) @(posedge clk);
+    clear_lag = clear_edge - base;
+    note($sformatf("a clear written %0d reg_clk edges after a reg_clk edge reaches the counters %0d clk edges after it",
+                   WRITE_DELAY, clear_lag));
+    if (clear_edge < 0 || clear_lag < sweep + 4) begin
+      tb_error($sformatf("clear lag %0d not found or shorter than a sweep of %0d edges needs", clear_lag, sweep));
+      abort_run = 1'b1;
+    end
+  endtask
+
+  // Order of the sweep: 0, -1, 1, -2, 2, ...
+  function automatic int sweep_offset(input int k);
+    return (k % 2 == 1) ? -(k + 1) / 2 : k / 2;
+  endfunction
+
+  int sweep = 4;
+  int offsets_seen [int];
+
+  // Name the edge of an event's count against the clear's edge
+  function automatic string count_at(input int offset);
+    if (offset == 0) begin
+      return "count on the clear's edge";
+    end
+    return $sformatf("count %0d edge%s %s the clear", offset < 0 ? -offset : offset,
+                     (offset == 1 || offset == -1) ? "" : "s", offset < 0 ? "before" : "after");
+  endfunction
+
+  // Check that the event counted on the planned edge, the clear's edge plus the offset
+  task automatic judge_offset(input int planned, input longint count_edge, input string what);
+    longint measured;
+    measured = count_edge - clear_edge;
+    if (clear_edge < 0 || measured != planned) begin
+      tb_error($sformatf("%s: event counted %0d edges from the clear's edge, planned %0d", what, measured, planned));
+    end
+    offsets_seen[planned] = 1;
+  endtask
+
+  task automatic configure_subbands();
+    for (int b = 0; b < 1024; b++) begin
+      case_chan[b] = 'x;
+    end
+    $readmemh("tests/cases/lone_user/chan.hex", case_chan);
+    if (case_chan[1023] === 'x) begin
+      tb_error("tests/cases/lone_user/chan.hex missing or short");
+      abort_run = 1'b1;
+    end
+    reg_write(REG_SERVED, 32'd1);
+    reg_write(REG_ITERATIONS, 32'd1);
+    reg_write(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic wait_packets(input longint count, input string what);
+    longint start;
+    start = cycle;
+    while (wgt_packets < count) begin
+      @(posedge clk);
+      if (cycle - start > 100000) begin
+        tb_error($sformatf("%s: no weight packet after 100,000 cycles", what));
+        abort_run = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Subband counted with a clear: beat 15 of the one weight packet waits for wgt_tready and is taken so that the
+  // packet counts at the given offset from the clear's edge
+  task automatic clear_subband_trial(input int offset, input logic [6:0] index);
+    longint base;
+    longint packets;
+    logic [31:0] count;
+    logic [31:0] last;
+    logic [31:0] zeros;
+    string what;
+    what = $sformatf("subband index %0d, %s", index, count_at(offset));
+    packets = wgt_packets;
+    hold_last = 1'b1;
+    take_edge = 64'h7FFF_FFFF_FFFF;
+    queue_packet(index, 1024, 1'b1);
+    while (!(wgt_tvalid && wgt_beat == 15) && !abort_run) begin
+      @(posedge clk);
+      if (chan_q.size() == 0 && cycle - chan_taken_edge > 100000) begin
+        tb_error($sformatf("%s: beat 15 not offered", what));
+        abort_run = 1'b1;
+      end
+    end
+    repeat (20) @(posedge clk);
+    align_base(base);
+    take_edge = base + clear_lag - 1 + offset;
+    clear_edge = -1;
+    clear_from_base();
+    wait_packets(packets + 1, what);
+    hold_last = 1'b0;
+    if (last_beat_edge != take_edge || packet_index !== {index, 1'b0}) begin
+      tb_error($sformatf("%s: beat 15 taken on edge %0d, planned %0d; subband index 0x%02h", what, last_beat_edge,
+                         take_edge, packet_index));
+    end
+    judge_offset(offset, last_beat_edge + 1, what);
+    repeat (8) @(posedge reg_clk);
+    reg_read(REG_SUBBAND_COUNT, count);
+    reg_read(REG_LAST_SUBBAND, last);
+    reg_read(REG_ZERO_COUNT, zeros);
+    note($sformatf("%s: SUBBAND_COUNT %0d, LAST_SUBBAND %0d, ZERO_COUNT %0d", what, count, last, zeros));
+    if (last !== 32'(index)) begin
+      tb_error($sformatf("%s: LAST_SUBBAND %0d, expected %0d", what, last, index));
+    end
+    if (count !== 32'(offset >= 0)) begin
+      tb_error($sformatf("%s: SUBBAND_COUNT %0d, expected %0d", what, count, offset >= 0));
+    end
+    if (zeros !== 32'(zero_user && offset >= 0)) begin
+      tb_error($sformatf("%s: ZERO_COUNT %0d, expected %0d", what, zeros, zero_user && offset >= 0));
+    end
+  endtask
+
+  task automatic test_clear_subband();
+    logic [6:0] index;
+    configure_subbands();
+    reg_write(REG_COMMAND, 32'h1);
+    measure_clear_lag();
+
+    // Count subband 13 with no clear near it
+    queue_packet(7'd13, 1024, 1'b1);
+    wait_packets(1, "subband 13");
+    repeat (8) @(posedge reg_clk);
+    reg_check(REG_SUBBAND_COUNT, 32'd1, "subband 13 counted");
+    reg_check(REG_LAST_SUBBAND, 32'd13, "subband 13 counted");
+
+    // Sweep the clear across the count of the next subbands, from the edge of the count outwards
+    index = 7'd14;
+    for (int k = 0; k <= 2 * sweep && !abort_run; k++) begin
+      clear_subband_trial(sweep_offset(k), index);
+      index++;
+    end
+  endtask
+
+  // Discarded packets with a clear: a one-beat packet, or a cut and a one-beat packet, taken so that they count at
+  // the given offset from the clear's edge
+  task automatic clear_short_trial(input int offset, input int events);
+    longint base;
+    longint edge_planned;
+    logic [31:0] count;
+    string what;
+    what = $sformatf("%0d discarded packet%s, %s", events, events == 1 ? "" : "s", count_at(offset));
+    align_base(base);
+    edge_planned = base + clear_lag - 1 + offset;
+    chan_offer_edge = edge_planned - events;
+    if (events == 2) begin
+      queue_beat(case_chan[0], 1'b1, 7'd40, 1'b0);
+    end
+    queue_cut(7'd41);
+    clear_edge = -1;
+    clear_from_base();
+    wait_chan_drained(what);
+    chan_offer_edge = 0;
+    if (chan_taken_edge != edge_planned) begin
+      tb_error($sformatf("%s: last beat taken on edge %0d, planned %0d", what, chan_taken_edge, edge_planned));
+    end
+    judge_offset(offset, chan_taken_edge + 1, what);
+    repeat (8) @(posedge reg_clk);
+    reg_read(REG_SHORT_COUNT, count);
+    note($sformatf("%s: SHORT_COUNT %0d", what, count));
+    if (count !== 32'(offset >= 0 ? events : 0)) begin
+      tb_error($sformatf("%s: SHORT_COUNT %0d, expected %0d", what, count, offset >= 0 ? events : 0));
+    end
+
+    // Leave a count for the next trial's clear
+    queue_cut(7'd42);
+    wait_chan_drained(what);
+  endtask
+
+  task automatic test_clear_short();
+    reg_write(REG_CONTROL, 32'h1);
+    measure_clear_lag();
+    queue_cut(7'd42);
+    wait_chan_drained("first one-beat packet");
+    for (int events = 1; events <= 2; events++) begin
+      for (int k = 0; k <= 2 * sweep && !abort_run; k++) begin
+        clear_short_trial(sweep_offset(k), events);
+      end
+    end
+  endtask
+
+  // Clamped pivots with a clear: the edges of the pivot counts are found from the last channel beat in a first
+  // subband, and the clear of each later subband is placed against the first of them
+  longint pivot_edges [$];
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_seq.pivot_event === 1'b1) begin
+      pivot_edges.push_back(cycle + 1);
+    end
+  end
+
+  task automatic run_pivot_subband(input logic [6:0] index, input longint start, output longint last_edge);
+    longint packets;
+    packets = wgt_packets;
+    pivot_edges.delete();
+    chan_offer_edge = start;
+    queue_packet(index, 1024, 1'b1);
+    wait_chan_drained($sformatf("pivot subband %0d", index));
+    chan_offer_edge = 0;
+    last_edge = chan_taken_edge;
+    wait_packets(packets + 1, $sformatf("pivot subband %0d", index));
+  endtask
+
+  task automatic test_clear_pivot();
+    longint first_edge;
+    longint start;
+    longint last_edge;
+    longint base;
+    longint planned;
+    int pivots;
+    int expected;
+    int offset;
+    logic [31:0] count;
+    string what;
+    $readmemh("tests/cases/pivot/chan.hex", case_chan);
+    reg_write(REG_SERVED, 32'd1);
+    reg_write(REG_ITERATIONS, 32'd1);
+    reg_write(REG_DIAG_FLOOR, 32'd0);
+    reg_write(REG_CONTROL, 32'h1);
+    measure_clear_lag();
+
+    // Find the pivot counts of the subband from its last channel beat
+    align_base(base);
+    run_pivot_subband(7'd50, base + 2, last_edge);
+    pivots = pivot_edges.size();
+    if (pivots == 0) begin
+      tb_error("clear_pivot: the subband clamps no pivot");
+      abort_run = 1'b1;
+      return;
+    end
+    first_edge = pivot_edges[0] - last_edge;
+    note($sformatf("clear_pivot: %0d clamped pivots, the first counted %0d edges after the last channel beat", pivots,
+                   first_edge));
+    repeat (8) @(posedge reg_clk);
+    reg_check(REG_PIVOT_COUNT, 32'(pivots), "clear_pivot: subband with no clear near it");
+
+    // Place the clear so that the first pivot counts at the offset from it. A clear reaches the counters on one
+    // parity of clk edge only, so the packet starts one edge later where the other parity is needed.
+    for (int k = 0; k <= 2 * sweep && !abort_run; k++) begin
+      offset = sweep_offset(k);
+      what = $sformatf("first clamped pivot, %s", count_at(offset));
+      align_base(base);
+      start = base + 2;
+      planned = start + 1 + 1023 + first_edge - offset - clear_lag;
+      if ((planned - base) % 2 != 0) begin
+        start++;
+        planned++;
+      end
+      clear_edge = -1;
+      fork
+        run_pivot_subband(7'(51 + k), start, last_edge);
+        begin
+          while (cycle < planned) begin
+            align_base(base);
+          end
+          if (base != planned) begin
+            tb_error($sformatf("%s: clear placed from edge %0d, planned %0d", what, base, planned));
+          end
+          clear_from_base();
+        end
+      join
+      if (pivot_edges.size() != pivots) begin
+        tb_error($sformatf("%s: %0d clamped pivots, %0d in the first subband", what, pivot_edges.size(), pivots));
+      end
+      judge_offset(offset, pivot_edges[0], what);
+      expected = 0;
+      foreach (pivot_edges[i]) begin
+        expected += pivot_edges[i] >= clear_edge;
+      end
+      repeat (8) @(posedge reg_clk);
+      reg_read(REG_PIVOT_COUNT, count);
+      note($sformatf("%s: PIVOT_COUNT %0d, %0d pivots counted on or after the clear's edge", what, count, expected));
+      if (count !== 32'(expected)) begin
+        tb_error($sformatf("%s: PIVOT_COUNT %0d, expected %0d", what, count, expected));
+      end
+    end
+  endtask
+
   // Main sequence
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("sweep=%d", sweep));
     note($sformatf("test %s", test_name));
     power_up_reset();
     for (int b = 0; b < 1024; b++) begin
@@ -467,10 +779,31 @@ module count_events_tb;
         watchdog_limit = 600000;
         test_short_saturate();
       end
+      "clear_subband":  begin
+        watchdog_limit = 100000 * (2 * sweep + 3);
+        test_clear_subband();
+      end
+      "clear_zero":     begin
+        watchdog_limit = 100000 * (2 * sweep + 3);
+        zero_user = 1'b1;
+        test_clear_subband();
+      end
+      "clear_short":    test_clear_short();
+      "clear_pivot":    begin
+        watchdog_limit = 100000 * (2 * sweep + 3);
+        test_clear_pivot();
+      end
       default: begin
         tb_error($sformatf("unknown test %s", test_name));
       end
     endcase
+    if (test_name inside {"clear_subband", "clear_zero", "clear_short", "clear_pivot"}) begin
+      for (int d = -sweep; d <= sweep; d++) begin
+        if (!offsets_seen.exists(d)) begin
+          tb_error($sformatf("offset %0d of the sweep not run", d));
+        end
+      end
+    end
     repeat (50) @(posedge clk);
     if (errors == 0) begin
       $display("BENCH PASS");

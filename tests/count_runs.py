@@ -11,10 +11,14 @@ ROOT = Path(__file__).resolve().parents[1]
 TOP = "count_events_tb"
 BENCH = ["tb/fakeram_256x64.sv", "tb/dottyback_tb_pkg.sv", "tb/count_events_tb.sv"]
 
-# Discards of one beat, and the short count across its top
+# Discards of one beat, the short count across its top, and a clear swept across each kind of event
 RUNS = [
     "+test=cut_open",
     "+test=short_saturate",
+    "+test=clear_short",
+    "+test=clear_subband",
+    "+test=clear_zero",
+    "+test=clear_pivot",
 ]
 
 
