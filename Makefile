@@ -243,6 +243,11 @@ study:
 sim:
 	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
 
+# MBIST_RUN left while the hold waits for a stalled weight packet, in the four-state simulator; about 15 s
+.PHONY: sim-mbist
+sim-mbist:
+	python3 tests/mbist_runs.py --simulator "$(SIMULATOR)" --out build/sim_mbist
+
 # Core resets of 2 to 8 clk edges from random starts and in mid-run, in Verilator; outside CI, about 75 s
 reset-runs:
 	python3 tests/reset_runs.py --out build/reset_runs --jobs 4
@@ -560,7 +565,7 @@ test-correlate:
 router:
 	$(ROUTER) $(SCRIPT)
 
-ci: test-model test-reset-runs sim bench mutants place equivalence early check-floorplan spares-placed test-flow \
+ci: test-model test-reset-runs sim sim-mbist bench mutants place equivalence early check-floorplan spares-placed test-flow \
     test-handoff-checks test-spares test-pin-hashes test-correlate
 
 FORCE:

@@ -1585,7 +1585,7 @@ Each reset is asynchronous to the clocks, may come at any time, and can be relea
      - The AXI4-Lite ready and valid outputs fall after the second ``reg_clk`` edge, and the handshake flops reset on the third. The core sees the reset through ``u_sync_cfgrst`` and stops copying configuration. The configuration registers clear on the fifth ``reg_clk`` edge. The core finishes the subband in progress with its shadow values and then holds, because ``CONTROL.ENABLE`` is 0. Core state and counters are untouched.
    * - ``trst_n``
      - none, straight to the TAP
-     - The TAP enters Test-Logic-Reset with IDCODE as its instruction, and scan mode and the MBIST request fall. If MBIST was requested, the core restarts as after ``rst_n``. The core and registers are otherwise untouched.
+     - The TAP enters Test-Logic-Reset with IDCODE as its instruction, and scan mode and the MBIST request fall. If MBIST was requested, the core restarts as after ``rst_n`` once the hold is complete. The core and registers are otherwise untouched.
 
 The order within ``reg_rst_n`` matters. The output of ``u_sync_cfgrst`` falls on the second or third ``clk`` edge after ``reg_rst_n``. The fifth ``reg_clk`` edge comes at least eight ``clk`` periods after ``reg_rst_n``. The core therefore stops copying at least five ``clk`` cycles before any configuration field changes, and a subband never starts with default or mixed values.
 
@@ -2040,7 +2040,7 @@ Memory BIST
 
 That is 10 operations a word, or 2,560 over the 256 words. The background bit is written to, and expected on, all 64 bits. The controller broadcasts address, data and expected values, and each wrapper registers them in its own stage and compares its macro's read data locally. A mismatch on any bit sets the wrapper's sticky fail flag.
 
-A run starts when ``MBIST_RUN`` becomes the TAP instruction. The request enters ``clk`` through ``u_sync_mbist`` and raises ``hold_req``. Ingress finishes an open channel packet and takes no new one, the core finishes the user-subband it is on, and egress finishes its open weight packet. When all are idle, the core raises ``hold_ack``. The controller then takes the macros with ``bist_mode``, clears the fail flags and runs the March. ``done`` and the twelve fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, ``hold_req`` falls and the core re-initializes as after ``rst_n``.
+A run starts when ``MBIST_RUN`` becomes the TAP instruction. The request enters ``clk`` through ``u_sync_mbist`` and raises ``hold_req``. Ingress finishes an open channel packet and takes no new one, the core finishes the user-subband it is on, and egress finishes its open weight packet. When all are idle, the core raises ``hold_ack``. The controller then takes the macros with ``bist_mode``, clears the fail flags and runs the March. ``done`` and the twelve fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, ``hold_req`` falls and the core re-initializes as after ``rst_n``. A request that is withdrawn before ``hold_ack`` keeps ``hold_req`` high until ``hold_ack`` rises, so that egress ends its open packet before the restart.
 
 A run keeps all twelve macros active at once. This is one of the two workloads for which the power grid is signed off.
 

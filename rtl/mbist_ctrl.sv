@@ -97,10 +97,15 @@ module mbist_ctrl (
           end
         end
 
+        // Keep a withdrawn request's hold until it is granted, so that the restart finds the egress idle
         HOLD: begin
-          if (hold_ack) begin
+          running <= run_req;
+          if (hold_ack && run_req) begin
             state     <= CLEAR;
             bist_mode <= 1'b1;
+          end else if (hold_ack) begin
+            state    <= IDLE;
+            hold_req <= 1'b0;
           end
         end
 
@@ -156,8 +161,8 @@ module mbist_ctrl (
         end
       endcase
 
-      // Abandon a run whose request was withdrawn
-      if (!run_req && state != IDLE && state != FINISHED) begin
+      // Abandon a run whose request was withdrawn after its hold was granted
+      if (!run_req && state != IDLE && state != HOLD && state != FINISHED) begin
         state     <= IDLE;
         hold_req  <= 1'b0;
         bist_mode <= 1'b0;
