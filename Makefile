@@ -243,7 +243,8 @@ study:
 sim:
 	python3 tests/run_bench.py --simulator "$(SIMULATOR)" --out build/sim
 
-# MBIST_RUN left while the hold waits for a stalled weight packet, in the four-state simulator; about 15 s
+# MBIST_RUN left while the hold waits for a stalled weight packet, and status captures that meet rst_n, in the
+# four-state simulator; about 20 s
 .PHONY: sim-mbist
 sim-mbist:
 	python3 tests/mbist_runs.py --simulator "$(SIMULATOR)" --out build/sim_mbist

@@ -1561,7 +1561,7 @@ Clocks
 
 ``reg_clk`` is ``clk`` divided by 2 outside the block, with aligned rising edges. The constraints declare it as a generated clock of ``clk`` on its own port. The sign-off tool takes no source latency window on a generated clock, so the 25 ps either way that the integration notes allow between the two ports is added to the uncertainty of every path between ``clk`` and ``reg_clk`` (55 ps for setup and 33 ps for hold). Paths between ``clk`` and ``reg_clk`` are timed and need no synchronizer. A ``reg_clk`` cycle spans two ``clk`` edges, however. Every signal from ``reg_clk`` to ``clk`` must therefore be a level or a toggle, because a one-cycle strobe would be seen twice. Every signal from ``clk`` to ``reg_clk`` must be a level, a count or a sticky flag, because a one-cycle pulse can fall between ``reg_clk`` edges. The configuration reaches the core through shadow registers in ``clk``, copied at each subband start.
 
-``tck`` is asynchronous to both. The MBIST request enters ``clk`` through ``u_sync_mbist``, and the TAP brings MBIST done and running into ``tck`` through its own synchronizers. The fail flags are captured only while the synchronized done is high, when they are stable. The scan-mode level is not synchronized. It is static during scan and changes only while the core is held.
+``tck`` is asynchronous to both. The MBIST request enters ``clk`` through ``u_sync_mbist``, and the TAP brings MBIST done and running into ``tck`` through its own synchronizers. The controller loads its fail flags on the ``clk`` edge on which done rises and on no other, and the TAP captures them only while its synchronized done is high, so they are stable whenever it reads them. The scan-mode level is not synchronized. It is static during scan and changes only while the core is held.
 
 The RTL instantiates no clock gate. Synthesis turns the enables of register groups into ICGx1_ASAP7_75t_R gates on ``clk``, with the test enable tied low, and the placement stage's scan insertion moves every test enable to scan mode, so gated registers pass the clock in shift and capture. The scan stage stops with an error on a gate whose test enable is anything else.
 
@@ -1922,6 +1922,8 @@ A register is control when its value, without a write after reset, can start a t
      - reset synchronizer
      - none, because its output is the core reset
 
+The twelve fail flags of ``u_mbist`` have no reset in the present RTL, which the table of release 1.3 does not show. They are data, loaded on the edge on which ``done`` rises, and read only while the TAP's synchronized done is high (Memory BIST, below).
+
 Reset of ``diag_valid``
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2040,7 +2042,7 @@ Memory BIST
 
 That is 10 operations a word, or 2,560 over the 256 words. The background bit is written to, and expected on, all 64 bits. The controller broadcasts address, data and expected values, and each wrapper registers them in its own stage and compares its macro's read data locally. A mismatch on any bit sets the wrapper's sticky fail flag.
 
-A run starts when ``MBIST_RUN`` becomes the TAP instruction. The request enters ``clk`` through ``u_sync_mbist`` and raises ``hold_req``. Ingress finishes an open channel packet and takes no new one, the core finishes the user-subband it is on, and egress finishes its open weight packet. When all are idle, the core raises ``hold_ack``. The controller then takes the macros with ``bist_mode``, clears the fail flags and runs the March. ``done`` and the twelve fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, ``hold_req`` falls and the core re-initializes as after ``rst_n``. A request that is withdrawn before ``hold_ack`` keeps ``hold_req`` high until ``hold_ack`` rises, so that egress ends its open packet before the restart.
+A run starts when ``MBIST_RUN`` becomes the TAP instruction. The request enters ``clk`` through ``u_sync_mbist`` and raises ``hold_req``. Ingress finishes an open channel packet and takes no new one, the core finishes the user-subband it is on, and egress finishes its open weight packet. When all are idle, the core raises ``hold_ack``. The controller then takes the macros with ``bist_mode``, clears the wrappers' fail flags and runs the March. It loads its own twelve fail flags from the wrappers on the edge on which ``done`` rises. These have no reset, and neither ``rst_n`` nor the next run's start changes them, because the TAP reads them for up to two ``tck`` edges after ``done`` falls. When the instruction changes away from ``MBIST_RUN``, ``hold_req`` falls and the core re-initializes as after ``rst_n``. A request that is withdrawn before ``hold_ack`` keeps ``hold_req`` high until ``hold_ack`` rises, so that egress ends its open packet before the restart.
 
 A run keeps all twelve macros active at once. This is one of the two workloads for which the power grid is signed off.
 

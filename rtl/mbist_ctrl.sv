@@ -79,7 +79,6 @@ module mbist_ctrl (
       bist_addr   <= 8'h00;
       done        <= 1'b0;
       running     <= 1'b0;
-      fail        <= 12'h000;
     end else begin
       bist_req   <= 1'b0;
       bist_we    <= 1'b0;
@@ -93,7 +92,6 @@ module mbist_ctrl (
             hold_req <= 1'b1;
             running  <= 1'b1;
             done     <= 1'b0;
-            fail     <= 12'h000;
           end
         end
 
@@ -147,7 +145,6 @@ module mbist_ctrl (
             bist_mode <= 1'b0;
             running   <= 1'b0;
             done      <= 1'b1;
-            fail      <= bist_fail;
           end else begin
             drain_count <= drain_count - 3'd1;
           end
@@ -169,6 +166,14 @@ module mbist_ctrl (
         bist_req  <= 1'b0;
         running   <= 1'b0;
       end
+    end
+  end
+
+  // Take the fail flags on the edge on which done rises and on no other. The TAP reads them whenever its copy of
+  // done is set, which lags done by up to two tck edges, so neither rst_n nor the next run's start may clear them.
+  always_ff @(posedge clk) begin
+    if (rst_n && state == DRAIN && drain_count == 3'd0) begin
+      fail <= bist_fail;
     end
   end
 

@@ -1,4 +1,4 @@
-# MBIST hold runs in the four-state simulator
+# MBIST hold and status runs in the four-state simulator
 
 import argparse
 import json
@@ -27,6 +27,14 @@ LEAVE_RUNS = [
     (3, 8, 500, "tms"),
     (4, 3, 1000, "tms"),
     (3, 6, 800, "return"),
+]
+
+# rst_n falling near the status capture, in ns from the TCK edge that enters Capture-DR, with u_work[1] failing
+STATUS_OFFSETS = "-40,-30,-20,-15,-10,-5,0,2,5,8,12,16,19,25"
+STATUS_RUNS = [
+    f"+sram_fault=u_work[1] +expected=1200 +offsets={STATUS_OFFSETS}",
+    f"+sram_fault=u_chan_buf[6] +expected=1040 +offsets={STATUS_OFFSETS}",
+    "+expected=1000 +offsets=2,10",
 ]
 
 
@@ -63,7 +71,7 @@ def main():
 
     # List the files of each bench
     listings = {}
-    for top in ("mbist_leave_tb",):
+    for top in ("mbist_leave_tb", "mbist_status_tb"):
         listings[top] = args.out / f"{top}.f"
         names = [*sources, ROOT / MEMORY, ROOT / PACKAGE, ROOT / "tb" / f"{top}.sv"]
         listings[top].write_text("\n".join(str(name) for name in names) + "\n")
@@ -83,6 +91,12 @@ def main():
               f"leave by {leave} after {delay} cycles ({seconds:.1f} s): {last}", flush=True)
         misses += not passed
         total += 1
+    for plusargs in STATUS_RUNS:
+        passed, seconds, last = run(args.simulator, listings["mbist_status_tb"], "mbist_status_tb", plusargs, period_ns)
+        print(f"{'pass' if passed else 'FAIL'}  mbist_status_tb {plusargs} ({seconds:.1f} s): {last}", flush=True)
+        misses += not passed
+        total += 1
+
     print(f"mbist-runs: {total - misses} of {total} passed")
     sys.exit(1 if misses else 0)
 
