@@ -465,7 +465,7 @@ Memory BIST
 
 Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet and finishes one in progress. The core starts no new user-subband and finishes the ones in flight, which are at most two, so up to two weight packets can begin after the load. If the core has begun the total covariance of the next subband, that work is dropped. Egress finishes its open weight packet. ``STATUS.TEST_HOLD`` then rises, ``chan_tready`` is low, and March C- runs on all twelve macros at once at the core clock (10 operations a word). DONE rises when it ends. When the instruction changes away from ``MBIST_RUN``, the core restarts as after ``rst_n``, and the contents of every macro are lost. The hold can take the rest of two user-subbands that run side by side, the rest of a channel packet and the draining of the weight stream, which waits for ``wgt_tready``. It is longest when ``MBIST_RUN`` is loaded as the second of two users starts. In the ``mbist_next`` run of the second-user testbench (commit dfa95a6, 8 iterations) the hold took up to 13,668 ``clk`` cycles. Wait for ``STATUS.TEST_HOLD`` and then at least 3,000 ``clk`` cycles before you load ``MBIST_STATUS``. Loading it ends ``MBIST_RUN``. A run that had not finished is abandoned, and DONE and RUNNING then read 0, so RUNNING is seen only by a chain that keeps ``MBIST_RUN`` in this TAP. Because the request is a level, a ``rst_n`` during ``MBIST_RUN`` starts the run again. The four counters are cleared by the restart, as by ``rst_n``.
 
-The fail flags are set when DONE rises, and both hold until the next run starts. The restart after MBIST leaves them as they are, so ``MBIST_STATUS`` reads the run's word after ``MBIST_RUN`` has ended. ``rst_n`` clears DONE and RUNNING, and the fail flags then read 0. A capture that meets ``rst_n`` reads either the whole word of the run or 0x0000, never DONE without the run's fail flags. Before the first run after ``rst_n``, ``MBIST_STATUS`` reads 0x0000.
+The fail flags are set when DONE rises, and both hold until the next run starts or ``rst_n``. The restart after MBIST leaves them as they are, so ``MBIST_STATUS`` reads the run's word after ``MBIST_RUN`` has ended. ``rst_n`` clears DONE and RUNNING, and the fail flags then read 0. A capture that meets ``rst_n`` reads either the run's whole word or 0x0000, never DONE without the run's fail flags. Before the first run after ``rst_n``, ``MBIST_STATUS`` reads 0x0000.
 
 If the instruction changes away from ``MBIST_RUN`` before ``STATUS.TEST_HOLD`` has risen, the hold is still completed. Ingress, the core and egress finish as above, and egress sends its open weight packet to its end as ``wgt_tready`` allows. Once all are idle, the core restarts as after ``rst_n``, and no March runs. ``STATUS.TEST_HOLD`` is then high for at most two ``clk`` cycles, so a read may miss it, and RUNNING reads 0 from the change of instruction. Every way of leaving the instruction acts alike: another instruction, a ``trst_n`` pulse and Test-Logic-Reset through ``jtag_tms``. Loading ``MBIST_RUN`` again before the hold is complete continues the run.
 
