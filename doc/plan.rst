@@ -52,7 +52,7 @@ Channels ``h[u][v][i]`` are 16-bit I and Q (user slot u 0..15, vector v 0..3, an
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``RSQRT(P)`` takes an integer P > 0 of up to 40 bits and returns a mantissa y and a shift t with 1/sqrt(P) = y * 2^(-t-22), to about 14 bits.
+``RSQRT(P)`` takes an integer P > 0 of up to 40 bits and returns a mantissa y and a shift t with 1/sqrt(P) = y * 2^(-t-22), to about 11 bits.
 
 1. Normalize: b = bitlen(P), t = ceil((b - 16) / 2), x = fl(P, 2t). Then 2^14 <= x < 2^16.
 2. Seed: y0 = SEED[x >> 10], where SEED[i] = round(2^14 * sqrt(64 / (i + 0.5))) for i = 16..63 (32268 down to 16448).
@@ -79,7 +79,7 @@ Cholesky factor
 Q = L L^H with L in 1.15 format. Columns j = 0..31 in order:
 
 1. Pivot: ``d = Q[j][j] * 2^15 - sum over m < j of |L[j][m]|^2``. If d <= 0, d is replaced by ``max(D, 1) * 2^15``, the pivot is counted in ``PIVOT_COUNT``, and the user's packet is flagged.
-2. Reciprocal: (y[j], t) = RSQRT(d), k[j] = 7 - t, so k[j] is 0..14. Only y[j] and k[j] are stored for the diagonal.
+2. Reciprocal: (y[j], t) = RSQRT(d), k[j] = 7 - t, so k[j] is -1..14, and -1 only for a clamped pivot with D of 32,768 or more. Only y[j] and k[j] are stored for the diagonal.
 3. Column, for i > j: ``acc = Q[i][j] * 2^15 - sum over m < j of L[i][m] * conj(L[j][m])``, ``a = sat16(rnd(acc, 15 - k[j]))``, ``L[i][j] = sat16(rnd(a * y[j], 14))``.
 
 The shift 15 - k[j] puts the accumulator into 16 bits at the column's scale, and the multiply by y[j] then always shifts by 14.
@@ -2529,7 +2529,7 @@ The trees are built by ``make cts`` on the placed design, with clock wires estim
 
 The twelve macros are taken off ``clk`` before the trees are built, so that the tree builder does not give them a tree of their own and clock them far ahead of the registers. Each macro is then hung on the nearest leaf of its leg's ungated tree through an x8 buffer beside that leaf, so that the wire out to the macro slows no register's clock. Leaves behind a clock gate are never used.
 
-``reg_clk`` reaches far fewer registers than ``clk`` and its tree is much shorter. Paths between the two clocks are timed as synchronous, so the stage delays ``reg_clk`` at its port by a chain of x4 buffers, about 31 ps each, until the mean arrival at its registers is within 15 ps of that of ``clk``. ``tck`` has its own small tree.
+``reg_clk`` reaches far fewer registers than ``clk`` and its tree is much shorter. Paths between the two clocks are timed as synchronous, so the stage delays ``reg_clk`` at its port by a chain of x4 buffers until the mean arrival at its registers is within 15 ps of that of ``clk``. Each buffer of the chain adds about 31 ps (run ``route-closure``, where ``clk`` arrived 126 ps later and ``reg_clk`` took four more buffers to follow). ``tck`` has its own small tree.
 
 ``make clock-report`` measures insertion delay and skew on the final layout with extracted wires, one corner in each router session, for each branch and for the registers that take or drive each group of ports. The table below is its output at the slow corner in the functional mode. Skew is the spread of arrivals within the row.
 
@@ -2577,9 +2577,9 @@ Within each leg the tree spreads arrivals over about 59 ps at the slow corner an
 Routing
 -------
 
-``make grt`` routes globally on M2 to M7, with 30% of M2, 15% of M4 and M6 and 30% of M3, M5 and M7 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed. ``make recover`` then saves power on the routed layout without touching a wire. It swaps SLVT cells to their LVT twins, and LVT cells to RVT, in passes from the cells with most setup slack down, and takes back every swap that leaves a path through the cell under 30 ps at the slow corner. It leaves the cells between the ports and their registers (2,082 in release 1.5) as they are, because the router's timer and sign-off's take the port budgets from different reference registers and read those paths up to 44 ps apart. In the first recovery, swaps on the path from ``chan_tuser[0]`` left it at +28.9 ps at sign-off, where the router read more than 40 ps. The cells of the three flavours have the same pins and shapes, so only the implant changes. Sign-off read the 200 worst functional endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction, so 30 ps keeps the setup target of 31 ps. Repair of setup from release 1.5 may swap pins and rebuild cones of logic, which took the router's final slack of the same netlist and tree from +13.2 to +25.3 ps, and the final netlist is proved equal to the RTL (``make final-equivalence``). ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
+``make grt`` routes globally on M2 to M7, with 20% of M2, M5 and M7, 30% of M3, and 15% of M4 and M6 held back for the detailed router, then repairs antennas, setup and hold on the global routes and legalizes. ``make route`` routes in detail on the same layers. ``make eco`` extracts the routed layout, reads the extraction at both corners, repairs hold (and setup, where it misses) and routes again only the nets whose cells or pins changed. ``make recover`` then saves power on the routed layout without touching a wire. It swaps SLVT cells to their LVT twins, and LVT cells to RVT, in passes from the cells with most setup slack down, and takes back every swap that leaves a path through the cell under 30 ps at the slow corner. It leaves the cells between the ports and their registers (2,082 in release 1.5) as they are, because the router's timer and sign-off's take the port budgets from different reference registers and read those paths up to 44 ps apart. In the first recovery, swaps on the path from ``chan_tuser[0]`` left it at +28.9 ps at sign-off, where the router read more than 40 ps. The cells of the three flavours have the same pins and shapes, so only the implant changes. Sign-off read the 200 worst functional endpoints of release 1.4 at least 2.4 ps above the router's timer on its own extraction, so 30 ps keeps the setup target of 31 ps. Repair of setup from release 1.5 may swap pins and rebuild cones of logic, which took the router's final slack of the same netlist and tree from +13.2 to +25.3 ps, and the final netlist is proved equal to the RTL (``make final-equivalence``). ``make final`` fills every row, writes the netlist and the extracted parasitics, and ``make gds`` streams the GDS with the platform's layer map.
 
-The global routes crowd in two places. Above the macro pairs of the south edge, the crossbar's and the sequencer's port registers gather, and the wires of each pair leave its channel there. At the notch's inner corner, every wire between the north of the west leg and the east of the south leg turns. Run ``route-legs`` ended its global route with 1,824 tracks of overflow against the reduced capacity, nearly all of it on the horizontal layers in those two places. The placement now holds the logic over the south pairs and beside the corner to 55% and keeps it out of 5 um along the notch's edges near the corner (``flow/place.tcl``), the weight pins stand on the notch's south edge only, the notch's obstruction starts 0.90 um in, and the held-back shares follow the detailed router's measured fill there (up to 64% of M4 and M6, and 25% of M2, without a marker). Run ``route-closure`` ends its global route with 11 tracks of overflow on 11 edges and 3 after the repair, one track each, and every such edge still has free tracks. Detailed routing ends without violations.
+The global routes crowd in two places. Above the macro pairs of the south edge, the crossbar's and the sequencer's port registers gather, and the wires of each pair leave its channel there. At the notch's inner corner, every wire between the north of the west leg and the east of the south leg turns. Run ``route-legs`` ended its global route with 1,824 tracks of overflow against the reduced capacity, nearly all of it on the horizontal layers in those two places. The placement now holds the logic over the south pairs and beside the corner to 55% and keeps it out of 5 um along the notch's edges near the corner (``flow/place.tcl``), the weight pins stand on the notch's south edge only, the notch's obstruction starts 0.90 um in, and the held-back shares follow the detailed router's measured fill without a marker (up to 64% of M4 and M6 and 32% of M2 in those two places, and 59% of M5 and 56% of M7 at the west leg's clock hub). Run ``route-closure`` ends its global route with 11 tracks of overflow on 11 edges and 3 after the repair, one track each, and every such edge still has free tracks. Detailed routing ends without violations.
 
 RTL freeze
 ----------
