@@ -201,7 +201,7 @@ A channel packet carries one subband: 16 user slots, each with four channel vect
 
 User slots 0 to ``SERVED - 1`` are served users. The other slots are neighbor-cell users, which only add to the total covariance. An absent user is sent as zeros.
 
-``chan_tready`` is high when the block is out of reset, not held for MBIST or scan, and a channel set is free or being filled. Between packets it is also low while ``CONTROL.ENABLE`` is 0. A packet that has started is always accepted to its end, whatever ``ENABLE`` does.
+``chan_tready`` is high when the block is out of reset, not held for MBIST or scan, and a channel set is free or being filled. Between packets it is also low while ``CONTROL.ENABLE`` is 0. A packet that has started is always accepted to its end, whatever ``ENABLE`` does. ``chan_tready`` follows a change of ``ENABLE`` within 3 ``clk`` cycles of the ``reg_clk`` edge that writes it. When both channel sets are full, it rises at the latest 8 ``clk`` cycles after the last weight beat of the subband that frees a set.
 
 A packet is complete when ``chan_tlast`` comes with beat 1,023. It is short when ``chan_tlast`` comes earlier, and long when beat 1,023 has no ``chan_tlast``. A short packet ends at its ``chan_tlast``. A long packet is ended at beat 1,023, and every further beat is discarded until the next beat marked first. In both cases the set being filled is discarded, ``SHORT_COUNT`` counts one, and no weights are produced for that subband. A beat marked first in the middle of a packet ends the packet as short and starts a new one with that beat.
 
@@ -210,7 +210,7 @@ A subband can start on the cycle after its packet completes, which is two cycles
 Weight stream
 -------------
 
-The block sends one weight packet for each served user of each complete subband, in user order. A packet is 16 beats and holds the 32 complex weights of one user, scaled to unit power. Beat ``b`` holds antennas ``2b`` and ``2b+1`` in the same layout as the channel stream. ``wgt_tlast`` is high on beat 15.
+The block sends one weight packet for each served user of each complete subband, in user order. Subbands are answered in the order in which their packets complete. A packet is 16 beats and holds the 32 complex weights of one user, scaled to unit power. Beat ``b`` holds antennas ``2b`` and ``2b+1`` in the same layout as the channel stream. ``wgt_tlast`` is high on beat 15.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ When channel packets arrive back to back and ``wgt_tready`` stays high, the bloc
 Registers
 ---------
 
-The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. ``cfg_wstrb`` selects the bytes written. An address that is not in the table returns SLVERR, and a write to it changes nothing. A write to a read-only register returns OKAY and changes nothing.
+The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. ``cfg_wstrb`` selects the bytes written. An address that is not in the table returns SLVERR, and a write to it changes nothing. A write to a read-only register returns OKAY and changes nothing. Bits outside the fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ The registers are on AXI4-Lite at ``reg_clk``. Address bits [1:0] are ignored. `
      - ``LAST_SUBBAND``
      - RO
      - 0
-     - [6:0] subband index of the last subband counted in ``SUBBAND_COUNT``
+     - [6:0] subband index of the last subband counted in ``SUBBAND_COUNT``. ``CLEAR_COUNTS`` leaves it, and ``rst_n`` and the restart after MBIST clear it to 0.
 
 The reset values of the read-only registers are those read once every reset has ended and the core is idle. While ``rst_n`` holds the core, ``STATUS.CORE_RESET`` reads 1, and ``reg_rst_n`` alone leaves the counters as they are.
 
@@ -336,15 +336,17 @@ The reset values of the read-only registers are those read once every reset has 
 
 A write of 1 to ``CLEAR_COUNTS`` is passed to the core as a toggle, which ``reg_rst_n`` does not change, so a register reset never clears the counters. The four counters live in the ``clk`` domain and are cleared only by ``rst_n``, by ``COMMAND.CLEAR_COUNTS`` and by the restart after MBIST. ``reg_rst_n`` does not clear them.
 
+A counter and its SEEN bit change within 24 ``clk`` cycles of the event: the last beat of a discarded packet, the last weight beat of a subband or of a zero-weight packet, and, for a clamped pivot, the first weight beat of its user at the latest. ``CLEAR_COUNTS`` acts within 12 ``clk`` cycles of the ``reg_clk`` edge that writes it. A read returns ``clk``-domain values at most 6 ``clk`` cycles older than the edge on which ``cfg_rvalid`` rises.
+
 Configuration and the core
 --------------------------
 
-The core copies ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR`` and ``DIAG_FLOOR`` into its own shadow registers when it starts a subband. A write takes effect from the next subband start, and a subband always runs with one consistent set of values. A write whose register changes on the same ``clk`` edge as the copy is not seen by that subband. ``CONTROL.ENABLE`` is not shadowed: the core starts a subband only while it is 1, and a subband that has started always finishes. A subband that starts while ``reg_rst_n`` holds the copy back runs on the shadowed values of the subband before it. Because ``rst_n`` returns the shadow registers to the registers' reset values, the first such subband after ``rst_n`` runs on those.
+The core copies ``SERVED``, ``ITERATIONS``, ``NOISE_FLOOR`` and ``DIAG_FLOOR`` into its own shadow registers when it starts a subband. A write takes effect from the next subband start, and a subband always runs with one consistent set of values. A write whose register changes on the same ``clk`` edge as the copy is not seen by that subband. ``CONTROL.ENABLE`` is not shadowed: the core starts a subband only while it is 1, and a subband that has started always finishes. ``reg_rst_n`` holds the copy back from the third ``clk`` edge after it falls, and a subband that starts from then on runs on the shadowed values of the subband before it. That is every subband whose packet's last beat is taken on the second ``clk`` edge after the fall or later, and an earlier one that waited for the core. Because ``rst_n`` returns the shadow registers to the registers' reset values, the first such subband after ``rst_n`` runs on those.
 
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. The address and data may come in either order or together. ``cfg_awready`` falls when the address is taken and ``cfg_wready`` when the data is taken, and both rise again after the write response is accepted. The register is written on the ``reg_clk`` edge after both have been taken, and ``cfg_bvalid`` rises on the same edge. ``cfg_arready`` is high while no read response is pending. ``cfg_rvalid`` rises on the edge after the address is taken, with the data of that edge. When a write and a read of the same register are taken on the same edge, the read returns the value before the write. The next write is taken only after ``cfg_bready``, and the next read only after ``cfg_rready``.
+The slave takes one write and one read at a time. The address and data may come in either order or together. ``cfg_awready`` falls when the address is taken and ``cfg_wready`` when the data is taken, and both rise on the ``reg_clk`` edge that takes the write response. The register is written on the ``reg_clk`` edge after both have been taken, and ``cfg_bvalid`` rises on the same edge. ``cfg_arready`` is high while no read response is pending. ``cfg_rvalid`` rises on the edge after the address is taken, with the data of that edge. When a write and a read of the same register are taken on the same edge, the read returns the value before the write. The next write is taken only after ``cfg_bready``, and the next read only after ``cfg_rready``.
 
 Resets
 ------
@@ -361,7 +363,7 @@ Each reset may be asserted and released at any time while its clock runs. ``rst_
      - Core, ingress, egress and MBIST to idle. Channel sets and weights in flight are lost. ``chan_tready`` and ``wgt_tvalid`` are low from the third ``clk`` edge after ``rst_n`` falls. A transfer taken on the first three edges is lost with the rest. Registers keep their values, the core's shadow registers take the registers' reset values, and ``STATUS.CORE_RESET`` is high. The four counters clear.
      - Ingress discards beats until one marked first. Egress starts with a packet marked first. ``chan_tready`` may be high from the third ``clk`` edge after release.
    * - ``reg_rst_n``
-     - AXI4-Lite ready and valid outputs low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values on the fifth. The core stops copying configuration before they change, finishes every subband whose R has started with its shadowed values (the last users of one subband and the next subband, when its R runs beside them) and then holds, because ``ENABLE`` is 0.
+     - AXI4-Lite ready and valid outputs low from the second ``reg_clk`` edge after ``reg_rst_n`` falls. The configuration registers return to their reset values on the fifth. The core stops copying configuration before they change, finishes every subband whose R has started with its shadowed values (the last users of one subband and the next subband, when its R runs beside them) and then holds, because ``ENABLE`` is 0. A transfer that has no response by the first ``reg_clk`` edge after the fall gets none. A response that shows on that edge is withdrawn from the second, so reset the master with the block.
      - The AXI4-Lite ready outputs rise on the third ``reg_clk`` edge after release, so the first transfer is taken on the fourth.
    * - ``trst_n``
      - TAP in Test-Logic-Reset, instruction IDCODE, scan mode and MBIST request dropped.
@@ -463,7 +465,7 @@ The TAP follows IEEE 1149.1. Its instruction register has 4 bits and captures 0b
 Memory BIST
 -----------
 
-Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet and finishes one in progress. The core starts no new user-subband and finishes the ones in flight, which are at most two, so up to two weight packets can begin after the load. If the core has begun the total covariance of the next subband, that work is dropped. Egress finishes its open weight packet. ``STATUS.TEST_HOLD`` then rises, ``chan_tready`` is low, and March C- runs on all twelve macros at once at the core clock (10 operations a word). DONE rises when it ends, and the fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, the core restarts as after ``rst_n``, and the contents of every macro are lost. The hold can take the rest of two user-subbands that run side by side, the rest of a channel packet and the draining of the weight stream, which waits for ``wgt_tready``. It is longest when ``MBIST_RUN`` is loaded as the second of two users starts. In the ``mbist_next`` run of the second-user testbench (commit dfa95a6, 8 iterations) the hold took up to 13,668 ``clk`` cycles. Wait for ``STATUS.TEST_HOLD`` and then at least 3,000 ``clk`` cycles before you load ``MBIST_STATUS``. Loading it ends ``MBIST_RUN``. A run that had not finished is abandoned, and DONE and RUNNING then read 0, so RUNNING is seen only by a chain that keeps ``MBIST_RUN`` in this TAP. Because the request is a level, a ``rst_n`` during ``MBIST_RUN`` starts the run again. The four counters are cleared by the restart, as by ``rst_n``.
+Loading ``MBIST_RUN`` asks the core to stop. Ingress takes no new channel packet and finishes one in progress. The core starts no new user-subband and finishes the ones in flight, which are at most two, so up to two weight packets, besides the at most two that the egress buffer already holds, can begin after the load. If the core has begun the total covariance of the next subband, that work is dropped. Egress finishes its open weight packet. ``STATUS.TEST_HOLD`` then rises, ``chan_tready`` is low, and March C- runs on all twelve macros at once at the core clock (10 operations a word). DONE rises when it ends, and the fail flags hold until the next run starts. When the instruction changes away from ``MBIST_RUN``, the core restarts as after ``rst_n``, and the contents of every macro are lost. The hold can take the rest of two user-subbands that run side by side, the rest of a channel packet and the draining of the weight stream, which waits for ``wgt_tready``. It is longest when ``MBIST_RUN`` is loaded as the second of two users starts. In the ``mbist_next`` run of the second-user testbench (commit dfa95a6, 8 iterations) the hold took up to 13,668 ``clk`` cycles. Wait for ``STATUS.TEST_HOLD`` and then at least 3,000 ``clk`` cycles before you load ``MBIST_STATUS``. Loading it ends ``MBIST_RUN``. A run that had not finished is abandoned, and DONE and RUNNING then read 0, so RUNNING is seen only by a chain that keeps ``MBIST_RUN`` in this TAP. Because the request is a level, a ``rst_n`` during ``MBIST_RUN`` starts the run again. The four counters are cleared by the restart, as by ``rst_n``.
 
 Scan mode
 ---------
