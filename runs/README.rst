@@ -347,10 +347,20 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 0 and 0
      - 0
      - 15,103
+   * - ``doc-figures``
+     - ``7d11f72``
+     - simulation: subband intervals of 49 streams on Gaussian channel sets, latencies by a probe, and the model's
+       reciprocal square root over its inputs
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``release-1.5.rst`` (its trial layouts, ``release-1.5`` and ``release-1.5b``), ``mutants.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``release-1.5.rst`` (its trial layouts, ``release-1.5`` and ``release-1.5b``), ``mutants.rst``, ``doc-figures.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
 ``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
 run logs at the time, which were not kept.
