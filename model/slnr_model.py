@@ -203,6 +203,16 @@ def loading(noise_floor, diag_floor, sR):
     return max(rnd(noise_floor, sR), diag_floor)
 
 
+# Largest loading that the lanes add to the start of Q's diagonal
+LOADING_LIMIT = 32768
+
+
+def diagonal_sum(rs, p, D, sR):
+    # The sum of Q[i][i] before rounding as the lanes accumulate it, with the loading limited. Q[i][i] saturates
+    # whenever D reaches the limit, so this rounds to the defined value and stays within 40 bits.
+    return ((rs + min(D, LOADING_LIMIT)) << sR) - p
+
+
 def leakage(Rs, sR, hk, D, store):
     Q = [[None] * ANTENNAS for _ in range(ANTENNAS)]
     for i in range(ANTENNAS):
@@ -212,9 +222,14 @@ def leakage(Rs, sR, hk, D, store):
             pre = sum(ar * br + ai * bi for (ar, ai), (br, bi) in zip(hi, hj))
             pim = sum(ai * br - ar * bi for (ar, ai), (br, bi) in zip(hi, hj))
             rre, rim = Rs[i][j]
-            re = (rre << sR) - pre + ((D << sR) if i == j else 0)
+            re = (rre << sR) - pre
             im = (rim << sR) - pim
-            re = store(rnd(acc40(re, "Q"), sR), "Q")
+            if i == j:
+                acc40(diagonal_sum(rre, pre, D, sR), "Q")
+                re += D << sR
+            else:
+                acc40(re, "Q")
+            re = store(rnd(re, sR), "Q")
             im = store(rnd(acc40(im, "Q"), sR), "Q")
             Q[i][j] = (re, im)
             Q[j][i] = (re, -im)

@@ -147,13 +147,66 @@ def test_zero_channels():
     assert result.pivot_count == 64
 
 
-def test_accumulator_limit():
-    h = [[[(-32768, -32768)] * 32 for _ in range(4)] for _ in range(16)]
-    result = model.subband(h, 1, diag_floor=50175)
-    print(f"accumulator: full-scale channels give sR {result.sR}, Q diagonal {result.users[0].Q[0][0]}")
-    with pytest.raises(model.AccumulatorOverflow):
-        model.subband(h, 1, diag_floor=50176)
+def full_scale_set(seed):
+    # Every part at -32768 without a seed, else at -32768 or +32767 at random
+    source = random.Random(seed)
+    levels = (-32768,) if seed is None else (-32768, 32767)
+    return [[[(source.choice(levels), source.choice(levels)) for _ in range(32)] for _ in range(4)] for _ in range(16)]
 
+
+def defined_q(result, h, k, i, j):
+    # Q[i][j] from the plan's definition in unbounded integers
+    P = sum(complex(*a) * complex(*b).conjugate() for a, b in zip((v[i] for v in h[k]), (v[j] for v in h[k])))
+    re, im = result.Rs[i][j]
+    total_re = (re << result.sR) - int(P.real) + ((result.D << result.sR) if i == j else 0)
+    total_im = (im << result.sR) - int(P.imag)
+    return model.sat16(model.rnd(total_re, result.sR)), model.sat16(model.rnd(total_im, result.sR))
+
+
+# Full-scale channels in every slot give sR 23, where (Rs + D) * 2^sR of the diagonal passes 2^39 for a large D.
+# Without the noise floor, only parts of -32768 alone reach sR 23.
+@pytest.mark.parametrize("seed, noise_floor, diag_floor", [(None, 0, 50175), (None, 0, 50176), (7, 0xFFFFFFFF, 32769),
+                                                            (8, 0xFFFFFFFF, 65535)])
+def test_accumulator_limit(seed, noise_floor, diag_floor):
+    h = full_scale_set(seed)
+    model.PEAK_BITS.clear()
+    result = model.subband(h, 1, iterations=1, noise_floor=noise_floor, diag_floor=diag_floor)
+    user = result.users[0]
+    widest = max((result.Rs[i][i][0] + result.D) << result.sR for i in range(32)).bit_length() + 1
+    print(f"accumulator: sR {result.sR}, D {result.D}, (Rs + D) * 2^sR up to {widest} bits, "
+          f"Q sums up to {model.PEAK_BITS['Q']} bits, Q diagonal {user.Q[0][0]}, clamped pivots {user.pivots}")
+    assert result.sR == 23 and result.D == diag_floor
+    assert model.PEAK_BITS["Q"] <= model.ACCUMULATOR_BITS
+    assert all(user.Q[i][i] == (32767, 0) for i in range(32))
+    assert all(user.Q[i][j] == defined_q(result, h, 0, i, j) for i in range(32) for j in range(i, 32))
+    assert not user.pivot and not user.zero
+
+
+# Values of Rs[i][i], P[i][i] and sR that the definitions allow: R[i][i] below 2^(sR + 15), Rs[i][i] its rounding,
+# P[i][i] at most R[i][i], and the edges of each
+def diagonal_cases():
+    source = random.Random(23)
+    for sR in range(24):
+        top = (1 << (sR + 15)) - 1
+        edges = {0, 1, top, top - (1 << max(sR - 1, 0)), (32767 << sR) + (1 << sR) // 2}
+        for R in sorted(edges | {source.randint(0, top) for _ in range(20)}):
+            if not 0 <= R <= top:
+                continue
+            Rs = model.sat16(model.rnd(R, sR))
+            for P in {0, R, R // 2, max(R - 1, 0), source.randint(0, R)}:
+                yield sR, Rs, P
+
+
+def test_diagonal_limit():
+    checked = 0
+    for sR, Rs, P in diagonal_cases():
+        for D in (0, 12, 32767, 32768, 32769, 40000, 65535):
+            defined = model.sat16(model.rnd(((Rs + D) << sR) - P, sR))
+            summed = model.diagonal_sum(Rs, P, D, sR)
+            assert model.sat16(model.rnd(summed, sR)) == defined, (sR, Rs, P, D)
+            assert model.acc40(summed, "diagonal limit") == summed
+            checked += 1
+    print(f"diagonal limit: {checked} cases round to the defined Q[i][i] within 40 bits")
 
 
 # Lengths at the normalizations
