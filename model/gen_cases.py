@@ -354,6 +354,18 @@ def late_headroom_case():
     return channels, [(s, config(8)) for s in range(len(channels))]
 
 
+def full_scale_case():
+    # Every part of all 16 slots at -32768 or +32767 and NOISE_FLOOR at its top, so that sR is 23. DIAG_FLOOR
+    # 65,535 takes (Rs[i][i] + D) * 2^sR past 2^39, and 32,769 sits one above the loading that the lanes add.
+    source = Source(888)
+    levels = (-32768, 32767)
+    h = [[[(source.choice(levels), source.choice(levels)) for _ in range(model.ANTENNAS)]
+          for _ in range(model.VECTORS)] for _ in range(model.SLOTS)]
+    top = 0xFFFFFFFF
+    return [h], [(0, config(1, iterations=1, noise_floor=top, diag_floor=0xFFFF)),
+                 (0, config(1, iterations=1, noise_floor=top, diag_floor=32769))]
+
+
 def hazard_cases():
     return {
         "clamp_floor": clamp_floor_case(),
@@ -367,6 +379,7 @@ def hazard_cases():
         "throughput": throughput_case(),
         "zero_hold": zero_hold_case(),
         "late_headroom": late_headroom_case(),
+        "full_scale": full_scale_case(),
     }
 
 
@@ -451,6 +464,18 @@ def check_hazard(name, channels, results, computed):
             assert row[15] not in (0, held[s][15], held[s + 1][15]), f"late_headroom slot 15 headroom {z}"
             for before in z[max(0, s - 2):s]:
                 assert all(a != b for a, b in zip(row[:8], before[:8])), f"late_headroom served headroom {z}"
+    if name == "full_scale":
+        # sR is 23, the first result's diagonal sum passes 40 bits, and every Q[i][i] saturates with no clamp
+        first = computed[0]
+        user = first.users[0]
+        own = channels[0][user.slot]
+        sums = [((first.Rs[i][i][0] + first.D) << first.sR) - sum(re * re + im * im for re, im in (v[i] for v in own))
+                for i in range(model.ANTENNAS)]
+        assert first.sR == 23 and max(sums) >= 1 << 39, f"full_scale: sR {first.sR}, widest sum {max(sums)}"
+        for result in computed:
+            for user in result.users:
+                assert all(user.Q[i][i] == (32767, 0) for i in range(model.ANTENNAS)), "full_scale: Q[i][i]"
+                assert user.flags == 0 and user.pivots == 0, f"full_scale: flags {user.flags}"
     if name == "reset_shadow":
         # The start after rst_n must show which configuration it ran on in the first beat of every packet
         for a, b in zip(computed[2].users, computed[3].users):

@@ -119,6 +119,12 @@ plusargs = ["+reset_edges=2 +verilator+rand+reset+2 +verilator+seed+5",
             "+reset_edges=2 +pulses=12 +pulse_lead=86 +verilator+rand+reset+2 +verilator+seed+2",
             "+reset_edges=5 +pulses=12 +pulse_lead=86 +verilator+rand+reset+2 +verilator+seed+9"]
 
+# Full-scale channels in every slot with the largest DIAG_FLOOR, against the reference model
+[[extra_bench]]
+top = "full_scale_tb"
+files = ["tb/dottyback_tb_pkg.sv", "tb/full_scale_tb.sv"]
+plusargs = ["+test=full_scale"]
+
 # Power from the workload run's steady state, between the completions that the run prints
 [power]
 workload = "test=workload"

@@ -14,7 +14,8 @@ sys.path.insert(0, str(ROOT / "checks"))
 import gatelib  # noqa: E402
 
 # Probes that read the RTL's own signals, built only into these four-state runs of the RTL
-PROBES = {"two_user_tb": ["+define+INGRESS_PROBE", "tb/ingress_probe.sv"]}
+PROBES = {"two_user_tb": ["+define+INGRESS_PROBE", "tb/ingress_probe.sv"],
+          "full_scale_tb": ["+define+Q_DIAGONAL_PROBE", "tb/q_diagonal_probe.sv"]}
 
 # A run with a memory that reads bit 0 stuck at 1, which the workload must catch
 SPOILED = "+test=workload +sram_fault=u_chan_buf[0]"
