@@ -279,7 +279,7 @@ Areas the review did not reach
    * - Port skew
      - Covered by sign-off timing, which checks the port budgets and the skew at the port registers in every mode. The ``clk`` to ``reg_clk`` window is row 13.
    * - Accumulator and block-exponent overflow
-     - The plan's Arithmetic section now defines every shift and saturation and keeps every value within 40 bits. The model stops with an error when an accumulator leaves 40 bits, and ``make study`` reports the widest value and the saturations at every step for users at 0 to 30 dB. The RTL matches the model bit for bit in every testbench case. Still open for channels at full scale on all 16 slots, which no case drives.
+     - The plan's Arithmetic section now defines every shift and saturation and keeps every accumulated value within 40 bits, the diagonal of Q with the loading limited to 32,768. The model stops with an error when an accumulator leaves 40 bits, and ``make study`` reports the widest value and the saturations at every step for users at 0 to 30 dB. The RTL matches the model bit for bit in every testbench case. Channels at full scale on all 16 slots, with ``DIAG_FLOOR`` 65,535, are covered by ``test=full_scale``.
    * - Long back-pressure on the weight stream
      - Covered by ``test=backpressure``. The core stalls, nothing is lost, and ``chan_tready`` stays low once both channel sets are full.
    * - Exact scan-chain counts

@@ -24,7 +24,7 @@ This departs from the first plan in two places. The first plan ran a forward and
 Arithmetic
 ----------
 
-Every step is exact integer arithmetic followed by a rounding that is defined below, so the order in which the lanes add products never changes a result. The reference model and the RTL compute exactly these values. Complex operations apply to the I and Q parts alike. All accumulators are 40 bits wide, and no value defined here needs more.
+Every step is exact integer arithmetic followed by a rounding that is defined below, so the order in which the lanes add products never changes a result. The reference model and the RTL compute exactly these values. Complex operations apply to the I and Q parts alike. All accumulators are 40 bits wide, and every sum that the lanes accumulate fits in them. The one defined sum that can need more, that of Q[i][i] under a large loading, is accumulated with the loading limited, which gives the same Q[i][i] (see Leakage-plus-noise matrix).
 
 Notation
 ~~~~~~~~
@@ -72,6 +72,8 @@ The loading is ``D = max(rnd(NOISE_FLOOR, sR), DIAG_FLOOR)``, in LSBs of Rs. For
 ``Q[i][j] = sat16(rnd(Rs[i][j] * 2^sR - P[i][j] + (i == j ? D * 2^sR : 0), sR))``
 
 Below the diagonal, Q[i][j] = conj(Q[j][i]).
+
+D can reach 65,535 and sR 23, so the sum inside Q[i][i] can need 41 bits. The lanes therefore start the diagonal from ``(Rs[i][i] + min(D, 32768)) * 2^sR``, which stays below 2^39. This gives the same Q[i][i], because P[i][i] is part of R[i][i] and ``Rs[i][i] * 2^sR`` is above ``R[i][i] - 2^sR``. The sum is then above ``(D - 1) * 2^sR``, so Q[i][i] saturates to 32,767 whenever D is 32,768 or more, with the limited loading as with the full one.
 
 Cholesky factor
 ~~~~~~~~~~~~~~~

@@ -277,6 +277,17 @@ module seq_ctrl #(
   assign diag_floor   = diag_floor_bank[bank];
   assign shift_r      = shift_r_bank[bank];
   assign loading      = loading_bank[bank];
+
+  // Limit each bank's loading for Q's diagonal to 32,768 ahead of the context's bank select, which keeps the
+  // compare off the select's path into the issue pipe
+  logic [16:0]        diagonal_loading  [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      diagonal_loading[b] = (loading_bank[b] > 17'd32768) ? 17'd32768 : loading_bank[b];
+    end
+  end
+
   // Program contexts: context x runs the users of factor area x, and the R phases ahead of its first user of a
   // subband. Each context keeps its own user slot and shadow bank.
   logic [3:0]         user [2];
@@ -578,10 +589,12 @@ module seq_ctrl #(
             rq_c_on[p]    = (wv_t[x] == 7'd0);
             rq_c_src[p]   = SRC_WORK0;
             rq_c_shift[p] = -7'($signed({1'b0, shift_r_bank[cbank[x]]}));
+            // Add at most 32,768 of the loading, so that (Rs + D) * 2^sR stays below 2^39 at sR 23. A larger D
+            // saturates Q[i][i] to 32,767 either way, because Rs * 2^sR - P is above -2^sR.
             if (job_a[x][l] == job_b[x][l]) begin
               rq_c_addr[p] = 8'd240 + 8'(job_b[x][l][4:1]);
               rq_c_mode[p] = job_b[x][l][0] ? INIT_REAL_HI : INIT_REAL_LO;
-              rq_c_add[p]  = loading_bank[cbank[x]];
+              rq_c_add[p]  = diagonal_loading[cbank[x]];
             end else begin
               fb = fpos(job_b[x][l], job_a[x][l]);
               rq_c_addr[p] = fb[8:1];
