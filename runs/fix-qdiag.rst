@@ -76,8 +76,15 @@ After the fix (commit ``8f27a37``):
      - not run
      - 17 of 17 and 3 of 3 items passed, both arms of the limit reached
 
-Not run: synthesis and timing of the changed sequencer, so the slack of the new compare on the ``c_add`` bits of
-the issue pipe is not measured, and the layout, equivalence, gate-level runs and mutants. ``make study`` was not
-repeated, because no value changes at the diagonal floors it uses. ``make issue-trace`` was not run. Its base tree
-(commit ``3cdb1ed``) wraps Q's diagonal, so the new run fails there and the comparison will report it. The bench runs
-at ``LANES`` 3 alone.
+A synthesis of each tree in one try at the core clock (``make build/measure/qdiag-before/dottyback.v
+MEASURE_SOURCE=build/qdiag_before/rtl MEASURE_KIND=fixed`` on a copy of commit ``c9e7da3``'s ``rtl/``, and
+``qdiag-after`` with ``MEASURE_SOURCE=rtl``) gives
+76,377 and 76,231 cells. Its timing report, with ideal clocks and wires estimated by fan-out, lists the 1,000 worst
+endpoints down to -140 and -157 ps, and no bit of ``c_add`` in the issue pipe is among them in either build. Single
+tries differ by more than the change, so this shows only that the new compare does not lie on the worst paths.
+
+Not run: the layout and sign-off timing, equivalence, gate-level runs and mutants. ``make study`` was not repeated,
+because no value changes at the diagonal floors it uses. ``make issue-trace`` was not run. Its base tree (commit
+``3cdb1ed``) adds the full loading to Q's diagonal as well, so the new run will fail on that tree, and the comparison
+will report the run as failed. The bench runs at
+``LANES`` 3 alone. ``make reset-runs-overwrite`` passed with the new run (29 of 29 four-state runs).
