@@ -186,17 +186,17 @@ LAYOUT = $(FLOW)
 LAYOUT_CONFIG = dottyback
 LAYOUT_DESIGN = design.json
 
-# The rebuilt final DEF against the SHA-256 of release 1.5's, which the next metal-only ECO starts from
+# The rebuilt final DEF against the SHA-256 of release 1.6's, which the next metal-only ECO starts from
 base-check: $(FLOW)/final.odb
-	sha256sum -c eco/release-1.5.sha256
+	sha256sum -c eco/release-1.6.sha256
 
-# Metal-only ECO on the released layout, which must equal release 1.5's: ECO_EDITS names a Tcl file of netlist
+# Metal-only ECO on the released layout, which must equal release 1.6's: ECO_EDITS names a Tcl file of netlist
 # edits that take spares (flow/eco_metal.tcl), and the stage writes into build/eco
 ECO = build/eco
 ECO_EDITS ?=
 
 eco-metal: $(FLOW)/final.odb flow/eco_metal.tcl
-	sha256sum -c eco/release-1.5.sha256
+	sha256sum -c eco/release-1.6.sha256
 	mkdir -p $(ECO)
 	ECO_DIR=$(ECO) ECO_EDITS=$(ECO_EDITS) $(ROUTER) flow/eco_metal.tcl 2>&1 | tee $(ECO)/eco.log
 
@@ -525,9 +525,9 @@ spares-placed: $(FLOW)/place.odb
 test-spares:
 	python3 tests/test_spares.py $(CELL_LEF) --out build/spares/tests
 
-# Pins, pin order and outline of the abstract and the final DEF against release 1.3's
+# Pins, pin order and outline of the abstract and the final DEF against release 1.6's
 pin-hashes: $(HANDOFF)/dottyback.lef
-	python3 checks/pin_hashes.py $(HANDOFF)/dottyback.lef $(LAYOUT)/final.def --hashes eco/release-1.3-pins.sha256
+	python3 checks/pin_hashes.py $(HANDOFF)/dottyback.lef $(LAYOUT)/final.def --hashes eco/release-1.6-pins.sha256
 
 test-pin-hashes:
 	python3 tests/test_pin_hashes.py --out build/pin_hashes/tests

@@ -164,7 +164,7 @@ def main():
     parser = argparse.ArgumentParser(description="Pins, pin order and outline against a release")
     parser.add_argument("lef")
     parser.add_argument("def_file")
-    parser.add_argument("--hashes", default=str(ROOT / "eco" / "release-1.3-pins.sha256"))
+    parser.add_argument("--hashes", default=str(ROOT / "eco" / "release-1.6-pins.sha256"))
     parser.add_argument("--write", action="store_true", help="write the hash file from these files")
     parser.add_argument("--label", help="names the files in the hash file's comment line")
     args = parser.parse_args()

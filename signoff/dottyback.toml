@@ -90,7 +90,7 @@ reason = "MBIST done and running from clk into tck through the TAP's synchronize
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail*"]
-reason = "the fail flags hold while done is high, and the TAP captures them only while its synchronized done is high"
+reason = "the fail flags change only on the clk edge on which done rises and hold through rst_n and the next start, and the TAP captures them only while its synchronized done is high"
 
 [[crossing]]
 scheme = "static"
@@ -131,7 +131,7 @@ workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# Targets of release 1.5 against release 1.4 (run record release-1.5), set before the first full run
+# Targets of release 1.6, those of release 1.5 (run record release-1.6), set before the first full run
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.031
