@@ -307,7 +307,9 @@ test-reset-runs-overwrite:
 	python3 tests/test_overwrite_copy.py --simulator "$(SIMULATOR)" --out build/test_overwrite --jobs 4
 
 # Issue state of every cycle of every four-state run, against the sequencer before the rework of its issue logic
-# (commit 3cdb1ed, the schedule of release 1.2); outside CI, about a minute at five jobs
+# (commit 3cdb1ed, the schedule of release 1.2); outside CI, about a minute at five jobs. It passes at commit 7d11f72.
+# From release 1.6 a solve row holds its result slot three cycles longer, and release 1.2 fails full_scale_tb, so
+# most runs differ.
 TRACE_BASE = build/trace/base
 issue-trace:
 	rm -rf $(TRACE_BASE) && mkdir -p $(TRACE_BASE)

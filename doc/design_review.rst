@@ -448,3 +448,98 @@ findings, numbered 4 to 12 below.
      - The reset check reads ``diag_valid`` after the first reset edge, so the spoiled copy fails all 8 runs, those
        of two edges included.
      - ``make test-reset-runs-netlist``
+
+Release 1.6
+-----------
+
+Release 1.6 takes findings from tests written against the interface and the plan, and from a reading of the
+documents against the RTL and the runs. Rows 1 to 8 changed the RTL, the pins or comments, and each RTL row has a
+test that fails on release 1.5's RTL. Rows 9 to 14 changed only the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At ``LANES`` 4 and 5, with two users of one subband in flight, one user's weights differ from the reference
+       model in most parts, because a solve row's result slot is released a second time when its bit length grows.
+     - high
+     - The slot is released once, in the round that shows no growth (plan, Phases).
+     - ``make lanes`` (``LANES`` 3, 4 and 5)
+   * - 2
+     - At full scale with ``DIAG_FLOOR`` 65,535, Q's diagonal wraps at 40 bits, and the user is flagged as clamped.
+     - high
+     - The loading added to Q's diagonal is limited to 32,768, which saturates Q[i][i] either way (plan,
+       Leakage-plus-noise matrix).
+     - ``test=full_scale`` in sign-off's bench and ``make sim``
+   * - 3
+     - A first-flagged beat with ``chan_tlast`` that cuts an open packet raises ``SHORT_COUNT`` by 1, not 2.
+     - medium
+     - Ingress passes a count of two events, and the counters add it with saturation.
+     - ``make count-runs``
+   * - 4
+     - A subband whose last weight beat meets ``CLEAR_COUNTS`` is never counted, and ``LAST_SUBBAND`` keeps the old
+       index.
+     - medium
+     - The clear acts first and the events of its edge are counted after it, which the interface states.
+     - ``make count-runs``
+   * - 5
+     - Leaving ``MBIST_RUN`` while the hold waits for a stalled weight packet cuts the packet.
+     - high
+     - The hold is completed before the restart, and the interface says what leaving early does.
+     - ``make sim-mbist``
+   * - 6
+     - An ``MBIST_STATUS`` capture that meets ``rst_n`` reads DONE with no fail flag.
+     - medium
+     - The fail flags change only as DONE rises and hold through ``rst_n``, and the interface states the reads.
+     - ``make sim-mbist``
+   * - 7
+     - Every weight pin stands on the notch's south-facing edge, and the floorplan check accepts that edge alone.
+     - medium
+     - The side band moves to the west-facing edge, and the check fails when either edge holds no weight pin.
+     - ``make check-floorplan`` and its test
+   * - 8
+     - The SDC and the register file's comments say that the AXI4-Lite handshake outputs fall as ``reg_rst_n``
+       asserts.
+     - low (text)
+     - Both say that they fall after the second ``reg_clk`` edge.
+     - none
+   * - 9
+     - The interface gives a single interval at most a few dozen cycles over the mean, while intervals range from
+       about 57,000 to 86,000 cycles when served users are absent.
+     - medium (text)
+     - The interface gives the range and the number of intervals over which the mean holds (run ``doc-figures``).
+     - run ``doc-figures``
+   * - 10
+     - The plan gives the reciprocal square root to about 14 bits and k[j] as 0..14.
+     - low (text)
+     - About 11 bits, and -1..14, with -1 only for a clamped pivot with D of 32,768 or more.
+     - ``make test-model``
+   * - 11
+     - The plan gives the global router's held-back shares and the ``reg_clk`` delay buffer's delay wrongly.
+     - low (text)
+     - The shares are those of ``flow/grt.tcl``, and the delay is the release run's.
+     - none
+   * - 12
+     - The interface gives no latency for the counters, STATUS, ``CLEAR_COUNTS`` and ``chan_tready``.
+     - medium (text)
+     - Bounds added, checked against the RTL and the probe of run ``doc-figures``.
+     - run ``doc-figures``
+   * - 13
+     - The interface leaves out the reads of reserved bits, ``LAST_SUBBAND`` under a clear, the edge on which the
+       write channels rise, the response at ``reg_rst_n``, the answer order of subbands and the interval at
+       ``LANES`` 4 and 5.
+     - low (text)
+     - Each is stated where a reader looks.
+     - none
+   * - 14
+     - The interface leaves open whether the packets already in the egress buffer count among those that can begin
+       after ``MBIST_RUN`` is loaded, and the edge from which ``reg_rst_n`` holds the copy back.
+     - low (text)
+     - Both are stated.
+     - ``make sim-mbist``

@@ -1484,7 +1484,7 @@ Issue structure
 
 Release 1.2 stepped each context in both orders. The ``if (older)`` arms of the phase sequencer called ``step_context`` four times, and the younger context's step read the older one's through two blocking flags, one for the wave that starts in a cycle and one for the sequencer's memory port. Its timing then rested on the draw of synthesis (runs ``two-user-synth`` and ``sequencer-measure``). Release 1.3 keeps the built schedule and its rules, cycle for cycle, and changes how the contexts reach them.
 
-- Claims from registers. Before either step, each context forms its next wave from its own registers: the width that its phase asks for, placed on the lanes that the other context leaves free (``next_place``). The place already leaves out the slot that the other context's held wave keeps and every start beside a context that runs alone or waits to, as release 1.2's ``fit`` did. From that it states whether it wants to start a wave (``start_want``, including a solo wave of the growth compare or the power of w) and whether it wants the memory port (``port_want``). The older context's claims are granted. The younger context may start a wave only while the older one neither wants to start one nor may start one by streaming (``start_ok``), and may take the port only while the older one does not want it (``port_ok``). Each context is then stepped once, context 0 first in the text, with no blocking variable between the two steps. The claims are the conditions under which release 1.2's older step started a wave or took the port, so the younger context waits in the same cycles as before. Assertions check that at most one wave starts and one context takes the port in a cycle (``one_start``, ``one_port``), and run ``issue-trace`` compares the issue state of every cycle with release 1.2's in every testbench run. Two contexts can't take the port in one cycle by construction. A context's ``port_want`` is the disjunction of the guards of the four branches of its step that take the port, without the grant: ``S_CLAMP_WRITE``, and ``S_PP_POST`` with a nonzero power, under ``fsm_write_ok``, and ``S_CLAMP_READ`` and ``S_PP_READ`` under ``fsm_read_ok``. Each of those branches also needs ``port_ok``, which for the younger context is false in every cycle in which the older one's ``port_want`` holds. No testbench run brings both contexts to want the port in one cycle (the clamp of one subband's R and the power of a user's w would have to meet), so the younger context's wait is not exercised, and ``one_port`` has failed only on a planted flag.
+- Claims from registers. Before either step, each context forms its next wave from its own registers: the width that its phase asks for, placed on the lanes that the other context leaves free (``next_place``). The place already leaves out the slot that the other context's held wave keeps and every start beside a context that runs alone or waits to, as release 1.2's ``fit`` did. From that it states whether it wants to start a wave (``start_want``, including a solo wave of the growth compare or the power of w) and whether it wants the memory port (``port_want``). The older context's claims are granted. The younger context may start a wave only while the older one neither wants to start one nor may start one by streaming (``start_ok``), and may take the port only while the older one does not want it (``port_ok``). Each context is then stepped once, context 0 first in the text, with no blocking variable between the two steps. The claims are the conditions under which release 1.2's older step started a wave or took the port, so the younger context waits in the same cycles as before. Assertions check that at most one wave starts and one context takes the port in a cycle (``one_start``, ``one_port``), and run ``issue-trace`` compared the issue state of every cycle with release 1.2's in every testbench run, equal in all of them up to release 1.5 (commit ``7d11f72``). From release 1.6 a solve row keeps its result slot until its last round, a few cycles longer, so the traces differ from release 1.2's. Two contexts can't take the port in one cycle by construction. A context's ``port_want`` is the disjunction of the guards of the four branches of its step that take the port, without the grant: ``S_CLAMP_WRITE``, and ``S_PP_POST`` with a nonzero power, under ``fsm_write_ok``, and ``S_CLAMP_READ`` and ``S_PP_READ`` under ``fsm_read_ok``. Each of those branches also needs ``port_ok``, which for the younger context is false in every cycle in which the older one's ``port_want`` holds. No testbench run brings both contexts to want the port in one cycle (the clamp of one subband's R and the power of a user's w would have to meet), so the younger context's wait is not exercised, and ``one_port`` has failed only on a planted flag.
 - Lanes, not contexts, form requests. Each lane generates the requests of the wave that holds it, of either context, from that context's registers and its own place in the wave (``lane_ctx``, ``lane_pos``). Release 1.2 generated requests for both contexts on every lane, which the measurement put at 7,916 cells with the resolver's 10,518 beside them. The resolver now serves the nine entries of the three lanes once, each with the context of its lane, and the pending flags are kept by lane.
 - Step end from requests. A step ends when every pending request is served. Release 1.2 found that at the end of the resolver, from the grants. Release 1.3 finds it from the requests alone, in parallel with the grants. The step of a context ends unless one of its pending requests meets a memory that is taken, two of its pending requests name different words of one memory, two of its pending initial words differ, its initial word waits while the older context asks for the bus (younger context only), or its initial word falls on a lane that took one in the last three cycles. A scaling term holds every step, as before. An assertion (``step_served``) holds the two forms equal in every run.
 - Addresses from requests. A memory's read address is that of the older context's first pending request for it, else the younger context's, without waiting for the grants. An issuing wave is one that holds its lanes, whether or not its term issues in the cycle (a gate, a full slot or a scaling term can hold it), so the younger context is never served on a memory that such a wave asks for. A sequencer write or read of the memory still takes the port ahead of every wave, and no wave is served on it in that cycle. The address is therefore right whenever a wave's read is served (assertion ``read_address``).
