@@ -2537,7 +2537,7 @@ The trees are built by ``make cts`` on the placed design, with clock wires estim
 
 The twelve macros are taken off ``clk`` before the trees are built, so that the tree builder does not give them a tree of their own and clock them far ahead of the registers. Each macro is then hung on the nearest leaf of its leg's ungated tree through an x8 buffer beside that leaf, so that the wire out to the macro slows no register's clock. Leaves behind a clock gate are never used.
 
-``reg_clk`` reaches far fewer registers than ``clk`` and its tree is much shorter. Paths between the two clocks are timed as synchronous, so the stage delays ``reg_clk`` at its port by a chain of x4 buffers until the mean arrival at its registers is within 15 ps of that of ``clk``. Each buffer of the chain adds about 31 ps (run ``route-closure``, where ``clk`` arrived 126 ps later and ``reg_clk`` took four more buffers to follow). ``tck`` has its own small tree.
+``reg_clk`` reaches far fewer registers than ``clk`` and its tree is much shorter. Paths between the two clocks are timed as synchronous, so the stage delays ``reg_clk`` at its port by a chain of x4 buffers until the mean arrival at its registers is within 15 ps of that of ``clk``. Each buffer of the chain adds about 31 ps (run ``release-1.6``, where ``reg_clk`` arrived 178.1 ps ahead of ``clk`` without the chain and six buffers brought it to 10.5 ps behind). ``tck`` has its own small tree.
 
 ``make clock-report`` measures insertion delay and skew on the final layout with extracted wires, one corner in each router session, for each branch and for the registers that take or drive each group of ports. The table below is its output at the slow corner in the functional mode. Skew is the spread of arrivals within the row.
 

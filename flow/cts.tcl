@@ -203,8 +203,8 @@ while {1} {
     estimate_parasitics -placement
 }
 
-# Delay reg_clk at its port until its registers take their edges with those of clk, since paths between the two
-# are timed as synchronous; each buffer adds about 20 ps
+# Delay reg_clk at its port, a buffer at a time, until its registers take their edges with those of clk, since
+# paths between the two are timed as synchronous
 set clk_mean [mean_clock_arrival clk slow]
 set port_net [[[ord::get_db_block] findBTerm reg_clk] getNet]
 set delay_buffers 0
