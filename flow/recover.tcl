@@ -30,6 +30,25 @@ proc hold_worst {} {
     sta::time_sta_ui [sta::worst_slack_cmd min]
 }
 
+# A swap may leave no output over 80% of the cells' 320 ps transition limit at the slow corner, the margin that the
+# ECO stage repairs to, because a weaker twin slows the edge on a long wire.
+set recover_slew [expr {0.8 * 320.0}]
+
+# Worst output transition of a cell, in ps
+proc cell_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set slew [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 # Worst setup slack through a cell, from its outputs
 proc cell_slack {inst} {
     set worst {}
@@ -164,8 +183,8 @@ puts [format "recover: before, setup %.1f ps, hold %.1f ps" $start_setup $start_
 report_power -corner slow
 
 # Swap in passes from the cells with most slack down to the margin. After each pass, cells of the pass that now
-# lie on a path under the margin go back, and a pass that left the worst slack more than 1 ps under its start, by the
-# load of the new inputs on the worst paths, is taken back whole.
+# lie on a path under the margin or drive a transition over its bound go back, and a pass that left the worst slack
+# more than 1 ps under its start, by the load of the new inputs on the worst paths, is taken back whole.
 set floor [expr {min($recover_margin, $start_setup - 1.0)}]
 foreach pair $swaps {
     lassign $pair from to
@@ -191,7 +210,7 @@ foreach pair $swaps {
                 lassign $entry inst old new
                 if {[$inst getMaster] eq $new} {
                     set slack [cell_slack $inst]
-                    if {$slack ne "" && $slack < $recover_margin} {
+                    if {($slack ne "" && $slack < $recover_margin) || [cell_slew $inst] > $recover_slew} {
                         $inst swapMaster $old
                         incr undone
                     }
@@ -223,6 +242,12 @@ puts [format "recover: after, setup %.1f ps (%.1f before), hold %.1f ps (%.1f be
     $end_hold $start_hold]
 if {$end_setup < $floor || $end_hold < min(0.0, $start_hold)} {
     error "recover: the swaps left setup or hold under the start"
+}
+set slew_misses [sta::max_slew_violation_count]
+puts "recover: $slew_misses pins over their transition limit"
+if {$slew_misses} {
+    report_check_types -max_slew -violators
+    error "recover: $slew_misses pins over their transition limit"
 }
 report_power -corner slow
 report_checks -path_delay max -group_path_count 3 -format end
