@@ -173,9 +173,9 @@ The limit is 3% of VDD on each rail. The two workloads drop VDD alike (7.95 and 
 Clock trees
 -----------
 
-The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of five buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
+The block builds its own trees for ``clk``, ``reg_clk`` and ``tck``. ``clk`` has one main branch for each leg of the L, whose mean arrivals are balanced to within half a delay buffer (about 16 ps) of each other. ``reg_clk`` is delayed at its port by a chain of six buffers until its registers take their edges with those of ``clk``, because the paths between the two are timed as synchronous. Drive both ports with edges that are aligned within the 25 ps given under Clocks, and give the block's insertion delay to the chip's tree.
 
-The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.5b``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
+The tables come from the final layout with extracted wires in the functional mode, one corner a session (``make clock-report``, run ``release-1.6b``). Times are clock arrivals at the register and macro clock pins, in ps from the port.
 
 .. list-table:: Insertion delay per branch
    :header-rows: 1
@@ -189,53 +189,53 @@ The tables come from the final layout with extracted wires in the functional mod
      - Mean at FF
      - Latest at FF
    * - ``clk`` west leg, registers
-     - 9,031
-     - 298.5
-     - 328.9
-     - 363.2
-     - 170.0
-     - 187.0
-     - 207.4
+     - 9,065
+     - 310.7
+     - 342.6
+     - 378.1
+     - 170.4
+     - 190.0
+     - 214.4
    * - ``clk`` west leg, macros
      - 10
-     - 342.1
-     - 371.2
-     - 388.8
-     - 194.5
-     - 212.0
-     - 223.9
+     - 349.3
+     - 382.6
+     - 392.4
+     - 190.8
+     - 213.2
+     - 222.0
    * - ``clk`` south leg, registers
-     - 7,067
-     - 290.3
-     - 328.3
-     - 349.4
-     - 163.6
-     - 184.1
-     - 197.3
+     - 7,034
+     - 302.5
+     - 348.0
+     - 369.8
+     - 170.4
+     - 196.0
+     - 207.7
    * - ``clk`` south leg, macros
      - 2
-     - 351.0
-     - 359.3
-     - 367.6
-     - 197.7
-     - 202.8
-     - 207.9
+     - 352.3
+     - 362.6
+     - 373.0
+     - 196.7
+     - 203.5
+     - 210.3
    * - ``reg_clk``
      - 239
-     - 336.2
-     - 339.5
-     - 341.9
-     - 173.4
-     - 176.7
-     - 179.6
+     - 356.6
+     - 360.6
+     - 363.2
+     - 184.4
+     - 187.4
+     - 190.2
    * - ``tck``
      - 52
-     - 104.8
-     - 106.0
-     - 115.1
-     - 53.5
-     - 54.9
-     - 57.4
+     - 145.8
+     - 146.6
+     - 152.3
+     - 73.7
+     - 76.8
+     - 77.8
 
 The next table gives the arrival at the registers that take or drive each group of ports. The port budgets of the constraints are measured from the register nearest the mean arrival of the port's clock.
 
@@ -250,52 +250,52 @@ The next table gives the arrival at the registers that take or drive each group 
      - Mean at FF (ps)
    * - ``chan_*`` inputs
      - ``clk``
-     - 104
-     - 316.2
-     - 46.0
-     - 182.0
+     - 105
+     - 335.8
+     - 51.4
+     - 189.9
    * - ``chan_tready``
      - ``clk``
      - 1
-     - 304.8
+     - 323.6
      - 0.0
-     - 174.0
+     - 181.3
    * - ``wgt_tready``
      - ``clk``
      - 58
-     - 304.6
-     - 8.5
-     - 173.1
+     - 326.5
+     - 12.1
+     - 187.3
    * - ``wgt_*`` outputs
      - ``clk``
      - 74
-     - 333.7
-     - 46.3
-     - 187.4
+     - 349.5
+     - 38.5
+     - 197.6
    * - ``cfg_*`` inputs
      - ``reg_clk``
      - 64
-     - 339.0
-     - 3.4
-     - 175.5
+     - 360.1
+     - 3.7
+     - 186.9
    * - ``cfg_*`` outputs
      - ``reg_clk``
      - 38
-     - 338.9
-     - 2.5
-     - 174.9
+     - 358.9
+     - 5.0
+     - 185.8
    * - ``jtag_*`` inputs
      - ``tck``
      - 13
-     - 105.2
+     - 146.4
      - 0.7
-     - 54.0
+     - 76.9
    * - ``jtag_tdo``, ``jtag_tdo_en``
      - ``tck``
      - 2
-     - 115.1
+     - 152.3
      - 0.0
-     - 56.7
+     - 73.7
 
 Scan
 ----
@@ -320,7 +320,7 @@ MBIST runs March C- on all twelve macros at once at the core clock and reports p
 2. Wait until ``STATUS.TEST_HOLD`` reads 1 over AXI4-Lite. On a tester with no traffic the hold is immediate.
 3. Wait at least 3,000 more ``clk`` cycles (3.05 us, or 153 ``tck`` cycles at 50 MHz). The March itself takes 2,560.
 4. Load ``MBIST_STATUS`` (0b1010), pass Capture-DR and shift out 16 bits, least significant first. Bit 12 (done) must be 1. A 1 in bits 0 to 11 marks a failing macro, in the order that the Test access port section of the interface document gives. If done reads 0, ``MBIST_RUN`` was left too early. Load it again and wait longer.
-5. Loading ``MBIST_STATUS`` ends the run. The core restarts as after ``rst_n``, and every macro's contents are lost. Resend channels from a beat marked first.
+5. Loading ``MBIST_STATUS`` ends the run. The core restarts as after ``rst_n``, and every macro's contents are lost. Resend channels from a beat marked first. ``MBIST_STATUS`` keeps the run's word until the next run starts or ``rst_n`` falls.
 
 A run keeps all twelve macros active, at 6 mW each. This is one of the two workloads at which the block's IR drop is signed off, so the chip's supply must carry it.
 
