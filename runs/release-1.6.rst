@@ -401,3 +401,82 @@ Its final DEF's SHA-256 and the pins' hashes of its abstract and DEF are committ
 and ``eco/release-1.6-pins.sha256``. The worst setup paths of run ``pins-trial`` ran through the reciprocal square
 root's multiplier (``u_diag.u_rsqrt.x_1`` to ``xs_high_2``, 33 cells deep, mostly full adders), logic-bound rather
 than wire-bound.
+
+First full run
+--------------
+
+Run ``release-1.6`` was ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of
+commit ``7c96f0c``. Its layout equalled the first layout above, and sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed, 1780 s
+           fail slew/func/SS: 1 pins over; worst rebuffer4582/Y 0.3341 ns (at most 0.32)
+   SIGNOFF FAIL dottyback (not signed off): 25 passed; failed: electrical; open: mutants, goals; not applicable: lock, frozen, antenna, levels, faults, record
+
+``rebuffer4582`` is an INVx1 that drives a 68 um wire to ``u_chan_buf[1]``'s ``addr_in[6]``, behind two hold
+buffers. The ECO stage left it SLVT. Its path had 400 ps of setup slack, so the power recovery swapped it to LVT and
+then to RVT, and the router's own timer then read 351 ps on its output. The recovery judged setup alone. It now
+takes back a swap whose output transition exceeds 256 ps, the 80% margin that the ECO stage's repair keeps, and
+ends in an error when any pin is over its limit (``f0c093b``). A copy of the stage with the bound lifted stopped
+on the same layout with ``recover: 1 pins over their transition limit``. With the bound the cell stays SLVT, the
+router's final setup and hold stay +24.2 and +15.3 ps, and ``signoff run --only parasitics,slack,electrical`` on the
+new layout passed all 25 electrical items with the same setup and hold. The own checks of the first run that had
+finished before it was stopped, to free the machine for the next, had passed: the final DEF's hash, equivalence,
+scan and MBIST on the final netlist, control outputs after reset and both reset audits.
+
+Release run
+-----------
+
+Run ``release-1.6b`` is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a fresh clone of
+commit ``0364984``, at eight threads. Its final DEF has the SHA-256 of ``eco/release-1.6.sha256``.
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 1716 s
+   PASS  slack        84 of 84 items passed, 1720 s
+   OPEN  mutants      1 of 2 items passed, 1735 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  power        5 of 5 items passed, 2028 s
+   PASS  ir           2 of 2 items passed, 2153 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail lane_cycles_per_user_subband: 27165 (at most 22000)
+           note: power_mw = 95.483, with no bound
+   figures: ... synth_cells=73072 ... cell_area_um2=14955 wire_length_um=8.1312e+05 power_mw=95.483 period_ns=1.0172 setup_slack_ns=0.032465 hold_slack_ns=0.015271 ... lane_cycles_per_user_subband=27165
+   SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not applicable: lock, frozen, antenna, levels, faults, record
+
+OWN_CHECKS_RESULT
+
+.. list-table:: Release 1.5 against release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``release-1.5b``)
+     - Release 1.6 (``release-1.6b``)
+   * - Cells after synthesis (sign-off's count)
+     - 72,925
+     - 73,072
+   * - Worst setup, every mode and corner
+     - +34.4 ps
+     - +32.5 ps
+   * - Worst hold
+     - +13.8 ps
+     - +15.3 ps
+   * - Router's final setup and hold
+     - +27.6 and +14.3 ps
+     - +24.2 and +15.3 ps
+   * - Sign-off power, sustained window
+     - 96.15 mW
+     - 95.48 mW
+   * - Cell area, wire length
+     - 15,103 um², 844,911 um
+     - 14,955 um², 813,121 um
+   * - Router and deck DRC markers
+     - 0 and 0
+     - 0 and 0
+   * - Mutants, all modules and control logic
+     - 25 of 30, 16 of 20
+     - 25 of 30, 16 of 20, the same survivors
+   * - Coverage, lines and branches, every bench
+     - 99.1% and 97.7%
+     - 99.1% and 97.6%
