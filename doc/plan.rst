@@ -2106,17 +2106,17 @@ The L was sized for 54% utilization, counted as standard cells, taps and macros 
      - Count
      - Area (um²)
    * - Standard cells
-     - 63,294
-     - 9,973.9
+     - 73,072
+     - 11,547.5
    * - Macros, ``fakeram_256x64`` of 16.72 x 42.0 um
      - 12
      - 8,426.9
    * - Taps and end caps, estimated
-     - 3,833
-     - 111.8
+     - 4,104
+     - 119.7
    * - Total
      -
-     - 18,512.6
+     - 20,094.1
 
 At the freeze, with 67,946 cells and 18,763.9 um² to place, 54% called for an L of 34,748 um². A 3:2 box of height h has an L of three quarters of 1.5 h², or 1.125 h², and h comes to 175.7 um. Because the tap count depends on the length of the rows, the script repeats this until it settles. It then rounds h to a multiple of 1.08 um, so that the notch's south edge, at half the height, falls on a row boundary with an even number of rows below it.
 
@@ -2132,11 +2132,11 @@ At the freeze, with 67,946 cells and 18,763.9 um² to place, 54% called for an L
    * - L
      - 34,863.8 um²
    * - Utilization of the synthesized netlist
-     - 53.10% of the L (53.82% at the freeze)
+     - 57.64% of the L (53.82% at the freeze)
 
-The placer and sign-off report utilization over the whole box, which includes the empty notch. The project's own check (``flow/check_floorplan.py``, run by ``make check-floorplan``) therefore measures it over the L. It fails when the sized utilization is more than one point from 54%, and it also prints the figure of the placed design.
+The placer and sign-off report utilization over the whole box, which includes the empty notch. The project's own check (``flow/check_floorplan.py``, run by ``make check-floorplan``) therefore measures it over the L. It fails when the die differs from the frozen outline, and it prints the sized utilization and that of the placed design.
 
-The netlist shrank from 67,946 to 63,294 cells when the reset synchronizers lost their scan bypass (Resets), since the core's reset then comes straight from a flop. The rows stop one row short of the south and north edges of the box, so that the rails on their outer edges stay inside the die, and the macros against those edges lie partly outside the rows. The sizing does not count what the flow adds after synthesis. The scan flip-flops that replace the plain ones, the lockup latches, the scan-enable buffers and the placer's repairs add about 1,500 um², and ``make check-floorplan`` measures 57.59% over the L after ``make place`` (20,078 of 34,864 um², run ``route-closure``). The clock trees and the repairs on the tree and on the routes add more, and ``make final-layout`` gives the figure of the routed design.
+The netlist shrank from 67,946 to 63,294 cells when the reset synchronizers lost their scan bypass (Resets), since the core's reset then comes straight from a flop. The rows stop one row short of the south and north edges of the box, so that the rails on their outer edges stay inside the die, and the macros against those edges lie partly outside the rows. The sizing does not count what the flow adds after synthesis. The scan flip-flops that replace the plain ones, the lockup latches, the scan-enable buffers and the placer's repairs add about 1,500 um², and ``make check-floorplan`` measures 62.67% over the L after ``make place`` (21,850 of 34,864 um², run ``release-1.6b``). The clock trees and the repairs on the tree and on the routes add more, and ``make final-layout`` gives the figure of the routed design.
 
 Notch
 ~~~~~

@@ -1,6 +1,73 @@
 Dottyback-SLNR releases
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 mends six defects of release 1.5's RTL and puts the weights' side band on the notch's west-facing edge,
+so that the weights stand on both notch edges. It is laid out again in the frozen outline with release 1.5's flow.
+Its figures come from run ``release-1.6b``, which is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder in a fresh clone of commit ``0364984``. The run's record is ``runs/release-1.6.rst``.
+
+Verdict
+~~~~~~~
+
+The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not
+applicable: lock, frozen, antenna, levels, faults, record``. Every check of timing, power, layout, crossings,
+equivalence and gate-level simulation passed, and so did the release's own goals (setup at least +31.0 ps, hold at
+least +12.1 ps, no router or DRC violation). OWN_CHECKS_VERDICT The block is not signed off:
+
+- ``mutants``: 25 of 30 caught against 26, on release 1.3's draw with its survivors. The control-logic bar is met
+  (16 of 20).
+- ``goals``: 3 lanes x 9,055 cycles, 27,165 lane-cycles per user-subband against 22,000.
+
+What changed from 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+- At ``LANES`` 4 and 5, two users in flight no longer corrupt one user's weights. A solve row now releases its
+  result slot once, in its last round, which at ``LANES`` 3 moves the workload figure from 9,053 to 9,055 cycles a
+  user-subband.
+- With full-scale channels and a large ``DIAG_FLOOR``, Q's diagonal saturates as the plan defines instead of
+  wrapping at 40 bits, so the weights and the clamp flag follow the definition.
+- A beat marked first with ``chan_tlast`` that cuts an open packet raises ``SHORT_COUNT`` by two.
+- When ``CLEAR_COUNTS`` meets an event on one ``clk`` edge, the counter is cleared first and then counts the event,
+  and ``LAST_SUBBAND`` takes the subband's index.
+- Leaving ``MBIST_RUN`` before ``STATUS.TEST_HOLD`` rises completes the hold, so an open weight packet is sent to
+  its end, and the core then restarts with no March.
+- ``MBIST_STATUS`` never shows DONE without the run's fail flags. The flags hold through ``rst_n`` and the restart,
+  and show only while DONE is set.
+- ``wgt_tuser`` stands on the notch's west-facing edge, x 132.58 um, y 93.1 to 110.5 um, on M4 and M6. Names, pin
+  order, the abstract's size and the die are release 1.5's, and the pins' hashes are in ``eco/release-1.6-pins.sha256``.
+- The interface states the latencies of the counters, STATUS, ``CLEAR_COUNTS`` and ``chan_tready``, the reads of
+  reserved bits, the answer order of subbands and the range of single intervals.
+- The power recovery keeps 32 ps of setup slack (30 ps in release 1.5) and every swapped cell's output transition
+  within 256 ps.
+- Setup +32.5 ps and hold +15.3 ps worst over four modes and three corners (+34.4 and +13.8 ps in release 1.5).
+  Sign-off power in the sustained window is 95.48 mW (96.15 mW in release 1.5).
+- The SHA-256 of the final DEF is committed (``eco/release-1.6.sha256``), so that the next metal-only fix starts
+  from exactly this layout.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Manifest from run ``release-1.6b``.
+
+MANIFEST
+
+Known misses
+~~~~~~~~~~~~
+
+- The throughput goal at steady state: 3 lanes x 9,055 cycles, 27,165 against 22,000.
+- The interface's mean interval holds only while every served user has a channel.
+- The global routes end one track over the held-back capacity on one gcell edge, against none in release 1.5. The
+  edge keeps free tracks, and detailed routing ends clean.
+- The all-modules mutant bar: 25 of 30 against 26, with release 1.3's survivors.
+- Release 1.3's own setup target (+39.5 ps) stays missed at +32.5 ps.
+- With ``rst_n`` and ``reg_rst_n`` both of one edge, ``chan_tready`` and ``cfg_irq`` follow the configuration's
+  values from before the reset for up to two edges, by design. The power-up sequence of the integration notes
+  avoids it, and a metal-only fix with five spare cells would close it (plan, Spare cells).
+- The lists of release 1.3 hold for the precision study, the timing models and the zero-delay power.
+
 Release 1.5
 -----------
 

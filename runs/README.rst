@@ -347,6 +347,46 @@ overflow is the global router's, and DRC counts the router's checker and the dec
      - 0 and 0
      - 0
      - 15,103
+   * - ``release-1.6``, defect tests
+     - ``7d11f72`` and ``6cc7b01``
+     - simulation: the six defects' tests on release 1.5's RTL (each fails) and on the mended RTL (each passes), at
+       ``LANES`` 3, 4 and 5 for the slot release
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``pins-trial``
+     - ``d981085``, on release 1.5's netlist
+     - routed: the side band on the notch's west-facing edge against release 1.5's pins on one netlist, global-route
+       overflow 1 and 1 track after repair, no routing violation
+     - +25.6
+     -
+     - +12.2
+     - 1 track
+     - 0
+     -
+   * - ``release-1.6``
+     - ``7c96f0c``
+     - release attempt: the mended RTL laid out with the weights on both notch edges, sign-off from an empty build
+       folder; the electrical check failed on one pin that the power recovery had weakened
+     - +32.5
+     - 0
+     - +15.3
+     - 0 and 0
+     - 0
+     - 14,955
+   * - ``release-1.6b``
+     - ``0364984``
+     - release: as ``release-1.6`` with the recovery's transition bound, sign-off, own checks, hand-off and
+       read-back
+     - +32.5
+     - 0
+     - +15.3
+     - 0 and 0
+     - 0
+     - 14,955
    * - ``doc-figures``
      - ``7d11f72``
      - simulation: subband intervals of 49 streams on Gaussian channel sets, latencies by a probe, and the model's
@@ -361,6 +401,6 @@ overflow is the global router's, and DRC counts the router's checker and the dec
 The records are ``route-first.rst``, ``route-second.rst``, ``route-third.rst``, ``route-branches.rst``,
 ``route-legs.rst``, ``route-closure.rst``, ``release-1.0.rst``, ``grt-overflow.rst``, ``views-1.0.rst``,
 ``two-user.rst``, ``release-1.1.rst``, ``eco-headroom.rst`` (``late-headroom`` and ``release-1.2``),
-``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``release-1.5.rst`` (its trial layouts, ``release-1.5`` and ``release-1.5b``), ``mutants.rst``, ``doc-figures.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
+``sequencer-measure.rst``, ``reset-length.rst``, ``sequencer-rework.rst``, ``release-1.3.rst``, ``eco-reset.rst`` (``eco-reset``, its overwrite check and ``release-1.4``), ``release-1.5.rst`` (its trial layouts, ``release-1.5`` and ``release-1.5b``), ``release-1.6.rst`` (the defect tests, ``pins-trial``, ``release-1.6`` and ``release-1.6b``), ``mutants.rst``, ``doc-figures.rst``, ``synth-lanes.rst``, ``place-ingress.rst``,
 ``place-first.rst`` and ``place-margin.rst``. The figures of ``place-first`` and of ``synth-lanes`` come from their
 run logs at the time, which were not kept.
