@@ -146,7 +146,7 @@ Power
 
 The block has no power ring. It takes VDD and VSS from the chip's bumps through its own M9 straps, which run over the whole L at a pitch of 7.56 um per rail. The drop analysis assumes the chip's arrays at 50 um pitch, VDD on the 50 um grid from the block's south-west corner and VSS offset by 25 um in x and in y, and counts every bump whose centre lies on the L. A bump array of another phase moves the block's worst drop, so tell the block's owners before you change it. ``signoff/bumps.toml`` lists the feed points.
 
-The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.5b``), and the static drop at 1.25 times the worse one.
+The supply must carry the worse of two workloads. The table gives their power at the slow corner (0.63 V, 100 C) on the final netlist, with the activity of a zero-delay simulation and 6 mW for every active macro (``make workload-power``, run ``release-1.6b``), and the static drop at 1.25 times the worse one.
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +155,20 @@ The supply must carry the worse of two workloads. The table gives their power at
      - Power (mW)
      - VDD drop at 1x (mV)
      - VSS drop at 1x (mV)
-   * - sustained, one subband of the workload run's steady state (72,506 cycles)
-     - 96.44
-     - 7.95
-     - 6.87
+   * - sustained, one subband of the workload run's steady state (72,528 cycles)
+     - 95.76
+     - 7.99
+     - 6.92
    * - MBIST on all twelve macros
-     - 90.85
-     - 8.01
-     - 6.88
+     - 90.28
+     - 7.96
+     - 6.87
    * - 1.25 times the sustained workload
-     - 120.55
-     - 9.94 (1.58%)
-     - 8.59 (1.36%)
+     - 119.70
+     - 9.98 (1.58%)
+     - 8.65 (1.37%)
 
-The limit is 3% of VDD on each rail. The two workloads drop VDD alike (7.95 and 8.01 mV), because MBIST's smaller current is gathered in the macros, and they drop VSS alike too. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
+The limit is 3% of VDD on each rail. The two workloads drop VDD alike (7.99 and 7.96 mV), because MBIST's smaller current is gathered in the macros, and they drop VSS alike too. The block's own drop comes on top of the chip's grid drop up to the bumps, so the chip's share of the 3% must allow for it. Activity from the zero-delay simulation leaves glitch power out, and the macro's Liberty is typical only.
 
 Clock trees
 -----------

@@ -242,7 +242,7 @@ The block sends one weight packet for each served user of each complete subband,
 
 A packet is sent only once all 16 beats are buffered, and its first beat leaves two cycles after the sixteenth is ready. The block never drops ``wgt_tvalid`` inside a packet except through ``rst_n`` or scan mode. ``wgt_tdata`` and ``wgt_tuser`` hold while ``wgt_tvalid`` is high and ``wgt_tready`` is low. While the weight stream is held off, the core stalls, and no weights or channel sets are lost. Once the core is stalled and both channel sets are full, ``chan_tready`` stays low.
 
-When channel packets arrive back to back and ``wgt_tready`` stays high, the block at ``LANES`` 3 with eight served users and eight iterations completes subbands at a mean interval of at most 72,480 cycles over any eight consecutive intervals of the steady state, which is 9,060 cycles a user-subband. This holds while every served user has a channel. A single interval can then be a few dozen cycles longer (72,506 in the workload run). The steady state leaves out the first subband, which fills the pipeline, and the last, beside which no next subband runs.
+When channel packets arrive back to back and ``wgt_tready`` stays high, the block at ``LANES`` 3 with eight served users and eight iterations completes subbands at a mean interval of at most 72,480 cycles over any eight consecutive intervals of the steady state, which is 9,060 cycles a user-subband. This holds while every served user has a channel. A single interval can then be a few dozen cycles longer (72,528 in the workload run). The steady state leaves out the first subband, which fills the pipeline, and the last, beside which no next subband runs.
 
 When some served users have no channel, so that their weights are zero, single intervals vary with the data between about 57,000 and 86,000 cycles, and the mean is not bounded by 72,480. On Gaussian channel sets with some slots absent, the mean over eight consecutive intervals reached 73,740 cycles and over seventeen 72,750 (run ``doc-figures``). At ``LANES`` 4 and 5 the interval is not specified.
 

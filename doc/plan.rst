@@ -1331,7 +1331,7 @@ The steady state misses the specification's goal of 22,000 lane-cycles by 23%, a
 
 The last subband is much shorter because, with two programs in flight, the R phases of a subband run beside the last user of the subband before, and in the run that user ends only after them. Its back solve reaches its last row while R's pass entries alternate with its rows, and R's packed entries then keep all three lanes for about 12,400 cycles, so that row waits until they are done. The last subband's window therefore starts after its own R, and no next R runs beside it. In the model the last user's back solve is a few rows further on when R's entries start, so it ends during the pass entries and the model's last-subband figure includes most of that R. ``model/test_cycle_model.py`` holds the model's steady state over the six subbands to the run's within 1% (8,999.4 against 9,053, 0.6%), and the second testbench's ``throughput`` run holds its own seven subbands to the model within 1% and to the interface's 9,060 cycles.
 
-The power window of the sign-off command and of ``make workload-power`` is the middle interval of the steady state, from the end of subband 2 to the end of subband 3 (72,506 cycles), which the run prints as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. It holds every phase of one subband once.
+The power window of the sign-off command and of ``make workload-power`` is the middle interval of the steady state, from the end of subband 2 to the end of subband 3 (72,528 cycles in release 1.6), which the run prints as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. It holds every phase of one subband once.
 
 With the built one-user changes, the reviewed schedule gives 7,804 cycles in the model (first row below), 14% below the run's steady state. Four ideas that ``--two-users`` turns on are not built and add 770 cycles, and the issue rules of the two contexts add 425 more.
 

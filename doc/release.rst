@@ -15,7 +15,7 @@ Verdict
 The sign-off command ended ``SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not
 applicable: lock, frozen, antenna, levels, faults, record``. Every check of timing, power, layout, crossings,
 equivalence and gate-level simulation passed, and so did the release's own goals (setup at least +31.0 ps, hold at
-least +12.1 ps, no router or DRC violation). OWN_CHECKS_VERDICT The block is not signed off:
+least +12.1 ps, no router or DRC violation). Every own check passed, and make ended with exit 0, in 111 minutes. The block is not signed off:
 
 - ``mutants``: 25 of 30 caught against 26, on release 1.3's draw with its survivors. The control-logic bar is met
   (16 of 20).
@@ -52,7 +52,66 @@ Hand-off views
 
 Manifest from run ``release-1.6b``.
 
-MANIFEST
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``dottyback.gds``
+     - 154,527,590
+     - ``3d4ac6d5b495e5f7efe8bf2235987a2da9d8b19e7b15a6e88848bb099c073049``
+   * - ``dottyback.v``
+     - 25,020,970
+     - ``15a09cc34ad9c80369a60e82bbeaa45fd055dc29de0a28ec3d413fe549e9f414``
+   * - ``dottyback.lef``
+     - 2,601,560
+     - ``276e0e4df2dfeb3cc9c7caf65378d7abfb14f5f6dc80e1ae0a91116558b0afdf``
+   * - ``dottyback_SS.lib``
+     - 729,175
+     - ``246836e41bdf0b10b88320b936a1d436276225283820e5c9c29ee5121a6be1f0``
+   * - ``dottyback_FF.lib``
+     - 745,335
+     - ``72fea87a7c5749f9d829a3638b7dec81b7bedeb05fc9065d5c7f1451327f32eb``
+   * - ``dottyback_SS.spef``
+     - 189,154,779
+     - ``a76d237206fb0a2ed299772891e1b32911fc8c51c327b0fc6f23b0303f7adbd4``
+   * - ``dottyback_FF.spef``
+     - 189,154,779
+     - ``a76d237206fb0a2ed299772891e1b32911fc8c51c327b0fc6f23b0303f7adbd4``
+   * - ``dottyback_func.sdc``
+     - 128,964
+     - ``92cb62bfd5ad1fcbf9beffd05878027f3729b67588ced67d6e21c6e07dbfd98c``
+   * - ``dottyback_shift.sdc``
+     - 290,180
+     - ``c1348896dccccc9f8e229468d8658249a81eaebfb2b761d1ff9b84d5cb7b6d53``
+   * - ``dottyback_capture.sdc``
+     - 290,180
+     - ``c255f09865798a12736bbb4c9953733370d32fcc030efcd75182150ec2649a42``
+   * - ``dottyback_mbist.sdc``
+     - 128,964
+     - ``ad1b61d510fd1c735385138e9d9e05d3eeea463472b8d2f59cd2f59fc6f89e68``
+   * - ``dottyback_scan_chains.tsv``
+     - 1,270,745
+     - ``a0b514ef73804679048fd1dbded410d738c9f16979ad5ba5f9db819eb64e80f8``
+   * - ``dottyback_scan_chains.rst``
+     - 1,937
+     - ``29c9f2405f9dae2d2f80236d9d094cf49fce6ed6733ecbd19719ad7574eb802a``
+   * - ``dottyback_tap.tsv``
+     - 444
+     - ``fe3cceda22f0fe1da030d5370985629e53f05781f4ad297d762b87649bc22029``
+   * - ``dottyback_tap.rst``
+     - 1,029
+     - ``c2d084cecb7b5872c5269fc497389991c5b1f7a21851223ec26ffe646f63464a``
+   * - ``dottyback_mbist_status.tsv``
+     - 864
+     - ``4f3f588e43fa12a1be75a9ae44fde5a7a960fcadc6c3c35802abee1b62524728``
+   * - ``dottyback_mbist_status.rst``
+     - 1,593
+     - ``b8612984595751f322b0170097b2b58bed76b477c78dea4c2e783087d4687cfe``
+   * - ``dottyback_spares.tsv``
+     - 18,376
+     - ``838f2e545a9b2c11d90581c891cd0cb3303ad6a2d2794aa8422bfff9da466601``
 
 Known misses
 ~~~~~~~~~~~~

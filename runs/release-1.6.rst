@@ -12,7 +12,33 @@ These targets were set before the first full run. They are release 1.5's: the si
 (``signoff/dottyback.toml``) holds setup at least +31.0 ps, hold at least +12.1 ps, and no router or deck DRC
 marker. The pins may change only where the weights' edges call for it, and the RTL only where a defect's test fails.
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.6 (``release-1.6b``)
+     - State
+   * - Setup, every mode and corner, at least +31.0 ps
+     - +32.5 ps
+     - met
+   * - Hold, at least +12.1 ps
+     - +15.3 ps
+     - met
+   * - Router DRC, deck DRC
+     - 0 and 0
+     - met
+   * - Global-route overflow, none
+     - 1 track on one gcell edge, first route and after repair
+     - missed
+   * - Weights on both notch edges
+     - 67 pins on the south-facing edge, 8 on the west-facing edge
+     - met
+   * - A failing test for each defect, passing after the mend
+     - six tests, each failing on release 1.5's RTL
+     - met
+   * - Sustained power at most 100.07 mW
+     - 95.76 mW (``make workload-power``), 95.48 mW in sign-off
+     - met
 
 Defects
 -------
@@ -186,7 +212,7 @@ will report the run as failed. The bench runs at
 ``LANES`` 3 alone. ``make reset-runs-overwrite`` passed with the new run (29 of 29 four-state runs).
 
 Counters: one beat that discards two packets, and a clear that meets an event
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A beat marked first and last that cuts an open packet ends that packet as short and is a short packet of its own, so
 ``SHORT_COUNT`` must rise by two. Ingress ORed the two discards into one bit (``cut_short``), registered it as the
@@ -445,7 +471,65 @@ commit ``0364984``, at eight threads. Its final DEF has the SHA-256 of ``eco/rel
    figures: ... synth_cells=73072 ... cell_area_um2=14955 wire_length_um=8.1312e+05 power_mw=95.483 period_ns=1.0172 setup_slack_ns=0.032465 hold_slack_ns=0.015271 ... lane_cycles_per_user_subband=27165
    SIGNOFF OPEN dottyback (not signed off): 26 passed; open: mutants, goals; not applicable: lock, frozen, antenna, levels, faults, record
 
-OWN_CHECKS_RESULT
+Every own check passed, and make ended with exit 0 after 111 minutes: base check, final equivalence, scan shift,
+MBIST through the TAP, control outputs, reset audit and one-edge audit, final layout, workload power, clock report,
+hand-off and read-back, spares, pin hashes, timer correlation, the netlist reset runs, and every fault test. The
+router's own figures were setup +25.0 ps before the recovery and +24.2 ps after it, hold +15.3 ps, and 50.6%
+utilization at the last legalization. The global routes ended one track over the held-back capacity on one gcell
+edge, in the first route and after repair, where release 1.5 ended with none:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+The edge keeps free tracks and detailed routing ends without violations, but the review's target is none, so the
+item is open (pending list, ``global_route_overflow``). The layout was not run again for it.
+
+``make workload-power`` read 95.76 mW for the sustained window of 72,528 cycles and 90.28 mW for MBIST on all
+twelve macros, and a static drop of 1.58% on VDD and 1.37% on VSS at 1.25 times the sustained power. SLVT cells are
+5.93% of 94,516 instances, and every one of 16,362 registers lies within 36.4 um of a full spare cluster.
+
+Timer correlation
+~~~~~~~~~~~~~~~~~
+
+``make timer-correlation`` on the release layout (excerpt):
+
+.. code-block:: text
+
+   Mode   Check  Parasitics      Endpoints  Unmatched  Mean (ps)  Worst (ps)  95% (ps)
+   func   setup  Own extraction  200        0          6.2        45.9        9.8
+   func   setup  Sign-off's      200        0          1.1        37.2        4.1
+   func   hold   Own extraction  200        0          -0.6       -1.6        1.1
+
+The least functional setup difference (sign-off minus the router on its own extraction) is +1.2 ps
+(``u_seq.loading_bank[1][9]``, 36.4 against 35.3 ps), so the recovery's 32 ps keeps at least 33.2 ps at sign-off on
+the paths that it touches. Hold at sign-off lies up to 1.6 ps under the router's.
+
+Worst paths
+~~~~~~~~~~~
+
+``make signoff-paths`` of the release run, the five worst setup endpoints with their logic depth:
+
+.. code-block:: text
+
+   slack ps  depth  modes       corner  startpoint -> endpoint
+       32.5     33  func/mbist  SS      u_seq.wv_base[1][0] -> u_seq.issue_pipe[0][2][72]
+       34.4     16  func/mbist  SS      u_seq.issue_pipe[3][2][1] -> u_xbar.b_data[8]
+       34.9     28  func/mbist  SS      u_seq.wv_base[1][1] -> u_seq.work_addr[11]
+       35.0     26  func/mbist  SS      u_seq.rt_tok[61] -> u_seq.part_max[1][7]
+       35.8     29  func/mbist  SS      u_seq.wv_base[1][0] -> u_seq.issue_pipe[0][1][11]
+
+None of the new logic is among them. The limit on Q's diagonal loading reaches ``u_seq.loading_bank`` at +36.4 ps,
+and the counters' clear is not among the 200 worst.
+
+Not run
+-------
+
+- No ``--release`` run, which would fail on the open items.
+- Synthesis at ``LANES`` 4 and 5 and any layout of them.
+- The layout was not run again for the one track over the held-back capacity.
+- The sign-off run of the first full run was stopped during its own checks, once the electrical miss was known; its
+  workload power, hand-off and read-back did not run.
 
 .. list-table:: Release 1.5 against release 1.6
    :header-rows: 1
