@@ -688,3 +688,16 @@ The survivors are 2, 7, 26, 28 and 29 of the all-modules draw, and 90, 95, 102 a
 run ``mutants-14``. The reasons under Survivors of the reworked sequencer hold for each, since the rolled-in lines
 are the patch's and no survivor reads them, and mutant 90 still has no test. The all-modules bar stays one mutant
 short and on the pending list, and the control bar passes with 16 of 20 (13 by the design's own bench alone).
+
+Release 1.6
+-----------
+
+The mutant check of run ``release-1.6b`` on the mended RTL draws the same mutants as release 1.3 and leaves the same
+survivors: 25 of 30 over all modules (2, 7, 26, 28 and 29) and 16 of 20 in control logic (90, 94, 101 and 102).
+The design's own bench alone catches 83.3% and 65.0%.
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   note: survivor 2 (all): rtl/mbist_ctrl.sv:110: bit 1 of a constant inverted in 'CLEAR: begin', in the logic of u_mbist.address
+   note: control: 65.0% by the design's own bench alone, which is what binds at a release

@@ -415,7 +415,7 @@ The main build of commit ``7c96f0c``'s inputs (the last flow input changed in ``
 
 .. code-block:: text
 
-   synthesis:      73,084 cells, 16,360 registers (gatesyn's estimate misses the clock by 8 ps before layout)
+   synthesis:      73,084 cells, 16,360 registers (the synthesis estimate misses the clock by 8 ps before layout)
    global route:   timing after repair on global routes: setup 35.2 ps (TNS 0.0), hold 12.0 ps (TNS 0.0)
                    overflow 1 track on 1 gcell edge; utilization 50.3%
    detailed route: Number of violations = 0
